@@ -1,0 +1,28 @@
+# Millau-DNM bank partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000                   # twice the planned 20,000, as a ceiling
+
+[limits]
+ir_drop_pct = 0.5               # the partition's share of the 2% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.010, 0.030]
