@@ -1,0 +1,101 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+========================
+Millau-DNM design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show, each with its
+failing case. The plan was then fixed, and ``doc/plan.rst`` and
+``doc/interface.rst`` hold the fixed design. Later work that changes the
+architecture gets the same review.
+
+
+----------------------------------------------------------------------------
+1 First review
+----------------------------------------------------------------------------
+
+The findings of the first review are listed in the following table. Runs named
+``test=NAME`` are runs of the top-level testbench, and the others are layout
+and sign-off checks.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ====================================
+DR-01  With ``*.com`` and ``example.com``,         serious   The first step carries the label count      ``test=labels``, model self-test
+       ``WWW.Example.COM`` needs the label count             and truncation flag into the walk state
+       at its depth-1 response, which no step                and the in-flight pipes.
+       read.
+DR-02  One bucket per key: 8,193 edges in 2,048    serious   Two candidate buckets, one per channel      model load test at 8 and 4 entries,
+       buckets of 8 overflow about 44 buckets                group, and the loader picks the less full.  ``test=workload``
+       for any seed.
+DR-03  One issue lane at full capacity: 1,000      serious   The front end launches first steps, the     ``test=workload`` rate figure,
+       four-label names took at least 4,013                  lane carries later steps and row            ``test=table_update``
+       cycles, and table commits cost rate.                  operations at 0.75 of capacity.
+DR-04  A node id deleted and reused mid-walk       moderate  Fence register, node ids reused only        ``test=fence``
+       returns a rule the name never matched.                after a fence.
+DR-05  The platform's fake RAM models OR a write   moderate  Own SRAM models that overwrite, with the    ``test=rewrite``
+       into the old word, and the register file              LEF's pins.
+       model has single-port pins.
+DR-06  A register reset alone reloaded the PLL     serious   ``PLL_CTRL`` reset at power-on only, PLL    ``test=reg_reset``, scan shift
+       control, stopping the core clock or                   pins forced by ``test_mode``.               simulation
+       changing a running divider.
+DR-07  A reset on a handshake cycle, or a PLL      serious   ``name_ready``, ``res_valid`` and           ``test=handshake_reset``
+       stop with valid and ready high, completed             ``reg_ack`` gated by their domain's reset.
+       a transfer into logic in reset.
+DR-08  A core reset in mid-name: the next beat     serious   Port ``name_first``, and beats discarded    ``test=core_reset``
+       was taken as a new name and matched.                  after a core reset until one has it.
+DR-09  With ``res_ready`` low, table operations    moderate  Back-pressure stops lookups only, and the   ``test=backpressure``,
+       hung the register port, and a late ack                crossing carries a sequence bit.            ``test=reg_reset``
+       after a register reset ended the next
+       access with stale data.
+DR-10  ``core_clk`` never left the block, so the   serious   Forwarded clocks ``name_clk`` and           sign-off port timing, flat timing
+       400 ps and 350 ps budgets referred to no              ``res_clk``.
+       clock.
+DR-11  The upper spine held 13,200 cells and five  moderate  PLL moved down, table and completion in     floorplan check, placed timing
+       register files at about 75%, the lower                the lower region, hold buffers budgeted.
+       12%.
+DR-12  Partition clock pins at y = 74 were 81 um   moderate  Clock root north of the PLL, pins at        clock arrival report
+       and 134 um from the root.                             y = 79.5, all four 110.5 um away.
+DR-13  230 x 118 um reached 53 to 55% after cell   moderate  Outline 230 x 124 um, derived again at      utilization check
+       growth, above the 52% target.                         RTL freeze.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The reviewers found the SEC-DED codes, the port widths, the hash split, the
+SRAM count and capacities, the 9-cycle step loop, the port budgets, the
+routing capacity past the PLL, the IR split and the scan chain lengths sound.
+
+
+----------------------------------------------------------------------------
+2 Second review
+----------------------------------------------------------------------------
+
+The plan with these fixes was reviewed again, and the cases in the following
+table were found. The fixes are part of the specification.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ====================================
+R2-1   A step at depth 4 or more waits for         serious   The step waits at most 2 cycles, then       ``test=labels``, ``test=slots``
+       context SRAM 2 or 3 while completions                 takes the SRAM and the completion waits
+       read them every cycle, and never issues.              one cycle.
+R2-2   The PLL gets no reset at power-on, and a    serious   The PLL reset pin is held 16 ``reg_clk``    every run (the PLL model flags a
+       divider can change while it runs.                     cycles after power-on, and the divider      divider change), four-state reset
+                                                             is taken only while it is held.             simulation
+R2-3   A core reset during a table access hangs    serious   The core reset is held as a flag until the  ``test=core_reset``
+       the register port.                                    register domain takes it, the access ends
+                                                             with ``reg_err``, and the crossing is
+                                                             realigned after either reset.
+R2-4   Port gating by an asynchronously asserted   moderate  Both resets are asserted and released       ``test=handshake_reset``, sign-off
+       reset falls inside the neighbours' setup              through synchronizers.                      port timing
+       window.
+R2-5   The top's IR analysis lacks the             moderate  The top's analysis takes each partition's   top-level IR analysis
+       partitions' loads.                                    measured power as a load.
+R2-6   The edge memory powers up unwritten, so     serious   A clear sweep after power-on with           every run (random SRAM contents at
+       walks read arbitrary edges.                           ``name_ready`` low, and random contents     start), ``test=names``
+                                                             in the simulation models.
+=====  ==========================================  ========  ==========================================  ====================================

@@ -1,0 +1,474 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Millau-DNM specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+===============================
+Millau-DNM design specification
+===============================
+
+Millau-DNM matches domain names against a rule trie for the mobile
+traffic-steering gateway, in ASAP7 at 1.0 GHz. A name arrives as up to eight
+16-byte beats with a 32-bit flow tag. The front end folds case, splits the
+name into labels and hashes each label to 20 bits. The walk starts at the root
+and takes one trie step per label, top-level domain first. Each step hashes
+the parent node and the label hash into a bank, two candidate buckets and a
+tag, and reads both buckets in one of four bank partitions. The deepest
+matching rule indexes an action table, and an 80-bit result leaves with the
+flow tag. The ports, registers and data formats are specified in
+``doc/interface.rst``.
+
+The block has two levels. The top, ``millau_dnm``, holds the front end, the
+scheduler, the action table, the register port and the PLL in a vertical
+spine. The partition ``dnm_bank`` is hardened once and placed four times as
+``u_bank0`` to ``u_bank3``, with no parameter override.
+
+
+----------------------------------------------------------------------------
+1 Units
+----------------------------------------------------------------------------
+
+The units are listed in the following table with their planned sizes. Every
+module is in its own file ``rtl/NAME.sv``. The top's rows add up to about
+18,000 cells against the estimate of 17,000 in the requirements.
+
+=======================  =========  =====================================================  ===============  ===============
+Module                   Level      Function                                               Plan             First synthesis
+=======================  =========  =====================================================  ===============  ===============
+``millau_dnm``           top        instances, wiring, clock forwarding                    none             none
+``dnm_front``            top        beat input, case fold, label split and hash, slot      5,500            to be measured
+                                    allocation, context write, first-step launch
+``dnm_sched``            top        ready set, issue lane, step hash, in-flight pipes,     3,500            to be measured
+                                    response stage, walk-state update
+``dnm_station``          top        one register stage each way at a partition's ports     1,400            to be measured
+                                    (four instances)
+``dnm_complete``         top        completion queue, action read and correction,          1,500            to be measured
+                                    result assembly
+``dnm_table``            top        edge staging, ECC generation, row and action           2,500            to be measured
+                                    commands, clear sweep, fence, counters
+``dnm_regs``             top        register port, PLL control and status, crossing        1,500            to be measured
+                                    into the core domain
+``dnm_resets``           top        reset synchronizers and power-on state                 in wrappers      to be measured
+wrappers                 both       ``dnm_edge_ram``, ``dnm_action_ram``,                  300              to be measured
+                                    ``dnm_ctx_ram``, ``dnm_clock_gate``, ``dnm_sync``,
+                                    ``dnm_reset_sync``
+hold and repair buffers  top        about five on each input of the seven spine SRAMs      1,800            to be measured
+``dnm_bank``             partition  staging register, eight SRAMs, table bus               20,000           to be measured
+``dnm_bank_channel``     partition  request register, SEC-DED on a bucket, tag compare,    in ``dnm_bank``  to be measured
+                                    response (two instances)
+=======================  =========  =====================================================  ===============  ===============
+
+The package ``dnm_pkg`` holds the shared sizes and the pure functions (label
+hash byte expansion, step hash, SEC-DED), so no unit has its own copy. The
+SRAM and PLL simulation models are in ``macros/`` under the macros' names.
+
+
+----------------------------------------------------------------------------
+2 Pipeline
+----------------------------------------------------------------------------
+
+Two sources launch lookups. The front end launches every name's first step
+(depth 0, parent the root) with the top-level label's hash, which it already
+holds. The scheduler's issue lane launches every later step and the table's
+row operations, one per cycle, with row operations first. The front end
+launches only in a cycle where the lane launches nothing, a row operation or
+the step of a name's last kept label, so at most one response per cycle needs
+a walk-state write. Two lookups in one cycle must go to different partitions,
+and the front end waits otherwise. A lookup drives both channels of its
+partition with the same tag and id, where the id is the slot and the depth.
+
+One trie step takes 9 cycles from issue to the next dependent issue, against
+the requirement's 12. Every channel has the same stages, so responses return
+in launch order. The stages are given in the following table.
+
+=====  =========  ==================================================================
+Cycle  Place      Stage
+=====  =========  ==================================================================
+0      top        pick a ready slot (round robin), present walk-state and context
+                  read addresses
+1      top        select the label, step hash, request register
+2      top        outbound station register, at the partition's ports
+3      partition  request sampled, SRAM latches the address
+4      partition  SRAM read, output register
+5      partition  SEC-DED correction register
+6      partition  tag compare, hit select, response register
+7      top        inbound station register
+8      top        merge the channels, new best rule, walk-state write or completion,
+                  slot ready
+9      top        next issue of the same slot
+=====  =========  ==================================================================
+
+The label count and the truncation flag come with the first step, are kept in
+the walk state and travel with every later step, so the response stage knows
+which label is the last (DR-01). The context and walk-state words are given
+in the following table. Context word k (SRAM k) of a slot holds labels 2k and
+2k+1.
+
+================  ===========  ==================================================
+Word              Bits         Field
+================  ===========  ==================================================
+context k         ``[19:0]``   label 2k hash
+context k         ``[39:20]``  label 2k+1 hash
+context 2         ``[55:40]``  flow tag [15:0]
+context 3         ``[55:40]``  flow tag [31:16]
+context 3         ``[59:56]``  label count
+context 3         ``[60]``     truncation flag
+context 3         ``[61]``     name error
+walk state        ``[13:0]``   node
+walk state        ``[16:14]``  depth
+walk state        ``[20:17]``  label count
+walk state        ``[21]``     truncation flag
+walk state        ``[33:22]``  best rule
+walk state        ``[34]``     best rule valid
+walk state        ``[35]``     best rule is a wildcard
+================  ===========  ==================================================
+
+When the completion queue is nearly full, the lane and the front end stop
+launching lookups and row operations go on (DR-09).
+
+
+----------------------------------------------------------------------------
+3 Rate
+----------------------------------------------------------------------------
+
+One name every 4 cycles with four labels needs one first step from the front
+end and three later steps from the issue lane every 4 cycles. Every shared
+resource at that load is listed in the following table.
+
+=====================================  ==================================  ================
+Resource                               Capacity per cycle                  Demand per cycle
+=====================================  ==================================  ================
+name beats (32 bytes)                  1                                   0.5
+issue lane (later steps)               1                                   0.75
+first-step launch                      1 in the cycles the lane leaves     0.25 of 0.5
+                                       free or spends on a last label      eligible
+lookups (four partitions)              4                                   1.0
+walk-state read                        1                                   0.75
+walk-state write (responses not last)  1                                   0.75
+context write (four SRAMs together)    1                                   0.25
+context read at issue                  1 per SRAM                          0.25 on SRAM 0,
+                                                                           0.5 on SRAM 1
+context read at completion             1 per SRAM (SRAMs 2 and 3)          0.25
+action read and result                 1                                   0.25
+=====================================  ==================================  ================
+
+A name takes about 55 cycles from its first beat to its result (2 beats, the
+label split and hash, 4 steps of 9 cycles and the completion), so the rated
+load keeps about 14 of the 64 slots busy.
+
+A step at depth 4 or more reads context SRAM 2 or 3, which the completion
+also reads for the flow tag. The completion has the SRAM first, but a step
+waits at most 2 cycles; then it takes the SRAM and the completion read waits
+one cycle (R2-1). Such a step therefore takes at most 11 cycles from issue to
+the next dependent issue, within the requirement's 12, and neither side can
+starve the other.
+
+
+----------------------------------------------------------------------------
+4 Memories
+----------------------------------------------------------------------------
+
+All 39 SRAMs are the ASAP7 platform's fake memories, with typical timing
+only, so every figure that rests on them is an estimate. They are listed in
+the following table.
+
+=================  ======================  =====  ==========================  ==============================
+Use                Macro (um)              Count  Instances                   Contents
+=================  ======================  =====  ==========================  ==============================
+edge memory        ``fakeram_256x128``     32     ``u_ram0..7`` in each       channel c uses SRAMs 4c to
+                   16.72 x 84.0                   partition                   4c+3, two edges a row
+action table       ``fakeram7_2048x39``    2      ``u_act0``, ``u_act1``      4,096 actions with SEC-DED,
+                   20.33 x 166.6                                              index bit 11 selects the SRAM
+context            ``fakeregfile_64x64``   4      ``u_ctx0..3``               labels, flow tag, name status
+                   8.36 x 28.0
+walk state         ``fakeregfile_64x64``   1      ``u_walk``                  node, depth, count, best rule
+=================  ======================  =====  ==========================  ==============================
+
+Every SRAM sits behind a wrapper (``dnm_edge_ram``, ``dnm_action_ram``,
+``dnm_ctx_ram``) with the project's own simulation model in ``macros/``,
+named as the macro. The models write by overwriting and have the LEF's pins,
+because the platform's fake RAM models OR a write into the old word and its
+register file model has single-port pins (DR-05). A read returns data after
+the clock edge that samples the address, and holds it until the next read. A
+register file read and write of one address in one cycle returns the old
+word, which the design never relies on, because a slot's state is read no
+earlier than the cycle after it is written. Both register file clocks are
+tied to ``core_clk``. The models start with random contents (R2-6).
+
+The edge memory holds 16,384 entries for about 8,200 edges of 4,096 rules.
+The table loader of the model places each edge in the less full of its two
+candidate buckets. Its load test (``python3 model/dnm_model.py loadtest``,
+4,096 rules with 1 to 4 labels, 40% wildcards, 8,206 edges) gave the results
+in the following table (DR-02).
+
+==============  ==========  =============  ============  ==========================
+BUCKET_ENTRIES  Placed      Highest fill   Load          Seeds 0 to 15 that fit
+==============  ==========  =============  ============  ==========================
+8               8,206       6 of 8         50.1%         16
+4               8,206       4 of 4         50.1%         16
+==============  ==========  =============  ============  ==========================
+
+At 4 entries 47 buckets are full, so a larger table needs a second seed more
+often. The choice of ``BUCKET_ENTRIES`` is made from the partition's cell
+count at first synthesis and is not yet made. The RTL default stays 8 until
+then.
+
+
+----------------------------------------------------------------------------
+5 Clocks, resets and modes
+----------------------------------------------------------------------------
+
+The clocks are listed in the following table. The names are those of the
+constraints and of the sign-off limits.
+
+============  =====  =======  ======================================================
+Clock         Mode   Period   Source
+============  =====  =======  ======================================================
+core_clk      func   1.0 ns   PLL output pin ``u_pll/clk_out``, 50 ps source latency
+name_clk      func   1.0 ns   core_clk forwarded on the ``name_clk`` port
+res_clk       func   1.0 ns   core_clk forwarded on the ``res_clk`` port
+reg_clk       func   5.0 ns   port ``reg_clk``, asynchronous to core_clk
+ref_clk       func   10.0 ns  port ``ref_clk``, loads only the PLL reference pin
+scan_clk      shift  10.0 ns  port ``ref_clk`` through the PLL bypass to every core
+                              register
+reg_clk       shift  10.0 ns  port ``reg_clk``, shifts the register-domain chain
+============  =====  =======  ======================================================
+
+The partition's constraints name the clock on its ``clk`` port ``core_clk`` in
+``func`` and ``scan_clk`` in ``shift``. Setup uncertainty is 30 ps, including
+the PLL's 15 ps of jitter, and hold uncertainty is 10 ps, on every clock. The
+neighbours run on the forwarded clocks, so the name and result budgets count
+from those pins (DR-10).
+
+The reset structure is in ``dnm_resets``. It has four two-flop synchronizers
+that synchronize both assertion and release (R2-4), and every other register
+has a synchronous reset or none, so every functional register can become a
+scan flop. The synchronizers are given in the following table.
+
+================  ========  ==================================================
+Output            Domain    Asserted by
+================  ========  ==================================================
+core reset        core      ``rst_n`` low, PLL not locked, or the PLL stop
+                            request from ``PLL_CTRL``
+register reset    register  ``reg_rst_n`` low
+``reg_por``       register  ``rst_n`` and ``reg_rst_n`` low together
+``core_por``      core      the first release of the core reset after a
+                            power-on
+================  ========  ==================================================
+
+``reg_por`` resets ``PLL_CTRL`` and holds the PLL reset pin, which stays
+asserted for 16 ``reg_clk`` cycles after ``reg_por`` releases (R2-2).
+``core_clk`` is stopped while the PLL is held, so ``core_por`` cannot be taken
+from the reset pins in the core domain. It is carried from the register
+domain's power-on state instead, and starts the clear sweep (R2-6). In
+``test_mode`` the synchronizers and the lock condition are bypassed. The
+behaviour that software and the neighbours see for each reset is specified in
+section 7 of the interface specification.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift``
+(both at 1, the PLL held in reset and bypassed, every clock gate open).
+
+
+----------------------------------------------------------------------------
+6 Floorplan
+----------------------------------------------------------------------------
+
+6.1 Outline
+===========
+
+The outline is a rectangle of width W notched at mid-south, W/6 wide and a
+quarter of the height deep, for the flow action engine. The spine above the
+notch is as wide as the notch. It must hold the two action SRAMs side by side
+with the PLL's keep-out between them, so its width is at least
+2 x 20.33 + 50 = 90.66 um. It is rounded up to 92 um, which gives W = 6 x 92 =
+552 um and partitions (552 - 92) / 2 = 230 um wide.
+
+The partition height follows from its area at 52% utilization (cells, taps
+and macros over the core, measured on the routed partition). The terms are
+given in the following table.
+
+====================================  ===============
+Term                                  Area (um2)
+====================================  ===============
+8 edge SRAMs, 16.72 x 84.0            11,235
+cells at the scan netlist (20,000)    2,800
+cell growth to routing, 8 to 24%      220 to 670
+taps                                  200
+total                                 14,460 to 14,910
+====================================  ===============
+
+At 52%, the core needs 27,800 to 28,670 um2, and a width of 230 um gives a
+height of 121 to 125 um. The first outline is 230 x 124 um (28,520 um2), which
+gives 50.7% to 52.3% over the growth range (DR-13). The die is then
+124 + 5 + 124 = 253 um high with a 5 um channel between the rows, and the
+notch is 253 / 4 = 63.25 um deep. The outline is derived again from the routed
+cell area at RTL freeze.
+
+6.2 Placement
+=============
+
+The first placement is given in the following table, with the origin at the
+die's south-west corner.
+
+========================  ====================================================================
+Object                    Place (um)
+========================  ====================================================================
+die                       552 x 253 bounding box, notch x 230 to 322, y 0 to 63.25
+``u_bank2``, ``u_bank3``  x 0 to 230 (R0) and x 322 to 552 (MY), y 0 to 124
+``u_bank0``, ``u_bank1``  same columns, y 129 to 253
+spine                     x 230 to 322, y 63.25 to 253
+action SRAMs              against the spine's west and east edges, y 66 to 232.6,
+                          pins facing the centre
+PLL                       x 261 to 291, y 102 to 132, keep-out x 251 to 301, y 92 to 142
+clock root                the PLL's one load, about 12 um north of its output pin, y 144
+lower spine logic         y 63.25 to 92: table controller, completion, action path,
+                          result pins, stations of the lower partitions
+upper spine logic         y 142 to 253: front end, register files, scheduler, register
+                          port, stations of the upper partitions
+========================  ====================================================================
+
+The PLL keep-out leaves 0.67 um to each action SRAM. Because the notch
+shortens the spine, the lower partitions face the flow action engine along
+the lowest 63.25 um of their inner edge. Every partition port therefore sits on
+the inner edge between y = 66 and 124 of the partition, above the notch.
+Inside a partition the eight SRAMs stand along the south edge in pairs that
+share pin channels, channel 0's group on the outer side and channel 1's on
+the inner side. Logic fills a band along the north edge and a column at the
+inner edge.
+
+The spine regions are estimated in the following table at 0.14 um2 a cell,
+the figure of the partition's estimate (DR-11).
+
+==================  ==========  =================================  ==========  ===========
+Region              Area (um2)  Contents                           Cells       Utilization
+==================  ==========  =================================  ==========  ===========
+lower spine logic   1,590       table, completion, two stations    4,700       41%
+upper spine logic   6,530       front end, scheduler, registers,   11,200      42%
+                                two stations, 5 register files
+==================  ==========  =================================  ==========  ===========
+
+With cell growth both come out near 45%.
+
+6.3 Clock distribution
+======================
+
+The clock root stands 12 um north of the PLL's output pin, at (276, 144), so
+it is the PLL's one load within 15 um and outside the 10 um keep-out. Each
+partition's clock pin is on its inner edge at a partition height of 79.5 um,
+which is y = 79.5 in the lower copies and y = 208.5 in the upper ones. Every
+clock pin is therefore 46 um across and 64.5 um up or down from the root,
+110.5 um in all, and the four arrive at the same time without padding (DR-12).
+The top's clock trunks reach the partition pins on M7, and top nets cross the
+action SRAMs on M6.
+
+6.4 Layers
+==========
+
+Partitions route to M6 and the top to M7. M8 and M9 carry power. The notch is
+blocked on every layer, and nothing is routed over the PLL.
+
+
+----------------------------------------------------------------------------
+7 Partition port budgets
+----------------------------------------------------------------------------
+
+The step loop of section 2 gives the partition one cycle from the outbound
+station register (cycle 2) to the SRAM's address latch (cycle 3), and one
+cycle from its response register (cycle 6) to the inbound station register
+(cycle 7). Each cycle is shared between the top and the partition. A port's
+budget is the share of the 1.0 ns period spent outside the partition: the
+station's clock-to-output and the top's wire to an input port, or the top's
+wire and the station's setup from an output port. The partition gets the rest
+of the period less the 30 ps uncertainty. One set of budgets must hold in all
+four placements, mirrored ones included, so the worst placement sets each
+figure. The budgets are given in the following table.
+
+=======================================  ============  ===============
+Ports                                    Direction     Budget (ps)
+=======================================  ============  ===============
+``lc_req_*`` (to the SRAM address)       input         to be measured
+``lc_req_*`` (other fields)              input         to be measured
+``lc_rsp_*``                             output        to be measured
+``tbl_valid``, ``tbl_we``, ``tbl_*``     input         to be measured
+``tbl_rvalid``, ``tbl_rdata``            output        to be measured
+=======================================  ============  ===============
+
+The budgets assume equal clock arrival at the stations and the partition clock
+pins, which the clock arrival report checks.
+
+
+----------------------------------------------------------------------------
+8 Power
+----------------------------------------------------------------------------
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, and their supply pins
+are the M6 straps. The spine's rows have the same grid. The top adds M7
+straps and an M8 and M9 mesh over the whole die, and joins the partitions
+from M7. Bumps are 16 um pads on M9, 50 um apart in each rail, and they are
+the feed points of the IR analysis. ``VDDPLL`` has its own bump above the PLL
+and its own straps, and the mesh leaves a hole for them.
+
+The drops of the two levels add, so the 2% static IR limit is shared out as
+given in the following table.
+
+=========  =====  ======================================================
+Level      Share  Drop at 0.7 V
+=========  =====  ======================================================
+partition  0.5%   3.5 mV, from the M6 supply pins
+top        1.5%   10.5 mV, from the bumps to the partition supply pins
+=========  =====  ======================================================
+
+The SRAM loads for the analysis are 2.0 mW per 256x128, 1.5 mW per 2048x39 and
+1.0 mW per register file, 72 mW in all, and the PLL draws 2.8 mW from
+``VDDPLL``. The top's analysis places each partition's measured total power
+as a load on its supply pins, as a partition's own analysis does not reach
+the top (R2-5). The activity for both comes from the workload run of the
+testbench. The measured powers are to be added here.
+
+
+----------------------------------------------------------------------------
+9 Test
+----------------------------------------------------------------------------
+
+Full scan uses ASAP7's ``SDFH`` flops, which have only an inverted output.
+Each partition has two chains, and the top has three in the core domain and
+one in the register domain, 12 in all, with at most 1,500 flops a chain.
+Chains do not cross clock domains. Clock gates are ``ICGx1_ASAP7_75t_R``
+cells behind ``dnm_clock_gate``, with the test enable on ``scan_en``. The
+reset synchronizers are the only registers left out of scan. Chain lengths are
+to be measured after stitching.
+
+
+----------------------------------------------------------------------------
+10 Sign-off
+----------------------------------------------------------------------------
+
+The levels are ``millau_dnm`` and ``dnm_bank``, configured in
+``signoff/millau_dnm.toml`` and ``signoff/dnm_bank.toml``. Their locked limits
+hold the clock periods and uncertainty by mode, the top's port budgets, the
+cell ceilings, the IR shares, the routing layers, the SRAM and PLL loads and
+the rate goal (at most 4,000 cycles per 1,000 names). The project's own
+scripts in ``checks/`` measure the rest: the partition's port budgets,
+utilization, channel widths, clock skew and latency, the PLL conditions, the
+SLVT share, the scan shift through every chain, the four-state reset
+simulation and flat timing across both levels with extracted parasitics.
+
+The targets and their status are given in the following table.
+
+======================================  ==========================  ==============
+Target                                  Limit                       Measured
+======================================  ==========================  ==============
+setup, SS 0.63 V 100 C, OCV             0 ps slack                  to be measured
+hold, SS and FF                         0 ps slack                  to be measured
+flat timing across both levels          0 ps slack                  to be measured
+rate                                    4,000 cycles per 1,000      to be measured
+partition utilization                   52%                         to be measured
+channels between partitions             10 um at most               5 um (plan)
+SLVT share                              25% of cells at most        to be measured
+static IR drop                          0.5% partition, 1.5% top    to be measured
+PLL keep-out and pin conditions         section 6.3                 to be measured
+cells, top and partition                17,000 and 20,000 (plan)    to be measured
+======================================  ==========================  ==============
+
+RTL freeze is not yet declared. At freeze the outline is derived again
+(section 6.1) and joins the locked limits.
