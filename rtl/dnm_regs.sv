@@ -1,0 +1,369 @@
+// =============================================================================
+// dnm_regs.sv : register port, PLL control and core crossing
+// =============================================================================
+
+module dnm_regs (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_por,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_err,
+  output logic [31:0] reg_rdata,
+  output logic        pll_rst,
+  output logic        pll_bypass,
+  output logic [5:0]  pll_div,
+  input  logic        pll_lock,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        core_stop_req,
+  output logic        creq_valid,
+  output logic        creq_we,
+  output logic [15:0] creq_addr,
+  output logic [31:0] creq_wdata,
+  input  logic        cresp_valid,
+  input  logic [31:0] cresp_rdata,
+  input  logic        cresp_err,
+  input  logic        test_mode
+);
+
+  localparam logic [31:0] ID_VALUE      = 32'h444E_4D01;
+  localparam logic [5:0]  DIV_DEFAULT   = 6'd10;
+  localparam int          POR_HOLD_BITS = 5;
+
+  // ---------------------------------------------------------------------------
+  // Crossing signals
+  // ---------------------------------------------------------------------------
+  // Request fields, written by the register side and read by the core side
+  logic        cross_we;
+  logic [15:0] cross_addr;
+  logic [31:0] cross_wdata;
+  logic        request_seq;
+  // Response fields, written by the core side and read by the register side
+  logic [31:0] response_rdata;
+  logic        response_err;
+  logic        answer_seq;
+  // Realignment handshake after a core reset
+  logic        realign_req;
+  logic        realign_ack;
+
+  // Register side views
+  logic        answer_seq_seen;
+  logic        realign_req_seen;
+  logic        core_rst_seen_n;
+  logic        lock_seen;
+  logic        core_in_reset;
+
+  dnm_sync #(.WIDTH(4)) u_reg_side_sync (
+    .clk (reg_clk),
+    .d   ({answer_seq, realign_req, core_rst_n, pll_lock}),
+    .q   ({answer_seq_seen, realign_req_seen, core_rst_seen_n, lock_seen})
+  );
+
+  assign core_in_reset = ~core_rst_seen_n;
+
+  // Core side views
+  logic        request_seq_seen;
+  logic        realign_ack_seen;
+
+  dnm_sync #(.WIDTH(2)) u_core_side_sync (
+    .clk (core_clk),
+    .d   ({request_seq, realign_ack}),
+    .q   ({request_seq_seen, realign_ack_seen})
+  );
+
+  // ---------------------------------------------------------------------------
+  // PLL control (power-on reset only)
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    PLL_RUN,
+    PLL_STOPPING,
+    PLL_HELD
+  } pll_state_t;
+
+  pll_state_t                 pll_state;
+  logic                       ctrl_bypass;
+  logic [5:0]                 ctrl_div;
+  logic [POR_HOLD_BITS-1:0]   por_hold_count;
+  logic                       pll_rst_q;
+  logic                       pll_write;
+  logic                       pll_stop_done;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_por) begin
+      pll_state   <= PLL_RUN;
+      ctrl_bypass <= 1'b0;
+      ctrl_div    <= DIV_DEFAULT;
+    end else begin
+      if (pll_write) begin
+        ctrl_bypass <= reg_wdata[1];
+        if (pll_state == PLL_HELD) begin
+          ctrl_div <= reg_wdata[13:8];
+        end
+      end
+
+      case (pll_state)
+        PLL_RUN: begin
+          if (pll_write && reg_wdata[0]) begin
+            pll_state <= PLL_STOPPING;
+          end
+        end
+        PLL_STOPPING: begin
+          if (pll_write && !reg_wdata[0]) begin
+            pll_state <= PLL_RUN;
+          end else if (core_in_reset) begin
+            pll_state <= PLL_HELD;
+          end
+        end
+        PLL_HELD: begin
+          if (pll_write && !reg_wdata[0]) begin
+            pll_state <= PLL_RUN;
+          end
+        end
+        default: begin
+          pll_state <= PLL_HELD;
+        end
+      endcase
+    end
+  end
+
+  // The reset pin is registered, so it falls one cycle after a divider
+  // write that releases the PLL and never moves in the same edge as div.
+  always_ff @(posedge reg_clk) begin
+    if (reg_por) begin
+      por_hold_count <= POR_HOLD_BITS'(16);
+      pll_rst_q      <= 1'b1;
+    end else begin
+      if (por_hold_count != '0) begin
+        por_hold_count <= por_hold_count - 1'b1;
+      end
+      pll_rst_q <= (por_hold_count != '0) || (pll_state == PLL_HELD);
+    end
+  end
+
+  assign pll_rst       = pll_rst_q | test_mode;
+  assign pll_bypass    = ctrl_bypass | test_mode;
+  assign pll_div       = ctrl_div;
+  assign core_stop_req = (pll_state != PLL_RUN);
+  assign pll_stop_done = (pll_state == PLL_HELD);
+
+  // ---------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_CORE_WAIT,
+    PORT_PLL_WAIT
+  } port_state_t;
+
+  port_state_t port_state;
+  logic        ack_q;
+  logic        start;
+  logic        is_id;
+  logic        is_pll_ctrl;
+  logic        is_pll_status;
+  logic        is_core;
+  logic        crossing_ready;
+  logic        issue;
+
+  assign start         = reg_rst_n && reg_req && !ack_q && (port_state == PORT_IDLE);
+  assign is_id         = (reg_addr == 16'h0000);
+  assign is_pll_ctrl   = (reg_addr == 16'h0004);
+  assign is_pll_status = (reg_addr == 16'h0008);
+  // The core side decodes its own page and answers unaligned addresses
+  // with an error
+  assign is_core       = (reg_addr[15:8] == 8'h01);
+  assign pll_write     = start && reg_we && is_pll_ctrl;
+
+  // A new core-side access waits until every earlier request is answered
+  // and the last core reset has been acknowledged through the realign
+  // handshake.
+  assign crossing_ready = (answer_seq_seen == request_seq)
+                       && !realign_req_seen
+                       && !realign_ack;
+
+  assign issue = start && is_core && !core_in_reset && crossing_ready;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      port_state <= PORT_IDLE;
+      ack_q      <= 1'b0;
+      reg_err    <= 1'b0;
+      reg_rdata  <= '0;
+    end else begin
+      ack_q <= 1'b0;
+
+      case (port_state)
+        PORT_IDLE: begin
+          if (start) begin
+            if (is_id) begin
+              ack_q     <= 1'b1;
+              reg_err   <= 1'b0;
+              reg_rdata <= reg_we ? 32'h0 : ID_VALUE;
+            end else if (is_pll_status) begin
+              ack_q     <= 1'b1;
+              reg_err   <= 1'b0;
+              reg_rdata <= reg_we ? 32'h0 : {30'h0, core_in_reset, lock_seen};
+            end else if (is_pll_ctrl) begin
+              reg_err   <= 1'b0;
+              reg_rdata <= '0;
+              if (!reg_we) begin
+                ack_q     <= 1'b1;
+                reg_rdata <= {18'h0, ctrl_div, 6'h0, ctrl_bypass, core_stop_req};
+              end else if (reg_wdata[0] && !pll_stop_done) begin
+                port_state <= PORT_PLL_WAIT;
+              end else begin
+                ack_q <= 1'b1;
+              end
+            end else if (!is_core) begin
+              ack_q     <= 1'b1;
+              reg_err   <= 1'b1;
+              reg_rdata <= '0;
+            end else if (core_in_reset) begin
+              ack_q     <= 1'b1;
+              reg_err   <= 1'b1;
+              reg_rdata <= '0;
+            end else if (issue) begin
+              port_state <= PORT_CORE_WAIT;
+            end
+          end
+        end
+
+        PORT_CORE_WAIT: begin
+          if (answer_seq_seen == request_seq) begin
+            port_state <= PORT_IDLE;
+            ack_q      <= 1'b1;
+            reg_err    <= response_err;
+            reg_rdata  <= response_rdata;
+          end
+        end
+
+        PORT_PLL_WAIT: begin
+          if (pll_stop_done) begin
+            port_state <= PORT_IDLE;
+            ack_q      <= 1'b1;
+          end
+        end
+
+        default: begin
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign reg_ack = ack_q & reg_rst_n;
+
+  // Request fields and sequence bit
+  // The sequence bit is kept through a register-domain reset, so a late
+  // answer to an abandoned request is recognised and discarded.
+  always_ff @(posedge reg_clk) begin
+    if (reg_por) begin
+      request_seq <= 1'b0;
+    end else if (issue) begin
+      request_seq <= ~request_seq;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (issue) begin
+      cross_we    <= reg_we;
+      cross_addr  <= reg_addr;
+      cross_wdata <= reg_wdata;
+    end
+  end
+
+  // The acknowledge is held low while the core is seen in reset, so the
+  // core raises its request during the reset and keeps it until it is out.
+  always_ff @(posedge reg_clk) begin
+    realign_ack <= realign_req_seen && !core_in_reset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side of the crossing
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    ALIGN_WAIT_LOW,
+    ALIGN_WAIT_HIGH,
+    ALIGN_DONE
+  } align_state_t;
+
+  align_state_t align_state;
+  logic         core_busy;
+  logic         core_issue;
+
+  // After every core reset the core rejects requests until the register
+  // side has acknowledged the reset, so no request crosses a core reset.
+  // This also covers a reset too short to be seen in the register domain.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      align_state <= realign_ack_seen ? ALIGN_WAIT_LOW : ALIGN_WAIT_HIGH;
+    end else begin
+      case (align_state)
+        ALIGN_WAIT_LOW: begin
+          if (!realign_ack_seen) begin
+            align_state <= ALIGN_WAIT_HIGH;
+          end
+        end
+        ALIGN_WAIT_HIGH: begin
+          if (realign_ack_seen) begin
+            align_state <= ALIGN_DONE;
+          end
+        end
+        default: begin
+          align_state <= ALIGN_DONE;
+        end
+      endcase
+    end
+  end
+
+  assign realign_req = (align_state == ALIGN_WAIT_HIGH);
+
+  assign core_issue = core_rst_n
+                   && (align_state == ALIGN_DONE)
+                   && !core_busy
+                   && (request_seq_seen != answer_seq);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_busy  <= 1'b0;
+      creq_valid <= 1'b0;
+      answer_seq <= request_seq_seen;
+      // An answer already given is left alone, because the register side
+      // may be sampling it
+      if (request_seq_seen != answer_seq) begin
+        response_err   <= 1'b1;
+        response_rdata <= '0;
+      end
+    end else begin
+      creq_valid <= core_issue;
+
+      if (align_state != ALIGN_DONE) begin
+        if (request_seq_seen != answer_seq) begin
+          answer_seq     <= request_seq_seen;
+          response_err   <= 1'b1;
+          response_rdata <= '0;
+        end
+      end else if (core_issue) begin
+        core_busy <= 1'b1;
+      end else if (core_busy && cresp_valid) begin
+        core_busy      <= 1'b0;
+        answer_seq     <= ~answer_seq;
+        response_err   <= cresp_err;
+        response_rdata <= cresp_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_issue) begin
+      creq_we    <= cross_we;
+      creq_addr  <= cross_addr;
+      creq_wdata <= cross_wdata;
+    end
+  end
+
+endmodule
