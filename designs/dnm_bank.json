@@ -9,37 +9,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "millau_dnm_tb",
     "files": [
-      "rtl/dnm_sync.sv",
-      "rtl/dnm_reset_sync.sv",
-      "rtl/dnm_resets.sv",
-      "rtl/dnm_regs.sv",
-      "rtl/dnm_table.sv",
-      "rtl/dnm_front.sv",
-      "rtl/dnm_sched.sv",
+      "rtl/dnm_action_ram.sv",
       "rtl/dnm_complete.sv",
       "rtl/dnm_ctx_ram.sv",
-      "rtl/dnm_action_ram.sv",
+      "rtl/dnm_fifo.sv",
+      "rtl/dnm_first_one.sv",
+      "rtl/dnm_front.sv",
+      "rtl/dnm_label_hash.sv",
+      "rtl/dnm_label_split.sv",
+      "rtl/dnm_label_window.sv",
+      "rtl/dnm_name_queue.sv",
+      "rtl/dnm_regs.sv",
+      "rtl/dnm_reset_sync.sv",
+      "rtl/dnm_resets.sv",
+      "rtl/dnm_round_robin.sv",
+      "rtl/dnm_sched.sv",
       "rtl/dnm_station.sv",
+      "rtl/dnm_step_hash.sv",
+      "rtl/dnm_sync.sv",
+      "rtl/dnm_table.sv",
       "rtl/millau_dnm.sv",
       "tb/millau_dnm_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases/known_answers.txt"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/known_answers.txt"
+    ],
     "instance": "dut.u_bank0",
     "seconds": 15,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dnm_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dnm_bank/block.mk", "sdc": ["sdc/dnm_bank_func.sdc", "sdc/dnm_bank_shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dnm_bank/block.mk",
+    "sdc": [
+      "sdc/dnm_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -29,6 +29,35 @@ name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
 # ------------------------------------------------------------------------------
+# Port budgets, one set for all four placements (plan, partition port budgets)
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["l*_rsp_*", "tbl_rvalid", "tbl_rdata"]
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ------------------------------------------------------------------------------
 # Scan, added in layout
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,18 @@
+# ==============================================================================
+# block.mk : top settings for the make flow
+# ==============================================================================
+
+TOP := millau_dnm
+SDC ?= sdc/millau_dnm_func.sdc
+
+# Kit memories, found in the platform by name
+MACROS := fakeram7_2048x39 fakeregfile_64x64
+
+# Project macros: the PLL's views and the hardened partition's abstract
+BLACK_BOXES := pll_1g dnm_bank
+MACRO_LEFS := macros/pll_1g.lef build/dnm_bank/dnm_bank.lef
+MACRO_LIBS := macros/pll_1g_ss.lib build/dnm_bank/dnm_bank_ss.lib
+
+CLOCK_PORTS := ref_clk reg_clk
+SCAN_OUT_PORTS := scan_out
+EQUIV_CONSTANTS := scan_en=0 test_mode=0

@@ -1,0 +1,84 @@
+# ==============================================================================
+# pdn.tcl : top power grid
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
+
+# ------------------------------------------------------------------------------
+# Core grid: spine rails and straps, M7 straps and the M8/M9 mesh
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40 -offset 0.300 -spacing 0.072 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.40 -offset 0.513 -spacing 0.096 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 2.000 -spacing 0.480 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.00 -offset 2.500 -spacing 3.400 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.00 -offset 2.500 -spacing 3.400 -nets {VDD VSS}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Partitions, joined from M7
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# ------------------------------------------------------------------------------
+# Spine SRAMs: M4 supply bars crossed by the M5 straps
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name spine_rams -voltage_domains CORE -macro \
+  -cells [list $action_master $regfile_master] -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid spine_rams -layers {M4 M5}
+
+# ------------------------------------------------------------------------------
+# PLL supply
+# ------------------------------------------------------------------------------
+
+# The PLL's grid spans its keep-out, and the core mesh leaves that square
+# open. VDDPLL straps run under the PLL's own bump, and two VSS straps join
+# its ground bars to the core mesh's M8 straps inside the square.
+define_pdn_grid -name pll -voltage_domains CORE -macro -instances u_pll \
+  -halo [lrepeat 4 $pll_keepout]
+add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 10.000 -spacing 3.400 -number_of_straps 3 -nets VDDPLL
+add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 25.00 -offset 2.500  -spacing 3.400 -number_of_straps 2 -nets VSS
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# The PLL supply's top pin is its middle strap, under the bump.
+set block_db [ord::get_db_block]
+set pll_supply [$block_db findNet VDDPLL]
+set straps {}
+foreach swire [$pll_supply getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getTechLayer]]
+    }
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+lassign [lindex $straps [expr {[llength $straps] / 2}]] x0 y0 x1 y1 layer
+set pll_term [odb::dbBTerm_create $pll_supply VDDPLL]
+$pll_term setSigType POWER
+$pll_term setIoType INOUT
+set pll_pin [odb::dbBPin_create $pll_term]
+odb::dbBox_create $pll_pin $layer $x0 $y0 $x1 $y1
+$pll_pin setPlacementStatus FIRM
+
+# Feed points for the sign-off's IR analysis
+source flow/millau_dnm/bumps.tcl

@@ -1,0 +1,105 @@
+# ==============================================================================
+# setup.tcl : top settings by flow stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Bounding box of the die, equal to its core
+set die_area          {0 0 552 253}
+set site_name         asap7sc7p5t
+
+# Notch for the flow action engine, and the spine above it
+set notch_box         {230 0 322 63.25}
+set spine_box         {230 63.25 322 253}
+
+# Partitions: left pair R0, right pair mirrored. The upper row sits on the
+# M4 track pitch, so that the pins of all four copies stay on track. The core
+# ends on the last whole site, 12 nm short of the die's east edge, and the
+# right pair stands against it.
+set partition_master  dnm_bank
+set partition_places {
+  u_bank2 {0.000   0.000   R0}
+  u_bank3 {321.988 0.000   MY}
+  u_bank0 {0.000   128.976 R0}
+  u_bank1 {321.988 128.976 MY}
+}
+
+# Action SRAMs flank the PLL keep-out, pins facing the spine's centre. Each
+# stands 0.6 um off the partition edge, so the router can leave the
+# partition pins on M4 before it climbs over the SRAM.
+set action_master     fakeram7_2048x39
+set action_places {
+  u_act0 {230.670 66.000 MY}
+  u_act1 {301.024 66.000 R0}
+}
+
+# PLL on the M5 track pitch, with its keep-out
+set pll_master        pll_1g
+set pll_origin        {261.024 102.000}
+set pll_keepout       10.0
+
+# Context and walk-state register files, back to back in the upper spine,
+# clear of the clock root 12 um north of the PLL
+set regfile_master    fakeregfile_64x64
+set regfile_places {
+  u_ctx0 {267.640 152.000 R0}
+  u_ctx1 {267.640 182.000 R0}
+  u_walk {267.640 212.000 R0}
+  u_ctx2 {276.000 152.000 MY}
+  u_ctx3 {276.000 182.000 MY}
+}
+set macro_halo        1.0
+
+# Top pins: names, register port, test, reference and resets on the spine's
+# north edge, results on the notch floor
+set pin_layer         M5
+set pin_depth         0.384
+set north_pin_span    {232.0 320.0}
+set notch_pin_span    {234.0 318.0}
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set tap_row_min_width 2.0
+
+# ------------------------------------------------------------------------------
+# Routing layers and power grid
+# ------------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set supply_pin_layer  M9
+
+# Bumps: 16 um pads on M9, 50 um apart in each rail, the two rails offset by
+# half that in both directions. The PLL's own bump sits over its centre.
+set bump_size         16.0
+set bump_pitch        50.0
+set bump_origins {
+  VDD {22.5 25.0}
+  VSS {47.5 50.0}
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The top's own chains take scan ports 8 to 11, by clock domain. Ports 0 to
+# 7 pass through to the partitions. The reset synchronizers stay plain flops.
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_chain_ports {
+  core_clk {8 9 10}
+  reg_clk  {11}
+}
+set scan_exclude      {*u_resets*}
+set scan_band         5.4
+set scan_chain_limit  1500
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.55
+set place_seed        1
