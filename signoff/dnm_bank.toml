@@ -33,12 +33,10 @@ model = ["macros/fakeram_256x128.sv"]
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
-modes    = ["func"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name      = ["l*_rsp_*", "tbl_rvalid", "tbl_rdata"]
-modes     = ["func"]
 output_ns = [0.0, 0.35]
 
 [[timing.port]]
@@ -47,7 +45,7 @@ modes    = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
-name      = ["*"]
+name      = ["rst_n", "scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]

@@ -1,0 +1,223 @@
+# ==============================================================================
+# Makefile : synthesis, layout stages, checks and CI
+# ==============================================================================
+#
+# Every layout stage is one session that reads the previous stage's database
+# from build/<block>/ and writes its own there:
+#
+#   stage       reads            writes
+#   synth       RTL, SDC         synth.v
+#   floorplan   synth.v          floorplan.odb, floorplan.def
+#   gplace      floorplan.odb    gplace.odb, gplace.def, gplace.v
+#   place       gplace.odb       place.odb, place.def, place.v, placed.png
+#   flow-check  gplace.odb       flow_check.ok (constraints, macros, supplies)
+#   views       place.odb        <top>.lef, <top>_ss.lib (estimates until routed)
+#
+# Stage scripts are flow/common/<stage>.tcl. They take these variables from
+# the environment: FLOW_BLOCK, FLOW_TOP, FLOW_BUILD, FLOW_SDC, FLOW_LIBS,
+# FLOW_LEFS, FLOW_DONT_USE and FLOW_PLATFORM, and source flow/<block>/setup.tcl
+# for settings, and flow/<block>/floorplan.tcl and pdn.tcl in the floorplan.
+# A block joins the flow with flow/<block>/block.mk, which sets TOP, SDC,
+# MACROS (kit macros), CLOCK_PORTS, SCAN_OUT_PORTS and EQUIV_CONSTANTS, and
+# may add MACRO_LIBS, MACRO_LEFS and BLACK_BOXES for views of its own.
+#
+# A stage is redone when the content of its inputs changes: each stage
+# depends on build/<block>/stamps/<stage>.sum, a hash of its input files and
+# settings that is rewritten only when it differs.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BLOCK ?= dnm_bank
+BUILD ?= build/$(BLOCK)
+STAMPS := $(BUILD)/stamps
+
+# The kit's platform, where the machine installs it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= $(firstword $(wildcard designs/$(BLOCK).json) design.json)
+
+# ------------------------------------------------------------------------------
+# Kit: slow corner (SS, 0.63 V, 100 C) in three threshold flavours
+# ------------------------------------------------------------------------------
+
+VT_FLAVOURS := LVT RVT SLVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+	OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach g,$(LIB_GROUPS),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(g))))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach f,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+
+# Flops without a scan twin, and cells the kit keeps out of layout
+DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+include flow/$(BLOCK)/block.mk
+include tools/tools.mk
+
+LIB_FILES := $(CELL_LIBS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(MACRO_LIBS)
+LEF_FILES := $(CELL_LEFS) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(MACRO_LEFS)
+
+RTL_FILES := $(shell tclsh flow/common/rtl_files.tcl $(DESIGN_JSON))
+
+export FLOW_BLOCK := $(BLOCK)
+export FLOW_TOP := $(TOP)
+export FLOW_BUILD := $(BUILD)
+export FLOW_SDC := $(SDC)
+export FLOW_LIBS := $(LIB_FILES)
+export FLOW_LEFS := $(LEF_FILES)
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export FLOW_DONT_USE := $(DONT_USE)
+
+COMMON_TCL := $(addprefix flow/common/,libraries.tcl constraints.tcl checks.tcl)
+BLOCK_TCL := $(wildcard flow/$(BLOCK)/*.tcl)
+SCAN_TCL := $(wildcard flow/scan/*.tcl)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stamp,FILES,VALUES): hash the files and values, keep the old stamp
+# if nothing changed so that its date still counts as old
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+$(BUILD)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+gplace: $(BUILD)/gplace.odb
+place: $(BUILD)/place.odb $(BUILD)/placed.png $(BUILD)/reports/place_counts.rpt
+.PHONY: synth floorplan gplace place
+
+$(STAMPS)/synth.sum: $(BUILD)/rtl.f FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT),$(TOP) $(LIB_FILES) $(DONT_USE) $(SYNTH_EFFORT))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	@echo "synth: $(TOP), log in $(BUILD)/logs/synth.log"
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -rf $(BUILD)/stages
+	@$(synth_run) > $(BUILD)/logs/synth.log 2>&1 || { tail -n 20 $(BUILD)/logs/synth.log; exit 1; }
+	@tclsh flow/common/cell_counts.tcl $@ $(BUILD)/reports/synth_counts.rpt
+	@cat $(BUILD)/reports/synth_counts.rpt
+
+# $(call stage_rules,STAGE,PREVIOUS): stamp and session of one stage
+define stage_rules
+$(STAMPS)/$(1).sum: $(BUILD)/$(2) FORCE
+	$$(call stamp,$(BUILD)/$(2) $(SDC) $(COMMON_TCL) flow/common/$(1).tcl $(BLOCK_TCL) $(SCAN_TCL),$(LIB_FILES) $(LEF_FILES) $(DONT_USE))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
+	@echo "$(1): $(TOP), log in $(BUILD)/logs/$(1).log"
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@$$(call pnr_run,flow/common/$(1).tcl,$(BUILD)/logs/$(1).log) || \
+		{ grep -E 'ERROR|FAIL' $(BUILD)/logs/$(1).log | tail -n 20; exit 1; }
+	@grep -h 'FLW-' $(BUILD)/logs/$(1).log | sed 's/^/  /' || true
+endef
+
+$(eval $(call stage_rules,floorplan,synth.v))
+$(eval $(call stage_rules,gplace,floorplan.odb))
+$(eval $(call stage_rules,place,gplace.odb))
+
+$(BUILD)/reports/place_counts.rpt: $(BUILD)/place.odb flow/common/cell_counts.tcl
+	@tclsh flow/common/cell_counts.tcl $(BUILD)/place.v $@
+	@cat $@
+
+# Abstract and slow-corner timing view for the level above
+views: $(BUILD)/$(TOP)_ss.lib
+.PHONY: views
+
+$(STAMPS)/views.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(COMMON_TCL) flow/common/views.tcl,$(LIB_FILES) $(LEF_FILES))
+
+$(BUILD)/$(TOP)_ss.lib: $(STAMPS)/views.sum
+	@echo "views: $(TOP), log in $(BUILD)/logs/views.log"
+	@$(call pnr_run,flow/common/views.tcl,$(BUILD)/logs/views.log) || \
+		{ grep -E 'ERROR' $(BUILD)/logs/views.log | tail -n 5; exit 1; }
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+$(BUILD)/placed.png: $(BUILD)/place.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/place.def FLOW_IMAGE=$@ \
+		openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_CHECK_DEF ?= $(BUILD)/place.def
+
+floorplan-check: $(if $(filter $(BUILD)/place.def,$(FLOORPLAN_CHECK_DEF)),$(BUILD)/place.odb)
+	@echo "floorplan check: $(FLOORPLAN_CHECK_DEF)"
+	@FLOW_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl \
+		| grep -v -E '^\[INFO|^read '
+
+# Constraints, macros and supplies of the last CI stage, in a session of
+# their own so that a failure leaves the stage's database for inspection
+FLOW_CHECK_STAGE ?= gplace
+
+flow-check: $(BUILD)/flow_check.ok
+
+$(STAMPS)/flow_check.sum: $(BUILD)/$(FLOW_CHECK_STAGE).odb FORCE
+	$(call stamp,$(BUILD)/$(FLOW_CHECK_STAGE).odb $(SDC) $(COMMON_TCL) flow/common/flow_check.tcl,$(FLOW_CHECK_STAGE))
+
+$(BUILD)/flow_check.ok: $(STAMPS)/flow_check.sum
+	@echo "flow check: $(FLOW_CHECK_STAGE), log in $(BUILD)/logs/flow_check.log"
+	@FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(call pnr_run,flow/common/flow_check.tcl,$(BUILD)/logs/flow_check.log) || \
+		{ grep -h -E 'ERROR' $(BUILD)/logs/flow_check.log | tail -n 5; exit 1; }
+	@grep -h 'FLW-' $(BUILD)/logs/flow_check.log | sed 's/^/  /'
+	@touch $@
+
+# Flow through global placement, its checks, and equivalence of its netlist
+ci-flow: gplace flow-check equiv
+
+.PHONY: floorplan-check flow-check ci-flow
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+ci-lock-top:
+	signoff run signoff/millau_dnm.toml --only lock,design,bench --out $(SIGNOFF_OUT)/millau_dnm.ci
+ci-lock-bank:
+	signoff run signoff/dnm_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/dnm_bank.ci
+ci-flow-bank:
+	$(MAKE) --no-print-directory ci-flow BLOCK=dnm_bank
+ci-early-bank:
+	$(MAKE) --no-print-directory place BLOCK=dnm_bank
+	signoff run signoff/dnm_bank.toml --early build/dnm_bank/place.def
+ci-floorplan-check:
+	$(MAKE) --no-print-directory place floorplan-check BLOCK=dnm_bank
+ci-early-top:
+	$(MAKE) --no-print-directory synth BLOCK=millau_dnm
+	signoff run signoff/millau_dnm.toml --early build/millau_dnm/synth.v
+
+CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-lock-bank ci-lock-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci $(CI_STEPS)

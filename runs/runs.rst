@@ -1,0 +1,21 @@
+==========
+Runs
+==========
+
+The layout runs are listed in the following table. Each run that decided
+something has a record of its own in this folder. Timing is at SS with
+estimated wires until the design is routed, and area is that of cells, taps
+and macros.
+
+================  =========  ========  ========  ========  ========  =====  ==========
+Run               Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+================  =========  ========  ========  ========  ========  =====  ==========
+bank_place_01 a   placement  -115.31   -873.39   -8.92     0.0995    none   13,017
+bank_place_01 b   placement  +74.29    0         -8.93     0.0997    none   13,069
+bank_place_02     placement  +72.59    0         -8.92     0.0995    none   13,062
+================  =========  ========  ========  ========  ========  =====  ==========
+
+The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
+has no record. Hold is with ideal clocks before the clock tree. Overflow is
+the density overflow at the end of global placement, since nothing is routed
+yet, and no DRC has been run.
