@@ -17,22 +17,21 @@ module dnm_label_split
   input  logic [3:0]            beat_bytes,
   input  logic [127:0]          beat_data,
   input  logic [31:0]           beat_tag,
+  input  logic [5:0]            beat_slot,
 
-  // Label ends of the beat, most recent first
+  // Prefix at each label end of the beat, most recent first
   output logic                  split_valid,
   output logic                  split_first,
   output logic                  split_last,
   output logic                  split_abort,
   output logic                  split_overflow,
   output logic [31:0]           split_tag,
+  output logic [5:0]            split_slot,
   output logic [4:0]            split_ends,
-  output logic [7:0][19:0]      split_sum,
+  output logic [8:0][19:0]      split_prefix,
   output logic [8:0][3:0]       split_position,
-  output logic [7:0]            split_closing,
-  output logic                  split_head_end,
-  output logic [19:0]           split_head_sum,
-  output logic [4:0]            split_head_length,
-  output logic [19:0]           split_tail_sum,
+  output logic                  split_closing,
+  output logic [19:0]           split_total,
   output logic                  split_empty
 );
 
@@ -41,13 +40,20 @@ module dnm_label_split
   // ---------------------------------------------------------------------------
   logic [15:0]      is_dot;
   logic [15:0]      in_name;
-  logic [15:0][7:0] folded;
+  logic [15:0]      final_byte;
+  logic [15:0]      end_byte;
+  logic [15:0][7:0] masked;
 
+  // The last byte of a name ends its last label unless it is the trailing
+  // dot. Dots are cleared so that they add nothing to a label's sum. Bytes
+  // after the last one stay, because no label sum reaches past the final end.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      is_dot[j]  = beat_data[8*j +: 8] == 8'h2E;
-      in_name[j] = !beat_last || 4'(j) <= beat_bytes;
-      folded[j]  = fold_byte(beat_data[8*j +: 8]);
+      is_dot[j]     = beat_data[8*j +: 8] == 8'h2E;
+      in_name[j]    = !beat_last || 4'(j) <= beat_bytes;
+      final_byte[j] = beat_last && 4'(j) == beat_bytes;
+      end_byte[j]   = is_dot[j] ? in_name[j] : final_byte[j];
+      masked[j]     = is_dot[j] ? 8'h00 : fold_byte(beat_data[8*j +: 8]);
     end
   end
 
@@ -57,10 +63,10 @@ module dnm_label_split
   logic             p_abort;
   logic             p_overflow;
   logic [31:0]      p_tag;
+  logic [5:0]       p_slot;
   logic [15:0][7:0] p_byte;
-  logic [15:0]      p_in_name;
-  logic [15:0]      p_final;
-  logic [15:0]      p_is_dot;
+  logic [15:0]      p_dot;
+  logic [15:0]      p_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,52 +76,43 @@ module dnm_label_split
     end
   end
 
-  // Only decodes stand in front of this register, because the port
-  // inputs arrive late in the cycle
   always_ff @(posedge clk) begin
     p_first    <= beat_first;
     p_last     <= beat_last;
     p_abort    <= beat_abort;
     p_overflow <= beat_overflow;
     p_tag      <= beat_tag;
-    p_byte     <= folded;
-    p_in_name  <= in_name;
-    p_is_dot   <= is_dot;
-    for (int j = 0; j < 16; j++) begin
-      p_final[j] <= beat_last && 4'(j) == beat_bytes;
-    end
+    p_slot     <= beat_slot;
+    p_byte     <= masked;
+    p_dot      <= is_dot;
+    p_end      <= end_byte;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: prefix XOR and end counts
+  // Prefix XOR of the expanded bytes
   // ---------------------------------------------------------------------------
-  logic [15:0]       label_byte;
-  logic [15:0]       dot_byte;
   logic [15:0]       closing_byte;
-  logic [15:0]       end_byte;
+  logic [15:0]       dot_end;
+  logic              empty;
   logic [15:0][19:0] term;
   logic [15:0][19:0] prefix;
-  logic [3:0][2:0]   group_count;
-  logic [3:0][3:0]   group_after;
-  logic [15:0][1:0]  local_after;
-  logic [15:0]       end_before;
-  logic [15:0]       first_end;
-  logic              double_dot;
 
-  // The last byte of a name ends its last label unless it is the trailing dot
-  assign label_byte   = p_in_name & ~p_is_dot;
-  assign dot_byte     = p_in_name & p_is_dot;
-  assign closing_byte = p_final & ~p_is_dot;
-  assign end_byte     = dot_byte | closing_byte;
+  // Two dots in a row leave an empty label
+  assign closing_byte = p_end & ~p_dot;
+  assign dot_end      = p_end & p_dot;
+  assign empty        = |(dot_end[15:1] & dot_end[14:0]);
 
-  // Label bytes are expanded and rotated by their position in the beat
+  // A cleared dot must expand to zero, so the constant 8'h3C is applied only
+  // to other bytes. Each byte is rotated by its position in the beat.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      term[j] = label_byte[j] ? rotl20(expand_byte(p_byte[j]), byte_rotation(6'(j))) : 20'h0;
+      logic [7:0] byte_value;
+      byte_value = p_byte[j];
+      term[j] = rotl20({byte_value[3:0], byte_value ^ (p_dot[j] ? 8'h00 : 8'h3C), byte_value},
+                       byte_rotation(6'(j)));
     end
   end
 
-  // Prefix XOR over the beat, four levels
   always_comb begin
     prefix = term;
     for (int level = 0; level < 4; level++) begin
@@ -127,15 +124,25 @@ module dnm_label_split
     end
   end
 
-  // The rank of an end is the number of ends after it in the beat. It is
-  // counted per group of four bytes and inside the end's own group here,
-  // and the two parts are matched against each rank in the next stage.
+  // ---------------------------------------------------------------------------
+  // Rank of each end
+  // ---------------------------------------------------------------------------
+  logic [3:0][2:0]  group_count;
+  logic [3:0][3:0]  group_after;
+  logic [15:0][1:0] local_after;
+  logic [3:0][8:0]  group_is;
+  logic [15:0][3:0] local_is;
+  logic [8:0][15:0] select;
+  logic [4:0]       end_count;
+
+  // The rank of an end is the number of ends after it in the beat, counted
+  // per group of four bytes and inside the end's own group
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      group_count[k] = 3'($countones(end_byte[4*k +: 4]));
+      group_count[k] = 3'($countones(p_end[4*k +: 4]));
     end
     for (int j = 0; j < 16; j++) begin
-      local_after[j] = 2'($countones(end_byte[4*(j/4) +: 4] >> (j % 4 + 1)));
+      local_after[j] = 2'($countones(p_end[4*(j/4) +: 4] >> (j % 4 + 1)));
     end
   end
 
@@ -143,86 +150,17 @@ module dnm_label_split
   assign group_after[2] = 4'(group_count[3]);
   assign group_after[1] = 4'(group_count[3]) + 4'(group_count[2]);
   assign group_after[0] = 4'(group_count[3]) + 4'(group_count[2]) + 4'(group_count[1]);
-
-  // First end in the beat closes the label carried in from earlier beats
-  always_comb begin
-    end_before = end_byte;
-    for (int span = 1; span < 16; span = span * 2) begin
-      end_before = end_before | (end_before << span);
-    end
-    first_end = end_byte & ~(end_before << 1);
-  end
-
-  assign double_dot = |(dot_byte[15:1] & dot_byte[14:0]);
-
-  logic              r_valid;
-  logic              r_first;
-  logic              r_last;
-  logic              r_abort;
-  logic              r_overflow;
-  logic [31:0]       r_tag;
-  logic [15:0][19:0] r_prefix;
-  logic [15:0]       r_end;
-  logic [15:0]       r_closing;
-  logic [3:0][3:0]   r_group_after;
-  logic [15:0][1:0]  r_local_after;
-  logic [15:0]       r_first_end;
-  logic [2:0]        r_group_zero;
-  logic              r_empty;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_valid <= 1'b0;
-    end else begin
-      r_valid <= p_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    r_first        <= p_first;
-    r_last         <= p_last;
-    r_abort        <= p_abort;
-    r_overflow     <= p_overflow;
-    r_tag          <= p_tag;
-    r_prefix       <= prefix;
-    r_end          <= end_byte;
-    r_closing      <= closing_byte;
-    r_group_after  <= group_after;
-    r_local_after  <= local_after;
-    r_first_end    <= first_end;
-    r_group_zero   <= group_count[0];
-    r_empty        <= double_dot;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 2: compaction by rank, head and tail of the beat
-  // ---------------------------------------------------------------------------
-  logic [3:0][8:0]  group_is;
-  logic [15:0][3:0] local_is;
-  logic [8:0][15:0] select;
-  logic [8:0][19:0] slot_prefix;
-  logic [8:0][3:0]  slot_position;
-  logic [8:0]       slot_closing;
-  logic [7:0][19:0] slot_sum;
-  logic             any_end;
-  logic [19:0]      first_prefix;
-  logic [3:0]       first_position;
-  logic             first_closing;
-  logic [19:0]      head_sum;
-  logic [4:0]       head_length;
-  logic [4:0]       end_count;
-
-  assign end_count = 5'(r_group_after[0]) + 5'(r_group_zero);
+  assign end_count      = 5'(group_after[0]) + 5'(group_count[0]);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 9; c++) begin
-        group_is[k][c] = r_group_after[k] == 4'(c);
+        group_is[k][c] = group_after[k] == 4'(c);
       end
     end
     for (int j = 0; j < 16; j++) begin
       for (int w = 0; w < 4; w++) begin
-        local_is[j][w] = r_local_after[j] == 2'(w);
+        local_is[j][w] = local_after[j] == 2'(w);
       end
     end
   end
@@ -236,75 +174,55 @@ module dnm_label_split
           for (int w = 0; w < 4 && w <= i; w++) begin
             select[i][j] = select[i][j] || (local_is[j][w] && group_is[j/4][i-w]);
           end
-          select[i][j] = select[i][j] && r_end[j];
+          select[i][j] = select[i][j] && p_end[j];
         end
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Compaction by rank
+  // ---------------------------------------------------------------------------
+  logic [8:0][19:0] slot_prefix;
+  logic [8:0][3:0]  slot_position;
 
   always_comb begin
     slot_prefix   = '0;
     slot_position = '0;
-    slot_closing  = '0;
     for (int i = 0; i < 9; i++) begin
       for (int j = 0; j < 16; j++) begin
         if (select[i][j]) begin
-          slot_prefix[i]   = slot_prefix[i] | r_prefix[j];
+          slot_prefix[i]   = slot_prefix[i] | prefix[j];
           slot_position[i] = slot_position[i] | 4'(j);
-          slot_closing[i]  = slot_closing[i] | r_closing[j];
         end
       end
     end
   end
 
-  // A label's sum is the prefix at its end XOR the prefix at the end before
-  // it. The earliest end has none, so its sum runs from byte 0.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      slot_sum[i] = slot_prefix[i] ^ slot_prefix[i+1];
-    end
-  end
-
-  always_comb begin
-    first_prefix   = '0;
-    first_position = '0;
-    first_closing  = 1'b0;
-    for (int j = 0; j < 16; j++) begin
-      if (r_first_end[j]) begin
-        first_prefix   = first_prefix | r_prefix[j];
-        first_position = first_position | 4'(j);
-        first_closing  = first_closing | r_closing[j];
-      end
-    end
-  end
-
-  assign any_end     = r_end != 16'h0;
-  assign head_sum    = any_end ? first_prefix : r_prefix[15];
-  assign head_length = any_end ? 5'(first_position) + 5'(first_closing) : 5'd16;
-
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       split_valid <= 1'b0;
     end else begin
-      split_valid <= r_valid;
+      split_valid <= p_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    split_first       <= r_first;
-    split_last        <= r_last;
-    split_abort       <= r_abort;
-    split_overflow    <= r_overflow;
-    split_tag         <= r_tag;
+    split_first       <= p_first;
+    split_last        <= p_last;
+    split_abort       <= p_abort;
+    split_overflow    <= p_overflow;
+    split_tag         <= p_tag;
+    split_slot        <= p_slot;
     split_ends        <= end_count;
-    split_sum         <= slot_sum;
+    split_prefix      <= slot_prefix;
     split_position    <= slot_position;
-    split_closing     <= slot_closing[7:0];
-    split_head_end    <= any_end;
-    split_head_sum    <= head_sum;
-    split_head_length <= head_length;
-    split_tail_sum    <= r_prefix[15] ^ slot_prefix[0];
-    split_empty       <= r_empty;
+    split_closing     <= |closing_byte;
+    split_total       <= prefix[15];
+    split_empty       <= empty;
   end
 
 endmodule
