@@ -13,9 +13,14 @@ Run               Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 bank_place_01 a   placement  -115.31   -873.39   -8.92     0.0995    none   13,017
 bank_place_01 b   placement  +74.29    0         -8.93     0.0997    none   13,069
 bank_place_02     placement  +72.59    0         -8.92     0.0995    none   13,062
+top_place_02 a    stitch     n/a       n/a       n/a       0.0985    none   n/a
+top_place_02 b    placement  -15.04    -15.04    -59.02    0.0992    none   126,738
+top_clock_01      clock      -15.02    -20.37    -110.58   n/a       none   126,778
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
-has no record. Hold is with ideal clocks before the clock tree. Overflow is
-the density overflow at the end of global placement, since nothing is routed
-yet, and no DRC has been run.
+has no record. The run top_place_02 a stopped at the scan chain limit, and
+b repeats it with the limit raised outside the repository. Top areas include
+the four partitions. Hold before the clock tree is with ideal clocks.
+Overflow is the density overflow at the end of global placement, since
+nothing is routed yet, and no DRC has been run.

@@ -125,9 +125,10 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk reg_cl
 
 # Resets are asynchronous at the pins and enter through reset synchronizers.
 # The zero input delays only give the synchronizers' inputs a clock, and the
-# bound replaces them.
+# bound replaces them. Both delays are added, so that the file can be read
+# again once the clock tree stands.
 set resets [get_ports {rst_n reg_rst_n}]
-set_input_delay -clock core_clk 0 $resets
+set_input_delay -clock core_clk 0 -add_delay $resets
 set_input_delay -clock reg_clk 0 -add_delay $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
@@ -137,13 +138,16 @@ set_false_path -hold -from $resets
 # ------------------------------------------------------------------------------
 
 # Scan data moves only while scan_en is high, which the shift mode times
-# against the tester. Here the scan ports are static, so a bound replaces
-# their setup budget, and the zero delays keep their hold checks.
+# against the tester. Here the scan ports are static, so the shift budget of
+# 2.5 ns bounds them in place of a setup budget. The delays count from the
+# mean register arrival, so that the hold checks they keep are real.
 set core_scan_in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
 set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
-set_input_delay  -clock core_clk 0 [get_ports $core_scan_in]
-set_input_delay  -clock reg_clk  0 [get_ports {scan_in[11]}]
-set_output_delay -clock core_clk 0 [get_ports $core_scan_out]
-set_output_delay -clock reg_clk  0 [get_ports {scan_out[11]}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set core_tester     [at_mean_arrival core_clk]
+set register_tester [at_mean_arrival reg_clk]
+set_input_delay  {*}$core_tester     0 [get_ports $core_scan_in]
+set_input_delay  {*}$register_tester 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$core_tester     0 [get_ports $core_scan_out]
+set_output_delay {*}$register_tester 0 [get_ports {scan_out[11]}]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 2500 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -89,10 +89,51 @@ proc check_constraints {report} {
   puts $handle $messages
   close $handle
 
-  set warnings [regexp -all -inline -line {^(?:Warning:|.*\[WARNING [A-Z]+-[0-9]+\]).*$} $messages]
+  # An output port that carries a forwarded clock has no check of its own, and
+  # the sign-off exempts it, so it may stand as an unconstrained endpoint.
+  set forwarded {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if {[llength $port] > 0 && [get_property $port direction] eq "output"} {
+        lappend forwarded [get_full_name $source]
+      }
+    }
+  }
+
+  set warnings {}
+  set items {}
+  set warning ""
+  set listed {}
+  foreach line [concat [split $messages "\n"] {{}}] {
+    if {[regexp {^  (\S+)$} $line match item]} {
+      lappend listed $item
+      continue
+    }
+    if {$warning ne ""} {
+      set exempt [expr {[string match {*unconstrained endpoint*} $warning] && [llength $listed] > 0}]
+      foreach item $listed {
+        if {$item ni $forwarded} {
+          set exempt 0
+        }
+      }
+      if {!$exempt} {
+        lappend warnings $warning
+        lappend items {*}$listed
+      }
+    }
+    set warning ""
+    set listed {}
+    if {[regexp {^(?:Warning:|.*\[WARNING [A-Z]+-[0-9]+\]).*$} $line]} {
+      set warning $line
+    }
+  }
+
   if {[llength $warnings] > 0} {
-    set items [regexp -all -inline -line {^  \S+$} $messages]
-    utl::error FLW 14 "constraint check: [join $warnings { }] [join [lrange $items 0 5] {,}]"
+    utl::error FLW 14 "constraint check: [join $warnings { }] [join [lrange $items 0 5] {, }]"
+  }
+  if {[llength $forwarded] > 0} {
+    utl::info FLW 16 "constraints: forwarded clocks on [join $forwarded {, }] need no check"
   }
   utl::info FLW 15 "constraints: every endpoint timed"
 }

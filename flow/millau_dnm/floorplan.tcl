@@ -139,7 +139,9 @@ foreach term [$block_db getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[string match name_* $name]} {
+  if {$name eq "name_clk"} {
+    continue
+  } elseif {[string match name_* $name]} {
     lappend name_pins $name
   } elseif {![string match res_* $name] && $name ne "ref_clk"} {
     lappend west_pins $name
@@ -156,8 +158,20 @@ set ref_pin_x [ord::dbu_to_microns [expr {[$pll_box xMin] + ([$ref_box xMin] + [
 set north_y [expr {[lindex $die_area 3] - $pin_depth / 2}]
 place_pin -pin_name ref_clk -layer $pin_layer -location [list $ref_pin_x $north_y] -pin_size [list $pin_width $pin_depth]
 
+# The forwarded name clock stands in the middle of the name span, on a track.
+# The name pins get just a quarter more of the edge around it than they
+# fill, so that they lie on both sides of it. The pin placer keeps two free
+# tracks between pins, so each pin takes three.
+set name_x0 [expr {$ref_pin_x + 1.0}]
+set name_clock_x [expr {($name_x0 + $north_x1) / 2.0}]
+set track [expr {round(([microns $name_clock_x] - $track_origin) / double($track_step))}]
+set name_clock_x [ord::dbu_to_microns [expr {$track_origin + $track * $track_step}]]
+place_pin -pin_name name_clk -layer $pin_layer -location [list $name_clock_x $north_y] -pin_size [list $pin_width $pin_depth]
+set name_half [expr {1.25 * [llength $name_pins] * 3 * [ord::dbu_to_microns $track_step] / 2.0}]
+
 set_io_pin_constraint -pin_names $west_pins -region "top:$north_x0-[expr {$ref_pin_x - 1.0}]"
-set_io_pin_constraint -pin_names $name_pins -region "top:[expr {$ref_pin_x + 1.0}]-$north_x1"
+set_io_pin_constraint -pin_names $name_pins \
+  -region "top:[expr {$name_clock_x - $name_half}]-[expr {$name_clock_x + $name_half}]"
 
 # Results on the notch floor, the forwarded clock in the middle. The floor is
 # no die edge, so each pin is set in place, on the M5 track pitch.

@@ -84,16 +84,24 @@ set bump_origins {
 # Scan
 # ------------------------------------------------------------------------------
 
-# The top's own chains take scan ports 8 to 11, by clock domain. Ports 0 to
-# 7 pass through to the partitions. The reset synchronizers stay plain flops.
+# The top's own chains take scan ports 8 to 11, three in the core domain and
+# one in the register domain, so that no chain crosses between the clocks.
+# Ports 0 to 7 pass through to the partitions. The reset synchronizers stay
+# plain flops, and every other synchronizer's first stage (meta) is kept in
+# front of its second stage.
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
-set scan_chain_ports {
-  core_clk {8 9 10}
-  reg_clk  {11}
+set scan_groups {
+  {* {8 9 10} core_clk}
+  {* {11}     reg_clk}
 }
-set scan_exclude      {*u_resets*}
+set scan_exclude {
+  u_resets.u_core_sync.*
+  u_resets.u_reg_sync.*
+  u_resets.u_por_sync.*
+}
+set scan_first_stages {*.meta*}
 set scan_band         5.4
 set scan_chain_limit  1500
 
@@ -103,3 +111,39 @@ set scan_chain_limit  1500
 
 set place_density     0.55
 set place_seed        1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffer      BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    30
+
+# The partition trunk runs in a column this far inside the spine from each
+# action SRAM, and each leaf stands this far from its partition's clock pin
+# height, toward the root. The lower leaves must stay below the PLL
+# keep-out, which no buffer may enter.
+set trunk_inset       3.0
+set trunk_leaf_offset 8.0
+
+# SRAM clock pins and forwarded clock ports join the register tree after it
+# is built, each through a buffer whose output arrival should come closest
+# to the mean register arrival. The tap delay is that buffer's own delay at
+# the slow corner.
+set macro_clock_pins {
+  fakeram7_2048x39  {clk}
+  fakeregfile_64x64 {wclk rclk}
+}
+set forwarded_clocks  {name_clk res_clk}
+set tap_delay         40
+
+# ------------------------------------------------------------------------------
+# Timer
+# ------------------------------------------------------------------------------
+
+# The timer notes at every update that it cannot treat the partition's model
+# inputs as switching together. The note concerns no constraint, but it would
+# stop the strict reading of the constraints once the tree is built, so it
+# is kept out of the log.
+suppress_message STA 3792

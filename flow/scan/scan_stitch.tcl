@@ -2,11 +2,11 @@
 # scan_stitch.tcl : stitch scan chains by cell location
 # ==============================================================================
 
-# Each scan group (an instance name pattern and its chain numbers) takes the
-# scan flops that match it and no earlier group. They are ordered in a
-# serpentine over horizontal bands, south to north, and the order is cut into
-# chains of equal length. A scan flop has only QN, so every link inverts the
-# shifted data.
+# Each scan group (an instance name pattern, its chain numbers and optionally
+# the clock of its flops) takes the scan flops that match it and no earlier
+# group. They are ordered in a serpentine over horizontal bands, south to
+# north, and the order is cut into chains of equal length. A scan flop has
+# only QN, so every link inverts the shifted data.
 
 set scan_block [ord::get_db_block]
 
@@ -53,14 +53,70 @@ proc stitch_chain {chain flops} {
   utl::info FLW 31 "scan chain $chain: [llength $flops] flops"
 }
 
+# A synchronizer's first stage may feed its second stage and nothing else, so
+# it is moved to stand right in front of that stage in the chain. A chain
+# therefore never ends on a first stage.
+proc next_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set follow "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        return [$load getName]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            set follow [$output getNet]
+          }
+        }
+      }
+    }
+    set net $follow
+  }
+  return ""
+}
+
+proc first_stage {name} {
+  if {![info exists ::scan_first_stages]} {
+    return 0
+  }
+  foreach pattern $::scan_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops of each clock named by a group
+set domains {}
+foreach group $scan_groups {
+  set clock [lindex $group 2]
+  if {$clock ne "" && ![dict exists $domains $clock]} {
+    set members {}
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+      dict set members [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    dict set domains $clock $members
+  }
+}
+
 set taken {}
 foreach group $scan_groups {
-  lassign $group pattern chains
+  lassign $group pattern chains clock
 
   set flops {}
   foreach inst [$scan_block getInsts] {
     set name [$inst getName]
     if {[$inst findITerm SI] eq "NULL" || [dict exists $taken $name] || ![string match $pattern $name]} {
+      continue
+    }
+    if {$clock ne "" && ![dict exists [dict get $domains $clock] $name]} {
       continue
     }
     dict set taken $name 1
@@ -71,20 +127,47 @@ foreach group $scan_groups {
   }
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
+  set order [lmap flop $flops {lindex $flop 2}]
 
-  set flop_count [llength $flops]
-  set length [expr {($flop_count + [llength $chains] - 1) / [llength $chains]}]
-  if {$length > $scan_chain_limit} {
-    utl::error FLW 30 "$flop_count scan flops of $pattern need chains of $length, above $scan_chain_limit"
+  foreach name $order {
+    if {![first_stage $name]} {
+      continue
+    }
+    set second [next_stage [$scan_block findInst $name]]
+    if {$second eq "" || [lsearch -exact $order $second] < 0} {
+      utl::error FLW 33 "synchronizer stage $name has no second stage in its group"
+    }
+    set order [lsearch -all -inline -not -exact $order $name]
+    set order [linsert $order [lsearch -exact $order $second] $name]
   }
+
+  set flop_count [llength $order]
+  set length [expr {($flop_count + [llength $chains] - 1) / [llength $chains]}]
 
   set first 0
   foreach chain $chains {
-    set names {}
-    foreach flop [lrange $flops $first [expr {$first + $length - 1}]] {
-      lappend names [lindex $flop 2]
+    set last [expr {min($first + $length, $flop_count) - 1}]
+    if {$chain == [lindex $chains end]} {
+      set last [expr {$flop_count - 1}]
+    } elseif {[first_stage [lindex $order $last]]} {
+      incr last
+    }
+    set names [lrange $order $first $last]
+    if {[llength $names] > $scan_chain_limit} {
+      utl::error FLW 30 "scan chain $chain of $pattern needs [llength $names] flops, above $scan_chain_limit"
     }
     stitch_chain $chain $names
-    incr first $length
+    set first [expr {$last + 1}]
   }
+}
+
+# Every scan flop belongs to a chain
+set loose {}
+foreach inst [$scan_block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $taken [$inst getName]]} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose] > 0} {
+  utl::error FLW 32 "[llength $loose] scan flops in no scan group, first [lrange $loose 0 2]"
 }

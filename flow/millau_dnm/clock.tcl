@@ -1,0 +1,311 @@
+# ==============================================================================
+# clock.tcl : top clock root, partition trunk and trees
+# ==============================================================================
+
+set block_db [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A clock buffer on the nearest row to a point, given in database units
+proc clock_buffer_at {name input output x y status} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+
+  set best "NULL"
+  set best_distance inf
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if {$distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 50 "no row under $name"
+  }
+  set box [$best getBBox]
+  set site_width [[$best getSite] getWidth]
+  set half_width [expr {[$::buffer_master getWidth] / 2.0}]
+  set sites [expr {round(($x - $half_width - [$box xMin]) / double($site_width))}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + $sites * $site_width}] [$box yMin]
+  $inst setPlacementStatus $status
+  return $inst
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [sta::db_to_sta_pin [$inst findITerm $pin]] arrival_max_rise]
+}
+
+# ------------------------------------------------------------------------------
+# Root, the PLL's one load
+# ------------------------------------------------------------------------------
+
+# The root stands midway between the partition clock pins of the two rows,
+# so that both rows are equally far from it. As the PLL's one load it must
+# stand 10 to 15 um from the PLL's output pin.
+set pll [lindex [instances_of $pll_master] 0]
+set pll_output [$pll findITerm clk_out]
+lassign [$pll_output getAvgXY] found pll_x pll_y
+
+set partition_pins {}
+set pin_heights {}
+foreach partition [instances_of $partition_master] {
+  set pin [$partition findITerm clk]
+  lappend partition_pins $pin
+  lappend pin_heights [lindex [$pin getAvgXY] 2]
+}
+set pin_heights [lsort -integer -unique $pin_heights]
+set root_y [expr {([lindex $pin_heights 0] + [lindex $pin_heights end]) / 2}]
+set root_distance [ord::dbu_to_microns [expr {$root_y - $pll_y}]]
+if {$root_distance < 10.0 || $root_distance > 15.0} {
+  utl::error FLW 51 "clock root $root_distance um from the PLL output, outside 10 to 15 um"
+}
+
+# Synthesis names the PLL's net after a forwarded port, which the register
+# tree will no longer drive directly.
+set core_net [$pll_output getNet]
+$core_net rename clock_core
+$pll_output disconnect
+set pll_net [clock_net clock_pll]
+$pll_output connect $pll_net
+set spine_net [clock_net clock_spine]
+set root [clock_buffer_at clock_root $pll_net $spine_net $pll_x $root_y FIRM]
+
+# The register tree hangs from its own head beside the root, so the tree
+# builder sees no trunk buffer among its sinks.
+set head_x [expr {$pll_x + [ord::microns_to_dbu 2.0]}]
+clock_buffer_at clock_register $spine_net $core_net $head_x $root_y FIRM
+
+# ------------------------------------------------------------------------------
+# Partition trunk
+# ------------------------------------------------------------------------------
+
+# One trunk buffer on each side of the root and one leaf for each partition,
+# mirrored about the root. Between the keep-out and the action SRAMs the
+# column is the only place for cells, so each side's trunk runs there.
+set columns {}
+foreach sram [instances_of $action_master] {
+  set box [$sram getBBox]
+  if {[$box xMax] < $pll_x} {
+    dict set columns west [expr {[$box xMax] + [ord::microns_to_dbu $trunk_inset]}]
+  } else {
+    dict set columns east [expr {[$box xMin] - [ord::microns_to_dbu $trunk_inset]}]
+  }
+}
+
+set trunk_nets {}
+dict for {side column_x} $columns {
+  set net [clock_net clock_trunk_$side]
+  clock_buffer_at clock_trunk_$side $spine_net $net $column_x $root_y FIRM
+  dict set trunk_nets $side $net
+}
+
+set leaf_offset [ord::microns_to_dbu $trunk_leaf_offset]
+foreach pin $partition_pins {
+  set partition [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x < $pll_x ? "west" : "east"}]
+  set leaf_y [expr {$pin_y < $root_y ? $pin_y + $leaf_offset : $pin_y - $leaf_offset}]
+
+  foreach blockage [$block_db getBlockages] {
+    set box [$blockage getBBox]
+    if {$leaf_y > [$box yMin] && $leaf_y < [$box yMax] &&
+        [dict get $columns $side] > [$box xMin] && [dict get $columns $side] < [$box xMax]} {
+      utl::error FLW 52 "clock leaf of $partition falls in a placement blockage"
+    }
+  }
+
+  set net [clock_net clock_$partition]
+  clock_buffer_at clock_leaf_$partition [dict get $trunk_nets $side] $net \
+    [dict get $columns $side] $leaf_y FIRM
+  $pin disconnect
+  $pin connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Reference to the PLL
+# ------------------------------------------------------------------------------
+
+# A buffer at the port and one above the keep-out keep the reference edge
+# under the PLL's 40 ps limit over the length of the spine.
+set ref_input [$pll findITerm ref_clk]
+set ref_net [$ref_input getNet]
+set ref_port [lindex [$ref_net getBTerms] 0]
+set ref_box [$ref_port getBBox]
+lassign [$ref_input getAvgXY] found ref_x ref_y
+
+$ref_input disconnect
+set ref_trunk [clock_net clock_ref_trunk]
+set ref_pll [clock_net clock_ref_pll]
+clock_buffer_at clock_ref_port $ref_net $ref_trunk $ref_x [$ref_box yMin] FIRM
+clock_buffer_at clock_ref $ref_trunk $ref_pll $ref_x $root_y FIRM
+$ref_input connect $ref_pll
+
+# ------------------------------------------------------------------------------
+# Register trees
+# ------------------------------------------------------------------------------
+
+# SRAM clock pins and forwarded clock ports leave the register net before the
+# tree is built, because the builder would give the SRAMs a tree of their own
+# and cannot balance a port. Each joins the tree afterwards through a buffer
+# of its own.
+set taps {}
+foreach inst [concat [instances_of $action_master] [instances_of $regfile_master]] {
+  set pins {}
+  foreach pin_name [dict get $macro_clock_pins [[$inst getMaster] getName]] {
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  # The buffer stands just outside the SRAM edge that carries the pins.
+  lassign [[lindex $pins 0] getAvgXY] found tap_x tap_y
+  set box [$inst getBBox]
+  set outward [ord::microns_to_dbu 1.5]
+  if {$tap_x < ([$box xMin] + [$box xMax]) / 2} {
+    set tap_x [expr {$tap_x - $outward}]
+  } else {
+    set tap_x [expr {$tap_x + $outward}]
+  }
+  set net [clock_net clock_tap_[string map {. _} [$inst getName]]]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lappend taps [list [$inst getName] $net $tap_x $tap_y]
+}
+
+# A forwarded port may hang on the register net itself or behind a buffer
+# that synthesis put there, and such a buffer is removed.
+foreach port_name $forwarded_clocks {
+  set port [$block_db findBTerm $port_name]
+  set net [$port getNet]
+  if {$net eq $core_net} {
+    $port disconnect
+    set net [clock_net $port_name]
+    $port connect $net
+  } else {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] ne $core_net} {
+      utl::error FLW 55 "$port_name is driven by [$driver getName], not by a buffer on the register net"
+    }
+    odb::dbInst_destroy $driver
+  }
+  set box [$port getBBox]
+  lappend taps [list $port_name $net \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The register clock port's net gets a tree of its own.
+set tree_nets [list [$core_net getName]]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block_db findBTerm [get_full_name $source]]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [$port getNet] ne $ref_net} {
+      lappend tree_nets [[$port getNet] getName]
+    }
+  }
+}
+
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_buffer \
+  -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAMs and forwarded clocks on the register tree
+# ------------------------------------------------------------------------------
+
+# Buffers of the core register tree, with the arrival at their outputs
+set tree_drivers {}
+set pending [list $core_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst getMaster] eq $buffer_master} {
+      lappend tree_drivers [list $inst [pin_arrival $inst Y]]
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set head [$block_db findInst clock_register]
+lappend tree_drivers [list $head [pin_arrival $head Y]]
+
+set core_clock ""
+foreach clock [all_clocks] {
+  if {[get_full_name [get_property $clock sources]] eq "[$pll getName]/clk_out"} {
+    set core_clock $clock
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+utl::info FLW 53 [format "core registers: %d, mean clock arrival %.1f ps" [llength $arrivals] $target]
+
+# Each tap buffer hangs on the tree net whose arrival, plus the buffer's own
+# delay, comes closest to the mean register arrival. Each micron between the
+# net's driver and the tap counts as a quarter picosecond, which keeps the
+# tap wire short without giving up the arrival.
+foreach tap $taps {
+  lassign $tap name net tap_x tap_y
+
+  set best_cost inf
+  foreach candidate $tree_drivers {
+    lassign $candidate driver arrival
+    lassign [$driver getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    set cost [expr {abs($arrival + $tap_delay - $target) + 0.25 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net [[$driver findITerm Y] getNet]
+    }
+  }
+
+  clock_buffer_at clock_tap_[string map {. _} $name] $best_net $net $tap_x $tap_y FIRM
+  utl::info FLW 54 "$name clocked from [$best_net getName]"
+}
+
+global_connect
+detailed_placement
+
+# Every buffer placed here keeps its cell, place and nets through repair.
+foreach inst [$block_db getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    set_dont_touch [sta::db_inst_to_sta $inst]
+  }
+}
+foreach net [$block_db getNets] {
+  if {[string match clock_* [$net getName]]} {
+    set_dont_touch [sta::db_net_to_sta $net]
+  }
+}
+estimate_parasitics -placement
+
+# Constraints read from here on count the port delays from the built tree.
+set ::clock_tree_built 1
