@@ -31,6 +31,10 @@ synth_run = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) \
 # $(call pnr_run,SCRIPT,LOG): one stage in a fresh session
 pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
+# Settings in the layout tool's own commands, read by the stage scripts
+export FLOW_HOOKS := tools/hooks
+HOOK_TCL := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
 # ------------------------------------------------------------------------------
 # Equivalence of the last CI netlist with the RTL
 # ------------------------------------------------------------------------------

@@ -1,0 +1,11 @@
+# ==============================================================================
+# session.tcl : layout tool settings for sessions with timing corners
+# ==============================================================================
+
+# Wire estimates follow the kit's extraction rules, so that repair on global
+# routes sees the hold that the extracted layout will have. Without them the
+# estimates read hold at the fast corner about 13 ps better than extraction.
+# The tool knows the platform's RC script by PLATFORM_DIR, and -flow keeps
+# the rules in force each time the constraints source that script again.
+set ::env(PLATFORM_DIR) $platform
+set_extraction_rules_file -flow $platform/rcx_patterns.rules
