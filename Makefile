@@ -11,15 +11,22 @@
 #   gplace      floorplan.odb    gplace.odb, gplace.def, gplace.v
 #   place       gplace.odb       place.odb, place.def, place.v, placed.png
 #   flow-check  gplace.odb       flow_check.ok (constraints, macros, supplies)
-#   views       place.odb        <top>.lef, <top>_ss.lib (estimates until routed)
+#   cts         place.odb        cts.odb
+#   groute      cts.odb          groute.odb
+#   route       groute.odb       route.odb
+#   finish      route.odb        final.odb, .def, .v, .spef, .sdc, .gds, .png
+#   views       final.odb        <top>.lef, <top>_ss.lib, _tt.lib, _ff.lib
 #
 # Stage scripts are flow/common/<stage>.tcl. They take these variables from
 # the environment: FLOW_BLOCK, FLOW_TOP, FLOW_BUILD, FLOW_SDC, FLOW_LIBS,
 # FLOW_LEFS, FLOW_DONT_USE and FLOW_PLATFORM, and source flow/<block>/setup.tcl
-# for settings, and flow/<block>/floorplan.tcl and pdn.tcl in the floorplan.
+# for settings, flow/<block>/floorplan.tcl and pdn.tcl in the floorplan, and
+# flow/<block>/clock.tcl in the clock tree stage. From the clock tree on,
+# stages time the slow and fast corners together (FLOW_LIBS_FAST).
 # A block joins the flow with flow/<block>/block.mk, which sets TOP, SDC,
 # MACROS (kit macros), CLOCK_PORTS, SCAN_OUT_PORTS and EQUIV_CONSTANTS, and
-# may add MACRO_LIBS, MACRO_LEFS and BLACK_BOXES for views of its own.
+# may add MACRO_LIBS, MACRO_LEFS, MACRO_GDS and BLACK_BOXES for views of its
+# own.
 #
 # A stage is redone when the content of its inputs changes: each stage
 # depends on build/<block>/stamps/<stage>.sum, a hash of its input files and
@@ -51,6 +58,11 @@ CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach g,$(LIB_GROUPS),\
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach f,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 
+# Cell layouts for the GDS, and the kit's macros that have none, which stay
+# empty cells as in the platform's own flow
+CELL_GDS := $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+EMPTY_CELLS := fakeram.* fakeregfile.*
+
 # Flops without a scan twin, and cells the kit keeps out of layout
 DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -71,7 +83,13 @@ export FLOW_LEFS := $(LEF_FILES)
 export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_DONT_USE := $(DONT_USE)
 
+# Fast and typical views of the same cells and blocks, for hold repair and
+# the timing views. Macros with a typical view only keep it at every corner.
+export FLOW_LIBS_FAST := $(subst _SS_,_FF_,$(subst _ss.lib,_ff.lib,$(LIB_FILES)))
+export FLOW_LIBS_TYPICAL := $(subst _SS_,_TT_,$(subst _ss.lib,_tt.lib,$(LIB_FILES)))
+
 COMMON_TCL := $(addprefix flow/common/,libraries.tcl constraints.tcl checks.tcl)
+CORNER_TCL := flow/common/corners.tcl $(HOOK_TCL)
 BLOCK_TCL := $(wildcard flow/$(BLOCK)/*.tcl)
 SCAN_TCL := $(wildcard flow/scan/*.tcl)
 
@@ -103,7 +121,11 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/place.odb $(BUILD)/placed.png $(BUILD)/reports/place_counts.rpt
-.PHONY: synth floorplan gplace place
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/reports/final_counts.rpt
+.PHONY: synth floorplan gplace place cts groute route finish
 
 $(STAMPS)/synth.sum: $(BUILD)/rtl.f FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT),$(TOP) $(LIB_FILES) $(DONT_USE) $(SYNTH_EFFORT))
@@ -116,12 +138,13 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@tclsh flow/common/cell_counts.tcl $@ $(BUILD)/reports/synth_counts.rpt
 	@cat $(BUILD)/reports/synth_counts.rpt
 
-# $(call stage_rules,STAGE,PREVIOUS): stamp and session of one stage
+# $(call stage_rules,STAGE,PREVIOUS[,OUTPUT[,MORE FILES]]): stamp and session
+# of one stage, which writes OUTPUT.odb (default STAGE.odb)
 define stage_rules
 $(STAMPS)/$(1).sum: $(BUILD)/$(2) FORCE
-	$$(call stamp,$(BUILD)/$(2) $(SDC) $(COMMON_TCL) flow/common/$(1).tcl $(BLOCK_TCL) $(SCAN_TCL),$(LIB_FILES) $(LEF_FILES) $(DONT_USE))
+	$$(call stamp,$(BUILD)/$(2) $(SDC) $(COMMON_TCL) flow/common/$(1).tcl $(BLOCK_TCL) $(SCAN_TCL) $(4),$(LIB_FILES) $(LEF_FILES) $(DONT_USE))
 
-$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
+$(BUILD)/$(or $(3),$(1)).odb: $(STAMPS)/$(1).sum
 	@echo "$(1): $(TOP), log in $(BUILD)/logs/$(1).log"
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@$$(call pnr_run,flow/common/$(1).tcl,$(BUILD)/logs/$(1).log) || \
@@ -132,28 +155,57 @@ endef
 $(eval $(call stage_rules,floorplan,synth.v))
 $(eval $(call stage_rules,gplace,floorplan.odb))
 $(eval $(call stage_rules,place,gplace.odb))
+$(eval $(call stage_rules,cts,place.odb,,$(CORNER_TCL)))
+$(eval $(call stage_rules,groute,cts.odb,,$(CORNER_TCL)))
+$(eval $(call stage_rules,route,groute.odb,,$(CORNER_TCL)))
+$(eval $(call stage_rules,finish,route.odb,final,$(CORNER_TCL)))
 
 $(BUILD)/reports/place_counts.rpt: $(BUILD)/place.odb flow/common/cell_counts.tcl
 	@tclsh flow/common/cell_counts.tcl $(BUILD)/place.v $@
 	@cat $@
 
-# Abstract and slow-corner timing view for the level above
-views: $(BUILD)/$(TOP)_ss.lib
+$(BUILD)/reports/final_counts.rpt: $(BUILD)/final.odb flow/common/cell_counts.tcl
+	@tclsh flow/common/cell_counts.tcl $(BUILD)/final.v $@
+	@cat $@
+
+# GDS of the routed block, merged by KLayout with the platform's layer map
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.py
+	@echo "gds: $@, log in $(BUILD)/logs/gds.log"
+	@klayout -zz -r flow/common/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(LEF_FILES)" \
+		-rd "cell_files=$(CELL_GDS) $(MACRO_GDS)" -rd "empty_cells=$(EMPTY_CELLS)" \
+		> $(BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(BUILD)/logs/gds.log; exit 1; }
+	@test -s $@
+
+# Abstract and timing views for the level above, each corner in a session of
+# its own
+VIEW_CORNERS := ss tt ff
+views: $(BUILD)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib)
 .PHONY: views
 
-$(STAMPS)/views.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(COMMON_TCL) flow/common/views.tcl,$(LIB_FILES) $(LEF_FILES))
+$(STAMPS)/views.sum: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.spef $(SDC) $(COMMON_TCL) $(CORNER_TCL) flow/common/views.tcl,$(LIB_FILES) $(LEF_FILES))
 
-$(BUILD)/$(TOP)_ss.lib: $(STAMPS)/views.sum
-	@echo "views: $(TOP), log in $(BUILD)/logs/views.log"
-	@$(call pnr_run,flow/common/views.tcl,$(BUILD)/logs/views.log) || \
-		{ grep -E 'ERROR' $(BUILD)/logs/views.log | tail -n 5; exit 1; }
+$(BUILD)/$(TOP)_%.lib: $(STAMPS)/views.sum
+	@echo "views: $(TOP) timing at $*, log in $(BUILD)/logs/views_$*.log"
+	@FLOW_CORNERS=$* FLOW_VIEW=liberty $(call pnr_run,flow/common/views.tcl,$(BUILD)/logs/views_$*.log) || \
+		{ grep -E 'ERROR' $(BUILD)/logs/views_$*.log | tail -n 5; exit 1; }
 
-# Picture of the placed partition, drawn by OpenROAD from the DEF
+$(BUILD)/$(TOP).lef: $(STAMPS)/views.sum
+	@echo "views: $(TOP) abstract, log in $(BUILD)/logs/views_lef.log"
+	@FLOW_CORNERS=ss FLOW_VIEW=abstract $(call pnr_run,flow/common/views.tcl,$(BUILD)/logs/views_lef.log) || \
+		{ grep -E 'ERROR' $(BUILD)/logs/views_lef.log | tail -n 5; exit 1; }
+
+# Pictures of the placed and the routed block, drawn by OpenROAD from the DEF
 $(BUILD)/placed.png: $(BUILD)/place.odb flow/common/picture.tcl
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/place.def FLOW_IMAGE=$@ \
 		openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/common/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ \
+		openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -13,6 +13,10 @@ Run               Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
 bank_place_01 a   placement  -115.31   -873.39   -8.92     0.0995    none   13,017
 bank_place_01 b   placement  +74.29    0         -8.93     0.0997    none   13,069
 bank_place_02     placement  +72.59    0         -8.92     0.0995    none   13,062
+bank_cts_01       clock      +24.59    0         +15.05    n/a       none   13,129
+bank_route_01 a   routed     +61.35    0         +2.26     1         0      13,167
+bank_route_01 b   routed     +66.37    0         +11.19    1         0      13,171
+bank_route_02     routed     +56.17    0         +16.31    1         0      13,178
 top_place_02 a    stitch     n/a       n/a       n/a       0.0985    none   n/a
 top_place_02 b    placement  -15.04    -15.04    -59.02    0.0992    none   126,738
 top_clock_01      clock      -15.02    -20.37    -110.58   n/a       none   126,778
@@ -22,5 +26,12 @@ The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
 has no record. The run top_place_02 a stopped at the scan chain limit, and
 b repeats it with the limit raised outside the repository. Top areas include
 the four partitions. Hold before the clock tree is with ideal clocks.
-Overflow is the density overflow at the end of global placement, since
-nothing is routed yet, and no DRC has been run.
+For placement runs, overflow is the density overflow at the end of global
+placement, and no DRC has been run.
+
+From bank_cts_01 on, WNS is setup at SS and hold is the worst of SS and FF,
+both with propagated clocks. The routed runs are timed on extracted
+parasitics, bank_route_02 by the sign-off command and the others by the
+flow. For them, overflow counts the gcell edges over their adjusted capacity
+after global routing (each had free tracks), and DRC is the detailed
+router's count. The KLayout deck passed on bank_route_02.

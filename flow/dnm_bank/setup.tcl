@@ -55,3 +55,53 @@ set scan_band         5.4
 
 set place_density     0.60
 set place_seed        1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_buffer      BUFx12_ASAP7_75t_L
+set clock_wire_layer  M5
+
+# The SRAM clock pins stay off the tree builder, which would give them a
+# tree of their own, clocked well before the registers. Each then gets a
+# buffer on the register tree, at the net whose arrival, plus this delay,
+# comes closest to the mean register arrival.
+set macro_clock_pins  {fakeram_256x128 clk}
+set macro_tap_delay   45
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Flat timing at the top reads hold inside the partition about 5 ps worse
+# than the partition alone, so the hold margin covers it.
+set setup_margin      20
+set hold_margin       15
+
+# Percent of each slew and load limit kept in hand for routing
+set slew_margin       10
+
+# Global routes still read hold at the fast corner 4 to 8 ps better than
+# the extracted layout does, so repair on them aims further.
+set route_hold_margin 20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each signal layer's capacity that global routing leaves free for
+# the detailed router
+set route_adjustment  0.25
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Plain fillers, one and two sites wide, in each threshold flavour, since a
+# gap takes a filler of its neighbours' implant. Decap cells are left out,
+# because they would be placed after routing.
+set fill_cells        {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -1,0 +1,67 @@
+# ==============================================================================
+# cts.tcl : clock tree and timing repair stage
+# ==============================================================================
+
+source flow/common/corners.tcl
+
+read_db $build/place.odb
+source flow/common/constraints.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ------------------------------------------------------------------------------
+# Port buffers and scan enable tree
+# ------------------------------------------------------------------------------
+
+buffer_ports -inputs
+
+# The functional constraints hold the scan enable constant, and repair
+# leaves the net of a constant port unbuffered, so the case is lifted while
+# the design is repaired for slew and load.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+source flow/common/constraints.tcl
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The tree, and whatever the block hangs on it by hand
+source flow/$block/clock.tcl
+
+# ------------------------------------------------------------------------------
+# Repair against the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, so the constraints are
+# read again now that the tree and its taps stand.
+source flow/common/constraints.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+source flow/common/checks.tcl
+check_placement -verbose
+check_macros
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Reports with estimated wires
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area > $reports/cts_summary.rpt
+report_clock_latency >> $reports/cts_summary.rpt
+report_clock_skew >> $reports/cts_summary.rpt
+foreach corner $corners {
+  report_checks -path_delay min_max -corner $corner -format slack_only >> $reports/cts_summary.rpt
+}
+report_checks -path_delay max -group_path_count 10 -format end > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/cts_paths.rpt
+
+write_db $build/cts.odb
