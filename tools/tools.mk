@@ -36,6 +36,19 @@ export FLOW_HOOKS := tools/hooks
 HOOK_TCL := $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_THREADS ?= 4
+
+# $(call sim_run,FILE LIST,TOP,LOG[,OPTIONS]): compile and run in four states.
+# The simulator exits with status 1 when the harness reports an error.
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+
+# Gate-level runs take the kit's cell models without their timing blocks.
+SIM_GATE_OPTIONS := -nospecify
+
+# ------------------------------------------------------------------------------
 # Equivalence of the last CI netlist with the RTL
 # ------------------------------------------------------------------------------
 
