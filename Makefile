@@ -218,6 +218,46 @@ floorplan-check: $(if $(filter $(BUILD)/place.def,$(FLOORPLAN_CHECK_DEF)),$(BUIL
 	@FLOW_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl \
 		| grep -v -E '^\[INFO|^read '
 
+# Flat timing of a top with its partitions' netlists and parasitics, one
+# session for each mode and corner. Every session runs, and any failure
+# fails the target.
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+PARTITION_BUILD ?= build/$(PARTITION)
+FLAT_LIBS := $(CELL_LIBS) $(foreach m,$(MACROS) $(PARTITION_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+	$(filter-out %/$(PARTITION)_ss.lib,$(MACRO_LIBS))
+FLAT_TOP_NETLIST ?= $(BUILD)/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/final.spef
+FLAT_PARTITION_NETLIST ?= $(PARTITION_BUILD)/final.v
+FLAT_PARTITION_SPEF ?= $(PARTITION_BUILD)/final.spef
+
+flat-timing:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			if [ $$corner = ff ]; then libs="$(subst _SS_,_FF_,$(subst _ss.lib,_ff.lib,$(FLAT_LIBS)))"; \
+			else libs="$(FLAT_LIBS)"; fi; \
+			log=$(BUILD)/logs/flat_$${mode}_$${corner}.log; \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP) \
+			FLAT_SDC=sdc/$(TOP)_$$mode.sdc FLAT_REPORT=$(BUILD)/reports/flat_$${mode}_$${corner}.rpt \
+			FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+			FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+			FLAT_PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
+			$(call pnr_run,checks/flat_timing.tcl,$$log); status=$$?; \
+			grep -h '^FLAT' $$log | sed 's/^/  /'; \
+			if [ $$status -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then failed=$$((failed + 1)); fi; \
+		done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat timing: $$failed sessions failed"; exit 1; fi; \
+	echo "flat timing: every session passed"
+
+# PLL keep-out, wiring and pin slews of the routed top
+pll-check: $(BUILD)/final.odb
+	@echo "PLL check: log in $(BUILD)/logs/pll_check.log"
+	@$(call pnr_run,checks/pll_check.tcl,$(BUILD)/logs/pll_check.log); status=$$?; \
+		grep -h -E 'FLW-006|ERROR' $(BUILD)/logs/pll_check.log | sed 's/^/  /'; exit $$status
+
 # Constraints, macros and supplies of the last CI stage, in a session of
 # their own so that a failure leaves the stage's database for inspection
 FLOW_CHECK_STAGE ?= gplace
@@ -237,7 +277,62 @@ $(BUILD)/flow_check.ok: $(STAMPS)/flow_check.sum
 # Flow through global placement, its checks, and equivalence of its netlist
 ci-flow: gplace flow-check equiv
 
-.PHONY: floorplan-check flow-check ci-flow
+.PHONY: floorplan-check flow-check ci-flow flat-timing pll-check
+
+# ------------------------------------------------------------------------------
+# Project checks of the targets that sign-off does not measure
+# ------------------------------------------------------------------------------
+
+# Each reads the final layout or netlist of the level that BLOCK names, with
+# that level's LEF files. Partition checks run with BLOCK=dnm_bank, the top's
+# with BLOCK=millau_dnm, and project-checks runs each at its own level.
+CHECK_DEF ?= $(BUILD)/final.def
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_PARTITION_NETLIST ?= build/dnm_bank/final.v
+CHECK_OUT := build/checks
+
+check-partition-utilization:
+	@python3 -B checks/partition_utilization.py --def $(CHECK_DEF) --lef $(LEF_FILES)
+
+check-channels:
+	@python3 -B checks/channels.py --def $(CHECK_DEF) --lef $(LEF_FILES)
+
+check-spine-density:
+	@python3 -B checks/spine_density.py --def $(CHECK_DEF) --lef $(LEF_FILES)
+
+check-port-budgets:
+	@python3 -B checks/port_budgets.py --def $(CHECK_DEF) --lef $(LEF_FILES)
+
+check-slvt-share:
+	@python3 -B checks/slvt_share.py build/dnm_bank/final.v build/millau_dnm/final.v
+
+check-xprop:
+	@python3 -B checks/xprop.py files --out $(CHECK_OUT)/xprop/files.f
+	@$(call sim_run,$(CHECK_OUT)/xprop/files.f,xprop_tb,$(CHECK_OUT)/xprop/sim.log); \
+		python3 -B checks/xprop.py judge --log $(CHECK_OUT)/xprop/sim.log --status $$?
+
+check-scan-shift:
+	@python3 -B checks/scan_shift.py prepare --netlist $(CHECK_NETLIST) \
+		--partition-netlist $(CHECK_PARTITION_NETLIST) --out $(CHECK_OUT)/scan_$(BLOCK)
+	@$(call sim_run,$(CHECK_OUT)/scan_$(BLOCK)/scan_shift.f,scan_shift_tb,$(CHECK_OUT)/scan_$(BLOCK)/sim.log,$(SIM_GATE_OPTIONS)); \
+		python3 -B checks/scan_shift.py judge --log $(CHECK_OUT)/scan_$(BLOCK)/sim.log --status $$?
+
+PROJECT_CHECKS := "check-partition-utilization BLOCK=dnm_bank" "check-slvt-share" \
+	"check-channels BLOCK=millau_dnm" "check-spine-density BLOCK=millau_dnm" \
+	"check-port-budgets BLOCK=millau_dnm" "check-xprop" \
+	"check-scan-shift BLOCK=dnm_bank" "check-scan-shift BLOCK=millau_dnm"
+
+project-checks:
+	@passed=0; failed=0; \
+	for step in $(PROJECT_CHECKS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "project checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: project-checks check-partition-utilization check-channels check-spine-density \
+	check-port-budgets check-slvt-share check-xprop check-scan-shift
 
 # ------------------------------------------------------------------------------
 # CI

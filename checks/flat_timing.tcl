@@ -1,0 +1,123 @@
+# ==============================================================================
+# flat_timing.tcl : flat timing across the top and its partitions
+# ==============================================================================
+
+# A session times one mode at one corner. Any missing file, unlinked cell,
+# reading fault, unannotated net or negative slack fails the session.
+
+set mode      $::env(FLAT_MODE)
+set corner    $::env(FLAT_CORNER)
+set top       $::env(FLAT_TOP)
+set report    $::env(FLAT_REPORT)
+
+proc fail {message} {
+  puts "FLAT FAIL $::mode $::corner: $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "missing or empty file $path"
+  }
+  return $path
+}
+
+# Runs a command and fails on any warning or error that it prints
+proc strictly {args} {
+  utl::teeStringBegin
+  set status [catch {uplevel 1 $args} result]
+  set messages [utl::teeStringEnd]
+  if {$status != 0} {
+    fail "[lindex $args 0]: $result"
+  }
+  set faults [regexp -all -inline -line {^.*(?:\[WARNING|\[ERROR|^Warning:|^Error:).*$} $messages]
+  if {[llength $faults] > 0} {
+    fail "[lindex $args 0] gave [llength $faults] warnings, the first: [lindex $faults 0]"
+  }
+  return $result
+}
+
+# ------------------------------------------------------------------------------
+# Libraries and netlists
+# ------------------------------------------------------------------------------
+
+# The fast RVT library splits the arcs of a few XOR cells into groups that the
+# timer passes by with a warning, so Liberty is read leniently.
+suppress_message STA 1122
+foreach lib $::env(FLAT_LIBS) {
+  if {[catch {read_liberty [need_file $lib]} result]} {
+    fail "read_liberty $lib: $result"
+  }
+}
+
+strictly read_verilog [need_file $::env(FLAT_PARTITION_NETLIST)]
+strictly read_verilog [need_file $::env(FLAT_TOP_NETLIST)]
+if {[strictly link_design -no_black_boxes $top] == 0} {
+  fail "link_design $top left cells without a library"
+}
+
+set partition_cells 0
+foreach instance $::env(FLAT_PARTITION_INSTANCES) {
+  set leaves [get_cells -quiet $instance/*]
+  if {[llength $leaves] == 0} {
+    fail "partition $instance has no cells in the linked design"
+  }
+  incr partition_cells [llength $leaves]
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------------------
+
+proc read_parasitics {} {
+  strictly read_spef [need_file $::env(FLAT_TOP_SPEF)]
+  foreach instance $::env(FLAT_PARTITION_INSTANCES) {
+    strictly read_spef -path $instance [need_file $::env(FLAT_PARTITION_SPEF)]
+  }
+}
+
+# The port budgets count from the mean register arrival, which needs the
+# parasitics, and the port loads of the constraints need them read again.
+read_parasitics
+set ::clock_tree_built 1
+strictly read_sdc [need_file $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+read_parasitics
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {(\d+) unannotated drivers} $annotation match unannotated] ||
+    ![regexp {(\d+) partially unannotated drivers} $annotation match partial]} {
+  fail "no annotation count in: $annotation"
+}
+if {$unannotated > 0 || $partial > 0} {
+  fail "$unannotated unannotated and $partial partly annotated drivers\n$annotation"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+set handle [open $report w]
+puts $handle "Flat timing of $top, mode $mode, corner $corner"
+puts $handle "Partitions: $::env(FLAT_PARTITION_INSTANCES) ($partition_cells cells)"
+puts $handle "$annotation"
+puts $handle [format "%-12s %10s %10s" "Check" "WNS (ps)" "TNS (ps)"]
+puts $handle [format "%-12s %10.2f %10.2f" setup $setup $setup_total]
+puts $handle [format "%-12s %10.2f %10.2f" hold $hold $hold_total]
+close $handle
+
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -fields {slew capacitance fanout} >> $report
+
+puts [format "FLAT %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
+if {$setup < 0.0 || $hold < 0.0} {
+  fail [format "negative slack: setup %.2f ps, hold %.2f ps" $setup $hold]
+}
+puts "FLAT PASS $mode $corner"

@@ -1,0 +1,203 @@
+// =============================================================================
+// xprop_tb.sv : four-state check of control outputs after reset
+// =============================================================================
+
+module xprop_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // A domain enters reset at the second rising edge of its clock. The register
+  // side gets one edge more, because PLL_CTRL takes its reset value there and
+  // drives the forwarded clocks through the PLL.
+  localparam int REG_EDGES  = 3;
+  localparam int CORE_EDGES = 2;
+
+  localparam realtime SAMPLE_PERIOD = 0.1;
+  localparam realtime TIME_LIMIT    = 20000.0;
+
+  // ---------------------------------------------------------------------------
+  // Device
+  // ---------------------------------------------------------------------------
+  logic         ref_clk    = 1'b0;
+  logic         rst_n      = 1'b0;
+  logic         reg_rst_n  = 1'b0;
+
+  wire          name_clk;
+  logic         name_valid = 1'b0;
+  wire          name_ready;
+  logic         name_first = 1'b0;
+  logic         name_last  = 1'b0;
+  logic [3:0]   name_bytes = '0;
+  logic [127:0] name_data  = '0;
+  logic [31:0]  name_tag   = '0;
+
+  logic         reg_clk    = 1'b0;
+  logic         reg_req    = 1'b0;
+  logic         reg_we     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  wire          reg_ack;
+  wire          reg_err;
+  wire  [31:0]  reg_rdata;
+
+  wire          res_clk;
+  wire          res_valid;
+  logic         res_ready  = 1'b1;
+  wire  [79:0]  res_data;
+
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [11:0]  scan_in    = '0;
+  wire  [11:0]  scan_out;
+
+  millau_dnm dut (
+    .ref_clk    (ref_clk),
+    .rst_n      (rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .name_clk   (name_clk),
+    .name_valid (name_valid),
+    .name_ready (name_ready),
+    .name_first (name_first),
+    .name_last  (name_last),
+    .name_bytes (name_bytes),
+    .name_data  (name_data),
+    .name_tag   (name_tag),
+    .reg_clk    (reg_clk),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_err    (reg_err),
+    .reg_rdata  (reg_rdata),
+    .res_clk    (res_clk),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  always #5.0 ref_clk = ~ref_clk;
+  always #2.5 reg_clk = ~reg_clk;
+
+  // ---------------------------------------------------------------------------
+  // Windows in which the outputs must be known
+  // ---------------------------------------------------------------------------
+  int      reg_edges  = 0;
+  int      core_edges = 0;
+  realtime reg_known  = -1.0;
+  realtime core_known = -1.0;
+
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    if (reg_edges == REG_EDGES) begin
+      reg_known = $realtime;
+    end
+  end
+
+  always @(posedge name_clk) begin
+    core_edges++;
+    if (core_edges == CORE_EDGES) begin
+      core_known = $realtime;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sampling
+  // ---------------------------------------------------------------------------
+  // Samples fall between clock edges, which lie on multiples of 0.5 ns.
+  int samples  = 0;
+  int unknowns = 0;
+
+  task automatic report_unknown(string name, logic [11:0] value);
+    unknowns++;
+    if (unknowns <= 10) begin
+      $error("xprop: %s is %b at %0.2f ns", name, value, $realtime);
+    end
+  endtask
+
+  initial begin
+    #0.05;
+    forever begin
+      if (reg_known >= 0.0) begin
+        samples++;
+        if ($isunknown(reg_ack))   report_unknown("reg_ack", 12'(reg_ack));
+        if ($isunknown(reg_err))   report_unknown("reg_err", 12'(reg_err));
+        if ($isunknown(name_clk))  report_unknown("name_clk", 12'(name_clk));
+        if ($isunknown(res_clk))   report_unknown("res_clk", 12'(res_clk));
+        if ($isunknown(scan_out))  report_unknown("scan_out", scan_out);
+      end
+      if (core_known >= 0.0) begin
+        if ($isunknown(name_ready)) report_unknown("name_ready", 12'(name_ready));
+        if ($isunknown(res_valid))  report_unknown("res_valid", 12'(res_valid));
+      end
+      #(SAMPLE_PERIOD);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register read
+  // ---------------------------------------------------------------------------
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data, output logic error);
+    @(negedge reg_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = address;
+    do begin
+      @(posedge reg_clk);
+    end while (reg_ack !== 1'b1);
+    data  = reg_rdata;
+    error = reg_err;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-on and a short run
+  // ---------------------------------------------------------------------------
+  logic [31:0] data;
+  logic        error;
+  realtime     ready_time;
+
+  initial begin
+    repeat (8) @(negedge reg_clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+
+    wait (name_ready === 1'b1);
+    ready_time = $realtime;
+
+    register_read(16'h0000, data, error);
+    if (data !== 32'h444E_4D01 || error !== 1'b0) begin
+      $error("xprop: ID read gave %h, error %b", data, error);
+    end
+    register_read(16'h0104, data, error);
+    if (error !== 1'b0) begin
+      $error("xprop: STATUS read ended with error %b", error);
+    end
+
+    repeat (100) @(posedge reg_clk);
+    if (unknowns > 0) begin
+      $display("XPROP FAIL: %0d unknown values in %0d samples", unknowns, samples);
+    end else begin
+      $display("XPROP PASS: %0d samples, none unknown, register side checked from %0.2f ns, core side from %0.2f ns, name_ready at %0.2f ns",
+               samples, reg_known, core_known, ready_time);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(TIME_LIMIT);
+    $error("xprop: name_ready did not rise within %0.0f ns", TIME_LIMIT);
+    $display("XPROP FAIL: time limit, %0d unknown values in %0d samples", unknowns, samples);
+    $finish;
+  end
+
+endmodule
