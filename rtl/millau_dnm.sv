@@ -286,6 +286,7 @@ module millau_dnm (
   logic [31:0]  ctx_flow_tag;
   logic         ctx_name_error;
   logic         lookup_stop;
+  logic         slot_release;
 
   dnm_sched u_sched (
     .clk               (core_clk),
@@ -345,7 +346,8 @@ module millau_dnm (
     .ctx_read_grant    (ctx_read_grant),
     .ctx_flow_tag      (ctx_flow_tag),
     .ctx_name_error    (ctx_name_error),
-    .lookup_stop       (lookup_stop)
+    .lookup_stop       (lookup_stop),
+    .slot_release      (slot_release)
   );
 
   dnm_complete u_complete (
@@ -363,6 +365,7 @@ module millau_dnm (
     .ctx_read_grant    (ctx_read_grant),
     .ctx_flow_tag      (ctx_flow_tag),
     .ctx_name_error    (ctx_name_error),
+    .slot_release      (slot_release),
     .act_req_valid     (act_req_valid),
     .act_req_we        (act_req_we),
     .act_req_index     (act_req_index),
