@@ -54,7 +54,18 @@
     "instance": "dut.u_bank0",
     "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=labels",
+      "+test=table_update",
+      "+test=fence",
+      "+test=rewrite",
+      "+test=reg_reset",
+      "+test=handshake_reset",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=names",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

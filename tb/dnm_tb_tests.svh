@@ -1,0 +1,1202 @@
+// ===========================================================================
+// dnm_tb_tests.svh
+// Test sequences selected by the test plusarg
+// ===========================================================================
+
+// ---------------------------------------------------------------------------
+// Helpers
+// ---------------------------------------------------------------------------
+// Waits for the core after a reset, then checks the clock period again.
+task automatic wait_core_running();
+  bit [31:0] data;
+  reg_read_when_ready(ADDR_STATUS, data);
+  core_cycles_wait(16);
+  last_core_edge   = 0.0;
+  core_clock_check = 1'b1;
+endtask
+
+task automatic pll_reset_write(bit [31:0] value);
+  core_clock_check = 1'b0;
+  reg_write(ADDR_PLL_CTRL, value);
+  bench::core_reset_taken();
+  expect_core_stopped = 1'b1;
+endtask
+
+task automatic pll_release_write(bit [31:0] value);
+  expect_core_stopped = 1'b0;
+  reg_write(ADDR_PLL_CTRL, value);
+  core_period = ref_period / real'(value[13:8]);
+endtask
+
+// CLEAR must hold name_ready low for the whole 256-cycle sweep.
+task automatic clear_table();
+  ready_watch = 1'b1;
+  reg_write(ADDR_CLEAR, 32'h1);
+  if (ready_low_most < 256) begin
+    bench::report_error($sformatf("name_ready was low for only %0d cycles during CLEAR", ready_low_most));
+  end
+  ready_watch = 1'b0;
+  bench::forget_table();
+endtask
+
+// ---------------------------------------------------------------------------
+// workload: rate and activity
+// ---------------------------------------------------------------------------
+task automatic test_workload();
+  string   tld [4];
+  string   second [4][4];
+  string   third [4][4][2];
+  string   fourth [4][4][2][4];
+  string   leaf;
+  int      rule;
+  int      a;
+  int      b;
+  int      c;
+  int      d;
+  longint  start_cycles;
+  longint  cycles;
+  realtime start_time;
+
+  // 32-byte names: labels of 10, 8, 8 and 3 bytes
+  rule = 1;
+  for (a = 0; a < 4; a++) begin
+    tld[a] = bench::random_label(3);
+    for (b = 0; b < 4; b++) begin
+      second[a][b] = bench::random_label(8);
+      if (b % 2 == 0) begin
+        void'(bench::add_rule({second[a][b], ".", tld[a]}, 400 + 4 * a + b, 1'b1));
+      end
+      for (c = 0; c < 2; c++) begin
+        third[a][b][c] = bench::random_label(8);
+        for (d = 0; d < 4; d++) begin
+          fourth[a][b][c][d] = bench::random_label(10);
+          void'(bench::add_rule({fourth[a][b][c][d], ".", third[a][b][c], ".", second[a][b], ".", tld[a]}, rule, 1'b0));
+          rule = rule % 250 + 1;
+        end
+      end
+    end
+  end
+  flush_table();
+  $display("workload table: %0d edges, %0d rows written, at %0.1f ns", bench::edge_map.num(), bench::rows_written, $realtime);
+
+  // one name in ten misses at its last label
+  valid_percent = 100;
+  ready_percent = 100;
+  for (int i = 0; i < 1300; i++) begin
+    a = bench::pick(4);
+    b = bench::pick(4);
+    c = bench::pick(2);
+    d = bench::pick(4);
+    leaf = (bench::pick(10) == 0) ? bench::random_label(10) : fourth[a][b][c][d];
+    void'(bench::send_text({leaf, ".", third[a][b][c], ".", second[a][b], ".", tld[a]}));
+  end
+
+  // steady state: results 200 to 1200
+  wait_result_count(200);
+  start_cycles = core_cycles;
+  start_time   = $realtime;
+  wait_result_count(1200);
+  cycles = core_cycles - start_cycles;
+  $display("FIGURE steady_start_ns %0.1f", start_time);
+  $display("FIGURE steady_end_ns %0.1f", $realtime);
+  $display("FIGURE cycles_per_1000_names %0d", cycles);
+  $display("FIGURE cycles %0d", cycles);
+  if (cycles > 4000) begin
+    bench::report_error($sformatf("1000 names took %0d cycles, more than 4000", cycles));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// labels: depth, wildcards, truncation, case fold (DR-01)
+// ---------------------------------------------------------------------------
+task automatic test_labels();
+  string chain [5][8];
+  string one [8];
+  string text;
+  int    kind;
+  string e_acute;
+  string e_capital;
+
+  // the review case and the fold boundaries
+  e_acute   = $sformatf("%c", 8'hE9);
+  e_capital = $sformatf("%c", 8'hC9);
+  void'(bench::add_rule("com", 900, 1'b1));
+  void'(bench::add_rule("example.com", 901, 1'b0));
+  void'(bench::add_rule("x`y.com", 902, 1'b0));
+  void'(bench::add_rule("x{y.com", 903, 1'b0));
+  void'(bench::add_rule({"caf", e_acute, ".com"}, 904, 1'b0));
+
+  // chains of eight labels: exact, wildcard, mixed and sparse rules
+  for (int k = 0; k < 5; k++) begin
+    for (int d = 0; d < 8; d++) begin
+      chain[k][d] = bench::random_label(1 + bench::pick(12));
+    end
+    for (int d = 0; d < 8; d++) begin
+      case (k)
+        0:       kind = 1;
+        1:       kind = 2;
+        2:       kind = (d % 2 == 0) ? 1 : 2;
+        3:       kind = (d == 3) ? 2 : (d == 7) ? 1 : 0;
+        default: kind = (d == 0) ? 2 : (d == 5) ? 1 : (d == 6) ? 2 : 0;
+      endcase
+      if (kind != 0) begin
+        one = chain[k];
+        void'(bench::add_rule(bench::chain_text(one, d + 1), 10 * k + d + 1, kind == 2));
+      end
+    end
+  end
+  flush_table();
+
+  valid_percent = 70;
+  ready_percent = 80;
+  void'(bench::send_text("WWW.Example.COM"));
+  void'(bench::send_text("example.com"));
+  void'(bench::send_text("EXAMPLE.COM."));
+  void'(bench::send_text("com"));
+  void'(bench::send_text("COM."));
+  void'(bench::send_text("a.b.example.com"));
+  void'(bench::send_text("www.other.com"));
+  void'(bench::send_text("Example.ORG"));
+  void'(bench::send_text("X@Y.COM"));
+  void'(bench::send_text("x[y.com"));
+  void'(bench::send_text("X`Y.com"));
+  void'(bench::send_text("x{y.COM"));
+  void'(bench::send_text({"CAF", e_capital, ".com"}));
+  void'(bench::send_text({"caf", e_acute, ".COM"}));
+
+  // each chain at every length, longer, shorter and with a wrong last label
+  for (int k = 0; k < 5; k++) begin
+    one = chain[k];
+    for (int length = 1; length <= 8; length++) begin
+      text = bench::chain_text(one, length);
+      void'(bench::send_text(text));
+      void'(bench::send_text({text, "."}));
+      void'(bench::send_text({bench::random_label(3), ".", text}));
+      void'(bench::send_text({bench::random_label(2), ".", bench::random_label(2), ".", text}));
+      if (length > 1) begin
+        void'(bench::send_text({bench::random_label(5), ".", bench::chain_text(one, length - 1)}));
+      end
+    end
+    void'(bench::send_text({bench::random_path(4, 1, 3), ".", bench::chain_text(one, 8)}));
+    void'(bench::send_text({bench::random_path(9, 1, 3), ".", bench::chain_text(one, 8), "."}));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// table_update: large load (DR-02), writes under traffic (DR-03)
+// ---------------------------------------------------------------------------
+localparam int LARGE_TABLE_EDGES = 500;
+
+task automatic test_table_update();
+  string   crowd [$];
+  string   rules [$];
+  string   fresh [$];
+  string   tlds [8];
+  string   seconds [200];
+  string   text;
+  place_t  p;
+  int      target;
+  int      depth;
+  int      spilled;
+  realtime start;
+  longint  results_before;
+  longint  cycles_before;
+
+  bench::set_seed(16'(1 + bench::pick(65535)));
+  reg_sync();
+
+  // twelve root edges that share their first bucket, which is filled first
+  target = bench::pick(256);
+  while (crowd.size() < 12) begin
+    text = bench::random_label(6);
+    p = bench::place_of(14'd0, bench::hash_of_label(text), bench::model_seed);
+    if (p.bank == 2'd0 && p.bucket0 == 9'(target)) begin
+      crowd.push_back(text);
+    end
+  end
+  foreach (crowd[i]) begin
+    void'(bench::add_rule(crowd[i], 1000 + i, 1'b0, 1'b1));
+    rules.push_back(crowd[i]);
+  end
+
+  // a trie of a few thousand edges
+  for (int i = 0; i < 8; i++) begin
+    tlds[i] = bench::random_label(2 + bench::pick(4));
+  end
+  for (int i = 0; i < 200; i++) begin
+    seconds[i] = bench::random_label(3 + bench::pick(8));
+  end
+  while (bench::edge_map.num() < LARGE_TABLE_EDGES) begin
+    depth = 1 + bench::pick(4);
+    text = tlds[bench::pick(8)];
+    if (depth >= 2) begin
+      text = {seconds[bench::pick(200)], ".", text};
+    end
+    if (depth >= 3) begin
+      text = {bench::random_label(1 + bench::pick(10)), ".", text};
+    end
+    if (depth >= 4) begin
+      text = {bench::random_label(1 + bench::pick(10)), ".", text};
+    end
+    void'(bench::add_rule(text, 1 + bench::pick(255), bench::pick(4) == 0));
+    rules.push_back(text);
+  end
+  start = $realtime;
+  flush_table();
+  $display("large table: %0d edges (%0d channel 0, %0d channel 1), %0d rows, %0d register writes, %0.1f us",
+           bench::edge_map.num(), bench::channel_edges[0], bench::channel_edges[1],
+           bench::rows_written, bench::register_writes, ($realtime - start) / 1000.0);
+
+  // the shared bucket overflows into channel 1
+  spilled = 0;
+  foreach (crowd[i]) begin
+    if (bench::edge_map[bench::path_key(crowd[i])].channel) begin
+      spilled++;
+    end
+  end
+  $display("shared bucket %0d of bank 0: %0d of 12 edges in channel 0, %0d placed in channel 1",
+           target, bench::bucket_fill[0][0][target], spilled);
+  if (bench::bucket_fill[0][0][target] != BUCKET_ENTRIES || spilled < 12 - BUCKET_ENTRIES) begin
+    bench::report_error("testbench placement did not fill the shared bucket");
+  end
+
+  // every rule looked up
+  valid_percent = 100;
+  ready_percent = 100;
+  foreach (rules[i]) begin
+    void'(bench::send_text(rules[i]));
+    if (i % 8 == 0) begin
+      void'(bench::send_text({bench::random_label(7), ".", rules[i]}));
+    end
+  end
+  wait_results();
+
+  // row writes with the name port saturated
+  for (int i = 0; i < 256; i++) begin
+    bench::stream_pool.push_back(rules[bench::pick(rules.size())]);
+  end
+  start_stream();
+  core_cycles_wait(300);
+  results_before = bench::results_received;
+  cycles_before  = core_cycles;
+  for (int i = 0; i < 32; i++) begin
+    text = {bench::random_label(6), ".", seconds[bench::pick(200)], ".", tlds[bench::pick(8)]};
+    void'(bench::add_rule(text, 2000 + i, bench::pick(2) == 0));
+    fresh.push_back(text);
+  end
+  start = $realtime;
+  flush_table();
+  $display("under traffic: %0d results in %0d cycles while 32 rules were written (%0.1f us)",
+           bench::results_received - results_before, core_cycles - cycles_before, ($realtime - start) / 1000.0);
+  if ((bench::results_received - results_before) * 16 < core_cycles - cycles_before) begin
+    bench::report_error("traffic nearly stopped while rows were written");
+  end
+  stop_stream();
+  wait_results();
+
+  // the new rules
+  foreach (fresh[i]) begin
+    void'(bench::send_text(fresh[i]));
+    void'(bench::send_text({bench::random_label(3), ".", fresh[i]}));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// fence: node reuse after a fence (DR-04)
+// ---------------------------------------------------------------------------
+task automatic wait_fence_clear(realtime limit_ns = 20000.0);
+  bit [31:0] data;
+  realtime   start;
+  start = $realtime;
+  data  = 32'h1;
+  while (data[0]) begin
+    reg_read(ADDR_FENCE, data);
+    if ($realtime - start > limit_ns) begin
+      bench::fail_now("fence still pending");
+    end
+  end
+endtask
+
+task automatic test_fence();
+  string     chain;
+  bit [33:0] dom_key;
+  bit [33:0] z_key;
+  bit [13:0] reused;
+  bit [79:0] old_x;
+  bit [79:0] old_y;
+  bit [31:0] tag;
+
+  chain = bench::random_path(8, 1, 2);
+  void'(bench::add_rule("x.dom", 5, 1'b0));
+  void'(bench::add_rule("y.dom", 6, 1'b0));
+  void'(bench::add_rule(chain, 7, 1'b0));
+  flush_table();
+
+  // walks before any change
+  void'(bench::send_text("x.dom"));
+  void'(bench::send_text("y.dom"));
+  void'(bench::send_text("z.dom"));
+  void'(bench::send_text(chain));
+  wait_results();
+
+  // a fence with no walk in flight clears at once
+  reg_write(ADDR_FENCE, 32'h1);
+  reg_check(ADDR_FENCE, 32'h0, 32'h1);
+  reg_check(ADDR_STATUS, 32'h0, 32'h2);
+
+  // a fence that must wait for held walks
+  ready_percent = 0;
+  for (int i = 0; i < 150; i++) begin
+    void'(bench::send_text(chain));
+  end
+  wait_name_ready_low(200);
+  reg_write(ADDR_FENCE, 32'h1);
+  reg_check(ADDR_FENCE, 32'h1, 32'h1);
+  reg_check(ADDR_STATUS, 32'h2, 32'h2);
+  reg_cycles(40);
+  reg_check(ADDR_FENCE, 32'h1, 32'h1);
+
+  // new walks started after the write must not hold it
+  ready_percent = 100;
+  bench::stream_pool.push_back(chain);
+  start_stream();
+  wait_fence_clear();
+  stop_stream();
+  wait_results();
+
+  // unlink "dom" while its names are in flight
+  dom_key = bench::path_key("dom");
+  reused  = bench::edge_map[dom_key].child;
+  old_x   = bench::expected_of("x.dom");
+  old_y   = bench::expected_of("y.dom");
+  bench::remove_edge(dom_key);
+  for (int i = 0; i < 30; i++) begin
+    tag = bench::send_text((i % 2 == 0) ? "x.dom" : "y.dom");
+    bench::allow_also(tag, (i % 2 == 0) ? old_x : old_y);
+  end
+  flush_table();
+  for (int i = 0; i < 10; i++) begin
+    void'(bench::send_text((i % 2 == 0) ? "x.dom" : "y.dom"));
+  end
+  wait_results();
+
+  // after the fence the old node serves "other"
+  reg_write(ADDR_FENCE, 32'h1);
+  wait_fence_clear();
+  bench::remove_edge(bench::edge_key(reused, bench::hash_of_label("x")));
+  bench::remove_edge(bench::edge_key(reused, bench::hash_of_label("y")));
+  void'(bench::add_edge(14'd0, bench::hash_of_label("other"), reused));
+  z_key = bench::edge_key(reused, bench::hash_of_label("z"));
+  void'(bench::add_edge(reused, bench::hash_of_label("z")));
+  bench::set_edge_rule(z_key, 8, 1'b0);
+  bench::need_action(8);
+  flush_table();
+  void'(bench::send_text("x.dom"));
+  void'(bench::send_text("y.dom"));
+  void'(bench::send_text("z.other"));
+  void'(bench::send_text("x.other"));
+  void'(bench::send_text("y.other"));
+  void'(bench::send_text("z.dom"));
+  void'(bench::send_text(chain));
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// rewrite: whole-row and action rewrites (DR-05), register map
+// ---------------------------------------------------------------------------
+task automatic test_rewrite();
+  edge_place_t where;
+  bit [33:0]   key;
+  int          sram;
+  int          row;
+  int          partner;
+  bit [63:0]   partner_word;
+
+  void'(bench::add_rule("a.test", 10, 1'b0));
+  void'(bench::add_rule("b.test", 11, 1'b1));
+  void'(bench::add_rule("c.b.test", 12, 1'b0));
+  flush_table();
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("b.test"));
+  void'(bench::send_text("c.b.test"));
+  void'(bench::send_text("d.b.test"));
+  wait_results();
+
+  // rewrite a row so that bits of the old words clear
+  key   = bench::path_key("a.test");
+  where = bench::edge_map[key];
+  sram  = bench::entry_sram(where.channel, where.bucket, where.entry);
+  row   = bench::entry_row(where.bucket);
+  bench::check_row(where.bank, sram, row);
+  bench::set_edge_rule(key, 5, 1'b1);
+  bench::need_action(5);
+  partner = where.entry ^ 1;
+  partner_word = bench::read_entry(where.bank, where.channel, where.bucket, partner);
+  if (!partner_word[0]) begin
+    // a valid edge whose tag no key can carry
+    bench::write_entry(where.bank, where.channel, where.bucket, partner,
+                       bench::edge_encode({1'b1, 1'b1, 12'hFFF, 14'h3FFF, 4'hF, 24'(bench::test_random()), 1'b1}));
+  end
+  flush_table();
+  bench::check_row(where.bank, sram, row);
+  reg_sync();
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("www.a.test"));
+  void'(bench::send_text("b.test"));
+  wait_results();
+
+  // then back, which sets bits again
+  bench::set_edge_rule(key, 10, 1'b0);
+  bench::write_entry(where.bank, where.channel, where.bucket, partner, partner_word);
+  flush_table();
+  bench::check_row(where.bank, sram, row);
+  reg_sync();
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("www.a.test"));
+  wait_results();
+
+  // action rewrites
+  bench::write_action(10, 32'hFFFF_FFFF);
+  bench::check_action(10);
+  reg_sync();
+  void'(bench::send_text("a.test"));
+  wait_results();
+  bench::write_action(10, 32'h1234_0000);
+  bench::check_action(10);
+  bench::write_action(11, 32'h0000_0001);
+  bench::check_action(11);
+  reg_sync();
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("b.test"));
+  wait_results();
+
+  // row clear of a channel group
+  reg_write(ADDR_ROW_CMD, bench::row_command(3, 1'b0, where.bank, sram, row));
+  bench::forget_bucket(where.bank, where.channel, where.bucket);
+  for (int s = 0; s < 4; s++) begin
+    bench::check_row(where.bank, 4 * where.channel + s, row);
+  end
+  reg_sync();
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("c.b.test"));
+  wait_results();
+  void'(bench::add_rule("a.test", 10, 1'b0));
+  flush_table();
+  void'(bench::send_text("a.test"));
+  wait_results();
+
+  // register map
+  reg_check(ADDR_ID, ID_VALUE);
+  reg_write(ADDR_ID, 32'h0);
+  reg_check(ADDR_ID, ID_VALUE);
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
+  reg_check(ADDR_PLL_STATUS, 32'h1, 32'h3);
+  reg_write(ADDR_PLL_STATUS, 32'h0);
+  reg_check(ADDR_PLL_STATUS, 32'h1, 32'h3);
+  reg_check(ADDR_CLEAR, 32'h0);
+  reg_check(ADDR_ROW_CMD, 32'h0);
+  reg_check(ADDR_ACTION_CMD, 32'h0);
+  reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+  reg_check(ADDR_STATUS, 32'h0, 32'h7);
+  reg_write(ADDR_ECC_LAST, 32'hFFFF_FFFF);
+  reg_check(ADDR_ECC_LAST, 32'h0, 32'h8000_0000);
+  reg_write(ADDR_HASH_SEED, 32'h0000_ABCD);
+  reg_check(ADDR_HASH_SEED, 32'h0000_ABCD, 32'h0000_FFFF);
+  reg_write(ADDR_HASH_SEED, 32'h0);
+  reg_write(ADDR_EDGE0_LO, 32'h5A5A_A5A5);
+  reg_check(ADDR_EDGE0_LO, 32'h5A5A_A5A5);
+  bench::staging_known[0] = 1'b0;
+  reg_write(ADDR_ACTION_DATA, 32'hC001_D00D);
+  reg_check(ADDR_ACTION_DATA, 32'hC001_D00D);
+  reg_check(ADDR_NAMES_IN, 32'(bench::names_accepted));
+  reg_check(ADDR_RESULTS_OUT, 32'(bench::results_received));
+  reg_write(ADDR_NAMES_IN, 32'h0);
+  reg_write(ADDR_RESULTS_OUT, 32'h0);
+  bench::names_accepted   = 0;
+  bench::results_received = 0;
+  reg_check(ADDR_NAMES_IN, 32'h0);
+  reg_check(ADDR_RESULTS_OUT, 32'h0);
+  reg_check_error(1'b0, 16'h00C);
+  reg_check_error(1'b1, 16'h00C);
+  reg_check_error(1'b0, 16'h002);
+  reg_check_error(1'b0, 16'h101);
+  reg_check_error(1'b1, 16'h106);
+  reg_check_error(1'b0, 16'h10C);
+  reg_check_error(1'b1, 16'h12C);
+  reg_check_error(1'b0, 16'h174);
+  reg_check_error(1'b0, 16'h200);
+  reg_check_error(1'b1, 16'h8000);
+  reg_check_error(1'b0, 16'hFFFC);
+  void'(bench::send_text("a.test"));
+  void'(bench::send_text("b.test"));
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// reg_reset: register-domain reset alone (DR-06, DR-09b)
+// ---------------------------------------------------------------------------
+task automatic test_reg_reset();
+  bit [15:0] seed;
+  bit [31:0] data;
+  bit [31:0] value_a;
+  bit [31:0] value_b;
+  bit [31:0] value_c;
+  bit        error;
+  bit        aborted;
+
+  seed = 16'(1 + bench::pick(65535));
+  bench::set_seed(seed);
+  bench::add_random_rules(30, 100);
+  flush_table();
+
+  // reset in mid-traffic, at a phase unrelated to either clock
+  valid_percent = 90;
+  ready_percent = 70;
+  start_stream();
+  core_cycles_wait(600);
+  #(0.37);
+  reg_rst_n = 1'b0;
+  reg_release();
+  #(37.0);
+  @(negedge reg_clk);
+  reg_rst_n = 1'b1;
+  reg_drive(1'b0, ADDR_ID, '0);
+  reg_wait(data, error, aborted);
+  if (data != ID_VALUE || error || aborted) begin
+    bench::report_error($sformatf("first access after the register reset read 0x%08h, err %0b", data, error));
+  end
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
+  reg_check(ADDR_PLL_STATUS, 32'h1, 32'h3);
+  reg_check(ADDR_HASH_SEED, {16'b0, seed}, 32'h0000_FFFF);
+  core_cycles_wait(1000);
+  stop_stream();
+  wait_results();
+  if (bench::names_dropped != 0) begin
+    bench::report_error("names were dropped by a register reset");
+  end
+
+  // reset during a core-side access, then an access in the first cycle after
+  value_a = 32'hA5A5_0F0F;
+  value_b = 32'h1111_2222;
+  reg_write(ADDR_EDGE0_LO, value_a);
+  reg_write(ADDR_EDGE1_LO, value_b);
+  bench::staging_known = '{1'b0, 1'b0, 1'b0, 1'b0};
+  for (int k = 1; k <= 14; k++) begin
+    value_c = 32'hC000_0000 + 32'(k);
+    @(negedge reg_clk);
+    if (k % 2 == 1) begin
+      reg_drive(1'b0, ADDR_EDGE1_LO, '0);
+    end else begin
+      reg_drive(1'b1, ADDR_EDGE1_LO, value_c);
+    end
+    for (int i = 0; i < k; i++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+    end
+    reg_rst_n = 1'b0;
+    reg_release();
+    reg_cycles(2 + k % 3);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_drive(1'b0, ADDR_EDGE0_LO, '0);
+    reg_wait(data, error, aborted);
+    if (data != value_a || error || aborted) begin
+      bench::report_error($sformatf("access after a reset %0d cycles into another read 0x%08h, err %0b (stale acknowledge?)",
+                                    k, data, error));
+    end
+    reg_read(ADDR_EDGE1_LO, data);
+    if (data != value_b && !(k % 2 == 0 && data == value_c)) begin
+      bench::report_error($sformatf("EDGE1_LO reads 0x%08h after an abandoned access", data));
+    end
+    value_b = data;
+  end
+  void'(bench::send_text(bench::stream_pool[0]));
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// handshake_reset: resets on handshake cycles, PLL reset (DR-07)
+// ---------------------------------------------------------------------------
+task automatic first_access_after_core_reset();
+  bit [31:0] data;
+  bit        error;
+  bit        aborted;
+  @(negedge reg_clk);
+  reg_drive(1'b0, ADDR_HASH_SEED, '0);
+  reg_wait(data, error, aborted);
+  if (!error && data[15:0] != 16'h0) begin
+    bench::report_error($sformatf("HASH_SEED reads 0x%08h right after a core reset", data));
+  end
+  reg_read_when_ready(ADDR_HASH_SEED, data);
+  if (data[15:0] != 16'h0) begin
+    bench::report_error($sformatf("HASH_SEED reads 0x%08h after a core reset", data));
+  end
+endtask
+
+// Returns just after the falling edge before a name or result transfer.
+task automatic wait_transfer(bit result);
+  for (int i = 0; i < 10000; i++) begin
+    if (result) begin
+      @(negedge res_clk);
+    end else begin
+      @(negedge name_clk);
+    end
+    #(0.1);
+    if (result ? result_moves : beat_moves) begin
+      return;
+    end
+  end
+  if (result) begin
+    bench::fail_now("no result transfer in 10000 cycles");
+  end
+  bench::fail_now("no name transfer in 10000 cycles");
+endtask
+
+task automatic reg_reset_on_ack(bit [15:0] address, bit [31:0] expected);
+  bit [31:0] data;
+  bit        error;
+  bit        aborted;
+  @(negedge reg_clk);
+  reg_drive(1'b0, address, '0);
+  for (int i = 0; i <= REG_TIMEOUT_CYCLES; i++) begin
+    @(negedge reg_clk);
+    if (reg_ack === 1'b1) begin
+      break;
+    end
+  end
+  if (reg_ack !== 1'b1) begin
+    bench::fail_now($sformatf("read of 0x%03h was not acknowledged", address));
+  end
+  data = reg_rdata;
+  reg_rst_n = 1'b0;
+  reg_release();
+  if (data != expected) begin
+    bench::report_error($sformatf("read of 0x%03h acknowledged as the reset came gave 0x%08h", address, data));
+  end
+  reg_cycles(4);
+  @(negedge reg_clk);
+  reg_rst_n = 1'b1;
+  reg_drive(1'b0, address, '0);
+  reg_wait(data, error, aborted);
+  if (data != expected || error || aborted) begin
+    bench::report_error($sformatf("first read of 0x%03h after a register reset gave 0x%08h, err %0b", address, data, error));
+  end
+endtask
+
+task automatic test_handshake_reset();
+  bench::add_random_rules(30, 100);
+  flush_table();
+  valid_percent = 100;
+  ready_percent = 100;
+  start_stream();
+  core_cycles_wait(300);
+
+  // core reset on a name transfer
+  wait_transfer(1'b0);
+  rst_n = 1'b0;
+  core_cycles_wait(20);
+  @(negedge name_clk);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  first_access_after_core_reset();
+  core_cycles_wait(300);
+
+  // core reset on a result transfer
+  wait_transfer(1'b1);
+  rst_n = 1'b0;
+  core_cycles_wait(20);
+  @(negedge name_clk);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  first_access_after_core_reset();
+  core_cycles_wait(300);
+
+  // register reset on an acknowledge, local and core-side
+  reg_reset_on_ack(ADDR_ID, ID_VALUE);
+  reg_write(ADDR_HASH_SEED, 32'h0);
+  reg_reset_on_ack(ADDR_HASH_SEED, 32'h0);
+  reg_write(ADDR_EDGE0_LO, 32'h7E57_0001);
+  bench::staging_known[0] = 1'b0;
+  reg_reset_on_ack(ADDR_EDGE0_LO, 32'h7E57_0001);
+  core_cycles_wait(200);
+
+  // PLL reset with name_valid and res_ready high
+  pll_reset_write(32'h0000_0A01);
+  reg_cycles(4);
+  reg_check(ADDR_PLL_STATUS, 32'h2, 32'h3);
+  reg_check_error(1'b0, ADDR_HASH_SEED);
+  reg_check_error(1'b1, ADDR_ROW_CMD);
+  reg_cycles(40);
+  pll_release_write(32'h0000_0A00);
+  first_access_after_core_reset();
+  wait_core_running();
+  reg_check(ADDR_PLL_STATUS, 32'h1, 32'h3);
+  core_cycles_wait(500);
+  stop_stream();
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// core_reset: core reset alone, in mid-name and during table access (DR-08)
+// ---------------------------------------------------------------------------
+task automatic test_core_reset();
+  bit [31:0] tag;
+  bit [31:0] data;
+  string     long_name;
+
+  bench::add_random_rules(30, 100);
+  flush_table();
+  valid_percent = 100;
+  ready_percent = 100;
+
+  // reset between the first and second beats of a three-beat name
+  long_name = {bench::random_path(5, 6, 8), ".", bench::stream_pool[0]};
+  tag = bench::send_text(long_name);
+  for (int i = 0; i < 8; i++) begin
+    void'(bench::send_text(bench::stream_pool[bench::pick(bench::stream_pool.size())]));
+  end
+  while (!bench::board[tag].accepted) begin
+    @(posedge name_clk);
+  end
+  @(negedge name_clk);
+  rst_n = 1'b0;
+  core_cycles_wait(10);
+  @(negedge name_clk);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  wait_results();
+
+  // beats without name_first after a reset are dropped
+  rst_n = 1'b0;
+  core_cycles_wait(6);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  bench::queue_beats(bench::name_of({bench::random_path(3, 5, 9), ".", bench::stream_pool[1]}),
+                     32'hDEAD_0001, 1'b0, 1'b1);
+  void'(bench::send_text(bench::stream_pool[1]));
+  wait_results();
+
+  // resets in mid-traffic
+  valid_percent = 90;
+  ready_percent = 70;
+  start_stream();
+  for (int i = 0; i < 3; i++) begin
+    core_cycles_wait(200 + bench::pick(300));
+    #(0.1 * real'(bench::pick(9)));
+    rst_n = 1'b0;
+    core_cycles_wait(3 + bench::pick(30));
+    rst_n = 1'b1;
+    bench::core_reset_taken();
+  end
+  core_cycles_wait(300);
+  stop_stream();
+  wait_results();
+
+  // register side while the core is in reset
+  rst_n = 1'b0;
+  core_cycles_wait(10);
+  reg_check(ADDR_ID, ID_VALUE);
+  reg_cycles(4);
+  reg_check(ADDR_PLL_STATUS, 32'h3, 32'h3);
+  reg_check_error(1'b0, ADDR_STATUS);
+  reg_check_error(1'b1, ADDR_ROW_CMD);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  reg_read_when_ready(ADDR_STATUS, data);
+
+  // reset during a CLEAR sweep ends the access with reg_err
+  bench::reg_push(1'b1, ADDR_CLEAR, 32'h1, EXPECT_ERROR);
+  reg_cycles(12);
+  rst_n = 1'b0;
+  reg_sync();
+  core_cycles_wait(10);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  reg_read_when_ready(ADDR_STATUS, data);
+
+  // resets at every point of a core-side read
+  for (int k = 1; k <= 10; k++) begin
+    reg_write(ADDR_EDGE0_LO, 32'h0BAD_F00D);
+    bench::reg_push(1'b0, ADDR_EDGE0_LO, '0, EXPECT_VALUE_OR_ERROR, 32'h0BAD_F00D, 32'hFFFF_FFFF,
+                    "read cut by a core reset");
+    reg_cycles(k);
+    rst_n = 1'b0;
+    reg_sync();
+    core_cycles_wait(5);
+    rst_n = 1'b1;
+    bench::core_reset_taken();
+    reg_read_when_ready(ADDR_STATUS, data);
+  end
+
+  // the table was partly swept: clear it and load again
+  clear_table();
+  bench::add_random_rules(30, 300);
+  flush_table();
+  for (int i = 0; i < 40; i++) begin
+    void'(bench::send_text(bench::stream_pool[bench::stream_pool.size() - 1 - i]));
+  end
+  wait_results();
+
+  // a 3 ns pulse resets the seed
+  bench::set_seed(16'hBEEF);
+  reg_sync();
+  #(0.3);
+  rst_n = 1'b0;
+  #(3.0);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  reg_read_when_ready(ADDR_HASH_SEED, data);
+  if (data[15:0] != 16'h0) begin
+    bench::report_error($sformatf("HASH_SEED is 0x%04h after a 3 ns reset pulse", data[15:0]));
+  end
+
+  // and one in mid-traffic
+  start_stream();
+  core_cycles_wait(400);
+  #(0.2);
+  rst_n = 1'b0;
+  #(3.0);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  core_cycles_wait(400);
+  stop_stream();
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// backpressure: table writes with results held, starved deep steps (DR-09, R2-1)
+// ---------------------------------------------------------------------------
+task automatic test_backpressure();
+  string     chain;
+  string     fresh [$];
+  string     text;
+  bit [31:0] deep [$];
+  realtime   start;
+  longint    held;
+  longint    worst;
+
+  chain = bench::random_path(8, 1, 3);
+  void'(bench::add_rule(chain, 50, 1'b0));
+  bench::add_random_rules(25, 100);
+  flush_table();
+
+  // results held back while rows and actions are written
+  ready_percent = 0;
+  valid_percent = 100;
+  for (int i = 0; i < 160; i++) begin
+    void'(bench::send_text(bench::stream_pool[bench::pick(bench::stream_pool.size())]));
+  end
+  wait_name_ready_low(200);
+  held  = bench::results_received;
+  start = $realtime;
+  for (int i = 0; i < 16; i++) begin
+    text = bench::random_path(2 + bench::pick(3), 2, 8);
+    void'(bench::add_rule(text, 600 + i, 1'b0));
+    fresh.push_back(text);
+  end
+  bench::flush_table();
+  bench::check_row(0, 0, 0);
+  reg_sync();
+  $display("16 rules written in %0.1f us with res_ready low", ($realtime - start) / 1000.0);
+  if (bench::results_received != held || res_valid !== 1'b1) begin
+    bench::report_error("results moved while res_ready was low");
+  end
+  while ($realtime - start < 3000.0) begin
+    reg_cycles(10);
+  end
+  ready_percent = 100;
+  wait_results();
+  foreach (fresh[i]) begin
+    void'(bench::send_text(fresh[i]));
+  end
+  wait_results();
+
+  // one-label names around eight-label ones
+  bench::stream_pool.delete();
+  for (int i = 0; i < 64; i++) begin
+    bench::stream_pool.push_back(bench::random_label(2 + bench::pick(6)));
+  end
+  stream_depth = 16;
+  start_stream();
+  core_cycles_wait(100);
+  for (int i = 0; i < 20; i++) begin
+    deep.push_back(bench::send_text(chain));
+    core_cycles_wait(60);
+  end
+  core_cycles_wait(300);
+  stop_stream();
+  wait_results();
+  worst = 0;
+  foreach (deep[i]) begin
+    worst = (bench::latency(deep[i]) > worst) ? bench::latency(deep[i]) : worst;
+  end
+  $display("eight-label names among one-label names: longest %0d cycles from first beat to result", worst);
+  if (worst > 400) begin
+    bench::report_error($sformatf("an eight-label name waited %0d cycles", worst));
+  end
+endtask
+
+// ---------------------------------------------------------------------------
+// ecc: single and double errors in edges and actions
+// ---------------------------------------------------------------------------
+// After a mismatch the prediction takes the counter's value, so that each
+// later step is judged on its own increments.
+task automatic check_ecc_counters();
+  bit [31:0] data;
+  reg_read(ADDR_ECC_CORRECTED, data);
+  if (data != 32'(bench::predicted_corrected)) begin
+    bench::report_error($sformatf("ECC_CORRECTED is %0d, expected %0d", data, bench::predicted_corrected));
+    bench::predicted_corrected = data;
+  end
+  reg_read(ADDR_ECC_UNCORRECTED, data);
+  if (data != 32'(bench::predicted_uncorrected)) begin
+    bench::report_error($sformatf("ECC_UNCORRECTED is %0d, expected %0d", data, bench::predicted_uncorrected));
+    bench::predicted_uncorrected = data;
+  end
+  if (bench::predicted_last_valid) begin
+    reg_check(ADDR_ECC_LAST, {1'b1, 20'b0, bench::predicted_last});
+  end else begin
+    reg_check(ADDR_ECC_LAST, 32'h0, 32'h8000_0000);
+  end
+endtask
+
+task automatic test_ecc();
+  edge_place_t where;
+  place_t      p;
+  bit [33:0]   key;
+  bit [63:0]   clean;
+  bit [63:0]   beside;
+  bit [38:0]   action_clean;
+  bit [8:0]    other_bucket;
+  int          spare;
+  int          other;
+  int          flips [10] = '{0, 1, 5, 40, 3, 60, 57, 63, 62, 20};
+
+  void'(bench::add_rule("ecc", 20, 1'b1));
+  void'(bench::add_rule("p.ecc", 21, 1'b0));
+  void'(bench::add_rule("q.ecc", 22, 1'b0));
+  flush_table();
+  check_ecc_counters();
+  void'(bench::send_text("p.ecc"));
+  void'(bench::send_text("q.ecc"));
+  wait_results();
+  check_ecc_counters();
+
+  // every single-bit error of the needed edge
+  key   = bench::path_key("p.ecc");
+  where = bench::edge_map[key];
+  clean = bench::read_entry(where.bank, where.channel, where.bucket, where.entry);
+  for (int b = 0; b < 64; b++) begin
+    bench::write_entry(where.bank, where.channel, where.bucket, where.entry, clean ^ (64'h1 << b));
+    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, where.entry);
+    flush_table();
+    void'(bench::send_text("p.ecc"));
+    wait_results();
+  end
+  check_ecc_counters();
+
+  // double errors stop the walk with the error bit
+  for (int i = 0; i < 10; i += 2) begin
+    bench::write_entry(where.bank, where.channel, where.bucket, where.entry,
+                       clean ^ (64'h1 << flips[i]) ^ (64'h1 << flips[i + 1]));
+    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, where.entry);
+    flush_table();
+    void'(bench::send_text("p.ecc"));
+    void'(bench::send_text("q.ecc"));
+    wait_results();
+  end
+  check_ecc_counters();
+
+  // an uncorrectable entry that the walk does not need
+  bench::write_entry(where.bank, where.channel, where.bucket, where.entry, clean);
+  spare = 0;
+  while (spare == where.entry || bench::read_entry(where.bank, where.channel, where.bucket, spare) != 64'h0) begin
+    spare++;
+  end
+  bench::write_entry(where.bank, where.channel, where.bucket, spare, 64'h0000_0000_0000_0208);
+  bench::mark_entry_dirty(where.bank, where.channel, where.bucket, where.entry);
+  bench::mark_entry_dirty(where.bank, where.channel, where.bucket, spare);
+  flush_table();
+  void'(bench::send_text("p.ecc"));
+  wait_results();
+  check_ecc_counters();
+
+  // and one in the bucket of the other channel
+  p = bench::place_of(bench::edge_map[bench::path_key("ecc")].child, bench::hash_of_label("p"), bench::model_seed);
+  other = 1 - where.channel;
+  other_bucket = (other == 0) ? p.bucket0 : p.bucket1;
+  beside = bench::read_entry(where.bank, other, other_bucket, BUCKET_ENTRIES - 1);
+  bench::write_entry(where.bank, other, other_bucket, BUCKET_ENTRIES - 1, beside ^ 64'h0000_0000_0003_0000);
+  bench::mark_entry_dirty(where.bank, other, other_bucket, BUCKET_ENTRIES - 1);
+  flush_table();
+  void'(bench::send_text("p.ecc"));
+  void'(bench::send_text("x.p.ecc"));
+  wait_results();
+  check_ecc_counters();
+
+  // action errors
+  action_clean = bench::action_encode(bench::action_value(21));
+  for (int b = 0; b < 39; b++) begin
+    bench::write_action_raw(21, action_clean ^ (39'h1 << b));
+    reg_sync();
+    void'(bench::send_text("p.ecc"));
+    wait_results();
+  end
+  check_ecc_counters();
+  bench::write_action_raw(21, action_clean ^ 39'h0_0000_0003);
+  reg_sync();
+  void'(bench::send_text("p.ecc"));
+  bench::write_action_raw(22, bench::action_encode(bench::action_value(22)) ^ 39'h40_0000_0001);
+  reg_sync();
+  void'(bench::send_text("q.ecc"));
+  wait_results();
+  check_ecc_counters();
+
+  // counters clear on a write
+  reg_write(ADDR_ECC_CORRECTED, 32'h0);
+  reg_write(ADDR_ECC_UNCORRECTED, 32'h0);
+  bench::predicted_corrected   = 0;
+  bench::predicted_uncorrected = 0;
+  reg_check(ADDR_ECC_CORRECTED, 32'h0);
+  reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
+endtask
+
+// ---------------------------------------------------------------------------
+// names: malformed and longest names, PLL divider change
+// ---------------------------------------------------------------------------
+task automatic test_names();
+  string l63a;
+  string l63b;
+  string eight;
+
+  l63a = bench::random_label(63);
+  l63b = bench::random_label(63);
+  eight = bench::random_label(16);
+  for (int i = 0; i < 7; i++) begin
+    eight = {bench::random_label(15), ".", eight};
+  end
+  void'(bench::add_rule({l63b, ".", l63a}, 30, 1'b0));
+  void'(bench::add_rule(eight, 31, 1'b0));
+  void'(bench::add_rule("a.a.a", 32, 1'b1));
+  void'(bench::add_rule("com", 33, 1'b1));
+  flush_table();
+
+  valid_percent = 80;
+  ready_percent = 90;
+
+  // malformed
+  void'(bench::send_text(".com"));
+  void'(bench::send_text("a..com"));
+  void'(bench::send_text("com.."));
+  void'(bench::send_text("."));
+  void'(bench::send_text(".."));
+  void'(bench::send_text({bench::random_label(64), ".com"}));
+  void'(bench::send_text({bench::random_label(64), ".", bench::repeat_text("b.", 9), "com"}));
+  void'(bench::send_text({l63a, ".", l63b, ".a"}));
+  void'(bench::send_text(bench::repeat_text("abcdefg.", 18)));
+  void'(bench::send_text({l63a, ".", l63b, ".."}));
+
+  // longest valid names and beat boundaries
+  void'(bench::send_text({l63b, ".", l63a, "."}));
+  void'(bench::send_text({l63b, ".", l63a}));
+  void'(bench::send_text(eight));
+  void'(bench::send_text({bench::repeat_text("a.", 63), "a"}));
+  void'(bench::send_text({bench::random_label(63), ".com"}));
+  void'(bench::send_text("abcdefghij.klmno"));
+  void'(bench::send_text("abcdefghij.klmnop"));
+  void'(bench::send_text("abcdefghijklmno."));
+  void'(bench::send_text("z"));
+
+  // name_first while a name is open
+  bench::send_cut({bench::random_path(4, 6, 8), ".com"}, 32);
+  void'(bench::send_text("x.a.a.a"));
+  void'(bench::send_text("b.com"));
+  wait_results();
+
+  // a divider write with the PLL running is ignored
+  reg_write(ADDR_PLL_CTRL, 32'h0000_0C00);
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
+  core_cycles_wait(100);
+
+  // so is one that raises reset in the same write
+  pll_reset_write(32'h0000_0C01);
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0A01);
+  reg_write(ADDR_PLL_CTRL, 32'h0000_0801);
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0801);
+  reg_cycles(10);
+
+  // 800 MHz
+  pll_release_write(32'h0000_0800);
+  wait_core_running();
+  for (int i = 0; i < 40; i++) begin
+    void'(bench::send_text((i % 2 == 0) ? eight : {bench::random_label(3), ".com"}));
+  end
+  wait_results();
+
+  // back to 1 GHz
+  pll_reset_write(32'h0000_0801);
+  reg_write(ADDR_PLL_CTRL, 32'h0000_0A01);
+  reg_check(ADDR_PLL_CTRL, 32'h0000_0A01);
+  pll_release_write(32'h0000_0A00);
+  wait_core_running();
+  for (int i = 0; i < 40; i++) begin
+    void'(bench::send_text((i % 2 == 0) ? {l63b, ".", l63a} : "q.a.a.a"));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// slots: all 64 slots busy, all four partitions
+// ---------------------------------------------------------------------------
+task automatic test_slots();
+  string  chains [4];
+  longint held;
+
+  for (int k = 0; k < 4; k++) begin
+    chains[k] = bench::random_path(8, 1, 1);
+    void'(bench::add_rule(chains[k], 70 + k, 1'b0));
+  end
+  bench::add_random_rules(25, 100);
+  flush_table();
+
+  // results held back until nothing more is taken
+  ready_percent = 0;
+  valid_percent = 100;
+  for (int i = 0; i < 200; i++) begin
+    void'(bench::send_text(chains[bench::pick(4)]));
+  end
+  wait_name_ready_low(300);
+  held = bench::names_accepted - bench::results_received;
+  $display("names taken with res_ready low: %0d", held);
+  ready_percent = 100;
+  wait_results();
+
+  // eight-step walks at full rate keep the slots busy
+  max_in_flight = 0;
+  for (int i = 0; i < 400; i++) begin
+    if (bench::pick(10) < 8) begin
+      void'(bench::send_text(chains[bench::pick(4)]));
+    end else begin
+      void'(bench::send_text(bench::stream_pool[bench::pick(bench::stream_pool.size())]));
+    end
+  end
+  wait_results();
+  $display("most names in flight with results flowing: %0d", max_in_flight);
+  if (held < 64 && max_in_flight < 64) begin
+    bench::report_error($sformatf("never more than %0d names in flight", (held > max_in_flight) ? held : max_in_flight));
+  end
+
+  // lookups per partition
+  $display("lookups per partition: %0d %0d %0d %0d",
+           bench::bank_step_count[0], bench::bank_step_count[1], bench::bank_step_count[2], bench::bank_step_count[3]);
+  for (int b = 0; b < 4; b++) begin
+    if (bench::bank_step_count[b] == 0) begin
+      bench::report_error($sformatf("partition %0d saw no lookup", b));
+    end
+  end
+endtask

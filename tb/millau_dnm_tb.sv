@@ -1,0 +1,229 @@
+// ===========================================================================
+// millau_dnm_tb.sv
+// Self-checking top-level testbench of the name matcher
+// ===========================================================================
+
+module millau_dnm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // -------------------------------------------------------------------------
+  // Ports of the matcher
+  // -------------------------------------------------------------------------
+  logic         ref_clk    = 1'b0;
+  logic         rst_n      = 1'b0;
+  logic         reg_rst_n  = 1'b0;
+
+  wire          name_clk;
+  logic         name_valid = 1'b0;
+  wire          name_ready;
+  logic         name_first = 1'b0;
+  logic         name_last  = 1'b0;
+  logic [3:0]   name_bytes = '0;
+  logic [127:0] name_data  = '0;
+  logic [31:0]  name_tag   = '0;
+
+  logic         reg_clk    = 1'b0;
+  logic         reg_req    = 1'b0;
+  logic         reg_we     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  wire          reg_ack;
+  wire          reg_err;
+  wire  [31:0]  reg_rdata;
+
+  wire          res_clk;
+  wire          res_valid;
+  logic         res_ready  = 1'b0;
+  wire  [79:0]  res_data;
+
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [11:0]  scan_in    = '0;
+  wire  [11:0]  scan_out;
+
+  millau_dnm dut (
+    .ref_clk    (ref_clk),
+    .rst_n      (rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .name_clk   (name_clk),
+    .name_valid (name_valid),
+    .name_ready (name_ready),
+    .name_first (name_first),
+    .name_last  (name_last),
+    .name_bytes (name_bytes),
+    .name_data  (name_data),
+    .name_tag   (name_tag),
+    .reg_clk    (reg_clk),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_err    (reg_err),
+    .reg_rdata  (reg_rdata),
+    .res_clk    (res_clk),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // Clocks
+  // -------------------------------------------------------------------------
+  realtime ref_period = 10.0;
+  realtime reg_period = 5.0;
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(ref_period / 2.0);
+        ref_clk = ~ref_clk;
+      end
+      begin
+        // reg_clk starts off the reference edges, as from another source
+        #(1.3);
+        forever begin
+          #(reg_period / 2.0);
+          reg_clk = ~reg_clk;
+        end
+      end
+    join_none
+  endtask
+
+  `include "dnm_tb_model.svh"
+  `include "dnm_tb_table.svh"
+  `include "dnm_tb_board.svh"
+  `include "dnm_tb_driver.svh"
+  `include "dnm_tb_tests.svh"
+
+  // -------------------------------------------------------------------------
+  // Power-on
+  // -------------------------------------------------------------------------
+  // Both resets low together start the PLL, the core and the clear sweep.
+  task automatic power_on();
+    realtime start;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_release();
+    bench::power_on_reset();
+    #(100.0);
+    @(negedge reg_clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+
+    start = $realtime;
+    while (name_ready !== 1'b1) begin
+      @(negedge reg_clk);
+      if ($realtime - start > 20000.0) begin
+        bench::fail_now("name_ready did not rise after power-on");
+      end
+    end
+    $display("power-on: name_ready after %0.1f ns and %0d core cycles", $realtime - start, core_cycles);
+    if (core_cycles < 256) begin
+      bench::report_error("name_ready rose before a clear sweep could have run");
+    end
+    if ($isunknown({name_clk, name_ready, reg_ack, res_clk, res_valid, scan_out})) begin
+      bench::report_error("an output is unknown after reset");
+    end
+    checks_on        = 1'b1;
+    core_period      = ref_period / 10.0;
+    last_core_edge   = 0.0;
+    core_clock_check = 1'b1;
+
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
+    reg_check(ADDR_PLL_STATUS, 32'h1, 32'h3);
+    reg_check(ADDR_STATUS, 32'h0, 32'h7);
+    reg_check(ADDR_NAMES_IN, 32'h0);
+    reg_check(ADDR_RESULTS_OUT, 32'h0);
+    reg_check(ADDR_ECC_LAST, 32'h0, 32'h8000_0000);
+    bench::write_action(0, bench::action_value(0));
+    reg_sync();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // End of run
+  // -------------------------------------------------------------------------
+  task automatic final_checks();
+    bit [31:0] names_in;
+    bit [31:0] results_out;
+    streaming = 1'b0;
+    ready_percent = 100;
+    wait_results();
+    core_cycles_wait(300);
+    reg_read(ADDR_NAMES_IN, names_in);
+    reg_read(ADDR_RESULTS_OUT, results_out);
+    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
+      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
+                                    names_in, results_out, bench::names_accepted, bench::results_received));
+    end
+    if (bench::outstanding != 0) begin
+      bench::report_error($sformatf("%0d results missing", bench::outstanding));
+    end
+    $display("%0d names sent, %0d results checked, %0d dropped by core resets, %0d errors",
+             bench::names_total, bench::results_total, bench::names_dropped, bench::error_count);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run
+  // -------------------------------------------------------------------------
+  initial begin : run
+    string   test_name;
+    string   period_text;
+    int      seed;
+    realtime limit_ns;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      ref_period = period_text.atoreal();
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    bench::seed_random(seed);
+    bench::next_tag = bench::test_random();
+    $display("test %s, seed %0d, ref_clk %0.3f ns", test_name, seed, ref_period);
+
+    run_clocks();
+    limit_ns = (test_name == "table_update") ? 300000.0 : 200000.0;
+    fork
+      begin
+        #(limit_ns);
+        bench::fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+      end
+    join_none
+
+    bench::check_known_answers();
+    power_on();
+    case (test_name)
+      "workload":        test_workload();
+      "labels":          test_labels();
+      "table_update":    test_table_update();
+      "fence":           test_fence();
+      "rewrite":         test_rewrite();
+      "reg_reset":       test_reg_reset();
+      "handshake_reset": test_handshake_reset();
+      "core_reset":      test_core_reset();
+      "backpressure":    test_backpressure();
+      "ecc":             test_ecc();
+      "names":           test_names();
+      "slots":           test_slots();
+      default:           bench::fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+
+    if (bench::error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      bench::fail_now($sformatf("%0d errors", bench::error_count));
+    end
+    $finish;
+  end
+
+endmodule
