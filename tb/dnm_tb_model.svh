@@ -415,6 +415,7 @@ class ref_model;
     bit              any_uncorrectable;
     bit              channel_corrected;
     bit              channel_uncorrectable;
+    bit              step_corrected;
     bit              best_valid;
     bit              best_wildcard;
     bit [11:0]       best_rule;
@@ -440,6 +441,7 @@ class ref_model;
       w.bank_steps[p.bank]++;
       hit = 1'b0;
       any_uncorrectable = 1'b0;
+      step_corrected = 1'b0;
 
       // both candidate buckets
       for (int c = 0; c < 2; c++) begin
@@ -456,16 +458,23 @@ class ref_model;
           end
         end
         if (channel_corrected) begin
-          w.corrected++;
+          step_corrected = 1'b1;
         end
         if (channel_uncorrectable) begin
-          w.uncorrected++;
           if (!any_uncorrectable) begin
             w.last_valid    = 1'b1;
             w.last_location = {p.bank, c[0], 8'(entry_row(bucket))};
           end
           any_uncorrectable = 1'b1;
         end
+      end
+
+      // the counters count a step once, whichever channels saw the error
+      if (step_corrected) begin
+        w.corrected++;
+      end
+      if (any_uncorrectable) begin
+        w.uncorrected++;
       end
 
       if (!hit) begin
