@@ -76,6 +76,7 @@ foreach iterm [$pll getITerms] {
 set strip_y0 [expr {$pll_y1 - [ord::microns_to_dbu $pin_strip]}]
 
 set over {}
+set pin_wires 0
 set shape [odb::dbShape]
 foreach net [$block_db getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -94,6 +95,7 @@ foreach net [$block_db getNets] {
       continue
     }
     if {$own && [$shape yMin] >= $strip_y0} {
+      incr pin_wires
       continue
     }
     lappend over [$net getName]
@@ -103,7 +105,7 @@ foreach net [$block_db getNets] {
 if {[llength $over] > 0} {
   lappend faults "[llength $over] signal nets over the PLL, first [lrange $over 0 4]"
 }
-utl::info FLW 62 "signal nets over the PLL: [llength $over]"
+utl::info FLW 62 "signal nets over the PLL: [llength $over], wires into its pins: $pin_wires"
 
 # ------------------------------------------------------------------------------
 # Output load and slews

@@ -20,6 +20,13 @@ bank_route_02     routed     +56.17    0         +16.31    1         0      13,1
 top_place_02 a    stitch     n/a       n/a       n/a       0.0985    none   n/a
 top_place_02 b    placement  -15.04    -15.04    -59.02    0.0992    none   126,738
 top_clock_01      clock      -15.02    -20.37    -110.58   n/a       none   126,778
+top_route_01 a    stopped    +47.05    0         +20.00    5         n/a    126,913
+top_route_01 b    routed     +44.97    0         +20.00    8         44     126,918
+top_route_01 c    routed     +49.00    0         +20.00    0         2      126,915
+top_route_01 d    routed     +49.99    0         +18.19    0         0      126,927
+top_route_02 a    routed     +50.47    0         +17.80    0         0      126,945
+top_route_02 b    routed     +73.66    0         +18.14    0         0      126,958
+top_route_03      routed     +53.26    0         +17.04    2         0      126,921
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -35,3 +42,10 @@ parasitics, bank_route_02 by the sign-off command and the others by the
 flow. For them, overflow counts the gcell edges over their adjusted capacity
 after global routing (each had free tracks), and DRC is the detailed
 router's count. The KLayout deck passed on bank_route_02.
+
+The top's routed runs were made with the scan chain limit raised outside the
+repository, as in top_place_02 b. The run top_route_01 a stopped at the
+start of detailed routing, and top_route_01 a to c are timed at global
+routing because they were not finished. The top's slack is that of the flow
+with the partition's views, and the sign-off command's and flat timing's
+figures of top_route_02 and top_route_03 stand in their records.

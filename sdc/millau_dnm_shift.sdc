@@ -31,6 +31,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# test_mode holds the PLL in reset, and a PLL in reset keeps lock low, so the
+# lock pin is no launch point while the chains shift.
+set_case_analysis 0 [get_pins u_pll/lock]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
@@ -104,6 +108,12 @@ set_output_delay {*}$register_tester -min 0    $register_outputs
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 2500 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Through the bypassed synchronizers a reset also reaches the gates of the
+# three handshake outputs. That path runs from tester to tester like any
+# other port-to-port path, so it gets the period less the input budget, and
+# the output budget is taken off in turn.
+set_max_delay 7500 -ignore_clock_latency -from $resets -to [get_ports {name_ready res_valid reg_ack}]
 
 # ------------------------------------------------------------------------------
 # Crossings between scan_clk and reg_clk

@@ -15,6 +15,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 buffer_ports -inputs
 
+# A block whose outputs leave from gates or from a partition's pins buffers
+# them as well.
+if {[info exists buffer_outputs] && $buffer_outputs} {
+  buffer_ports -outputs
+}
+
 # The functional constraints hold the scan enable constant, and repair
 # leaves the net of a constant port unbuffered, so the case is lifted while
 # the design is repaired for slew and load.

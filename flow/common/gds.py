@@ -5,6 +5,7 @@
 # KLayout runs this script with -rd for each of: def_file, gds_file,
 # tech_file, lef_files, cell_files and empty_cells (regular expressions).
 
+import os
 import re
 import sys
 
@@ -14,15 +15,16 @@ technology = db.Technology()
 technology.load(tech_file)
 
 # The technology's LEF list counts from the DEF's folder, so the flow's own
-# list replaces it, or vias would be lost without an error.
+# list replaces it, or vias would be lost without an error. Relative paths
+# would count from there too, so every path is made absolute.
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lef_files.split()
+config.lef_files = [os.path.abspath(name) for name in lef_files.split()]
 config.read_lef_with_def = False
 
 # Cells come from their GDS as instances, found by each LEF macro's FOREIGN
 # name. A macro that has no layout stays an empty cell of its own name.
-config.macro_layout_files = cell_files.split()
+config.macro_layout_files = [os.path.abspath(name) for name in cell_files.split()]
 config.macro_resolution_mode = 0
 
 layout = db.Layout()

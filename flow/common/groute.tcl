@@ -27,6 +27,11 @@ source flow/common/constraints.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Further modes and margins of a block's own
+if {[file exists flow/$block/repair.tcl]} {
+  source flow/$block/repair.tcl
+}
 detailed_placement
 global_route -end_incremental
 

@@ -194,8 +194,9 @@ foreach inst [concat [instances_of $action_master] [instances_of $regfile_master
   lappend taps [list [$inst getName] $net $tap_x $tap_y]
 }
 
-# A forwarded port may hang on the register net itself or behind a buffer
-# that synthesis put there, and such a buffer is removed.
+# A forwarded port may hang on the register net itself or behind buffers
+# that synthesis and the port buffering put there, and such buffers are
+# removed. The port keeps its own net.
 foreach port_name $forwarded_clocks {
   set port [$block_db findBTerm $port_name]
   set net [$port getNet]
@@ -204,12 +205,20 @@ foreach port_name $forwarded_clocks {
     set net [clock_net $port_name]
     $port connect $net
   } else {
-    set driver [[$net getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] ne $core_net} {
-      utl::error FLW 55 "$port_name is driven by [$driver getName], not by a buffer on the register net"
+    set stage $net
+    while {$stage ne $core_net} {
+      set driver [[$stage getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || ($stage ne $net && [llength [$stage getITerms]] > 2)} {
+        utl::error FLW 55 "$port_name is driven through [$driver getName], not by buffers on the register net"
+      }
+      set upstream [$input getNet]
+      odb::dbInst_destroy $driver
+      if {$stage ne $net} {
+        odb::dbNet_destroy $stage
+      }
+      set stage $upstream
     }
-    odb::dbInst_destroy $driver
   }
   set box [$port getBBox]
   lappend taps [list $port_name $net \
@@ -287,7 +296,9 @@ foreach tap $taps {
     }
   }
 
-  clock_buffer_at clock_tap_[string map {. _} $name] $best_net $net $tap_x $tap_y FIRM
+  # A tap lands on the end caps beside its SRAM, so it stays movable and
+  # detailed placement takes it to the nearest free sites.
+  clock_buffer_at clock_tap_[string map {. _} $name] $best_net $net $tap_x $tap_y PLACED
   utl::info FLW 54 "$name clocked from [$best_net getName]"
 }
 

@@ -152,29 +152,61 @@ set tracks [$block_db findTrackGrid [$tech_db findLayer $pin_layer]]
 lassign [$tracks getGridPatternX 0] track_origin track_count track_step
 set pin_width [ord::dbu_to_microns [[$tech_db findLayer $pin_layer] getWidth]]
 
+# Stretches of an edge where a pin centre would come nearer than the pin
+# clearance to an M5 strap pair, in microns
+proc strap_stretches {x0 x1} {
+  set pair_width [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
+  set reach [expr {$::pin_clearance + $::pin_width / 2.0}]
+  set stretches {}
+  set first [expr {int(floor(($x0 - $::m5_strap_offset) / $::m5_strap_pitch))}]
+  for {set k $first} {$::m5_strap_offset + $k * $::m5_strap_pitch - $reach < $x1} {incr k} {
+    set start [expr {$::m5_strap_offset + $k * $::m5_strap_pitch - $reach}]
+    lappend stretches [list $start [expr {$start + $pair_width + 2 * $reach}]]
+  }
+  return $stretches
+}
+
+# The M5 track nearest to x whose pin keeps clear of the straps
+proc clear_track {x} {
+  set track [expr {round(([microns $x] - $::track_origin) / double($::track_step))}]
+  for {set step 0} {$step < 64} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      set track_x [ord::dbu_to_microns [expr {$::track_origin + $candidate * $::track_step}]]
+      set free 1
+      foreach stretch [strap_stretches [expr {$track_x - 1.0}] [expr {$track_x + 1.0}]] {
+        lassign $stretch start end
+        if {$track_x > $start && $track_x < $end} {
+          set free 0
+        }
+      }
+      if {$free} {
+        return $track_x
+      }
+    }
+  }
+  utl::error FLW 43 "no M5 track near $x um is clear of the straps"
+}
+
 # The reference comes straight down to the PLL's reference pin.
 set ref_box [[[$pll_inst getMaster] findMTerm ref_clk] getBBox]
-set ref_pin_x [ord::dbu_to_microns [expr {[$pll_box xMin] + ([$ref_box xMin] + [$ref_box xMax]) / 2}]]
+set ref_pin_x [clear_track [ord::dbu_to_microns [expr {[$pll_box xMin] + ([$ref_box xMin] + [$ref_box xMax]) / 2}]]]
 set north_y [expr {[lindex $die_area 3] - $pin_depth / 2}]
 place_pin -pin_name ref_clk -layer $pin_layer -location [list $ref_pin_x $north_y] -pin_size [list $pin_width $pin_depth]
 
-# The forwarded name clock stands in the middle of the name span, on a track.
-# The name pins get just a quarter more of the edge around it than they
-# fill, so that they lie on both sides of it. The pin placer keeps two free
-# tracks between pins, so each pin takes three.
+# The forwarded name clock stands in the middle of the name span. The name
+# pins get a quarter more of the edge around it than they fill, so that they
+# lie on both sides of it, and the quarter also covers the strap stretches.
 set name_x0 [expr {$ref_pin_x + 1.0}]
-set name_clock_x [expr {($name_x0 + $north_x1) / 2.0}]
-set track [expr {round(([microns $name_clock_x] - $track_origin) / double($track_step))}]
-set name_clock_x [ord::dbu_to_microns [expr {$track_origin + $track * $track_step}]]
+set name_clock_x [clear_track [expr {($name_x0 + $north_x1) / 2.0}]]
 place_pin -pin_name name_clk -layer $pin_layer -location [list $name_clock_x $north_y] -pin_size [list $pin_width $pin_depth]
-set name_half [expr {1.25 * [llength $name_pins] * 3 * [ord::dbu_to_microns $track_step] / 2.0}]
+set name_half [expr {1.25 * [llength $name_pins] * $pin_tracks * [ord::dbu_to_microns $track_step] / 2.0}]
 
 set_io_pin_constraint -pin_names $west_pins -region "top:$north_x0-[expr {$ref_pin_x - 1.0}]"
 set_io_pin_constraint -pin_names $name_pins \
   -region "top:[expr {$name_clock_x - $name_half}]-[expr {$name_clock_x + $name_half}]"
 
 # Results on the notch floor, the forwarded clock in the middle. The floor is
-# no die edge, so each pin is set in place, on the M5 track pitch.
+# no die edge, so each pin is set in place, on the nearest clear track.
 set result_pins {}
 for {set bit 0} {$bit < 40} {incr bit} {
   lappend result_pins "res_data\[$bit\]"
@@ -189,13 +221,18 @@ set pitch [expr {($notch_pin_x1 - $notch_pin_x0) / ([llength $result_pins] - 1)}
 set notch_y [expr {$notch_y1 + $pin_depth / 2}]
 set x $notch_pin_x0
 foreach name $result_pins {
-  set track [expr {round(([microns $x] - $track_origin) / double($track_step))}]
-  set track_x [ord::dbu_to_microns [expr {$track_origin + $track * $track_step}]]
-  place_pin -pin_name $name -layer $pin_layer -location [list $track_x $notch_y] -pin_size [list $pin_width $pin_depth]
+  place_pin -pin_name $name -layer $pin_layer -location [list [clear_track $x] $notch_y] -pin_size [list $pin_width $pin_depth]
   set x [expr {$x + $pitch}]
 }
 
-place_pins -hor_layers M4 -ver_layers $pin_layer
+# The placer keeps the other pins the set number of tracks apart and off
+# the strap stretches.
+set excluded {}
+foreach stretch [strap_stretches $north_x0 $north_x1] {
+  lassign $stretch start end
+  lappend excluded -exclude [format "top:%.3f-%.3f" $start $end]
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_tracks -min_distance_in_tracks {*}$excluded
 
 # ------------------------------------------------------------------------------
 # Taps

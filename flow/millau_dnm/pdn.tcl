@@ -17,7 +17,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40 -offset 0.300 -spacing 0.072 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset -spacing $m5_strap_spacing -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.40 -offset 0.513 -spacing 0.096 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 2.000 -spacing 0.480 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.00 -offset 2.500 -spacing 3.400 -nets {VDD VSS}

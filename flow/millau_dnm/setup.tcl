@@ -41,14 +41,16 @@ set pll_origin        {261.024 102.000}
 set pll_keepout       10.0
 
 # Context and walk-state register files, back to back in the upper spine,
-# clear of the clock root 12 um north of the PLL
+# clear of the clock root 12 um north of the PLL. Each origin is a multiple
+# of the M4 pitch (48 nm), which puts the pins on M4 tracks, or the router
+# finds no access to them.
 set regfile_master    fakeregfile_64x64
 set regfile_places {
-  u_ctx0 {267.640 152.000 R0}
-  u_ctx1 {267.640 182.000 R0}
-  u_walk {267.640 212.000 R0}
-  u_ctx2 {276.000 152.000 MY}
-  u_ctx3 {276.000 182.000 MY}
+  u_ctx0 {267.640 152.016 R0}
+  u_ctx1 {267.640 182.016 R0}
+  u_walk {267.640 212.016 R0}
+  u_ctx2 {276.000 152.016 MY}
+  u_ctx3 {276.000 182.016 MY}
 }
 set macro_halo        1.0
 
@@ -56,6 +58,7 @@ set macro_halo        1.0
 # north edge, results on the notch floor
 set pin_layer         M5
 set pin_depth         0.384
+set pin_tracks        4
 set north_pin_span    {232.0 320.0}
 set notch_pin_span    {234.0 318.0}
 
@@ -70,6 +73,16 @@ set tap_row_min_width 2.0
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set supply_pin_layer  M9
+
+# M5 straps of the spine, a VDD and VSS pair in each pitch. The top's pins
+# are on M5 too, so the floorplan keeps them this clearance from the pairs.
+# The router widens the pin's wire where it drops a via, and at 0.1 um that
+# patch still came too near a strap.
+set m5_strap_width    0.120
+set m5_strap_spacing  0.072
+set m5_strap_pitch    5.40
+set m5_strap_offset   0.300
+set pin_clearance     0.200
 
 # Bumps: 16 um pads on M9, 50 um apart in each rail, the two rails offset by
 # half that in both directions. The PLL's own bump sits over its centre.
@@ -137,6 +150,53 @@ set macro_clock_pins {
 }
 set forwarded_clocks  {name_clk res_clk}
 set tap_delay         40
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# The handshake outputs leave from gates and the partitions' scan outputs
+# from their pins, so the outputs get buffers too.
+set buffer_outputs    1
+
+set setup_margin      20
+set hold_margin       15
+set slew_margin       10
+
+# Global routes read hold at the fast corner a few ps better than the
+# extracted layout, so repair on them aims further.
+set route_hold_margin 20
+
+# Flat timing counts the partitions' registers, which are clocked later than
+# the top's, into the mean clock arrival that the port budgets count from.
+# That reads hold at the core outputs 54 to 61 ps worse at FF than timing
+# with the partitions' views, so repair keeps this much more in hand there,
+# on top of the hold margin.
+set output_hold_extra 50
+
+# Global routing repairs hold in both modes at once. Each mode names its
+# constraints, the clock of its core port budgets and its core outputs. The
+# first must be the flow's own constraints.
+set repair_modes {
+  func  {sdc/millau_dnm_func.sdc  core_clk {scan_out[*]}}
+  shift {sdc/millau_dnm_shift.sdc scan_clk {name_ready res_valid res_data[*] scan_out[*]}}
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment  0.25
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Plain fillers in each threshold flavour, no decap cells
+set fill_cells        {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # ------------------------------------------------------------------------------
 # Timer
