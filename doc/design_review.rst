@@ -10,8 +10,8 @@ Millau-DNM design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show, each with its
-failing case. The plan was then fixed, and ``doc/plan.rst`` and
-``doc/interface.rst`` hold the fixed design. Later work that changes the
+failing case. The plan was then fixed, and the design specification and the
+interface specification hold the fixed design. Later work that changes the
 architecture gets the same review.
 
 
@@ -20,8 +20,9 @@ architecture gets the same review.
 ----------------------------------------------------------------------------
 
 The findings of the first review are listed in the following table. Runs named
-``test=NAME`` are runs of the top-level testbench, and the others are layout
-and sign-off checks.
+``test=NAME`` are runs of the top-level testbench, names such as
+``top_clock_01`` are layout runs, and the others are sign-off checks and the
+project's own checks.
 
 =====  ==========================================  ========  ==========================================  ====================================
 ID     Failing case                                Severity  Fix                                         Covered by
@@ -31,7 +32,7 @@ DR-01  With ``*.com`` and ``example.com``,         serious   The first step carr
        at its depth-1 response, which no step                and the in-flight pipes.
        read.
 DR-02  One bucket per key: 8,193 edges in 2,048    serious   Two candidate buckets, one per channel      model load test at 8 and 4 entries,
-       buckets of 8 overflow about 44 buckets                group, and the loader picks the less full.  ``test=workload``
+       buckets of 8 overflow about 44 buckets                group, and the loader picks the less full.  ``test=table_update``
        for any seed.
 DR-03  One issue lane at full capacity: 1,000      serious   The front end launches first steps, the     ``test=workload`` rate figure,
        four-label names took at least 4,013                  lane carries later steps and row            ``test=table_update``
@@ -53,15 +54,15 @@ DR-09  With ``res_ready`` low, table operations    moderate  Back-pressure stops
        hung the register port, and a late ack                crossing carries a sequence bit.            ``test=reg_reset``
        after a register reset ended the next
        access with stale data.
-DR-10  ``core_clk`` never left the block, so the   serious   Forwarded clocks ``name_clk`` and           sign-off port timing, flat timing
-       400 ps and 350 ps budgets referred to no              ``res_clk``.
-       clock.
-DR-11  The upper spine held 13,200 cells and five  moderate  PLL moved down, table and completion in     floorplan check, placed timing
+DR-10  ``core_clk`` never left the block, so the   serious   Forwarded clocks ``name_clk`` and           sign-off port timing, flat timing,
+       400 ps and 350 ps budgets referred to no              ``res_clk``.                                every run (names driven on
+       clock.                                                                                            ``name_clk``)
+DR-11  The upper spine held 13,200 cells and five  moderate  PLL moved down, table and completion in     spine density check, ``top_place_02``
        register files at about 75%, the lower                the lower region, hold buffers budgeted.
        12%.
-DR-12  Partition clock pins at y = 74 were 81 um   moderate  Clock root north of the PLL, pins at        clock arrival report
+DR-12  Partition clock pins at y = 74 were 81 um   moderate  Clock root north of the PLL, pins at        clock arrival report, ``top_clock_01``
        and 134 um from the root.                             y = 79.5, all four 110.5 um away.
-DR-13  230 x 118 um reached 53 to 55% after cell   moderate  Outline 230 x 124 um, derived again at      utilization check
+DR-13  230 x 118 um reached 53 to 55% after cell   moderate  Outline 230 x 124 um, derived again at      utilization check, ``bank_route_02``
        growth, above the 52% target.                         RTL freeze.
 =====  ==========================================  ========  ==========================================  ====================================
 
@@ -80,22 +81,27 @@ table were found. The fixes are part of the specification.
 =====  ==========================================  ========  ==========================================  ====================================
 ID     Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ====================================
-R2-1   A step at depth 4 or more waits for         serious   The step waits at most 2 cycles, then       ``test=labels``, ``test=slots``
-       context SRAM 2 or 3 while completions                 takes the SRAM and the completion waits
-       read them every cycle, and never issues.              one cycle.
-R2-2   The PLL gets no reset at power-on, and a    serious   The PLL reset pin is held 16 ``reg_clk``    every run (the PLL model flags a
-       divider can change while it runs.                     cycles after power-on, and the divider      divider change), four-state reset
-                                                             is taken only while it is held.             simulation
-R2-3   A core reset during a table access hangs    serious   The core reset is held as a flag until the  ``test=core_reset``
-       the register port.                                    register domain takes it, the access ends
-                                                             with ``reg_err``, and the crossing is
-                                                             realigned after either reset.
-R2-4   Port gating by an asynchronously asserted   moderate  Both resets are asserted and released       ``test=handshake_reset``, sign-off
-       reset falls inside the neighbours' setup              through synchronizers.                      port timing
-       window.
-R2-5   The top's IR analysis lacks the             moderate  The top's analysis takes each partition's   top-level IR analysis
-       partitions' loads.                                    measured power as a load.
-R2-6   The edge memory powers up unwritten, so     serious   A clear sweep after power-on with           every run (random SRAM contents at
-       walks read arbitrary edges.                           ``name_ready`` low, and random contents     start), ``test=names``
-                                                             in the simulation models.
+R2-1   A step at depth 4 or more waits for         serious   The step waits at most 2 cycles, then       ``test=backpressure``
+       context SRAM 2 or 3 while completions                 takes the SRAM, and the completion read
+       read them every cycle, and never issues.              waits one cycle.
+R2-2   The PLL gets no reset at power-on, and a    serious   The PLL reset pin is held 16 ``reg_clk``    the PLL model's divider check (every
+       divider can change while it runs.                     cycles after power-on, and the divider      run), ``test=names``
+                                                             is taken only while it is held.
+R2-3   A core reset during a table access hangs    serious   A core-side access ends with ``reg_err``    ``test=core_reset``
+       the register port.                                    while the register side sees the core in
+                                                             reset, an outstanding one too unless the
+                                                             core had answered it, and the crossing
+                                                             realigns by handshake after every core
+                                                             reset.
+R2-4   Port gating by an asynchronously asserted   moderate  Reset synchronizers that assert and         ``test=handshake_reset``
+       reset falls inside the neighbours' setup              release synchronously, and port gates on
+       window.                                               the synchronized reset.
+R2-5   The top's IR analysis lacks the             moderate  The top's analysis counts each copy of      the sign-off command's IR analysis,
+       partitions' loads.                                    the partition with the power of the         and a check, still to be written,
+                                                             partition's own run, which is the           that the top's total current equals
+                                                             sign-off command's default for a            the sum over both levels
+                                                             hardened block.
+R2-6   The edge memory powers up unwritten, so     serious   A clear sweep after power-on with           every run (random SRAM contents and
+       walks read arbitrary edges.                           ``name_ready`` low, and random contents     the power-on sweep)
+                                                             in the SRAM simulation models.
 =====  ==========================================  ========  ==========================================  ====================================

@@ -9,8 +9,9 @@ Millau-DNM integration notes
 
 Millau-DNM is a hard block of 552 x 253 um, notched at mid-south for the flow
 action engine, with one matcher per packet pipeline. It contains its own PLL
-and four placements of the bank partition. The design is specified in
-``doc/plan.rst`` and its ports in ``doc/interface.rst``.
+and four placements of the bank partition. The design is specified in the
+Millau-DNM design specification and its ports in the Millau-DNM interface
+specification.
 
 
 ----------------------------------------------------------------------------
@@ -91,7 +92,9 @@ block then runs the following sequence:
 
 #. The PLL is held in reset for 16 ``reg_clk`` cycles after the register
    domain leaves reset, with the divider at 10.
-#. The PLL locks, and the core leaves reset.
+#. The PLL starts and locks, and the core leaves reset. What the neighbours
+   must ignore in the first two ``core_clk`` cycles is given in section 7.2
+   of the interface specification.
 #. The edge memory is cleared in 256 cycles, and ``name_ready`` stays low
    until the clear is done.
 #. Software loads the actions and the edge table through the register port,
@@ -116,21 +119,23 @@ mode both are 0.
 6 Hand-off views
 ----------------------------------------------------------------------------
 
-``make`` builds the views in the following table. None is built yet.
+``make`` builds the views in the following table, in ``build/dnm_bank/`` and
+``build/millau_dnm/``. The PLL's views (LEF, Liberty at three corners and the
+simulation model) are in ``macros/``.
 
-=========  =====================================  =====================================
-View       Top ``millau_dnm``                     Partition ``dnm_bank``
-=========  =====================================  =====================================
-GDS        ``millau_dnm.gds``                     ``dnm_bank.gds``
-LEF        ``millau_dnm.lef``                     ``dnm_bank.lef``
-Liberty    ``millau_dnm_ss.lib``,                 ``dnm_bank_ss.lib``,
-           ``millau_dnm_ff.lib``                  ``dnm_bank_ff.lib``
-netlist    ``millau_dnm.v``                       ``dnm_bank.v``
-SPEF       ``millau_dnm.spef``                    ``dnm_bank.spef``
-SDC        ``millau_dnm_func.sdc``,               ``dnm_bank_func.sdc``,
-           ``millau_dnm_shift.sdc``               ``dnm_bank_shift.sdc``
-=========  =====================================  =====================================
+=========  ==========================================  ==========================
+View       Partition ``dnm_bank``                      Top ``millau_dnm``
+=========  ==========================================  ==========================
+GDS        ``final.gds``                               ``final.gds``
+LEF        ``dnm_bank.lef``                            none
+Liberty    ``dnm_bank_ss.lib``, ``dnm_bank_tt.lib``,   none
+           ``dnm_bank_ff.lib``
+netlist    ``final.v``                                 ``final.v``
+SPEF       ``final.spef``                              ``final.spef``
+SDC        ``final.sdc``                               ``final.sdc``
+=========  ==========================================  ==========================
 
-The PLL views and the partition port budgets (section 7 of the plan) are
+The partition port budgets (section 7 of the design specification) are
 handed off with them. Figures that rest on the SRAM models are estimates,
-because those models have typical timing only.
+because those models have typical timing only. Neither level is signed off
+yet.

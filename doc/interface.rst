@@ -15,9 +15,9 @@ from the core clock. Software loads the rule tables through a 32-bit register
 port on its own clock. The edge table is held in four copies of the bank
 partition ``dnm_bank``, whose ports are specified in section 9.
 
-The reference model ``model/dnm_model.py`` implements sections 2 to 5 bit for
-bit. The known answers in ``tests/cases/known_answers.txt`` are generated from
-it.
+The reference model (``model/dnm_model.py``) implements sections 2 to 5 bit
+for bit. The known answers in ``tests/cases/known_answers.txt`` are generated
+from it.
 
 
 ----------------------------------------------------------------------------
@@ -124,16 +124,22 @@ A name ends with a name error in each of the following cases:
 In the last case the open name ends with a name error and the tag of its own
 first beat, and the new beat starts a new name. A name with an error performs
 no lookup and produces exactly one result, with the name error bit set and
-every other field 0 except the flow tag. A beat without ``name_first`` while no
-name is open is taken and discarded, and produces no result.
+every other field 0 except the flow tag. It still takes a name slot, and its
+walk is launched with the label hash, label count and truncation flag at 0.
+A beat without ``name_first`` while no name is open is taken and discarded,
+and produces no result.
 
 2.4 Ready
 =========
 
+The front end takes one of the 64 name slots at a name's first beat.
 ``name_ready`` is 0 while the core is in reset (section 7.2), while a clear
-sweep runs (section 6.5), and while all 64 name slots are in use. At other
-times the front end may hold it low for a few cycles, so the testbench must
-not assume a fixed pattern.
+sweep runs (section 6.5), and while no slot is free, whichever beat is
+offered. At other times the front end may hold it low for a few cycles, so
+the testbench must not assume a fixed pattern.
+
+A slot is freed when the completion has read its context for the result.
+Between the end of its walk and that read the slot is neither busy nor free.
 
 
 ----------------------------------------------------------------------------
@@ -357,7 +363,7 @@ does not require to be unique. With
 within 2,000 cycles after its last beat was taken.
 
 While ``res_ready`` is low, results wait in the completion queue. When the
-queue is nearly full, new walk steps stop, and once the 64 slots are in use
+queue is nearly full, new walk steps stop, and once no slot is free
 ``name_ready`` goes low. Table operations go on under this back-pressure.
 
 5.4 Rate
@@ -384,13 +390,16 @@ in that cycle. ``reg_rdata`` is not defined on writes and on errors. If
 ``reg_req`` is 1 in the cycle after the acknowledge, a new access starts.
 
 An access ends with ``reg_err`` = 1 when its address is unaligned
-(``reg_addr[1:0]`` not 0) or unmapped, and when it addresses a core-domain
-register (0x100 and up) while the core is in reset (section 7.3). A write to a
+(``reg_addr[1:0]`` not 0) or unmapped. The register domain answers such an
+access itself, except in the core page (0x100 to 0x1FF), where the core
+answers it like any other core-side access. A core-side access also ends with
+``reg_err`` = 1 while the core is in reset (section 7.3). A write to a
 read-only register is acknowledged without error and ignored, and a read of a
 command register returns 0. Fields not listed read 0.
 
 Every access is acknowledged within 200 ``reg_clk`` cycles, also while the
-core is in reset. The testbench treats a longer wait as a hang.
+core is in reset and in the first cycle after either reset ends. The
+testbench treats a longer wait as a hang.
 
 6.2 Register-domain registers
 =============================
@@ -443,12 +452,13 @@ Address        Name                  Access        Reset    Fields
 
 The ``EDGE`` registers hold all 32 bits as written and read them back. The
 four counters are 32 bits wide and wrap, and a write of any value clears one.
-``ECC_CORRECTED`` and ``ECC_UNCORRECTED`` count one for every channel of an
-edge step whose response reports the error, and one for every action read by
-a completion that reports it. ``ECC_LAST`` holds the SRAM row of the bucket
-(bucket0 or bucket1 for 8 entries, its bits [8:1] for 4), and takes channel 0
-when both channels of one step report an uncorrectable entry. A name error
-counts in ``NAMES_IN`` and ``RESULTS_OUT`` like any other name.
+``ECC_CORRECTED`` and ``ECC_UNCORRECTED`` count one for each edge walk step in
+which either channel or both report the error, and one for each action read by
+a completion that reports it. Row operations are not counted. ``ECC_LAST``
+holds the SRAM row of the bucket (bucket0 or bucket1 for 8 entries, its bits
+[8:1] for 4), and takes channel 0 when both channels of one step report an
+uncorrectable entry. A name error counts in ``NAMES_IN`` and ``RESULTS_OUT``
+like any other name.
 
 6.4 Row and action commands
 ===========================
@@ -460,7 +470,7 @@ operation is complete. The operations are given in the following table.
 ====  ==========  ======================================================================
 Op    Operation   Effect
 ====  ==========  ======================================================================
-0     none        acknowledged, nothing is done
+0     none        ends with ``reg_err`` = 1, nothing is done
 1     row write   row [7:0] of SRAM 4c + [9:8] is written with ``{EDGE1, EDGE0}``
 2     row read    that row is read, raw, into ``ROW_DATA0..3``
 3     row clear   row [7:0] of all four SRAMs of channel c is written with 0
@@ -485,15 +495,16 @@ counts no error.
 A write of ``CLEAR`` with [0] = 1 clears every edge row of the four
 partitions in a sweep of 256 row clears, one row of all eight channels per
 cycle, and is acknowledged when the sweep ends. ``name_ready`` is 0 and
-``STATUS[0]`` is 1 while it runs. A write with [0] = 0 does nothing. The
-action memory is never cleared.
+``STATUS[0]`` is 1 while it runs. A write with [0] = 0 is acknowledged and
+has no effect. The action memory is never cleared.
 
 A write of ``FENCE`` (any data) records the name slots that are busy, and
 ``FENCE[0]`` and ``STATUS[1]`` read 1 until every recorded slot has completed
-its walk. Every name whose last beat was taken before ``reg_req`` of the
-write rose is recorded. A name whose first beat is taken after the write's
-acknowledge is not recorded. Software reuses a node id only after a fence
-that follows the removal of its edges.
+its walk. Because a slot is taken at a name's first beat, every name whose
+first beat was taken before ``reg_req`` of the write rose is recorded, unless
+its walk had already completed. A name whose first beat is taken after the
+write's acknowledge is not recorded. Software reuses a node id only after a
+fence that follows the removal of its edges.
 
 ``HASH_SEED`` changes every hash at once, so the whole edge table must be
 loaded again under the new seed. A core reset returns the seed to 0.
@@ -532,6 +543,13 @@ edge on, ``name_ready`` and ``res_valid`` (core domain) or ``reg_ack``
 (register domain) are 0 until the domain leaves reset, and no port changes
 between clock edges. In ``test_mode`` the synchronizers are bypassed.
 
+The synchronizer flops have no asynchronous set or clear, so at power-on they
+hold an arbitrary state until ``core_clk`` starts. The first two ``core_clk``
+edges after the PLL starts therefore run from that state, and the neighbours
+must ignore ``name_ready`` and ``res_valid`` in those two cycles.
+``name_clk`` and ``res_clk`` carry the same two edges. After them the core
+is held in reset until the PLL locks.
+
 The core reset condition is ``rst_n`` = 0, or PLL lock = 0, or a PLL reset
 requested through ``PLL_CTRL`` (section 7.6). A core reset of any length,
 however short against ``reg_clk``, is seen by the register port.
@@ -555,26 +573,29 @@ Edge memory                      cleared by a sweep         kept                
 Action memory                    arbitrary                  kept                       kept
 Core-domain registers            reset values               reset values               kept
 Access in progress               none                       ends with ``reg_err``      abandoned, no ack
-Core-side access afterwards      waits for realignment      waits for realignment      waits for realignment
+Core-side access afterwards      ``reg_err`` until          ``reg_err`` until          served once the access
+                                 ``PLL_STATUS[1]`` reads 0  ``PLL_STATUS[1]`` reads 0  it abandoned has ended
 ===============================  =========================  =========================  =========================
 
 A core reset drops every name in flight and every result not yet taken,
 and the row or action operation in flight may or may not be done. The edge
 and action memories keep their contents, but ``HASH_SEED`` returns to 0. If a
 clear sweep was running, it stops and is not resumed, so software writes
-``CLEAR`` again. While the core is in reset, every core-side access ends with
-``reg_err`` = 1. This includes an access that was outstanding when the reset
-came, and an access whose operation had completed in the core before the
-reset may end either way.
+``CLEAR`` again.
+
+While the register side sees the core in reset (``PLL_STATUS[1]`` = 1), a
+core-side access is answered with ``reg_err`` = 1. This includes an access
+that was outstanding when the core reset came. If the core had already
+answered that access, it ends normally instead, and its operation was done
+exactly once. After every core reset the core and the register side realign
+the crossing by a handshake before a core-side access is accepted. Once
+``PLL_STATUS[1]`` reads 0, the next core-side access completes normally.
 
 A register-domain reset abandons the access in progress, which gets no
 acknowledge. An operation already handed to the core completes there, and
-its late acknowledge is discarded. ``PLL_CTRL`` and the PLL keep their state,
-so traffic carries on.
-
-After either reset ends, the crossing between the domains is realigned by a
-handshake. A core-side access that arrives meanwhile waits and then completes
-normally, so an access in the first cycle after a reset is served.
+its late acknowledge is discarded. The next core-side access waits until
+then, and completes normally. ``PLL_CTRL`` and the PLL keep their state, so
+traffic carries on.
 
 The memories start with arbitrary contents at power-on. The edge memory is
 cleared by a sweep (section 7.4), and the action memory and the name slots
@@ -593,7 +614,10 @@ The power-on sequence runs as follows:
 #. The PLL locks 32 ``ref_clk`` cycles after its reset pin is released, and
    the core leaves reset two ``core_clk`` edges later.
 #. The clear sweep of section 6.5 starts when the core first leaves reset,
-   and ``name_ready`` stays 0 from that release until the sweep ends.
+   and ``name_ready`` stays 0 from that release until the sweep ends. The
+   core learns of the power-on from a register-domain flag, synchronized
+   into the core, which is held from power-on until the register side has
+   seen the core enter reset and leave it.
 #. Software writes ``HASH_SEED`` if it uses a seed other than 0, and loads
    the actions and edges.
 
@@ -650,10 +674,11 @@ same bucket                       before the write reads the old row, one launch
                                   ``ROW_CMD`` acknowledge sees the new row, and one whose
                                   result left before the write was issued saw the old. A
                                   name in flight may see either, step by step.
-Action write and completion       The write takes the SRAM first. A name whose first beat
-read                              is taken after the write's acknowledge returns the new
-                                  action, one completed before the write was issued returns
-                                  the old, one in flight either.
+Action write and completion       In the same cycle the write always wins the SRAM, and the
+read                              read waits. A name whose first beat is taken after the
+                                  write's acknowledge returns the new action, one completed
+                                  before the write was issued returns the old, one in flight
+                                  either.
 Register access and core reset    ``reg_err`` (section 7.3).
 Fence write and walks             Pending clears only after every recorded slot has
                                   completed (section 6.5).
@@ -730,11 +755,12 @@ Op       Operation   Effect
 
 A lookup reads the entries of one bucket (section 4.4) and decodes each of
 them. ``rsp_hit`` and the entry fields follow section 5.1 for the one
-channel, and are 0 except ``rsp_id`` and ``rsp_err`` when no entry hits.
-``rsp_err[0]`` is 1 when a corrected error was seen in any entry read, and
-``rsp_err[1]`` when an uncorrectable one was. A row operation answers with
-hit 0 and err 0. The partition has one staging register, shared by the two
-channels.
+channel, so an uncorrectable entry never hits. ``rsp_err[0]`` is 1 when a
+corrected error was seen in any entry read, and ``rsp_err[1]`` when an
+uncorrectable one was. When no entry hits, and for every row operation,
+``rsp_hit``, ``rsp_child``, ``rsp_rule``, ``rsp_rule_valid`` and
+``rsp_wildcard`` are 0. A row operation also answers with ``rsp_err`` = 0.
+The partition has one staging register, shared by the two channels.
 
 9.3 Timing and order
 ====================
@@ -752,18 +778,22 @@ reads the new. An operation on one channel never disturbs the other channel.
 
 The table bus reaches the staging register. A transfer is sampled at edge T
 with ``tbl_valid`` = 1. A write with ``tbl_addr[3:2]`` = 0 stores
-``tbl_wdata`` in staging bits ``[32k+31:32k]`` with k = ``tbl_addr[1:0]``. A
-read returns ``tbl_rvalid`` = 1 and the word after edge T+1. Addresses 4 to 15
-read 0 and ignore writes. A row read updates the staging register at or
-before edge T+3, so a table bus read sampled after the row read's response has
-been seen returns the new row. Whether a table bus access or row write that
-is sampled before an earlier row read's response sees the old or the new
+``tbl_wdata`` in staging bits ``[32k+31:32k]`` at edge T, with
+k = ``tbl_addr[1:0]``. A read returns ``tbl_rvalid`` = 1 after edge T+1,
+with the word as it stood after edge T. ``tbl_rvalid`` answers reads only.
+Addresses 4 to 15 read 0 and ignore writes.
+
+A row read sampled at edge T loads the staging register at edge T+2, so a
+table bus read sampled at T+2 or later returns the new row. The load wins
+over a table bus write sampled at the same edge, and that write is lost. Row
+reads on both channels in one cycle load channel 0's row. Whether a row
+write sampled before an earlier row read's load writes the old or the new
 staging contents is not specified, and the top never issues one.
 
 9.5 Reset
 =========
 
-While ``rst_n`` is 0 the partition ignores requests and table bus accesses,
-writes no SRAM, and drops the requests in its pipeline. ``rsp_valid`` and
-``tbl_rvalid`` are 0 from the first edge with ``rst_n`` = 0. The SRAM contents
-and the staging register are kept.
+A request or table bus access sampled while ``rst_n`` is 0 is ignored, so the
+partition writes no SRAM, and the requests in its pipeline are dropped.
+``rsp_valid`` and ``tbl_rvalid`` are 0 from the first edge with ``rst_n`` = 0.
+The SRAM contents and the staging register are kept.

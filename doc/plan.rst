@@ -15,8 +15,8 @@ and takes one trie step per label, top-level domain first. Each step hashes
 the parent node and the label hash into a bank, two candidate buckets and a
 tag, and reads both buckets in one of four bank partitions. The deepest
 matching rule indexes an action table, and an 80-bit result leaves with the
-flow tag. The ports, registers and data formats are specified in
-``doc/interface.rst``.
+flow tag. The ports, registers and data formats are specified in the
+Millau-DNM interface specification.
 
 The block has two levels. The top, ``millau_dnm``, holds the front end, the
 scheduler, the action table, the register port and the PLL in a vertical
@@ -32,31 +32,56 @@ The units are listed in the following table with their planned sizes. Every
 module is in its own file ``rtl/NAME.sv``. The top's rows add up to about
 18,000 cells against the estimate of 17,000 in the requirements.
 
-=======================  =========  =====================================================  ===============  ===============
-Module                   Level      Function                                               Plan             First synthesis
-=======================  =========  =====================================================  ===============  ===============
-``millau_dnm``           top        instances, wiring, clock forwarding                    none             none
-``dnm_front``            top        beat input, case fold, label split and hash, slot      5,500            to be measured
+=======================  =========  =====================================================  ===============
+Module                   Level      Function                                               Cells (plan)
+=======================  =========  =====================================================  ===============
+``millau_dnm``           top        instances, wiring, clock forwarding                    none
+``dnm_front``            top        beat input, case fold, label split and hash, slot      5,500
                                     allocation, context write, first-step launch
-``dnm_sched``            top        ready set, issue lane, step hash, in-flight pipes,     3,500            to be measured
+``dnm_sched``            top        ready set, issue lane, step hash, in-flight pipes,     3,500
                                     response stage, walk-state update
-``dnm_station``          top        one register stage each way at a partition's ports     1,400            to be measured
+``dnm_station``          top        one register stage each way at a partition's ports     1,400
                                     (four instances)
-``dnm_complete``         top        completion queue, action read and correction,          1,500            to be measured
+``dnm_complete``         top        completion queue, action read and correction,          1,500
                                     result assembly
-``dnm_table``            top        edge staging, ECC generation, row and action           2,500            to be measured
+``dnm_table``            top        edge staging, ECC generation, row and action           2,500
                                     commands, clear sweep, fence, counters
-``dnm_regs``             top        register port, PLL control and status, crossing        1,500            to be measured
+``dnm_regs``             top        register port, PLL control and status, crossing        1,500
                                     into the core domain
-``dnm_resets``           top        reset synchronizers and power-on state                 in wrappers      to be measured
-wrappers                 both       ``dnm_edge_ram``, ``dnm_action_ram``,                  300              to be measured
+``dnm_resets``           top        reset synchronizers and power-on state                 in wrappers
+wrappers                 both       ``dnm_edge_ram``, ``dnm_action_ram``,                  300
                                     ``dnm_ctx_ram``, ``dnm_clock_gate``, ``dnm_sync``,
                                     ``dnm_reset_sync``
-hold and repair buffers  top        about five on each input of the seven spine SRAMs      1,800            to be measured
-``dnm_bank``             partition  staging register, eight SRAMs, table bus               20,000           to be measured
-``dnm_bank_channel``     partition  request register, SEC-DED on a bucket, tag compare,    in ``dnm_bank``  to be measured
+hold and repair buffers  top        about five on each input of the seven spine SRAMs      1,800
+``dnm_bank``             partition  staging register, eight SRAMs, table bus               20,000
+``dnm_bank_channel``     partition  request register, SEC-DED on a bucket, tag compare,    in ``dnm_bank``
                                     response (two instances)
-=======================  =========  =====================================================  ===============  ===============
+=======================  =========  =====================================================  ===============
+
+The sizes measured so far are given in the following table. The partition and
+the front end were synthesized alone at the slow corner, and the top's
+figures are those of the synthesis in front of the placement run named.
+
+=================================  ==============  ======  =========
+Design                             Run             Cells   Registers
+=================================  ==============  ======  =========
+``dnm_bank``, 8 entries a bucket   unit synthesis  9,073   2,570
+``dnm_bank``, 4 entries a bucket   unit synthesis  6,314   1,526
+``dnm_front``, first version       unit synthesis  11,047  2,548
+``dnm_front``, reduced             unit synthesis  6,674   897
+top, first netlist                 top_place_01    31,243  7,992
+top, reduced front end             top_place_02    21,766  4,993
+=================================  ==============  ======  =========
+
+The first netlist of the top filled both spine regions to about 90%
+(section 6.2). The front end was then reduced by writing a name's context at
+its first beat and queuing only the launches. The scheduler and the
+completion unit are being reduced next, and the top's final count is to be
+measured at RTL freeze.
+
+The requirements estimate 20,000 cells for the partition, about twice the
+measured size. ``BUCKET_ENTRIES`` = 8 is chosen because it comes nearest that
+estimate, and no logic is added to reach it.
 
 The package ``dnm_pkg`` holds the shared sizes and the pure functions (label
 hash byte expansion, step hash, SEC-DED), so no unit has its own copy. The
@@ -209,9 +234,7 @@ BUCKET_ENTRIES  Placed      Highest fill   Load          Seeds 0 to 15 that fit
 ==============  ==========  =============  ============  ==========================
 
 At 4 entries 47 buckets are full, so a larger table needs a second seed more
-often. The choice of ``BUCKET_ENTRIES`` is made from the partition's cell
-count at first synthesis and is not yet made. The RTL default stays 8 until
-then.
+often. The RTL default of 8 entries is the one hardened (section 1).
 
 
 ----------------------------------------------------------------------------
@@ -252,15 +275,15 @@ core reset        core      ``rst_n`` low, PLL not locked, or the PLL stop
                             request from ``PLL_CTRL``
 register reset    register  ``reg_rst_n`` low
 ``reg_por``       register  ``rst_n`` and ``reg_rst_n`` low together
-``core_por``      core      the first release of the core reset after a
-                            power-on
+``core_por``      core      a register-domain flag, held from power-on until
+                            the core has entered and left reset
 ================  ========  ==================================================
 
 ``reg_por`` resets ``PLL_CTRL`` and holds the PLL reset pin, which stays
 asserted for 16 ``reg_clk`` cycles after ``reg_por`` releases (R2-2).
 ``core_clk`` is stopped while the PLL is held, so ``core_por`` cannot be taken
-from the reset pins in the core domain. It is carried from the register
-domain's power-on state instead, and starts the clear sweep (R2-6). In
+from the reset pins in the core domain. The register domain holds it instead,
+and it starts the clear sweep (R2-6). In
 ``test_mode`` the synchronizers and the lock condition are bypassed. The
 behaviour that software and the neighbours see for each reset is specified in
 section 7 of the interface specification.
@@ -304,37 +327,51 @@ gives 50.7% to 52.3% over the growth range (DR-13). The die is then
 notch is 253 / 4 = 63.25 um deep. The outline is derived again from the routed
 cell area at RTL freeze.
 
+The routed partition of run bank_route_02 has 10,808 cells and a utilization
+of 46.2%, below the 52% of the derivation, because its synthesized size is
+about half the 20,000 cells assumed (section 1).
+
 6.2 Placement
 =============
 
-The first placement is given in the following table, with the origin at the
-die's south-west corner.
+The floorplan as built is given in the following table, with the origin at
+the die's south-west corner. It is the one of run top_place_02, set in
+``flow/millau_dnm/floorplan.tcl`` and its settings.
 
 ========================  ====================================================================
 Object                    Place (um)
 ========================  ====================================================================
 die                       552 x 253 bounding box, notch x 230 to 322, y 0 to 63.25
-``u_bank2``, ``u_bank3``  x 0 to 230 (R0) and x 322 to 552 (MY), y 0 to 124
-``u_bank0``, ``u_bank1``  same columns, y 129 to 253
+``u_bank2``, ``u_bank3``  230 x 124 at x = 0 (R0) and x = 321.988 (MY), y = 0
+``u_bank0``, ``u_bank1``  same columns, y = 128.976
 spine                     x 230 to 322, y 63.25 to 253
-action SRAMs              against the spine's west and east edges, y 66 to 232.6,
+``u_act0``, ``u_act1``    x = 230.67 (MY) and x = 301.024 (R0), y 66 to 232.6,
                           pins facing the centre
-PLL                       x 261 to 291, y 102 to 132, keep-out x 251 to 301, y 92 to 142
-clock root                the PLL's one load, about 12 um north of its output pin, y 144
+PLL                       x 261.024 to 291.024, y 102 to 132
+PLL keep-out              x 251.024 to 301.024, y 92 to 142, no rows
+clock root                the PLL's one load, 12.65 um from its output pin
 lower spine logic         y 63.25 to 92: table controller, completion, action path,
                           result pins, stations of the lower partitions
 upper spine logic         y 142 to 253: front end, register files, scheduler, register
                           port, stations of the upper partitions
 ========================  ====================================================================
 
-The PLL keep-out leaves 0.67 um to each action SRAM. Because the notch
-shortens the spine, the lower partitions face the flow action engine along
-the lowest 63.25 um of their inner edge. Every partition port therefore sits on
-the inner edge between y = 66 and 124 of the partition, above the notch.
-Inside a partition the eight SRAMs stand along the south edge in pairs that
-share pin channels, channel 0's group on the outer side and channel 1's on
-the inner side. Logic fills a band along the north edge and a column at the
-inner edge.
+The right-hand partitions stand at x = 321.988 because the core ends on the
+last whole site, 12 nm short of the die's east edge. The upper row sits on
+the M4 track pitch, which makes the channel between the rows 4.976 um. The
+action SRAMs stand 0.67 um and 0.63 um off the partition edges, so the router
+can leave the partition pins on M4 before it climbs over the SRAM. The PLL is then exactly
+10 um from ``u_act1`` and 10.024 um from ``u_act0``. Rows across the keep-out
+are removed, because the PLL's grid spans the keep-out and must not overlap
+rows.
+
+Because the notch shortens the spine, the lower partitions face the flow
+action engine along the lowest 63.25 um of their inner edge. Every partition
+port therefore sits on the inner edge between y = 66 and 124 of the
+partition, above the notch. Inside a partition the eight SRAMs stand along
+the south edge in pairs that share pin channels, channel 0's group on the
+outer side and channel 1's on the inner side. Logic fills a band along the
+north edge and a column at the inner edge.
 
 The spine regions are estimated in the following table at 0.14 um2 a cell,
 the figure of the partition's estimate (DR-11).
@@ -347,19 +384,46 @@ upper spine logic   6,530       front end, scheduler, registers,   11,200      4
                                 two stations, 5 register files
 ==================  ==========  =================================  ==========  ===========
 
-With cell growth both come out near 45%.
+With cell growth both come out near 45%. The placed densities are given in
+the following table.
+
+==================  ============  ============
+Region              top_place_01  top_place_02
+==================  ============  ============
+lower spine logic   89.4%         61.9%
+upper spine logic   90.1%         62.7%
+==================  ============  ============
+
+The first netlist of the top was twice the planned size, and the spine's
+width is fixed at one sixth of the die by the notch, so the top's registers
+were reduced (section 1) instead of the die being widened.
 
 6.3 Clock distribution
 ======================
 
-The clock root stands 12 um north of the PLL's output pin, at (276, 144), so
-it is the PLL's one load within 15 um and outside the 10 um keep-out. Each
+The clock root buffer stands north of the PLL at the height midway between
+the partition clock pins of the two rows, 12.65 um from the PLL's output pin,
+so it is the PLL's one load within 15 um and outside the 10 um keep-out. Each
 partition's clock pin is on its inner edge at a partition height of 79.5 um,
-which is y = 79.5 in the lower copies and y = 208.5 in the upper ones. Every
-clock pin is therefore 46 um across and 64.5 um up or down from the root,
-110.5 um in all, and the four arrive at the same time without padding (DR-12).
-The top's clock trunks reach the partition pins on M7, and top nets cross the
+which is y = 79.5 in the lower copies and y = 208.476 in the upper ones.
+Every clock pin is therefore about 46 um across and 64.5 um up or down from
+the root, 110.5 um in all, and the four arrive at the same time without
+padding (DR-12). A trunk buffer on each side of the root and a leaf for each
+partition run in the column between the action SRAM and the keep-out. The
+top's clock trunks reach the partition pins on M7, and top nets cross the
 action SRAMs on M6.
+
+The clock figures of run top_clock_01 (slow corner, estimated wires) are
+given in the following table. Insertion includes the PLL's 50 ps of source
+latency.
+
+=========================  ==============  ============  ===============
+Point                      Insertion (ps)  Slew (ps)     Slew limit (ps)
+=========================  ==============  ============  ===============
+PLL output                 50.0            14.2          25
+PLL reference pin          82.1            13.7          40
+partition clock pins       160.8 to 161.0  21.4 to 21.7  none
+=========================  ==============  ============  ===============
 
 6.4 Layers
 ==========
@@ -379,22 +443,40 @@ cycle from its response register (cycle 6) to the inbound station register
 budget is the share of the 1.0 ns period spent outside the partition: the
 station's clock-to-output and the top's wire to an input port, or the top's
 wire and the station's setup from an output port. The partition gets the rest
-of the period less the 30 ps uncertainty. One set of budgets must hold in all
-four placements, mirrored ones included, so the worst placement sets each
-figure. The budgets are given in the following table.
+of the period less the 30 ps uncertainty. One set of budgets holds in all
+four placements (R0 and MY, upper and lower), so the worst placement sets
+each figure.
 
-=======================================  ============  ===============
-Ports                                    Direction     Budget (ps)
-=======================================  ============  ===============
-``lc_req_*`` (to the SRAM address)       input         to be measured
-``lc_req_*`` (other fields)              input         to be measured
-``lc_rsp_*``                             output        to be measured
-``tbl_valid``, ``tbl_we``, ``tbl_*``     input         to be measured
-``tbl_rvalid``, ``tbl_rdata``            output        to be measured
-=======================================  ============  ===============
+The longest route runs from a lower copy's port at y = 124 to its station
+below the PLL keep-out, across the action SRAM, about 90 um. For an input,
+the station's clock-to-output (77 ps), a ``BUFx4`` driving 16 fF (70 ps) and
+20 ps of wire come to 175 ps with the 5% derate. A skew allowance of 50 ps
+between the station's clock and the partition's mean register arrival makes
+225 ps. The budget is 300 ps, which leaves 670 ps inside the partition for
+the fan-out to four SRAMs, their 50 ps setup and their hold buffers. For an
+output, the same wire and buffer, the station's 54 ps setup and the skew
+allowance come to about 200 ps. The budget is 350 ps, which leaves about
+620 ps inside for the path from the response register. The reset gets
+500 ps, because the top's reset tree reaches all four copies. In shift mode
+the scan ports and the reset come from the top's pins, with the tester's
+2,500 ps and up to 500 ps across the top.
 
-The budgets assume equal clock arrival at the stations and the partition clock
-pins, which the clock arrival report checks.
+The budgets are given in the following table. Every minimum is 0.
+
+==================================================  ======  =========  ========
+Ports                                               Mode    Direction  Max (ps)
+==================================================  ======  =========  ========
+``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      300
+``tbl_addr``, ``tbl_wdata``
+``lc_rsp_*``, ``tbl_rvalid``, ``tbl_rdata``         both    output     350
+``rst_n``                                           func    input      500
+``scan_in``, ``scan_out``                           func    both       0
+``scan_in``, ``rst_n``                              shift   input      3,000
+``scan_out``                                        shift   output     3,000
+==================================================  ======  =========  ========
+
+The budgets count from the partition's mean register clock arrival. Flat
+timing across both levels checks the arrival that the clock tree gives.
 
 
 ----------------------------------------------------------------------------
@@ -420,10 +502,13 @@ top        1.5%   10.5 mV, from the bumps to the partition supply pins
 
 The SRAM loads for the analysis are 2.0 mW per 256x128, 1.5 mW per 2048x39 and
 1.0 mW per register file, 72 mW in all, and the PLL draws 2.8 mW from
-``VDDPLL``. The top's analysis places each partition's measured total power
-as a load on its supply pins, as a partition's own analysis does not reach
-the top (R2-5). The activity for both comes from the workload run of the
-testbench. The measured powers are to be added here.
+``VDDPLL``. A partition's own analysis does not reach the top, so the top's
+analysis counts each placed copy of the partition with the power of the
+partition's own sign-off run, which is the sign-off command's default for a
+hardened block (R2-5). A check that the top's total current equals the sum
+over both levels is still to be written. The activity for both levels comes
+from the workload run of the testbench. The measured powers are to be added
+here.
 
 
 ----------------------------------------------------------------------------
@@ -435,8 +520,11 @@ Each partition has two chains, and the top has three in the core domain and
 one in the register domain, 12 in all, with at most 1,500 flops a chain.
 Chains do not cross clock domains. Clock gates are ``ICGx1_ASAP7_75t_R``
 cells behind ``dnm_clock_gate``, with the test enable on ``scan_en``. The
-reset synchronizers are the only registers left out of scan. Chain lengths are
-to be measured after stitching.
+reset synchronizers are the only registers left out of scan. In run
+top_place_02 the top's core domain held 4,873 scan flops, more than its three
+chains of 1,500 take, so the chains of that run were stitched with the limit
+raised outside the repository. The top's registers must come down further
+(section 1).
 
 
 ----------------------------------------------------------------------------
@@ -453,22 +541,28 @@ utilization, channel widths, clock skew and latency, the PLL conditions, the
 SLVT share, the scan shift through every chain, the four-state reset
 simulation and flat timing across both levels with extracted parasitics.
 
-The targets and their status are given in the following table.
+The targets and their status are given in the following table, with the run
+that gave each figure. No level is signed off yet.
 
-======================================  ==========================  ==============
-Target                                  Limit                       Measured
-======================================  ==========================  ==============
-setup, SS 0.63 V 100 C, OCV             0 ps slack                  to be measured
-hold, SS and FF                         0 ps slack                  to be measured
-flat timing across both levels          0 ps slack                  to be measured
-rate                                    4,000 cycles per 1,000      to be measured
-partition utilization                   52%                         to be measured
-channels between partitions             10 um at most               5 um (plan)
-SLVT share                              25% of cells at most        to be measured
-static IR drop                          0.5% partition, 1.5% top    to be measured
-PLL keep-out and pin conditions         section 6.3                 to be measured
-cells, top and partition                17,000 and 20,000 (plan)    to be measured
-======================================  ==========================  ==============
+================================  ========================  =================================  =============
+Target                            Limit                     Measured                           Run
+================================  ========================  =================================  =============
+setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +56 ps                   bank_route_02
+hold, SS and FF                   0 ps slack                partition +16 ps at FF             bank_route_02
+flat timing across both levels    0 ps slack                to be measured
+rate                              4,000 cycles per 1,000    to be measured
+partition utilization             52%                       46.2%                              bank_route_02
+channels between partitions       10 um at most             4.976 um                           top_place_02
+SLVT share                        25% of cells at most      to be measured
+static IR drop                    0.5% partition, 1.5% top  to be measured
+PLL load and slews                section 6.3               12.65 um, 14.2 ps and 13.7 ps      top_clock_01
+PLL conditions after routing      section 6.3               to be measured
+cells, partition                  20,000 (estimate)         10,808                             bank_route_02
+cells, top                        17,000 (estimate)         to be measured at RTL freeze
+================================  ========================  =================================  =============
 
-RTL freeze is not yet declared. At freeze the outline is derived again
-(section 6.1) and joins the locked limits.
+The routed partition of run bank_route_02 also has a register clock skew of
+24 ps and no router violations.
+
+RTL freeze is not declared. At freeze the outline is derived again (section
+6.1) and joins the locked limits.
