@@ -15,7 +15,6 @@ module dnm_complete
   input  logic [1:0]   complete_matched,
   input  logic [1:0]   complete_wildcard,
   input  logic [1:0]   complete_error,
-  output logic         lookup_stop,
 
   // Context SRAMs 2 and 3
   output logic         ctx_read_valid,
@@ -48,11 +47,9 @@ module dnm_complete
   // ---------------------------------------------------------------------------
   // Completion queue
   // ---------------------------------------------------------------------------
-  // Lookups stop at STOP_LEVEL entries. Below it, up to 19 more walks can
-  // end: 15 steps in the issue register and the two pipes, 2 in the
-  // completion register and 2 picked in the same cycle.
-  localparam int QUEUE_DEPTH = 24;
-  localparam int STOP_LEVEL  = QUEUE_DEPTH - 18;
+  // The scheduler stops lookups before its steps in flight and the entries
+  // here could pass QUEUE_DEPTH, and both units must use the same figure.
+  localparam int QUEUE_DEPTH = 16;
 
   typedef struct packed {
     logic [5:0]            slot;
@@ -63,11 +60,8 @@ module dnm_complete
   } walk_end_t;
 
   walk_end_t   queue_q [QUEUE_DEPTH];
-  logic [4:0]  queue_write_q;
-  logic [4:0]  queue_write_second;
-  logic [4:0]  queue_write_next;
-  logic [4:0]  queue_read_q;
-  logic [4:0]  queue_read_next;
+  logic [3:0]  queue_write_q;
+  logic [3:0]  queue_read_q;
   logic [4:0]  queue_count_q;
   logic [4:0]  queue_count_next;
   walk_end_t   arrival [2];
@@ -75,7 +69,6 @@ module dnm_complete
   walk_end_t   queue_head;
   logic        queue_pop;
   logic [1:0]  queue_push;
-  logic        lookup_stop_q;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -91,36 +84,15 @@ module dnm_complete
   assign queue_first = complete_valid[0] ? arrival[0] : arrival[1];
   assign queue_push  = 2'(complete_valid[0]) + 2'(complete_valid[1]);
 
-  always_comb begin
-    queue_head = '0;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (queue_read_q == 5'(entry)) begin
-        queue_head = queue_q[entry];
-      end
-    end
-  end
-
-  // Pointers wrap at QUEUE_DEPTH
-  function automatic logic [4:0] queue_advance(input logic [4:0] pointer, input logic [1:0] step);
-    logic [5:0] sum;
-    sum = 6'(pointer) + 6'(step);
-    if (sum >= 6'(QUEUE_DEPTH)) begin
-      sum = sum - 6'(QUEUE_DEPTH);
-    end
-    return sum[4:0];
-  endfunction
-
-  assign queue_write_second = queue_advance(queue_write_q, 2'd1);
-  assign queue_write_next   = queue_advance(queue_write_q, queue_push);
-  assign queue_read_next    = queue_advance(queue_read_q, 2'(queue_pop));
-  assign queue_count_next   = queue_count_q + 5'(queue_push) - 5'(queue_pop);
+  assign queue_head       = queue_q[queue_read_q];
+  assign queue_count_next = queue_count_q + 5'(queue_push) - 5'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (queue_push != 2'd0) begin
       queue_q[queue_write_q] <= queue_first;
     end
     if (queue_push == 2'd2) begin
-      queue_q[queue_write_second] <= arrival[1];
+      queue_q[queue_write_q + 4'd1] <= arrival[1];
     end
   end
 
@@ -129,16 +101,13 @@ module dnm_complete
       queue_write_q <= '0;
       queue_read_q  <= '0;
       queue_count_q <= '0;
-      lookup_stop_q <= 1'b0;
     end else begin
-      queue_write_q <= queue_write_next;
-      queue_read_q  <= queue_read_next;
+      queue_write_q <= queue_write_q + 4'(queue_push);
+      queue_read_q  <= queue_read_q + 4'(queue_pop);
       queue_count_q <= queue_count_next;
-      lookup_stop_q <= queue_count_next >= 5'(STOP_LEVEL);
     end
   end
 
-  assign lookup_stop = lookup_stop_q;
 
   // ---------------------------------------------------------------------------
   // Context and action reads
@@ -222,10 +191,7 @@ module dnm_complete
   // ---------------------------------------------------------------------------
   // Result assembly
   // ---------------------------------------------------------------------------
-  logic [11:0]    assemble_rule_q;
-  logic           assemble_matched_q;
-  logic           assemble_wildcard_q;
-  logic           assemble_error_q;
+  walk_end_t      assemble;
   action_decode_t action;
   logic           action_used;
   logic           action_bad;
@@ -241,17 +207,12 @@ module dnm_complete
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      assemble_rule_q     <= queue_head.rule;
-      assemble_matched_q  <= queue_head.matched;
-      assemble_wildcard_q <= queue_head.wildcard_rule;
-      assemble_error_q    <= queue_head.error;
-    end
-  end
+  // Read the entry popped last cycle in place. A push can land on it no
+  // earlier than the end of this cycle.
+  assign assemble = queue_q[queue_read_q - 4'd1];
 
   assign action      = action_decode(ram_word[ram_last_q]);
-  assign action_used = assemble_matched_q && !ctx_name_error;
+  assign action_used = assemble.matched && !ctx_name_error;
   assign action_bad  = action_used && action.uncorrectable;
 
   // A name error carries the flow tag alone
@@ -260,13 +221,13 @@ module dnm_complete
     result[31:0] = ctx_flow_tag;
     result[79]   = ctx_name_error;
     if (!ctx_name_error) begin
-      if (assemble_matched_q) begin
+      if (assemble.matched) begin
         result[63:32] = action_bad ? '0 : action.data;
-        result[75:64] = assemble_rule_q;
+        result[75:64] = assemble.rule;
         result[76]    = 1'b1;
-        result[77]    = assemble_wildcard_q;
+        result[77]    = assemble.wildcard_rule;
       end
-      result[78] = assemble_error_q || action_bad;
+      result[78] = assemble.error || action_bad;
     end
   end
 

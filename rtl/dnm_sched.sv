@@ -80,10 +80,7 @@ module dnm_sched
   output logic         ctx_read_grant,
   input  logic         slot_release,
   output logic [31:0]  ctx_flow_tag,
-  output logic         ctx_name_error,
-
-  // Back-pressure
-  input  logic         lookup_stop
+  output logic         ctx_name_error
 );
 
   localparam int BUCKET_BITS = (BUCKET_ENTRIES == 8) ? 8 : 9;
@@ -95,9 +92,30 @@ module dnm_sched
   localparam int LANE  = 0;
   localparam int FRONT = 1;
 
+  // Completion queue entries, as in the completion unit
+  localparam int QUEUE_DEPTH = 16;
+
   // ---------------------------------------------------------------------------
   // Step in flight
   // ---------------------------------------------------------------------------
+  // Slot and depth come back in the response id, so the pipes leave them out
+  typedef struct packed {
+    logic [3:0]            count;
+    logic                  trunc;
+    logic                  last;
+    logic [RULE_BITS-1:0]  best_rule;
+    logic                  best_valid;
+    logic                  best_wildcard;
+    logic [1:0]            bank;
+  } flight_t;
+
+  typedef struct packed {
+    logic [3:0] count;
+    logic       trunc;
+    logic [1:0] bank;
+  } first_t;
+
+  // A step at the response stage, with its id
   typedef struct packed {
     logic [5:0]            slot;
     logic [2:0]            depth;
@@ -108,9 +126,7 @@ module dnm_sched
     logic                  best_valid;
     logic                  best_wildcard;
     logic [1:0]            bank;
-    logic [7:0]            row0;
-    logic [7:0]            row1;
-  } flight_t;
+  } done_t;
 
   // ---------------------------------------------------------------------------
   // Slot state
@@ -140,6 +156,7 @@ module dnm_sched
   // Steps at depth 4 to 7 read context SRAM 2 or 3, which completions also
   // read. A deep step that lost to a completion read twice is favoured for
   // one cycle, ahead of a row operation too, so its wait stays bounded.
+  logic        lookup_stop_q;
   logic        favour_deep_q;
   logic        deep_lost_q;
   logic        deep_ready;
@@ -148,11 +165,11 @@ module dnm_sched
 
   assign deep_ready     = |(ready_q & deep);
   assign ctx_read_grant = ctx_read_valid && !favour_deep_q;
-  assign deep_lost      = ctx_read_grant && deep_ready && !lookup_stop;
+  assign deep_lost      = ctx_read_grant && deep_ready && !lookup_stop_q;
 
   always_comb begin
     step_request = ready_q;
-    if (lookup_stop) begin
+    if (lookup_stop_q) begin
       step_request = '0;
     end else if (favour_deep_q) begin
       step_request = ready_q & deep;
@@ -357,22 +374,24 @@ module dnm_sched
   // ---------------------------------------------------------------------------
   localparam int LAUNCH_BITS = 6 + 20 + 4 + 1 + 1;
 
-  logic                   front_valid;
-  logic [LAUNCH_BITS-1:0] front_head;
-  logic [1:0]             front_count_used;
-  logic [5:0]             front_slot;
-  logic [19:0]            front_label;
-  logic [3:0]             front_count;
-  logic                   front_trunc;
-  logic                   front_err;
-  logic                   front_last;
-  logic                   front_issue;
-  logic                   front_lookup;
-  logic [1:0]             front_bank;
-  logic [35:0]            front_key0;
-  logic [35:0]            front_key1;
-  logic                   walk_write_free;
-  logic                   partition_free;
+  logic                     front_valid;
+  logic [LAUNCH_BITS-1:0]   front_head;
+  logic [1:0]               front_count_used;
+  logic [5:0]               front_slot;
+  logic [19:0]              front_label;
+  logic [3:0]               front_count;
+  logic                     front_trunc;
+  logic                     front_err;
+  logic                     front_last;
+  logic                     front_issue;
+  logic                     front_lookup;
+  logic                     front_ended;
+  logic [FLIGHT_STAGES-1:0] first_step_q;
+  logic [1:0]               front_bank;
+  logic [35:0]              front_key0;
+  logic [35:0]              front_key1;
+  logic                     walk_write_free;
+  logic                     partition_free;
 
   // The buffer takes a launch every cycle and lets the front end run ahead of
   // a partition conflict by one name.
@@ -413,9 +432,12 @@ module dnm_sched
     end
   end
 
-  // A name error takes no lookup and only passes down the front pipe
-  assign front_issue  = front_valid && !lookup_stop && (front_err || (walk_write_free && partition_free));
+  // A name error takes no lookup. It completes at once, in a cycle where no
+  // first step reaches the response stage.
+  assign front_issue  = front_valid && !lookup_stop_q
+                        && (front_err ? !first_step_q[FLIGHT_STAGES-1] : walk_write_free && partition_free);
   assign front_lookup = front_issue && !front_err;
+  assign front_ended  = front_issue && front_err;
 
   // ---------------------------------------------------------------------------
   // Request registers (c1)
@@ -425,7 +447,7 @@ module dnm_sched
   localparam int UPPER_BITS = KEY_BITS - BUCKET_BITS;
 
   logic [7:0]             req_valid_q;
-  logic [1:0]             req_op_q     [8];
+  logic [1:0]             req_op_q     [4];
   logic [BUCKET_BITS-1:0] req_bucket_q [8];
   logic [UPPER_BITS-1:0]  req_upper_q  [4];
   logic [8:0]             req_id_q     [4];
@@ -457,11 +479,11 @@ module dnm_sched
     end
   end
 
-  // Key and id are loaded every cycle: only valid channels are sampled
+  // Key, id and operation are loaded every cycle: only valid channels are
+  // sampled. A row operation on one channel leaves the other one idle.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      req_op_q[2*part]   <= rowop_here[2*part] ? issue_op_q : OP_LOOKUP;
-      req_op_q[2*part+1] <= rowop_here[2*part+1] ? issue_op_q : OP_LOOKUP;
+      req_op_q[part] <= rowop_part[part] ? issue_op_q : OP_LOOKUP;
       if (rowop_part[part]) begin
         req_upper_q[part]      <= issue_key_q[KEY_BITS-1:BUCKET_BITS];
         req_bucket_q[2*part]   <= issue_key_q[BUCKET_BITS-1:0];
@@ -484,7 +506,7 @@ module dnm_sched
   always_comb begin
     for (int chan = 0; chan < 8; chan++) begin
       req_valid[chan]        = req_valid_q[chan];
-      req_op[2*chan +: 2]    = req_op_q[chan];
+      req_op[2*chan +: 2]    = req_op_q[chan/2];
       req_key[36*chan +: 36] = {req_upper_q[chan/2], req_bucket_q[chan]};
       req_id[9*chan +: 9]    = req_id_q[chan/2];
     end
@@ -493,34 +515,14 @@ module dnm_sched
   // ---------------------------------------------------------------------------
   // In-flight pipes (c1 to c7)
   // ---------------------------------------------------------------------------
-  // A first step is at depth 0 with no rule yet, so its pipe carries less
-  typedef struct packed {
-    logic [5:0] slot;
-    logic [3:0] count;
-    logic       trunc;
-    logic       last;
-    logic [1:0] bank;
-    logic [7:0] row0;
-    logic [7:0] row1;
-  } first_t;
-
   logic [FLIGHT_STAGES-1:0] lane_step_q;
   logic [FLIGHT_STAGES-1:0] lane_rowop_q;
-  logic [FLIGHT_STAGES-1:0] first_step_q;
-  logic [FLIGHT_STAGES-1:0] first_err_q;
   flight_t                  lane_flight_q  [FLIGHT_STAGES];
   first_t                   first_flight_q [FLIGHT_STAGES];
   flight_t                  lane_in;
   first_t                   first_in;
 
-  // Rows reported for an uncorrectable error
-  function automatic logic [7:0] bucket_row(input logic [35:0] key);
-    return key[BUCKET_BITS-1 -: 8];
-  endfunction
-
   always_comb begin
-    lane_in.slot          = issue_slot_q;
-    lane_in.depth         = issue_depth_q;
     lane_in.count         = lane_count;
     lane_in.trunc         = lane_trunc;
     lane_in.last          = lane_last;
@@ -528,16 +530,10 @@ module dnm_sched
     lane_in.best_valid    = walk_word[34];
     lane_in.best_wildcard = walk_word[35];
     lane_in.bank          = lane_bank;
-    lane_in.row0          = bucket_row(lane_key0);
-    lane_in.row1          = bucket_row(lane_key1);
 
-    first_in.slot  = front_slot;
     first_in.count = front_count;
     first_in.trunc = front_trunc;
-    first_in.last  = front_last;
     first_in.bank  = front_bank;
-    first_in.row0  = bucket_row(front_key0);
-    first_in.row1  = bucket_row(front_key1);
   end
 
   always_ff @(posedge clk) begin
@@ -545,12 +541,10 @@ module dnm_sched
       lane_step_q  <= '0;
       lane_rowop_q <= '0;
       first_step_q <= '0;
-      first_err_q  <= '0;
     end else begin
       lane_step_q  <= {lane_step_q[FLIGHT_STAGES-2:0], issue_step_q};
       lane_rowop_q <= {lane_rowop_q[FLIGHT_STAGES-2:0], issue_rowop_q};
       first_step_q <= {first_step_q[FLIGHT_STAGES-2:0], front_lookup};
-      first_err_q  <= {first_err_q[FLIGHT_STAGES-2:0], front_issue && front_err};
     end
   end
 
@@ -566,7 +560,10 @@ module dnm_sched
   // ---------------------------------------------------------------------------
   // Response stage (c8)
   // ---------------------------------------------------------------------------
-  flight_t              done_entry    [2];
+  done_t                done_entry    [2];
+  flight_t              lane_done;
+  first_t               first_done;
+  logic [8:0]           done_id       [2];
   logic [1:0]           done_step;
   logic [1:0]           done_other;
   logic [1:0]           hit;
@@ -602,19 +599,35 @@ module dnm_sched
   end
 
   always_comb begin
-    done_entry[LANE]               = lane_flight_q[FLIGHT_STAGES-1];
-    done_entry[FRONT]              = '0;
-    done_entry[FRONT].slot         = first_flight_q[FLIGHT_STAGES-1].slot;
-    done_entry[FRONT].count        = first_flight_q[FLIGHT_STAGES-1].count;
-    done_entry[FRONT].trunc        = first_flight_q[FLIGHT_STAGES-1].trunc;
-    done_entry[FRONT].last         = first_flight_q[FLIGHT_STAGES-1].last;
-    done_entry[FRONT].bank         = first_flight_q[FLIGHT_STAGES-1].bank;
-    done_entry[FRONT].row0         = first_flight_q[FLIGHT_STAGES-1].row0;
-    done_entry[FRONT].row1         = first_flight_q[FLIGHT_STAGES-1].row1;
+    lane_done  = lane_flight_q[FLIGHT_STAGES-1];
+    first_done = first_flight_q[FLIGHT_STAGES-1];
+
+    // Both channels of a partition return the step's id
+    done_id[LANE]  = rsp_id[18*lane_done.bank +: 9];
+    done_id[FRONT] = rsp_id[18*first_done.bank +: 9];
+
+    done_entry[LANE].slot          = done_id[LANE][8:3];
+    done_entry[LANE].depth         = done_id[LANE][2:0];
+    done_entry[LANE].count         = lane_done.count;
+    done_entry[LANE].trunc         = lane_done.trunc;
+    done_entry[LANE].last          = lane_done.last;
+    done_entry[LANE].best_rule     = lane_done.best_rule;
+    done_entry[LANE].best_valid    = lane_done.best_valid;
+    done_entry[LANE].best_wildcard = lane_done.best_wildcard;
+    done_entry[LANE].bank          = lane_done.bank;
+
+    // A name error ends in the cycle it leaves the launch buffer
+    done_entry[FRONT]       = '0;
+    done_entry[FRONT].slot  = first_step_q[FLIGHT_STAGES-1] ? done_id[FRONT][8:3] : front_slot;
+    done_entry[FRONT].count = first_done.count;
+    done_entry[FRONT].trunc = first_done.trunc;
+    done_entry[FRONT].last  = first_done.count == 4'd1;
+    done_entry[FRONT].bank  = first_done.bank;
+
     done_step[LANE]                = lane_step_q[FLIGHT_STAGES-1];
     done_step[FRONT]               = first_step_q[FLIGHT_STAGES-1];
     done_other[LANE]               = lane_rowop_q[FLIGHT_STAGES-1];
-    done_other[FRONT]              = first_err_q[FLIGHT_STAGES-1];
+    done_other[FRONT]              = front_ended;
 
     for (int lane = 0; lane < 2; lane++) begin
       logic [2:0] chan0;
@@ -727,7 +740,7 @@ module dnm_sched
     if (|lookup_uncorrected) begin
       edge_err_bank_q <= done_entry[reporter].bank;
       edge_err_chan_q <= !seen_uncorrected[reporter][0];
-      edge_err_row_q  <= seen_uncorrected[reporter][0] ? done_entry[reporter].row0 : done_entry[reporter].row1;
+      edge_err_row_q  <= {2'b00, done_entry[reporter].slot};
     end
   end
 
@@ -744,6 +757,31 @@ module dnm_sched
   assign edge_err_row      = edge_err_row_q;
   assign edge_err_chan     = edge_err_chan_q;
   assign edge_err_bank     = edge_err_bank_q;
+
+  // ---------------------------------------------------------------------------
+  // Completion queue reservation
+  // ---------------------------------------------------------------------------
+  // Every step from its issue until it continues, and every walk end until the
+  // completion unit releases its slot, holds one queue entry. The stop looks
+  // at last cycle's count, so it leaves room for two cycles of two issues.
+  logic [4:0] reserved_q;
+  logic [4:0] reserved_next;
+  logic [1:0] reserve_add;
+  logic [1:0] reserve_drop;
+
+  assign reserve_add   = 2'(lane_step) + 2'(front_issue);
+  assign reserve_drop  = 2'(walk_continue[LANE]) + 2'(walk_continue[FRONT]) + 2'(slot_release);
+  assign reserved_next = reserved_q + 5'(reserve_add) - 5'(reserve_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_q    <= '0;
+      lookup_stop_q <= 1'b0;
+    end else begin
+      reserved_q    <= reserved_next;
+      lookup_stop_q <= reserved_q > 5'(QUEUE_DEPTH - 4);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Slot bookkeeping

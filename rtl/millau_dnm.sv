@@ -285,7 +285,6 @@ module millau_dnm (
   logic         ctx_read_grant;
   logic [31:0]  ctx_flow_tag;
   logic         ctx_name_error;
-  logic         lookup_stop;
   logic         slot_release;
 
   dnm_sched u_sched (
@@ -346,7 +345,6 @@ module millau_dnm (
     .ctx_read_grant    (ctx_read_grant),
     .ctx_flow_tag      (ctx_flow_tag),
     .ctx_name_error    (ctx_name_error),
-    .lookup_stop       (lookup_stop),
     .slot_release      (slot_release)
   );
 
@@ -359,7 +357,6 @@ module millau_dnm (
     .complete_matched  (complete_matched),
     .complete_wildcard (complete_wildcard),
     .complete_error    (complete_error),
-    .lookup_stop       (lookup_stop),
     .ctx_read_valid    (ctx_read_valid),
     .ctx_read_slot     (ctx_read_slot),
     .ctx_read_grant    (ctx_read_grant),
