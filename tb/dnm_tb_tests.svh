@@ -4,7 +4,7 @@
 // ===========================================================================
 
 // ---------------------------------------------------------------------------
-// Helpers
+// Common steps
 // ---------------------------------------------------------------------------
 // Waits for the core after a reset, then checks the clock period again.
 task automatic wait_core_running();
@@ -187,7 +187,7 @@ endtask
 // ---------------------------------------------------------------------------
 // table_update: large load (DR-02), writes under traffic (DR-03)
 // ---------------------------------------------------------------------------
-localparam int LARGE_TABLE_EDGES = 500;
+localparam int LARGE_TABLE_EDGES = 1000;
 
 task automatic test_table_update();
   string   crowd [$];
@@ -958,8 +958,9 @@ task automatic check_ecc_counters();
     bench::report_error($sformatf("ECC_UNCORRECTED is %0d, expected %0d", data, bench::predicted_uncorrected));
     bench::predicted_uncorrected = data;
   end
+  // the slot field [5:0] depends on slot allocation, which no port shows
   if (bench::predicted_last_valid) begin
-    reg_check(ADDR_ECC_LAST, {1'b1, 20'b0, bench::predicted_last});
+    reg_check(ADDR_ECC_LAST, {1'b1, 20'b0, bench::predicted_last[10:8], 8'b0}, 32'h8000_07C0);
   end else begin
     reg_check(ADDR_ECC_LAST, 32'h0, 32'h8000_0000);
   end
@@ -1176,8 +1177,9 @@ task automatic test_slots();
   ready_percent = 100;
   wait_results();
 
-  // eight-step walks at full rate keep the slots busy
-  max_in_flight = 0;
+  // eight-step walks at full rate, passed by shorter ones
+  max_in_flight    = 0;
+  bench::overtaken = 0;
   for (int i = 0; i < 400; i++) begin
     if (bench::pick(10) < 8) begin
       void'(bench::send_text(chains[bench::pick(4)]));
@@ -1186,7 +1188,11 @@ task automatic test_slots();
     end
   end
   wait_results();
-  $display("most names in flight with results flowing: %0d", max_in_flight);
+  $display("most names in flight with results flowing: %0d, %0d results ahead of an earlier name",
+           max_in_flight, bench::overtaken);
+  if (bench::overtaken == 0) begin
+    bench::report_error("results left in arrival order although walks of one to eight steps were mixed");
+  end
   if (held < 64 && max_in_flight < 64) begin
     bench::report_error($sformatf("never more than %0d names in flight", (held > max_in_flight) ? held : max_in_flight));
   end
