@@ -41,6 +41,8 @@ class bench extends trie_builder;
   static bit        predicted_last_valid  = 1'b0;
   static bit [10:0] predicted_last        = '0;
   static longint    bank_step_count [4]   = '{0, 0, 0, 0};
+  static longint    overtaken             = 0;
+  static bit [31:0] last_accept_cycle     = '0;
 
   static function string describe(bit [79:0] r);
     return $sformatf("tag %08h action %08h rule %0d matched %0b wildcard %0b ecc %0b name_err %0b",
@@ -88,6 +90,10 @@ class bench extends trie_builder;
     end
     s.seen         = 1'b1;
     s.result_cycle = cycle[31:0];
+    if (s.accept_cycle < last_accept_cycle) begin
+      overtaken++;
+    end
+    last_accept_cycle = s.accept_cycle;
     if (!s.optional) begin
       outstanding--;
     end

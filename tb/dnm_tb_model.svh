@@ -513,7 +513,7 @@ class ref_model;
   endfunction
 
   // -------------------------------------------------------------------------
-  // Text helpers
+  // Text
   // -------------------------------------------------------------------------
   static function name_t name_of(string text);
     name_t n;
