@@ -446,7 +446,7 @@ Address        Name                  Access        Reset    Fields
 0x164          ``RESULTS_OUT``       RO, W clears  0        results sent
 0x168          ``ECC_CORRECTED``     RO, W clears  0        corrected errors in edge steps and action reads
 0x16C          ``ECC_UNCORRECTED``   RO, W clears  0        uncorrectable errors in edge steps and action reads
-0x170          ``ECC_LAST``          RO            0        last uncorrectable edge error: [7:0] row,
+0x170          ``ECC_LAST``          RO            0        last uncorrectable edge error: [5:0] slot,
                                                             [8] channel, [10:9] bank, [31] valid
 =============  ====================  ============  =======  ========================================================
 
@@ -455,9 +455,10 @@ four counters are 32 bits wide and wrap, and a write of any value clears one.
 ``ECC_CORRECTED`` and ``ECC_UNCORRECTED`` count one for each edge walk step in
 which either channel or both report the error, and one for each action read by
 a completion that reports it. Row operations are not counted. ``ECC_LAST``
-holds the SRAM row of the bucket (bucket0 or bucket1 for 8 entries, its bits
-[8:1] for 4), and takes channel 0 when both channels of one step report an
-uncorrectable entry. A name error counts in ``NAMES_IN`` and ``RESULTS_OUT``
+holds the slot of the walk step and the bank and channel of the bucket, takes
+channel 0 when both channels of one step report an uncorrectable entry, and
+reads bits [7:6] as 0. The slot is the one the name was given at its first
+beat, which no port shows, so the register serves diagnosis rather than repair. A name error counts in ``NAMES_IN`` and ``RESULTS_OUT``
 like any other name.
 
 6.4 Row and action commands
