@@ -335,6 +335,35 @@ project-checks:
 	check-port-budgets check-slvt-share check-xprop check-scan-shift
 
 # ------------------------------------------------------------------------------
+# Whole sign-off: both levels from a clean checkout to GDS, then every check
+# ------------------------------------------------------------------------------
+
+SIGNOFF_STEPS := signoff-bank signoff-top signoff-flat signoff-pll project-checks
+
+signoff-bank:
+	$(MAKE) --no-print-directory finish views BLOCK=dnm_bank
+	signoff run signoff/dnm_bank.toml
+signoff-top:
+	$(MAKE) --no-print-directory finish BLOCK=millau_dnm
+	signoff run signoff/millau_dnm.toml
+signoff-flat:
+	$(MAKE) --no-print-directory flat-timing BLOCK=millau_dnm
+signoff-pll:
+	$(MAKE) --no-print-directory pll-check BLOCK=millau_dnm
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 

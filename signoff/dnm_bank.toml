@@ -28,6 +28,22 @@ sdc  = ["sdc/dnm_bank_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
+# The top's macros, for the top-level testbench that tests the partition
+# where it stands
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "pll_1g"
+lef   = "macros/pll_1g.lef"
+lib   = { slow = "macros/pll_1g_ss.lib", typical = "macros/pll_1g_tt.lib", fast = "macros/pll_1g_ff.lib" }
+model = ["macros/pll_1g.sv"]
+
 # ------------------------------------------------------------------------------
 # Port budgets, one set for all four placements (plan, partition port budgets)
 # ------------------------------------------------------------------------------
