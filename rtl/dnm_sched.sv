@@ -392,6 +392,8 @@ module dnm_sched
   logic [35:0]              front_key1;
   logic                     walk_write_free;
   logic                     partition_free;
+  logic                     front_move;
+  logic                     front_stalled_q;
 
   // The buffer takes a launch every cycle and lets the front end run ahead of
   // a partition conflict by one name.
@@ -400,7 +402,7 @@ module dnm_sched
     .rst_n      (rst_n),
     .push       (launch_valid && launch_ready),
     .push_data  ({launch_slot, launch_label, launch_count, launch_trunc, launch_err}),
-    .pop        (front_issue),
+    .pop        (front_issue || front_move),
     .head       (front_head),
     .head_valid (front_valid),
     .count      (front_count_used)
@@ -434,10 +436,18 @@ module dnm_sched
 
   // A name error takes no lookup. It completes at once, in a cycle where no
   // first step reaches the response stage.
-  assign front_issue  = front_valid && !lookup_stop_q
+  assign front_issue  = front_valid && !lookup_stop_q && !front_move
                         && (front_err ? !first_step_q[FLIGHT_STAGES-1] : walk_write_free && partition_free);
   assign front_lookup = front_issue && !front_err;
   assign front_ended  = front_issue && front_err;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_stalled_q <= 1'b0;
+    end else begin
+      front_stalled_q <= front_valid && !front_issue && !front_move;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Request registers (c1)
@@ -666,19 +676,31 @@ module dnm_sched
   end
 
   // Walk-state write: the launch rules allow one continuing walk per cycle
-  logic writer;
+  logic        writer;
+  logic [63:0] continue_word;
+  logic [63:0] move_word;
 
-  assign writer          = walk_continue[LANE] ? 1'(LANE) : 1'(FRONT);
-  assign walk_write      = |walk_continue;
-  assign walk_write_slot = done_entry[writer].slot;
-  assign walk_write_word = {28'd0,
-                            best_wildcard[writer],
-                            best_valid[writer],
-                            best_rule[writer],
-                            done_entry[writer].trunc,
-                            done_entry[writer].count,
-                            done_entry[writer].depth + 3'd1,
-                            hit_child[writer]};
+  assign writer        = walk_continue[LANE] ? 1'(LANE) : 1'(FRONT);
+  assign continue_word = {28'd0,
+                          best_wildcard[writer],
+                          best_valid[writer],
+                          best_rule[writer],
+                          done_entry[writer].trunc,
+                          done_entry[writer].count,
+                          done_entry[writer].depth + 3'd1,
+                          hit_child[writer]};
+  assign move_word     = {42'd0, front_trunc, front_count, 3'd0, 14'd0};
+
+  // A first step that waits with the launch buffer full moves to the lane.
+  // Its walk state is written as a depth-0 step from the root, so the front
+  // end keeps taking names while first steps are blocked (back-pressure,
+  // busy partitions). The move waits for a cycle with no step at the
+  // response stage, which keeps the late response path out of its select.
+  assign front_move      = front_stalled_q && front_valid && !front_err && front_count_used == 2'd2
+                           && !lane_step_q[FLIGHT_STAGES-1] && !first_step_q[FLIGHT_STAGES-1];
+  assign walk_write      = |walk_continue || front_move;
+  assign walk_write_slot = front_move ? front_slot : done_entry[writer].slot;
+  assign walk_write_word = front_move ? move_word : continue_word;
 
   // ---------------------------------------------------------------------------
   // Completions and counters (registered)
@@ -791,6 +813,8 @@ module dnm_sched
   logic        free_found;
   logic        offer_load;
   logic [63:0] ready_set;
+  logic [63:0] continue_set;
+  logic [63:0] move_set;
   logic [63:0] ready_clear;
   logic [63:0] slot_taken;
   logic [63:0] slot_freed;
@@ -808,7 +832,9 @@ module dnm_sched
 
   always_comb begin
     for (int slot = 0; slot < 64; slot++) begin
-      ready_set[slot]      = walk_write && walk_write_slot == 6'(slot);
+      continue_set[slot]   = |walk_continue && done_entry[writer].slot == 6'(slot);
+      move_set[slot]       = front_move && front_slot == 6'(slot);
+      ready_set[slot]      = continue_set[slot] || move_set[slot];
       ready_clear[slot]    = lane_step && grant[slot];
       slot_taken[slot]     = offer_valid_q && free_take && offer_slot_q == 6'(slot);
       slot_freed[slot]     = slot_release && ctx_read_slot == 6'(slot);
@@ -838,8 +864,10 @@ module dnm_sched
       offer_slot_q <= free_first_slot;
     end
     for (int slot = 0; slot < 64; slot++) begin
-      if (ready_set[slot]) begin
-        depth_q[slot] <= walk_write_word[16:14];
+      if (continue_set[slot]) begin
+        depth_q[slot] <= continue_word[16:14];
+      end else if (move_set[slot]) begin
+        depth_q[slot] <= 3'd0;
       end
     end
   end
