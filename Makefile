@@ -381,6 +381,7 @@ ci-early-bank:
 ci-floorplan-check:
 	$(MAKE) --no-print-directory place floorplan-check BLOCK=dnm_bank
 ci-early-top:
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank
 	$(MAKE) --no-print-directory synth BLOCK=millau_dnm
 	signoff run signoff/millau_dnm.toml --early build/millau_dnm/synth.v
 

@@ -181,8 +181,13 @@ module millau_dnm_tb;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    // The partition's runs pass the core clock's period: the reference is
+    // ten times it, at the PLL's reset divider
     if ($value$plusargs("period_ns=%s", period_text)) begin
       ref_period = period_text.atoreal();
+      if (ref_period < 5.0) begin
+        ref_period = ref_period * 10.0;
+      end
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
