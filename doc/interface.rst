@@ -135,8 +135,9 @@ and produces no result.
 The front end takes one of the 64 name slots at a name's first beat.
 ``name_ready`` is 0 while the core is in reset (section 7.2), while a clear
 sweep runs (section 6.5), and while no slot is free, whichever beat is
-offered. At other times the front end may hold it low for a few cycles, so
-the testbench must not assume a fixed pattern.
+offered. At other times the front end may hold it low for a few cycles,
+while its queue of five finished names waits for launches, so the testbench
+must not assume a fixed pattern.
 
 A slot is freed when the completion has read its context for the result.
 Between the end of its walk and that read the slot is neither busy nor free.

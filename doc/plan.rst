@@ -99,8 +99,13 @@ row operations, one per cycle, with row operations first. The front end
 launches only in a cycle where the lane launches nothing, a row operation or
 the step of a name's last kept label, so at most one response per cycle needs
 a walk-state write. Two lookups in one cycle must go to different partitions,
-and the front end waits otherwise. A lookup drives both channels of its
-partition with the same tag and id, where the id is the slot and the depth.
+and the front end waits otherwise. A first step that has waited while the
+scheduler's two-entry launch buffer is full is written to the walk state as a
+depth-0 step and issued by the lane like a later step, so that names keep
+flowing into free slots when the lane is saturated or results are held back.
+At the rated load the front end's path carries the first steps. A lookup
+drives both channels of its partition with the same tag and id, where the id
+is the slot and the depth.
 
 One trie step takes 9 cycles from issue to the next dependent issue, against
 the requirement's 12. Every channel has the same stages, so responses return
