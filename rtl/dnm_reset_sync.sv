@@ -5,6 +5,7 @@
 module dnm_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic power_on_n,
   input  logic test_mode,
   output logic rst_out_n
 );
@@ -12,11 +13,18 @@ module dnm_reset_sync (
   logic meta;
   logic stable;
 
-  // Assertion is synchronized as well as release, so the reset reaches the
-  // domain's registers as an ordinary synchronous input with a full cycle.
-  always_ff @(posedge clk) begin
-    meta   <= rst_in_n;
-    stable <= meta;
+  // A reset of one domain alone is synchronized on assertion as well as on
+  // release, so it reaches the port gates with a full cycle. Only a power-on
+  // reset (both reset pins low) clears the flops at once, because the core
+  // clock is stopped then and the flops would otherwise start unknown.
+  always_ff @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      meta   <= 1'b0;
+      stable <= 1'b0;
+    end else begin
+      meta   <= rst_in_n;
+      stable <= meta;
+    end
   end
 
   assign rst_out_n = test_mode ? rst_in_n : stable;

@@ -22,39 +22,42 @@ module dnm_resets (
   // The lock and stop conditions are left out in test mode, because the PLL
   // is then held in reset and bypassed.
   logic core_condition_n;
+  logic power_off_n;
+
+  assign power_off_n = rst_n | reg_rst_n;
 
   assign core_condition_n = test_mode ? rst_n : (rst_n & pll_lock & ~core_stop_req);
 
   dnm_reset_sync u_core_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_condition_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (core_clk),
+    .rst_in_n   (core_condition_n),
+    .power_on_n (power_off_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n)
   );
 
   // ---------------------------------------------------------------------------
   // Register domain reset
   // ---------------------------------------------------------------------------
   dnm_reset_sync u_reg_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_rst_n_sync)
+    .clk        (reg_clk),
+    .rst_in_n   (reg_rst_n),
+    .power_on_n (power_off_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (reg_rst_n_sync)
   );
 
   // ---------------------------------------------------------------------------
   // Power-on reset
   // ---------------------------------------------------------------------------
-  logic power_off_n;
   logic reg_por_n;
 
-  assign power_off_n = rst_n | reg_rst_n;
-
   dnm_reset_sync u_por_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (power_off_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_por_n)
+    .clk        (reg_clk),
+    .rst_in_n   (power_off_n),
+    .power_on_n (power_off_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (reg_por_n)
   );
 
   assign reg_por = ~reg_por_n;
