@@ -63,8 +63,10 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
 EMPTY_CELLS := fakeram.* fakeregfile.*
 
-# Flops without a scan twin, and cells the kit keeps out of layout
-DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+# Flops without a scan twin, and cells the kit keeps out of layout. The
+# flop with clear stays usable: the reset synchronizers, which are left out
+# of scan, are the only registers with an asynchronous clear.
+DONT_USE := DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 include flow/$(BLOCK)/block.mk
 include tools/tools.mk
