@@ -37,11 +37,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ------------------------------------------------------------------------------
 
 set data_inputs [get_ports {rst_n scan_en scan_in[*] l*_req_* tbl_valid tbl_we tbl_addr[*] tbl_wdata[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 
-# Leave the clock port undriven while the timing views are written, because
-# the view writer adds the driver's delay to every arc.
+# Leave the ports undriven while the timing views are written, because the
+# view writer adds the driver's delay to every arc.
 if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

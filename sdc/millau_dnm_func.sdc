@@ -133,6 +133,11 @@ set_input_delay -clock reg_clk 0 -add_delay $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# A power-on reset also clears the synchronizers at once, and the clear
+# reaches reg_ack through the port gate. That path gets the budget of a
+# register-driven output, one reg_clk period less the output delay.
+set_max_delay 5000 -ignore_clock_latency -from $resets -to $register_outputs
+
 # ------------------------------------------------------------------------------
 # Test ports
 # ------------------------------------------------------------------------------
