@@ -54,6 +54,10 @@ module millau_dnm (
   logic [5:0]  pll_div;
   logic        pll_lock;
   logic        core_stop_req;
+  logic        powered_n;
+  logic        front_ready;
+  logic        result_valid;
+  logic        regs_ack;
 
   pll_1g u_pll (
     .ref_clk (ref_clk),
@@ -78,6 +82,13 @@ module millau_dnm (
     .reg_por        (reg_por)
   );
 
+  // A power-on reset also closes the handshake outputs directly, so they are 0
+  // while both pins are low, whatever state the synchronizers powered up in.
+  assign powered_n  = rst_n | reg_rst_n;
+  assign name_ready = front_ready & powered_n;
+  assign res_valid  = result_valid & powered_n;
+  assign reg_ack    = regs_ack & powered_n;
+
   // Forwarded clocks for the name source and the result sink
   assign name_clk = core_clk;
   assign res_clk  = core_clk;
@@ -101,7 +112,7 @@ module millau_dnm (
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
+    .reg_ack       (regs_ack),
     .reg_err       (reg_err),
     .reg_rdata     (reg_rdata),
     .pll_rst       (pll_rst),
@@ -234,7 +245,7 @@ module millau_dnm (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .name_valid    (name_valid),
-    .name_ready    (name_ready),
+    .name_ready    (front_ready),
     .name_first    (name_first),
     .name_last     (name_last),
     .name_bytes    (name_bytes),
@@ -373,7 +384,7 @@ module millau_dnm (
     .act_corrected     (act_corrected),
     .act_uncorrected   (act_uncorrected),
     .result_sent       (result_sent),
-    .res_valid         (res_valid),
+    .res_valid         (result_valid),
     .res_ready         (res_ready),
     .res_data          (res_data)
   );
