@@ -399,8 +399,11 @@ read-only register is acknowledged without error and ignored, and a read of a
 command register returns 0. Fields not listed read 0.
 
 Every access is acknowledged within 200 ``reg_clk`` cycles, also while the
-core is in reset and in the first cycle after either reset ends. The
-testbench treats a longer wait as a hang.
+core is in reset and in the first cycle after either reset ends. The bound
+holds at the rated clocks (``core_clk`` at 1.0 GHz and ``reg_clk`` at
+200 MHz). A core-side access takes longer in proportion when the core runs
+slower, in bypass or at a lower divider. The testbench treats a longer wait
+as a hang.
 
 6.2 Register-domain registers
 =============================
@@ -505,8 +508,11 @@ A write of ``FENCE`` (any data) records the name slots that are busy, and
 its walk. Because a slot is taken at a name's first beat, every name whose
 first beat was taken before ``reg_req`` of the write rose is recorded, unless
 its walk had already completed. A name whose first beat is taken after the
-write's acknowledge is not recorded. Software reuses a node id only after a
-fence that follows the removal of its edges.
+write's acknowledge is not recorded, and one taken between the two may be
+recorded or not. A recorded name keeps the fence pending until its last beat
+has arrived and its walk has completed, so a fence waits for the header parser
+to finish every open name. Software reuses a node id only after a fence that
+follows the removal of its edges.
 
 ``HASH_SEED`` changes every hash at once, so the whole edge table must be
 loaded again under the new seed. A core reset returns the seed to 0.
@@ -545,12 +551,14 @@ edge on, ``name_ready`` and ``res_valid`` (core domain) or ``reg_ack``
 (register domain) are 0 until the domain leaves reset, and no port changes
 between clock edges. In ``test_mode`` the synchronizers are bypassed.
 
-The synchronizer flops have no asynchronous set or clear, so at power-on they
-hold an arbitrary state until ``core_clk`` starts. The first two ``core_clk``
-edges after the PLL starts therefore run from that state, and the neighbours
-must ignore ``name_ready`` and ``res_valid`` in those two cycles.
-``name_clk`` and ``res_clk`` carry the same two edges. After them the core
-is held in reset until the PLL locks.
+A power-on reset, with both pins low together, clears every synchronizer at
+once through its asynchronous clear, because the core clock is stopped then
+and the flops would otherwise start in an arbitrary state. The same condition
+also gates ``name_ready``, ``res_valid`` and ``reg_ack`` directly, so they are
+0 from power-on, within one period of their port's clock after the second pin
+falls. A reset of one domain alone is never applied
+asynchronously. Each reset pin must be held low for at least two cycles of
+its domain's clock, or it may be missed.
 
 The core reset condition is ``rst_n`` = 0, or PLL lock = 0, or a PLL reset
 requested through ``PLL_CTRL`` (section 7.6). A core reset of any length,
@@ -589,7 +597,10 @@ While the register side sees the core in reset (``PLL_STATUS[1]`` = 1), a
 core-side access is answered with ``reg_err`` = 1. This includes an access
 that was outstanding when the core reset came. If the core had already
 answered that access, it ends normally instead, and its operation was done
-exactly once. After every core reset the core and the register side realign
+exactly once. An access that the core answered in the few cycles before the
+reset may end either way, so an access that ends with ``reg_err`` may have
+been done. Every register, row and action write is idempotent, and software
+repeats such an access. After every core reset the core and the register side realign
 the crossing by a handshake before a core-side access is accepted. Once
 ``PLL_STATUS[1]`` reads 0, the next core-side access completes normally.
 

@@ -103,6 +103,9 @@ and the front end waits otherwise. A first step that has waited while the
 scheduler's two-entry launch buffer is full is written to the walk state as a
 depth-0 step and issued by the lane like a later step, so that names keep
 flowing into free slots when the lane is saturated or results are held back.
+Such a move uses the walk-state write port only in a cycle with no step at the
+response stage, so a response's write always has the port. A move is needed
+only when first steps are blocked, and adds no demand at the rated load.
 At the rated load the front end's path carries the first steps. A lookup
 drives both channels of its partition with the same tag and id, where the id
 is the slot and the depth.
@@ -153,8 +156,10 @@ walk state        ``[34]``     best rule valid
 walk state        ``[35]``     best rule is a wildcard
 ================  ===========  ==================================================
 
-When the completion queue is nearly full, the lane and the front end stop
-launching lookups and row operations go on (DR-09).
+A step from the lane and a first step from the front end can end their walks
+in the same cycle, so the completion queue takes two entries a cycle, in
+launch-lane order, and drains one. When it is nearly full, the lane and the
+front end stop launching lookups and row operations go on (DR-09).
 
 
 ----------------------------------------------------------------------------
