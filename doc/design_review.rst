@@ -105,3 +105,43 @@ R2-6   The edge memory powers up unwritten, so     serious   A clear sweep after
        walks read arbitrary edges.                           ``name_ready`` low, and random contents     the power-on sweep)
                                                              in the SRAM simulation models.
 =====  ==========================================  ========  ==========================================  ====================================
+
+
+----------------------------------------------------------------------------
+3 Review of the implementation changes
+----------------------------------------------------------------------------
+
+The architecture changed during implementation: first steps can move to the
+issue lane, the reset synchronizers clear at once on a power-on reset, and
+``ECC_LAST`` lost its entry and row fields. The specification with these
+changes was read again against the requirements, and the cases in the
+following table were found. Each is settled in the specification.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Covered by
+=====  ==========================================  ========  ==========================================  ====================================
+R3-1   A lane step and a first step can end their  moderate  The completion queue takes two entries a    ``test=slots``, ``test=workload``
+       walks in the same cycle, and the plan                 cycle in launch-lane order.                 (every result is paired by tag)
+       named one completion a cycle.
+R3-2   At power-on the synchronizers start in an   serious   Power-on clears the synchronizers at once   four-state reset simulation, sign-off
+       arbitrary state while the core clock is               and gates ``name_ready``, ``res_valid``     gate-level simulation from all ones,
+       stopped, so the first core edges could                and ``reg_ack`` directly. A reset pin must  flat timing of the clear paths
+       raise ``name_ready`` or ``res_valid``.                be held for two cycles of its clock.
+R3-3   An access that the core answered just       minor     The outcome is either, and every write is   ``test=core_reset`` (accepts either)
+       before a core reset can still end with                idempotent, so software repeats an access
+       ``reg_err``.                                          that ended with ``reg_err``.
+R3-4   The walk of a name with a name error was    minor     No lookup is made. The result leaves from  ``test=names``
+       not described.                                        the launch buffer with the error bit, and
+                                                             the ECC counters are not touched.
+R3-5   A first step moved to the lane competes     minor     The move waits for a cycle with no step at  ``test=backpressure``, ``test=slots``
+       with responses for the walk-state write               the response stage, and adds no demand at
+       port.                                                 the rated load.
+R3-6   ``ECC_LAST`` no longer names the row and    minor     Accepted. The slot, bank and channel        ``test=ecc`` (the fields it keeps)
+       entry, so software cannot rewrite the                 locate the bucket's group. Keeping the
+       failing word from it alone.                           entry and row would cost about 224 flops.
+R3-7   The 200-cycle acknowledge bound cannot      minor     The bound is stated at the rated clocks,    watchdog in every run
+       hold when the core runs slower.                       and scales with the core period.
+R3-8   A fence can wait on a name whose last beat  minor     Stated: a recorded name keeps the fence     ``test=fence`` for held walks. A fence
+       has not arrived, and the window between               pending until its last beat and walk, and   over a name whose last beat is held
+       request and acknowledge was open.                     a name taken inside that window is either.  back is not yet tested (listed open).
+=====  ==========================================  ========  ==========================================  ====================================
