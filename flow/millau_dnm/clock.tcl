@@ -187,7 +187,7 @@ foreach inst [concat [instances_of $action_master] [instances_of $regfile_master
   } else {
     set tap_x [expr {$tap_x + $outward}]
   }
-  set net [clock_net clock_tap_[string map {. _} [$inst getName]]]
+  set net [clock_net clock_sram_[string map {. _} [$inst getName]]]
   foreach iterm $pins {
     $iterm connect $net
   }
