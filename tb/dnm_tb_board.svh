@@ -11,6 +11,7 @@ typedef struct packed {
   bit        accepted;
   bit        seen;
   bit [31:0] accept_cycle;
+  bit [31:0] last_cycle;
   bit [31:0] result_cycle;
 } score_t;
 
@@ -43,6 +44,9 @@ class bench extends trie_builder;
   static longint    bank_step_count [4]   = '{0, 0, 0, 0};
   static longint    overtaken             = 0;
   static bit [31:0] last_accept_cycle     = '0;
+  static bit        latency_bound         = 1'b0;
+  static longint    bound_from            = 0;
+  static longint    latency_most          = 0;
 
   static function string describe(bit [79:0] r);
     return $sformatf("tag %08h action %08h rule %0d matched %0b wildcard %0b ecc %0b name_err %0b",
@@ -98,8 +102,24 @@ class bench extends trie_builder;
       outstanding--;
     end
     board[tag] = s;
+    if (latency_bound && s.last_cycle >= bound_from) begin
+      check_latency(s, cycle);
+    end
     if (r !== s.expect0 && !(s.two_choices && r === s.expect1)) begin
       report_error($sformatf("result mismatch\n    got      %s\n    expected %s", describe(r), describe(s.expect0)));
+    end
+  endfunction
+
+  // The bound holds with res_ready high and no clear sweep, which the tests
+  // guarantee from bound_from on while latency_bound is set.
+  static function void check_latency(score_t s, longint cycle);
+    longint wait_cycles;
+    wait_cycles = cycle - longint'(s.last_cycle);
+    if (wait_cycles > latency_most) begin
+      latency_most = wait_cycles;
+    end
+    if (wait_cycles > 2000) begin
+      report_error($sformatf("result %0d cycles after the last beat: %s", wait_cycles, describe(s.expect0)));
     end
   endfunction
 
@@ -222,6 +242,9 @@ class bench extends trie_builder;
         board[beat.owner].accepted     = 1'b1;
         board[beat.owner].accept_cycle = cycle[31:0];
       end
+    end
+    if (beat.last && board.exists(beat.owner)) begin
+      board[beat.owner].last_cycle = cycle[31:0];
     end
   endfunction
 

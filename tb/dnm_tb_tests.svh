@@ -82,6 +82,8 @@ task automatic test_workload();
   // one name in ten misses at its last label
   valid_percent = 100;
   ready_percent = 100;
+  bench::latency_bound = 1'b1;
+  bench::bound_from    = core_cycles;
   for (int i = 0; i < 1300; i++) begin
     a = bench::pick(4);
     b = bench::pick(4);
@@ -105,6 +107,8 @@ task automatic test_workload();
     bench::report_error($sformatf("1000 names took %0d cycles, more than 4000", cycles));
   end
   wait_results();
+  bench::latency_bound = 1'b0;
+  $display("longest wait after a last beat: %0d cycles", bench::latency_most);
 endtask
 
 // ---------------------------------------------------------------------------
@@ -410,6 +414,7 @@ endtask
 task automatic test_rewrite();
   edge_place_t where;
   bit [33:0]   key;
+  int          rule;
   int          sram;
   int          row;
   int          partner;
@@ -533,6 +538,35 @@ task automatic test_rewrite();
   void'(bench::send_text("a.test"));
   void'(bench::send_text("b.test"));
   wait_results();
+
+  // the first and last index of both action SRAMs
+  for (int i = 0; i < 4; i++) begin
+    rule = (i % 2 == 0) ? 2048 * (i / 2) : 2048 * (i / 2) + 2047;
+    bench::write_action(rule, ~bench::action_value(rule));
+    bench::check_action(rule);
+  end
+  bench::write_action_raw(2048, 39'h55_0F0F_A5A5);
+  bench::check_action(2048);
+  bench::check_action(0);
+  reg_sync();
+
+  // all ones through every SRAM, read back beside a row of zeros
+  for (int k = 0; k < 4; k++) begin
+    bench::write_staging(k, 32'hFFFF_FFFF);
+  end
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int s = 0; s < 8; s++) begin
+      bench::reg_push(1'b1, ADDR_ROW_CMD, bench::row_command(1, 1'b1, bank, s, 8'h5A));
+      bench::edge_image[bank][s][8'h5A] = '1;
+    end
+  end
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int s = 0; s < 8; s++) begin
+      bench::check_row(bank, s, 8'h5A);
+      bench::check_row(bank, s, 8'hA5);
+    end
+  end
+  reg_sync();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -922,6 +956,8 @@ task automatic test_backpressure();
     bench::stream_pool.push_back(bench::random_label(2 + bench::pick(6)));
   end
   stream_depth = 16;
+  bench::latency_bound = 1'b1;
+  bench::bound_from    = core_cycles;
   start_stream();
   core_cycles_wait(100);
   for (int i = 0; i < 20; i++) begin
@@ -931,6 +967,7 @@ task automatic test_backpressure();
   core_cycles_wait(300);
   stop_stream();
   wait_results();
+  bench::latency_bound = 1'b0;
   worst = 0;
   foreach (deep[i]) begin
     worst = (bench::latency(deep[i]) > worst) ? bench::latency(deep[i]) : worst;
@@ -988,20 +1025,10 @@ task automatic test_ecc();
   wait_results();
   check_ecc_counters();
 
-  // every single-bit error of the needed edge
+  // double errors stop the walk with the error bit
   key   = bench::path_key("p.ecc");
   where = bench::edge_map[key];
   clean = bench::read_entry(where.bank, where.channel, where.bucket, where.entry);
-  for (int b = 0; b < 64; b++) begin
-    bench::write_entry(where.bank, where.channel, where.bucket, where.entry, clean ^ (64'h1 << b));
-    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, where.entry);
-    flush_table();
-    void'(bench::send_text("p.ecc"));
-    wait_results();
-  end
-  check_ecc_counters();
-
-  // double errors stop the walk with the error bit
   for (int i = 0; i < 10; i += 2) begin
     bench::write_entry(where.bank, where.channel, where.bucket, where.entry,
                        clean ^ (64'h1 << flips[i]) ^ (64'h1 << flips[i + 1]));
@@ -1065,6 +1092,152 @@ task automatic test_ecc();
   bench::predicted_uncorrected = 0;
   reg_check(ADDR_ECC_CORRECTED, 32'h0);
   reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
+
+  clear_table();
+  dense_buckets();
+endtask
+
+// ---------------------------------------------------------------------------
+// Full buckets with planted errors
+// ---------------------------------------------------------------------------
+// Each (channel, entry, bit) gets its single-bit error in one partition only,
+// because a full sweep of all four would quadruple the row writes.
+function automatic int double_pair(int index, int which);
+  if (which == 0) begin
+    return index;
+  end
+  return (index % 2 == 0) ? 63 : (index + 17) % 63;
+endfunction
+
+task automatic dense_buckets();
+  string      hub_text;
+  bit [19:0]  hub_hash;
+  bit [19:0]  z_hash;
+  bit [13:0]  hub;
+  bit [13:0]  child [2];
+  bit [11:0]  rules [64];
+  bit [33:0]  key;
+  bit [63:0]  word;
+  bit [63:0]  copy;
+  probe_key_t probe;
+  int         bit_index;
+  int         pair;
+  int         first [4];
+  int         second [4];
+  int         rule;
+  int         other;
+
+  // the hub above the dense buckets and the two children below them
+  z_hash = bench::hash_of_label("z");
+  do begin
+    hub_text = bench::random_label(5);
+    hub_hash = bench::hash_of_label(hub_text);
+    hub      = 14'(1 + bench::pick(16382));
+    child[0] = 14'(1 + bench::pick(16382));
+    child[1] = ~child[0];
+  end while (bench::meets_dense_row(14'd0, hub_hash) || bench::meets_dense_row(child[0], z_hash) ||
+             bench::meets_dense_row(child[1], z_hash) || hub == child[0] || hub == child[1]);
+  for (int k = 0; k < 64; k++) begin
+    rules[k] = 12'(64 * k + bench::pick(64));
+  end
+  void'(bench::add_edge(14'd0, hub_hash, hub));
+  for (int i = 0; i < 2; i++) begin
+    key = bench::edge_key(child[i], z_hash);
+    void'(bench::add_edge(child[i], z_hash));
+    bench::set_edge_rule(key, rules[i], 1'b0);
+    bench::need_action(rules[i]);
+  end
+  bench::find_dense_keys(hub);
+
+  first  = '{0, 1, 3, 5};
+  second = '{7, 2, 4, 6};
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int c = 0; c < 2; c++) begin
+      // single-bit errors
+      for (int slot = 0; slot < PAIR_BUCKET_A; slot++) begin
+        for (int e = 0; e < BUCKET_ENTRIES; e++) begin
+          probe = bench::dense_keys[bank][c][slot][e];
+          rule = rules[bench::pick(64)];
+          bit_index = 4 * slot + (bank + e + c) % 4;
+          word = bench::edge_encode(bench::edge_data(probe.tag, child[(e + slot) % 2], rule, bench::pick(2) == 1));
+          bench::place_word(hub, probe.label_hash, c, e, word ^ (64'h1 << bit_index));
+          bench::need_action(rule);
+        end
+      end
+
+      // pairs of one tag, where the lower copy wins unless uncorrectable
+      for (int i = 0; i < 4; i++) begin
+        for (int slot = PAIR_BUCKET_A; slot <= PAIR_BUCKET_B; slot++) begin
+          probe = bench::dense_keys[bank][c][slot][i];
+          rule  = rules[bench::pick(32)];
+          other = rules[32 + bench::pick(32)];
+          word = bench::edge_encode(bench::edge_data(probe.tag, child[i % 2], rule, i % 2 == 1));
+          copy = bench::edge_encode(bench::edge_data(probe.tag, child[1 - i % 2], other, i % 2 == 0));
+          if (slot == PAIR_BUCKET_A && i == 0) begin
+            word ^= (64'h1 << (8 * (2 * bank + c) + 3) % 57) | (64'h1 << (57 + (2 * bank + c) % 6));
+          end
+          if (slot == PAIR_BUCKET_A) begin
+            bench::place_word(hub, probe.label_hash, c, 2 * i, word);
+            bench::place_word(hub, probe.label_hash, c, 2 * i + 1, copy, 1'b1);
+          end else begin
+            bench::place_word(hub, probe.label_hash, c, first[i], word);
+            bench::place_word(hub, probe.label_hash, c, second[i], copy, 1'b1);
+          end
+          bench::need_action(rule);
+          bench::need_action(other);
+        end
+      end
+
+      // double errors, one with the overall parity bit in every second entry
+      for (int e = 0; e < BUCKET_ENTRIES; e++) begin
+        probe = bench::dense_keys[bank][c][DOUBLE_BUCKET][e];
+        pair  = e + 8 * (2 * bank + c);
+        word  = bench::edge_encode(bench::edge_data(probe.tag, child[e % 2], rules[e], 1'b1));
+        word ^= (64'h1 << double_pair(pair, 0)) | (64'h1 << double_pair(pair, 1));
+        bench::place_word(hub, probe.label_hash, c, e, word);
+        bench::need_action(rules[e]);
+      end
+    end
+  end
+  flush_table();
+  $display("dense buckets written at %0.1f ns, %0d rows in all", $realtime, bench::rows_written);
+
+  // every key by itself and with a label below it
+  valid_percent = 100;
+  ready_percent = 100;
+  bench::latency_bound = 1'b1;
+  bench::bound_from    = core_cycles;
+  for (int slot = 0; slot < DENSE_BUCKETS; slot++) begin
+    for (int e = 0; e < BUCKET_ENTRIES; e++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (e < bench::dense_count[bank][c][slot]) begin
+            probe = bench::dense_keys[bank][c][slot][e];
+            void'(bench::send_text({probe.text, ".", hub_text}));
+            if (slot != DOUBLE_BUCKET) begin
+              void'(bench::send_text({"z.", probe.text, ".", hub_text}));
+            end
+          end
+        end
+      end
+    end
+  end
+  wait_results();
+  bench::latency_bound = 1'b0;
+
+  // raw rows of both channels
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int sram = 0; sram < 8; sram++) begin
+      bench::check_row(bank, sram, bench::dense_row(PAIR_BUCKET_A));
+    end
+  end
+  reg_sync();
+
+  // one uncorrectable walk alone, for ECC_LAST
+  probe = bench::dense_keys[3][1][DOUBLE_BUCKET][7];
+  void'(bench::send_text({probe.text, ".", hub_text}));
+  wait_results();
+  check_ecc_counters();
 endtask
 
 // ---------------------------------------------------------------------------
@@ -1178,9 +1351,11 @@ task automatic test_slots();
   wait_results();
 
   // eight-step walks at full rate, passed by shorter ones
-  max_in_flight    = 0;
-  bench::overtaken = 0;
-  for (int i = 0; i < 400; i++) begin
+  max_in_flight        = 0;
+  bench::overtaken     = 0;
+  bench::latency_bound = 1'b1;
+  bench::bound_from    = core_cycles;
+  for (int i = 0; i < 800; i++) begin
     if (bench::pick(10) < 8) begin
       void'(bench::send_text(chains[bench::pick(4)]));
     end else begin
@@ -1188,8 +1363,10 @@ task automatic test_slots();
     end
   end
   wait_results();
+  bench::latency_bound = 1'b0;
   $display("most names in flight with results flowing: %0d, %0d results ahead of an earlier name",
            max_in_flight, bench::overtaken);
+  $display("longest wait after a last beat: %0d cycles", bench::latency_most);
   if (bench::overtaken == 0) begin
     bench::report_error("results left in arrival order although walks of one to eight steps were mixed");
   end

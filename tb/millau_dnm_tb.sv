@@ -163,6 +163,7 @@ module millau_dnm_tb;
       bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
                                     names_in, results_out, bench::names_accepted, bench::results_received));
     end
+    check_ecc_counters();
     if (bench::outstanding != 0) begin
       bench::report_error($sformatf("%0d results missing", bench::outstanding));
     end
