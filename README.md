@@ -39,8 +39,8 @@ in `build/signoff/`, flow and check runs in `runs/`).
 | PLL load | 10 to 15 um, < 25 ps | 12.65 um, 14.0 ps | `make pll-check` |
 | PLL reference slew | < 40 ps | 13.8 ps | `make pll-check` |
 | Partition port budgets | 300 / 350 ps | -57.7 ps at 12 ports (open) | port budget check |
-| Mutants | >= 85% caught | top 73.3%, partition 53.3% (open) | sign-off mutants |
-| Partition sign-off | SIGNOFF PASS | 25 checks pass; mutants, gatesim (since fixed), record open | partition whole run |
+| Mutants | >= 85% caught | top 90% (27 of 30), partition 100% (30 of 30) | CI, signoff --only lock,design,bench,mutants |
+| Partition sign-off | SIGNOFF PASS | 25 checks pass; gatesim fixed and mutants passing since, record open | partition whole run |
 | Top sign-off | SIGNOFF PASS | not complete (open) | see `signoff/pending` |
 
 ## Status
@@ -48,7 +48,7 @@ in `build/signoff/`, flow and check runs in `runs/`).
 The trial netlist is complete: both levels synthesize at full size, are
 placed, clocked and routed to GDS on the designed floorplan at 1.0 GHz, and
 every bench run passes. The partition's whole sign-off passes every check but
-mutants and the run record. The top's whole sign-off has not yet completed,
+the run record, and mutants now pass at both levels. The top's whole sign-off has not yet completed,
 and the RTL is not frozen. Every open item stands in `signoff/pending` with
 its figure. The sign-off command's verdict is the only sign-off, and the
 project's own checks (`make project-checks`, `make flat-timing`,
