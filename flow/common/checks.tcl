@@ -137,3 +137,26 @@ proc check_constraints {report} {
   }
   utl::info FLW 15 "constraints: every endpoint timed"
 }
+
+# ------------------------------------------------------------------------------
+# No cell shares its name with a net
+# ------------------------------------------------------------------------------
+
+# A Verilog netlist holds cells and nets in one name space, so a reader
+# stops on such a pair although the database allows it.
+proc check_names {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+  }
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+      lappend clashes [$inst getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    utl::error FLW 18 "[llength $clashes] cells share a net's name: [lrange $clashes 0 4]"
+  }
+}

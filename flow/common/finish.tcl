@@ -16,6 +16,7 @@ source flow/common/checks.tcl
 check_placement -verbose
 check_macros
 check_supplies
+check_names
 
 # ------------------------------------------------------------------------------
 # Layout checks

@@ -116,7 +116,7 @@ foreach sram [instances_of $action_master] {
 
 set trunk_nets {}
 dict for {side column_x} $columns {
-  set net [clock_net clock_trunk_$side]
+  set net [clock_net clock_${side}_trunk]
   clock_buffer_at clock_trunk_$side $spine_net $net $column_x $root_y FIRM
   dict set trunk_nets $side $net
 }
