@@ -1,0 +1,18 @@
+name,figure,value
+dnm_bank,bench_cycles,3319
+dnm_bank,bench_cycles_per_1000_names,3319
+dnm_bank,bench_steady_end_ns,32811.8
+dnm_bank,bench_steady_start_ns,29492.8
+dnm_bank,cell_area_um2,1887.22
+dnm_bank,core_area_um2,28502.2
+dnm_bank,die_area_um2,28520
+dnm_bank,excepted_endpoints,4
+dnm_bank,exceptions,4
+dnm_bank,hold_slack_ns,0.01631
+dnm_bank,max_delays_ns,1
+dnm_bank,period_ns,1
+dnm_bank,power_mw,39.35
+dnm_bank,setup_slack_ns,0.056166
+dnm_bank,synth_cells,8688
+dnm_bank,timed_endpoints,12754
+dnm_bank,wire_length_um,225370
