@@ -130,7 +130,7 @@ R3-2   At power-on the synchronizers start in an   serious   Power-on clears the
 R3-3   An access that the core answered just       minor     The outcome is either, and every write is   ``test=core_reset`` (accepts either)
        before a core reset can still end with                idempotent, so software repeats an access
        ``reg_err``.                                          that ended with ``reg_err``.
-R3-4   The walk of a name with a name error was    minor     No lookup is made. The result leaves from  ``test=names``
+R3-4   The walk of a name with a name error was    minor     No lookup is made. The result leaves from   ``test=names``
        not described.                                        the launch buffer with the error bit, and
                                                              the ECC counters are not touched.
 R3-5   A first step moved to the lane competes     minor     The move waits for a cycle with no step at  ``test=backpressure``, ``test=slots``
@@ -141,7 +141,7 @@ R3-6   ``ECC_LAST`` no longer names the row and    minor     Accepted. The slot,
        failing word from it alone.                           entry and row would cost about 224 flops.
 R3-7   The 200-cycle acknowledge bound cannot      minor     The bound is stated at the rated clocks,    watchdog in every run
        hold when the core runs slower.                       and scales with the core period.
-R3-8   A fence can wait on a name whose last beat  minor     Stated: a recorded name keeps the fence     ``test=fence`` for held walks. A fence
-       has not arrived, and the window between               pending until its last beat and walk, and   over a name whose last beat is held
-       request and acknowledge was open.                     a name taken inside that window is either.  back is not yet tested (listed open).
+R3-8   A fence can wait on a name whose last beat  minor     Stated: a recorded name keeps the fence     ``test=fence`` (held walks and a
+       has not arrived, and the window between               pending until its last beat and walk, and   held last beat)
+       request and acknowledge was open.                     a name taken inside that window is either.
 =====  ==========================================  ========  ==========================================  ====================================

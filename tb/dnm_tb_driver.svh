@@ -217,14 +217,17 @@ end
 // ---------------------------------------------------------------------------
 // Name driver
 // ---------------------------------------------------------------------------
-bit        beat_offered  = 1'b0;
-bit        beat_moves    = 1'b0;
-int        valid_percent = 100;
-int        ready_percent = 100;
+bit        beat_offered   = 1'b0;
+bit        beat_moves     = 1'b0;
+bit        hold_last_beat = 1'b0;
+int        valid_percent  = 100;
+int        ready_percent  = 100;
 bit [31:0] noise;
 
+// While hold_last_beat is set, a last beat stays queued and its name open.
 always @(negedge name_clk) begin
-  if (!beat_offered && bench::beat_queue.size() > 0 && bench::drive_chance(valid_percent)) begin
+  if (!beat_offered && bench::beat_queue.size() > 0 && !(hold_last_beat && bench::beat_queue[0].last)
+      && bench::drive_chance(valid_percent)) begin
     name_valid   = 1'b1;
     name_first   = bench::beat_queue[0].first;
     name_last    = bench::beat_queue[0].last;

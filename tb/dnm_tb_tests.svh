@@ -326,17 +326,21 @@ endtask
 
 task automatic test_fence();
   string     chain;
+  string     held_text;
   bit [33:0] dom_key;
   bit [33:0] z_key;
   bit [13:0] reused;
   bit [79:0] old_x;
   bit [79:0] old_y;
   bit [31:0] tag;
+  bit [31:0] held;
 
   chain = bench::random_path(8, 1, 2);
+  held_text = {bench::random_path(3, 5, 8), ".held"};
   void'(bench::add_rule("x.dom", 5, 1'b0));
   void'(bench::add_rule("y.dom", 6, 1'b0));
   void'(bench::add_rule(chain, 7, 1'b0));
+  void'(bench::add_rule(held_text, 9, 1'b0));
   flush_table();
 
   // walks before any change
@@ -350,6 +354,32 @@ task automatic test_fence();
   reg_write(ADDR_FENCE, 32'h1);
   reg_check(ADDR_FENCE, 32'h0, 32'h1);
   reg_check(ADDR_STATUS, 32'h0, 32'h2);
+
+  // a fence over a name whose last beat is held back (R3-8)
+  hold_last_beat = 1'b1;
+  held = bench::send_text(held_text);
+  while (bench::beat_queue.size() > 1) begin
+    @(negedge name_clk);
+  end
+  core_cycles_wait(20);
+  reg_write(ADDR_FENCE, 32'h1);
+  reg_check(ADDR_FENCE, 32'h1, 32'h1);
+  reg_check(ADDR_STATUS, 32'h2, 32'h2);
+  reg_cycles(40);
+  reg_check(ADDR_FENCE, 32'h1, 32'h1);
+  reg_check(ADDR_STATUS, 32'h2, 32'h2);
+  if (bench::beat_queue.size() != 1 || bench::board[held].seen) begin
+    bench::report_error("the name with the held last beat ended before its release");
+  end
+
+  // This read is under way when the last beat is released, so it samples the
+  // fence before the walk can complete.
+  bench::reg_push(1'b0, ADDR_FENCE, '0, EXPECT_VALUE, 32'h1, 32'h1, "FENCE at the last beat's release");
+  wait (reg_req === 1'b1);
+  hold_last_beat = 1'b0;
+  reg_sync();
+  wait_results();
+  wait_fence_clear();
 
   // a fence that must wait for held walks
   ready_percent = 0;
