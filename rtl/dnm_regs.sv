@@ -78,10 +78,12 @@ module dnm_regs (
   // ---------------------------------------------------------------------------
   // PLL control (power-on reset only)
   // ---------------------------------------------------------------------------
+  // The stop request crosses to the core reset synchronizer, so it is a
+  // state bit of its own (bit 0) and never a decode that could glitch.
   typedef enum logic [1:0] {
-    PLL_RUN,
-    PLL_STOPPING,
-    PLL_HELD
+    PLL_RUN      = 2'b00,
+    PLL_STOPPING = 2'b11,
+    PLL_HELD     = 2'b01
   } pll_state_t;
 
   pll_state_t                 pll_state;
@@ -147,7 +149,7 @@ module dnm_regs (
   assign pll_rst       = pll_rst_q | test_mode;
   assign pll_bypass    = ctrl_bypass | test_mode;
   assign pll_div       = ctrl_div;
-  assign core_stop_req = (pll_state != PLL_RUN);
+  assign core_stop_req = pll_state[0];
   assign pll_stop_done = (pll_state == PLL_HELD);
 
   // ---------------------------------------------------------------------------
@@ -285,10 +287,11 @@ module dnm_regs (
   // ---------------------------------------------------------------------------
   // Core side of the crossing
   // ---------------------------------------------------------------------------
+  // The realign request crosses to the register side, so it is state bit 0.
   typedef enum logic [1:0] {
-    ALIGN_WAIT_LOW,
-    ALIGN_WAIT_HIGH,
-    ALIGN_DONE
+    ALIGN_WAIT_LOW  = 2'b00,
+    ALIGN_WAIT_HIGH = 2'b01,
+    ALIGN_DONE      = 2'b10
   } align_state_t;
 
   align_state_t align_state;
@@ -320,7 +323,7 @@ module dnm_regs (
     end
   end
 
-  assign realign_req = (align_state == ALIGN_WAIT_HIGH);
+  assign realign_req = align_state[0];
 
   assign core_issue = core_rst_n
                    && (align_state == ALIGN_DONE)

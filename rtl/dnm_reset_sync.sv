@@ -27,6 +27,13 @@ module dnm_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stable;
+  // The test bypass is a kept gate of its own. Synthesis otherwise merges
+  // it into the output choice with a redundant term in which the raw reset
+  // stays a live input under test_mode = 0, and timing then traces the raw
+  // reset through to every register of the domain.
+  (* dont_touch = "true" *) logic bypass_n;
+
+  assign bypass_n  = test_mode & rst_in_n;
+  assign rst_out_n = bypass_n | (~test_mode & stable);
 
 endmodule

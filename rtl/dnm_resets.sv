@@ -68,10 +68,11 @@ module dnm_resets (
   // The PLL is held in reset during power-on, so the core clock is stopped and
   // cannot sample the condition itself. The register domain holds the request
   // until it has seen the core enter reset and leave it again.
+  // The pending request crosses to the core, so it is state bit 0.
   typedef enum logic [1:0] {
-    POR_IDLE,
-    POR_WAIT_ENTRY,
-    POR_WAIT_RELEASE
+    POR_IDLE         = 2'b00,
+    POR_WAIT_ENTRY   = 2'b11,
+    POR_WAIT_RELEASE = 2'b01
   } por_state_t;
 
   por_state_t por_state;
@@ -107,7 +108,7 @@ module dnm_resets (
     end
   end
 
-  assign por_pending = (por_state != POR_IDLE);
+  assign por_pending = por_state[0];
 
   dnm_sync #(.WIDTH(1)) u_core_por_sync (
     .clk (core_clk),
