@@ -42,18 +42,30 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # ------------------------------------------------------------------------------
 
 define_pdn_grid -name spine_rams -voltage_domains CORE -macro \
-  -cells [list $action_master $regfile_master] -halo [lrepeat 4 $macro_halo]
+  -cells [list $action_master] -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid spine_rams -layers {M4 M5}
+
+# The register files are only 8.36 um wide, so the spine's M5 straps cross
+# each of their M4 bars once, and the sign-off IR analysis read 15 mV at
+# them against 4 mV in the cells around. Their own M5 straps, clear of the
+# pin edge, give every bar a via within half a micron.
+define_pdn_grid -name spine_regfiles -voltage_domains CORE -macro \
+  -cells [list $regfile_master] -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid spine_regfiles -layer M5 -width $regfile_strap_width -pitch $regfile_strap_pitch \
+  -offset $regfile_strap_offset -spacing $regfile_strap_spacing -nets {VDD VSS}
+add_pdn_connect -grid spine_regfiles -layers {M4 M5}
+add_pdn_connect -grid spine_regfiles -layers {M5 M6}
 
 # ------------------------------------------------------------------------------
 # PLL supply
 # ------------------------------------------------------------------------------
 
-# The PLL's grid spans its keep-out, and the core mesh leaves that square
-# open. VDDPLL straps run under the PLL's own bump, and two VSS straps join
-# its ground bars to the core mesh's M8 straps inside the square.
+# VDDPLL straps run under the PLL's own bump, and two VSS straps join its
+# ground bars to the core mesh's M8 straps. The core mesh stops only at the
+# PLL itself, not at its keep-out. With the mesh kept out of the whole square,
+# the PLL's 4 mA of ground current dropped 13 mV (1.9%) on its way out.
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances u_pll \
-  -halo [lrepeat 4 $pll_keepout]
+  -halo [lrepeat 4 $pll_grid_halo]
 add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 10.000 -spacing 3.400 -number_of_straps 3 -nets VDDPLL
 add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 25.00 -offset 2.500  -spacing 3.400 -number_of_straps 2 -nets VSS
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114

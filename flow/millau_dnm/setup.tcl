@@ -39,6 +39,7 @@ set action_places {
 set pll_master        pll_1g
 set pll_origin        {261.024 102.000}
 set pll_keepout       10.0
+set pll_grid_halo     1.0
 
 # Context and walk-state register files, back to back in the upper spine,
 # clear of the clock root 12 um north of the PLL. Each origin is a multiple
@@ -83,6 +84,12 @@ set m5_strap_spacing  0.072
 set m5_strap_pitch    5.40
 set m5_strap_offset   0.300
 set pin_clearance     0.200
+
+# M5 straps over the register files, a VDD and VSS pair in each pitch
+set regfile_strap_width   0.120
+set regfile_strap_spacing 0.420
+set regfile_strap_pitch   1.080
+set regfile_strap_offset  1.000
 
 # Bumps: 16 um pads on M9, 50 um apart in each rail, the two rails offset by
 # half that in both directions. The PLL's own bump sits over its centre.
