@@ -61,6 +61,43 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each taken through its domain's two-flop reset synchronizer"
+to     = ["u_resets.u_core_sync.meta", "u_resets.u_core_sync.stable", "u_resets.u_reg_sync.meta", "u_resets.u_reg_sync.stable", "u_resets.u_por_sync.meta", "u_resets.u_por_sync.stable"]
+modes  = ["func"]
+reason = "the reset pins reach only the three reset synchronizers, as their data and as the power-on clear"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_regs.pll_state"]
+to       = ["u_resets.u_core_sync.meta"]
+gated_by = ["u_pll.lock"]
+reason   = "stop request (PLL control state bit 0) into the core reset synchronizer, joined with the lock; the lock falls only while the request is high and rises only while it is low, so the join cannot pulse high"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_pll.lock"]
+to       = ["u_resets.u_core_sync.meta"]
+gated_by = ["u_regs.pll_state"]
+reason   = "lock into the core reset synchronizer, joined with the stop request as above"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_seq", "u_regs.realign_ack", "u_regs.answer_seq", "u_resets.u_core_sync.stable", "u_pll.lock", "u_regs.align_state", "u_resets.por_state"]
+reason = "request and answer toggles, realign handshake, core reset, lock and power-on request, each a single register bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cross_we", "u_regs.cross_addr", "u_regs.cross_wdata"]
+reason = "request word held from the toggle of request_seq until its answer returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_err", "u_regs.response_rdata"]
+reason = "response word held from the toggle of answer_seq until the next request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
