@@ -372,9 +372,9 @@ signoff:
 SIGNOFF_OUT := build/signoff
 
 ci-lock-top:
-	signoff run signoff/millau_dnm.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/millau_dnm.ci
+	signoff run signoff/millau_dnm.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/millau_dnm.ci
 ci-lock-bank:
-	signoff run signoff/dnm_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/dnm_bank.ci
+	signoff run signoff/dnm_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/dnm_bank.ci
 ci-flow-bank:
 	$(MAKE) --no-print-directory ci-flow BLOCK=dnm_bank
 ci-early-bank:
