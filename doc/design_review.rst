@@ -96,10 +96,10 @@ R2-3   A core reset during a table access hangs    serious   A core-side access 
 R2-4   Port gating by an asynchronously asserted   moderate  Reset synchronizers that assert and         ``test=handshake_reset``
        reset falls inside the neighbours' setup              release synchronously, and port gates on
        window.                                               the synchronized reset.
-R2-5   The top's IR analysis lacks the             moderate  The top's analysis counts each copy of      the sign-off command's IR analysis,
-       partitions' loads.                                    the partition with the power of the         and a check, still to be written,
-                                                             partition's own run, which is the           that the top's total current equals
-                                                             sign-off command's default for a            the sum over both levels
+R2-5   The top's IR analysis lacks the             moderate  The top's analysis counts each copy of      the sign-off command's power and IR
+       partitions' loads.                                    the partition with the power of the         checks, which count each copy at its
+                                                             partition's own run, which is the           own run's 39.35 mW (run
+                                                             sign-off command's default for a            top_signoff_01)
                                                              hardened block.
 R2-6   The edge memory powers up unwritten, so     serious   A clear sweep after power-on with           every run (random SRAM contents and
        walks read arbitrary edges.                           ``name_ready`` low, and random contents     the power-on sweep)

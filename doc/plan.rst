@@ -62,22 +62,24 @@ The sizes measured so far are given in the following table. The partition and
 the front end were synthesized alone at the slow corner, and the top's
 figures are those of the synthesis in front of the placement run named.
 
-=================================  ==============  ======  =========
-Design                             Run             Cells   Registers
-=================================  ==============  ======  =========
-``dnm_bank``, 8 entries a bucket   unit synthesis  9,073   2,570
-``dnm_bank``, 4 entries a bucket   unit synthesis  6,314   1,526
-``dnm_front``, first version       unit synthesis  11,047  2,548
-``dnm_front``, reduced             unit synthesis  6,674   897
-top, first netlist                 top_place_01    31,243  7,992
-top, reduced front end             top_place_02    21,766  4,993
-=================================  ==============  ======  =========
+=================================  ===============  ======  =========
+Design                             Run              Cells   Registers
+=================================  ===============  ======  =========
+``dnm_bank``, 8 entries a bucket   unit synthesis   9,073   2,570
+``dnm_bank``, 4 entries a bucket   unit synthesis   6,314   1,526
+``dnm_front``, first version       unit synthesis   11,047  2,548
+``dnm_front``, reduced             unit synthesis   6,674   897
+top, first netlist                 top_place_01     31,243  7,992
+top, reduced front end             top_place_02     21,766  4,993
+``dnm_bank`` at RTL freeze         bank_signoff_01  8,688   2,574
+top at RTL freeze                  top_signoff_01   20,051  4,498
+=================================  ===============  ======  =========
 
 The first netlist of the top filled both spine regions to about 90%
 (section 6.2). The front end was then reduced by writing a name's context at
-its first beat and queuing only the launches. The scheduler and the
-completion unit are being reduced next, and the top's final count is to be
-measured at RTL freeze.
+its first beat and queuing only the launches, and the scheduler and the
+completion unit were reduced after it. The RTL is frozen at the netlists of
+runs bank_signoff_01 and top_signoff_01 (section 10).
 
 The requirements estimate 20,000 cells for the partition, about twice the
 measured size. ``BUCKET_ENTRIES`` = 8 is chosen because it comes nearest that
@@ -334,12 +336,12 @@ At 52%, the core needs 27,800 to 28,670 um2, and a width of 230 um gives a
 height of 121 to 125 um. The first outline is 230 x 124 um (28,520 um2), which
 gives 50.7% to 52.3% over the growth range (DR-13). The die is then
 124 + 5 + 124 = 253 um high with a 5 um channel between the rows, and the
-notch is 253 / 4 = 63.25 um deep. The outline is derived again from the routed
-cell area at RTL freeze.
+notch is 253 / 4 = 63.25 um deep.
 
 The routed partition of run bank_route_02 has 10,808 cells and a utilization
 of 46.2%, below the 52% of the derivation, because its synthesized size is
-about half the 20,000 cells assumed (section 1).
+about half the 20,000 cells assumed (section 1). The outline derived at RTL
+freeze is given in section 6.5.
 
 6.2 Placement
 =============
@@ -441,6 +443,43 @@ partition clock pins       160.8 to 161.0  21.4 to 21.7  none
 Partitions route to M6 and the top to M7. M8 and M9 carry power. The notch is
 blocked on every layer, and nothing is routed over the PLL.
 
+6.5 Outline at RTL freeze
+=========================
+
+The outline is derived again from the frozen partition as routed in run
+bank_signoff_01. Its terms are given in the following table.
+
+=====================================  ==========
+Term                                   Area (um2)
+=====================================  ==========
+8 edge SRAMs                           11,235.8
+cells, routed (10,808)                 1,887.2
+taps                                   55.1
+total                                  13,178.1
+=====================================  ==========
+
+At 52% the core needs 25,342 um2. The width stays 230 um (229.986 um of
+sites), so the height is 110.19 um, rounded up to 409 rows of 0.27 um
+(110.43 um). The partition outline at freeze is therefore 230 x 110.5 um
+(25,415 um2), which gives 51.9% with the routed cells of bank_signoff_01.
+
+The die follows from it. The upper row stands on the 48 nm M4 track pitch
+above a channel of about 5 um, at y = 115.488 um, so the die is
+552 x 225.988 um and its bounding box holds 124,745 um2 (``die_area_um2``),
+against 139,656 um2 for the first outline. The notch is then
+225.988 / 4 = 56.497 um deep and the spine 169.49 um tall. The spine still
+holds the 166.6 um action SRAMs, with 2.9 um to spare. With the partition
+clock pin kept at a height of 79.5 um, the clock root moves to y = 137.24 and
+the PLL to y = 95.24, the lower spine region keeps its 28.7 um, and the
+upper region loses 20.3 um of height. The three register files stacked above
+the clock root no longer fit there (they reach 98 um above the keep-out,
+against 90.75 um), so they must be placed two high, and the upper region's
+density rises from 54.5% to about 67% (limit 70%, DR-11).
+
+The layouts and sign-off runs in this document are on the first outline
+(230 x 124 um partitions, 552 x 253 um die). The outline at freeze is applied
+in the next floorplan run, with the register files rearranged.
+
 
 ----------------------------------------------------------------------------
 7 Partition port budgets
@@ -515,10 +554,25 @@ The SRAM loads for the analysis are 2.0 mW per 256x128, 1.5 mW per 2048x39 and
 ``VDDPLL``. A partition's own analysis does not reach the top, so the top's
 analysis counts each placed copy of the partition with the power of the
 partition's own sign-off run, which is the sign-off command's default for a
-hardened block (R2-5). A check that the top's total current equals the sum
-over both levels is still to be written. The activity for both levels comes
-from the workload run of the testbench. The measured powers are to be added
-here.
+hardened block (R2-5). The activity for both levels comes from the workload
+run of the testbench.
+
+The measured power and static drop are given in the following table, at TT
+for power and with the bumps or supply pins as feed points for the drop.
+
+=========  ===============================  ==========  ==========  ===============
+Level      Power (mW)                       VDD drop    VSS drop    Run
+=========  ===============================  ==========  ==========  ===============
+partition  39.35                            0.167%      0.176%      bank_signoff_01
+top        211.0, the four copies included  1.07%       1.26%       top_signoff_01
+=========  ===============================  ==========  ==========  ===============
+
+The top's figure holds the four copies at 39.35 mW each (157.4 mW), as the
+sign-off report states. The project does not check that sum itself, because
+it is the sign-off command's own arithmetic. The top's worst VDD point is a
+partition's supply pin and its worst VSS point a register file. ``VDDPLL``
+drops 0.015%. The SRAM powers are those of their Liberty views and the loads
+above, so both drops are estimates.
 
 
 ----------------------------------------------------------------------------
@@ -530,11 +584,10 @@ Each partition has two chains, and the top has three in the core domain and
 one in the register domain, 12 in all, with at most 1,500 flops a chain.
 Chains do not cross clock domains. Clock gates are ``ICGx1_ASAP7_75t_R``
 cells behind ``dnm_clock_gate``, with the test enable on ``scan_en``. The
-reset synchronizers are the only registers left out of scan. In run
-top_place_02 the top's core domain held 4,873 scan flops, more than its three
-chains of 1,500 take, so the chains of that run were stitched with the limit
-raised outside the repository. The top's registers must come down further
-(section 1).
+reset synchronizers are the only registers left out of scan. At RTL freeze
+the top has 4,498 registers, and its longest chain holds 1,460 flops. A
+project script shifts a pattern through every chain of both routed netlists
+(``make project-checks``).
 
 
 ----------------------------------------------------------------------------
@@ -552,27 +605,40 @@ SLVT share, the scan shift through every chain, the four-state reset
 simulation and flat timing across both levels with extracted parasitics.
 
 The targets and their status are given in the following table, with the run
-that gave each figure. No level is signed off yet.
+that gave each figure. Runs bank_signoff_01 and top_signoff_01 are whole
+sign-off runs of the two levels, and the flat timing, PLL and project checks
+ran on the layout of top_signoff_01.
 
-================================  ========================  =================================  =============
-Target                            Limit                     Measured                           Run
-================================  ========================  =================================  =============
-setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +56 ps                   bank_route_02
-hold, SS and FF                   0 ps slack                partition +16 ps at FF             bank_route_02
-flat timing across both levels    0 ps slack                to be measured
-rate                              4,000 cycles per 1,000    to be measured
-partition utilization             52%                       46.2%                              bank_route_02
-channels between partitions       10 um at most             4.976 um                           top_place_02
-SLVT share                        25% of cells at most      to be measured
-static IR drop                    0.5% partition, 1.5% top  to be measured
-PLL load and slews                section 6.3               12.65 um, 14.2 ps and 13.7 ps      top_clock_01
-PLL conditions after routing      section 6.3               to be measured
-cells, partition                  20,000 (estimate)         10,808                             bank_route_02
-cells, top                        17,000 (estimate)         to be measured at RTL freeze
-================================  ========================  =================================  =============
+================================  ========================  =======================================  ===============
+Target                            Limit                     Measured                                 Run
+================================  ========================  =======================================  ===============
+setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +56.2 ps, top +58.6 ps         both sign-offs
+hold, SS, TT and FF               0 ps slack                partition +16.3 ps, top +10.9 ps at FF   both sign-offs
+flat timing, func, SS and FF      0 ps slack                setup +47.4 ps, hold +16.6 ps            top_signoff_01
+flat timing, shift, SS and FF     0 ps slack                setup +611.0 ps, hold +16.6 ps           top_signoff_01
+rate                              4,000 cycles per 1,000    3,319                                    both sign-offs
+partition utilization             52%                       46.2% (section 6.5)                      bank_signoff_01
+channels between partitions       10 um at most             4.976 um                                 top_signoff_01
+spine density                     70% at most               54.5%                                    top_signoff_01
+SLVT share                        25% of cells at most      6.1%                                     top_signoff_01
+static IR drop                    0.5% partition, 1.5% top  0.18% partition, 1.26% top               both sign-offs
+PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.65 um at   top_signoff_01
+                                                            14.0 ps, reference 14.0 ps
+partition port budgets            300 and 350 ps            estimate over budget at 30 ports, worst  top_signoff_01
+                                                            -51.3 ps (open)
+scan chains                       12, 1,500 flops at most   12, longest 1,460                        top_signoff_01
+lines and branches covered        90%                       top 98.6% and 96.4%                      top_signoff_01
+cells, partition                  20,000 (estimate)         8,688 synthesized, 10,808 placed         bank_signoff_01
+cells, top                        17,000 (estimate)         20,051 synthesized, 25,506 placed        top_signoff_01
+die                               first outline             552 x 253 um, 139,656 um2                top_signoff_01
+================================  ========================  =======================================  ===============
 
-The routed partition of run bank_route_02 also has a register clock skew of
-24 ps and no router violations.
+The port budget figure is the project's estimate from the placed distance
+(section 7). Flat timing, which times the same ports with extracted wires,
+meets in every session.
 
-RTL freeze is not declared. At freeze the outline is derived again (section
-6.1) and joins the locked limits.
+RTL freeze is declared at the netlists of runs bank_signoff_01 and
+top_signoff_01. Later RTL changes need a reason from a report, a review or a
+failing test. The outline that follows from the frozen partition is derived in
+section 6.5 (230 x 110.5 um partitions, a die of 552 x 225.988 um and
+124,745 um2).
