@@ -27,6 +27,9 @@ top_route_01 d    routed     +49.99    0         +18.19    0         0      126,
 top_route_02 a    routed     +50.47    0         +17.80    0         0      126,945
 top_route_02 b    routed     +73.66    0         +18.14    0         0      126,958
 top_route_03      routed     +53.26    0         +17.04    2         0      126,921
+bank_signoff_01   sign-off   +56.17    0         +16.31    n/a       0      13,178
+top_signoff_01 b  sign-off   +120.27   0         +13.47    n/a       0      126,725
+top_signoff_01 d  sign-off   +58.56    0         +10.86    n/a       0      126,699
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -49,3 +52,8 @@ start of detailed routing, and top_route_01 a to c are timed at global
 routing because they were not finished. The top's slack is that of the flow
 with the partition's views, and the sign-off command's and flat timing's
 figures of top_route_02 and top_route_03 stand in their records.
+
+The sign-off runs are the sign-off command's whole runs, timed by it on its
+own extraction, with the partitions at the top timed by their Liberty views.
+Their DRC is the KLayout deck's count. Runs a and c of top_signoff_01 are in
+its record and add no new layout.
