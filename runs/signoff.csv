@@ -16,3 +16,20 @@ dnm_bank,setup_slack_ns,0.056166
 dnm_bank,synth_cells,8688
 dnm_bank,timed_endpoints,12754
 dnm_bank,wire_length_um,225370
+millau_dnm,bench_cycles,3319
+millau_dnm,bench_cycles_per_1000_names,3319
+millau_dnm,bench_steady_end_ns,32811.8
+millau_dnm,bench_steady_start_ns,29492.8
+millau_dnm,cell_area_um2,3719.56
+millau_dnm,core_area_um2,17031.3
+millau_dnm,die_area_um2,139656
+millau_dnm,excepted_endpoints,3408
+millau_dnm,exceptions,23
+millau_dnm,hold_slack_ns,0.01086
+millau_dnm,max_delays_ns,16
+millau_dnm,period_ns,10
+millau_dnm,power_mw,211.009
+millau_dnm,setup_slack_ns,0.058558
+millau_dnm,synth_cells,20051
+millau_dnm,timed_endpoints,20163
+millau_dnm,wire_length_um,281863

@@ -19,40 +19,50 @@ design review (`doc/design_review.rst`) and integration notes
 
 ## Targets and results
 
-The targets of the requirements and the results measured so far are given in
-the following table. Each result names the run that gave it (sign-off runs are
-in `build/signoff/`, flow and check runs in `runs/`).
+The targets of the requirements and the results measured at RTL freeze are
+given in the following table. Each result names the run that gave it; the
+records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz | met at both levels | sign-off slack, partition; flat timing |
-| Partition setup, SS | WNS >= 0 | +56 ps | partition whole sign-off (slack) |
-| Partition hold, FF | >= 0 | +16 ps | partition whole sign-off (slack) |
-| Flat setup, func SS | >= 0 | +86.6 ps | `make flat-timing`, after the power-on gating |
-| Flat hold, func FF | >= 0 | +17.6 ps | `make flat-timing` |
-| Flat shift, SS and FF | >= 0 | +650 / +17.6 ps | `make flat-timing` |
+| Clock | 1.0 GHz | met at both levels and flat | both sign-offs, flat timing |
+| Setup, func SS | WNS >= 0 | partition +56.2 ps, top +58.6 ps | bank_signoff_01, top_signoff_01 |
+| Hold, FF | >= 0 | partition +16.3 ps, top +10.9 ps | bank_signoff_01, top_signoff_01 |
+| Flat timing, func SS and FF | >= 0 | setup +47.4 ps, hold +16.6 ps | `make flat-timing`, top_signoff_01 |
+| Flat timing, shift SS and FF | >= 0 | setup +611.0 ps, hold +16.6 ps | `make flat-timing`, top_signoff_01 |
 | Rate | <= 4,000 cycles per 1,000 names | 3,319 | bench `test=workload` |
-| Partition utilization | <= 52% | 46.2% | `bank_route_02`, utilization check |
+| Static IR drop | 0.5% partition, 1.5% top | 0.18%, 1.26% | both sign-offs |
+| Partition utilization | 52% | 46.2% on the first outline | bank_signoff_01 |
 | Channels between partitions | <= 10 um | 4.98 um | channel check |
-| Spine density | <= 70% | 54.8% | spine density check |
+| Spine density | <= 70% | 54.5% | spine density check |
+| SLVT share | <= 25% | 6.1% | SLVT check |
 | Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | scan shift simulation |
 | PLL load | 10 to 15 um, < 25 ps | 12.65 um, 14.0 ps | `make pll-check` |
-| PLL reference slew | < 40 ps | 13.8 ps | `make pll-check` |
-| Partition port budgets | 300 / 350 ps | -57.7 ps at 12 ports (open) | port budget check |
-| Mutants | >= 85% caught | top 90% (27 of 30), partition 100% (30 of 30) | CI, signoff --only lock,design,bench,mutants |
-| Partition sign-off | SIGNOFF PASS | 25 checks pass; gatesim fixed and mutants passing since, record open | partition whole run |
-| Top sign-off | SIGNOFF PASS | not complete (open) | see `signoff/pending` |
+| PLL reference slew | < 40 ps | 14.0 ps | `make pll-check` |
+| Partition port budgets | 300 / 350 ps | estimate -51.3 ps at 30 ports (open) | port budget check |
+| Coverage, lines and branches | >= 90% | top 98.6% / 96.4%, partition 100% / 100% | both sign-offs |
+| Mutants | >= 85% caught | top 90%, partition 100% | both sign-offs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank_signoff_01 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_signoff_01 |
 
 ## Status
 
-The trial netlist is complete: both levels synthesize at full size, are
-placed, clocked and routed to GDS on the designed floorplan at 1.0 GHz, and
-every bench run passes. The partition's whole sign-off passes every check but
-the run record, and mutants now pass at both levels. The top's whole sign-off has not yet completed,
-and the RTL is not frozen. Every open item stands in `signoff/pending` with
-its figure. The sign-off command's verdict is the only sign-off, and the
+Both levels are synthesized at full size, placed, clocked and routed to GDS
+on the designed floorplan at 1.0 GHz. Both levels are signed off by the
+sign-off command (SIGNOFF PASS in runs bank_signoff_01 and top_signoff_01),
+and flat timing across both levels meets in both modes at SS and FF. The one
+open item is the project's estimate of the partition port budgets, listed in
+`signoff/pending`, which flat timing does not confirm. The sign-off command's verdict is the only sign-off, and the
 project's own checks (`make project-checks`, `make flat-timing`,
 `make pll-check`) cover targets that it does not measure.
+
+The RTL is frozen at the netlists of runs bank_signoff_01 and
+top_signoff_01. Later RTL changes need a reason from a report, a review or a
+failing test. At freeze the partition outline derived at 52% utilization is
+230 x 110.5 um, and the die that follows is 552 x 225.988 um, a bounding box
+of 124,745 um2 (`die_area_um2`), as the plan derives in its section 6.5. The
+layouts and sign-off runs named here are on the first outline (230 x 124 um
+partitions, a die of 552 x 253 um and 139,656 um2).
 
 ## Building and testing
 
@@ -60,11 +70,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels,
-the partition's flow through global placement with its checks, equivalence of
-that netlist with the RTL, the early constraint checks of both levels, and the
-floorplan and scan check. `make signoff` rebuilds both levels from a clean
-checkout to GDS and runs the whole sign-off and the project's own checks.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the partition's flow through global placement with its
+checks, equivalence of that netlist with the RTL, the early constraint checks
+of both levels, and the floorplan and scan check.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command whole on the partition and then on the top, and runs flat
+timing, the PLL check and the project's own checks. On a machine with 15 cores
+and 47 GB it takes about 20 minutes, as measured step by step on the runs of
+bank_signoff_01 and top_signoff_01: 35 s for the partition's layout and views,
+5 minutes for its sign-off, 1 minute for the top's layout, 12 minutes for its
+sign-off and under a minute for the rest.
 
 The project needs the installed `signoff` command, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and KLayout, Python 3 and
