@@ -26,3 +26,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# Outline: the partition sized at the specification's 52% utilization
+# (230 x 110.5 um, derived from the partition frozen at RTL freeze)
+
+[[goal]]
+figure = "die_area_um2"
+max = 25416

@@ -83,3 +83,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_1000_names"
 max = 4000
+
+# Outline: the die that follows from partitions at 52% utilization
+# (552 x 225.988 um bounding box, notch 92 x 56.5 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 124746
