@@ -3,13 +3,14 @@
 # ==============================================================================
 
 # Targets of the partition floorplan and of scan
-set target_die         {230.0 124.0}
+set target_die         {230.0 110.5}
 set target_utilization 52.0
+set utilization_band   1.0
 set target_port_edge   right
-set target_port_low    66.0
-set target_port_high   124.0
+set target_port_low    80.43
+set target_port_high   110.5
 set target_clock_port  clk
-set target_clock_y     79.5
+set target_clock_y     60.0
 set target_top_layer   M6
 set target_chains      2
 set target_chain_limit 1500
@@ -64,9 +65,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization > $target_utilization} {
-  fault [format "utilization %.1f%% above %.1f%%" $utilization $target_utilization]
+if {abs($utilization - $target_utilization) > $utilization_band} {
+  fault [format "utilization %.1f%% is not within %.1f points of %.1f%%" \
+    $utilization $utilization_band $target_utilization]
 }
+result "core area (um2)" [format "%.1f" $core_area]
+result "cells and macros (um2)" [format "%.1f" $used]
 result "utilization (%)" [format "%.1f" $utilization]
 
 # ------------------------------------------------------------------------------
@@ -87,14 +91,16 @@ if {[dict size $rams] != $target_macros} {
   fault "[dict size $rams] SRAMs, target $target_macros"
 }
 
-# Pins sit on the west edge of the master: mirrored (MY) they face east.
+# Pairs stand back to back. Pins sit on the west edge of the master, so
+# even SRAMs (R0) face west and odd ones (MY) face east, and each channel
+# lies between an odd SRAM and the next even one.
 set last_right -1
 dict for {index inst} [lsort -stride 2 -integer -index 0 $rams] {
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  set want [expr {$index % 2 == 0 ? "R0" : "MY"}]
   if {$orient ne $want} {
-    fault "u_ram$index is $orient, its pins must face its pair ($want)"
+    fault "u_ram$index is $orient, its back must face its pair ($want)"
   }
   if {[$box yMin] != [$core yMin]} {
     fault "u_ram$index is not on the south core edge"
@@ -104,17 +110,20 @@ dict for {index inst} [lsort -stride 2 -integer -index 0 $rams] {
   }
   set last_right [$box xMax]
 }
-for {set index 0} {$index + 1 < $target_macros} {incr index 2} {
+for {set index 1} {$index + 1 < $target_macros} {incr index 2} {
   if {![dict exists $rams $index] || ![dict exists $rams [expr {$index + 1}]]} {
     continue
   }
-  set pair [expr {$index + 1}]
+  set next [expr {$index + 1}]
   set west [[dict get $rams $index] getBBox]
-  set east [[dict get $rams $pair] getBBox]
+  set east [[dict get $rams $next] getBBox]
   set gap [um [expr {[$east xMin] - [$west xMax]}]]
-  if {$gap < $macro_channel - 0.5} {
-    fault [format "pin channel of u_ram%d and u_ram%d is %.2f um" $index $pair $gap]
+  if {$gap < $pin_channel - 0.5} {
+    fault [format "pin channel of u_ram%d and u_ram%d is %.2f um" $index $next $gap]
   }
+}
+if {[dict exists $rams 0] && [um [[[dict get $rams 0] getBBox] xMin]] < $pin_channel / 2.0 - 0.5} {
+  fault "u_ram0 leaves no pin channel at the west edge"
 }
 result "SRAMs placed" [dict size $rams]
 
@@ -157,7 +166,8 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$box xMax] != [$die xMax] || $y < $target_port_low || $y > $target_port_high} {
+      if {[$box xMax] != [$die xMax] ||
+          ($name ne $target_clock_port && ($y < $target_port_low || $y > $target_port_high))} {
         lappend stray "$name ($x, $y)"
       }
       if {$name eq $target_clock_port && abs($y - $target_clock_y) > 0.05} {

@@ -13,9 +13,12 @@ set core_right [ord::dbu_to_microns [$core_box xMax]]
 # Edge SRAMs
 # ------------------------------------------------------------------------------
 
-# SRAM k serves channel k/4. Channel 0's group takes the outer (west) side.
-# Each pair shares one pin channel: the first is mirrored so that its pins,
-# which sit on the west edge of the master, face the second's.
+# SRAM k serves channel k/4, channel 0's group on the outer (west) side.
+# The SRAMs stand back to back in pairs, so each pin channel between pairs
+# serves two SRAMs, the first SRAM's pins face a half channel at the west
+# edge and the last SRAM's pins face the column under the ports, where the
+# responses leave. Pins sit on the west edge of the master, so odd SRAMs
+# are mirrored.
 set rams {}
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -27,26 +30,38 @@ foreach inst [$block_db getInsts] {
 }
 set rams [lsort -integer -index 0 $rams]
 
-set x 0.0
+set master [[$block_db findInst [lindex $rams 0 1]] getMaster]
+set ram_width [ord::dbu_to_microns [$master getWidth]]
+set pairs [expr {[llength $rams] / 2}]
+set edge_channel [expr {$pin_channel / 2.0}]
+set row_width [expr {$edge_channel + [llength $rams] * $ram_width + $pairs * $macro_back_gap \
+  + ($pairs - 1) * $pin_channel}]
+set inner_column [expr {$core_right - $row_width}]
+if {$inner_column < $inner_column_min} {
+  utl::error FLW 3 [format "SRAM row leaves %.2f um under the ports" $inner_column]
+}
+utl::info FLW 4 [format "SRAM row %.2f um, pin channels %.3f um, inner column %.2f um" \
+  $row_width $pin_channel $inner_column]
+
+set x $edge_channel
 foreach ram $rams {
   lassign $ram index name
-  set master [[$block_db findInst $name] getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
   set x [expr {round($x / $macro_grid) * $macro_grid}]
-
   if {$index % 2 == 0} {
-    place_macro -macro_name $name -location [list $x 0] -orientation MY -exact
-    set x [expr {$x + $width + $macro_channel}]
-  } else {
     place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
-    set x [expr {$x + $width + $macro_back_gap}]
+    set x [expr {$x + $ram_width + $macro_back_gap}]
+  } else {
+    place_macro -macro_name $name -location [list $x 0] -orientation MY -exact
+    set row_right [expr {$x + $ram_width}]
+    set x [expr {$row_right + $pin_channel}]
   }
   [$block_db findInst $name] setPlacementStatus FIRM
 }
 
 # The pin channels and back gaps hold no rows. A hard blockage over the SRAM
-# band holds most cells out of them during global placement.
-set band_right [expr {$x - $macro_back_gap + $macro_halo}]
+# band holds most cells out of them during global placement, because cells
+# drawn into a channel by the SRAM pins choke its mouth.
+set band_right [expr {$row_right + $macro_halo}]
 set band_top [expr {[ord::dbu_to_microns [$master getHeight]] + $macro_halo}]
 odb::dbBlockage_create $block_db 0 0 \
   [ord::microns_to_dbu $band_right] [ord::microns_to_dbu $band_top]
@@ -55,11 +70,20 @@ odb::dbBlockage_create $block_db 0 0 \
 # Ports
 # ------------------------------------------------------------------------------
 
+set core_top [ord::dbu_to_microns [$core_box yMax]]
+set die_top [ord::dbu_to_microns [[$block_db getDieArea] yMax]]
+set notch_top [expr {(2 * $die_top + $row_channel) / 4.0 + $notch_clearance}]
+set port_low [expr {$core_top - $port_span}]
+if {$port_low < $notch_top} {
+  utl::error FLW 6 [format "ports from %.3f um would face the lower copies' notch" $port_low]
+}
+utl::info FLW 5 [format "ports on the %s edge from %.3f to %.3f um" $port_edge $port_low $core_top]
+
 place_pin -pin_name $clock_port -layer $port_layer \
   -location [list $core_right $clock_port_y] -force_to_die_boundary
 
-set_io_pin_constraint -direction input  -region "$port_edge:$port_low-$port_high"
-set_io_pin_constraint -direction output -region "$port_edge:$port_low-$port_high"
+set_io_pin_constraint -direction input  -region "$port_edge:$port_low-$core_top"
+set_io_pin_constraint -direction output -region "$port_edge:$port_low-$core_top"
 place_pins -hor_layers $port_layer -ver_layers M5
 
 # ------------------------------------------------------------------------------

@@ -6,24 +6,31 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline of the partition, equal to its core
-set die_area          {0 0 230 124}
+# Outline of the partition, equal to its core: 409 rows at 52% utilization
+set die_area          {0 0 230 110.5}
 set site_name         asap7sc7p5t
 
-# Edge SRAMs along the south edge, two pairs per channel group
+# Edge SRAMs from the west along the south edge, in pairs around pin
+# channels. The rest of the width is a column under the ports.
 set macro_master      fakeram_256x128
-set macro_channel     10.0
+set pin_channel       10.0
 set macro_back_gap    1.0
 set macro_halo        1.0
 set macro_grid        0.432
+set inner_column_min  20.0
 
-# Ports on the inner edge, above the notch
+# Ports on the top 30 um of the inner edge, which the lower copies turn to
+# the spine above the PLL keep-out and the upper copies to the spine's
+# upper half, where the channel stations stand. They must also clear the
+# lower copies' notch: the top's die is two partitions and the channel
+# between them high, and its notch a quarter of that.
 set port_edge         right
-set port_low          66.0
-set port_high         124.0
 set port_layer        M4
+set port_span         30.0
+set row_channel       4.988
+set notch_clearance   2.75
 set clock_port        clk
-set clock_port_y      79.5
+set clock_port_y      60.0
 
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
@@ -53,7 +60,7 @@ set scan_band         5.4
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density     0.60
+set place_density     0.40
 set place_seed        1
 
 # ------------------------------------------------------------------------------
