@@ -8,6 +8,9 @@ read_db $build/floorplan.odb
 source flow/common/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+if {[file exists flow/$block/regions.tcl]} {
+  source flow/$block/regions.tcl
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Chains follow the placement

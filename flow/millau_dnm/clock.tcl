@@ -61,25 +61,17 @@ proc pin_arrival {inst pin} {
 # Root, the PLL's one load
 # ------------------------------------------------------------------------------
 
-# The root stands midway between the partition clock pins of the two rows,
-# so that both rows are equally far from it. As the PLL's one load it must
-# stand 10 to 15 um from the PLL's output pin.
+# The root stands north of the PLL as its one load. The partition clock pins
+# of the two rows are therefore not equally far from it, and the trunk's
+# arrivals are reported after the tree is built.
 set pll [lindex [instances_of $pll_master] 0]
 set pll_output [$pll findITerm clk_out]
 lassign [$pll_output getAvgXY] found pll_x pll_y
+set root_y [expr {$pll_y + [ord::microns_to_dbu $root_distance]}]
 
 set partition_pins {}
-set pin_heights {}
 foreach partition [instances_of $partition_master] {
-  set pin [$partition findITerm clk]
-  lappend partition_pins $pin
-  lappend pin_heights [lindex [$pin getAvgXY] 2]
-}
-set pin_heights [lsort -integer -unique $pin_heights]
-set root_y [expr {([lindex $pin_heights 0] + [lindex $pin_heights end]) / 2}]
-set root_distance [ord::dbu_to_microns [expr {$root_y - $pll_y}]]
-if {$root_distance < 10.0 || $root_distance > 15.0} {
-  utl::error FLW 51 "clock root $root_distance um from the PLL output, outside 10 to 15 um"
+  lappend partition_pins [$partition findITerm clk]
 }
 
 # Synthesis names the PLL's net after a forwarded port, which the register
@@ -132,7 +124,11 @@ foreach pin $partition_pins {
     set box [$blockage getBBox]
     if {$leaf_y > [$box yMin] && $leaf_y < [$box yMax] &&
         [dict get $columns $side] > [$box xMin] && [dict get $columns $side] < [$box xMax]} {
-      utl::error FLW 52 "clock leaf of $partition falls in a placement blockage"
+      if {$pin_y < $root_y && [$box yMax] <= $root_y} {
+        set leaf_y [expr {[$box yMax] + [ord::microns_to_dbu 0.5]}]
+      } else {
+        utl::error FLW 52 "clock leaf of $partition falls in a placement blockage"
+      }
     }
   }
 
@@ -276,6 +272,11 @@ foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
 }
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 utl::info FLW 53 [format "core registers: %d, mean clock arrival %.1f ps" [llength $arrivals] $target]
+foreach pin $partition_pins {
+  set partition [[$pin getInst] getName]
+  utl::info FLW 55 [format "%s clock pin arrival %.1f ps" $partition \
+    [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]]
+}
 
 # Each tap buffer hangs on the tree net whose arrival, plus the buffer's own
 # delay, comes closest to the mean register arrival. Each micron between the

@@ -216,11 +216,19 @@ for {set bit 40} {$bit < 80} {incr bit} {
   lappend result_pins "res_data\[$bit\]"
 }
 
+# Nothing is routed over the PLL, which stands just above the floor, so the
+# results take the floor on either side of it.
 lassign $notch_pin_span notch_pin_x0 notch_pin_x1
-set pitch [expr {($notch_pin_x1 - $notch_pin_x0) / ([llength $result_pins] - 1)}]
+set pll_x0 [expr {[ord::dbu_to_microns [$pll_box xMin]] - 2.0}]
+set pll_x1 [expr {[ord::dbu_to_microns [$pll_box xMax]] + 2.0}]
+set span [expr {($notch_pin_x1 - $notch_pin_x0) - ($pll_x1 - $pll_x0)}]
+set pitch [expr {$span / ([llength $result_pins] - 1)}]
 set notch_y [expr {$notch_y1 + $pin_depth / 2}]
 set x $notch_pin_x0
 foreach name $result_pins {
+  if {$x > $pll_x0 && $x < $pll_x1} {
+    set x [expr {$x + ($pll_x1 - $pll_x0)}]
+  }
   place_pin -pin_name $name -layer $pin_layer -location [list [clear_track $x] $notch_y] -pin_size [list $pin_width $pin_depth]
   set x [expr {$x + $pitch}]
 }
@@ -244,3 +252,4 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo \
   -row_min_width $tap_row_min_width
+

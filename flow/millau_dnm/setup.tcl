@@ -7,12 +7,12 @@
 # ------------------------------------------------------------------------------
 
 # Bounding box of the die, equal to its core
-set die_area          {0 0 552 253}
+set die_area          {0 0 552 225.988}
 set site_name         asap7sc7p5t
 
 # Notch for the flow action engine, and the spine above it
-set notch_box         {230 0 322 63.25}
-set spine_box         {230 63.25 322 253}
+set notch_box         {230 0 322 56.497}
+set spine_box         {230 56.497 322 225.988}
 
 # Partitions: left pair R0, right pair mirrored. The upper row sits on the
 # M4 track pitch, so that the pins of all four copies stay on track. The core
@@ -22,46 +22,60 @@ set partition_master  dnm_bank
 set partition_places {
   u_bank2 {0.000   0.000   R0}
   u_bank3 {321.988 0.000   MY}
-  u_bank0 {0.000   128.976 R0}
-  u_bank1 {321.988 128.976 MY}
+  u_bank0 {0.000   115.200 R0}
+  u_bank1 {321.988 115.200 MY}
 }
 
 # Action SRAMs flank the PLL keep-out, pins facing the spine's centre. Each
 # stands 0.6 um off the partition edge, so the router can leave the
-# partition pins on M4 before it climbs over the SRAM.
+# partition pins on M4 before it climbs over the SRAM, and 1.44 um clear of
+# the notch floor and the north edge.
 set action_master     fakeram7_2048x39
 set action_places {
-  u_act0 {230.670 66.000 MY}
-  u_act1 {301.024 66.000 R0}
+  u_act0 {230.670 57.936 MY}
+  u_act1 {301.024 57.936 R0}
 }
 
-# PLL on the M5 track pitch, with its keep-out
+# PLL at the foot of the spine, on the M5 track pitch and the 10 um pitch of
+# the M8 and M9 mesh. The lower part of its keep-out lies over the notch,
+# which holds no cells anyway, and the spine keeps one region of logic above.
 set pll_master        pll_1g
-set pll_origin        {261.024 102.000}
+set pll_origin        {261.024 57.024}
 set pll_keepout       10.0
 set pll_grid_halo     1.0
 
-# Context and walk-state register files, back to back in the upper spine,
-# clear of the clock root 12 um north of the PLL. Each origin is a multiple
-# of the M4 pitch (48 nm), which puts the pins on M4 tracks, or the router
-# finds no access to them.
+# Context and walk-state register files two high in the middle of the
+# spine, clear of the clock root 12 um north of the PLL, in three columns whose pin edges
+# each face a channel of their own. Each origin is a multiple of the M4
+# pitch (48 nm), which puts the pins on M4 tracks, or the router finds no
+# access to them.
 set regfile_master    fakeregfile_64x64
 set regfile_places {
-  u_ctx0 {267.640 152.016 R0}
-  u_ctx1 {267.640 182.016 R0}
-  u_walk {267.640 212.016 R0}
-  u_ctx2 {276.000 152.016 MY}
-  u_ctx3 {276.000 182.016 MY}
+  u_ctx0 {260.000 130.032 R0}
+  u_ctx1 {260.000 160.032 R0}
+  u_ctx2 {268.360 130.032 MY}
+  u_ctx3 {268.360 160.032 MY}
+  u_walk {283.664 130.032 MY}
 }
 set macro_halo        1.0
 
 # Top pins: names, register port, test, reference and resets on the spine's
-# north edge, results on the notch floor
+# north edge, results on the notch floor either side of the PLL
 set pin_layer         M5
 set pin_depth         0.384
 set pin_tracks        4
 set north_pin_span    {232.0 320.0}
 set notch_pin_span    {234.0 318.0}
+
+# Each channel station is held beside the ports of the partition it serves
+set station_partitions {
+  u_station0 u_bank0
+  u_station1 u_bank1
+  u_station2 u_bank2
+  u_station3 u_bank3
+}
+set station_width     12.0
+set station_density   0.5
 
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
@@ -140,10 +154,13 @@ set clock_buffer      BUFx12_ASAP7_75t_L
 set clock_wire_layer  M5
 set clock_max_skew    30
 
+# The root is the PLL's one load, 10 to 15 um from its output.
+set root_distance     12.0
+
 # The partition trunk runs in a column this far inside the spine from each
 # action SRAM, and each leaf stands this far from its partition's clock pin
-# height, toward the root. The lower leaves must stay below the PLL
-# keep-out, which no buffer may enter.
+# height, toward the root. A leaf that would fall in the PLL keep-out stands
+# just above it, and its last stretch runs over the action SRAM.
 set trunk_inset       3.0
 set trunk_leaf_offset 8.0
 
