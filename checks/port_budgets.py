@@ -14,16 +14,9 @@ import design_reader
 # Budgets and delay figures (slow corner, SS 0.63 V 100 C)
 # ------------------------------------------------------------------------------
 
-BUDGETS = (
-    ("l?_req_*", "input", 300.0),
-    ("tbl_valid", "input", 300.0),
-    ("tbl_we", "input", 300.0),
-    ("tbl_addr*", "input", 300.0),
-    ("tbl_wdata*", "input", 300.0),
-    ("l?_rsp_*", "output", 350.0),
-    ("tbl_rvalid", "output", 350.0),
-    ("tbl_rdata*", "output", 350.0),
-)
+# Port groups of the partition's constraints, which set the budgets
+REQUESTS = ("l?_req_*", "tbl_valid", "tbl_we", "tbl_addr*", "tbl_wdata*")
+RESPONSES = ("l?_rsp_*", "tbl_rvalid", "tbl_rdata*")
 
 # Station register SDFHx1 with about 3 fF of load and 20 to 40 ps of clock slew
 CLOCK_TO_OUTPUT = 95.0
@@ -51,9 +44,26 @@ parser.add_argument("--lef", nargs="*", default=os.environ.get("FLOW_LEFS", "").
 parser.add_argument("--partition", default="dnm_bank")
 parser.add_argument("--skew", type=float, default=SKEW)
 parser.add_argument("--count", type=int, default=4)
+parser.add_argument("--sdc", default="sdc/dnm_bank_func.sdc")
 arguments = parser.parse_args()
 
 name = "partition port budgets"
+
+# The budgets are the partition's own -max delays at the station, so that the
+# check holds the top to what the partition is signed off against.
+try:
+    with open(arguments.sdc) as handle:
+        constraints = handle.read()
+except OSError as error:
+    sys.exit(design_reader.cannot_run(name, f"cannot read {arguments.sdc}: {error}"))
+found = {}
+for command, group in (("set_input_delay", "requests"), ("set_output_delay", "responses")):
+    match = re.search(command + r"\s+\{\*\}\$station\s+-max\s+([0-9.]+)\s+\$" + group + r"\b", constraints)
+    if match is None:
+        sys.exit(design_reader.cannot_run(name, f"no {command} -max for ${group} in {arguments.sdc}"))
+    found[group] = float(match.group(1))
+BUDGETS = tuple((pattern, "input", found["requests"]) for pattern in REQUESTS) + \
+    tuple((pattern, "output", found["responses"]) for pattern in RESPONSES)
 
 try:
     masters, sites = design_reader.read_lef(arguments.lef)
@@ -240,7 +250,8 @@ if len(problems) > 10:
 
 expected = sum(1 for pin in partition.pins if budget_of(pin)[0]) * len(instances) - len(unloaded)
 print(f"Rule: the estimated delay outside the partition fits the port's budget "
-      f"(inputs 300 ps, outputs 350 ps) in every placement")
+      f"(inputs {found['requests']:.0f} ps, outputs {found['responses']:.0f} ps, from {arguments.sdc}) "
+      f"in every placement")
 
 if not rows or len(rows) != expected:
     sys.exit(design_reader.verdict(name, False, f"{len(rows)} of {expected} ports measured"))

@@ -58,13 +58,15 @@ source /opt/signoff/sdc.tcl
 # Budgets against the station registers at the top. One set holds in all four
 # placements (lower and upper, R0 and MY).
 #
-#   Worst route: a lower copy's port at y 124 to its station below the PLL
-#   keep-out (y < 92), across the action SRAM, about 90 um.
-#   Inputs, at SS: station clock to output 77 ps, BUFx4 into 16 fF 70 ps,
-#   wire 20 ps, 5% derate, 175 ps. With 50 ps of skew between the station
-#   clock and the partition's mean arrival, 225 ps. Budget 300 ps, which
-#   leaves 670 ps inside for the fan-out to four SRAMs (50 ps setup and
-#   their hold buffers).
+#   Worst route: a lower copy's port at the foot of its span (y 80.4) to
+#   its station above the PLL keep-out (y > 102), across the action SRAM,
+#   about 75 um.
+#   Inputs, at SS: station clock to output 95 ps, its output inverter and
+#   the two buffers that repair puts on the route, 40 ps each, wire 47 ps,
+#   and 50 ps of skew between the station clock and the partition's mean
+#   arrival, 330 ps with the 5% derate. Budget 350 ps, which leaves 620 ps
+#   inside for the fan-out to four SRAMs (50 ps setup and their hold
+#   buffers).
 #   Outputs: the same wire and buffer, the station's 54 ps setup and the
 #   skew come to 200 ps. Budget 350 ps, of which a response register at the
 #   port needs about 150 ps of the 620 ps left inside.
@@ -73,7 +75,7 @@ source /opt/signoff/sdc.tcl
 set station [at_mean_arrival core_clk]
 
 set requests [get_ports {l*_req_* tbl_valid tbl_we tbl_addr[*] tbl_wdata[*]}]
-set_input_delay {*}$station -max 300 $requests
+set_input_delay {*}$station -max 350 $requests
 set_input_delay {*}$station -min 0   $requests
 
 set responses [get_ports {l*_rsp_* tbl_rvalid tbl_rdata[*]}]

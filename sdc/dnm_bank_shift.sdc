@@ -56,7 +56,7 @@ source /opt/signoff/sdc.tcl
 set station [at_mean_arrival scan_clk]
 
 set requests [get_ports {l*_req_* tbl_valid tbl_we tbl_addr[*] tbl_wdata[*]}]
-set_input_delay {*}$station -max 300 $requests
+set_input_delay {*}$station -max 350 $requests
 set_input_delay {*}$station -min 0   $requests
 
 set responses [get_ports {l*_rsp_* tbl_rvalid tbl_rdata[*]}]
