@@ -72,8 +72,30 @@ add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# The PLL supply's top pin is its middle strap, under the bump.
+# The grid gives every strap that ends at the die edge a pin, M8 at the west
+# edge and M6 in the channel between the partition rows among them. The top
+# is fed from its bumps on the top layer only, so the other pins go.
 set block_db [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block_db findBTerm $net_name]
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq $supply_pin_layer} {
+        lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $kept {
+    odb::dbBox_create $bpin {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+}
+
+# The PLL supply's top pin is its middle strap, under the bump.
 set pll_supply [$block_db findNet VDDPLL]
 set straps {}
 foreach swire [$pll_supply getSWires] {
