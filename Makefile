@@ -144,7 +144,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sum
 # of one stage, which writes OUTPUT.odb (default STAGE.odb)
 define stage_rules
 $(STAMPS)/$(1).sum: $(BUILD)/$(2) FORCE
-	$$(call stamp,$(BUILD)/$(2) $(SDC) $(COMMON_TCL) flow/common/$(1).tcl $(BLOCK_TCL) $(SCAN_TCL) $(4),$(LIB_FILES) $(LEF_FILES) $(DONT_USE))
+	$$(call stamp,$(BUILD)/$(2) $(SDC) $(COMMON_TCL) flow/common/$(1).tcl $(BLOCK_TCL) $(SCAN_TCL) $(MACRO_LEFS) $(MACRO_LIBS) $(4),$(LIB_FILES) $(LEF_FILES) $(DONT_USE))
 
 $(BUILD)/$(or $(3),$(1)).odb: $(STAMPS)/$(1).sum
 	@echo "$(1): $(TOP), log in $(BUILD)/logs/$(1).log"
@@ -171,7 +171,7 @@ $(BUILD)/reports/final_counts.rpt: $(BUILD)/final.odb flow/common/cell_counts.tc
 	@cat $@
 
 # GDS of the routed block, merged by KLayout with the platform's layer map
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.py $(MACRO_GDS)
 	@echo "gds: $@, log in $(BUILD)/logs/gds.log"
 	@klayout -zz -r flow/common/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(LEF_FILES)" \
@@ -217,8 +217,17 @@ FLOORPLAN_CHECK_DEF ?= $(BUILD)/place.def
 
 floorplan-check: $(if $(filter $(BUILD)/place.def,$(FLOORPLAN_CHECK_DEF)),$(BUILD)/place.odb)
 	@echo "floorplan check: $(FLOORPLAN_CHECK_DEF)"
-	@FLOW_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl \
+	@set -o pipefail; FLOW_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl \
 		| grep -v -E '^\[INFO|^read '
+
+# The top's floorplan and scan against their targets, on the top's placed DEF
+TOP_FLOORPLAN_CHECK_DEF ?= $(BUILD)/place.def
+
+top-floorplan-check: $(if $(filter $(BUILD)/place.def,$(TOP_FLOORPLAN_CHECK_DEF)),$(BUILD)/place.odb)
+	@test "$(BLOCK)" = millau_dnm || { echo "top floorplan check: needs BLOCK=millau_dnm"; exit 1; }
+	@echo "top floorplan check: $(TOP_FLOORPLAN_CHECK_DEF)"
+	@set -o pipefail; FLOW_DEF=$(TOP_FLOORPLAN_CHECK_DEF) \
+		openroad -exit -no_init -no_splash checks/top_floorplan_check.tcl | grep -v -E '^\[INFO|^read '
 
 # Flat timing of a top with its partitions' netlists and parasitics, one
 # session for each mode and corner. Every session runs, and any failure
@@ -279,7 +288,7 @@ $(BUILD)/flow_check.ok: $(STAMPS)/flow_check.sum
 # Flow through global placement, its checks, and equivalence of its netlist
 ci-flow: gplace flow-check equiv
 
-.PHONY: floorplan-check flow-check ci-flow flat-timing pll-check
+.PHONY: floorplan-check top-floorplan-check flow-check ci-flow flat-timing pll-check
 
 # ------------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
@@ -366,6 +375,63 @@ signoff:
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views of both levels and the PLL for chip integration, in one folder with a
+# manifest of the runs they come from. The folder is written afresh each time.
+HANDOFF_OUT ?= build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_PARTITION := dnm_bank
+HANDOFF_TOP := millau_dnm
+HANDOFF_ARGUMENTS = --out $(HANDOFF_OUT) --partition $(HANDOFF_PARTITION) --top $(HANDOFF_TOP) --macro pll_1g
+
+handoff:
+	@$(MAKE) --no-print-directory finish views BLOCK=$(HANDOFF_PARTITION)
+	@$(MAKE) --no-print-directory finish BLOCK=$(HANDOFF_TOP)
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+
+# Views from the layouts as they stand, without building them
+handoff-views:
+	@python3 -B flow/common/handoff.py collect $(HANDOFF_ARGUMENTS)
+	@$(MAKE) --no-print-directory handoff-constraints BLOCK=$(HANDOFF_PARTITION)
+	@$(MAKE) --no-print-directory handoff-constraints BLOCK=$(HANDOFF_TOP)
+	@$(MAKE) --no-print-directory handoff-budgets BLOCK=$(HANDOFF_TOP)
+
+handoff-check:
+	@rm -f $(HANDOFF_OUT)/manifest.csv
+	@python3 -B checks/view_ports.py --cell $(HANDOFF_PARTITION) \
+		--lef $(HANDOFF_OUT)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef \
+		--liberty $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_OUT)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION)_$(corner).lib) \
+		--netlist $(HANDOFF_OUT)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).v \
+		--top-netlist $(HANDOFF_OUT)/$(HANDOFF_TOP)/$(HANDOFF_TOP).v
+	@python3 -B flow/common/handoff.py manifest $(HANDOFF_ARGUMENTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Each mode's constraints, read on the routed block with its parasitics and
+# written with the port budgets resolved to a register clock pin
+handoff-constraints:
+	@for mode in $(HANDOFF_MODES); do \
+		log=$(HANDOFF_OUT)/logs/constraints_$(TOP)_$$mode.log; \
+		echo "hand-off: $(TOP) constraints, $$mode mode, log in $$log"; \
+		FLOW_SDC=sdc/$(TOP)_$$mode.sdc HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP)/$(TOP)_$$mode.sdc \
+			$(call pnr_run,flow/common/handoff.tcl,$$log) || \
+			{ grep -E 'ERROR' $$log | tail -n 5; exit 1; }; \
+	done
+
+# The partition's budgets, with the outside delay estimated at each copy from
+# the top's layout and the partition's abstract as handed off
+handoff-budgets:
+	@echo "hand-off: $(PARTITION) port budgets, log in $(HANDOFF_OUT)/logs/port_budgets.log"
+	@python3 -B checks/port_budgets.py --def $(BUILD)/final.def --partition $(PARTITION) \
+		--lef $(filter-out %/$(PARTITION).lef,$(LEF_FILES)) $(HANDOFF_OUT)/$(PARTITION)/$(PARTITION).lef \
+		> $(HANDOFF_OUT)/logs/port_budgets.log 2>&1; \
+	python3 -B flow/common/handoff.py budgets $(HANDOFF_ARGUMENTS) \
+		--measured $(HANDOFF_OUT)/logs/port_budgets.log --status $$?
+
+.PHONY: handoff handoff-views handoff-check handoff-constraints handoff-budgets
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 
@@ -386,8 +452,12 @@ ci-early-top:
 	$(MAKE) --no-print-directory views BLOCK=dnm_bank
 	$(MAKE) --no-print-directory synth BLOCK=millau_dnm
 	signoff run signoff/millau_dnm.toml --early build/millau_dnm/synth.v
+ci-top-floorplan:
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank
+	$(MAKE) --no-print-directory place top-floorplan-check BLOCK=millau_dnm
 
-CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-lock-bank ci-lock-top
+CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
+	ci-lock-bank ci-lock-top
 
 ci:
 	@passed=0; failed=0; \
