@@ -1,10 +1,11 @@
 # ==============================================================================
-# bumps.tcl : supply feed points under the bumps
+# bumps.tcl : supply pins under the bumps
 # ==============================================================================
 
-# Each bump feeds its net where the net's straps on the bump layer pass under
-# the pad: three points along every such strap. The list is written in the
-# sign-off's power.sources form.
+# The grid gives every strap that ends at the die edge a pin, on M8 and M6
+# as well as on the top layer. The block is fed from its bumps only, so each
+# supply's pin is rebuilt as the pieces of its top-layer straps that lie
+# under its bumps. Sign-off's drop analysis feeds each net at its pins.
 
 set block_db [ord::get_db_block]
 set die [$block_db getDieArea]
@@ -23,53 +24,63 @@ proc strap_boxes {net_name layer_name} {
   return $boxes
 }
 
-proc pad_points {boxes centre_x centre_y half} {
-  set points {}
+# Upright straps under a pad, each cut to the pad's height
+proc pad_pieces {boxes centre_x centre_y half} {
+  set pieces {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    set strap_x [expr {($x0 + $x1) / 2.0}]
     if {$y1 - $y0 < $x1 - $x0} {
       continue
     }
-    if {abs($strap_x - $centre_x) > $half} {
+    if {$x1 < $centre_x - $half || $x0 > $centre_x + $half} {
       continue
     }
-    foreach step {-6.0 0.0 6.0} {
-      set point_y [expr {$centre_y + $step}]
-      if {$point_y >= $y0 && $point_y <= $y1} {
-        lappend points [list $strap_x $point_y]
-      }
+    set piece_y0 [expr {max($y0, $centre_y - $half)}]
+    set piece_y1 [expr {min($y1, $centre_y + $half)}]
+    if {$piece_y1 > $piece_y0} {
+      lappend pieces [list $x0 $piece_y0 $x1 $piece_y1]
     }
   }
-  return $points
+  return $pieces
+}
+
+proc set_supply_pin {net_name pieces} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $::supply_pin_layer]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
+    $bterm setSigType POWER
+    $bterm setIoType INOUT
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach piece $pieces {
+    odb::dbBox_create $bpin $layer {*}[lmap value $piece {ord::microns_to_dbu $value}]
+  }
+  $bpin setPlacementStatus FIRM
+  utl::info FLW 45 "$net_name: [llength $pieces] strap pieces under its bumps"
 }
 
 # Core rails on a regular grid of bumps
 set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
-set sources {}
 dict for {net origin} $bump_origins {
   set boxes [strap_boxes $net $supply_pin_layer]
-  set points {}
+  set pieces {}
   lassign $origin first_x first_y
   for {set y $first_y} {$y + $half <= $die_y1} {set y [expr {$y + $bump_pitch}]} {
     for {set x $first_x} {$x + $half <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
-      lappend points {*}[pad_points $boxes $x $y $half]
+      lappend pieces {*}[pad_pieces $boxes $x $y $half]
     }
   }
-  dict set sources $net $points
+  set_supply_pin $net $pieces
 }
 
-# The PLL's bump over the PLL's centre
+# The PLL's own bump over the PLL's centre
 set pll_box [[$block_db findInst u_pll] getBBox]
 set pll_x [ord::dbu_to_microns [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]]
 set pll_y [ord::dbu_to_microns [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]]
-dict set sources VDDPLL [pad_points [strap_boxes VDDPLL $supply_pin_layer] $pll_x $pll_y $half]
-
-set handle [open $build/power_sources.toml w]
-dict for {net points} $sources {
-  set entries [lmap point $points {format {["%s", %.3f, %.3f]} $supply_pin_layer {*}$point}]
-  puts $handle "sources.$net = \[[join $entries {, }]\]"
-  utl::info FLW 45 "$net: [llength $points] feed points"
-}
-close $handle
+set_supply_pin VDDPLL [pad_pieces [strap_boxes VDDPLL $supply_pin_layer] $pll_x $pll_y $half]

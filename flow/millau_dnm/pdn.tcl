@@ -20,8 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0     -foll
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset -spacing $m5_strap_spacing -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.40 -offset 0.513 -spacing 0.096 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 2.000 -spacing 0.480 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.00 -offset 2.500 -spacing 3.400 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.00 -offset 2.500 -spacing 3.400 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 6.00  -offset 1.500 -spacing 1.000 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.000 -pitch 6.00  -offset 1.500 -spacing 1.000 -nets {VDD VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -60,59 +60,40 @@ add_pdn_connect -grid spine_regfiles -layers {M5 M6}
 # PLL supply
 # ------------------------------------------------------------------------------
 
-# VDDPLL straps run under the PLL's own bump, and two VSS straps join its
-# ground bars to the core mesh's M8 straps. The core mesh stops only at the
+# VDDPLL straps run under the PLL's own bump, and two VSS straps on each
+# side join its ground bars to the core mesh's M8 straps. The core mesh stops only at the
 # PLL itself, not at its keep-out. With the mesh kept out of the whole square,
 # the PLL's 4 mA of ground current dropped 13 mV (1.9%) on its way out.
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances u_pll \
   -halo [lrepeat 4 $pll_grid_halo]
-add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 10.000 -spacing 3.400 -number_of_straps 3 -nets VDDPLL
-add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 25.00 -offset 2.500  -spacing 3.400 -number_of_straps 2 -nets VSS
+add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 12.500 -number_of_straps 2 -nets VDDPLL
+add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 2.500  -number_of_straps 2 -nets VSS
+add_pdn_stripe -grid pll -layer M9 -width 1.600 -pitch 5.00  -offset 22.500 -number_of_straps 2 -nets VSS
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# The grid gives every strap that ends at the die edge a pin, M8 at the west
-# edge and M6 in the channel between the partition rows among them. The top
-# is fed from its bumps on the top layer only, so the other pins go.
+# The top-layer straps come out 9 nm longer than the core at both ends, which
+# puts their south ends outside the die, so they are cut back to it.
 set block_db [ord::get_db_block]
-foreach net_name {VDD VSS} {
-  set bterm [$block_db findBTerm $net_name]
-  set kept {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getName] eq $supply_pin_layer} {
-        lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set die [$block_db getDieArea]
+foreach net_name {VDD VSS VDDPLL} {
+  foreach swire [[$block_db findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
+        odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]
+        odb::dbSBox_destroy $box
       }
     }
-    odb::dbBPin_destroy $bpin
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  foreach box $kept {
-    odb::dbBox_create $bpin {*}$box
-  }
-  $bpin setPlacementStatus FIRM
-}
-
-# The PLL supply's top pin is its middle strap, under the bump.
-set pll_supply [$block_db findNet VDDPLL]
-set straps {}
-foreach swire [$pll_supply getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
-      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getTechLayer]]
-    }
   }
 }
-set straps [lsort -integer -index 0 $straps]
-lassign [lindex $straps [expr {[llength $straps] / 2}]] x0 y0 x1 y1 layer
-set pll_term [odb::dbBTerm_create $pll_supply VDDPLL]
-$pll_term setSigType POWER
-$pll_term setIoType INOUT
-set pll_pin [odb::dbBPin_create $pll_term]
-odb::dbBox_create $pll_pin $layer $x0 $y0 $x1 $y1
-$pll_pin setPlacementStatus FIRM
 
-# Feed points for the sign-off's IR analysis
+# Supply pins at the bumps
 source flow/millau_dnm/bumps.tcl
