@@ -22,6 +22,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--partition", default="dnm_bank")
 parser.add_argument("--top", default="millau_dnm")
 parser.add_argument("--macro", default="pll_1g")
+parser.add_argument("--keepout", type=float, default=10.0)
 parser.add_argument("--build", default="build", help="folder that holds each level's build folder")
 parser.add_argument("--rules", help="extraction rules of the final SPEF")
 parser.add_argument("--measured", help="output of the partition port budget check")
@@ -72,10 +73,14 @@ COLLECTED = [
     (arguments.top, "GDS", "", f"{top_build}/final.gds", f"{top_out}/{arguments.top}.gds"),
     (arguments.top, "Verilog", "", f"{top_build}/final.v", f"{top_out}/{arguments.top}.v"),
     (arguments.top, "SPEF", "", f"{top_build}/final.spef", f"{top_out}/{arguments.top}.spef"),
-    (arguments.macro, "LEF", "", f"macros/{arguments.macro}.lef", f"{macro_out}/{arguments.macro}.lef"),
 ] + [
     (arguments.macro, "Liberty", corner, f"macros/{arguments.macro}_{corner}.lib",
      f"{macro_out}/{arguments.macro}_{corner}.lib") for corner in CORNERS
+]
+
+# The PLL's abstract as the top sees it: the body and its keep-out
+KEEPOUT_LEF = [
+    (arguments.macro, "LEF", "", f"macros/{arguments.macro}.lef", f"{macro_out}/{arguments.macro}.lef"),
 ]
 
 # Written from the routed database of each level, one mode a session
@@ -113,8 +118,7 @@ def collect():
     with open(os.path.join(arguments.out, MARKER), "w") as handle:
         handle.write(f"started {time.strftime('%Y-%m-%d %H:%M:%S')}\n")
 
-    # The top's stamps hold the names of the partition's views, not their
-    # content, so a top laid out before the partition's last run is not redone.
+    # A top laid out before the partition's last run is refused.
     stale = []
     pairs = ((f"{top_build}/final.gds", f"{partition_build}/final.gds"),
              (f"{top_build}/final.odb", f"{partition_build}/{arguments.partition}.lef"),
@@ -132,7 +136,42 @@ def collect():
         raise HandoffError(f"{len(missing)} views not built, the first {missing[0]}")
     for _, _, _, source, target in COLLECTED:
         shutil.copyfile(source, target)
-    print(f"hand-off: {len(COLLECTED)} views copied to {arguments.out}")
+    for _, _, _, source, target in KEEPOUT_LEF:
+        keepout_abstract(source, target, arguments.keepout)
+    print(f"hand-off: {len(COLLECTED)} views copied and {len(KEEPOUT_LEF)} written to {arguments.out}")
+
+
+# The footprint grows by the keep-out on every side, so that no cell can be
+# placed within it, and the body, its pins and its routing obstructions move
+# inward by the same amount. The GDS cell is offset to match.
+def keepout_abstract(source, target, keepout):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    written = []
+    sized = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["SIZE"] and len(words) >= 5 and words[2] == "BY":
+            width = float(words[1]) + 2 * keepout
+            height = float(words[3]) + 2 * keepout
+            line = line[:len(line) - len(line.lstrip())] + f"SIZE {width:.3f} BY {height:.3f} ;"
+            sized = True
+        elif words[:1] == ["RECT"] and len(words) >= 6:
+            values = [float(value) + keepout for value in words[1:5]]
+            line = line[:len(line) - len(line.lstrip())] + "RECT " + " ".join(f"{value:.3f}" for value in values) + " ;"
+        elif words[:1] == ["FOREIGN"] and len(words) >= 4:
+            line = line[:len(line) - len(line.lstrip())] + f"FOREIGN {words[1]} {keepout:.3f} {keepout:.3f} ;"
+        elif words[:1] == ["ORIGIN"] and words[1:3] != ["0", "0"]:
+            raise HandoffError(f"{source}: the abstract's origin is not 0 0")
+        elif words[:1] in (["POLYGON"], ["PATH"]):
+            raise HandoffError(f"{source}: {words[0]} shapes are not moved for the keep-out")
+        written.append(line)
+    if not sized:
+        raise HandoffError(f"{source} has no SIZE")
+    header = [f"# Abstract for integration: the footprint holds a {keepout:g} um keep-out on every side,",
+              f"# and the body stands at ({keepout:g}, {keepout:g}).", ""]
+    with open(target, "w") as handle:
+        handle.write("\n".join(header + written) + "\n")
 
 
 # ------------------------------------------------------------------------------
@@ -377,7 +416,7 @@ def manifest():
     rc_corner = f"RC model {models[0]} at {' '.join(CORNERS)}"
 
     # Every view present, not empty, and each Liberty view of its own corner
-    for level, view, corner, source, target in COLLECTED + WRITTEN + BUDGETS:
+    for level, view, corner, source, target in COLLECTED + KEEPOUT_LEF + WRITTEN + BUDGETS:
         if not os.path.isfile(target):
             raise HandoffError(f"{target} is missing")
         if os.path.getsize(target) == 0:
@@ -414,8 +453,11 @@ def manifest():
         notes[(level, "GDS")] = (f"{fillers} filler cells and {fills} metal fill shapes; "
                                  f"empty cells {' '.join(empty) or 'none'}")
 
+    for _, view, _, _, target in KEEPOUT_LEF:
+        notes[(arguments.macro, view)] = f"footprint with the {arguments.keepout:g} um keep-out, body at its centre"
+
     rows = []
-    for level, view, corner, source, target in COLLECTED + WRITTEN + BUDGETS:
+    for level, view, corner, source, target in COLLECTED + KEEPOUT_LEF + WRITTEN + BUDGETS:
         if view == "SPEF":
             corner = rc_corner
         if level == arguments.macro:
