@@ -145,3 +145,44 @@ R3-8   A fence can wait on a name whose last beat  minor     Stated: a recorded 
        has not arrived, and the window between               pending until its last beat and walk, and   held last beat)
        request and acknowledge was open.                     a name taken inside that window is either.
 =====  ==========================================  ========  ==========================================  ====================================
+
+
+----------------------------------------------------------------------------
+4 Review of the floorplan at RTL freeze
+----------------------------------------------------------------------------
+
+Before the first layout at the outline derived at RTL freeze, the
+requirements and the plan's floorplan at that outline were read by a reviewer
+who had no part in them, who worked concrete cases through the plan and
+reported only the faults that it could show. The floorplan then changed as
+given in the following table, and the plan holds the changed floorplan.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ====================================
+R4-1   With the PLL in the middle of the spine,    serious   The PLL stands at the foot of the spine,    spine density check, 71.5% and 67.5%
+       the region above its keep-out loses a                 its keep-out partly over the notch, and     placed with the PLL in the middle
+       full-width band and holds 3,559 um2 of                the spine keeps one logic region above it.  (``top_place_03``), 66.6% routed
+       cells in 4,717 um2, 75% against the 70%                                                           (``top_signoff_02``)
+       limit.
+R4-2   The port budgets are not shown to hold:     serious   Stations held to a region beside their      port budget check, all 960 ports,
+       the estimate on the first outline missed              partition's ports, and the input budget     worst +32.9 ps (``top_signoff_02``)
+       them by 51.3 ps, and the shorter route                re-split to 350 ps outside with the
+       regains about 4 ps.                                   derivation in plan section 7.
+R4-3   The worst station-to-port distance is       moderate  Ports on the top 30 um of the inner         partition floorplan check (port span),
+       100 um in a lower copy and 137 um in an               edge, and each station's region centred     port budget check (worst 72 um)
+       upper one, where a station may stand                  on its partition's port span.
+       anywhere in its half of the spine.
+R4-4   The clock column between the action SRAM    minor     Section 6.3 rewritten: trunk buffers in     clock arrival report of the clock
+       and the keep-out is 0.024 um wide, and                the channels beside the register files,     stage, four pins within 1.7 ps
+       section 6.3 still gives the first                     lower leaves above the keep-out, one PLL    (``top_signoff_02``), PLL check
+       outline's clock pin heights.                          place throughout.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The reviewer found the port count against the span, the register file
+channels and clearances, the action SRAMs' margins and pin access, the PLL's
+distances and the root's, the lower region's density, the outline arithmetic
+and the power figures sound. The bump positions were not in the plan, so
+they were not reviewed, and the reviewer noted that the top's static drop,
+measured on the first outline, had to be measured again at the new outline
+(run top_signoff_02).

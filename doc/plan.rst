@@ -112,6 +112,14 @@ At the rated load the front end's path carries the first steps. A lookup
 drives both channels of its partition with the same tag and id, where the id
 is the slot and the depth.
 
+The lane grants the ready slots round robin by slot number, so a ready step
+waits for at most one grant to each other ready slot. A name with a name
+error makes no lookup and cannot be moved, so while lookups are stopped it
+holds the head of the launch buffer. The front end's name queue, which holds
+a name from its first beat to its launch, then fills its five places and
+``name_ready`` falls. The interface specification gives the exact counts at
+the ports and the order in which waiting walks complete.
+
 One trie step takes 9 cycles from issue to the next dependent issue, against
 the requirement's 12. Every channel has the same stages, so responses return
 in launch order. The stages are given in the following table.
@@ -413,29 +421,42 @@ were reduced (section 1) instead of the die being widened.
 6.3 Clock distribution
 ======================
 
-The clock root buffer stands north of the PLL at the height midway between
-the partition clock pins of the two rows, 12.65 um from the PLL's output pin,
-so it is the PLL's one load within 15 um and outside the 10 um keep-out. Each
-partition's clock pin is on its inner edge at a partition height of 79.5 um,
-which is y = 79.5 in the lower copies and y = 208.476 in the upper ones.
-Every clock pin is therefore about 46 um across and 64.5 um up or down from
-the root, 110.5 um in all, and the four arrive at the same time without
-padding (DR-12). A trunk buffer on each side of the root and a leaf for each
-partition run in the column between the action SRAM and the keep-out. The
-top's clock trunks reach the partition pins on M7, and top nets cross the
-action SRAMs on M6.
+On the first outline the clock root buffer stood north of the PLL at the
+height midway between the partition clock pins of the two rows, 12.65 um
+from the PLL's output pin, so it was the PLL's one load within 15 um and
+outside the 10 um keep-out. Each partition's clock pin was on its inner edge
+at a partition height of 79.5 um, and every clock pin was about 46 um across
+and 64.5 um up or down from the root, so the four arrived at the same time
+without padding (DR-12). A trunk buffer on each side of the root and a leaf
+for each partition ran in the column between the action SRAM and the
+keep-out. The top's clock trunks reach the partition pins on M7, and top
+nets cross the action SRAMs on M6.
 
-The clock figures of run top_clock_01 (slow corner, estimated wires) are
-given in the following table. Insertion includes the PLL's 50 ps of source
-latency.
+At RTL freeze the PLL stands at the foot of the spine (section 6.6), so the
+root, 12 um north of the PLL's output, can no longer stand midway between
+the rows. The partition clock pin moves down to a partition height of 60 um,
+the lowest point clear of the notch, which puts the lower copies' pins 44 um
+below the root and the upper copies' 76 um above it. The trunk buffers stand
+beside the root in the 9 um channels between the action SRAMs and the
+register files. The lower leaves cannot stand in the keep-out, so they stand
+just above it and their last 37 um run down over the action SRAM. The
+difference in wire is small against the buffers' delay, and the four pins
+arrive within 1.7 ps of each other (run top_signoff_02, reported by the
+clock stage at the slow corner with estimated wires).
 
-=========================  ==============  ============  ===============
-Point                      Insertion (ps)  Slew (ps)     Slew limit (ps)
-=========================  ==============  ============  ===============
-PLL output                 50.0            14.2          25
-PLL reference pin          82.1            13.7          40
-partition clock pins       160.8 to 161.0  21.4 to 21.7  none
-=========================  ==============  ============  ===============
+The clock figures of run top_clock_01 (slow corner, estimated wires) and of
+run top_signoff_02 (the clock stage's arrivals at the slow corner with
+estimated wires, and the PLL check's slews on the routed layout) are given in
+the following table. Arrivals include the PLL's 50 ps of source latency.
+
+=========================  ==============  ==============  ===============  ===============
+Point                      top_clock_01    top_signoff_02  Slew (ps)        Slew limit (ps)
+                           (ps)            (ps)            top_signoff_02
+=========================  ==============  ==============  ===============  ===============
+PLL output                 50.0            50.0            14.0             25
+PLL reference pin          82.1            not reported    14.7             40
+partition clock pins       160.8 to 161.0  157.0 to 158.7  not reported     none
+=========================  ==============  ==============  ===============  ===============
 
 6.4 Layers
 ==========
@@ -463,23 +484,91 @@ sites), so the height is 110.19 um, rounded up to 409 rows of 0.27 um
 (110.43 um). The partition outline at freeze is therefore 230 x 110.5 um
 (25,415 um2), which gives 51.9% with the routed cells of bank_signoff_01.
 
-The die follows from it. The upper row stands on the 48 nm M4 track pitch
-above a channel of about 5 um, at y = 115.488 um, so the die is
-552 x 225.988 um and its bounding box holds 124,745 um2 (``die_area_um2``),
-against 139,656 um2 for the first outline. The notch is then
-225.988 / 4 = 56.497 um deep and the spine 169.49 um tall. The spine still
-holds the 166.6 um action SRAMs, with 2.9 um to spare. With the partition
-clock pin kept at a height of 79.5 um, the clock root moves to y = 137.24 and
-the PLL to y = 95.24, the lower spine region keeps its 28.7 um, and the
-upper region loses 20.3 um of height. The three register files stacked above
-the clock root no longer fit there (they reach 98 um above the keep-out,
-against 90.75 um), so they must be placed two high, and the upper region's
-density rises from 54.5% to about 67% (limit 70%, DR-11).
+The die follows from it. Rows of 0.27 um end 0.268 um below a die height of
+225.988 um, so the upper row stands on the 48 nm M4 track pitch at
+y = 115.2 um, with a channel of 4.7 um, and the die is 552 x 225.988 um. Its
+bounding box holds 124,745 um2 (``die_area_um2``), against 139,656 um2 for the
+first outline. The notch is then 225.988 / 4 = 56.497 um deep and the spine
+169.49 um tall. The spine still holds the 166.6 um action SRAMs, with 2.9 um
+to spare.
 
-The layouts and sign-off runs in this document are on the first outline
-(230 x 124 um partitions, 552 x 253 um die). The outline at freeze is applied
-in the next floorplan run, with the register files rearranged.
+With the PLL kept in the middle of the spine, the region below its keep-out
+came out at 71.5% and the region above at 67.5% after placement (run
+top_place_03), before the clock tree and repair, which add about 7 points.
+The spine is as wide as the notch and the die area is the goal, so the
+spine's area is fixed. The PLL therefore stands at the foot of the spine,
+where the lower 9.5 um of its keep-out lie over the notch, which holds no
+cells anyway. The spine then has one region of logic above the keep-out,
+97.0 to 225.988 um, and the register files stand two high in it.
 
+6.6 Placement at RTL freeze
+===========================
+
+The floorplan at the outline of section 6.5 is given in the following table,
+with the origin at the die's south-west corner. It is the one of run
+top_signoff_02, set in ``flow/millau_dnm/setup.tcl`` and
+``flow/dnm_bank/setup.tcl``.
+
+========================  ====================================================================
+Object                    Place (um)
+========================  ====================================================================
+die                       552 x 225.988 bounding box, notch x 230 to 322, y 0 to 56.497
+``u_bank2``, ``u_bank3``  230 x 110.5 at x = 0 (R0) and x = 321.988 (MY), y = 0
+``u_bank0``, ``u_bank1``  same columns, y = 115.2
+spine                     x 230 to 322, y 56.497 to 225.988
+``u_act0``, ``u_act1``    x = 230.67 (MY) and x = 301.024 (R0), y 57.936 to 224.536,
+                          pins facing the centre
+PLL                       x 261.024 to 291.024, y 57.024 to 87.024
+PLL keep-out              x 251.024 to 301.024, y 47.024 to 97.024, no rows
+clock root                12 um north of the PLL's output pin, at y = 99.0
+register files            two high at y = 130.032 and 160.032: ``u_ctx0`` over ``u_ctx1``
+                          (R0, x = 260.0), ``u_ctx2`` over ``u_ctx3`` (MY, x = 268.36),
+                          ``u_walk`` in the lower row (MY, x = 283.664)
+channel stations          12 um wide beside the action SRAM on their partition's side,
+                          y 102.0 to 116.6 (lower copies) and 189.1 to 203.7 (upper)
+spine logic               y 97.024 to 225.988 between the action SRAMs
+result pins               notch floor, x 234 to 259 and 293 to 318
+========================  ====================================================================
+
+The action SRAMs stand 1.44 um above the notch floor and 1.45 um below the
+die's north edge. They block M1 to M4 only, so the result pins on the notch
+floor and the pins on the north edge, all on M5, reach the spine over them.
+Nothing is routed over the PLL, so the result pins take the floor on either
+side of it. Each register file column leaves a 9 um channel to the action
+SRAM beside it, and 6.9 um between the middle column's pins and the
+walk-state file's back, so that every pin edge of a register file faces a
+channel of its own. The trunk columns of section 6.3 run in the two outer
+channels.
+
+Inside the partition the eight SRAMs stand along the south edge back to
+back in pairs. Each 10 um pin channel between pairs serves two SRAMs, the
+first SRAM's pins face a 5 um channel at the west edge, and the last SRAM's
+pins face the column under the ports, where the responses leave. The row is
+172.8 um long, the column 57.2 um wide, and the band along the north edge
+25.5 um high. With the pin channels kept free of rows, the logic stands in
+the band and runs down the column beside the last SRAM (run bank_signoff_02).
+Pin channels that held rows drew the SRAM logic down into them, and their
+mouths overflowed in global routing (run bank_place_03).
+
+The ports stand on the top 30 um of the inner edge, from y = 80.43 to
+110.43, and the clock pin at y = 60. In a lower copy the span faces the PLL
+keep-out and the foot of the spine logic, and in an upper copy the spine
+logic at y 195.6 to 225.6. Each channel station is held by a placement
+region to a 12 um column beside the action SRAM on its partition's side,
+centred on the port span or just above the keep-out, and as high as its
+registers need at half density. The distances of section 7 follow from it.
+
+The spine density and the partition utilization at RTL freeze are given in
+the following table, as measured by the project's checks on the routed
+layouts.
+
+=====================  =====================================  ======  ==============
+Figure                 Area (um2)                             Value   Run
+=====================  =====================================  ======  ==============
+spine density          3,669 of cells in 5,508 free           66.6%   top_signoff_02
+partition utilization  13,194 of cells, taps and macros in    51.95%  bank_signoff_02
+                       25,397 of core
+=====================  =====================================  ======  ==============
 
 ----------------------------------------------------------------------------
 7 Partition port budgets
@@ -496,26 +585,38 @@ of the period less the 30 ps uncertainty. One set of budgets holds in all
 four placements (R0 and MY, upper and lower), so the worst placement sets
 each figure.
 
-The longest route runs from a lower copy's port at y = 124 to its station
-below the PLL keep-out, across the action SRAM, about 90 um. For an input,
-the station's clock-to-output (77 ps), a ``BUFx4`` driving 16 fF (70 ps) and
-20 ps of wire come to 175 ps with the 5% derate. A skew allowance of 50 ps
-between the station's clock and the partition's mean register arrival makes
-225 ps. The budget is 300 ps, which leaves 670 ps inside the partition for
-the fan-out to four SRAMs, their 50 ps setup and their hold buffers. For an
-output, the same wire and buffer, the station's 54 ps setup and the skew
-allowance come to about 200 ps. The budget is 350 ps, which leaves about
-620 ps inside for the path from the response register. The reset gets
-500 ps, because the top's reset tree reaches all four copies. In shift mode
-the scan ports and the reset come from the top's pins, with the tester's
-2,500 ps and up to 500 ps across the top.
+On the first outline the longest route ran from a lower copy's port at
+y = 124 to its station below the PLL keep-out, across the action SRAM, about
+90 um. For an input, the station's clock-to-output (77 ps), a ``BUFx4``
+driving 16 fF (70 ps) and 20 ps of wire came to 175 ps with the 5% derate. A
+skew allowance of 50 ps between the station's clock and the partition's mean
+register arrival made 225 ps, and the budget was 300 ps. The project's
+estimate on that layout missed it by 51.3 ps at 30 ports, because station 3's
+registers stood 116 um from their pins.
+
+At RTL freeze each station is held beside its partition's ports (section
+6.6), and the longest route runs from a lower copy's port at the foot of its
+span (y = 80.4) over the action SRAM to its station just above the keep-out,
+about 75 um. The station register ``SDFHx1`` has only an inverted output, so
+an inverter stands at the start of every route, and repair puts one or two
+buffers on the longer ones. With 95 ps of clock to output, 40 ps for each of
+three cells, 47 ps of wire and the skew allowance, an input comes to 330 ps
+with the derate. The partition's request paths had 106 ps of slack against
+300 ps (run bank_signoff_02, slow corner), so the input budget is re-split to
+350 ps, which leaves 620 ps inside. For an output, the same wire and buffer,
+the station's 54 ps setup and the skew allowance come to about 200 ps. The
+budget stays 350 ps, which leaves about 620 ps inside for the path from the
+response register. The reset gets 500 ps, because the top's reset tree
+reaches all four copies. In shift mode the scan ports and the reset come
+from the top's pins, with the tester's 2,500 ps and up to 500 ps across the
+top.
 
 The budgets are given in the following table. Every minimum is 0.
 
 ==================================================  ======  =========  ========
 Ports                                               Mode    Direction  Max (ps)
 ==================================================  ======  =========  ========
-``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      300
+``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      350
 ``tbl_addr``, ``tbl_wdata``
 ``lc_rsp_*``, ``tbl_rvalid``, ``tbl_rdata``         both    output     350
 ``rst_n``                                           func    input      500
@@ -535,9 +636,14 @@ timing across both levels checks the arrival that the clock tree gives.
 Partitions carry M1 and M2 rails and M5 and M6 straps, and their supply pins
 are the M6 straps. The spine's rows have the same grid. The top adds M7
 straps and an M8 and M9 mesh over the whole die, and joins the partitions
-from M7. Bumps are 16 um pads on M9, 50 um apart in each rail, and they are
-the feed points of the IR analysis. ``VDDPLL`` has its own bump above the PLL
-and its own straps, and the mesh leaves a hole for them.
+from M7. The mesh has 2 um straps, the widest that M8 and M9 allow, at a
+pair pitch of 6 um, because M9 has 0.4 ohm a square in the sign-off
+extraction. Bumps are 16 um pads on M9, 50 um apart in each rail, the two
+rails offset by half that in both directions. The top's supply pins are the
+pieces of the M9 straps under the bumps, so the bumps are the feed points of
+the IR analysis. ``VDDPLL`` has its own bump above the PLL and its own
+straps, the mesh leaves a hole for them, and two VSS straps on each side of
+the PLL join its ground bars to the mesh.
 
 The drops of the two levels add, so the 2% static IR limit is shared out as
 given in the following table.
@@ -558,21 +664,27 @@ hardened block (R2-5). The activity for both levels comes from the workload
 run of the testbench.
 
 The measured power and static drop are given in the following table, at TT
-for power and with the bumps or supply pins as feed points for the drop.
+for power. Runs bank_signoff_01 and top_signoff_01 fed each supply along the
+whole of its top straps, and runs bank_signoff_02 and top_signoff_02 feed
+the partition at its M6 supply pins and the top at its bumps.
 
 =========  ===============================  ==========  ==========  ===============
 Level      Power (mW)                       VDD drop    VSS drop    Run
 =========  ===============================  ==========  ==========  ===============
 partition  39.35                            0.167%      0.176%      bank_signoff_01
 top        211.0, the four copies included  1.07%       1.26%       top_signoff_01
+partition  39.31                            0.138%      0.139%      bank_signoff_02
+top        210.9, the four copies included  1.42%       1.37%       top_signoff_02
 =========  ===============================  ==========  ==========  ===============
 
-The top's figure holds the four copies at 39.35 mW each (157.4 mW), as the
-sign-off report states. The project does not check that sum itself, because
-it is the sign-off command's own arithmetic. The top's worst VDD point is a
-partition's supply pin and its worst VSS point a register file. ``VDDPLL``
-drops 0.015%. The SRAM powers are those of their Liberty views and the loads
-above, so both drops are estimates.
+The top's figure holds the four copies at their own run's power each, as
+the sign-off report states. The project does not check that sum itself,
+because it is the sign-off command's own arithmetic. In top_signoff_02 the
+worst VDD point is a supply pin of ``u_bank1`` and the worst VSS point one
+of ``u_bank2``, both at the die's outer edges, and ``VDDPLL`` drops 0.14%.
+The drop of the mesh as first built was 2.20% and 2.47% from the bumps (run
+top_ir_01). The SRAM powers are those of their Liberty views and the loads
+above, so every drop is an estimate.
 
 
 ----------------------------------------------------------------------------
