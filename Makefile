@@ -351,12 +351,15 @@ project-checks:
 
 SIGNOFF_STEPS := signoff-bank signoff-top signoff-flat signoff-pll project-checks
 
+# Options of the sign-off runs, --record or --release for example
+SIGNOFF_OPTIONS ?=
+
 signoff-bank:
 	$(MAKE) --no-print-directory finish views BLOCK=dnm_bank
-	signoff run signoff/dnm_bank.toml
+	signoff run signoff/dnm_bank.toml $(SIGNOFF_OPTIONS)
 signoff-top:
 	$(MAKE) --no-print-directory finish BLOCK=millau_dnm
-	signoff run signoff/millau_dnm.toml
+	signoff run signoff/millau_dnm.toml $(SIGNOFF_OPTIONS)
 signoff-flat:
 	$(MAKE) --no-print-directory flat-timing BLOCK=millau_dnm
 signoff-pll:

@@ -521,11 +521,11 @@ spine                     x 230 to 322, y 56.497 to 225.988
 PLL                       x 261.024 to 291.024, y 57.024 to 87.024
 PLL keep-out              x 251.024 to 301.024, y 47.024 to 97.024, no rows
 clock root                12 um north of the PLL's output pin, at y = 99.0
-register files            two high at y = 130.032 and 160.032: ``u_ctx0`` over ``u_ctx1``
-                          (R0, x = 260.0), ``u_ctx2`` over ``u_ctx3`` (MY, x = 268.36),
+register files            two high at y = 130.032 and 160.032: ``u_ctx1`` over ``u_ctx0``
+                          (R0, x = 260.0), ``u_ctx3`` over ``u_ctx2`` (MY, x = 268.36),
                           ``u_walk`` in the lower row (MY, x = 283.664)
 channel stations          12 um wide beside the action SRAM on their partition's side,
-                          y 102.0 to 116.6 (lower copies) and 189.1 to 203.7 (upper)
+                          y 97.0 to 111.6 (lower copies) and 203.0 to 217.5 (upper)
 spine logic               y 97.024 to 225.988 between the action SRAMs
 result pins               notch floor, x 234 to 259 and 293 to 318
 ========================  ====================================================================

@@ -18,7 +18,8 @@ foreach {station partition_name} $station_partitions {
   set span_low inf
   set span_high -inf
   foreach iterm [$partition getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" ||
+        [[$iterm getMTerm] getName] eq $partition_clock_pin} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y

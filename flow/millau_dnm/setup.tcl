@@ -74,8 +74,9 @@ set station_partitions {
   u_station2 u_bank2
   u_station3 u_bank3
 }
-set station_width     12.0
-set station_density   0.5
+set partition_clock_pin  clk
+set station_width        12.0
+set station_density      0.5
 
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25
