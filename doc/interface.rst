@@ -15,9 +15,10 @@ from the core clock. Software loads the rule tables through a 32-bit register
 port on its own clock. The edge table is held in four copies of the bank
 partition ``dnm_bank``, whose ports are specified in section 9.
 
-The reference model (``model/dnm_model.py``) implements sections 2 to 5 bit
-for bit. The known answers in ``tests/cases/known_answers.txt`` are generated
-from it.
+The reference model (``model/dnm_model.py``) implements the formats, hashes
+and walk of sections 2 to 5 bit for bit. The known answers in
+``tests/cases/known_answers.txt`` are generated from it. The flow-control
+rules of sections 2.4, 2.5, 5.3 and 5.5 are checked by the testbench alone.
 
 
 ----------------------------------------------------------------------------
@@ -134,13 +135,39 @@ and produces no result.
 
 The front end takes one of the 64 name slots at a name's first beat.
 ``name_ready`` is 0 while the core is in reset (section 7.2), while a clear
-sweep runs (section 6.5), and while no slot is free, whichever beat is
-offered. At other times the front end may hold it low for a few cycles,
-while its queue of five finished names waits for launches, so the testbench
-must not assume a fixed pattern.
+sweep runs (section 6.5), while no slot is free and while the name queue is
+full (section 2.5), whichever beat is offered. Otherwise it is 1, at the
+latest one cycle after the last of these conditions has ended.
 
 A slot is freed when the completion has read its context for the result.
 Between the end of its walk and that read the slot is neither busy nor free.
+The front end offers one free slot at a time. The first beat of a name takes
+the offered slot, and at the same clock edge the lowest-numbered free slot
+becomes the next offer. While ``res_ready`` is low, the completion reads the
+contexts of at most three results (the one offered at the result port and two
+behind it), and then frees no slot until results are taken again. The names
+taken after that point get slots in rising order, except the first, which
+takes the slot offered before.
+
+2.5 Name queue
+==============
+
+From its first beat until its first step is launched into the scheduler's
+two-entry launch buffer, a name holds one of the five places of the front
+end's name queue. The place is taken at the clock edge that takes the first
+beat and given back at the edge of the launch. ``name_ready`` is 0 in every
+cycle that begins with all five places held, for a first beat and a later
+beat alike, so the fifth name's later beats also wait. Once the launch
+buffer is full and launches stop, the port therefore takes exactly five more
+first beats, whether they come in consecutive cycles or with later beats
+between them.
+
+Launches stop in this way when a name with a name error reaches the head of
+the launch buffer while lookups are stopped by back-pressure (section 5.3).
+Such a name makes no lookup, so it cannot be moved to the issue lane as other
+first steps are (section 5.5), and it waits until results are taken again.
+After its first beat, exactly six more first beats are taken: one name fills
+the launch buffer and five fill the name queue.
 
 
 ----------------------------------------------------------------------------
@@ -375,6 +402,27 @@ cycles with ``res_ready`` held high. The rate is measured in steady state as
 the number of ``core_clk`` cycles between result k and result k+1000, with k
 at least 100. The testbench prints it as ``FIGURE cycles_per_1000_names N``,
 and N must not exceed 4,000.
+
+5.5 Issue order
+===============
+
+A name's first step is launched by the front end. Every later step is issued
+by the scheduler's issue lane, one step per cycle, and so is a first step
+that has waited while the launch buffer was full, which is moved to the lane
+as a ready step. A slot's next step is ready once the response of its
+previous step has arrived, and is granted at the earliest 9 cycles after the
+previous grant. The lane grants the ready slots in round-robin order of slot
+number: after a grant to slot s, the next grant goes to the lowest-numbered
+ready slot above s, or, if there is none, to the lowest-numbered ready slot.
+Row operations take the lane before steps, and no step is granted while
+lookups are stopped (section 5.3). A step at depth 4 or more can also lose
+up to two cycles to the completion's context reads.
+
+A ready step therefore waits for at most one grant to each other ready slot,
+63 grants at most, besides those cycles. When lookups resume after
+back-pressure, walks of the same label count whose steps are all waiting in
+the lane complete, and leave the result port, in round-robin order of their
+slots, starting above the slot granted last.
 
 
 ----------------------------------------------------------------------------
@@ -641,6 +689,19 @@ In mission mode ``test_mode`` and ``scan_en`` are 0. For scan shift both are
 1. The PLL is then held in reset and bypassed, so ``ref_clk`` clocks every
 core register at 100 MHz, ``reg_clk`` shifts the register-domain chain, every
 clock gate is open, and shifting through ``PLL_CTRL`` moves no PLL setting.
+
+In scan capture ``test_mode`` is 1 and ``scan_en`` is 0. The PLL is held in
+reset and bypassed as in shift, and the clock gates work as in mission mode.
+Each domain is in reset exactly while its own reset pin is 0, taken from the
+pin without synchronization, and the core reset ignores lock and the stop
+request. No clear sweep starts. The ports otherwise work as in mission mode,
+at the rate of ``ref_clk``, so ``name_ready`` is 0 while ``rst_n`` is 0 and
+is 1 again from the first rising edge of ``ref_clk`` after ``rst_n`` rises.
+``test_mode`` changes only while no name is in flight and no register access
+is outstanding. The core keeps its state when it enters scan capture with
+``rst_n`` at 1. It leaves scan capture under a core reset, with ``rst_n`` at 0
+when ``test_mode`` falls, and then leaves reset as in mission mode, once
+``rst_n`` is 1 and the PLL has locked.
 
 7.6 PLL control
 ===============

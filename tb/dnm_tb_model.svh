@@ -179,6 +179,68 @@ class ref_model;
     return h ^ length_term(label.len());
   endfunction
 
+  // A label of seven bytes from 8'h80 up, with a chosen hash. Case fold
+  // leaves these bytes alone, so the hash is linear in their low seven bits
+  // and a set of those bits is found by elimination. Fewer than seven bytes
+  // do not reach every hash.
+  static function string label_of_hash(bit [19:0] target);
+    localparam int LENGTH = 7;
+    localparam int BITS   = 7 * LENGTH;
+    bit [19:0]     column [BITS];
+    bit [19:0]     pivot_vector [20];
+    bit [BITS-1:0] pivot_choice [20];
+    bit            pivot_used [20];
+    bit [19:0]     vector;
+    bit [BITS-1:0] choice;
+    bit [19:0]     base;
+    string         label;
+
+    label = "";
+    for (int i = 0; i < LENGTH; i++) begin
+      label = {label, $sformatf("%c", 8'h80)};
+    end
+    base = hash_of_label(label);
+    for (int b = 0; b < 20; b++) begin
+      pivot_used[b] = 1'b0;
+    end
+    for (int k = 0; k < BITS; k++) begin
+      column[k] = byte_term(8'h80 | (8'h01 << (k % 7)), k / 7) ^ byte_term(8'h80, k / 7);
+      vector = column[k];
+      choice = '0;
+      choice[k] = 1'b1;
+      for (int b = 19; b >= 0; b--) begin
+        if (vector[b]) begin
+          if (pivot_used[b]) begin
+            vector ^= pivot_vector[b];
+            choice ^= pivot_choice[b];
+          end else begin
+            pivot_used[b]   = 1'b1;
+            pivot_vector[b] = vector;
+            pivot_choice[b] = choice;
+            break;
+          end
+        end
+      end
+    end
+
+    vector = target ^ base;
+    choice = '0;
+    for (int b = 19; b >= 0; b--) begin
+      if (vector[b]) begin
+        if (!pivot_used[b]) begin
+          fail_now($sformatf("testbench error: no label hashes to %05h", target));
+        end
+        vector ^= pivot_vector[b];
+        choice ^= pivot_choice[b];
+      end
+    end
+    label = "";
+    for (int i = 0; i < LENGTH; i++) begin
+      label = {label, $sformatf("%c", 8'h80 | 8'(choice[7 * i +: 7]))};
+    end
+    return label;
+  endfunction
+
   // -------------------------------------------------------------------------
   // Name parse
   // -------------------------------------------------------------------------
@@ -259,6 +321,41 @@ class ref_model;
       left     = previous;
     end
     return {left, right};
+  endfunction
+
+  // the key {parent, label_hash} that hashes to h
+  static function bit [33:0] step_unhash(bit [33:0] h, bit [15:0] seed);
+    bit [16:0] left;
+    bit [16:0] right;
+    bit [16:0] previous;
+    bit [16:0] keys [3];
+
+    keys[0] = {1'b0, seed} ^ 17'h0B5A3;
+    keys[1] = {1'b0, seed} ^ 17'h1C6E9;
+    keys[2] = {1'b0, seed} ^ 17'h0793D;
+    left  = h[33:17];
+    right = h[16:0];
+    for (int r = 2; r >= 0; r--) begin
+      previous = left;
+      left     = right ^ round_function(left, keys[r]);
+      right    = previous;
+    end
+    return {left, right};
+  endfunction
+
+  static function bit [8:0] tag_fold(bit [27:0] tag);
+    if (BUCKET_ENTRIES == 8) begin
+      return {1'b0, tag[7:0] ^ tag[15:8] ^ tag[23:16]};
+    end
+    return tag[8:0] ^ tag[17:9] ^ {4'b0, tag[22:18]};
+  endfunction
+
+  // step hash of a key with this tag, bank and channel 0 bucket
+  static function bit [33:0] hash_for(bit [27:0] tag, bit [8:0] bucket0, bit [1:0] bank);
+    if (BUCKET_ENTRIES == 8) begin
+      return {tag[23:0], bucket0[7:0], bank};
+    end
+    return {tag[22:0], bucket0, bank};
   endfunction
 
   static function place_t place_of(bit [13:0] parent, bit [19:0] label_hash, bit [15:0] seed);

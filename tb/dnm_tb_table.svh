@@ -65,18 +65,6 @@ typedef struct packed {
 
 typedef string text_list_t [$];
 
-typedef struct {
-  string     text;
-  bit [19:0] label_hash;
-  bit [27:0] tag;
-} probe_key_t;
-
-// Rows of the dense buckets: 0, 255, every single one and every single zero
-localparam int DENSE_BUCKETS = 19;
-localparam int PAIR_BUCKET_A = 16;
-localparam int PAIR_BUCKET_B = 17;
-localparam int DOUBLE_BUCKET = 18;
-
 class trie_builder extends ref_model;
 
   // -------------------------------------------------------------------------
@@ -198,9 +186,10 @@ class trie_builder extends ref_model;
   // -------------------------------------------------------------------------
   // Places a new edge in the less full of its two buckets, channel 0 on a tie.
   // With fill_first the channel 0 bucket is filled before channel 1 is used,
-  // which software may also do, to build a full bucket.
+  // which software may also do, to build a full bucket. Software may also
+  // place an edge in the channel of its choice.
   static function bit [13:0] add_edge(bit [13:0] parent, bit [19:0] label_hash, int child = -1,
-                                      bit fill_first = 1'b0);
+                                      bit fill_first = 1'b0, int only_channel = -1);
     place_t      p;
     edge_place_t where;
     bit [33:0]   key;
@@ -221,7 +210,12 @@ class trie_builder extends ref_model;
     if (fill0 >= BUCKET_ENTRIES && fill1 >= BUCKET_ENTRIES) begin
       fail_now($sformatf("testbench table full: bank %0d buckets %0d and %0d", p.bank, p.bucket0, p.bucket1));
     end
-    if (fill_first) begin
+    if (only_channel >= 0) begin
+      channel = only_channel;
+      if ((channel == 0) ? fill0 >= BUCKET_ENTRIES : fill1 >= BUCKET_ENTRIES) begin
+        fail_now($sformatf("testbench table full: bank %0d channel %0d", p.bank, channel));
+      end
+    end else if (fill_first) begin
       channel = (fill0 < BUCKET_ENTRIES) ? 0 : 1;
     end else begin
       channel = (fill1 < fill0) ? 1 : 0;
@@ -250,28 +244,6 @@ class trie_builder extends ref_model;
 
   static function bit [56:0] edge_data(bit [27:0] tag, bit [13:0] child, bit [11:0] rule, bit is_wildcard);
     return {is_wildcard, 1'b1, rule, child, tag, 1'b1};
-  endfunction
-
-  // Puts a word at a chosen entry of one of the two buckets. A copy is a
-  // second word with the tag of an edge already placed, and is not recorded.
-  static function void place_word(bit [13:0] parent, bit [19:0] label_hash, int channel, int entry,
-                                  bit [63:0] word, bit copy = 1'b0);
-    place_t      p;
-    edge_place_t where;
-    bit [8:0]    bucket;
-    p = place_of(parent, label_hash, model_seed);
-    bucket = (channel == 0) ? p.bucket0 : p.bucket1;
-    write_entry(p.bank, channel, bucket, entry, word);
-    mark_entry_dirty(p.bank, channel, bucket, entry);
-    bucket_fill[p.bank][channel][bucket] = 4'(BUCKET_ENTRIES);
-    if (!copy) begin
-      where.bank    = p.bank;
-      where.channel = channel[0];
-      where.bucket  = bucket;
-      where.entry   = 4'(entry);
-      where.child   = word[42:29];
-      edge_map[edge_key(parent, label_hash)] = where;
-    end
   endfunction
 
   static function void set_edge_rule(bit [33:0] key, int rule, bit is_wildcard);
@@ -362,96 +334,6 @@ class trie_builder extends ref_model;
       node = edge_map[key].child;
     end
     return key;
-  endfunction
-
-  // -------------------------------------------------------------------------
-  // Dense buckets
-  // -------------------------------------------------------------------------
-  static probe_key_t dense_keys [4][2][DENSE_BUCKETS][8];
-  static int         dense_count [4][2][DENSE_BUCKETS];
-
-  static function bit [7:0] dense_row(int slot);
-    if (slot == 0) begin
-      return 8'h00;
-    end else if (slot == 1) begin
-      return 8'hFF;
-    end else if (slot < 10) begin
-      return 8'h01 << (slot - 2);
-    end else if (slot < 18) begin
-      return ~(8'h01 << (slot - 10));
-    end
-    return 8'h5A;
-  endfunction
-
-  static function int dense_slot(bit [7:0] row);
-    for (int slot = 0; slot < DENSE_BUCKETS; slot++) begin
-      if (dense_row(slot) == row) begin
-        return slot;
-      end
-    end
-    return -1;
-  endfunction
-
-  static function bit meets_dense_row(bit [13:0] parent, bit [19:0] label_hash);
-    place_t p;
-    p = place_of(parent, label_hash, model_seed);
-    return dense_slot(p.bucket0[7:0]) >= 0 || dense_slot(p.bucket1[7:0]) >= 0;
-  endfunction
-
-  // Tries labels under one parent until every dense bucket of every bank
-  // and channel has its keys: four in the buckets of pairs, eight elsewhere.
-  static function void find_dense_keys(bit [13:0] parent);
-    int         wanted [4][2][DENSE_BUCKETS];
-    bit         used [bit [19:0]];
-    int         slot_of [256];
-    int         missing;
-    int         tries;
-    int         channel;
-    int         slot;
-    place_t     p;
-    probe_key_t key;
-
-    for (int row = 0; row < 256; row++) begin
-      slot_of[row] = dense_slot(8'(row));
-    end
-    missing = 0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int s = 0; s < DENSE_BUCKETS; s++) begin
-          dense_count[bank][c][s] = 0;
-          wanted[bank][c][s] = (s == PAIR_BUCKET_A || s == PAIR_BUCKET_B) ? 4 : 8;
-          missing += wanted[bank][c][s];
-        end
-      end
-    end
-
-    for (tries = 0; missing > 0 && tries < 1000000; tries++) begin
-      key.text       = $sformatf("d%0d", tries);
-      key.label_hash = hash_of_label(key.text);
-      p = place_of(parent, key.label_hash, model_seed);
-      channel = -1;
-      slot = slot_of[p.bucket0[7:0]];
-      if (slot >= 0 && wanted[p.bank][0][slot] > 0) begin
-        channel = 0;
-      end else begin
-        slot = slot_of[p.bucket1[7:0]];
-        if (slot >= 0 && wanted[p.bank][1][slot] > 0) begin
-          channel = 1;
-        end
-      end
-      if (channel >= 0 && !used.exists(key.label_hash)) begin
-        key.tag = p.tag;
-        used[key.label_hash] = 1'b1;
-        dense_keys[p.bank][channel][slot][dense_count[p.bank][channel][slot]] = key;
-        dense_count[p.bank][channel][slot]++;
-        wanted[p.bank][channel][slot]--;
-        missing--;
-      end
-    end
-    if (missing > 0) begin
-      fail_now("testbench found too few labels for the dense buckets");
-    end
-    $display("dense buckets: %0d labels tried", tries);
   endfunction
 
   // -------------------------------------------------------------------------

@@ -930,11 +930,89 @@ task automatic test_core_reset();
   core_cycles_wait(400);
   stop_stream();
   wait_results();
+
+  scan_capture_reset();
+endtask
+
+// In scan capture the core runs on ref_clk, and its reset follows rst_n at
+// once, without the synchronizer or the lock condition.
+task automatic scan_capture_reset();
+  core_clock_check = 1'b0;
+  @(negedge ref_clk);
+  test_mode = 1'b1;
+  repeat (4) @(negedge ref_clk);
+  if (name_ready !== 1'b1) begin
+    bench::report_error("name_ready is low in scan capture with rst_n high");
+  end
+  void'(bench::send_text(bench::stream_pool[0]));
+  wait_results();
+
+  // a core reset of one ref_clk cycle
+  rst_n = 1'b0;
+  @(negedge ref_clk);
+  if (name_ready !== 1'b0 || res_valid !== 1'b0) begin
+    bench::report_error("name_ready or res_valid high in scan capture with rst_n low");
+  end
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  repeat (2) @(negedge ref_clk);
+  if (name_ready !== 1'b1) begin
+    bench::report_error("name_ready is low in scan capture two cycles after rst_n rose");
+  end
+  void'(bench::send_text(bench::stream_pool[1]));
+  wait_results();
+
+  // back to mission mode under a core reset
+  rst_n = 1'b0;
+  repeat (3) @(negedge ref_clk);
+  test_mode = 1'b0;
+  repeat (3) @(negedge ref_clk);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  wait_core_running();
+  void'(bench::send_text(bench::stream_pool[2]));
+  wait_results();
 endtask
 
 // ---------------------------------------------------------------------------
 // backpressure: table writes with results held, starved deep steps (DR-09, R2-1)
 // ---------------------------------------------------------------------------
+// A name with a name error takes no lookup, so while lookups are stopped it
+// stays at the head of the launch buffer and no launch leaves the front end.
+// The names behind it then fill the buffer's second place and the five places
+// of the name queue.
+task automatic queue_behind_error(int beats);
+  longint first_beats;
+  int     queued_beats;
+  int     taken_beats;
+
+  ready_percent = 0;
+  valid_percent = 100;
+  for (int i = 0; i < 20; i++) begin
+    void'(bench::send_text(bench::stream_pool[i]));
+  end
+  while (bench::beat_queue.size() > 0) begin
+    @(negedge name_clk);
+  end
+  core_cycles_wait(200);
+
+  first_beats = bench::names_accepted;
+  void'(bench::send_text("a..error"));
+  for (int i = 0; i < 10; i++) begin
+    void'(bench::send_text((beats == 1) ? bench::random_path(2, 3, 6)
+                                        : {bench::random_label(12), ".", bench::random_label(8)}));
+  end
+  queued_beats = bench::beat_queue.size();
+  wait_name_ready_low(100);
+  taken_beats = queued_beats - bench::beat_queue.size();
+  if (bench::names_accepted - first_beats != 7 || taken_beats != 1 + 6 * beats - (beats - 1)) begin
+    bench::report_error($sformatf("%0d first beats and %0d beats taken behind a stopped launch (%0d-beat names), expected 7 and %0d",
+                                  bench::names_accepted - first_beats, taken_beats, beats, 1 + 6 * beats - (beats - 1)));
+  end
+  ready_percent = 100;
+  wait_results();
+endtask
+
 task automatic test_backpressure();
   string     chain;
   string     fresh [$];
@@ -948,6 +1026,10 @@ task automatic test_backpressure();
   void'(bench::add_rule(chain, 50, 1'b0));
   bench::add_random_rules(25, 100);
   flush_table();
+
+  // name queue behind a stopped launch, first beats back to back and apart
+  queue_behind_error(1);
+  queue_behind_error(2);
 
   // results held back while rows and actions are written
   ready_percent = 0;
@@ -1124,14 +1206,38 @@ task automatic test_ecc();
   reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
 
   clear_table();
-  dense_buckets();
+  swept_buckets();
 endtask
 
 // ---------------------------------------------------------------------------
-// Full buckets with planted errors
+// Planted errors in full buckets of all four partitions
 // ---------------------------------------------------------------------------
-// Each (channel, entry, bit) gets its single-bit error in one partition only,
-// because a full sweep of all four would quadruple the row writes.
+// Entry s of the swept bucket of every partition and channel holds one word,
+// the same in all eight places, with the tag chosen first and the key worked
+// back through the step hash. The eight row writes of a step then share the
+// staging words, and moving an error to the next bit changes two of them.
+// Every key has its own parent, reached from the root by a hub edge.
+function automatic bit [8:0] sweep_bucket(bit [7:0] row, int position);
+  if (BUCKET_ENTRIES == 8) begin
+    return {1'b0, row};
+  end
+  return {row, 1'(position / 4)};
+endfunction
+
+// Steps of the single errors: every bit of SRAM 0's two words, then the data
+// bits of the other three SRAMs' words. Check-bit errors flip no data, so one
+// SRAM's pair of words is enough for them.
+localparam int SWEEP_STEPS = 64 + 3 * 57;
+
+function automatic int sweep_sram(int step);
+  return (step < 64) ? 0 : 1 + (step - 64) / 57;
+endfunction
+
+function automatic int sweep_bit(int step);
+  return (step < 64) ? step : (step - 64) % 57;
+endfunction
+
+// the second bit of a double error, the parity bit in every second pair
 function automatic int double_pair(int index, int which);
   if (which == 0) begin
     return index;
@@ -1139,133 +1245,270 @@ function automatic int double_pair(int index, int which);
   return (index % 2 == 0) ? 63 : (index + 17) % 63;
 endfunction
 
-task automatic dense_buckets();
-  string      hub_text;
-  bit [19:0]  hub_hash;
-  bit [19:0]  z_hash;
-  bit [13:0]  hub;
-  bit [13:0]  child [2];
-  bit [11:0]  rules [64];
+// a row one address bit away from a live row or from its complement
+function automatic bit next_to_row(int row, bit [7:0] live);
+  bit [7:0] apart;
+  apart = 8'(row) ^ live;
+  return $countones(apart) == 1 || $countones(~apart) == 1;
+endfunction
+
+function automatic bit meets_sweep_row(bit [13:0] parent, bit [19:0] label_hash, bit [7:0] rows [4][2]);
+  place_t p;
+  p = bench::place_of(parent, label_hash, bench::model_seed);
+  return bench::entry_row(p.bucket0) == int'(rows[p.bank][0]) || bench::entry_row(p.bucket1) == int'(rows[p.bank][1]);
+endfunction
+
+task automatic swept_buckets();
+  bit [7:0]   rows [4][2];
+  bit [27:0]  tags [8];
+  bit [13:0]  child [8];
+  bit [11:0]  rules [8];
+  bit [56:0]  data [8];
+  string      probe [4][2][8];
+  bit [31:0]  sent [8][2];
   bit [33:0]  key;
+  bit [33:0]  x;
+  bit [8:0]   bucket;
+  bit [8:0]   other;
+  bit [7:0]   row;
+  bit [19:0]  below_hash;
+  bit [19:0]  hub_hash;
   bit [63:0]  word;
   bit [63:0]  copy;
-  probe_key_t probe;
+  string      hub_text;
+  string      text;
+  bit         good;
+  place_t     hub;
+  place_t     lower;
+  int         keys;
+  int         channel;
+  int         target [8 * SWEEP_STEPS];
+  int         sent_step [8];
+  int         pushed;
+  int         position;
   int         bit_index;
-  int         pair;
   int         first [4];
   int         second [4];
-  int         rule;
-  int         other;
+  int         low;
+  int         high;
+  int         pair;
 
-  // the hub above the dense buckets and the two children below them
-  z_hash = bench::hash_of_label("z");
-  do begin
-    hub_text = bench::random_label(5);
-    hub_hash = bench::hash_of_label(hub_text);
-    hub      = 14'(1 + bench::pick(16382));
-    child[0] = 14'(1 + bench::pick(16382));
-    child[1] = ~child[0];
-  end while (bench::meets_dense_row(14'd0, hub_hash) || bench::meets_dense_row(child[0], z_hash) ||
-             bench::meets_dense_row(child[1], z_hash) || hub == child[0] || hub == child[1]);
-  for (int k = 0; k < 64; k++) begin
-    rules[k] = 12'(64 * k + bench::pick(64));
-  end
-  void'(bench::add_edge(14'd0, hub_hash, hub));
-  for (int i = 0; i < 2; i++) begin
-    key = bench::edge_key(child[i], z_hash);
-    void'(bench::add_edge(child[i], z_hash));
-    bench::set_edge_rule(key, rules[i], 1'b0);
-    bench::need_action(rules[i]);
-  end
-  bench::find_dense_keys(hub);
-
-  first  = '{0, 1, 3, 5};
-  second = '{7, 2, 4, 6};
-  for (int bank = 0; bank < 4; bank++) begin
+  // rows of single ones, one for each partition and channel
+  for (int b = 0; b < 4; b++) begin
     for (int c = 0; c < 2; c++) begin
-      // single-bit errors
-      for (int slot = 0; slot < PAIR_BUCKET_A; slot++) begin
-        for (int e = 0; e < BUCKET_ENTRIES; e++) begin
-          probe = bench::dense_keys[bank][c][slot][e];
-          rule = rules[bench::pick(64)];
-          bit_index = 4 * slot + (bank + e + c) % 4;
-          word = bench::edge_encode(bench::edge_data(probe.tag, child[(e + slot) % 2], rule, bench::pick(2) == 1));
-          bench::place_word(hub, probe.label_hash, c, e, word ^ (64'h1 << bit_index));
-          bench::need_action(rule);
-        end
-      end
-
-      // pairs of one tag, where the lower copy wins unless uncorrectable
-      for (int i = 0; i < 4; i++) begin
-        for (int slot = PAIR_BUCKET_A; slot <= PAIR_BUCKET_B; slot++) begin
-          probe = bench::dense_keys[bank][c][slot][i];
-          rule  = rules[bench::pick(32)];
-          other = rules[32 + bench::pick(32)];
-          word = bench::edge_encode(bench::edge_data(probe.tag, child[i % 2], rule, i % 2 == 1));
-          copy = bench::edge_encode(bench::edge_data(probe.tag, child[1 - i % 2], other, i % 2 == 0));
-          if (slot == PAIR_BUCKET_A && i == 0) begin
-            word ^= (64'h1 << (8 * (2 * bank + c) + 3) % 57) | (64'h1 << (57 + (2 * bank + c) % 6));
-          end
-          if (slot == PAIR_BUCKET_A) begin
-            bench::place_word(hub, probe.label_hash, c, 2 * i, word);
-            bench::place_word(hub, probe.label_hash, c, 2 * i + 1, copy, 1'b1);
-          end else begin
-            bench::place_word(hub, probe.label_hash, c, first[i], word);
-            bench::place_word(hub, probe.label_hash, c, second[i], copy, 1'b1);
-          end
-          bench::need_action(rule);
-          bench::need_action(other);
-        end
-      end
-
-      // double errors, one with the overall parity bit in every second entry
-      for (int e = 0; e < BUCKET_ENTRIES; e++) begin
-        probe = bench::dense_keys[bank][c][DOUBLE_BUCKET][e];
-        pair  = e + 8 * (2 * bank + c);
-        word  = bench::edge_encode(bench::edge_data(probe.tag, child[e % 2], rules[e], 1'b1));
-        word ^= (64'h1 << double_pair(pair, 0)) | (64'h1 << double_pair(pair, 1));
-        bench::place_word(hub, probe.label_hash, c, e, word);
-        bench::need_action(rules[e]);
+      rows[b][c] = 8'h01 << (2 * b + c);
+      for (int s = 0; s < 8; s++) begin
+        bench::bucket_fill[b][c][sweep_bucket(rows[b][c], s)] = 4'(BUCKET_ENTRIES);
       end
     end
   end
-  flush_table();
-  $display("dense buckets written at %0.1f ns, %0d rows in all", $realtime, bench::rows_written);
 
-  // every key by itself and with a label below it
+  // tags whose other bucket is never the swept row of the other channel
+  for (int s = 0; s < 8; s++) begin
+    do begin
+      tags[s] = (BUCKET_ENTRIES == 8) ? {4'b0, 24'(bench::test_random())} : {5'b0, 23'(bench::test_random())};
+      good = 1'b1;
+      for (int i = 0; i < s; i++) begin
+        good &= tags[i] != tags[s];
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 2; c++) begin
+          bucket = sweep_bucket(rows[b][c], s);
+          other  = bucket ^ bench::tag_fold(tags[s]);
+          good &= bench::entry_row(other) != int'(rows[b][1 - c]);
+          x = bench::step_unhash(bench::hash_for(tags[s], (c == 0) ? bucket : other, 2'(b)), bench::model_seed);
+          good &= x[33:20] != 14'd0;
+        end
+      end
+    end while (!good);
+  end
+
+  // The key of every entry and a hub edge to its parent. The hub edges fill
+  // the bucket at the complement of the swept row in each partition and
+  // channel, so that every SRAM holds live words at rows that differ in
+  // every address bit.
+  keys = 0;
+  while (keys < 64) begin
+    hub_text = bench::random_label(6);
+    hub_hash = bench::hash_of_label(hub_text);
+    hub = bench::place_of(14'd0, hub_hash, bench::model_seed);
+    channel = -1;
+    for (int c = 0; c < 2; c++) begin
+      bucket = (c == 0) ? hub.bucket0 : hub.bucket1;
+      row    = ~rows[hub.bank][c];
+      if (bench::entry_row(bucket) == int'(row) && bench::bucket_fill[hub.bank][c][bucket] < BUCKET_ENTRIES) begin
+        channel = c;
+      end
+    end
+    if (channel < 0 || bench::edge_map.exists(bench::edge_key(14'd0, hub_hash)) || meets_sweep_row(14'd0, hub_hash, rows)) begin
+      continue;
+    end
+    bucket = sweep_bucket(rows[keys / 16][(keys / 8) % 2], keys % 8);
+    if ((keys / 8) % 2 == 1) begin
+      bucket ^= bench::tag_fold(tags[keys % 8]);
+    end
+    x = bench::step_unhash(bench::hash_for(tags[keys % 8], bucket, 2'(keys / 16)), bench::model_seed);
+    void'(bench::add_edge(14'd0, hub_hash, x[33:20], 1'b0, channel));
+    probe[keys / 16][(keys / 8) % 2][keys % 8] = {bench::label_of_hash(x[19:0]), ".", hub_text};
+    keys++;
+  end
+
+  // rules, and a rule one label below each entry's child
+  below_hash = bench::hash_of_label("z");
+  for (int s = 0; s < 8; s++) begin
+    rules[s] = 12'(37 + 301 * s);
+    do begin
+      child[s] = 14'(1 + bench::pick(16383));
+      lower = bench::place_of(child[s], below_hash, bench::model_seed);
+    end while (meets_sweep_row(child[s], below_hash, rows) || next_to_row(bench::entry_row(lower.bucket0), rows[lower.bank][0])
+               || bench::bucket_fill[lower.bank][0][lower.bucket0] >= BUCKET_ENTRIES);
+    key = bench::edge_key(child[s], below_hash);
+    void'(bench::add_edge(child[s], below_hash, -1, 1'b1));
+    bench::set_edge_rule(key, 2048 + rules[s], 1'b0);
+    bench::need_action(2048 + rules[s]);
+    bench::need_action(rules[s]);
+    data[s] = bench::edge_data(tags[s], child[s], rules[s], s % 2 == 1);
+  end
+  flush_table();
+  $display("sweep table: %0d hub and lower edges, %0d rows in all, at %0.1f ns",
+           bench::edge_map.num(), bench::rows_written, $realtime);
+
+  // Each word keeps its error at one bit while its row is written in all
+  // eight places and looked up there. The writes run ahead of the lookups,
+  // but a row is written again only after the names that read it have their
+  // results.
   valid_percent = 100;
   ready_percent = 100;
   bench::latency_bound = 1'b1;
   bench::bound_from    = core_cycles;
-  for (int slot = 0; slot < DENSE_BUCKETS; slot++) begin
-    for (int e = 0; e < BUCKET_ENTRIES; e++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int c = 0; c < 2; c++) begin
-          if (e < bench::dense_count[bank][c][slot]) begin
-            probe = bench::dense_keys[bank][c][slot][e];
-            void'(bench::send_text({probe.text, ".", hub_text}));
-            if (slot != DOUBLE_BUCKET) begin
-              void'(bench::send_text({"z.", probe.text, ".", hub_text}));
-            end
+  pushed = 0;
+  for (int i = 0; i < 8; i++) begin
+    sent_step[i] = -1;
+  end
+  fork
+    begin : writes
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        for (int location = 0; location < 8; location++) begin
+          while (step > 0 && (sent_step[location] != step - 1 || !bench::board[sent[location][0]].seen
+                              || !bench::board[sent[location][1]].seen)) begin
+            @(negedge reg_clk);
           end
+          for (int h = 0; h < 2; h++) begin
+            position = 2 * sweep_sram(step) + h;
+            bucket = sweep_bucket(rows[location / 2][location % 2], position);
+            bench::write_entry(location / 2, location % 2, bucket, position % BUCKET_ENTRIES,
+                               bench::edge_encode(data[position]) ^ (64'h1 << sweep_bit(step)));
+          end
+          bench::write_row(location / 2, 4 * (location % 2) + sweep_sram(step), rows[location / 2][location % 2]);
+          target[8 * step + location] = bench::reg_issued;
+          pushed++;
         end
       end
+    end
+    begin : lookups
+      for (int index = 0; index < 8 * SWEEP_STEPS; index++) begin
+        wait (pushed > index);
+        wait (reg_done >= target[index]);
+        for (int h = 0; h < 2; h++) begin
+          text = probe[(index % 8) / 2][index % 2][2 * sweep_sram(index / 8) + h];
+          bit_index = sweep_bit(index / 8);
+          sent[index % 8][h] = bench::send_text((bit_index >= 29 && bit_index <= 42) ? {"z.", text} : text);
+        end
+        sent_step[index % 8] = index / 8;
+      end
+    end
+  join
+  wait_results();
+
+  // Every row one address bit away from a swept row or a hub row is cleared,
+  // which a stuck address bit in any SRAM would make a clear of live words.
+  for (int location = 0; location < 8; location++) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int side = 0; side < 2; side++) begin
+        row = ((side == 0) ? rows[location / 2][location % 2] : ~rows[location / 2][location % 2]) ^ (8'h01 << i);
+        bench::reg_push(1'b1, ADDR_ROW_CMD, bench::row_command(3, 1'b0, location / 2, 4 * (location % 2), row));
+        for (int k = 0; k < 4; k++) begin
+          bench::edge_image[location / 2][4 * (location % 2) + k][row] = '0;
+        end
+      end
+    end
+  end
+  reg_sync();
+  for (int location = 0; location < 8; location++) begin
+    for (int e = 0; e < 8; e++) begin
+      void'(bench::send_text(probe[location / 2][location % 2][e]));
+    end
+  end
+  wait_results();
+
+  // pairs of one tag, in one row and across SRAMs, where the lower copy wins
+  // unless it is uncorrectable
+  first  = '{0, 1, 3, 5};
+  second = '{7, 2, 4, 6};
+  for (int layout = 0; layout < 2; layout++) begin
+    for (int i = 0; i < 4; i++) begin
+      low  = (layout == 0) ? 2 * i : first[i];
+      high = (layout == 0) ? 2 * i + 1 : second[i];
+      word = bench::edge_encode(bench::edge_data(tags[low], child[low], rules[low], low % 2 == 1));
+      copy = bench::edge_encode(bench::edge_data(tags[low], child[high], rules[high], low % 2 == 0));
+      if (layout == 0 && i == 0) begin
+        word ^= (64'h1 << 3) | (64'h1 << 57);
+      end
+      for (int location = 0; location < 8; location++) begin
+        bench::write_entry(location / 2, location % 2, sweep_bucket(rows[location / 2][location % 2], low),
+                           low % BUCKET_ENTRIES, word);
+        bench::write_entry(location / 2, location % 2, sweep_bucket(rows[location / 2][location % 2], high),
+                           high % BUCKET_ENTRIES, copy);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int location = 0; location < 8; location++) begin
+        bench::write_row(location / 2, 4 * (location % 2) + k, rows[location / 2][location % 2]);
+      end
+    end
+    reg_sync();
+    for (int location = 0; location < 8; location++) begin
+      for (int i = 0; i < 4; i++) begin
+        text = probe[location / 2][location % 2][(layout == 0) ? 2 * i : first[i]];
+        void'(bench::send_text(text));
+        void'(bench::send_text({"z.", text}));
+      end
+    end
+    wait_results();
+  end
+
+  // raw rows of both channels
+  for (int location = 0; location < 8; location++) begin
+    for (int k = 0; k < 4; k++) begin
+      bench::check_row(location / 2, 4 * (location % 2) + k, rows[location / 2][location % 2]);
+    end
+  end
+  reg_sync();
+
+  // double errors, a different pair of bits in every entry of every place
+  for (int location = 0; location < 8; location++) begin
+    for (int e = 0; e < 8; e++) begin
+      pair = e + 8 * location;
+      word = bench::edge_encode(bench::edge_data(tags[e], child[e], rules[e], 1'b1));
+      word ^= (64'h1 << double_pair(pair, 0)) | (64'h1 << double_pair(pair, 1));
+      bench::write_entry(location / 2, location % 2, sweep_bucket(rows[location / 2][location % 2], e),
+                         e % BUCKET_ENTRIES, word);
+    end
+    for (int k = 0; k < 4; k++) begin
+      bench::write_row(location / 2, 4 * (location % 2) + k, rows[location / 2][location % 2]);
+    end
+  end
+  reg_sync();
+  for (int location = 0; location < 8; location++) begin
+    for (int e = 0; e < 8; e++) begin
+      void'(bench::send_text(probe[location / 2][location % 2][e]));
     end
   end
   wait_results();
   bench::latency_bound = 1'b0;
 
-  // raw rows of both channels
-  for (int bank = 0; bank < 4; bank++) begin
-    for (int sram = 0; sram < 8; sram++) begin
-      bench::check_row(bank, sram, bench::dense_row(PAIR_BUCKET_A));
-    end
-  end
-  reg_sync();
-
   // one uncorrectable walk alone, for ECC_LAST
-  probe = bench::dense_keys[3][1][DOUBLE_BUCKET][7];
-  void'(bench::send_text({probe.text, ".", hub_text}));
+  void'(bench::send_text(probe[3][1][7]));
   wait_results();
   check_ecc_counters();
 endtask
@@ -1357,6 +1600,70 @@ endtask
 // ---------------------------------------------------------------------------
 // slots: all 64 slots busy, all four partitions
 // ---------------------------------------------------------------------------
+// Names taken while results are held back and no slot is freed get slots in
+// rising order. Their first steps move to the issue lane and wait there, so
+// when results flow again the lane serves them round robin. With equal walks
+// the results then leave in a rotation of that order, and each step waits
+// for at most one grant to every other waiting name.
+localparam int LANE_NAMES = 44;
+
+task automatic lane_order(string chain);
+  bit [31:0] waiting [$];
+  bit [31:0] order [$];
+  int        index [bit [31:0]];
+  longint    resumed;
+  longint    last_cycle;
+  longint    bound;
+  int        broken;
+
+  // Three results are read and their slots freed, and the other walk ends
+  // hold enough of the completion queue to stop lookups.
+  ready_percent = 0;
+  valid_percent = 100;
+  for (int i = 0; i < 18; i++) begin
+    void'(bench::send_text(bench::stream_pool[i]));
+  end
+  core_cycles_wait(200);
+
+  // The first name takes the slot offered before the wait, and the last one
+  // stays in the launch buffer, so both are left out.
+  void'(bench::send_text(bench::stream_pool[18]));
+  for (int i = 0; i < LANE_NAMES; i++) begin
+    waiting.push_back(bench::send_text(chain));
+    index[waiting[i]] = i;
+  end
+  void'(bench::send_text(bench::stream_pool[19]));
+  while (bench::beat_queue.size() > 0) begin
+    @(negedge name_clk);
+  end
+  core_cycles_wait(100);
+
+  resumed = core_cycles;
+  ready_percent = 100;
+  wait_results();
+  order = waiting;
+  order.sort() with (bench::board[item].result_cycle);
+  broken = 0;
+  for (int k = 0; k + 1 < LANE_NAMES; k++) begin
+    if (index[order[k + 1]] != (index[order[k]] + 1) % LANE_NAMES) begin
+      broken++;
+      bench::report_error($sformatf("names %0d and %0d of %0d waiting in the lane left in the wrong order",
+                                    index[order[k]], index[order[k + 1]], LANE_NAMES));
+    end
+  end
+
+  // Eight rounds of at most one grant per waiting name and a 9-cycle step,
+  // after the held results have drained.
+  last_cycle = longint'(bench::board[order[LANE_NAMES - 1]].result_cycle) - resumed;
+  bound = 8 * (LANE_NAMES + 9) + 64;
+  $display("lane order: %0d names left in order from name %0d, the last %0d cycles after results resumed (bound %0d)",
+           LANE_NAMES - broken, index[order[0]], last_cycle, bound);
+  if (last_cycle > bound) begin
+    bench::report_error($sformatf("the last of %0d names waiting in the lane left %0d cycles after results resumed",
+                                  LANE_NAMES, last_cycle));
+  end
+endtask
+
 task automatic test_slots();
   string  chains [4];
   longint held;
@@ -1403,6 +1710,9 @@ task automatic test_slots();
   if (held < 64 && max_in_flight < 64) begin
     bench::report_error($sformatf("never more than %0d names in flight", (held > max_in_flight) ? held : max_in_flight));
   end
+
+  // waiting steps in the issue lane
+  lane_order(chains[0]);
 
   // lookups per partition
   $display("lookups per partition: %0d %0d %0d %0d",
