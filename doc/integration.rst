@@ -1,141 +1,502 @@
 .. ----------------------------------------------------------------------------
 .. integration.rst
-.. Notes for integrating Millau-DNM into the gateway chip
+.. Placing and connecting Millau-DNM in the gateway chip
 .. ----------------------------------------------------------------------------
 
 ============================
 Millau-DNM integration notes
 ============================
 
-Millau-DNM is a hard block of 552 x 253 um, notched at mid-south for the flow
-action engine, with one matcher per packet pipeline. It contains its own PLL
-and four placements of the bank partition. The design is specified in the
-Millau-DNM design specification and its ports in the Millau-DNM interface
-specification.
+Millau-DNM (``millau_dnm``) is the domain-name rule matcher of the gateway, a
+hard block in ASAP7 that runs at 1.0 GHz from its own PLL. The gateway has two
+of them, one for each packet pipeline. The block is a rectangle of
+552 x 225.988 um with a notch at mid-south, in which the flow action engine
+stands. Four copies of the bank partition ``dnm_bank`` fill the corners, and a
+vertical spine between them holds the shared logic, seven SRAMs and the
+clocking team's PLL ``pll_1g``. Names, the register port, the resets, the
+reference clock and the test ports connect on the north edge of the spine,
+and results leave through the notch floor into the engine. The function is
+specified in the Millau-DNM design specification and the ports and registers
+in the Millau-DNM interface specification.
+
+Places are in micrometres from the south-west corner of the die. They are
+read from the routed layout of run top_signoff_02, and figures of the
+partition from run bank_signoff_02, unless another source is named.
 
 
 ----------------------------------------------------------------------------
-1 Supplies and bumps
+1 Outline and placement
 ----------------------------------------------------------------------------
 
-The supplies are given in the following table.
+1.1 Outline
+===========
 
-==========  =======  ===============================================================
-Supply      Voltage  Connection
-==========  =======  ===============================================================
-``VDD``     0.7 V    bumps on the M8 and M9 mesh, 16 um pads 50 um apart in each rail
-``VSS``     0 V      as ``VDD``
-``VDDPLL``  0.7 V    one dedicated bump above the PLL, 4 mA
-==========  =======  ===============================================================
+The outline is given in the following table. The die area of the layout is
+the bounding box, and the notch is kept free by blockages.
 
-The bumps are the feed points of the IR analysis. The block's share of the
-static drop is 2% on each supply, measured from the bumps.
+==========================  ==================================================  ==========
+Item                        Place                                               Area (um2)
+==========================  ==================================================  ==========
+die bounding box            x 0 to 552, y 0 to 225.988                          124,745
+notch                       x 230 to 322, y 0 to 56.497                         5,198
+notch floor                 y = 56.497, x 230 to 322
+spine                       x 230 to 322, y 56.497 to 225.988
+channel between the rows    y 110.5 to 115.2 (4.7 um), beside the spine
+==========================  ==================================================  ==========
+
+The notch is one sixth of the die width and a quarter of its height, as
+derived in sections 6.1 and 6.5 of the design specification. The core ends on
+the last whole placement site, 12 nm short of the east edge of the die, and
+the right-hand copies stand against it at x = 321.988. Their inner edge
+therefore lies 12 nm inside the notch and spine as drawn above, and the notch
+is 91.988 um wide between the two lower copies.
+
+1.2 Placement
+=============
+
+The partitions, macros and regions of the layout are given in the following
+table. R0 and MY are the DEF orientations N and FN.
+
+================================  ===================  ======  =========================================
+Instance                          Master               Orient  Place
+================================  ===================  ======  =========================================
+``u_bank0``                       ``dnm_bank``         R0      x 0 to 230, y 115.2 to 225.7
+``u_bank1``                       ``dnm_bank``         MY      x 321.988 to 551.988, y 115.2 to 225.7
+``u_bank2``                       ``dnm_bank``         R0      x 0 to 230, y 0 to 110.5
+``u_bank3``                       ``dnm_bank``         MY      x 321.988 to 551.988, y 0 to 110.5
+``u_complete.u_act0.u_macro``     fakeram7_2048x39     MY      x 230.67 to 251.0, y 57.936 to 224.536
+``u_complete.u_act1.u_macro``     fakeram7_2048x39     R0      x 301.024 to 321.354, y 57.936 to 224.536
+``u_sched.u_ctx0.u_macro``        fakeregfile_64x64    R0      x 260.0 to 268.36, y 130.032 to 158.032
+``u_sched.u_ctx1.u_macro``        fakeregfile_64x64    R0      x 260.0 to 268.36, y 160.032 to 188.032
+``u_sched.u_ctx2.u_macro``        fakeregfile_64x64    MY      x 268.36 to 276.72, y 130.032 to 158.032
+``u_sched.u_ctx3.u_macro``        fakeregfile_64x64    MY      x 268.36 to 276.72, y 160.032 to 188.032
+``u_sched.u_walk.u_macro``        fakeregfile_64x64    MY      x 283.664 to 292.024, y 130.032 to 158.032
+``u_pll``                         ``pll_1g``           R0      x 261.024 to 291.024, y 57.024 to 87.024
+PLL keep-out                      placement blockage           x 251.024 to 301.024, y 47.024 to 97.024
+``clock_root``                    BUFx12_ASAP7_75t_L   R0      at (275.562, 98.820), sole PLL load
+spine logic                       rows                         x 251.0 to 301.024, y 97.024 to 225.988
+``u_station0``, ``u_station1``    placement regions            x 251.0 to 263.0 and 289.024 to 301.024,
+                                                               y 202.962 to 217.542
+``u_station2``, ``u_station3``    placement regions            x 251.0 to 263.0 and 289.024 to 301.024,
+                                                               y 97.024 to 111.604
+================================  ===================  ======  =========================================
+
+The PLL stands at the foot of the spine, and the lower 9.5 um of its
+keep-out lie over the notch. The spine logic fills one region above the
+keep-out, between the action SRAMs, at a density of 66.6% (design
+specification, section 6.6). Each channel station is held in a 12 um column
+beside the action SRAM on the side of its partition.
+
+1.3 Layers and blockages
+========================
+
+The partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9
+carry the power mesh over the whole die except the notch. The layout blocks
+placement in the notch up to the floor, and routing on M1 to M9 and the pad
+layer up to y = 56.397, so the notch holds nothing of the block. Routing on
+M1 to M7 is blocked over the PLL body, and its LEF abstract obstructs the same
+layers, so no signal crosses it.
 
 
 ----------------------------------------------------------------------------
-2 PLL
+2 Pins
 ----------------------------------------------------------------------------
 
-The PLL ``pll_1g`` is the clocking team's macro. Its views in ``macros/``
-(LEF, Liberty at three corners and a simulation model) are written from the
-figures in the following table, and are replaced by the clocking team's views
-when those are delivered.
+2.1 Pin groups
+==============
 
-==========================  ================================================
-Item                        Figure
-==========================  ================================================
-size                        30 x 30 um
-keep-out                    no cells within 10 um, no signal routing over it
-supply                      ``VDDPLL``, 0.7 V, 4 mA (2.8 mW)
-output                      one load within 15 um, transition under 25 ps
-reference                   ``ref_clk`` 100 MHz, transition under 40 ps
-source latency              50 ps
-jitter                      15 ps
-multiplication              by ``div``, 10 for 1.0 GHz
-lock                        32 ``ref_clk`` cycles after reset is released
-==========================  ================================================
+All 366 signal pins are on M5. The 283 pins of the north edge stand at
+y = 225.988 between x = 232.092 and 312.924, and the 83 pins of the notch
+floor stand at y = 56.497 on either side of the PLL. The west, east and south
+edges of the die carry no pins. The groups are given in the following table.
+Within a run of one group the pins stand on a 0.192 um pitch (four M5
+tracks), and runs of the register and scan groups interleave.
 
-The divider may change only while the PLL is held in reset. The block
-enforces this through ``PLL_CTRL``.
+================  =====================================  ===========  =====  ===============================  ================
+Group             Ports                                  Edge         Layer  x (um)                           Pitch (um)
+================  =====================================  ===========  =====  ===============================  ================
+names             ``name_valid``, ``name_first``,        north        M5     276.252 to 312.924               0.192
+                  ``name_last``, ``name_bytes[3:0]``,
+                  ``name_data[127:0]``,
+                  ``name_tag[31:0]``, ``name_ready``
+name clock        ``name_clk``                           north        M5     296.028                          single pin
+register port     ``reg_req``, ``reg_we``,               north        M5     245.724 to 264.348               0.192
+                  ``reg_addr[15:0]``,
+                  ``reg_wdata[31:0]``, ``reg_ack``,
+                  ``reg_err``, ``reg_rdata[31:0]``
+register clock    ``reg_clk``                            north        M5     251.292                          single pin
+resets            ``reg_rst_n``, ``rst_n``               north        M5     258.780 and 264.540              single pins
+test controls     ``scan_en``, ``test_mode``             north        M5     245.532 and 266.268              single pins
+scan chains       ``scan_in[11:0]``,                     north        M5     232.092 to 234.780,              0.192
+                  ``scan_out[11:0]``                                         265.500 to 266.076,
+                                                                             268.572 to 269.916
+reference clock   ``ref_clk``                            north        M5     271.020                          single pin
+results           ``res_data[39:0]``, ``res_valid``      notch floor  M5     234.012 to 258.396               0.576 to 0.624
+result clock      ``res_clk``                            notch floor  M5     259.020                          single pin
+results           ``res_ready``, ``res_data[79:40]``     notch floor  M5     293.628 to 318.012               0.576 to 0.624
+================  =====================================  ===========  =====  ===============================  ================
+
+The pins are 0.024 um wide. Those of the north edge reach 0.084 um into the
+die, and ``ref_clk``, ``name_clk`` and the notch floor pins 0.384 um. The
+place of each bit is in the DEF of the layout.
+
+2.2 Flow action engine
+======================
+
+The engine stands in the notch and meets the block on its floor and on the
+inner edges of the two lower copies. Only the floor carries signals, as given
+in the following table. Directions are those of the block.
+
+===================  =========  =====  ====================  ====================
+Port                 Direction  Width  x (um)                Budget outside (ps)
+===================  =========  =====  ====================  ====================
+``res_data[39:0]``   out        40     234.012 to 257.772    350
+``res_valid``        out        1      258.396               350
+``res_clk``          out        1      259.020               clock
+``res_ready``        in         1      293.628               350
+``res_data[79:40]``  out        40     294.204 to 318.012    350
+===================  =========  =====  ====================  ====================
+
+The engine clocks its side of the interface from ``res_clk`` at the pin. A
+result is transferred at a rising edge where ``res_valid`` and
+``res_ready`` are both 1 (interface specification, section 5.3), and its word
+is given in section 5.2 of that specification. The floor carries no pin
+between x = 259.044 and 293.604, where the PLL stands just above it.
+
+The lower copies face the engine along their inner edges from y = 0 to
+56.497, ``u_bank2`` at x = 230 and ``u_bank3`` at x = 321.988. Nothing of the
+block connects there. The partition ports stand on M4 on the top 30 um of the
+inner edge (y = 80.448 to 109.656 in a lower copy) and the partition clock pin
+at y = 60.0, all above the notch floor, and they connect only inside the
+block.
 
 
 ----------------------------------------------------------------------------
 3 Clocks and port budgets
 ----------------------------------------------------------------------------
 
-The neighbours are clocked by the block's forwarded clocks, and the port
-budgets are the time outside the block in each direction. They are given in
+3.1 Clocks
+==========
+
+The clocks are given in the following table, with the names used by the
+constraints.
+
+============  ===================  =====  ================  ====================================================
+Clock         Pin                  Mode   Period            Source
+============  ===================  =====  ================  ====================================================
+``ref_clk``   ``ref_clk``, in      func   10 ns (100 MHz)   chip, loads only the PLL reference pin
+``core_clk``  ``u_pll/clk_out``    func   1.0 ns            PLL, ten times ``ref_clk``
+``name_clk``  ``name_clk``, out    func   1.0 ns            ``core_clk`` forwarded to the header parser
+``res_clk``   ``res_clk``, out     func   1.0 ns            ``core_clk`` forwarded to the flow action engine
+``reg_clk``   ``reg_clk``, in      func   5.0 ns (200 MHz)  host, asynchronous to ``core_clk``
+``scan_clk``  ``ref_clk``, in      shift  10 ns (100 MHz)   tester, through the PLL bypass to the core registers
+``reg_clk``   ``reg_clk``, in      shift  10 ns (100 MHz)   tester, shifts the register-domain chain
+============  ===================  =====  ================  ====================================================
+
+The core clock starts at the PLL output with 50 ps of source latency. Setup
+uncertainty is 30 ps on all clocks, which includes 15 ps of PLL jitter, and
+hold uncertainty is 10 ps. The latency and the jitter come from the written
+PLL views and are estimates. Each forwarded clock joins the core clock tree
+through a buffer chosen so that its arrival comes closest to the mean
+register arrival, and in shift mode it carries the scan clock.
+
+3.2 Port budgets
+================
+
+A budget is the delay allowed outside the block, and the block takes the rest
+of the period less the uncertainty. The budgets of the constraints are given
+in the following table. Every minimum delay is 0.
+
+=====================  ============  ==========  ===========  ===========================================
+Interface              Clock         Input (ps)  Output (ps)  Counted from
+=====================  ============  ==========  ===========  ===========================================
+names                  ``name_clk``  400         400          the ``name_clk`` pin
+results                ``res_clk``   350         350          the ``res_clk`` pin
+register port          ``reg_clk``   2,500       2,500        the ``reg_clk`` pin
+all ports, shift mode  ``scan_clk``  2,500       2,500        the mean register arrival of its clock
+                       or
+                       ``reg_clk``
+=====================  ============  ==========  ===========  ===========================================
+
+The header parser runs on ``name_clk`` and the engine on ``res_clk``, so the
+name and result budgets count from those pins. The host sends ``reg_clk`` with
+its data, and the register port budgets count from its pin too. The
+constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
+output. The resets are asynchronous and ``test_mode`` and ``scan_en`` are
+static, so none of them has a budget. In functional mode the scan ports are
+static too, and the shift budget of 2.5 ns bounds their paths in place of a
+setup budget. Flat timing of both levels with extracted parasitics meets in
+both modes at SS and FF on the layout of run top_signoff_02.
+
+3.3 Measured clock figures
+==========================
+
+The clock figures measured on the routed layout are given in the following
+table, with their limits from the requirements.
+
+================================  ===================  =============  ==========================================
+Figure                            Measured             Limit          Source
+================================  ===================  =============  ==========================================
+PLL load from the output pin      12.54 um             10 to 15 um    PLL check, top_signoff_02
+nearest cell to the PLL           10.000 um            10 um or more  PLL check, top_signoff_02
+signal nets over the PLL          0                    0              PLL check, top_signoff_02
+slew at the PLL load              14.0 ps              25 ps          PLL check, top_signoff_02
+reference slew at the PLL         14.7 ps              40 ps          PLL check, top_signoff_02
+reference arrival at the PLL      74.0 to 83.4 ps, SS  none           final timing report, top_signoff_02
+partition clock pin arrivals      157.0 to 158.7 ps    none           clock stage, SS with estimated wires,
+                                                                      top_signoff_02
+================================  ===================  =============  ==========================================
+
+The partition clock arrivals include the 50 ps of source latency. They and
+the slew at the PLL load rest on the written PLL views and are estimates.
+The reference runs about 139 um from its pin down the spine to the PLL.
+
+
+----------------------------------------------------------------------------
+4 PLL
+----------------------------------------------------------------------------
+
+The PLL is the clocking team's block, held as a black box. Its LEF, its
+Liberty views at SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V) and its
+simulation model are written from the figures in the following table, and
+all of them are estimates until the clocking team's views replace
+them.
+
+=================  ================================================================
+Item               Figure
+=================  ================================================================
+size               30 x 30 um, signal pins on its north edge on M5
+keep-out           no cells within 10 um, no signal routing over it
+supply             ``VDDPLL`` at 0.7 V, 4 mA (2.8 mW), ground on the core ``VSS``
+reference          ``ref_clk``, 100 MHz, transition under 40 ps, 0.8 fF
+output             ``clk_out``, one load within 15 um, transition under 25 ps
+source latency     50 ps
+jitter             15 ps
+divider            ``div`` from ``PLL_CTRL[13:8]``, 10 for 1.0 GHz
+lock               32 ``ref_clk`` cycles after its reset is released
+bypass             ``ref_clk`` to ``clk_out``, 62 to 83 ps at SS
+=================  ================================================================
+
+``VDDPLL`` has its own bump, a 16 um pad on M9 centred over the PLL at
+(276.024, 72.024). The bump feeds three ``VDDPLL`` straps on M9 at x =
+271.024, 276.024 and 281.024, which reach the supply bars of the PLL on M8.
+The core mesh stops at the PLL body, and two ``VSS`` straps join the ground
+bars of the PLL to it. The chip must bring a separate 0.7 V supply to this
+bump.
+
+The keep-out is not part of the PLL LEF abstract, which holds only its body
+and the obstructions on M1 to M7. The top's floorplan holds it, as the
+placement blockage of section 1.2 with the rows removed across it. A chip that
+uses the PLL views elsewhere must add the keep-out there. The divider may
+change only while the PLL is held in reset, which ``PLL_CTRL`` enforces
+(interface specification, section 7.6).
+
+
+----------------------------------------------------------------------------
+5 Resets and power-on
+----------------------------------------------------------------------------
+
+5.1 Resets
+==========
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are active low and asynchronous at the pins. Each passes a two-flop
+synchronizer that synchronizes assertion and release, so a domain enters and
+leaves reset at the second rising edge of its clock after the pin changes.
+Each pin must be held low for at least two cycles of its domain's clock. No
+port accepts a transfer while the logic behind it is in reset. The core domain
+is also held in reset while the PLL has no lock and while software stops the
+PLL through ``PLL_CTRL``. The effect of each reset is given in the following
+table and specified in full in section 7.3 of the interface specification.
+
+=====================  ========================================================  ==========================================
+Reset                  Seen at the ports                                         Inside the block
+=====================  ========================================================  ==========================================
+``rst_n`` alone        ``name_ready`` and ``res_valid`` are 0. Names and         The PLL and ``PLL_CTRL`` are unchanged.
+                       results in flight are dropped without a result, and       The edge and action memories are kept,
+                       after the release the name port discards beats until      ``HASH_SEED`` returns to 0 and a running
+                       ``name_first``. Core-page accesses end with ``reg_err``   clear sweep stops.
+                       until ``PLL_STATUS[1]`` reads 0.
+``reg_rst_n`` alone    ``reg_ack`` is 0, and the access in progress is           ``PLL_CTRL`` and the PLL keep their
+                       abandoned without an acknowledge. Names and results       state.
+                       carry on.
+both together          ``name_ready``, ``res_valid`` and ``reg_ack`` are 0       Power-on. The PLL is held in reset and
+                       within one period of their clock after the second pin     ``PLL_CTRL`` takes its reset value.
+                       falls.
+=====================  ========================================================  ==========================================
+
+5.2 Power-on sequence
+=====================
+
+The chip powers the block on as follows (interface specification,
+section 7.4):
+
+#. ``rst_n`` and ``reg_rst_n`` are held low together for at least 4
+   ``reg_clk`` cycles, with ``ref_clk`` and ``reg_clk`` running.
+#. The PLL stays in reset until 16 ``reg_clk`` cycles after the register
+   domain leaves reset, with the divider at 10.
+#. The PLL locks 32 ``ref_clk`` cycles later, and the core leaves reset two
+   ``core_clk`` edges after lock.
+#. A clear sweep of the edge memory runs for 256 cycles, and ``name_ready``
+   stays 0 until it ends.
+#. Software writes ``HASH_SEED`` if it uses a seed other than 0 and loads the
+   actions and edges through the register port.
+
+The lock time is a figure of the written PLL model.
+
+
+----------------------------------------------------------------------------
+6 Power
+----------------------------------------------------------------------------
+
+6.1 Supplies and bumps
+======================
+
+The supplies are given in the following table.
+
+==========  =======  ==================================  ==================
+Net         Voltage  Load                                Bumps with feed
+                                                         points
+==========  =======  ==================================  ==================
+``VDD``     0.7 V    core logic, SRAMs, four partitions  41
+``VSS``     0 V      as ``VDD``, and the PLL             38
+``VDDPLL``  0.7 V    PLL only, 4 mA                      1
+==========  =======  ==================================  ==================
+
+The bumps are 16 um pads on M9, 50 um apart in each rail. The two rails are
+offset from each other by 25 um in x and in y. Their centres are given in
 the following table.
 
-==================  ============  ============  =========================================
-Interface           Clock         Edge          Budget outside the block, each way
-==================  ============  ============  =========================================
-names               ``name_clk``  north         400 ps
-results             ``res_clk``   notch floor   350 ps
-register port       ``reg_clk``   north         2.5 ns, from the ``reg_clk`` pin
-reference, resets   none          north         asynchronous
-scan (shift mode)   ``ref_clk``   north         2.5 ns
-==================  ============  ============  =========================================
+==========  ==========================================================  ===============================
+Net         Centres (um)                                                Positions
+==========  ==========================================================  ===============================
+``VDD``     x = 22.5 + 50i (i = 0 to 10), y = 25 + 50j (j = 0 to 3)     4 rows of 11, 3 without mesh
+                                                                        under them
+``VSS``     x = 47.5 + 50i (i = 0 to 9), y = 50 + 50j (j = 0 to 3)      4 rows of 10, 2 without mesh
+                                                                        under them
+``VDDPLL``  (276.024, 72.024)                                           one, over the PLL
+==========  ==========================================================  ===============================
 
-The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and a
-5 fF load on every output. Every setup check carries 30 ps of uncertainty
-and every hold check 10 ps.
+The VDD positions (272.5, 25) and (322.5, 25) and the VSS positions
+(247.5, 50) and (297.5, 50) lie over the notch, which has no mesh. The VDD
+position (272.5, 75) lies over the PLL, where the ``VDDPLL`` bump stands
+instead. The block's supply pins are the pieces of its M9 straps under the
+bumps (139 for ``VDD``, 131 for ``VSS`` and 2 for ``VDDPLL`` in run
+top_signoff_02), so a bump must be placed over each position that has
+pins. The M8 and M9 mesh has 2 um straps at a pair pitch of 6 um.
+
+6.2 Static drop
+===============
+
+The drops of the partition and the top add, so the 2% static limit of the
+requirements is shared between them. The shares and the drops measured by
+the sign-off runs are given in the following table.
+
+==========  =====  ========  ==================  ==================  ===============
+Level       Share  Limit     VDD                 VSS                 Run
+==========  =====  ========  ==================  ==================  ===============
+partition   0.5%   3.5 mV    0.138% (0.968 mV)   0.139% (0.971 mV)   bank_signoff_02
+top         1.5%   10.5 mV   1.419% (9.93 mV)    1.367% (9.57 mV)    top_signoff_02
+``VDDPLL``  1.5%   10.5 mV   0.138% (0.963 mV)                       top_signoff_02
+==========  =====  ========  ==================  ==================  ===============
+
+The partition drop is measured from its M6 supply pins, and its worst point
+is the SRAM ``u_ram0``. The top drop is measured from the bumps, which are
+its supply pins, to the partition supply pins. Its worst VDD point is a
+supply pin of ``u_bank1`` at (534.48, 199.9) and its worst VSS point one of
+``u_bank2`` at (29.261, 70.848), both at the die's outer edges, where a bump
+has neighbours on fewer sides. The top's margin to its share is small.
+
+The analysis loads each 256x128 SRAM with 2.0 mW, each 2048x39 SRAM with
+1.5 mW, each register file with 1.0 mW and the PLL with 2.8 mW. At TT in the
+workload run the partition draws 39.31 mW (bank_signoff_02) and the block
+210.9 mW with its four partitions (top_signoff_02). The drops and the power
+are estimates.
 
 
 ----------------------------------------------------------------------------
-4 Power-on sequence
+7 Test
 ----------------------------------------------------------------------------
 
-At power-on the chip asserts ``rst_n`` and ``reg_rst_n`` together, with
-``ref_clk`` and ``reg_clk`` running, for at least 4 ``reg_clk`` cycles. The
-block then runs the following sequence:
+7.1 Modes
+=========
 
-#. The PLL is held in reset for 16 ``reg_clk`` cycles after the register
-   domain leaves reset, with the divider at 10.
-#. The PLL starts and locks, and the core leaves reset. What the neighbours
-   must ignore in the first two ``core_clk`` cycles is given in section 7.2
-   of the interface specification.
-#. The edge memory is cleared in 256 cycles, and ``name_ready`` stays low
-   until the clear is done.
-#. Software loads the actions and the edge table through the register port,
-   and names are matched from then on.
+The modes are given in the following table.
 
-Either reset alone can be asserted later without touching the PLL. Section 7
-of the interface specification gives the effect of each.
+==========  =============  ===========  =====================================================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ===========  =====================================================
+mission     0              0            ``core_clk`` from the PLL, ``reg_clk`` from the host
+scan shift  1              1            ``ref_clk`` at 100 MHz through the PLL bypass to
+                                        the core registers, ``reg_clk`` at 100 MHz to
+                                        chain 11
+capture     1              0            ``ref_clk`` through the PLL bypass, clock gates as
+                                        in mission mode
+==========  =============  ===========  =====================================================
+
+With ``test_mode`` at 1 the PLL is held in reset and bypassed, and the reset
+synchronizers and the lock condition are bypassed. ``scan_en`` opens the
+clock gates. The behaviour in capture, and when ``test_mode`` may change, is
+specified in section 7.5 of the interface specification. Only the mission
+and shift modes are constrained, so capture is not timed.
+
+7.2 Chains
+==========
+
+Full scan uses twelve chains of at most 1,500 flops, and no chain crosses
+between the clock domains. The chains are given in the following table, with
+the lengths found by the project's scan shift check on the routed netlists of
+runs bank_signoff_02 and top_signoff_02. The check shifted a pattern through
+every chain.
+
+================  =============================  ========  ============  =====================
+Scan ports        Chains                         Domain    Shift clock   Flops
+================  =============================  ========  ============  =====================
+0 to 7            chains 0 and 1 of ``u_bankp``  core      ``ref_clk``   1,287 each
+                  on ports 2p and 2p+1
+8, 9, 10          top                            core      ``ref_clk``   1,460, 1,460, 1,458
+11                top                            register  ``reg_clk``   114
+================  =============================  ========  ============  =====================
+
+The reset synchronizers are the only registers left out of scan. One load of
+the longest chain takes 1,460 cycles, 14.6 us at 100 MHz.
 
 
 ----------------------------------------------------------------------------
-5 Scan
+8 Estimates and coverage
 ----------------------------------------------------------------------------
 
-The block has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``,
-with at most 1,500 flops each. Chain 11 is in the register domain and is
-shifted by ``reg_clk``. The others are shifted by ``ref_clk`` through the PLL
-bypass. For shift, ``test_mode`` and ``scan_en`` are both 1, and in mission
-mode both are 0.
+The figures that rest on the typical-only SRAM views or on the written PLL
+views are estimates, and the PLL keep-out rests on the top's floorplan alone,
+as given in the following table.
+
+==================  ================================================================================
+Figures             Reason
+==================  ================================================================================
+SRAM path timing    The SRAM views (fakeram) are typical only, and the constraints derate their
+                    delays by 10%. Slack on a path through an SRAM is an estimate.
+drops and power     The SRAM powers are those of their typical views and the loads of section 6.2,
+                    and the PLL current is a written figure.
+PLL figures         Latency, jitter, bypass delay, lock time, pin loads and limits come from the
+                    PLL's views, written from the figures of the requirements for a black box.
+PLL keep-out        The keep-out is not in the PLL LEF abstract and is held by the top's
+                    floorplan only (section 4).
+==================  ================================================================================
+
+The places, the pins, the PLL conditions at its pins, the clock arrivals, the
+static drops from the supply pins, the scan chains and flat timing were
+measured on the routed layouts of runs top_signoff_02 and bank_signoff_02.
+The drop from the bumps, capture timing and the PLL itself were not
+measured.
 
 
 ----------------------------------------------------------------------------
-6 Hand-off views
+9 Hand-off views
 ----------------------------------------------------------------------------
 
-``make`` builds the views in the following table, in ``build/dnm_bank/`` and
-``build/millau_dnm/``. The PLL's views (LEF, Liberty at three corners and the
-simulation model) are in ``macros/``.
-
-=========  ==========================================  ==========================
-View       Partition ``dnm_bank``                      Top ``millau_dnm``
-=========  ==========================================  ==========================
-GDS        ``final.gds``                               ``final.gds``
-LEF        ``dnm_bank.lef``                            none
-Liberty    ``dnm_bank_ss.lib``, ``dnm_bank_tt.lib``,   none
-           ``dnm_bank_ff.lib``
-netlist    ``final.v``                                 ``final.v``
-SPEF       ``final.spef``                              ``final.spef``
-SDC        ``final.sdc``                               ``final.sdc``
-=========  ==========================================  ==========================
-
-The partition port budgets (section 7 of the design specification) are
-handed off with them. Figures that rest on the SRAM models are estimates,
-because those models have typical timing only. Neither level is signed off
-yet.
+``make handoff`` gathers the views of both levels with a manifest. They are
+the GDS, the netlist and the SPEF of the top and of the partition, the LEF of
+the partition, Liberty views of the partition and of the PLL at SS, TT and
+FF, the PLL LEF, the constraints of each level by mode and the partition port
+budgets. The top has no LEF abstract, so its outline, notch and pins are
+those of sections 1 and 2.

@@ -30,6 +30,13 @@ top_route_03      routed     +53.26    0         +17.04    2         0      126,
 bank_signoff_01   sign-off   +56.17    0         +16.31    n/a       0      13,178
 top_signoff_01 b  sign-off   +120.27   0         +13.47    n/a       0      126,725
 top_signoff_01 d  sign-off   +58.56    0         +10.86    n/a       0      126,699
+bank_place_03 a   stopped    n/a       n/a       n/a       10,090    n/a    n/a
+bank_place_03 b   stopped    n/a       n/a       n/a       18,754    n/a    n/a
+top_place_03      stopped    n/a       n/a       n/a       n/a       none   n/a
+top_ports_01      placement  n/a       n/a       n/a       n/a       none   n/a
+top_ir_01         routed     n/a       n/a       n/a       n/a       0      n/a
+bank_signoff_02   sign-off   +65.56    0         +16.04    n/a       0      13,193
+top_signoff_02    sign-off   +89.87    0         +17.70    n/a       0      114,162
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -57,3 +64,12 @@ The sign-off runs are the sign-off command's whole runs, timed by it on its
 own extraction, with the partitions at the top timed by their Liberty views.
 Their DRC is the KLayout deck's count. Runs a and c of top_signoff_01 are in
 its record and add no new layout.
+
+The runs from bank_place_03 on are at the outline derived at RTL freeze.
+Runs bank_place_03 a and b stopped in global routing, with overflow as the
+total of gcell edges over capacity after rerouting. Run top_place_03
+stopped in the clock stage, and runs top_ports_01 and top_ir_01 are series
+of short runs judged by one figure each (port budget slack and static drop),
+which their records list step by step. Runs bank_signoff_02 and
+top_signoff_02 are the whole sign-off runs of ``make signoff`` from a clean
+build folder, and their figures are recorded in ``runs/signoff.csv``.

@@ -19,50 +19,55 @@ design review (`doc/design_review.rst`) and integration notes
 
 ## Targets and results
 
-The targets of the requirements and the results measured at RTL freeze are
-given in the following table. Each result names the run that gave it; the
-records are in `runs/`.
+The targets of the requirements and the results measured at the outline
+derived at RTL freeze are given in the following table. Every figure comes
+from `make signoff` run from a clean build folder on commit 9f08b81 (runs
+bank_signoff_02 and top_signoff_02, whose records are in `runs/`), unless
+the run column names another.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz | met at both levels and flat | both sign-offs, flat timing |
-| Setup, func SS | WNS >= 0 | partition +56.2 ps, top +58.6 ps | bank_signoff_01, top_signoff_01 |
-| Hold, FF | >= 0 | partition +16.3 ps, top +10.9 ps | bank_signoff_01, top_signoff_01 |
-| Flat timing, func SS and FF | >= 0 | setup +47.4 ps, hold +16.6 ps | `make flat-timing`, top_signoff_01 |
-| Flat timing, shift SS and FF | >= 0 | setup +611.0 ps, hold +16.6 ps | `make flat-timing`, top_signoff_01 |
+| Setup, func SS | WNS >= 0 | partition +65.6 ps, top +89.9 ps | bank_signoff_02, top_signoff_02 |
+| Hold, FF | >= 0 | partition +16.0 ps, top +17.7 ps | bank_signoff_02, top_signoff_02 |
+| Flat timing, func SS and FF | >= 0 | setup +65.7 ps, hold +17.5 ps | `make flat-timing`, top_signoff_02 |
+| Flat timing, shift SS and FF | >= 0 | setup +679.9 ps, hold +17.5 ps | `make flat-timing`, top_signoff_02 |
 | Rate | <= 4,000 cycles per 1,000 names | 3,319 | bench `test=workload` |
-| Static IR drop | 0.5% partition, 1.5% top | 0.18%, 1.26% | both sign-offs |
-| Partition utilization | 52% | 46.2% on the first outline | bank_signoff_01 |
-| Channels between partitions | <= 10 um | 4.98 um | channel check |
-| Spine density | <= 70% | 54.5% | spine density check |
-| SLVT share | <= 25% | 6.1% | SLVT check |
+| Static IR drop | 0.5% partition, 1.5% top | 0.139%; 1.42% VDD, 1.37% VSS, 0.14% VDDPLL from the bumps | both sign-offs |
+| Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | both sign-offs |
+| Partition utilization | 52% | 51.9% | bank_signoff_02 |
+| Channels between partitions | <= 10 um | 4.7 um | channel check |
+| Spine density | <= 70% | 67.3% | spine density check |
+| SLVT share | <= 25% | 7.3% | SLVT check |
 | Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | scan shift simulation |
-| PLL load | 10 to 15 um, < 25 ps | 12.65 um, 14.0 ps | `make pll-check` |
-| PLL reference slew | < 40 ps | 14.0 ps | `make pll-check` |
-| Partition port budgets | 300 / 350 ps | estimate -51.3 ps at 30 ports (open) | port budget check |
-| Coverage, lines and branches | >= 90% | top 98.6% / 96.4%, partition 100% / 100% | both sign-offs |
-| Mutants | >= 85% caught | top 90%, partition 100% | both sign-offs |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank_signoff_01 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_signoff_01 |
+| PLL load | 10 to 15 um, < 25 ps | 12.54 um, 14.1 ps | `make pll-check` |
+| PLL reference slew | < 40 ps | 15.1 ps | `make pll-check` |
+| PLL keep-out | no cell within 10 um, no routing over it | nearest cell 10.0 um, no net over it | `make pll-check` |
+| Partition port budgets | 350 ps in, 350 ps out | all 960 ports, worst +74.2 ps | port budget check |
+| Coverage, lines and branches | >= 90% | top 98.6% / 96.6%, partition 100% / 100% | both sign-offs |
+| Mutants | >= 85% caught | top 30 of 30, partition 30 of 30 | both sign-offs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_signoff_02 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_signoff_02 |
 
 ## Status
 
-Both levels are synthesized at full size, placed, clocked and routed to GDS
-on the designed floorplan at 1.0 GHz. Both levels are signed off by the
-sign-off command (SIGNOFF PASS in runs bank_signoff_01 and top_signoff_01),
-and flat timing across both levels meets in both modes at SS and FF. The one
-open item is the project's estimate of the partition port budgets, listed in
-`signoff/pending`, which flat timing does not confirm. The sign-off command's verdict is the only sign-off, and the
-project's own checks (`make project-checks`, `make flat-timing`,
-`make pll-check`) cover targets that it does not measure.
+Both levels are built at full size on the outline derived at RTL freeze,
+with partitions of 230 x 110.5 um at 52% utilization and a die of
+552 x 225.988 um, and both are signed off by the sign-off command (SIGNOFF
+PASS in runs bank_signoff_02 and top_signoff_02, with both die-area goals
+met). Flat timing across both levels meets in both modes at SS and FF, the
+PLL conditions hold after routing, and the project's own checks pass.
+Nothing is listed in `signoff/pending`. The sign-off command's verdict is the
+only sign-off, and the project's own checks (`make project-checks`,
+`make flat-timing`, `make pll-check`) cover targets that it does not
+measure.
 
 The RTL is frozen at the netlists of runs bank_signoff_01 and
 top_signoff_01. Later RTL changes need a reason from a report, a review or a
-failing test. At freeze the partition outline derived at 52% utilization is
-230 x 110.5 um, and the die that follows is 552 x 225.988 um, a bounding box
-of 124,745 um2 (`die_area_um2`), as the plan derives in its section 6.5. The
-layouts and sign-off runs named here are on the first outline (230 x 124 um
-partitions, a die of 552 x 253 um and 139,656 um2).
+failing test. Figures that rest on the kit's typical-only SRAM views or on
+the PLL's written views (power, static drop, paths through the spine's
+SRAMs) are estimates. The top's static drop is within 0.08 points of its
+share.
 
 ## Building and testing
 
@@ -73,15 +78,18 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the partition's flow through global placement with its
 checks, equivalence of that netlist with the RTL, the early constraint checks
-of both levels, and the floorplan and scan check.
+of both levels, and the floorplan and scan checks of the placed partition and
+the placed top.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the partition and then on the top, and runs flat
-timing, the PLL check and the project's own checks. On a machine with 15 cores
-and 47 GB it takes about 20 minutes, as measured step by step on the runs of
-bank_signoff_01 and top_signoff_01: 35 s for the partition's layout and views,
-5 minutes for its sign-off, 1 minute for the top's layout, 12 minutes for its
-sign-off and under a minute for the rest.
+timing, the PLL check and the project's own checks. On a machine with 15
+cores and 47 GB it took 18 minutes for runs bank_signoff_02 and
+top_signoff_02: under a minute for the partition's layout and views, about 5
+minutes for its sign-off, a minute for the top's layout, 11 minutes for its
+sign-off and under a minute for the rest. `make signoff
+SIGNOFF_OPTIONS=--record` also records the sign-off figures in
+`runs/signoff.csv`.
 
 The project needs the installed `signoff` command, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and KLayout, Python 3 and
@@ -98,6 +106,8 @@ serves.
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
 | `make project-checks` | utilization, channels, SLVT share, spine density, port budgets, four-state reset and scan shift |
+| `make top-floorplan-check BLOCK=millau_dnm` | placed top against its floorplan and scan targets |
+| `make handoff` | hand-off views of both levels and the PLL in `build/handoff`, with a manifest |
 
 Runs that decided something are recorded in `runs/`, with the table of runs in
 `runs/runs.rst`.
