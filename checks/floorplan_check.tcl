@@ -19,6 +19,7 @@ set target_macros      8
 
 set block_name $::env(FLOW_BLOCK)
 source flow/$block_name/setup.tcl
+source checks/chain_walk.tcl
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
@@ -225,7 +226,7 @@ proc link_loads {net depth} {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
-      lappend loads [list inst $inst]
+      lappend loads [list flop $inst]
     } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -263,29 +264,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     fault "$scan_in_port\[$chain\] drives nothing"
     continue
   }
-  set net [$in_term getNet]
-  set length 0
-  set ended 0
-  while {$length <= $target_chain_limit + 1} {
-    set loads [link_loads $net 0]
-    set next {}
-    foreach load $loads {
-      lassign $load kind object
-      if {$kind eq "port" && $object eq $out_name} {
-        set ended 1
-      } elseif {$kind eq "inst"} {
-        lappend next $object
-      }
-    }
-    if {$ended || [llength $next] != 1} {
-      break
-    }
-    set net [[[lindex $next 0] findITerm QN] getNet]
-    incr length
-    if {$net eq "NULL"} {
-      break
-    }
-  }
+  lassign [walk_chain [$in_term getNet] $out_name $target_chain_limit link_loads] length ended
   if {!$ended} {
     fault "chain $chain breaks after $length flops before $out_name"
   }

@@ -52,6 +52,7 @@ set pll_pin_strip           1.0
 
 set block_name $::env(FLOW_BLOCK)
 source flow/$block_name/setup.tcl
+source checks/chain_walk.tcl
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
@@ -744,27 +745,7 @@ foreach chain $target_own_chains {
     fault "$scan_in_port\[$chain\] drives nothing"
     continue
   }
-  set length 0
-  set ended 0
-  while {$length <= $target_chain_limit + 1} {
-    set next {}
-    foreach load [link_loads $net 0] {
-      lassign $load kind object
-      if {$kind eq "port" && $object eq $out_name} {
-        set ended 1
-      } elseif {$kind eq "flop"} {
-        lappend next $object
-      }
-    }
-    if {$ended || [llength $next] != 1} {
-      break
-    }
-    set net [[[lindex $next 0] findITerm QN] getNet]
-    incr length
-    if {$net eq "NULL"} {
-      break
-    }
-  }
+  lassign [walk_chain $net $out_name $target_chain_limit link_loads] length ended
   if {!$ended} {
     fault "chain $chain breaks after $length flops before $out_name"
     continue
