@@ -17,33 +17,8 @@ set target_chain_limit 1500
 set target_macro       fakeram_256x128
 set target_macros      8
 
-set block_name $::env(FLOW_BLOCK)
-source flow/$block_name/setup.tcl
-source checks/chain_walk.tcl
-
-foreach lef $::env(FLOW_LEFS) {
-  read_lef $lef
-}
-read_def $::env(FLOW_DEF)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set die [$block getDieArea]
+source checks/layout_check.tcl
 set core [$block getCoreArea]
-set faults {}
-set results {}
-
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-proc fault {text} {
-  lappend ::faults $text
-}
-
-proc result {name value} {
-  lappend ::results [format "%-24s %s" $name $value]
-}
 
 # ------------------------------------------------------------------------------
 # Outline and utilization
@@ -215,42 +190,7 @@ result "routing layers" "signals $signal_layers, supply pins $supply_pin_layer"
 # Scan chains from each scan input to its scan output
 # ------------------------------------------------------------------------------
 
-# Repair may put buffers or inverters into a link, so a link is followed
-# through up to four of them.
-proc link_loads {net depth} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend loads [list flop $inst]
-    } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[link_loads [$output getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend loads [list port [$bterm getName]]
-  }
-  return $loads
-}
-
-set scan_flops 0
-set plain_flops {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $master_name]} {
-    incr scan_flops
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
-    lappend plain_flops [$inst getName]
-  }
-}
+lassign [scan_census {}] scan_flops plain_flops
 if {[llength $plain_flops] > 0} {
   fault "[llength $plain_flops] flops without scan, first [lrange $plain_flops 0 2]"
 }
@@ -290,14 +230,4 @@ result "scan chains" "$lengths of $scan_flops flops"
 # Verdict
 # ------------------------------------------------------------------------------
 
-foreach line $results {
-  puts $line
-}
-foreach line $faults {
-  puts "FAULT: $line"
-}
-if {[llength $faults] > 0} {
-  puts "floorplan check: FAIL ([llength $faults] faults)"
-  exit 1
-}
-puts "floorplan check: PASS"
+verdict "floorplan check"

@@ -50,35 +50,10 @@ set target_unscanned        {u_resets.u_*_sync.*}
 set notch_floor_strip       0.1
 set pll_pin_strip           1.0
 
-set block_name $::env(FLOW_BLOCK)
-source flow/$block_name/setup.tcl
-source checks/chain_walk.tcl
-
-foreach lef $::env(FLOW_LEFS) {
-  read_lef $lef
-}
-read_def $::env(FLOW_DEF)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set die [$block getDieArea]
-set faults {}
-set results {}
-
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
+source checks/layout_check.tcl
 
 proc dbu {value} {
   return [ord::microns_to_dbu $value]
-}
-
-proc fault {text} {
-  lappend ::faults $text
-}
-
-proc result {name value} {
-  lappend ::results [format "%-26s %s" $name $value]
 }
 
 # Boxes are lists {x0 y0 x1 y1} in database units. Boxes that only touch do
@@ -676,35 +651,6 @@ result "signal nets above $target_top_layer" [llength $high_nets]
 # Scan: own chains at the top, the others through the partitions
 # ------------------------------------------------------------------------------
 
-# Repair may put buffers or inverters into a link, so a link is followed
-# through up to four of them.
-proc link_loads {net depth} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend loads [list flop $inst]
-    } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin match index]} {
-      lappend loads [list partition [list $inst $index]]
-    } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[link_loads [$output getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend loads [list port [$bterm getName]]
-  }
-  return $loads
-}
-
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -713,24 +659,7 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-set scan_flops 0
-set plain_flops {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^SDFH} $master_name]} {
-    incr scan_flops
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
-    set excluded 0
-    foreach pattern $target_unscanned {
-      if {[string match $pattern [$inst getName]]} {
-        set excluded 1
-      }
-    }
-    if {!$excluded} {
-      lappend plain_flops [$inst getName]
-    }
-  }
-}
+lassign [scan_census $target_unscanned] scan_flops plain_flops
 if {[llength $plain_flops] > 0} {
   fault "[llength $plain_flops] flops without scan, first [lrange $plain_flops 0 2]"
 }
@@ -822,14 +751,4 @@ result "scan chains" $chains
 # Verdict
 # ------------------------------------------------------------------------------
 
-foreach line $results {
-  puts $line
-}
-foreach line $faults {
-  puts "FAULT: $line"
-}
-if {[llength $faults] > 0} {
-  puts "top floorplan check: FAIL ([llength $faults] faults)"
-  exit 1
-}
-puts "top floorplan check: PASS"
+verdict "top floorplan check"
