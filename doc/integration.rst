@@ -258,38 +258,44 @@ The reference runs about 139 um from its pin down the spine to the PLL.
 
 The PLL is the clocking team's block, held as a black box. Its LEF, its
 Liberty views at SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V) and its
-simulation model are written from the figures in the following table, and
-all of them are estimates until the clocking team's views replace
-them.
+simulation model are written from the figures of the requirements, and all
+of them are estimates until the clocking team's views replace them. The
+figures and the view that carries each are given in the following table.
 
-=================  ================================================================
-Item               Figure
-=================  ================================================================
-size               30 x 30 um, signal pins on its north edge on M5
-keep-out           no cells within 10 um, no signal routing over it
-supply             ``VDDPLL`` at 0.7 V, 4 mA (2.8 mW), ground on the core ``VSS``
-reference          ``ref_clk``, 100 MHz, transition under 40 ps, 0.8 fF
-output             ``clk_out``, one load within 15 um, transition under 25 ps
-source latency     50 ps
-jitter             15 ps
-divider            ``div`` from ``PLL_CTRL[13:8]``, 10 for 1.0 GHz
-lock               32 ``ref_clk`` cycles after its reset is released
-bypass             ``ref_clk`` to ``clk_out``, 62 to 83 ps at SS
-=================  ================================================================
+=================  ===========================================================  =========================================
+Item               Figure                                                       Carried by
+=================  ===========================================================  =========================================
+size               30 x 30 um, signal pins on its north edge on M5              LEF (``SIZE``), Liberty (``area``)
+keep-out           no cells within 10 um                                        hand-off LEF (50 x 50 um footprint), the
+                                                                                top's floorplan (blockage, no rows)
+no routing over    no signal wire over the body                                 LEF (obstructions on M1 to M7)
+supply             ``VDDPLL`` at 0.7 V, 4 mA (2.8 mW), ground on the core       LEF (``VDDPLL`` pins on M8), Liberty
+                   ``VSS``                                                      (``voltage_map``, ``pg_pin``), the
+                                                                                sign-off configuration (2.8 mW)
+reference          ``ref_clk``, 100 MHz, transition under 40 ps                 Liberty (``max_transition`` 40 ps)
+output             ``clk_out``, one load within 15 um, transition under 25 ps   Liberty (``max_transition`` 25 ps,
+                                                                                ``max_capacitance`` 18 fF), PLL check
+source latency     50 ps                                                        the top's constraints
+jitter             15 ps                                                        the top's constraints (within the 30 ps
+                                                                                setup uncertainty)
+divider            ``div`` from ``PLL_CTRL[13:8]``, 10 for 1.0 GHz              simulation model
+lock               32 ``ref_clk`` cycles after its reset is released            simulation model
+bypass             ``ref_clk`` to ``clk_out``, 62 to 83 ps at SS                Liberty (bypass arc)
+=================  ===========================================================  =========================================
 
 ``VDDPLL`` has its own bump, a 16 um pad on M9 centred over the PLL at
-(276.024, 72.024). The bump feeds three ``VDDPLL`` straps on M9 at x =
-271.024, 276.024 and 281.024, which reach the supply bars of the PLL on M8.
-The core mesh stops at the PLL body, and two ``VSS`` straps join the ground
-bars of the PLL to it. The chip must bring a separate 0.7 V supply to this
-bump.
+(276.024, 72.024). The bump feeds two ``VDDPLL`` straps on M9, which reach
+the supply bars of the PLL on M8. The core mesh stops at the PLL body, and
+two ``VSS`` straps on each side join the ground bars of the PLL to it. The
+chip must bring a separate 0.7 V supply to this bump.
 
-The keep-out is not part of the PLL LEF abstract, which holds only its body
-and the obstructions on M1 to M7. The top's floorplan holds it, as the
-placement blockage of section 1.2 with the rows removed across it. A chip that
-uses the PLL views elsewhere must add the keep-out there. The divider may
-change only while the PLL is held in reset, which ``PLL_CTRL`` enforces
-(interface specification, section 7.6).
+The flow's own PLL abstract holds only the body and its obstructions, and
+the top's floorplan holds the keep-out, as the placement blockage of
+section 1.2 with the rows removed across it. The hand-off's PLL abstract
+(section 9) carries the keep-out as a 50 x 50 um footprint with the body at
+its centre, so that a chip that places the PLL elsewhere keeps it. The
+divider may change only while the PLL is held in reset, which ``PLL_CTRL``
+enforces (interface specification, section 7.6).
 
 
 ----------------------------------------------------------------------------
@@ -494,9 +500,31 @@ measured.
 9 Hand-off views
 ----------------------------------------------------------------------------
 
-``make handoff`` gathers the views of both levels with a manifest. They are
-the GDS, the netlist and the SPEF of the top and of the partition, the LEF of
-the partition, Liberty views of the partition and of the PLL at SS, TT and
-FF, the PLL LEF, the constraints of each level by mode and the partition port
-budgets. The top has no LEF abstract, so its outline, notch and pins are
-those of sections 1 and 2.
+``make handoff`` builds both levels if needed and gathers the views below in
+``build/handoff``, with a manifest that gives each file's level, view,
+corner or mode, size, hash and the commit and database it comes from. It
+fails when a view is missing or empty, or when the partition's LEF, Liberty
+and netlist disagree on a port's name, width or direction. The views are
+given in the following table.
+
+===============  ================  ==========================================================
+View             Levels            Notes
+===============  ================  ==========================================================
+GDS              partition, top    the top merged with the partition's GDS, filler cells in
+                                   every row; no metal fill, and the kit's SRAMs and the PLL
+                                   are empty cells
+LEF abstract     partition, PLL    the partition's pins and obstructions; the PLL with its
+                                   keep-out (section 4)
+Liberty          partition, PLL    SS, TT and FF; the partition's written one corner a
+                                   session, with no driving cell on its ports
+Verilog netlist  partition, top    final, with scan
+SPEF             partition, top    one extraction, which serves every corner because the
+                                   kit's rules hold one RC model
+SDC              partition, top    each mode, with the port budgets tied to a register's
+                                   clock pin
+port budgets     partition         an SDC fragment for each mode and a table with the worst
+                                   outside delay of each copy
+===============  ================  ==========================================================
+
+The top has no LEF abstract, so its outline, notch and pins are those of
+sections 1 and 2.
