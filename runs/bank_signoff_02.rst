@@ -53,3 +53,26 @@ The drc deck ran on 258 of the die's windows, as the sign-off command
 draws them, and left only the markers of the rules that stock blocks also
 break. Power and drop rest on the SRAMs' typical views and stated loads, so
 they are estimates.
+
+4. Floorplan check
+==================
+
+The partition's floorplan check, which CI runs on the placed partition,
+holds utilization to 52% within one point and prints the areas it counts.
+On the placed database of this run and on a copy whose outline was set back
+to the first outline it printed:
+
+.. code-block:: text
+
+   core area (um2)          25397.4
+   cells and macros (um2)   13084.6
+   utilization (%)          51.5
+   floorplan check: PASS
+
+   FAULT: die is 230.0 124.0 um, target 230.0 110.5
+   FAULT: clock port at y = 79.5, target 60.0
+   FAULT: 20 ports off the right edge span, first {l0_req_key[0] (229.958, 78.348)} ...
+   floorplan check: FAIL (3 faults)
+
+The make target passed the check's failure on to make only after it was
+run with ``pipefail``, so CI's floorplan step had passed every input before.

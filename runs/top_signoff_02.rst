@@ -66,3 +66,31 @@ row operation met a lookup in the same partition and cycle. The drc deck ran on 
 sign-off command draws and left only the markers of the rules that stock
 blocks also break. Power, drop and every path through the spine's SRAMs
 rest on typical-only views, so they are estimates.
+
+4. Top floorplan check in CI
+============================
+
+CI now places the top and holds it to its floorplan and scan targets
+(``make top-floorplan-check``): outline and notch, the partitions' places
+and channel, no cell within 10 um of the PLL and its routing blockage on
+every signal layer, the macros' orientations and pin edges, pin sides and
+layers, the routing layers, and the 12 scan chains. It passed on this run's
+placed top. It failed on the first outline's placed top (6 faults) and on
+copies of the placed top with one fault each, as given in the following
+table.
+
+======================================  ======================================================================
+Spoiled copy                            Fault
+======================================  ======================================================================
+``u_act0`` flipped                      ``u_act0 is R0, target MY`` and its pins away from the spine's centre
+``u_ctx0`` flipped                      ``u_ctx0 faces u_sched.u_ctx2.u_macro within 2.0 um of its east pin edge``
+``scan_en`` moved to the west edge      ``1 pins off the spine's north edge``
+a cell moved 5 um from the PLL          ``1 instances within 10.0 um of the PLL``
+the PLL's M4 blockage removed           ``PLL not blocked for signal wiring on M4``
+a partition's scan outputs swapped      ``chain 2 enters u_bank1/scan_in[0] but does not leave from that chain``
+a top chain cut                         ``chain 10 breaks after 1215 flops before scan_out[10]``
+======================================  ======================================================================
+
+It also found that the top's supply pins included the grid's edge pins on
+M8 and M6, which are now removed. No violation was left for an ECO stage:
+every class passed at both levels on the routed databases, so none was run.
