@@ -1258,6 +1258,17 @@ function automatic bit meets_sweep_row(bit [13:0] parent, bit [19:0] label_hash,
   return bench::entry_row(p.bucket0) == int'(rows[p.bank][0]) || bench::entry_row(p.bucket1) == int'(rows[p.bank][1]);
 endfunction
 
+// A search in zero simulated time is out of the watchdog's reach, so it
+// ends the run itself after a bounded number of tries.
+localparam int SEARCH_TRIES = 1000000;
+
+function automatic void search_limit(inout int tries, input string what);
+  tries++;
+  if (tries > SEARCH_TRIES) begin
+    bench::fail_now($sformatf("testbench search for %s gave up after %0d tries", what, SEARCH_TRIES));
+  end
+endfunction
+
 task automatic swept_buckets();
   bit [7:0]   rows [4][2];
   bit [27:0]  tags [8];
@@ -1292,6 +1303,7 @@ task automatic swept_buckets();
   int         low;
   int         high;
   int         pair;
+  int         tries;
 
   // rows of single ones, one for each partition and channel
   for (int b = 0; b < 4; b++) begin
@@ -1304,8 +1316,10 @@ task automatic swept_buckets();
   end
 
   // tags whose other bucket is never the swept row of the other channel
+  tries = 0;
   for (int s = 0; s < 8; s++) begin
     do begin
+      search_limit(tries, "the swept tags");
       tags[s] = (BUCKET_ENTRIES == 8) ? {4'b0, 24'(bench::test_random())} : {5'b0, 23'(bench::test_random())};
       good = 1'b1;
       for (int i = 0; i < s; i++) begin
@@ -1327,8 +1341,10 @@ task automatic swept_buckets();
   // the bucket at the complement of the swept row in each partition and
   // channel, so that every SRAM holds live words at rows that differ in
   // every address bit.
-  keys = 0;
+  keys  = 0;
+  tries = 0;
   while (keys < 64) begin
+    search_limit(tries, "the hub edges");
     hub_text = bench::random_label(6);
     hub_hash = bench::hash_of_label(hub_text);
     hub = bench::place_of(14'd0, hub_hash, bench::model_seed);
@@ -1355,9 +1371,11 @@ task automatic swept_buckets();
 
   // rules, and a rule one label below each entry's child
   below_hash = bench::hash_of_label("z");
+  tries = 0;
   for (int s = 0; s < 8; s++) begin
     rules[s] = 12'(37 + 301 * s);
     do begin
+      search_limit(tries, "the child nodes");
       child[s] = 14'(1 + bench::pick(16383));
       lower = bench::place_of(child[s], below_hash, bench::model_seed);
     end while (meets_sweep_row(child[s], below_hash, rows) || next_to_row(bench::entry_row(lower.bucket0), rows[lower.bank][0])
