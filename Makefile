@@ -130,7 +130,7 @@ finish: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/report
 .PHONY: synth floorplan gplace place cts groute route finish
 
 $(STAMPS)/synth.sum: $(BUILD)/rtl.f FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT),$(TOP) $(LIB_FILES) $(DONT_USE) $(SYNTH_EFFORT))
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS),$(TOP) $(LIB_FILES) $(DONT_USE) $(SYNTH_EFFORT))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@echo "synth: $(TOP), log in $(BUILD)/logs/synth.log"
