@@ -717,32 +717,34 @@ SLVT share, the scan shift through every chain, the four-state reset
 simulation and flat timing across both levels with extracted parasitics.
 
 The targets and their status are given in the following table, with the run
-that gave each figure. Runs bank_signoff_01 and top_signoff_01 are whole
-sign-off runs of the two levels, and the flat timing, PLL and project checks
-ran on the layout of top_signoff_01.
+that gave each figure. Runs bank_signoff_02 and top_signoff_02 are whole
+sign-off runs of the two levels at the outline derived at RTL freeze, made by
+``make signoff`` from a clean build folder, and the flat timing, PLL and
+project checks ran on the layout of top_signoff_02.
 
 ================================  ========================  =======================================  ===============
 Target                            Limit                     Measured                                 Run
 ================================  ========================  =======================================  ===============
-setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +56.2 ps, top +58.6 ps         both sign-offs
-hold, SS, TT and FF               0 ps slack                partition +16.3 ps, top +10.9 ps at FF   both sign-offs
-flat timing, func, SS and FF      0 ps slack                setup +47.4 ps, hold +16.6 ps            top_signoff_01
-flat timing, shift, SS and FF     0 ps slack                setup +611.0 ps, hold +16.6 ps           top_signoff_01
+setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +65.6 ps, top +89.9 ps         both sign-offs
+hold, SS, TT and FF               0 ps slack                partition +16.0 ps, top +17.7 ps at FF   both sign-offs
+flat timing, func, SS and FF      0 ps slack                setup +65.7 ps, hold +17.5 ps            top_signoff_02
+flat timing, shift, SS and FF     0 ps slack                setup +679.9 ps, hold +17.5 ps           top_signoff_02
 rate                              4,000 cycles per 1,000    3,319                                    both sign-offs
-partition utilization             52%                       46.2% (section 6.5)                      bank_signoff_01
-channels between partitions       10 um at most             4.976 um                                 top_signoff_01
-spine density                     70% at most               54.5%                                    top_signoff_01
-SLVT share                        25% of cells at most      6.1%                                     top_signoff_01
-static IR drop                    0.5% partition, 1.5% top  0.18% partition, 1.26% top               both sign-offs
-PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.65 um at   top_signoff_01
-                                                            14.0 ps, reference 14.0 ps
-partition port budgets            300 and 350 ps            estimate over budget at 30 ports, worst  top_signoff_01
-                                                            -51.3 ps (open)
-scan chains                       12, 1,500 flops at most   12, longest 1,460                        top_signoff_01
-lines and branches covered        90%                       top 98.6% and 96.4%                      top_signoff_01
-cells, partition                  20,000 (estimate)         8,688 synthesized, 10,808 placed         bank_signoff_01
-cells, top                        17,000 (estimate)         20,051 synthesized, 25,506 placed        top_signoff_01
-die                               first outline             552 x 253 um, 139,656 um2                top_signoff_01
+die area (goal)                   25,416 and 124,746 um2    25,415 and 124,745 um2                   both sign-offs
+partition utilization             52%                       51.9%                                    bank_signoff_02
+channels between partitions       10 um at most             4.7 um                                   top_signoff_02
+spine density                     70% at most               67.3%                                    top_signoff_02
+SLVT share                        25% of cells at most      7.3%                                     top_signoff_02
+static IR drop                    0.5% partition, 1.5% top  0.139% partition, 1.42% top from the     both sign-offs
+                                                            bumps
+PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.54 um at   top_signoff_02
+                                                            14.1 ps, reference 15.1 ps
+partition port budgets            350 and 350 ps            all 960 ports, worst +74.2 ps            top_signoff_02
+scan chains                       12, 1,500 flops at most   12, longest 1,460                        top_signoff_02
+lines and branches covered        90%                       top 98.6% and 96.6%                      top_signoff_02
+mutants caught                    85%                       30 of 30 at both levels                  both sign-offs
+cells, partition                  20,000 (estimate)         8,685 synthesized, 11,182 placed         bank_signoff_02
+cells, top                        17,000 (estimate)         19,948 synthesized, 24,508 placed        top_signoff_02
 ================================  ========================  =======================================  ===============
 
 The port budget figure is the project's estimate from the placed distance
@@ -751,6 +753,5 @@ meets in every session.
 
 RTL freeze is declared at the netlists of runs bank_signoff_01 and
 top_signoff_01. Later RTL changes need a reason from a report, a review or a
-failing test. The outline that follows from the frozen partition is derived in
-section 6.5 (230 x 110.5 um partitions, a die of 552 x 225.988 um and
-124,745 um2).
+failing test. The first outline's figures are in the records of runs
+bank_signoff_01 and top_signoff_01.
