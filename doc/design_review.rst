@@ -162,11 +162,11 @@ ID     Failing case                                Severity  Fix                
 =====  ==========================================  ========  ==========================================  ====================================
 R4-1   With the PLL in the middle of the spine,    serious   The PLL stands at the foot of the spine,    spine density check, 71.5% and 67.5%
        the region above its keep-out loses a                 its keep-out partly over the notch, and     placed with the PLL in the middle
-       full-width band and holds 3,559 um2 of                the spine keeps one logic region above it.  (``top_place_03``), 66.6% routed
+       full-width band and holds 3,559 um2 of                the spine keeps one logic region above it.  (``top_place_03``), 67.3% routed
        cells in 4,717 um2, 75% against the 70%                                                           (``top_signoff_02``)
        limit.
 R4-2   The port budgets are not shown to hold:     serious   Stations held to a region beside their      port budget check, all 960 ports,
-       the estimate on the first outline missed              partition's ports, and the input budget     worst +32.9 ps (``top_signoff_02``)
+       the estimate on the first outline missed              partition's ports, and the input budget     worst +74.2 ps (``top_signoff_02``)
        them by 51.3 ps, and the shorter route                re-split to 350 ps outside with the
        regains about 4 ps.                                   derivation in plan section 7.
 R4-3   The worst station-to-port distance is       moderate  Ports on the top 30 um of the inner         partition floorplan check (port span),

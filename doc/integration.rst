@@ -83,7 +83,7 @@ spine logic                       rows                         x 251.0 to 301.02
 
 The PLL stands at the foot of the spine, and the lower 9.5 um of its
 keep-out lie over the notch. The spine logic fills one region above the
-keep-out, between the action SRAMs, at a density of 66.6% (design
+keep-out, between the action SRAMs, at a density of 67.3% (design
 specification, section 6.6). Each channel station is held in a 12 um column
 beside the action SRAM on the side of its partition.
 
@@ -240,9 +240,9 @@ Figure                            Measured             Limit          Source
 PLL load from the output pin      12.54 um             10 to 15 um    PLL check, top_signoff_02
 nearest cell to the PLL           10.000 um            10 um or more  PLL check, top_signoff_02
 signal nets over the PLL          0                    0              PLL check, top_signoff_02
-slew at the PLL load              14.0 ps              25 ps          PLL check, top_signoff_02
-reference slew at the PLL         14.7 ps              40 ps          PLL check, top_signoff_02
-reference arrival at the PLL      74.0 to 83.4 ps, SS  none           final timing report, top_signoff_02
+slew at the PLL load              14.1 ps              25 ps          PLL check, top_signoff_02
+reference slew at the PLL         15.1 ps              40 ps          PLL check, top_signoff_02
+reference arrival at the PLL      76.5 to 86.2 ps, SS  none           final timing report, top_signoff_02
 partition clock pin arrivals      157.0 to 158.7 ps    none           clock stage, SS with estimated wires,
                                                                       top_signoff_02
 ================================  ===================  =============  ==========================================

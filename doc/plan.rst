@@ -446,15 +446,17 @@ clock stage at the slow corner with estimated wires).
 
 The clock figures of run top_clock_01 (slow corner, estimated wires) and of
 run top_signoff_02 (the clock stage's arrivals at the slow corner with
-estimated wires, and the PLL check's slews on the routed layout) are given in
-the following table. Arrivals include the PLL's 50 ps of source latency.
+estimated wires, the reference's rising arrival from the routed layout's
+timing summary, and the PLL check's slews on the routed layout) are given in
+the following table. Arrivals at the partition pins include the PLL's 50 ps
+of source latency.
 
 =========================  ==============  ==============  ===============  ===============
 Point                      top_clock_01    top_signoff_02  Slew (ps)        Slew limit (ps)
                            (ps)            (ps)            top_signoff_02
 =========================  ==============  ==============  ===============  ===============
-PLL output                 50.0            50.0            14.0             25
-PLL reference pin          82.1            not reported    14.7             40
+PLL output                 50.0            50.0            14.1             25
+PLL reference pin          82.1            76.5 to 86.2    15.1             40
 partition clock pins       160.8 to 161.0  157.0 to 158.7  not reported     none
 =========================  ==============  ==============  ===============  ===============
 
@@ -565,8 +567,8 @@ layouts.
 =====================  =====================================  ======  ==============
 Figure                 Area (um2)                             Value   Run
 =====================  =====================================  ======  ==============
-spine density          3,669 of cells in 5,508 free           66.6%   top_signoff_02
-partition utilization  13,194 of cells, taps and macros in    51.95%  bank_signoff_02
+spine density          3,709 of cells in 5,508 free           67.3%   top_signoff_02
+partition utilization  13,193 of cells, taps and macros in    51.95%  bank_signoff_02
                        25,397 of core
 =====================  =====================================  ======  ==============
 

@@ -63,7 +63,7 @@ Figure                              PLL in the middle    PLL at the foot
 ==================================  ===================  ===================
 Spine free area (um2)               5,080                5,508
 Spine density after placement       71.5% and 67.5%      65.6%
-Spine density after routing         not reached          66.6%
+Spine density after routing         not reached          67.3%
 Clock root from the PLL (um)        15.3                 12.5
 Partition clock pin arrivals (ps)   not reached          157.0 to 158.7
 ==================================  ===================  ===================
