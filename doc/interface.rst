@@ -394,6 +394,10 @@ While ``res_ready`` is low, results wait in the completion queue. When the
 queue is nearly full, new walk steps stop, and once no slot is free
 ``name_ready`` goes low. Table operations go on under this back-pressure.
 
+Two walks can end in the same cycle, one on a first step and one on a later
+step in another partition. Both results are produced, and they leave in
+either order.
+
 5.4 Rate
 ========
 
@@ -415,8 +419,11 @@ previous grant. The lane grants the ready slots in round-robin order of slot
 number: after a grant to slot s, the next grant goes to the lowest-numbered
 ready slot above s, or, if there is none, to the lowest-numbered ready slot.
 Row operations take the lane before steps, and no step is granted while
-lookups are stopped (section 5.3). A step at depth 4 or more can also lose
-up to two cycles to the completion's context reads.
+lookups are stopped (section 5.3). A first step whose partition receives a row
+operation in the same cycle waits, and follows the operation in a later cycle.
+Neither is lost, and the name sees the row as it stood before or after the
+operation, as any name in flight does (section 8). A step at depth 4 or more
+can also lose up to two cycles to the completion's context reads.
 
 A ready step therefore waits for at most one grant to each other ready slot,
 63 grants at most, besides those cycles. When lookups resume after
@@ -459,15 +466,20 @@ as a hang.
 The registers in the following table are answered in the register domain,
 also while the core is in reset or its clock is stopped.
 
-=========  ===============  ======  ============  ===================================================
-Address    Name             Access  Reset         Fields
-=========  ===============  ======  ============  ===================================================
-0x000      ``ID``           RO      0x444E4D01    identification
-0x004      ``PLL_CTRL``     RW      0x00000A00    [0] reset, [1] bypass, [13:8] div (section 7.6)
-0x008      ``PLL_STATUS``   RO      none          [0] PLL lock, [1] core in reset, both synchronized
-=========  ===============  ======  ============  ===================================================
+=========  ===============  ======  ============  ==========================================  ==========================================
+Address    Name             Access  Reset         Fields                                      Side effects
+=========  ===============  ======  ============  ==========================================  ==========================================
+0x000      ``ID``           RO      0x444E4D01    identification                              none
+0x004      ``PLL_CTRL``     RW      0x00000A00    [0] reset, [1] bypass, [13:8] div           write: PLL reset sequence and divider
+                                                  (section 7.6)                               (section 7.6)
+0x008      ``PLL_STATUS``   RO      0x00000002    [0] PLL lock, [1] core in reset, both       none
+                                                  synchronized
+=========  ===============  ======  ============  ==========================================  ==========================================
 
-``PLL_CTRL`` is reset by a power-on reset only (section 7.3).
+``PLL_CTRL`` is reset by a power-on reset only (section 7.3). ``PLL_STATUS``
+has no register of its own to reset. It follows the lock and the core reset
+two ``reg_clk`` edges late, so after a power-on reset it reads 0x00000002
+until the PLL locks. No read has a side effect.
 
 6.3 Core-domain registers
 =========================
@@ -476,31 +488,40 @@ The registers in the following table are held in the core domain and reached
 through the clock-domain crossing. A core reset returns them to the reset
 values given.
 
-=============  ====================  ============  =======  ========================================================
-Address        Name                  Access        Reset    Fields
-=============  ====================  ============  =======  ========================================================
-0x100          ``HASH_SEED``         RW            0        [15:0] seed of the step hash
-0x104          ``STATUS``            RO            0        [0] clear sweep busy, [1] fence pending,
+=============  ====================  ============  =======  ==========================================  =========================================
+Address        Name                  Access        Reset    Fields                                      Side effects
+=============  ====================  ============  =======  ==========================================  =========================================
+0x100          ``HASH_SEED``         RW            0        [15:0] seed of the step hash                write: steps launched after it use the
+                                                                                                        new seed (section 6.5)
+0x104          ``STATUS``            RO            0        [0] clear sweep busy, [1] fence pending,    none
                                                             [2] row operation busy
-0x108          ``CLEAR``             WO            none     write [0] = 1 to clear the edge memory (section 6.5)
-0x110          ``EDGE0_LO``          RW            0        edge 0 data[31:0], raw: word[31:0]
-0x114          ``EDGE0_HI``          RW            0        [24:0] edge 0 data[56:32], raw: [31:0] = word[63:32]
-0x118          ``EDGE1_LO``          RW            0        edge 1, as ``EDGE0_LO``
-0x11C          ``EDGE1_HI``          RW            0        edge 1, as ``EDGE0_HI``
-0x120          ``ROW_CMD``           WO            none     [7:0] row, [9:8] SRAM in group, [10] channel,
-                                                            [12:11] bank, [14:13] op, [15] raw
-0x130-0x13C    ``ROW_DATA0..3``      RO            0        last row read, raw, ``ROW_DATAk`` = bits [32k+31:32k]
-0x140          ``ACTION_DATA``       RW            0        [31:0] action, raw: word[31:0]
-0x144          ``ACTION_CODE``       RW            0        [6:0] word[38:32], used by a raw write
-0x148          ``ACTION_CMD``        WO            none     [11:0] index, [12] 0 write, 1 read, [13] raw
-0x150          ``FENCE``             RW            0        write: record the busy slots. Read [0]: pending
-0x160          ``NAMES_IN``          RO, W clears  0        names taken, counted at the first beat
-0x164          ``RESULTS_OUT``       RO, W clears  0        results sent
-0x168          ``ECC_CORRECTED``     RO, W clears  0        corrected errors in edge steps and action reads
-0x16C          ``ECC_UNCORRECTED``   RO, W clears  0        uncorrectable errors in edge steps and action reads
-0x170          ``ECC_LAST``          RO            0        last uncorrectable edge error: [5:0] slot,
+0x108          ``CLEAR``             WO            none     [0] clear the edge memory                   write with [0] = 1: clear sweep,
+                                                                                                        acknowledged at its end (section 6.5)
+0x110          ``EDGE0_LO``          RW            0        edge 0 data[31:0], raw: word[31:0]          none
+0x114          ``EDGE0_HI``          RW            0        [24:0] edge 0 data[56:32],                  none
+                                                            raw: [31:0] = word[63:32]
+0x118          ``EDGE1_LO``          RW            0        edge 1, as ``EDGE0_LO``                     none
+0x11C          ``EDGE1_HI``          RW            0        edge 1, as ``EDGE0_HI``                     none
+0x120          ``ROW_CMD``           WO            none     [7:0] row, [9:8] SRAM in group,             write: one row operation, acknowledged
+                                                            [10] channel, [12:11] bank, [14:13] op,     when it is complete (section 6.4)
+                                                            [15] raw
+0x130-0x13C    ``ROW_DATA0..3``      RO            0        last row read, raw, ``ROW_DATAk`` =         none (loaded by a row read)
+                                                            bits [32k+31:32k]
+0x140          ``ACTION_DATA``       RW            0        [31:0] action, raw: word[31:0]              none (loaded by an action read)
+0x144          ``ACTION_CODE``       RW            0        [6:0] word[38:32], used by a raw write      none (loaded by an action read)
+0x148          ``ACTION_CMD``        WO            none     [11:0] index, [12] 0 write, 1 read,         write: one action write or read,
+                                                            [13] raw                                    acknowledged when done (section 6.4)
+0x150          ``FENCE``             RW            0        read [0]: pending                           write of any value: records the busy
+                                                                                                        slots (section 6.5)
+0x160          ``NAMES_IN``          RO, W clears  0        names taken, counted at the first beat      write of any value: clears the count
+0x164          ``RESULTS_OUT``       RO, W clears  0        results sent                                write of any value: clears the count
+0x168          ``ECC_CORRECTED``     RO, W clears  0        corrected errors in edge steps and          write of any value: clears the count
+                                                            action reads
+0x16C          ``ECC_UNCORRECTED``   RO, W clears  0        uncorrectable errors in edge steps and      write of any value: clears the count
+                                                            action reads
+0x170          ``ECC_LAST``          RO            0        last uncorrectable edge error: [5:0] slot,  none
                                                             [8] channel, [10:9] bank, [31] valid
-=============  ====================  ============  =======  ========================================================
+=============  ====================  ============  =======  ==========================================  =========================================
 
 The ``EDGE`` registers hold all 32 bits as written and read them back. The
 four counters are 32 bits wide and wrap, and a write of any value clears one.
@@ -509,9 +530,11 @@ which either channel or both report the error, and one for each action read by
 a completion that reports it. Row operations are not counted. ``ECC_LAST``
 holds the slot of the walk step and the bank and channel of the bucket, takes
 channel 0 when both channels of one step report an uncorrectable entry, and
-reads bits [7:6] as 0. The slot is the one the name was given at its first
-beat, which no port shows, so the register serves diagnosis rather than repair. A name error counts in ``NAMES_IN`` and ``RESULTS_OUT``
-like any other name.
+reads bits [7:6] as 0. When two walk steps report errors in the same cycle
+(section 5.3), each counter counts both steps, and ``ECC_LAST`` holds either
+of them. The slot is the one the name was given at its first beat, which no
+port shows, so the register serves diagnosis rather than repair. A name error
+counts in ``NAMES_IN`` and ``RESULTS_OUT`` like any other name.
 
 6.4 Row and action commands
 ===========================
@@ -655,8 +678,10 @@ the crossing by a handshake before a core-side access is accepted. Once
 A register-domain reset abandons the access in progress, which gets no
 acknowledge. An operation already handed to the core completes there, and
 its late acknowledge is discarded. The next core-side access waits until
-then, and completes normally. ``PLL_CTRL`` and the PLL keep their state, so
-traffic carries on.
+then, and completes normally. While the register domain is in reset,
+``reg_req`` is ignored, and a request that the host still holds when the
+domain leaves reset is taken then as a new access. ``PLL_CTRL`` and the PLL
+keep their state, so traffic carries on.
 
 The memories start with arbitrary contents at power-on. The edge memory is
 cleared by a sweep (section 7.4), and the action memory and the name slots
@@ -736,36 +761,51 @@ is 1. The core reset also follows lock in bypass, so the core runs on
 ----------------------------------------------------------------------------
 
 The outcome where two requests meet on one address or resource is given in
-the following table. Where it says "either", the order is free and the
+the following table, with the section that states it and the test (run with
+``+test=NAME``) that makes the two meet and checks the outcome against the
+reference model. Where the outcome says "either", the order is free and the
 testbench accepts both outcomes.
 
-================================  ============================================================
-Requests                          Outcome
-================================  ============================================================
-Walk step and row write,          Served in request order on the channel. A step launched
-same bucket                       before the write reads the old row, one launched after it
-                                  reads the new. A name whose first beat is taken after the
-                                  ``ROW_CMD`` acknowledge sees the new row, and one whose
-                                  result left before the write was issued saw the old. A
-                                  name in flight may see either, step by step.
-Action write and completion       In the same cycle the write always wins the SRAM, and the
-read                              read waits. A name whose first beat is taken after the
-                                  write's acknowledge returns the new action, one completed
-                                  before the write was issued returns the old, one in flight
-                                  either.
-Register access and core reset    ``reg_err`` (section 7.3).
-Fence write and walks             Pending clears only after every recorded slot has
-                                  completed (section 6.5).
-Divider write and PLL reset       The divider is taken only while the PLL is held in reset
-                                  (section 7.6).
-Clear sweep and names             No name is taken during the sweep. A name in flight when it
-                                  starts may return a result from a partly cleared table.
-Clear sweep and row or action     A row operation waits for the sweep. An action operation
-operation                         is done either during the sweep or after it.
-Seed write and walks              A step launched after the write uses the new seed. Names
-                                  in flight may return any result.
-Row operations and back-pressure  Row operations go on while lookups are stopped.
-================================  ============================================================
+===============================  ===============================================  ===============  ================
+Requests                         Outcome                                          Section          Test
+===============================  ===============================================  ===============  ================
+Walk step and row write,         Served in request order on the channel. A name   8, 9.3           ``rewrite``
+same row                         whose first beat is taken after the
+                                 ``ROW_CMD`` acknowledge sees the new row, one
+                                 whose result left before the write was issued
+                                 saw the old, and one in flight either.
+Row operation and first step,    The row operation goes first and the first       5.5              ``rewrite``
+one partition                    step follows. The name sees either row.
+Action write and completion      In the same cycle the write wins the SRAM and    8                ``rewrite``
+read                             the read waits. A name whose first beat is
+                                 taken after the write's acknowledge returns
+                                 the new action, one completed before the
+                                 write was issued the old, one in flight either.
+Two walks ending in one cycle    Both results are produced, in either order.      5.3, 6.3         ``ecc``,
+                                 The error counters count both steps, and                          ``rewrite``
+                                 ``ECC_LAST`` holds either.
+Register access and core reset   ``reg_err`` for a core-side access. The          7.3              ``core_reset``,
+                                 register-domain registers are answered.                           ``handshake_reset``
+Register access and register     The access in progress gets no acknowledge.      7.3              ``reg_reset``,
+reset                            A request held until the reset ends is                            ``handshake_reset``
+                                 answered as a new access.
+Fence write and walks            Pending clears only after every recorded slot    6.5              ``fence``
+                                 has completed. A walk in flight over an
+                                 unlinked node returns the old or the new
+                                 result.
+Divider write and PLL reset      The divider is taken only while the PLL is       7.6              ``names``
+                                 held in reset.
+Clear sweep and names            No name is taken during the sweep. A name in     6.5              ``ecc``, with no
+                                 flight when it starts may return a result                         name in flight
+                                 from a partly cleared table.
+Clear sweep and row or action    A row operation waits for the sweep. An action   8                none
+operation                        operation is done either during the sweep or
+                                 after it.
+Seed write and walks             A step launched after the write uses the new     6.5              none
+                                 seed. Names in flight may return any result.
+Row operations and               Row operations go on while lookups are           5.3              ``backpressure``
+back-pressure                    stopped.
+===============================  ===============================================  ===============  ================
 
 
 ----------------------------------------------------------------------------

@@ -439,7 +439,83 @@ task automatic test_fence();
 endtask
 
 // ---------------------------------------------------------------------------
-// rewrite: whole-row and action rewrites (DR-05), register map
+// Lookups that meet row and action writes
+// ---------------------------------------------------------------------------
+// Names go back to back while two rows and one action toggle between two
+// states, so the writes meet first steps, later steps and completion reads
+// of the same rows and index. A name in flight may see either state. The
+// state is kept in the module, because a forked process can hold its own
+// copy of a task's variables.
+bit meet_sending = 1'b0;
+int meet_state  = 0;
+
+task automatic lookups_across_writes();
+  string     texts [3];
+  bit [33:0] keys [2];
+  bit [79:0] results [3][2];
+  bit [31:0] values [2];
+  bit [31:0] tag;
+  int        turn;
+
+  texts  = '{"solo", "a.test", "b.test"};
+  values = '{32'h0BAD_F00D, 32'hF00D_0BAD};
+  void'(bench::add_rule(texts[0], 13, 1'b0));
+  keys[0] = bench::path_key(texts[0]);
+  keys[1] = bench::path_key(texts[1]);
+  bench::need_action(14);
+  bench::need_action(5);
+  bench::write_action(11, values[0]);
+  flush_table();
+
+  // results of both states
+  for (int s = 1; s >= 0; s--) begin
+    bench::set_edge_rule(keys[0], (s == 1) ? 14 : 13, s == 1);
+    bench::set_edge_rule(keys[1], (s == 1) ? 5 : 10, s == 1);
+    results[0][s] = bench::expected_of(texts[0]);
+    results[1][s] = bench::expected_of(texts[1]);
+    results[2][s] = bench::expected_of(texts[2]);
+    results[2][s][63:32] = values[s];
+  end
+  flush_table();
+
+  valid_percent = 100;
+  ready_percent = 100;
+  meet_state    = 0;
+  meet_sending  = 1'b1;
+  fork
+    begin
+      turn = 0;
+      while (meet_sending) begin
+        if (bench::beat_queue.size() < 2) begin
+          tag = bench::send_text(texts[turn]);
+          bench::allow_also(tag, results[turn][1 - meet_state]);
+          turn = (turn + 1) % 3;
+        end
+        @(negedge name_clk);
+      end
+    end
+  join_none
+
+  for (int i = 0; i < 16; i++) begin
+    meet_state = 1 - meet_state;
+    bench::set_edge_rule(keys[0], (meet_state == 1) ? 14 : 13, meet_state == 1);
+    bench::set_edge_rule(keys[1], (meet_state == 1) ? 5 : 10, meet_state == 1);
+    bench::write_action(11, values[meet_state]);
+    flush_table();
+  end
+  meet_sending = 1'b0;
+  wait_results();
+
+  // the last state alone
+  foreach (texts[k]) begin
+    void'(bench::send_text(texts[k]));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// rewrite: whole-row and action rewrites (DR-05), writes under lookups,
+// register map
 // ---------------------------------------------------------------------------
 task automatic test_rewrite();
   edge_place_t where;
@@ -522,6 +598,8 @@ task automatic test_rewrite();
   flush_table();
   void'(bench::send_text("a.test"));
   wait_results();
+
+  lookups_across_writes();
 
   // register map
   reg_check(ADDR_ID, ID_VALUE);
@@ -608,6 +686,8 @@ task automatic test_reg_reset();
   bit [31:0] value_a;
   bit [31:0] value_b;
   bit [31:0] value_c;
+  bit [15:0] held_address [2];
+  bit [31:0] held_value [2];
   bit        error;
   bit        aborted;
 
@@ -640,6 +720,23 @@ task automatic test_reg_reset();
   wait_results();
   if (bench::names_dropped != 0) begin
     bench::report_error("names were dropped by a register reset");
+  end
+
+  // requests raised during the reset and held until it ends
+  held_address = '{ADDR_PLL_CTRL, ADDR_HASH_SEED};
+  held_value   = '{32'h0000_0A00, {16'b0, seed}};
+  foreach (held_address[i]) begin
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_cycles(2);
+    reg_drive(1'b0, held_address[i], '0);
+    reg_cycles(6);
+    reg_rst_n = 1'b1;
+    reg_wait(data, error, aborted);
+    if (data != held_value[i] || error || aborted) begin
+      bench::report_error($sformatf("read of 0x%03h held through a register reset gave 0x%08h, err %0b",
+                                    held_address[i], data, error));
+    end
   end
 
   // reset during a core-side access, then an access in the first cycle after
@@ -1125,6 +1222,8 @@ task automatic test_ecc();
   bit [8:0]    other_bucket;
   int          spare;
   int          other;
+  string       text;
+  bit [31:0]   data;
   int          flips [10] = '{0, 1, 5, 40, 3, 60, 57, 63, 62, 20};
 
   void'(bench::add_rule("ecc", 20, 1'b1));
@@ -1176,6 +1275,27 @@ task automatic test_ecc();
   flush_table();
   void'(bench::send_text("p.ecc"));
   void'(bench::send_text("x.p.ecc"));
+  wait_results();
+  check_ecc_counters();
+
+  // uncorrectable steps of two walks that end in one cycle
+  do begin
+    text = bench::random_label(5);
+    p    = bench::place_of(14'd0, bench::hash_of_label(text), bench::model_seed);
+  end while (p.bank == where.bank || bench::read_entry(p.bank, 0, p.bucket0, BUCKET_ENTRIES - 1) != 64'h0);
+  bench::write_entry(p.bank, 0, p.bucket0, BUCKET_ENTRIES - 1, 64'h0000_0000_0000_0208);
+  bench::mark_entry_dirty(p.bank, 0, p.bucket0, BUCKET_ENTRIES - 1);
+  flush_table();
+  for (int i = 0; i < 24; i++) begin
+    void'(bench::send_text("p.ecc"));
+    void'(bench::send_text(text));
+  end
+  wait_results();
+  reg_read(ADDR_ECC_LAST, data);
+  if (!data[31] || (data[10:9] != 2'(where.bank) && data[10:9] != p.bank)) begin
+    bench::report_error($sformatf("ECC_LAST is 0x%08h after walks in banks %0d and %0d", data, where.bank, p.bank));
+  end
+  void'(bench::send_text(text));
   wait_results();
   check_ecc_counters();
 

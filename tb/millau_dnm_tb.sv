@@ -116,6 +116,7 @@ module millau_dnm_tb;
     @(negedge reg_clk);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
+    reg_check(ADDR_PLL_STATUS, 32'h2, 32'h3);
 
     start = $realtime;
     while (name_ready !== 1'b1) begin
