@@ -37,6 +37,7 @@ top_ports_01      placement  n/a       n/a       n/a       n/a       none   n/a
 top_ir_01         routed     n/a       n/a       n/a       n/a       0      n/a
 bank_signoff_02   sign-off   +65.56    0         +16.04    n/a       0      13,193
 top_signoff_02    sign-off   +89.87    0         +17.70    n/a       0      114,162
+release 1.0       release    +89.87    0         +17.70    n/a       0      114,162
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -73,3 +74,5 @@ of short runs judged by one figure each (port budget slack and static drop),
 which their records list step by step. Runs bank_signoff_02 and
 top_signoff_02 are the whole sign-off runs of ``make signoff`` from a clean
 build folder, and their figures are recorded in ``runs/signoff.csv``.
+Release 1.0 repeats both runs from an empty build folder on commit 9177173
+with the release bars, and its figures are theirs.

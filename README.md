@@ -10,20 +10,26 @@ leaves toward the flow action engine. The top `millau_dnm` holds the front
 end, the walk engine, the register port, seven SRAMs and the clocking team's
 PLL in a vertical spine between the partitions.
 
-![Routed top level](runs/top_final.png)
+![Routed top level, 552 x 225.988 um](runs/top_small.png)
 
-The specification is in `doc/`: the plan with its floorplan, clocking and
-power (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the
-design review (`doc/design_review.rst`) and integration notes
-(`doc/integration.rst`).
+This is release 1.0, made from commit 9177173 (record `runs/release_1.0.rst`):
+both levels are signed off by the sign-off command at the outline derived at
+RTL freeze, flat timing closes and the PLL conditions hold.
+
+The specification is in `doc/`: the design specification with its
+floorplan, clocking and power (`doc/plan.rst`), the ports and registers
+(`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
+integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-The targets of the requirements and the results measured at the outline
-derived at RTL freeze are given in the following table. Every figure comes
-from `make signoff` run from a clean build folder on commit 9f08b81 (runs
-bank_signoff_02 and top_signoff_02, whose records are in `runs/`), unless
-the run column names another.
+The targets of the requirements and the results of release 1.0 are given in
+the following table. Every figure comes from `make signoff` run from an
+empty build folder on commit 9177173, followed by `signoff run --release`
+at both levels (record `runs/release_1.0.rst`). The layouts are those of
+runs bank_signoff_02 and top_signoff_02, whose figures are recorded in
+`runs/signoff.csv` and match, and the run column names the run of each
+figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -46,28 +52,62 @@ the run column names another.
 | Partition port budgets | 350 ps in, 350 ps out | all 960 ports, worst +74.2 ps | port budget check |
 | Coverage, lines and branches | >= 90% | top 98.6% / 96.6%, partition 100% / 100% | both sign-offs |
 | Mutants | >= 85% caught | top 30 of 30, partition 30 of 30 | both sign-offs |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank_signoff_02 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top_signoff_02 |
+| Partition sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks | release 1.0, bank_signoff_02 |
+| Top sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | release 1.0, top_signoff_02 |
 
 ## Status
 
-Both levels are built at full size on the outline derived at RTL freeze,
-with partitions of 230 x 110.5 um at 52% utilization and a die of
-552 x 225.988 um, and both are signed off by the sign-off command (SIGNOFF
-PASS in runs bank_signoff_02 and top_signoff_02, with both die-area goals
-met). Flat timing across both levels meets in both modes at SS and FF, the
-PLL conditions hold after routing, and the project's own checks pass.
-Nothing is listed in `signoff/pending`. The sign-off command's verdict is the
-only sign-off, and the project's own checks (`make project-checks`,
-`make flat-timing`, `make pll-check`) cover targets that it does not
-measure.
+Closed in release 1.0:
 
-The RTL is frozen at the netlists of runs bank_signoff_01 and
-top_signoff_01. Later RTL changes need a reason from a report, a review or a
-failing test. Figures that rest on the kit's typical-only SRAM views or on
-the PLL's written views (power, static drop, paths through the spine's
-SRAMs) are estimates. The top's static drop is within 0.08 points of its
-share.
+- both levels signed off by the sign-off command with the release bars
+  (`signoff run --release`, SIGNOFF PASS at both levels), both die-area
+  goals met and nothing listed in `signoff/pending`;
+- flat timing across both levels with extracted parasitics, in both modes
+  at SS and FF;
+- the PLL conditions after routing (keep-out, no routing over it, one load
+  within 15 um under 25 ps, reference under 40 ps);
+- the project's own checks of the targets that sign-off does not measure:
+  partition utilization, channels, spine density, SLVT share, port budgets
+  in all four placements, the four-state reset and the scan shift of all
+  12 chains;
+- the hand-off views, built by `make handoff` and checked for agreement.
+
+Open, and stated where they apply:
+
+- figures that rest on the kit's typical-only SRAM views or on the PLL's
+  written views are estimates: power, static drop and every path through
+  the spine's SRAMs;
+- the top's static drop from the bumps is 1.42% against its 1.5% share, a
+  small margin on an estimate;
+- two control mutants of the top survive; they change no value that the
+  design uses (record `runs/top_signoff_02.rst`), and three concurrent cases
+  of the interface specification, section 8, have no test that makes the
+  requests meet;
+- the GDS holds filler cells but no metal fill, and the kit's SRAMs and the
+  PLL are empty cells in it.
+
+The sign-off command's verdict is the only sign-off, and the project's own
+checks (`make project-checks`, `make flat-timing`, `make pll-check`) cover
+targets that it does not measure. The RTL is frozen at the netlists of runs
+bank_signoff_01 and top_signoff_01.
+
+## Hand-off views
+
+`make handoff` builds both levels if needed and gathers the views below in
+`build/handoff`, with a manifest of each file's level, view, corner or mode
+and the commit and database it comes from. It fails on a missing or empty
+view, or on a port that the partition's LEF, Liberty and netlist disagree
+on. The integration notes, section 9, say what each view holds.
+
+| View | Levels |
+|---|---|
+| GDS | partition, top (merged with the partition's GDS) |
+| LEF abstract | partition, PLL (with its 10 um keep-out) |
+| Liberty, SS, TT and FF | partition, PLL |
+| Verilog netlist, with scan | partition, top |
+| SPEF | partition, top |
+| SDC, func and shift | partition, top |
+| Port budgets, SDC fragment and table | partition |
 
 ## Building and testing
 
@@ -84,17 +124,18 @@ the placed top.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the partition and then on the top, and runs flat
 timing, the PLL check and the project's own checks. On a machine with 15
-cores and 47 GB it took 18 minutes for runs bank_signoff_02 and
-top_signoff_02: under a minute for the partition's layout and views, about 5
-minutes for its sign-off, a minute for the top's layout, 11 minutes for its
-sign-off and under a minute for the rest. `make signoff
+cores and 47 GB it took 16 minutes for release 1.0: under a minute for the
+partition's layout and views, about 5 minutes for its sign-off, a minute for
+the top's layout, 9 minutes for its sign-off and under a minute for the
+rest. `make signoff
 SIGNOFF_OPTIONS=--record` also records the sign-off figures in
 `runs/signoff.csv`.
 
-The project needs the installed `signoff` command, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and KLayout, Python 3 and
-Tcl with tcllib. The synthesis, layout, simulation and equivalence tools, their
-versions and the steps each one runs are listed in `tools/README.rst`.
+The project needs the installed `signoff` command, which is its sign-off,
+the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and
+KLayout, Python 3 and Tcl with tcllib. The synthesis, layout, simulation and
+equivalence tools, their versions and the steps each one runs are listed in
+`tools/README.rst`.
 `build/` is a work folder and is never committed; a link to a larger disk
 serves.
 
