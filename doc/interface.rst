@@ -469,12 +469,18 @@ also while the core is in reset or its clock is stopped.
 =========  ===============  ======  ============  ==========================================  ==========================================
 Address    Name             Access  Reset         Fields                                      Side effects
 =========  ===============  ======  ============  ==========================================  ==========================================
-0x000      ``ID``           RO      0x444E4D01    identification                              none
+0x000      ``ID``           RO      0x444E4D02    [31:8] device code 0x444E4D, [7:0]          none
+                                                  revision (see below)
 0x004      ``PLL_CTRL``     RW      0x00000A00    [0] reset, [1] bypass, [13:8] div           write: PLL reset sequence and divider
                                                   (section 7.6)                               (section 7.6)
 0x008      ``PLL_STATUS``   RO      0x00000002    [0] PLL lock, [1] core in reset, both       none
                                                   synchronized
 =========  ===============  ======  ============  ==========================================  ==========================================
+
+``ID`` carries the device code 0x444E4D (the characters "DNM") in bits
+[31:8] and the revision in bits [7:0]. The revision is 0x01 in release 1.0
+and 0x02 in release 1.1; a release that changes the design's function
+raises it.
 
 ``PLL_CTRL`` is reset by a power-on reset only (section 7.3). ``PLL_STATUS``
 has no register of its own to reset. It follows the lock and the core reset

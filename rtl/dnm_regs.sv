@@ -30,7 +30,11 @@ module dnm_regs (
   input  logic        test_mode
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h444E_4D01;
+  // Identification (interface specification, section 6.2): device code
+  // 0x444E4D ("DNM") in [31:8], revision in [7:0], 0x02 from release 1.1
+  localparam logic [23:0] ID_DEVICE     = 24'h444E4D;
+  localparam logic [7:0]  ID_REVISION   = 8'h02;
+  localparam logic [31:0] ID_VALUE      = {ID_DEVICE, ID_REVISION};
   localparam logic [5:0]  DIV_DEFAULT   = 6'd10;
   localparam int          POR_HOLD_BITS = 5;
 

@@ -45,11 +45,12 @@ lib   = { slow = "macros/pll_1g_ss.lib", typical = "macros/pll_1g_tt.lib", fast 
 model = ["macros/pll_1g.sv"]
 
 # ------------------------------------------------------------------------------
-# Port budgets, one set for all four placements (plan, partition port budgets)
+# Port budgets, one set for all four placements (plan, partition port budgets):
+# the outside of each input and output takes 350 ps of the cycle
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name      = ["l*_rsp_*", "tbl_rvalid", "tbl_rdata"]
