@@ -57,24 +57,68 @@ SIM_GATE_OPTIONS := -nospecify
 EQUIV_NETLIST ?= gplace
 EQUIV_BUDGET_S ?= 900
 EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/equiv
+EQUIV_LIBS = $(foreach l,$(LIB_FILES),$(abspath $(l)))
+
+# $(call equiv_reference,FOLDER): the RTL as the checker's reference, and the
+# port file of the black boxes
+define equiv_reference
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYNTH_TOOL) ref --top $(TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
+		$(foreach m,$(MACROS) $(BLACK_BOXES),--blackbox $(m)) $(foreach p,$(SCAN_OUT_PORTS),--remove-port $(p)) \
+		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $$(cat $(BUILD)/rtl.f) \
+		> $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+endef
+
+# $(call equiv_job,FOLDER,NETLIST,GOLDEN,HINTS,SCAN OUTPUTS,CONSTANTS): the
+# job, with the RTL's reference as the golden unless a netlist is named
+equiv_job = EQUIV_DIR=$(1) EQUIV_TOP=$(TOP) EQUIV_NETLIST=$(abspath $(2)) EQUIV_GOLDEN=$(if $(3),$(abspath $(3))) \
+	EQUIV_STAGES=$(4) EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_SCAN_OUT="$(5)" \
+	EQUIV_CONSTANTS="$(6)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
+	tclsh tools/equiv_job.tcl
+
+# $(call equiv_check,FOLDER,NETLIST): the netlist against the RTL; only
+# exit status 0 passes
+define equiv_check
+	$(call equiv_reference,$(1))
+	@$(call equiv_job,$(1),$(2),,$(abspath $(shell readlink -f $(BUILD)))/stages,$(SCAN_OUT_PORTS),$(EQUIV_CONSTANTS))
+	@cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h 'Verdict' equiv.log | sed 's/^.*Verdict/  verdict/'; \
+		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+endef
 
 equiv: $(BUILD)/equiv.ok
 
 $(BUILD)/equiv.ok: $(BUILD)/$(EQUIV_NETLIST).v $(BUILD)/rtl.f tools/equiv_job.tcl
 	@echo "equivalence: $(EQUIV_NETLIST).v against the RTL, log in $(EQUIV_DIR)/equiv.log"
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@$(SYNTH_TOOL) ref --top $(TOP) $(foreach l,$(LIB_FILES),--lib $(l)) \
-		$(foreach m,$(MACROS) $(BLACK_BOXES),--blackbox $(m)) $(foreach p,$(SCAN_OUT_PORTS),--remove-port $(p)) \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $$(cat $(BUILD)/rtl.f) \
-		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_TOP=$(TOP) EQUIV_NETLIST=$(abspath $(BUILD)/$(EQUIV_NETLIST).v) \
-		EQUIV_STAGES=$(abspath $(shell readlink -f $(BUILD)))/stages \
-		EQUIV_LIBS="$(LIB_FILES)" EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_SCAN_OUT="$(SCAN_OUT_PORTS)" \
-		EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
-		tclsh tools/equiv_job.tcl
-	@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
-		status=$$?; grep -h 'Verdict' equiv.log | sed 's/^.*Verdict/  verdict/'; \
-		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+	$(call equiv_check,$(EQUIV_DIR),$(BUILD)/$(EQUIV_NETLIST).v)
 	@cp $(EQUIV_DIR)/equiv.log $@
 
 .PHONY: equiv
+
+# ------------------------------------------------------------------------------
+# ECO: points that the new synthesis changes, and the patched netlist's proof
+# ------------------------------------------------------------------------------
+
+# $(call eco_points,RELEASED NETLIST,NEW NETLIST,FOLDER): the released
+# synthesis as the golden and the new one as the candidate, whose differing
+# compare points go to FOLDER/points.txt
+define eco_points
+	$(call equiv_reference,$(3))
+	@$(call equiv_job,$(3),$(2),$(1),,,)
+	@cd $(3) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h 'Verdict' equiv.log | sed 's/^.*Verdict/  verdict/'; \
+		python3 -B $(CURDIR)/tools/equiv_points.py --report report.json --status $$status --out points.txt
+endef
+
+# $(call eco_check,FOLDER,NETLIST,NEW NETLIST): the ECO netlist against the
+# new synthesis, with scan held off; only exit status 0 passes. The check
+# asks for logic alone: with two clocks at the top the checker's rule on
+# pulses of clocks and resets leaves it undecided, and sign-off's
+# equivalence and crossing checks judge those.
+define eco_check
+	$(call equiv_reference,$(1))
+	@EQUIV_CONTROL_RULE=off $(call equiv_job,$(1),$(2),$(3),,$(SCAN_OUT_PORTS),$(EQUIV_CONSTANTS))
+	@cd $(1) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h 'Verdict' equiv.log | sed 's/^.*Verdict/  verdict/'; \
+		if [ $$status -ne 0 ]; then echo "ECO equivalence: exit $$status (only 0 passes)"; exit 1; fi
+endef
