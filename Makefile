@@ -15,6 +15,8 @@
 #   groute      cts.odb          groute.odb
 #   route       groute.odb       route.odb
 #   finish      route.odb        final.odb, .def, .v, .spef, .sdc, .gds, .png
+#   eco         release final,   final.odb, .def, .v, .spef, .sdc, .gds, .png
+#               synth.v          in place of finish (release 1.1)
 #   views       final.odb        <top>.lef, <top>_ss.lib, _tt.lib, _ff.lib
 #
 # Stage scripts are flow/common/<stage>.tcl. They take these variables from
@@ -160,7 +162,59 @@ $(eval $(call stage_rules,place,gplace.odb))
 $(eval $(call stage_rules,cts,place.odb,,$(CORNER_TCL)))
 $(eval $(call stage_rules,groute,cts.odb,,$(CORNER_TCL)))
 $(eval $(call stage_rules,route,groute.odb,,$(CORNER_TCL)))
+
+# ------------------------------------------------------------------------------
+# Release base and ECO stage
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is release 1.0's routed layouts changed by the ECO stage, so
+# the final layout comes from the ECO stage. The released layouts are rebuilt
+# by the release commit's own flow in a folder of their own. With
+# ECO_BASE_RELEASE empty, the final layout comes from this flow's route stage.
+ECO_BASE_RELEASE ?= 1.0
+ECO_BASE_COMMIT := 9177173d4f2b3774331362649791978b2e137f23
+RELEASE_DIR := build/release_$(ECO_BASE_RELEASE)
+ECO_BASE := $(RELEASE_DIR)/src/build/$(BLOCK)
+ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
+
+# Compare points to leave unpatched, to see the ECO's equivalence check fail
+ECO_LEAVE_OUT ?= 0
+
+# Both levels of the release, each through finish, and the partition's views
+release-base:
+	@if [ "$$(cat $(RELEASE_DIR)/commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
+		echo "release base: commit $(ECO_BASE_COMMIT) into $(RELEASE_DIR)/src"; \
+		rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/src && \
+		git archive $(ECO_BASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src && \
+		echo $(ECO_BASE_COMMIT) > $(RELEASE_DIR)/commit; \
+	fi
+	@MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src finish views BLOCK=dnm_bank
+	@MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src finish BLOCK=millau_dnm
+
+.PHONY: release-base
+
+ifeq ($(ECO_BASE_RELEASE),)
 $(eval $(call stage_rules,finish,route.odb,final,$(CORNER_TCL)))
+else
+$(STAMPS)/eco.sum: $(BUILD)/synth.v FORCE
+	@$(MAKE) --no-print-directory release-base
+	$(call stamp,$(addprefix $(ECO_BASE)/,final.odb final.spef final.v synth.v) $(BUILD)/synth.v \
+		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py final.tcl) \
+		$(BLOCK_TCL) $(MACRO_LEFS) $(MACRO_LIBS),$(LIB_FILES) $(LEF_FILES) $(DONT_USE) $(ECO_LEAVE_OUT))
+
+$(BUILD)/final.odb: $(STAMPS)/eco.sum
+	@echo "eco: $(TOP) from release $(ECO_BASE_RELEASE), log in $(BUILD)/logs/eco.log"
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(call eco_points,$(ECO_BASE)/synth.v,$(BUILD)/synth.v,$(ECO_DIR)/points)
+	@python3 -B flow/common/eco_patch.py --points $(ECO_DIR)/points/points.txt --leave-out $(ECO_LEAVE_OUT) \
+		--released $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --routed $(ECO_BASE)/final.v \
+		--lef $(LEF_FILES) --out $(BUILD)/eco_patch.tcl
+	@ECO_BASE=$(ECO_BASE) ECO_PATCH=$(BUILD)/eco_patch.tcl $(call pnr_run,flow/common/eco.tcl,$(BUILD)/logs/eco.log) || \
+		{ grep -E 'ERROR|FAIL' $(BUILD)/logs/eco.log | tail -n 20; exit 1; }
+	@grep -h 'FLW-008' $(BUILD)/logs/eco.log | sed 's/^/  /' || true
+	@echo "eco: $(TOP) netlist against the new synthesis, log in $(ECO_DIR)/check/equiv.log"
+	$(call eco_check,$(ECO_DIR)/check,$(BUILD)/final.v,$(BUILD)/synth.v)
+endif
 
 $(BUILD)/reports/place_counts.rpt: $(BUILD)/place.odb flow/common/cell_counts.tcl
 	@tclsh flow/common/cell_counts.tcl $(BUILD)/place.v $@
@@ -438,6 +492,9 @@ handoff-budgets:
 # CI
 # ------------------------------------------------------------------------------
 
+# CI builds the partition's views through this flow's own route stage, so
+# that a clone needs no history of the release.
+
 SIGNOFF_OUT := build/signoff
 
 ci-lock-top:
@@ -452,11 +509,11 @@ ci-early-bank:
 ci-floorplan-check:
 	$(MAKE) --no-print-directory place floorplan-check BLOCK=dnm_bank
 ci-early-top:
-	$(MAKE) --no-print-directory views BLOCK=dnm_bank
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank ECO_BASE_RELEASE=
 	$(MAKE) --no-print-directory synth BLOCK=millau_dnm
 	signoff run signoff/millau_dnm.toml --early build/millau_dnm/synth.v
 ci-top-floorplan:
-	$(MAKE) --no-print-directory views BLOCK=dnm_bank
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank ECO_BASE_RELEASE=
 	$(MAKE) --no-print-directory place top-floorplan-check BLOCK=millau_dnm
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \

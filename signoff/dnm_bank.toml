@@ -80,3 +80,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 is release 1.0's layout through the ECO stage, which leaves the
+# partition as it was. The start is the released netlist: the released DEF
+# equals the final one byte for byte, and sign-off refuses a start that is
+# the final layout itself.
+# ------------------------------------------------------------------------------
+[frozen]
+start  = "build/release_1.0/src/build/dnm_bank/final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]

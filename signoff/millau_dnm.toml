@@ -101,3 +101,10 @@ scheme = "static"
 from   = ["scan_in"]
 modes  = ["func"]
 reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 is release 1.0's layout through the ECO stage
+# ------------------------------------------------------------------------------
+[frozen]
+start = "build/release_1.0/src/build/millau_dnm/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

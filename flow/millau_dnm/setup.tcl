@@ -199,6 +199,18 @@ set route_hold_margin 20
 # on top of the hold margin.
 set output_hold_extra 50
 
+# Core outputs keep that in hand in each mode of repair. The scan output of
+# the register domain counts from reg_clk, so it keeps the plain margin.
+proc mode_constraints {clock outputs} {
+  set padded {}
+  foreach port [get_ports $outputs] {
+    if {[get_full_name $port] ne "scan_out\[11\]"} {
+      lappend padded $port
+    }
+  }
+  set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$::output_hold_extra}] -add_delay $padded
+}
+
 # Global routing repairs hold in both modes at once. Each mode names its
 # constraints, the clock of its core port budgets and its core outputs. The
 # first must be the flow's own constraints.
