@@ -413,11 +413,28 @@ supply pin of ``u_bank1`` at (534.48, 199.9) and its worst VSS point one of
 ``u_bank2`` at (29.261, 70.848), both at the die's outer edges, where a bump
 has neighbours on fewer sides. The top's margin to its share is small.
 
-The analysis loads each 256x128 SRAM with 2.0 mW, each 2048x39 SRAM with
-1.5 mW, each register file with 1.0 mW and the PLL with 2.8 mW. At TT in the
-workload run the partition draws 39.31 mW (bank_signoff_02) and the block
-210.9 mW with its four partitions (top_signoff_02). The drops and the power
-are estimates.
+The analysis counts each SRAM, register file and the PLL with the power of
+its Liberty view on the workload plus the load that section 8 of the design
+specification states for it, and each partition at the top with the power of
+the partition's own run. The powers counted in the release 1.0 sign-off runs,
+on the layouts of bank_signoff_02 and top_signoff_02, are given in the
+following table at TT.
+
+===================  =========  =====  =========  ============
+Macro                Level      Count  Each (mW)  Counted (mW)
+===================  =========  =====  =========  ============
+256x128 SRAM         partition  8      4.80       38.43
+2048x39 SRAM         top        2      4.30       8.61
+64x64 register file  top        5      6.48       32.40
+PLL (``VDDPLL``)     top        1      2.80       2.80
+``dnm_bank``         top        4      39.31      157.22
+===================  =========  =====  =========  ============
+
+The Liberty part is 2.80 mW of each SRAM's figure and 5.48 mW of each
+register file's, so every drop above is pessimistic by the current of that
+power against the stated loads alone. At TT in the workload run the
+partition draws 39.31 mW and the block 210.7 mW with its four partitions.
+The drops and the power are estimates.
 
 
 ----------------------------------------------------------------------------
@@ -481,8 +498,8 @@ Figures             Reason
 ==================  ================================================================================
 SRAM path timing    The SRAM views (fakeram) are typical only, and the constraints derate their
                     delays by 10%. Slack on a path through an SRAM is an estimate.
-drops and power     The SRAM powers are those of their typical views and the loads of section 6.2,
-                    and the PLL current is a written figure.
+drops and power     The SRAM powers are those of their typical views plus the stated loads
+                    (section 6.2), and the PLL current is a written figure.
 PLL figures         Latency, jitter, bypass delay, lock time, pin loads and limits come from the
                     PLL's views, written from the figures of the requirements for a black box.
 PLL keep-out        The keep-out is not in the PLL LEF abstract and is held by the top's

@@ -657,13 +657,39 @@ partition  0.5%   3.5 mV, from the M6 supply pins
 top        1.5%   10.5 mV, from the bumps to the partition supply pins
 =========  =====  ======================================================
 
-The SRAM loads for the analysis are 2.0 mW per 256x128, 1.5 mW per 2048x39 and
-1.0 mW per register file, 72 mW in all, and the PLL draws 2.8 mW from
-``VDDPLL``. A partition's own analysis does not reach the top, so the top's
-analysis counts each placed copy of the partition with the power of the
-partition's own sign-off run, which is the sign-off command's default for a
-hardened block (R2-5). The activity for both levels comes from the workload
-run of the testbench.
+The SRAM loads for the analysis are 2.0 mW per 256x128, 1.5 mW per 2048x39
+and 1.0 mW per register file, and the PLL draws 2.8 mW from ``VDDPLL``. They
+stand as ``macro_mw`` in the locked limits of each level. The sign-off
+command adds them to the power that each macro's Liberty view gives on the
+workload, so every SRAM is counted with both. A partition's own analysis
+does not reach the top, so the top's analysis counts each placed copy of the
+partition with the power of the partition's own sign-off run, which is the
+sign-off command's default for a hardened block (R2-5). The activity for both
+levels comes from the workload run of the testbench.
+
+The macro powers counted in the release 1.0 sign-off runs, on the layouts of
+bank_signoff_02 and top_signoff_02, are given in the following table at TT.
+The Liberty figure is the sum over the power check's instance list, and each
+level's total is the report's ``macro_power_mw``.
+
+=========  ===================  =====  ============  ==========  ==========  ============
+Level      Macro                Count  Liberty (mW)  Added (mW)  Each (mW)   Counted (mW)
+=========  ===================  =====  ============  ==========  ==========  ============
+partition  256x128 SRAM         8      22.43         16.0        4.80        38.43
+top        2048x39 SRAM         2      5.61          3.0         4.30        8.61
+top        64x64 register file  5      27.40         5.0         6.48        32.40
+top        PLL                  1      0.001         2.8         2.80        2.80
+top        ``dnm_bank``         4      0             157.22      39.31       157.22
+top        all                  12                                           201.04
+=========  ===================  =====  ============  ==========  ==========  ============
+
+The partition row of the top holds the power of the partition's own run,
+which counts its eight SRAMs at 4.80 mW each. Every SRAM is therefore counted
+with 2.80 mW (5.48 mW for a register file) above the stated load, which is
+22.43 mW more in each partition and 33.01 mW more in the top's own macros.
+The drops below are pessimistic by the current of that extra power. They were
+not computed again with the stated loads alone. A static drop grows with
+every load current, so both levels also meet their shares with those loads.
 
 The measured power and static drop are given in the following table, at TT
 for power. Runs bank_signoff_01 and top_signoff_01 fed each supply along the
@@ -676,7 +702,7 @@ Level      Power (mW)                       VDD drop    VSS drop    Run
 partition  39.35                            0.167%      0.176%      bank_signoff_01
 top        211.0, the four copies included  1.07%       1.26%       top_signoff_01
 partition  39.31                            0.138%      0.139%      bank_signoff_02
-top        210.9, the four copies included  1.42%       1.37%       top_signoff_02
+top        210.7, the four copies included  1.42%       1.37%       top_signoff_02
 =========  ===============================  ==========  ==========  ===============
 
 The top's figure holds the four copies at their own run's power each, as
@@ -685,8 +711,8 @@ because it is the sign-off command's own arithmetic. In top_signoff_02 the
 worst VDD point is a supply pin of ``u_bank1`` and the worst VSS point one
 of ``u_bank2``, both at the die's outer edges, and ``VDDPLL`` drops 0.14%.
 The drop of the mesh as first built was 2.20% and 2.47% from the bumps (run
-top_ir_01). The SRAM powers are those of their Liberty views and the loads
-above, so every drop is an estimate.
+top_ir_01). The SRAM powers rest on their typical-only Liberty views, so every
+drop is an estimate.
 
 
 ----------------------------------------------------------------------------

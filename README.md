@@ -78,7 +78,9 @@ Open, and stated where they apply:
   written views are estimates: power, static drop and every path through
   the spine's SRAMs;
 - the top's static drop from the bumps is 1.42% against its 1.5% share, a
-  small margin on an estimate;
+  small margin on an estimate, which is pessimistic because the analysis
+  counts every SRAM with its Liberty power on top of its stated load
+  (design specification, section 8);
 - two control mutants of the top survive; they change no value that the
   design uses (record `runs/top_signoff_02.rst`), and three concurrent cases
   of the interface specification, section 8, have no test that makes the
