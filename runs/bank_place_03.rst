@@ -35,8 +35,7 @@ The pin channels are 10 um wide and hold no rows, and a hard blockage over
 the SRAM band keeps cells out of them, as on the first outline. The SRAMs
 stand back to back in pairs from a 5 um channel at the west edge, so that
 the last SRAM's pins face the column under the ports and the logic that
-serves them can stand there. The density stays at 0.40, which spreads the
-logic along the band and down the column beside the last SRAM.
+serves them can stand there. The density stays at 0.40.
 
 4. Result
 =========
@@ -53,7 +52,29 @@ Setup at global routing, SS (ps)         n/a             n/a             +51.1
 Utilization after placement              n/a             n/a             51.5%
 =======================================  ==============  ==============  ==============
 
-The fixed floorplan was routed and signed off in run bank_signoff_02. With
-the SRAMs facing each other and a density of 0.60, the logic kept to the
-band and the column under the ports stayed empty. That intermediate run
+The fixed floorplan was routed and signed off in run bank_signoff_02. Its
+routed picture shows the logic and its wiring along the band above the SRAMs
+and, below the band, only in a strip about 12 um wide against the pin edge
+of the last SRAM (``u_ram7``). The rest of the column under the ports shows
+no cells and only a few wires, so the logic below the band keeps to the pins
+of ``u_ram7`` rather than spreading across the column.
+
+The logic in the column was counted on the routed DEF of that run by a short
+script, which takes the cell sizes from the kit's LEF and counts a cell in
+the part where its whole outline lies. Tap cells and fillers are left out.
+The column runs from the east edge of ``u_ram7`` (x = 173.1 um) to the east
+edge of the die, and from the south edge to the top of the SRAM band
+(y = 84.0 um), 4,779 um2 in all. The count is given in the following table.
+
+===========================================  ===========  ==========
+Part of the column                           Logic cells  Area (um2)
+===========================================  ===========  ==========
+within 12 um of ``u_ram7``                   950          174.8
+top 6 um, farther east                       137          18.3
+the rest, x 185.1 to 230 um, y 0 to 78 um    2            0.3
+whole column                                 1,089        193.3
+===========================================  ===========  ==========
+
+With the SRAMs facing each other and a density of 0.60, the logic kept to
+the band and the column under the ports stayed empty. That intermediate run
 routed, and it is not listed separately.
