@@ -4,11 +4,30 @@
 
 import argparse
 import os
+import re
 import sys
 
 import design_reader
 
-LIMIT = 52.0
+# The target and band are read from the floorplan check, so that the placed
+# and the routed partition are held to the same numbers.
+FLOORPLAN_CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan_check.tcl")
+
+
+def utilization_target(path):
+    values = {}
+    try:
+        with open(path) as script:
+            for line in script:
+                match = re.match(r"set\s+(target_utilization|utilization_band)\s+([0-9.]+)\s*$", line)
+                if match:
+                    values[match.group(1)] = float(match.group(2))
+    except OSError as error:
+        raise design_reader.CheckError(f"{path}: {error.strerror}")
+    if len(values) != 2:
+        raise design_reader.CheckError(f"{path} sets no utilization target and band")
+    return values["target_utilization"], values["utilization_band"]
+
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", default="build/dnm_bank/final.def")
@@ -18,6 +37,7 @@ arguments = parser.parse_args()
 name = "partition utilization"
 
 try:
+    target, band = utilization_target(FLOORPLAN_CHECK)
     masters, sites = design_reader.read_lef(arguments.lef)
     layout = design_reader.read_def(arguments.def_file, sections=("COMPONENTS",))
     core = design_reader.core_box(layout, sites)
@@ -59,6 +79,7 @@ print(f"Core        {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_
 for group in ("cells", "taps", "macros", "fill"):
     note = "  (not counted)" if group == "fill" else ""
     print(f"{group.capitalize():<11} {counts[group]:7d}      {areas[group]:10.1f} um2{note}")
-print(f"Rule        cells, taps and macros over the core at most {LIMIT:.0f}%")
+print(f"Rule        cells, taps and macros over the core within {band:.1f} points of {target:.1f}%")
 
-sys.exit(design_reader.verdict(name, utilization <= LIMIT, f"{utilization:.2f}%, limit {LIMIT:.0f}%"))
+passed = abs(utilization - target) <= band
+sys.exit(design_reader.verdict(name, passed, f"{utilization:.2f}%, target {target:.1f}% within {band:.1f} points"))

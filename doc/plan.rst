@@ -759,7 +759,7 @@ flat timing, func, SS and FF      0 ps slack                setup +65.7 ps, hold
 flat timing, shift, SS and FF     0 ps slack                setup +679.9 ps, hold +17.5 ps           top_signoff_02
 rate                              4,000 cycles per 1,000    3,319                                    both sign-offs
 die area (goal)                   25,416 and 124,746 um2    25,415 and 124,745 um2                   both sign-offs
-partition utilization             52%                       51.9%                                    bank_signoff_02
+partition utilization             52%, within 1 point       51.9%                                    bank_signoff_02
 channels between partitions       10 um at most             4.7 um                                   top_signoff_02
 spine density                     70% at most               67.3%                                    top_signoff_02
 SLVT share                        25% of cells at most      7.3%                                     top_signoff_02
