@@ -180,7 +180,12 @@ ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
 # Compare points to leave unpatched, to see the ECO's equivalence check fail
 ECO_LEAVE_OUT ?= 0
 
-# Both levels of the release, each through finish, and the partition's views
+# Both levels of the release, each through finish, and the partition's views.
+# The release's make sees none of this make's settings, and the thread count
+# that the release was built with.
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u BUILD -u SDC -u SYNTH_EFFORT -u SYNTH_SDC_DIR \
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/src THREADS=8
+
 release-base:
 	@if [ "$$(cat $(RELEASE_DIR)/commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
 		echo "release base: commit $(ECO_BASE_COMMIT) into $(RELEASE_DIR)/src"; \
@@ -188,8 +193,8 @@ release-base:
 		git archive $(ECO_BASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src && \
 		echo $(ECO_BASE_COMMIT) > $(RELEASE_DIR)/commit; \
 	fi
-	@MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src finish views BLOCK=dnm_bank
-	@MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src finish BLOCK=millau_dnm
+	@$(RELEASE_MAKE) finish views BLOCK=dnm_bank
+	@$(RELEASE_MAKE) finish BLOCK=millau_dnm
 
 .PHONY: release-base
 

@@ -783,3 +783,62 @@ RTL freeze is declared at the netlists of runs bank_signoff_01 and
 top_signoff_01. Later RTL changes need a reason from a report, a review or a
 failing test. The first outline's figures are in the records of runs
 bank_signoff_01 and top_signoff_01.
+
+
+----------------------------------------------------------------------------
+11 Engineering changes
+----------------------------------------------------------------------------
+
+Release 1.1 is made from the routed layouts of release 1.0, so that
+whatever the change does not need stays as it was signed off. The base is
+rebuilt from the release's commit, 9177173, by that commit's own flow:
+``make release-base`` extracts the commit into ``build/release_1.0/src``
+and runs its ``make finish views BLOCK=dnm_bank`` and
+``make finish BLOCK=millau_dnm`` with 8 threads. The rebuilt DEFs equal those
+of the release runs byte for byte. From there ``make finish`` at each level,
+and so ``make signoff``, takes the final layout from the ECO stage in place
+of the route stage. With ``ECO_BASE_RELEASE=`` on the command line the
+current RTL goes through the whole flow instead, as CI builds it.
+
+The ECO stage (``flow/common/eco.tcl`` with ``flow/<block>/eco.tcl``) takes
+the following steps.
+
+====  ======================================================================
+Step  Work
+====  ======================================================================
+1     The equivalence checker compares the released synthesis with the new
+      one and lists the register inputs and outputs that differ.
+2     For each such point the new synthesis' fan-in cone is copied, down to
+      registers, ports and macros, and down to any net whose structure
+      equals a released net that the routed netlist still carries
+      (``flow/common/eco_patch.py``).
+3     On the released routed database the cells are created and the changed
+      pins moved to the new nets. Cells that no longer drive anything are
+      swept. A swept cell of the master that a new cell needs takes its
+      place where it stands, so that cell is a metal-only change. New cells
+      start at the middle of the cells they connect and are legalised with
+      every released cell locked.
+4     Where the edits changed the block, or a mode shows a violation,
+      repair_design keeps the slew and load margin, and setup and hold are
+      repaired at every mode and corner below the margins. Only ends that
+      miss get hold buffers.
+5     The wires of every net whose pins changed are removed and the nets
+      routed again, globally and in detail. Fillers are taken out only where
+      a cell must be placed, and put back at the end. Extraction and the
+      reports are those of the finish stage.
+6     The ECO netlist is proved equal to the new synthesis. The stage fails
+      otherwise.
+====  ======================================================================
+
+Timing is repaired on the released extraction for every net that keeps its
+pins, and on placement estimates for the rest. The margins are those that
+the route stage keeps on extracted wires, 20 ps of setup and 15 ps of hold.
+Global routing aims 5 ps further at hold, for the error of its estimates,
+which extracted wires do not have.
+
+Each level's sign-off configuration compares the final layout with its
+release 1.0 start (``[frozen]``). The top keeps its ports, pin shapes, pin
+order, outline, placement and clock tree. The partition keeps its ports,
+netlist, clock tree and logic against the released netlist. Its DEF and GDS
+equal the release's byte for byte, which sign-off cannot compare, because it
+refuses a start layout that is the final layout itself.

@@ -318,12 +318,23 @@ class Patch:
                     raise SystemExit(f"cannot read the compare point '{line.strip()}'")
         return changed
 
+    def routed_port_net(self, port):
+        """An input port's net behind its port buffer, where it has one, so
+        that no new cell meets the port itself."""
+        for name, pin in self.routed.loads.get(port, []):
+            master, pins = self.routed.insts[name]
+            if base_function(master) == "BUF":
+                outputs = [net for p, net in pins.items() if self.routed.lef_pins[master].get(p) == "OUTPUT"]
+                if outputs:
+                    return outputs[0]
+        return port
+
     def routed_net(self, released_net):
         """The routed net that carries a net of the released synthesis."""
         if released_net in self.released.aliases:
             return self.routed_net(self.released.aliases[released_net])
         if released_net in self.released.inputs:
-            return released_net
+            return self.routed_port_net(released_net)
         if released_net not in self.released.driver:
             return None
         name, pin = self.released.driver[released_net]
@@ -350,8 +361,8 @@ class Patch:
                 self.realized[net] = routed
                 return routed
         if net in self.new.inputs:
-            self.realized[net] = net
-            return net
+            self.realized[net] = self.routed_port_net(net)
+            return self.realized[net]
         if net not in self.new.driver:
             raise SystemExit(f"net {net} of the new synthesis has no driver")
         name, pin = self.new.driver[net]
