@@ -28,7 +28,9 @@ localparam bit [15:0] ADDR_ECC_CORRECTED   = 16'h168;
 localparam bit [15:0] ADDR_ECC_UNCORRECTED = 16'h16C;
 localparam bit [15:0] ADDR_ECC_LAST        = 16'h170;
 
-localparam bit [31:0] ID_VALUE = 32'h444E_4D01;
+localparam bit [23:0] ID_DEVICE   = 24'h444E4D;
+localparam bit [7:0]  ID_REVISION = 8'h02;
+localparam bit [31:0] ID_VALUE    = {ID_DEVICE, ID_REVISION};
 
 // ---------------------------------------------------------------------------
 // Register commands

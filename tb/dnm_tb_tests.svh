@@ -602,7 +602,8 @@ task automatic test_rewrite();
   lookups_across_writes();
 
   // register map
-  reg_check(ADDR_ID, ID_VALUE);
+  bench::reg_push(1'b0, ADDR_ID, '0, EXPECT_VALUE, {ID_DEVICE, 8'h00}, 32'hFFFF_FF00, "ID device code");
+  bench::reg_push(1'b0, ADDR_ID, '0, EXPECT_VALUE, {24'h0, ID_REVISION}, 32'h0000_00FF, "ID revision");
   reg_write(ADDR_ID, 32'h0);
   reg_check(ADDR_ID, ID_VALUE);
   reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
