@@ -7,12 +7,14 @@ typedef struct packed {
   bit [79:0] expect0;
   bit [79:0] expect1;
   bit        two_choices;
+  bit        any_result;
   bit        optional;
   bit        accepted;
   bit        seen;
   bit [31:0] accept_cycle;
   bit [31:0] last_cycle;
   bit [31:0] result_cycle;
+  bit [79:0] received;
 } score_t;
 
 typedef struct packed {
@@ -74,6 +76,50 @@ class bench extends trie_builder;
     board[tag] = s;
   endfunction
 
+  // further accepted results, for names that meet a clear sweep
+  static bit [79:0] more_choices [bit [31:0]][$];
+
+  static function void allow_more(bit [31:0] tag, bit [79:0] result);
+    bit [79:0] choice;
+    choice = {result[79:32], tag};
+    if (more_choices.exists(tag)) begin
+      foreach (more_choices[tag][i]) begin
+        if (more_choices[tag][i] == choice) begin
+          return;
+        end
+      end
+    end
+    more_choices[tag].push_back(choice);
+  endfunction
+
+  // a name in flight across a seed write, which may return any result
+  static function void allow_any(bit [31:0] tag);
+    board[tag].any_result = 1'b1;
+  endfunction
+
+  // one result only, from here on
+  static function void expect_only(bit [31:0] tag, bit [79:0] result);
+    score_t s;
+    s = board[tag];
+    s.expect0     = {result[79:32], tag};
+    s.expect1     = s.expect0;
+    s.two_choices = 1'b0;
+    s.any_result  = 1'b0;
+    board[tag] = s;
+    more_choices.delete(tag);
+  endfunction
+
+  static function bit among_choices(bit [31:0] tag, bit [79:0] r);
+    if (more_choices.exists(tag)) begin
+      foreach (more_choices[tag][i]) begin
+        if (more_choices[tag][i] === r) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   static function void score_result(bit [79:0] r, longint cycle);
     score_t    s;
     bit [31:0] tag;
@@ -94,6 +140,7 @@ class bench extends trie_builder;
     end
     s.seen         = 1'b1;
     s.result_cycle = cycle[31:0];
+    s.received     = r;
     if (s.accept_cycle < last_accept_cycle) begin
       overtaken++;
     end
@@ -105,7 +152,7 @@ class bench extends trie_builder;
     if (latency_bound && s.last_cycle >= bound_from) begin
       check_latency(s, cycle);
     end
-    if (r !== s.expect0 && !(s.two_choices && r === s.expect1)) begin
+    if (r !== s.expect0 && !(s.two_choices && r === s.expect1) && !s.any_result && !among_choices(tag, r)) begin
       report_error($sformatf("result mismatch\n    got      %s\n    expected %s", describe(r), describe(s.expect0)));
     end
   endfunction

@@ -499,7 +499,8 @@ class ref_model;
   // -------------------------------------------------------------------------
   // Walk and result
   // -------------------------------------------------------------------------
-  static function walk_t walk_name(name_t name, bit [31:0] tag);
+  // With stop_at of 0 or more, the step at that depth misses as in a cleared row.
+  static function walk_t walk_name(name_t name, bit [31:0] tag, int stop_at = -1);
     walk_t           w;
     labels_t         labels;
     place_t          p;
@@ -564,6 +565,11 @@ class ref_model;
           end
           any_uncorrectable = 1'b1;
         end
+      end
+
+      if (d == stop_at) begin
+        hit               = 1'b0;
+        any_uncorrectable = 1'b0;
       end
 
       // the counters count a step once, whichever channels saw the error

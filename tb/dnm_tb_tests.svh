@@ -1862,3 +1862,551 @@ task automatic test_slots();
     end
   end
 endtask
+
+// ---------------------------------------------------------------------------
+// Name senders for tests that meet table changes
+// ---------------------------------------------------------------------------
+// The sender keeps a few beats queued from the traffic pool and records the
+// text of every name, so that a test can work out other accepted results.
+bit    sender_on    = 1'b0;
+int    sender_depth = 4;
+string sender_text [bit [31:0]];
+bit    sender_any   = 1'b0;
+bit    sender_sweep = 1'b0;
+bit [79:0] sender_also [string];
+
+// the results of a walk stopped at each of its steps, as in a partly cleared table
+function automatic void allow_partly_cleared(bit [31:0] tag);
+  walk_t w;
+  w = bench::walk_name(bench::name_of(sender_text[tag]), tag);
+  for (int k = 0; k < int'(w.steps); k++) begin
+    bench::allow_more(tag, bench::walk_name(bench::name_of(sender_text[tag]), tag, k).result);
+  end
+endfunction
+
+always @(negedge name_clk) begin
+  bit [31:0] tag;
+  string     text;
+  if (sender_on && bench::beat_queue.size() < sender_depth) begin
+    text = bench::stream_pool[bench::pick(bench::stream_pool.size())];
+    tag  = bench::send_text(text);
+    sender_text[tag] = text;
+    if (sender_also.exists(text)) begin
+      bench::allow_also(tag, sender_also[text]);
+    end
+    if (sender_any) begin
+      bench::allow_any(tag);
+    end
+    if (sender_sweep) begin
+      allow_partly_cleared(tag);
+    end
+  end
+end
+
+function automatic bit [79:0] result_under_seed(bit [31:0] tag, bit [15:0] seed);
+  bit [15:0] kept;
+  walk_t     w;
+  kept = bench::model_seed;
+  bench::model_seed = seed;
+  w = bench::walk_name(bench::name_of(sender_text[tag]), tag);
+  bench::model_seed = kept;
+  return w.result;
+endfunction
+
+// name_ready low while beats wait, longest run and where it lies
+bit     held_watch = 1'b0;
+longint held_run   = 0;
+longint held_most  = 0;
+longint held_start = 0;
+longint held_end   = 0;
+
+always @(negedge name_clk) begin
+  if (held_watch) begin
+    held_run = (bench::beat_queue.size() > 0 && name_ready === 1'b0) ? held_run + 1 : 0;
+    if (held_run > held_most) begin
+      held_most  = held_run;
+      held_end   = core_cycles;
+      held_start = core_cycles - held_run + 1;
+    end
+  end
+end
+
+// ---------------------------------------------------------------------------
+// sweep_ops: row and action commands that meet the power-on sweep
+// ---------------------------------------------------------------------------
+// During CLEAR the register port waits for the sweep itself, but the
+// power-on sweep leaves the port free, so commands can be raised while it
+// runs. The first core-side read that gets through must still see it busy.
+task automatic sweep_busy_after_power_on();
+  bit [31:0] data;
+  power_on_release();
+  reg_read_when_ready(ADDR_STATUS, data);
+  $display("first core-side read %0d core cycles after power-on: STATUS 0x%08h, name_ready %0b",
+           core_cycles - power_on_cycles, data, name_ready);
+  if (!data[0] || name_ready !== 1'b0) begin
+    bench::fail_now("the power-on sweep had ended before the first core-side access, so no command can meet it");
+  end
+endtask
+
+// An access raised at least one round trip of a plain write before the
+// sweep ends has reached the core while the sweep ran.
+longint ready_rise_cycle = 0;
+
+always @(posedge name_ready) begin
+  ready_rise_cycle = core_cycles;
+end
+
+task automatic timed_access(bit [15:0] address, bit [31:0] data, output longint raised, output longint acked);
+  bench::reg_push(1'b1, address, data);
+  wait (reg_req === 1'b1 && reg_addr == address);
+  raised = core_cycles;
+  reg_sync();
+  acked = core_cycles;
+endtask
+
+task automatic command_in_sweep(string what, bit [15:0] address, bit [31:0] data, longint round_trip,
+                                output bit acked_in_sweep);
+  longint raised;
+  longint acked;
+  timed_access(address, data, raised, acked);
+  acked_in_sweep = (name_ready === 1'b0);
+  if (!acked_in_sweep) begin
+    $display("%s raised %0d cycles before the sweep ended, acknowledged %0d cycles after it (plain write round trip %0d cycles)",
+             what, ready_rise_cycle - raised, acked - ready_rise_cycle, round_trip);
+  end else begin
+    $display("%s raised and acknowledged during the sweep", what);
+  end
+  if (!acked_in_sweep && ready_rise_cycle - raised <= round_trip) begin
+    bench::report_error($sformatf("%s was raised too late to meet the sweep", what));
+  end
+endtask
+
+// a root label whose edge lands in the last row that a sweep clears
+function automatic string label_in_last_row();
+  string  text;
+  place_t p;
+  int     tries;
+  tries = 0;
+  do begin
+    search_limit(tries, "a label in the last row");
+    text = bench::random_label(6);
+    p = bench::place_of(14'd0, bench::hash_of_label(text), bench::model_seed);
+  end while (bench::entry_row(p.bucket0) != 255 || bench::entry_row(p.bucket1) == 255);
+  return text;
+endfunction
+
+task automatic test_sweep_ops();
+  string       text;
+  bit [33:0]   key;
+  bit [31:0]   value;
+  bit [127:0]  image;
+  edge_place_t where;
+  int          sram;
+  int          row;
+  longint      raised;
+  longint      acked;
+  longint      round_trip;
+  bit          in_sweep;
+
+  text = label_in_last_row();
+
+  // action write raised during the sweep, done during it or after
+  sweep_busy_after_power_on();
+  value = 32'h5EE0_A000 ^ bench::test_random();
+  timed_access(ADDR_ACTION_DATA, value, raised, acked);
+  round_trip = acked - raised;
+  command_in_sweep("ACTION_CMD", ADDR_ACTION_CMD, 32'd77, round_trip, in_sweep);
+  bench::action_image[77]   = bench::action_encode(value);
+  bench::action_written[77] = 1'b1;
+  power_on_ready();
+  bench::check_action(77);
+  void'(bench::add_rule(text, 77, 1'b0));
+  flush_table();
+  void'(bench::send_text(text));
+  void'(bench::send_text({"www.", text}));
+  wait_results();
+
+  // A row write raised during the sweep waits for it, so the sweep's clear
+  // of the last row cannot undo the write. The EDGE registers read 0 after
+  // the reset, so only the words of edge 0 are written.
+  sweep_busy_after_power_on();
+  key   = bench::add_rule(text, 78, 1'b1);
+  where = bench::edge_map[key];
+  sram  = bench::entry_sram(where.channel, where.bucket, where.entry);
+  row   = bench::entry_row(where.bucket);
+  bench::dirty_rows.delete();
+  bench::row_dirty[where.bank][sram][row] = 1'b0;
+  bench::pending_actions.delete();
+  bench::staging_known = '{1'b1, 1'b1, 1'b1, 1'b1};
+  bench::staging_value = '{0, 0, 0, 0};
+  image = bench::edge_image[where.bank][sram][row];
+  bench::write_staging(0, image[31:0]);
+  bench::write_staging(1, {7'b0, image[56:32]});
+  bench::write_staging(2, image[95:64]);
+  bench::write_staging(3, {7'b0, image[120:96]});
+  command_in_sweep("ROW_CMD", ADDR_ROW_CMD, bench::row_command(1, 1'b0, where.bank, sram, row), round_trip, in_sweep);
+  if (in_sweep) begin
+    bench::report_error("ROW_CMD was acknowledged while the sweep still ran");
+  end
+  power_on_ready();
+  bench::check_row(where.bank, sram, row);
+  bench::check_row(where.bank, sram, 0);
+  bench::write_action(78, bench::action_value(78));
+  reg_sync();
+  void'(bench::send_text(text));
+  void'(bench::send_text({"www.", text}));
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// seed_walks: HASH_SEED written while walks are in flight
+// ---------------------------------------------------------------------------
+// The rules stand in the memory under two seeds at once, with other rule
+// indices under the second, so every name has a result under either seed.
+// A result that left before the write was raised is the old seed's, a name
+// taken after its acknowledge gets the new seed's, and a name in between
+// may return any result.
+task automatic seed_write_in_flight(bit [15:0] seed);
+  bit [15:0]  old_seed;
+  bit [31:0]  unfinished [$];
+  longint     raised_cycle;
+  longint     acked_cycle;
+  longint     results_at_raise;
+  longint     results_during;
+  int         in_flight;
+  int         spanning;
+  int         neither;
+
+  old_seed = bench::model_seed;
+  bench::reg_push(1'b1, ADDR_HASH_SEED, {16'b0, seed});
+  wait (reg_req === 1'b1 && reg_addr == ADDR_HASH_SEED);
+  raised_cycle     = core_cycles;
+  results_at_raise = bench::results_total;
+  in_flight = 0;
+  foreach (bench::board[tag]) begin
+    if (!bench::board[tag].seen && !bench::board[tag].optional) begin
+      bench::allow_any(tag);
+      unfinished.push_back(tag);
+      if (bench::board[tag].accepted) begin
+        in_flight++;
+      end
+    end
+  end
+  bench::model_seed = seed;
+  sender_any = 1'b1;
+  reg_sync();
+  acked_cycle = core_cycles;
+  results_during = bench::results_total - results_at_raise;
+
+  // names not yet taken at the acknowledge use the new seed alone
+  sender_any = 1'b0;
+  foreach (sender_text[tag]) begin
+    if (!bench::board[tag].seen && !bench::board[tag].accepted) begin
+      bench::expect_only(tag, result_under_seed(tag, seed));
+    end
+  end
+  core_cycles_wait(300);
+
+  spanning = 0;
+  neither  = 0;
+  foreach (unfinished[i]) begin
+    if (bench::board[unfinished[i]].accepted && bench::board[unfinished[i]].accept_cycle < raised_cycle
+        && bench::board[unfinished[i]].seen && bench::board[unfinished[i]].result_cycle > acked_cycle) begin
+      spanning++;
+    end
+    if (bench::board[unfinished[i]].seen
+        && bench::board[unfinished[i]].received !== result_under_seed(unfinished[i], old_seed)
+        && bench::board[unfinished[i]].received !== result_under_seed(unfinished[i], seed)) begin
+      neither++;
+    end
+  end
+  $display("HASH_SEED %04h at cycle %0d: %0d names in flight when the write was raised, %0d results during it (%0d cycles), %0d walks across it, %0d results of neither seed",
+           seed, raised_cycle, in_flight, results_during, acked_cycle - raised_cycle, spanning, neither);
+  if (in_flight == 0) begin
+    bench::report_error("no name was in flight when HASH_SEED was written");
+  end
+endtask
+
+task automatic test_seed_walks();
+  string     rules [$];
+  bit [15:0] seeds [2];
+  string     text;
+
+  sender_text.delete();
+  seeds[0] = 16'(1 + bench::pick(65535));
+  do begin
+    seeds[1] = 16'(1 + bench::pick(65535));
+  end while (seeds[1] == seeds[0]);
+
+  // rules of one to four labels under the first seed
+  bench::set_seed(seeds[0]);
+  reg_sync();
+  for (int i = 0; i < 24; i++) begin
+    text = bench::random_path(1 + bench::pick(4), 2, 7);
+    void'(bench::add_rule(text, 100 + i, bench::pick(3) == 0));
+    rules.push_back(text);
+    bench::stream_pool.push_back(text);
+    bench::stream_pool.push_back({bench::random_label(3), ".", text});
+  end
+  flush_table();
+
+  // the same paths under the second seed, beside the first
+  bench::edge_map.delete();
+  bench::model_seed = seeds[1];
+  foreach (rules[i]) begin
+    void'(bench::add_rule(rules[i], 200 + i, bench::pick(3) == 0));
+  end
+  flush_table();
+  bench::model_seed = seeds[0];
+
+  valid_percent = 100;
+  ready_percent = 100;
+  sender_depth  = 4;
+  sender_on     = 1'b1;
+  core_cycles_wait(300);
+  seed_write_in_flight(seeds[1]);
+  seed_write_in_flight(seeds[0]);
+  sender_on = 1'b0;
+  wait_results();
+  reg_check(ADDR_HASH_SEED, {16'b0, seeds[0]}, 32'h0000_FFFF);
+
+  // each rule alone under the second seed
+  bench::set_seed(seeds[1]);
+  reg_sync();
+  foreach (rules[i]) begin
+    void'(bench::send_text(rules[i]));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// sweep_names: CLEAR written while names are in flight
+// ---------------------------------------------------------------------------
+// A name in flight when the sweep starts may return the result of a walk
+// that stops at any of its steps. Names keep being offered through the
+// sweep, and none may be taken until it ends. A name taken after the
+// acknowledge sees an empty table.
+task automatic test_sweep_names();
+  string      chain;
+  text_list_t parts;
+  longint     raised_cycle;
+  longint     acked_cycle;
+  int         in_flight;
+  int         across;
+  int         cut_short;
+
+  // eight-label chains with rules along them, and shorter rules
+  sender_text.delete();
+  for (int k = 0; k < 6; k++) begin
+    chain = bench::random_path(8, 1, 4);
+    parts = bench::split_text(chain);
+    parts = parts[5:7];
+    void'(bench::add_rule(chain, 400 + 8 * k, 1'b0));
+    void'(bench::add_rule(bench::join_labels(parts), 401 + 8 * k, 1'b1));
+    bench::stream_pool.push_back(chain);
+    bench::stream_pool.push_back({bench::random_label(2), ".", chain});
+  end
+  bench::add_random_rules(12, 500);
+  flush_table();
+
+  valid_percent = 100;
+  ready_percent = 100;
+  sender_depth  = 6;
+  sender_on     = 1'b1;
+  core_cycles_wait(400);
+
+  // the write, raised with walks in flight
+  bench::reg_push(1'b1, ADDR_CLEAR, 32'h1);
+  wait (reg_req === 1'b1 && reg_addr == ADDR_CLEAR);
+  raised_cycle = core_cycles;
+  in_flight    = 0;
+  foreach (sender_text[tag]) begin
+    if (!bench::board[tag].seen && !bench::board[tag].optional) begin
+      allow_partly_cleared(tag);
+      if (bench::board[tag].accepted) begin
+        in_flight++;
+      end
+    end
+  end
+  sender_sweep = 1'b1;
+  held_most    = 0;
+  held_watch   = 1'b1;
+  reg_sync();
+  acked_cycle  = core_cycles;
+  held_watch   = 1'b0;
+  sender_sweep = 1'b0;
+  sender_on    = 1'b0;
+
+  // the names still waiting at the acknowledge see an empty table
+  bench::forget_table();
+  foreach (sender_text[tag]) begin
+    if (!bench::board[tag].seen && !bench::board[tag].accepted) begin
+      bench::expect_only(tag, bench::walk_name(bench::name_of(sender_text[tag]), tag).result);
+    end
+  end
+  if (held_most < 256) begin
+    bench::report_error($sformatf("names offered during CLEAR were held for only %0d cycles", held_most));
+  end
+  wait_results();
+
+  // names taken before the sweep whose results left after it started
+  across    = 0;
+  cut_short = 0;
+  foreach (sender_text[tag]) begin
+    if (bench::board[tag].accept_cycle < held_start && bench::board[tag].result_cycle >= held_start
+        && bench::board[tag].accepted) begin
+      across++;
+      if (bench::board[tag].received !== bench::board[tag].expect0) begin
+        cut_short++;
+      end
+    end
+  end
+  $display("CLEAR raised at cycle %0d with %0d names in flight, names held from %0d to %0d, acknowledged at %0d: %0d walks met the sweep, %0d of them cut short",
+           raised_cycle, in_flight, held_start, held_end, acked_cycle, across, cut_short);
+  if (across == 0) begin
+    bench::report_error("no name was in flight when the sweep started");
+  end
+
+  // the table loads and serves again
+  bench::add_random_rules(8, 600);
+  flush_table();
+  for (int i = 0; i < 8; i++) begin
+    void'(bench::send_text(bench::stream_pool[bench::stream_pool.size() - 1 - 2 * i]));
+  end
+  wait_results();
+endtask
+
+// ---------------------------------------------------------------------------
+// rowop_first: row operations and first steps in one partition
+// ---------------------------------------------------------------------------
+// One-label names whose only step goes to one partition arrive back to back,
+// so the head of the launch buffer is a first step into that partition in
+// most cycles. A first step whose partition receives a row operation in the
+// same cycle follows the operation a cycle later, which shows at the result
+// port as a longer wait than any name has without row operations.
+function automatic void phase_latency(longint from, longint to, output int count, output int least,
+                                      output int most);
+  int wait_cycles;
+  count = 0;
+  least = 1 << 30;
+  most  = 0;
+  foreach (sender_text[tag]) begin
+    if (bench::board[tag].seen && bench::board[tag].accept_cycle >= from && bench::board[tag].accept_cycle < to) begin
+      wait_cycles = int'(bench::latency(tag));
+      count++;
+      least = (wait_cycles < least) ? wait_cycles : least;
+      most  = (wait_cycles > most) ? wait_cycles : most;
+    end
+  end
+endfunction
+
+function automatic int slower_than(longint from, longint to, int bound);
+  int slower;
+  slower = 0;
+  foreach (sender_text[tag]) begin
+    if (bench::board[tag].seen && bench::board[tag].accept_cycle >= from && bench::board[tag].accept_cycle < to
+        && int'(bench::latency(tag)) > bound) begin
+      slower++;
+    end
+  end
+  return slower;
+endfunction
+
+task automatic test_rowop_first();
+  string       labels [$];
+  string       text;
+  place_t      p;
+  bit [33:0]   key;
+  edge_place_t where;
+  bit [79:0]   states [2];
+  int          part;
+  int          other;
+  int          sram;
+  int          row;
+  int          tries;
+  int          count;
+  int          least;
+  int          most;
+  int          slower;
+  int          quiet_most;
+  longint      marks [4];
+
+  // one-label rules whose edges lie in one partition
+  sender_text.delete();
+  sender_also.delete();
+  part  = bench::pick(4);
+  other = (part + 1 + bench::pick(3)) % 4;
+  tries = 0;
+  while (labels.size() < 12) begin
+    search_limit(tries, "labels of one partition");
+    text = bench::random_label(6);
+    p = bench::place_of(14'd0, bench::hash_of_label(text), bench::model_seed);
+    if (p.bank == 2'(part) && !bench::edge_map.exists(bench::edge_key(14'd0, bench::hash_of_label(text)))) begin
+      void'(bench::add_rule(text, 300 + labels.size(), 1'b0));
+      labels.push_back(text);
+      bench::stream_pool.push_back(text);
+    end
+  end
+  key   = bench::path_key(labels[0]);
+  where = bench::edge_map[key];
+  sram  = bench::entry_sram(where.channel, where.bucket, where.entry);
+  row   = bench::entry_row(where.bucket);
+  bench::need_action(330);
+  flush_table();
+  bench::set_edge_rule(key, 330, 1'b1);
+  states[1] = bench::expected_of(labels[0]);
+  bench::set_edge_rule(key, 300, 1'b0);
+  states[0] = bench::expected_of(labels[0]);
+
+  valid_percent = 100;
+  ready_percent = 100;
+  sender_depth  = 2;
+  sender_on     = 1'b1;
+  core_cycles_wait(200);
+
+  // waits without row operations
+  marks[0] = core_cycles;
+  core_cycles_wait(400);
+
+  // row reads in another partition
+  marks[1] = core_cycles;
+  for (int i = 0; i < 6; i++) begin
+    bench::check_row(other, 0, row);
+  end
+  reg_sync();
+
+  // row reads and writes of the bucket row these names read
+  marks[2] = core_cycles;
+  for (int i = 0; i < 6; i++) begin
+    bench::check_row(part, sram, row);
+  end
+  reg_sync();
+  // a name sees either row, so the sender allows the state not in the model
+  sender_also[labels[0]] = states[1];
+  for (int i = 0; i < 8; i++) begin
+    bench::set_edge_rule(key, (i % 2 == 0) ? 330 : 300, i % 2 == 0);
+    sender_also[labels[0]] = states[i % 2];
+    flush_table();
+  end
+  marks[3] = core_cycles;
+  sender_on = 1'b0;
+  wait_results();
+  sender_also.delete();
+
+  phase_latency(marks[0], marks[1], count, least, most);
+  quiet_most = most;
+  $display("without row operations: %0d names, %0d to %0d cycles from first beat to result", count, least, most);
+  phase_latency(marks[1], marks[2], count, least, most);
+  slower = slower_than(marks[1], marks[2], quiet_most);
+  $display("row reads in partition %0d: %0d names, %0d to %0d cycles, %0d slower than without", other, count, least, most, slower);
+  phase_latency(marks[2], marks[3], count, least, most);
+  slower = slower_than(marks[2], marks[3], quiet_most);
+  $display("row reads and writes in partition %0d: %0d names, %0d to %0d cycles, %0d slower than without", part, count, least, most, slower);
+  if (slower == 0) begin
+    bench::report_error("no first step was seen to wait for a row operation in its partition");
+  end
+
+  // the last state alone
+  void'(bench::send_text(labels[0]));
+  wait_results();
+endtask

@@ -106,18 +106,25 @@ module millau_dnm_tb;
   // Power-on
   // -------------------------------------------------------------------------
   // Both resets low together start the PLL, the core and the clear sweep.
-  task automatic power_on();
-    realtime start;
+  longint power_on_cycles = 0;
+
+  task automatic power_on_release();
+    checks_on        = 1'b0;
+    core_clock_check = 1'b0;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     reg_release();
+    bench::core_reset_taken();
     bench::power_on_reset();
     #(100.0);
     @(negedge reg_clk);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
-    reg_check(ADDR_PLL_STATUS, 32'h2, 32'h3);
+    power_on_cycles = core_cycles;
+  endtask
 
+  task automatic power_on_ready();
+    realtime start;
     start = $realtime;
     while (name_ready !== 1'b1) begin
       @(negedge reg_clk);
@@ -125,8 +132,8 @@ module millau_dnm_tb;
         bench::fail_now("name_ready did not rise after power-on");
       end
     end
-    $display("power-on: name_ready after %0.1f ns and %0d core cycles", $realtime - start, core_cycles);
-    if (core_cycles < 256) begin
+    $display("power-on: name_ready after %0.1f ns and %0d core cycles", $realtime - start, core_cycles - power_on_cycles);
+    if (core_cycles - power_on_cycles < 256) begin
       bench::report_error("name_ready rose before a clear sweep could have run");
     end
     if ($isunknown({name_clk, name_ready, reg_ack, res_clk, res_valid, scan_out})) begin
@@ -136,6 +143,12 @@ module millau_dnm_tb;
     core_period      = ref_period / 10.0;
     last_core_edge   = 0.0;
     core_clock_check = 1'b1;
+  endtask
+
+  task automatic power_on();
+    power_on_release();
+    reg_check(ADDR_PLL_STATUS, 32'h2, 32'h3);
+    power_on_ready();
 
     reg_check(ADDR_ID, ID_VALUE);
     reg_check(ADDR_PLL_CTRL, 32'h0000_0A00);
@@ -173,41 +186,27 @@ module millau_dnm_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Run
+  // Bench state between tests of one run
   // -------------------------------------------------------------------------
-  initial begin : run
-    string   test_name;
-    string   period_text;
-    int      seed;
-    realtime limit_ns;
+  // Every test after the first starts from its own power-on, with the
+  // drivers and the traffic pool as at the start of a run.
+  task automatic fresh_start();
+    checks_on           = 1'b0;
+    core_clock_check    = 1'b0;
+    expect_core_stopped = 1'b0;
+    streaming           = 1'b0;
+    hold_last_beat      = 1'b0;
+    valid_percent       = 100;
+    ready_percent       = 100;
+    stream_depth        = 24;
+    test_mode           = 1'b0;
+    scan_en             = 1'b0;
+    bench::latency_bound = 1'b0;
+    bench::stream_pool.delete();
+    bench::core_reset_taken();
+  endtask
 
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
-    // The partition's runs pass the core clock's period: the reference is
-    // ten times it, at the PLL's reset divider
-    if ($value$plusargs("period_ns=%s", period_text)) begin
-      ref_period = period_text.atoreal();
-      if (ref_period < 5.0) begin
-        ref_period = ref_period * 10.0;
-      end
-    end
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("test %s, seed %0d, ref_clk %0.3f ns", test_name, seed, ref_period);
-
-    run_clocks();
-    limit_ns = (test_name == "table_update") ? 300000.0 : 200000.0;
-    fork
-      begin
-        #(limit_ns);
-        bench::fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
-      end
-    join_none
-
-    bench::check_known_answers();
-    power_on();
+  task automatic run_test(string test_name);
     case (test_name)
       "workload":        test_workload();
       "labels":          test_labels();
@@ -221,9 +220,71 @@ module millau_dnm_tb;
       "ecc":             test_ecc();
       "names":           test_names();
       "slots":           test_slots();
+      "sweep_ops":       test_sweep_ops();
+      "seed_walks":      test_seed_walks();
+      "sweep_names":     test_sweep_names();
+      "rowop_first":     test_rowop_first();
       default:           bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
-    final_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run
+  // -------------------------------------------------------------------------
+  // The test plusarg names one test, or several separated by commas.
+  initial begin : run
+    string   test_list;
+    string   tests [$];
+    string   period_text;
+    int      seed;
+    int      start;
+    realtime limit_ns;
+
+    test_list = "workload";
+    void'($value$plusargs("test=%s", test_list));
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    // The partition's runs pass the core clock's period: the reference is
+    // ten times it, at the PLL's reset divider
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      ref_period = period_text.atoreal();
+      if (ref_period < 5.0) begin
+        ref_period = ref_period * 10.0;
+      end
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    bench::seed_random(seed);
+    bench::next_tag = bench::test_random();
+    $display("test %s, seed %0d, ref_clk %0.3f ns", test_list, seed, ref_period);
+
+    run_clocks();
+    limit_ns = 0.0;
+    foreach (tests[i]) begin
+      limit_ns += (tests[i] == "table_update") ? 300000.0 : 200000.0;
+    end
+    fork
+      begin
+        #(limit_ns);
+        bench::fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_list, limit_ns));
+      end
+    join_none
+
+    bench::check_known_answers();
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        fresh_start();
+      end
+      $display("test %s at %0.1f ns", tests[i], $realtime);
+      power_on();
+      run_test(tests[i]);
+      final_checks();
+    end
 
     if (bench::error_count == 0) begin
       $display("BENCH PASS");
