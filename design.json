@@ -68,13 +68,13 @@
       "+test=workload",
       "+test=labels",
       "+test=table_update",
-      "+test=fence",
-      "+test=rewrite",
+      "+test=fence,seed_walks",
+      "+test=rewrite,rowop_first",
       "+test=reg_reset",
       "+test=handshake_reset",
-      "+test=core_reset",
+      "+test=core_reset,sweep_ops",
       "+test=backpressure",
-      "+test=ecc",
+      "+test=ecc,sweep_names",
       "+test=names",
       "+test=slots"
     ]

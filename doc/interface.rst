@@ -780,8 +780,8 @@ same row                         whose first beat is taken after the
                                  ``ROW_CMD`` acknowledge sees the new row, one
                                  whose result left before the write was issued
                                  saw the old, and one in flight either.
-Row operation and first step,    The row operation goes first and the first       5.5              ``rewrite``
-one partition                    step follows. The name sees either row.
+Row operation and first step,    The row operation goes first and the first       5.5              ``rowop_first``,
+one partition                    step follows. The name sees either row.                           ``rewrite``
 Action write and completion      In the same cycle the write wins the SRAM and    8                ``rewrite``
 read                             the read waits. A name whose first beat is
                                  taken after the write's acknowledge returns
@@ -801,13 +801,13 @@ Fence write and walks            Pending clears only after every recorded slot  
                                  result.
 Divider write and PLL reset      The divider is taken only while the PLL is       7.6              ``names``
                                  held in reset.
-Clear sweep and names            No name is taken during the sweep. A name in     6.5              ``ecc``, with no
-                                 flight when it starts may return a result                         name in flight
-                                 from a partly cleared table.
-Clear sweep and row or action    A row operation waits for the sweep. An action   8                none
-operation                        operation is done either during the sweep or
-                                 after it.
-Seed write and walks             A step launched after the write uses the new     6.5              none
+Clear sweep and names            No name is taken during the sweep. A name in     6.5              ``sweep_names``,
+                                 flight when it starts may return a result                         ``ecc`` with no
+                                 from a partly cleared table.                                      name in flight
+Clear sweep and row or action    A row operation waits for the sweep. An action   8                ``sweep_ops``, at
+operation                        operation is done either during the sweep or                      the power-on
+                                 after it.                                                         sweep
+Seed write and walks             A step launched after the write uses the new     6.5              ``seed_walks``
                                  seed. Names in flight may return any result.
 Row operations and               Row operations go on while lookups are           5.3              ``backpressure``
 back-pressure                    stopped.
