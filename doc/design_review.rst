@@ -186,3 +186,54 @@ and the power figures sound. The bump positions were not in the plan, so
 they were not reviewed, and the reviewer noted that the top's static drop,
 measured on the first outline, had to be measured again at the new outline
 (run top_signoff_02).
+
+
+----------------------------------------------------------------------------
+5 Findings against release 1.0
+----------------------------------------------------------------------------
+
+Five findings against the documents, records and checks of release 1.0 were
+fixed in release 1.1, as given in the following table.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Finding                                     Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ====================================
+R5-1   The plan and the integration notes gave     moderate  Plan section 8 and the integration notes    figures from the power reports of
+       each 256x128 SRAM 2.0 mW, where the                   give what the analysis counted per macro    the release 1.0 runs
+       analysis counts 4.80 mW, its Liberty                  kind at both levels, and that the drop is
+       power and the stated load together.                   pessimistic by the Liberty share.
+R5-2   The partition's input port floor in the     moderate  The configuration gives 0.35 ns, so a       sign-off timing check (sdc) fails on
+       sign-off configuration was 0.3 ns against             constraint that drops back fails.           a copy of the constraints at 300 ps
+       the 350 ps budget of plan section 7.                                                          (``eco_01``)
+R5-3   The release records gave no worst path.     minor     Each release record gives the worst setup   release records 1.0 and 1.1
+                                                             path at SS and hold path at FF, per level
+                                                             and flat, with its make-up.
+R5-4   The record of ``bank_place_03`` said the    minor     The record says what the routed picture     cell count of the column in the
+       logic spreads down the column beside the              shows, with the column's cells counted on   routed DEF
+       last SRAM, which the picture shows empty.             the routed DEF.
+R5-5   The routed utilization check held 52%       moderate  The routed check holds the floorplan        project check, failed on three
+       only as a ceiling, so a routed layout at              check's band, 52% within 1 point, read      spoiled copies (47.79%, 48.17%,
+       40% passed.                                           from the same place.                        53.27%) (``eco_01``)
+=====  ==========================================  ========  ==========================================  ====================================
+
+
+----------------------------------------------------------------------------
+6 Tests where requests meet
+----------------------------------------------------------------------------
+
+Four tests were added for the rows of interface specification section 8 that
+had no test making the two requests meet: ``sweep_ops``, ``seed_walks``,
+``sweep_names`` and ``rowop_first``. Each was seen to fail on a copy of the
+design with the fault that it aims at, and each passes on the design. They
+found no fault, so release 1.1 changes no RTL for them.
+
+The top's control mutant 106 sets bit 0 of a row operation's request id and
+still survives, although ``rowop_first`` makes row operations and first
+steps meet in one partition (98 names took one cycle longer). The bit is the
+depth bit, which the response stage reads only for a lane step that
+continues. A row operation's response reaches that stage only in a cycle
+without a lane step, and a first step is kept out of a partition that takes
+a row operation in the same cycle, so the changed bit is never read. The
+original and the mutated design were run side by side over every bench run
+with their outputs compared at each clock, and no output differed. The
+mutant is listed as one that changes no value the design uses.
