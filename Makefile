@@ -92,7 +92,8 @@ export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_LIBS_FAST := $(subst _SS_,_FF_,$(subst _ss.lib,_ff.lib,$(LIB_FILES)))
 export FLOW_LIBS_TYPICAL := $(subst _SS_,_TT_,$(subst _ss.lib,_tt.lib,$(LIB_FILES)))
 
-COMMON_TCL := $(addprefix flow/common/,libraries.tcl constraints.tcl checks.tcl)
+COMMON_TCL := $(addprefix flow/common/,libraries.tcl constraints.tcl checks.tcl modes.tcl \
+	detail_route.tcl final.tcl)
 CORNER_TCL := flow/common/corners.tcl $(HOOK_TCL)
 BLOCK_TCL := $(wildcard flow/$(BLOCK)/*.tcl)
 SCAN_TCL := $(wildcard flow/scan/*.tcl)
@@ -204,7 +205,7 @@ else
 $(STAMPS)/eco.sum: $(BUILD)/synth.v FORCE
 	@$(MAKE) --no-print-directory release-base
 	$(call stamp,$(addprefix $(ECO_BASE)/,final.odb final.spef final.v synth.v) $(BUILD)/synth.v \
-		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py final.tcl) \
+		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py) \
 		$(BLOCK_TCL) $(MACRO_LEFS) $(MACRO_LIBS),$(LIB_FILES) $(LEF_FILES) $(DONT_USE) $(ECO_LEAVE_OUT))
 
 $(BUILD)/final.odb: $(STAMPS)/eco.sum

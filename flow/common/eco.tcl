@@ -448,12 +448,8 @@ puts $eco_log "total: $cells_added added, [llength $removed_cells] removed, $cel
 close $eco_log
 
 if {$rerouted > 0} {
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1
+  set drc_report $reports/eco_drc.rpt
+  source flow/common/detail_route.tcl
 }
 
 # ------------------------------------------------------------------------------
