@@ -2410,3 +2410,176 @@ task automatic test_rowop_first();
   void'(bench::send_text(labels[0]));
   wait_results();
 endtask
+
+// ---------------------------------------------------------------------------
+// row_select: row operations reach their own SRAM alone
+// ---------------------------------------------------------------------------
+// Every SRAM of a partition gets a raw row of its own, in rising SRAM order
+// and then in falling order in a second row. A row operation that also
+// enabled another SRAM leaves a copy there, which one of the two orders
+// shows whichever SRAM was written first.
+function automatic bit [127:0] select_pattern(int bank, int sram, int pass);
+  bit [127:0] pattern;
+  for (int k = 0; k < 4; k++) begin
+    pattern[32 * k +: 32] = bench::test_random();
+  end
+  pattern[7:0] = {1'(pass), 2'(bank), 3'(sram), 2'b01};
+  return pattern;
+endfunction
+
+task automatic test_row_select();
+  int rows [2];
+  int sram;
+  int channel;
+
+  rows[0] = bench::pick(256);
+  rows[1] = (rows[0] + 1 + bench::pick(255)) % 256;
+
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < 8; s++) begin
+        sram = (pass == 0) ? s : 7 - s;
+        bench::edge_image[bank][sram][rows[pass]] = select_pattern(bank, sram, pass);
+        bench::write_row(bank, sram, rows[pass]);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < 8; s++) begin
+        bench::check_row(bank, s, rows[pass]);
+      end
+    end
+    reg_sync();
+  end
+
+  // row clear of one channel, the other channel kept
+  for (int bank = 0; bank < 4; bank++) begin
+    channel = bank % 2;
+    bench::reg_push(1'b1, ADDR_ROW_CMD, bench::row_command(3, 1'b0, bank, 4 * channel, rows[1]));
+    for (int s = 0; s < 4; s++) begin
+      bench::edge_image[bank][4 * channel + s][rows[1]] = '0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      bench::check_row(bank, s, rows[1]);
+      bench::check_row(bank, s, rows[0]);
+    end
+  end
+  reg_sync();
+  $display("row select: rows %0d and %0d of all 32 SRAMs written in two orders and read back", rows[0], rows[1]);
+endtask
+
+// ---------------------------------------------------------------------------
+// sweep_reset: core reset in mid-sweep
+// ---------------------------------------------------------------------------
+// A sweep clears one row of all eight channels per cycle, the partitions
+// enter reset at one edge and each drops a request sampled in reset. A
+// sweep stopped by a core reset therefore leaves every row cleared in all
+// eight channels or in none. The rows around the expected stop hold data
+// in every channel beforehand, one SRAM per row.
+localparam int SWEEP_WINDOW = 16;
+
+task automatic read_row_data(int bank, int sram, int row, output bit [127:0] data);
+  bit [31:0] word;
+  reg_write(ADDR_ROW_CMD, bench::row_command(2, 1'b0, bank, sram, row));
+  for (int k = 0; k < 4; k++) begin
+    reg_read(ADDR_ROW_DATA0 + 16'(4 * k), word);
+    data[32 * k +: 32] = word;
+  end
+endtask
+
+task automatic test_sweep_reset();
+  bit [127:0] image;
+  bit [127:0] data;
+  bit [31:0]  status;
+  int         channels_cleared;
+  string      cleared_in;
+  int         delay;
+  int         first_row;
+  int         row;
+  int         sram;
+  int         rows_cleared;
+  int         rows_kept;
+
+  // The partitions sample their last row clear about two rows short of the
+  // delay from name_ready low to the reset, so the window is set around it.
+  delay     = 40 + bench::pick(160);
+  first_row = delay - 2 - SWEEP_WINDOW / 2;
+
+  for (int k = 0; k < 4; k++) begin
+    image[32 * k +: 32] = bench::test_random() | 32'h0000_0100;
+  end
+  for (int i = 0; i < SWEEP_WINDOW; i++) begin
+    row = first_row + i;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        sram = 4 * channel + row % 4;
+        bench::edge_image[bank][sram][row] = image;
+        bench::write_row(bank, sram, row);
+      end
+    end
+  end
+  reg_sync();
+
+  // CLEAR cut by a core reset
+  bench::reg_push(1'b1, ADDR_CLEAR, 32'h1, EXPECT_ERROR);
+  @(negedge name_clk);
+  while (name_ready !== 1'b0) begin
+    @(negedge name_clk);
+  end
+  core_cycles_wait(delay);
+  rst_n = 1'b0;
+  reg_sync();
+  core_cycles_wait(10);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  reg_read_when_ready(ADDR_STATUS, status);
+  if (status[0]) begin
+    bench::report_error("STATUS shows the sweep busy after the core reset that stopped it");
+  end
+
+  // each row cleared in all channels or in none
+  rows_cleared = 0;
+  rows_kept    = 0;
+  for (int i = 0; i < SWEEP_WINDOW; i++) begin
+    row              = first_row + i;
+    channels_cleared = 0;
+    cleared_in       = "";
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        sram = 4 * channel + row % 4;
+        read_row_data(bank, sram, row, data);
+        if (data == '0) begin
+          channels_cleared++;
+          cleared_in = {cleared_in, $sformatf(" bank %0d channel %0d", bank, channel)};
+          bench::edge_image[bank][sram][row] = '0;
+        end else if (data != image) begin
+          bench::report_error($sformatf("row read bank %0d SRAM %0d row %0d after the stopped sweep: 0x%032h, neither kept nor cleared",
+                                        bank, sram, row, data));
+        end
+      end
+    end
+    if (channels_cleared == 8) begin
+      rows_cleared++;
+    end else if (channels_cleared == 0) begin
+      rows_kept++;
+    end else begin
+      bench::report_error($sformatf("row %0d after the stopped sweep is cleared in%s and kept in the other channels",
+                                    row, cleared_in));
+    end
+  end
+  $display("sweep stopped %0d cycles after it began: rows %0d to %0d hold %0d cleared and %0d kept rows",
+           delay, first_row, first_row + SWEEP_WINDOW - 1, rows_cleared, rows_kept);
+  if (rows_cleared == 0 || rows_kept == 0) begin
+    bench::fail_now("testbench error: the core reset did not stop the sweep inside the rows that hold data");
+  end
+
+  // a full CLEAR afterwards
+  clear_table();
+  for (int i = 0; i < SWEEP_WINDOW; i += 5) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        bench::check_row(bank, 4 * channel + (first_row + i) % 4, first_row + i);
+      end
+    end
+  end
+  reg_sync();
+endtask

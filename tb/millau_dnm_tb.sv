@@ -224,6 +224,8 @@ module millau_dnm_tb;
       "seed_walks":      test_seed_walks();
       "sweep_names":     test_sweep_names();
       "rowop_first":     test_rowop_first();
+      "row_select":      test_row_select();
+      "sweep_reset":     test_sweep_reset();
       default:           bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
