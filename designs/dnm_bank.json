@@ -58,10 +58,10 @@
       "+test=labels",
       "+test=table_update",
       "+test=fence,seed_walks",
-      "+test=rewrite,rowop_first",
+      "+test=rewrite,rowop_first,row_select",
       "+test=reg_reset",
       "+test=handshake_reset",
-      "+test=core_reset,sweep_ops",
+      "+test=core_reset,sweep_ops,sweep_reset",
       "+test=backpressure",
       "+test=ecc,sweep_names",
       "+test=names",

@@ -791,7 +791,8 @@ Two walks ending in one cycle    Both results are produced, in either order.    
                                  The error counters count both steps, and                          ``rewrite``
                                  ``ECC_LAST`` holds either.
 Register access and core reset   ``reg_err`` for a core-side access. The          7.3              ``core_reset``,
-                                 register-domain registers are answered.                           ``handshake_reset``
+                                 register-domain registers are answered.                           ``handshake_reset``,
+                                                                                                   ``sweep_reset``
 Register access and register     The access in progress gets no acknowledge.      7.3              ``reg_reset``,
 reset                            A request held until the reset ends is                            ``handshake_reset``
                                  answered as a new access.
