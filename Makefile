@@ -388,6 +388,27 @@ check-scan-shift:
 	@$(call sim_run,$(CHECK_OUT)/scan_$(BLOCK)/scan_shift.f,scan_shift_tb,$(CHECK_OUT)/scan_$(BLOCK)/sim.log,$(SIM_GATE_OPTIONS)); \
 		python3 -B checks/scan_shift.py judge --log $(CHECK_OUT)/scan_$(BLOCK)/sim.log --status $$?
 
+# The bench list of design.json in the project's simulator, each run in a
+# process of its own; every run must pass
+BENCH_OUT := build/bench
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+bench:
+	@mkdir -p $(BENCH_OUT)
+	@python3 -B checks/xprop.py files --harness tb/millau_dnm_tb.sv --out $(BENCH_OUT)/files.f
+	@echo "+incdir+tb" >> $(BENCH_OUT)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_OUT)/$$(echo $$run | tr -c 'a-z_\n' '_').log; \
+		if $(call sim_run,$(BENCH_OUT)/files.f,millau_dnm_tb,$$log,$$run) && grep -q '^BENCH PASS' $$log; then \
+			echo "  $$run: pass"; \
+		else echo "  $$run: FAIL, log in $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi; \
+	echo "bench: every run passed"
+
+.PHONY: bench
+
 PROJECT_CHECKS := "check-partition-utilization BLOCK=dnm_bank" "check-slvt-share" \
 	"check-channels BLOCK=millau_dnm" "check-spine-density BLOCK=millau_dnm" \
 	"check-port-budgets BLOCK=millau_dnm" "check-xprop" \
@@ -521,9 +542,11 @@ ci-early-top:
 ci-top-floorplan:
 	$(MAKE) --no-print-directory views BLOCK=dnm_bank ECO_BASE_RELEASE=
 	$(MAKE) --no-print-directory place top-floorplan-check BLOCK=millau_dnm
+ci-bench:
+	$(MAKE) --no-print-directory bench
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top
+	ci-lock-bank ci-lock-top ci-bench
 
 ci:
 	@passed=0; failed=0; \
