@@ -7,8 +7,13 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(FLOW_DEF)
 
-# Rows, tracks, taps and the grid hide the cells at this scale
-save_image -resolution 0.1 \
+# Rows, tracks, taps and the grid hide the cells at this scale. Smaller
+# copies for the records take microns a pixel from FLOW_IMAGE_RESOLUTION.
+set resolution 0.1
+if {[info exists ::env(FLOW_IMAGE_RESOLUTION)]} {
+  set resolution $::env(FLOW_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Rows/* false} \
   -display_option {Tracks/* false} \
   -display_option {Nets/Power false} \
