@@ -204,7 +204,7 @@ R5-1   The plan and the integration notes gave     moderate  Plan section 8 and 
        power and the stated load together.                   pessimistic by the Liberty share.
 R5-2   The partition's input port floor in the     moderate  The configuration gives 0.35 ns, so a       sign-off timing check (sdc) fails on
        sign-off configuration was 0.3 ns against             constraint that drops back fails.           a copy of the constraints at 300 ps
-       the 350 ps budget of plan section 7.                                                          (``eco_01``)
+       the 350 ps budget of plan section 7.                                                              (``eco_01``)
 R5-3   The release records gave no worst path.     minor     Each release record gives the worst setup   release records 1.0 and 1.1
                                                              path at SS and hold path at FF, per level
                                                              and flat, with its make-up.

@@ -748,7 +748,10 @@ The targets and their status are given in the following table, with the run
 that gave each figure. Runs bank_signoff_02 and top_signoff_02 are whole
 sign-off runs of the two levels at the outline derived at RTL freeze, made by
 ``make signoff`` from a clean build folder, and the flat timing, PLL and
-project checks ran on the layout of top_signoff_02.
+project checks ran on the layout of top_signoff_02. Release 1.1, the same
+layouts through the ECO stage (section 11), gave the same figures, signed
+off at both levels with the release bars, except where a row gives its own
+1.1 figure.
 
 ================================  ========================  =======================================  ===============
 Target                            Limit                     Measured                                 Run
@@ -761,18 +764,22 @@ rate                              4,000 cycles per 1,000    3,319               
 die area (goal)                   25,416 and 124,746 um2    25,415 and 124,745 um2                   both sign-offs
 partition utilization             52%, within 1 point       51.9%                                    bank_signoff_02
 channels between partitions       10 um at most             4.7 um                                   top_signoff_02
-spine density                     70% at most               67.3%                                    top_signoff_02
+spine density                     70% at most               67.3%, 67.4% in release 1.1              top_signoff_02
 SLVT share                        25% of cells at most      7.3%                                     top_signoff_02
 static IR drop                    0.5% partition, 1.5% top  0.139% partition, 1.42% top from the     both sign-offs
                                                             bumps
 PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.54 um at   top_signoff_02
-                                                            14.1 ps, reference 15.1 ps
-partition port budgets            350 and 350 ps            all 960 ports, worst +74.2 ps            top_signoff_02
+                                                            14.1 ps, reference 15.1 ps (15.2 ps in
+                                                            release 1.1)
+partition port budgets            350 and 350 ps            all 960 ports, worst +74.2 ps, +71.2 ps  top_signoff_02
+                                                            in release 1.1
 scan chains                       12, 1,500 flops at most   12, longest 1,460                        top_signoff_02
 lines and branches covered        90%                       top 98.6% and 96.6%                      top_signoff_02
-mutants caught                    85%                       30 of 30 at both levels                  both sign-offs
+mutants caught                    85%                       30 of 30 at both levels; control 20 of   both sign-offs,
+                                                            20 partition, 18 of 20 top in 1.1        release 1.1
 cells, partition                  20,000 (estimate)         8,685 synthesized, 11,182 placed         bank_signoff_02
-cells, top                        17,000 (estimate)         19,948 synthesized, 24,508 placed        top_signoff_02
+cells, top                        17,000 (estimate)         19,948 synthesized, 24,508 placed;       top_signoff_02
+                                                            19,978 and 24,520 in release 1.1
 ================================  ========================  =======================================  ===============
 
 The port budget figure is the project's estimate from the placed distance
@@ -839,6 +846,7 @@ which extracted wires do not have.
 Each level's sign-off configuration compares the final layout with its
 release 1.0 start (``[frozen]``). The top keeps its ports, pin shapes, pin
 order, outline, placement and clock tree. The partition keeps its ports,
-netlist, clock tree and logic against the released netlist. Its DEF and GDS
-equal the release's byte for byte, which sign-off cannot compare, because it
-refuses a start layout that is the final layout itself.
+netlist, clock tree and logic against the released netlist. Its DEF,
+netlist, SPEF, LEF and Liberty views equal the release's byte for byte, which
+sign-off cannot compare, because it refuses a start layout that is the final
+layout itself. Its GDS is merged again from that DEF.

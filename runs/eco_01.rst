@@ -48,19 +48,21 @@ timing views equal release 1.0's.
 ===============
 
 With the functional edits made, repair at every mode and corner found one
-net into ``u_bank2`` over the slew margin, and one hold miss:
+net into ``u_bank2`` over the slew margin, and two ends under the 15 ps hold
+margin, the worst at +8.2 ps:
 
 .. code-block:: text
 
    [INFO RSZ-0039] Resized 1 instances.
    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
    [INFO RSZ-0046] Found 2 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% |  -7.516 | -13.506 | u_regs.reg_rdata\[1\]$_DFFE_PP_/D
+           0 |       0 |       0 |            0 |    +0.0% |   8.209 |   0.000 | u_regs.reg_rdata\[1\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 1 hold buffers.
 
 The released cone had reached ``reg_rdata[1]`` through hold buffers, which
 the sweep took out with it. In trial runs the repair padded ends that met
 the margin narrowly as well: with no end under the margin it added 501
-buffers for 666 such ends, and with the two ends under it 287. The stage
+buffers for 666 such ends, and with two ends under it 287. The stage
 therefore calls hold repair only below the margin, and mends only the ends
 that miss.
 
@@ -82,6 +84,13 @@ nets rerouted     45     by the stage; 59 by sign-off's count, which includes
                          neighbours that the router moved
 ================  =====  ========================================================
 
+The top's timing after the ECO equals release 1.0's at sign-off: setup
++89.9 ps at SS and hold +17.7 ps at FF, on the same worst paths, and flat
+timing gives the same slacks (record ``release_1.1``). The ECO's cells lie
+on none of the worst paths. The slew buffer stands on the net into
+``u_bank2/l0_req_id[0]``, which became the worst partition port budget, at
++71.2 ps against release 1.0's worst of +74.2 ps.
+
 Sign-off's frozen check passed at the top on ports, pin shapes, pin order,
 outline, placement and clock tree against the released DEF, and at the
 partition on ports, netlist, clock tree and logic against the released
@@ -100,12 +109,12 @@ Check                             Bad input                                     
 ECO equivalence                   patch with the last changed point left out            ``NOT-EQUIVALENT (exit 1)``, difference at
                                   (``ECO_LEAVE_OUT=1``)                                 ``reg_rdata[1]``; the stage failed and
                                                                                         make deleted ``final.odb``
-sign-off port buffers             first patch, which joined a new cell to the          ``1 ports meet logic with no buffer or pad
+sign-off port buffers             first patch, which joined a new cell to the           ``1 ports meet logic with no buffer or pad
                                   ``reg_req`` port itself                               between: reg_req``
 sign-off frozen, partition        released DEF as the start                             ``frozen.start is the final layout itself``
 sign-off sdc, partition           input delay -max 300 on the request ports             ``[0, 0.3] ns ... (min at most 0, max at
                                                                                         least 0.35)``
-routed utilization                DEF widened to 250 um, every second cell removed,    ``FAIL (47.79%)``, ``FAIL (48.17%)``,
+routed utilization                DEF widened to 250 um, every second cell removed,     ``FAIL (47.79%)``, ``FAIL (48.17%)``,
                                   3,000 cells doubled                                   ``FAIL (53.27%)``
 ================================  ====================================================  ==========================================
 
@@ -127,17 +136,17 @@ constraints spoiled by one line, which makes the hold budget of the
 No functional edit was needed, and the stage repaired because timing showed
 violations. Its results are given in the following table, at FF.
 
-=========================  ===========  ==========
-Figure                     Before       After
-=========================  ===========  ==========
-ends under the hold margin 111          0
-worst hold slack           -44.7 ps     +15.7 ps
-hold TNS                   -1,996.6 ps  0
-cells added                             101 hold buffers
-cells resized, moved                    0, 0
-nets rerouted                           132
-router DRC                              0
-=========================  ===========  ==========
+==========================  ===========  ================
+Figure                      Before       After
+==========================  ===========  ================
+ends under the hold margin  111          0
+worst hold slack            -44.7 ps     +15.7 ps
+hold TNS                    -1,996.6 ps  0
+cells added                              101 hold buffers
+cells resized, moved                     0, 0
+nets rerouted                            132
+router DRC                               0
+==========================  ===========  ================
 
 A first spoiled copy raised the hold uncertainty from 10 to 35 ps, which
 puts all 2,566 ends under the margin. One round of repair added 2,551

@@ -38,6 +38,8 @@ top_ir_01         routed     n/a       n/a       n/a       n/a       0      n/a
 bank_signoff_02   sign-off   +65.56    0         +16.04    n/a       0      13,193
 top_signoff_02    sign-off   +89.87    0         +17.70    n/a       0      114,162
 release 1.0       release    +89.87    0         +17.70    n/a       0      114,162
+eco_01            ECO        +89.86    0         +17.70    n/a       0      114,163
+release 1.1       release    +89.86    0         +17.70    n/a       0      114,163
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -76,3 +78,6 @@ top_signoff_02 are the whole sign-off runs of ``make signoff`` from a clean
 build folder, and their figures are recorded in ``runs/signoff.csv``.
 Release 1.0 repeats both runs from an empty build folder on commit 9177173
 with the release bars, and its figures are theirs.
+Run eco_01 is release 1.0's layouts through the ECO stage, timed by the
+sign-off command, and release 1.1 repeats it in a clean clone with an empty
+build folder on commit 137c031 with the release bars.
