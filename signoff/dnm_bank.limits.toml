@@ -4,19 +4,20 @@ kit = "asap7"
 cells = 40000                   # twice the planned 20,000, as a ceiling
 
 [limits]
-ir_drop_pct = 0.5               # the partition's share of the 2% static drop
+ir_drop_pct = 0.3               # the partition's share of the 2% static drop (speed grade:
+                                # shared out again from the measured drops)
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x128 = 2.2   # 2.0 mW at 1.0 GHz, scaled to 1.1 GHz
 
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909               # 1.1 GHz speed grade: 100 MHz reference times 11
 
 [[timing.clock]]
 name = ["scan_clk"]

@@ -4,15 +4,16 @@ kit = "asap7"
 cells = 34000                   # twice the planned 17,000, as a ceiling
 
 [limits]
-ir_drop_pct = 1.5               # the top's share of the 2% static drop
+ir_drop_pct = 1.7               # the top's share of the 2% static drop (speed grade:
+                                # shared out again from the measured drops)
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram7_2048x39 = 1.5
-macro_mw.fakeregfile_64x64 = 1.0
+macro_mw.fakeram7_2048x39 = 1.65  # 1.5 mW at 1.0 GHz, scaled to 1.1 GHz
+macro_mw.fakeregfile_64x64 = 1.1 # 1.0 mW at 1.0 GHz, scaled to 1.1 GHz
 macro_mw.pll_1g = 2.8           # 4 mA from the 0.7 V PLL supply
 
 # Clocks by mode
@@ -20,7 +21,7 @@ macro_mw.pll_1g = 2.8           # 4 mA from the 0.7 V PLL supply
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909               # 1.1 GHz speed grade: 100 MHz reference times 11
 
 [[timing.clock]]
 name = ["reg_clk"]
