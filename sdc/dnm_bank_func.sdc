@@ -6,7 +6,9 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports clk]
+# 1.1 GHz speed grade
+set core_period 909
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # Uncertainty, with 15 ps of PLL jitter in the setup figure
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -100,5 +102,5 @@ set_input_delay {*}$station -min 0   [get_ports rst_n]
 # their setup budget, and the zero delays keep their hold checks.
 set_input_delay  -clock core_clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk 0 [get_ports {scan_out[*]}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]

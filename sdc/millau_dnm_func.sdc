@@ -12,7 +12,9 @@ create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 # Core clock
 # The core clock starts at the PLL output pin, 50 ps after the reference edge,
 # so the reference does not propagate through the PLL's bypass arc in this mode.
-create_clock -name core_clk -period 1000 [get_pins u_pll/clk_out]
+# 1.1 GHz speed grade: the 100 MHz reference times the divider 11
+set core_period 909
+create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
 set_clock_latency -source 50 [get_clocks core_clk]
 
 # Forwarded clocks
@@ -105,9 +107,9 @@ set_output_delay -clock reg_clk -min 0    $register_outputs
 
 # Both directions pass a synchronized handshake. The data it qualifies must
 # settle within one core period, so the bound ignores the two trees.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # ------------------------------------------------------------------------------
@@ -116,7 +118,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # The PLL's lock detector runs on the reference clock, and lock is synchronized
 # into both domains.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks {core_clk reg_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks {core_clk reg_clk}]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk reg_clk}]
 
 # ------------------------------------------------------------------------------
@@ -130,7 +132,7 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk reg_cl
 set resets [get_ports {rst_n reg_rst_n}]
 set_input_delay -clock core_clk 0 -add_delay $resets
 set_input_delay -clock reg_clk 0 -add_delay $resets
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # A power-on reset also clears the synchronizers at once, and the clear
