@@ -323,6 +323,17 @@ flat-timing:
 	if [ $$failed -ne 0 ]; then echo "flat timing: $$failed sessions failed"; exit 1; fi; \
 	echo "flat timing: every session passed"
 
+# Worst setup and hold path of each class (inputs, flops, macros, outputs)
+# on one stage's database, at both corners
+PATH_STAGE ?= place
+
+path-classes: $(BUILD)/$(PATH_STAGE).odb
+	@echo "path classes: $(PATH_STAGE), report in $(BUILD)/reports/classes_$(PATH_STAGE).rpt"
+	@PATH_STAGE=$(PATH_STAGE) PATH_REPORT=$(BUILD)/reports/classes_$(PATH_STAGE).rpt \
+		$(call pnr_run,checks/path_classes.tcl,$(BUILD)/logs/classes_$(PATH_STAGE).log) || \
+		{ grep -E 'ERROR' $(BUILD)/logs/classes_$(PATH_STAGE).log | tail -n 5; exit 1; }
+	@cat $(BUILD)/reports/classes_$(PATH_STAGE).rpt
+
 # PLL keep-out, wiring and pin slews of the routed top
 pll-check: $(BUILD)/final.odb
 	@echo "PLL check: log in $(BUILD)/logs/pll_check.log"
@@ -348,7 +359,7 @@ $(BUILD)/flow_check.ok: $(STAMPS)/flow_check.sum
 # Flow through global placement, its checks, and equivalence of its netlist
 ci-flow: gplace flow-check equiv
 
-.PHONY: floorplan-check top-floorplan-check flow-check ci-flow flat-timing pll-check
+.PHONY: floorplan-check top-floorplan-check flow-check ci-flow flat-timing pll-check path-classes
 
 # ------------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
