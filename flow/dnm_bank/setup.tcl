@@ -77,6 +77,15 @@ set clock_wire_layer  M5
 set macro_clock_pins  {fakeram_256x128 clk}
 set macro_tap_delay   45
 
+# Tree nets that each SRAM tap tries once its arrival can be measured
+set macro_tap_tries   6
+
+# The SRAMs are clocked this much before the mean register arrival, at the
+# slow corner. Their 50 ps hold time at every corner otherwise takes hold
+# buffers on every request input, which then lie on the inputs' setup paths
+# to the same pins. The read path from the SRAMs gains the same time.
+set macro_clock_lead  40
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
