@@ -60,28 +60,26 @@ source /opt/signoff/sdc.tcl
 # Budgets against the station registers at the top. One set holds in all four
 # placements (lower and upper, R0 and MY).
 #
-#   Worst route: a lower copy's port at the foot of its span (y 80.4) to
-#   its station above the PLL keep-out (y > 102), across the action SRAM,
-#   about 75 um.
-#   Inputs, at SS: station clock to output 95 ps, its output inverter and
-#   the two buffers that repair puts on the route, 40 ps each, wire 47 ps,
-#   and 50 ps of skew between the station clock and the partition's mean
-#   arrival, 330 ps with the 5% derate. Budget 350 ps, which leaves 620 ps
-#   inside for the fan-out to four SRAMs (50 ps setup and their hold
-#   buffers).
-#   Outputs: the same wire and buffer, the station's 54 ps setup and the
-#   skew come to 200 ps. Budget 350 ps, of which a response register at the
-#   port needs about 150 ps of the 620 ps left inside.
+#   Worst route: a lower copy's port at the foot of its span to its station
+#   above the PLL keep-out, across the action SRAM, about 70 um. The top's
+#   layout of release 1.1 measured 279 ps there (u_bank2 l0_req_id[0]:
+#   station clock to output 95 ps, two cells of 40 ps, 69 um of wire at
+#   0.62 ps/um, the 5% derate and 50 ps of skew between the station clock
+#   and the partition's mean arrival), and its worst output route 199 ps.
+#   Budget 300 ps both ways, which keeps 21 ps over the worst input route
+#   and leaves 609 ps of the 909 ps cycle inside, for the fan-out to four
+#   SRAMs (50 ps setup and their hold buffers) and for a response register
+#   at each output.
 #   Hold: -min 0 both ways. Station clock to output at FF is 35 ps, which
 #   covers the 30 ps of skew allowed at port registers.
 set station [at_mean_arrival core_clk]
 
 set requests [get_ports {l*_req_* tbl_valid tbl_we tbl_addr[*] tbl_wdata[*]}]
-set_input_delay {*}$station -max 350 $requests
+set_input_delay {*}$station -max 300 $requests
 set_input_delay {*}$station -min 0   $requests
 
 set responses [get_ports {l*_rsp_* tbl_rvalid tbl_rdata[*]}]
-set_output_delay {*}$station -max 350 $responses
+set_output_delay {*}$station -max 300 $responses
 set_output_delay {*}$station -min 0   $responses
 
 # ------------------------------------------------------------------------------

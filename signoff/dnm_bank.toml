@@ -46,15 +46,15 @@ model = ["macros/pll_1g.sv"]
 
 # ------------------------------------------------------------------------------
 # Port budgets, one set for all four placements (plan, partition port budgets):
-# the outside of each input and output takes 350 ps of the cycle
+# the outside of each input and output takes 300 ps of the 909 ps cycle
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name      = ["l*_rsp_*", "tbl_rvalid", "tbl_rdata"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name     = ["rst_n"]
