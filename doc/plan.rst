@@ -8,7 +8,8 @@ Millau-DNM design specification
 ===============================
 
 Millau-DNM matches domain names against a rule trie for the mobile
-traffic-steering gateway, in ASAP7 at 1.0 GHz. A name arrives as up to eight
+traffic-steering gateway, in ASAP7 at 1.1 GHz, the speed grade of release 2.0
+(section 12). A name arrives as up to eight
 16-byte beats with a 32-bit flow tag. The front end folds case, splits the
 name into labels and hashes each label to 20 bits. The walk starts at the root
 and takes one trie step per label, top-level domain first. Each step hashes
@@ -264,18 +265,25 @@ often. The RTL default of 8 entries is the one hardened (section 1).
 The clocks are listed in the following table. The names are those of the
 constraints and of the sign-off limits.
 
-============  =====  =======  ======================================================
-Clock         Mode   Period   Source
-============  =====  =======  ======================================================
-core_clk      func   1.0 ns   PLL output pin ``u_pll/clk_out``, 50 ps source latency
-name_clk      func   1.0 ns   core_clk forwarded on the ``name_clk`` port
-res_clk       func   1.0 ns   core_clk forwarded on the ``res_clk`` port
-reg_clk       func   5.0 ns   port ``reg_clk``, asynchronous to core_clk
-ref_clk       func   10.0 ns  port ``ref_clk``, loads only the PLL reference pin
-scan_clk      shift  10.0 ns  port ``ref_clk`` through the PLL bypass to every core
-                              register
-reg_clk       shift  10.0 ns  port ``reg_clk``, shifts the register-domain chain
-============  =====  =======  ======================================================
+============  =====  ========  ======================================================
+Clock         Mode   Period    Source
+============  =====  ========  ======================================================
+core_clk      func   0.909 ns  PLL output pin ``u_pll/clk_out``, ``ref_clk`` times the
+                               divider 11, 50 ps source latency
+name_clk      func   0.909 ns  core_clk forwarded on the ``name_clk`` port
+res_clk       func   0.909 ns  core_clk forwarded on the ``res_clk`` port
+reg_clk       func   5.0 ns    port ``reg_clk``, asynchronous to core_clk
+ref_clk       func   10.0 ns   port ``ref_clk``, loads only the PLL reference pin
+scan_clk      shift  10.0 ns   port ``ref_clk`` through the PLL bypass to every core
+                               register
+reg_clk       shift  10.0 ns   port ``reg_clk``, shifts the register-domain chain
+============  =====  ========  ======================================================
+
+After every power-on the PLL runs at divider 10, which gives core_clk and the
+forwarded clocks a period of 1.0 ns, until software sets the divider 11
+(section 12.1). The functional constraints of both levels time core_clk at
+0.909 ns only. That also holds the 1.0 ns start, because a longer period
+leaves setup more time and does not change hold.
 
 The partition's constraints name the clock on its ``clk`` port ``core_clk`` in
 ``func`` and ``scan_clk`` in ``shift``. Setup uncertainty is 30 ps, including
@@ -850,3 +858,125 @@ netlist, clock tree and logic against the released netlist. Its DEF,
 netlist, SPEF, LEF and Liberty views equal the release's byte for byte, which
 sign-off cannot compare, because it refuses a start layout that is the final
 layout itself. Its GDS is merged again from that DEF.
+
+----------------------------------------------------------------------------
+12 Speed grade of 1.1 GHz
+----------------------------------------------------------------------------
+
+Release 2.0 is the block of release 1.1 laid out and timed again for 1.1 GHz,
+for the gateway's faster pipeline. The function, the outlines of section 6.5,
+the chip-facing pins and the identification register (0x444E4D02) stay as in
+release 1.1. The register's revision counts functional releases, so software
+cannot tell a release 2.0 layout from a release 1.1 one, and the chip must
+know which it holds (integration notes, section 10). No spare cells are
+placed, because every cell serves the function. The ECO stage of section 11
+places the cells that a later change needs.
+
+12.1 Clock and divider sequence
+===============================
+
+The PLL multiplies the 100 MHz ``ref_clk`` by its divider, and the divider 11
+gives core_clk, name_clk and res_clk a period of 10 ns / 11 = 0.909 ns
+(section 5). Setup uncertainty stays 30 ps, with the PLL's 15 ps of jitter in
+it, and hold uncertainty 10 ps. ``reg_clk``, ``ref_clk`` and the scan shift
+do not change. The budgets at the block's ports are absolute and stay, so at
+0.909 ns the name paths inside the top have 909 - 400 - 30 = 479 ps instead
+of 570 ps, and the result paths 529 ps instead of 620 ps.
+
+``PLL_CTRL`` keeps its power-on value 0x00000A00, a running PLL at divider
+10, so every part starts at 1.0 GHz. Software raises the clock with the
+accesses given in the following table, each acknowledged before the next
+(interface specification, section 7.7).
+
+====  ====================  ==============================================================
+Step  Access                Effect
+====  ====================  ==============================================================
+1     write 0x00000A01      core reset requested, PLL reset pin asserted once the core is
+                            in reset, divider field ignored because reset was 0
+2     write 0x00000B01      divider 11 taken, because the PLL is held
+3     write 0x00000B00      PLL reset pin released one ``reg_clk`` cycle later
+4     read ``PLL_STATUS``   repeated until it reads 0x00000001. The PLL locks 32
+                            ``ref_clk`` cycles after the release, and the core leaves
+                            reset two core_clk edges after lock.
+====  ====================  ==============================================================
+
+The core is in reset from step 1 until lock, so the sequence has the effect
+of a core reset (interface specification, section 7.3). It starts no clear
+sweep, because ``core_por`` follows a power-on only, and the edge and action
+memories keep their contents.
+
+12.2 Resets at divider 11
+=========================
+
+A reset at divider 11 has the effect on the PLL given in the following
+table, besides the effects of section 7.3 of the interface specification.
+``PLL_CTRL`` and the PLL reset pin are reset by ``reg_por`` alone (section
+5), so a reset of one domain leaves both as they are.
+
+===============  ==============================================================  ===================
+Reset            ``PLL_CTRL`` and the PLL                                        core_clk afterwards
+===============  ==============================================================  ===================
+core alone       unchanged, the PLL runs on at divider 11                        0.909 ns
+register alone   unchanged, the PLL runs on at divider 11 and the core clock     0.909 ns
+                 does not stop
+both together    power-on: ``PLL_CTRL`` returns to 0x00000A00 and the PLL reset  1.0 ns, until
+                 pin is asserted at the same ``reg_clk`` edge, the first after   software runs the
+                 both pins are low. The pin is held through the reset and for    sequence again
+                 16 ``reg_clk`` cycles after it.
+===============  ==============================================================  ===================
+
+In a power-on the core is in reset from the moment both pins are low,
+because the reset synchronizers are cleared at once (section 5).
+
+12.3 PLL at divider 11
+======================
+
+The PLL figures that the constraints and the drop analysis use at divider 11
+are given in the following table. They are the clocking team's figures for
+the PLL of the 1.0 GHz block, and the clocking team is to confirm them at
+divider 11. Until then every timing and drop figure of release 2.0 rests on
+them.
+
+==============  =======  ======================================================
+Figure          Value    Used by
+==============  =======  ======================================================
+source latency  50 ps    the top's functional constraints
+jitter          15 ps    the 30 ps setup uncertainty
+supply current  4 mA     ``VDDPLL`` at 0.7 V, 2.8 mW in the drop analysis
+==============  =======  ======================================================
+
+12.4 Power and static drop
+==========================
+
+A macro's stated load for the static drop analysis follows its access rate,
+which rises with the clock by a factor of 1.1. The loads are given in the following
+table. They stand as ``macro_mw`` in the locked limits of each level, and
+they replace the loads of section 8 for release 2.0.
+
+===================  ===========  ===========  =============================
+Macro                Release 1.1  Release 2.0  Reason
+===================  ===========  ===========  =============================
+256x128 SRAM         2.0 mW       2.2 mW       access rate 1.1 times higher
+2048x39 SRAM         1.5 mW       1.65 mW      access rate 1.1 times higher
+64x64 register file  1.0 mW       1.1 mW       access rate 1.1 times higher
+PLL (``VDDPLL``)     2.8 mW       2.8 mW       4 mA at 0.7 V (section 12.3)
+===================  ===========  ===========  =============================
+
+The activity of the cells comes from the workload run of the testbench.
+Where that run's core clock is not 0.909 ns, the power and drop records of
+release 2.0 say so, and by how much the cells' power is low.
+
+The drops of the two levels add, so the 2% limit is shared out between them
+again, from the drops that release 1.1 measured, as given in the following
+table. The top's 1.42% stood close to its 1.5% share, with its worst point
+at a partition's supply pins, where the partition's own drop adds to it. The
+partition used 0.139% of its 0.5%. Scaled by 1.1 with the access rate,
+release 1.1's drops come to about 0.153% and 1.56%, within the new shares.
+
+=========  ==========  ============  =============  ==========  =============
+Level      Share, 1.1  Measured 1.1  Scaled by 1.1  Share, 2.0  Drop at 0.7 V
+=========  ==========  ============  =============  ==========  =============
+partition  0.5%        0.139%        0.153%         0.3%        2.1 mV
+top        1.5%        1.42%         1.56%          1.7%        11.9 mV
+sum        2.0%                                     2.0%        14.0 mV
+=========  ==========  ============  =============  ==========  =============
