@@ -482,10 +482,13 @@ Address    Name             Access  Reset         Fields                        
 and 0x02 in release 1.1; a release that changes the design's function
 raises it.
 
-``PLL_CTRL`` is reset by a power-on reset only (section 7.3). ``PLL_STATUS``
-has no register of its own to reset. It follows the lock and the core reset
-two ``reg_clk`` edges late, so after a power-on reset it reads 0x00000002
-until the PLL locks. No read has a side effect.
+``PLL_CTRL`` is reset by a power-on reset only (section 7.3). Its div field
+is 10 for 1.0 GHz and 11 for the 1.1 GHz of a release 2.0 layout (section
+7.7). A read returns the divider that drives the PLL, so a div field that a
+write did not take reads back as before, and bit 0 reads the reset value last
+written. ``PLL_STATUS`` has no register of its own to reset. It follows the
+lock and the core reset two ``reg_clk`` edges late, so after a power-on reset
+it reads 0x00000002 until the PLL locks. No read has a side effect.
 
 6.3 Core-domain registers
 =========================
@@ -602,18 +605,23 @@ loaded again under the new seed. A core reset returns the seed to 0.
 7.1 Clocks
 ==========
 
-The clocks are listed in the following table. The core domain holds every
-register on ``core_clk`` except those of the register port.
+The clocks are listed in the following table for the two dividers of the
+PLL. The core domain holds every register on ``core_clk`` except those of the
+register port.
 
-=============  =======  ===========================================================
-Clock          Period   Source
-=============  =======  ===========================================================
-``core_clk``   1.0 ns   PLL output, 10 times ``ref_clk``
-``name_clk``   1.0 ns   ``core_clk`` forwarded on a port
-``res_clk``    1.0 ns   ``core_clk`` forwarded on a port
-``reg_clk``    5.0 ns   port ``reg_clk``, asynchronous to ``core_clk``
-``ref_clk``    10.0 ns  port ``ref_clk``, PLL reference only
-=============  =======  ===========================================================
+=============  ==========  ==========  ===============================================
+Clock          Divider 10  Divider 11  Source
+=============  ==========  ==========  ===============================================
+``core_clk``   1.0 ns      0.909 ns    PLL output, ``ref_clk`` times the divider
+``name_clk``   1.0 ns      0.909 ns    ``core_clk`` forwarded on a port
+``res_clk``    1.0 ns      0.909 ns    ``core_clk`` forwarded on a port
+``reg_clk``    5.0 ns      5.0 ns      port ``reg_clk``, asynchronous to ``core_clk``
+``ref_clk``    10.0 ns     10.0 ns     port ``ref_clk``, PLL reference only
+=============  ==========  ==========  ===============================================
+
+The PLL runs at divider 10 after every power-on. Divider 11 is the speed
+grade of release 2.0, set by the sequence of section 7.7, and a release 1.1
+layout must not be run at it.
 
 7.2 Reset synchronization
 =========================
@@ -653,6 +661,7 @@ Item                             Power-on                   Core reset alone    
 ===============================  =========================  =========================  =========================
 ``PLL_CTRL``, PLL pins           reset, PLL held 16         unchanged                  unchanged
                                  ``reg_clk`` cycles after
+Divider afterwards               10                         as before                  as before
 Names and results in flight      none in flight             dropped, no result         continue
 Name port after the reset        ready after the clear      discards beats until       unaffected
                                  sweep                      ``name_first``
@@ -710,6 +719,9 @@ The power-on sequence runs as follows:
    core learns of the power-on from a register-domain flag, synchronized
    into the core, which is held from power-on until the register side has
    seen the core enter reset and leave it.
+#. On a release 2.0 layout software raises ``core_clk`` to 1.1 GHz by the
+   sequence of section 7.7, which is a core reset and so comes before the
+   seed is written.
 #. Software writes ``HASH_SEED`` if it uses a seed other than 0, and loads
    the actions and edges.
 
@@ -754,12 +766,67 @@ reset during this sequence does not stop it. A write with reset = 0
 releases the request and the pin at once and does not wait for lock, and the
 core leaves reset once the PLL locks. Software polls ``PLL_STATUS``.
 
-A write takes the div field only if reset was already 1 before the write, and
-otherwise ignores it. Software changes the divider in a write that keeps
+A write takes the div field only while the PLL is held, and otherwise ignores
+it. The PLL is held from the acknowledge of a write with reset = 1 until the
+write with reset = 0 that releases it, and that write still takes the field.
+If a register reset abandoned the write with reset = 1, the PLL is held once
+``PLL_STATUS[1]`` reads 1. Software changes the divider in a write that keeps
 reset at 1, and releases reset in a later write with the same divider. The
 bypass bit is taken on every write, and software changes it only while reset
 is 1. The core reset also follows lock in bypass, so the core runs on
 ``ref_clk`` in mission mode only if the PLL reports lock.
+
+7.7 Speed grade
+===============
+
+A release 2.0 layout is timed with ``core_clk`` at 0.909 ns, divider 11.
+``PLL_CTRL`` reads 0x00000A00 after every power-on, so the block starts at
+divider 10, and software raises the clock with the accesses given in the
+following table, each acknowledged before the next starts. Bit 1 (bypass) is 0
+in every write.
+
+====  ======================  ===============================================  ==================
+Step  Access                  Effect                                           ``PLL_CTRL`` reads
+====  ======================  ===============================================  ==================
+1     write 0x00000A01        the core enters reset and the PLL is held, then  0x00000A01
+                              the write is acknowledged. The div field is
+                              taken only if the PLL was already held.
+2     write 0x00000B01        the divider 11 is taken                          0x00000B01
+3     write 0x00000B00        the PLL is released, and the core stays in       0x00000B00
+                              reset until lock
+4     read ``PLL_STATUS``     repeated until it reads 0x00000001               0x00000B00
+====  ======================  ===============================================  ==================
+
+Steps 1 to 4 are a core reset, with the effects of section 7.3. The names in
+flight and the results not taken are dropped, ``HASH_SEED`` returns to 0, a
+running clear sweep stops, and core-side accesses end with ``reg_err`` until
+``PLL_STATUS[1]`` reads 0. ``name_clk`` and ``res_clk`` stop while the PLL is
+held. The PLL locks 32 ``ref_clk`` cycles after its reset pin is released,
+and the core leaves reset two ``core_clk`` edges after lock. No clear sweep
+starts, and the edge and action memories keep their contents. After step 4
+the name port discards beats until one with ``name_first``, as after any core
+reset. The acknowledge bound of section 6.1 holds at divider 11 too.
+
+A reset at divider 11, or during steps 1 to 4, has the effect on the PLL
+given in the following table, besides those of section 7.3.
+
+==============  ====================================================  ===================  ==================================
+Reset           ``PLL_CTRL`` and the PLL                              ``core_clk``         Software afterwards
+                                                                      afterwards
+==============  ====================================================  ===================  ==================================
+core alone      unchanged, and a step in progress completes           as before the reset  goes on with the sequence, whose
+                                                                                           step 4 ends once ``rst_n`` is 1
+                                                                                           and the PLL has locked
+register alone  unchanged, and the access in progress is abandoned    as before the reset  reads ``PLL_CTRL``, goes on with
+                without an acknowledge. A step 1 already taken                             step 4 if it reads 0x00000B00,
+                still holds the PLL once the core is in reset.                             and starts again at step 1
+                                                                                           otherwise
+both together   power-on: ``PLL_CTRL`` returns to 0x00000A00 at the   1.0 ns, divider 10,  runs the power-on sequence of
+                first ``reg_clk`` edge after both pins are low, and   after lock           section 7.4, steps 1 to 4 included
+                the PLL reset pin is asserted from that same edge
+                until 16 ``reg_clk`` cycles after the register
+                domain leaves reset
+==============  ====================================================  ===================  ==================================
 
 
 ----------------------------------------------------------------------------
