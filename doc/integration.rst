@@ -8,16 +8,17 @@ Millau-DNM integration notes
 ============================
 
 Millau-DNM (``millau_dnm``) is the domain-name rule matcher of the gateway, a
-hard block in ASAP7 that runs at 1.0 GHz from its own PLL. The gateway has two
-of them, one for each packet pipeline. The block is a rectangle of
-552 x 225.988 um with a notch at mid-south, in which the flow action engine
-stands. Four copies of the bank partition ``dnm_bank`` fill the corners, and a
-vertical spine between them holds the shared logic, seven SRAMs and the
-clocking team's PLL ``pll_1g``. Names, the register port, the resets, the
-reference clock and the test ports connect on the north edge of the spine,
-and results leave through the notch floor into the engine. The function is
-specified in the Millau-DNM design specification and the ports and registers
-in the Millau-DNM interface specification.
+hard block in ASAP7 that runs from its own PLL at 1.0 GHz, or at 1.1 GHz in
+release 2.0 (section 10). The gateway has two of them, one for each packet
+pipeline. The block is a rectangle of 552 x 225.988 um with a notch at
+mid-south, in which the flow action engine stands. Four copies of the bank
+partition ``dnm_bank`` fill the corners, and a vertical spine between them
+holds the shared logic, seven SRAMs and the clocking team's PLL ``pll_1g``.
+Names, the register port, the resets, the reference clock and the test ports
+connect on the north edge of the spine, and results leave through the notch
+floor into the engine. The function is specified in the Millau-DNM design
+specification and the ports and registers in the Millau-DNM interface
+specification.
 
 Places are in micrometres from the south-west corner of the die. They are
 read from the routed layout of run top_signoff_02, and figures of the
@@ -348,7 +349,8 @@ section 7.4):
 #. Software writes ``HASH_SEED`` if it uses a seed other than 0 and loads the
    actions and edges through the register port.
 
-The lock time is a figure of the written PLL model.
+The lock time is a figure of the written PLL model. A release 2.0 layout
+then runs at 1.0 GHz until software raises the clock (section 10.2).
 
 
 ----------------------------------------------------------------------------
@@ -545,3 +547,61 @@ port budgets     partition         an SDC fragment for each mode and a table wit
 
 The top has no LEF abstract, so its outline, notch and pins are those of
 sections 1 and 2.
+
+
+----------------------------------------------------------------------------
+10 Speed grade
+----------------------------------------------------------------------------
+
+10.1 Releases
+=============
+
+Release 2.0 is the block of release 1.1 laid out and timed again for 1.1 GHz.
+It keeps the outline, pins, pin shapes and function of release 1.1, so either
+release fits the chip's floorplan. The two releases are given in the following
+table.
+
+=======  ====================  ==================  ==============
+Release  ``core_clk`` timed    Divider             ``ID`` reads
+         at
+=======  ====================  ==================  ==============
+1.1      1.0 ns (1.0 GHz)      10                  0x444E4D02
+2.0      0.909 ns (1.1 GHz)    10 from power-on,   0x444E4D02
+                               11 once raised
+=======  ====================  ==================  ==============
+
+The speed grade cannot be read from the block. The revision in ``ID`` counts
+functional releases, and release 2.0 changes no function, so both releases
+read 0x444E4D02. The chip that integrates the block must therefore know
+which layout release it holds. The hand-off manifest names the commit and
+the database of every view (section 9), and the release record gives the
+commit of each release.
+
+A release 1.1 layout must not be run at divider 11. At 0.909 ns, 91 ps
+shorter than the period it was signed off at, the partition's worst setup
+slack at SS of +65.6 ps comes to about -25 ps.
+
+10.2 Raising the clock
+======================
+
+After every power-on, with ``rst_n`` and ``reg_rst_n`` low together,
+``PLL_CTRL`` reads 0x00000A00 and the block runs at 1.0 GHz. Software then
+raises it with the divider sequence of section 7.7 of the interface
+specification. It writes 0x00000A01, 0x00000B01 and 0x00000B00 to
+``PLL_CTRL``, each acknowledged before the next, and then reads
+``PLL_STATUS`` until it reads 0x00000001. The sequence is a core reset, so software runs it
+before it writes ``HASH_SEED`` and sends names. A reset of either domain
+alone keeps the divider and the PLL as they are, and only a power-on returns
+the block to 1.0 GHz.
+
+10.3 PLL at divider 11
+======================
+
+The PLL's source latency of 50 ps, its jitter of 15 ps and its 4 mA from the
+0.7 V ``VDDPLL`` supply are the clocking team's figures for the 1.0 GHz
+block (section 4). Release 2.0 assumes that they hold at divider 11, and the
+clocking team is to confirm them. The jitter is part of the 30 ps setup
+uncertainty, and the current is counted as 2.8 mW in the drop analysis, so
+every timing and drop figure of release 2.0 rests on that assumption. The
+lock time at divider 11 is a figure of the written PLL model, as at
+divider 10.
