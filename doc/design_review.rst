@@ -237,3 +237,66 @@ a row operation in the same cycle, so the changed bit is never read. The
 original and the mutated design were run side by side over every bench run
 with their outputs compared at each clock, and no output differed. The
 mutant is listed as one that changes no value the design uses.
+
+
+----------------------------------------------------------------------------
+7 Review of the speed grade
+----------------------------------------------------------------------------
+
+The plan of the 1.1 GHz speed grade of release 2.0 was reviewed before any
+layout work for it, and the cases in the following table were found. The
+fixes are part of the design specification, section 12, and the integration
+notes, section 10. The last column names the test or run that is to cover
+each case.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+DR-14  With a register stage added on the          serious   The stage is an RTL change at both levels,  the first placed runs at 0.909 ns,
+       partition's request side, a step issued in            not a layout option. One bank latency       record ``grade_place_01`` (decision
+       cycle 0 returns in cycle 9, while the                 parameter sets the partition's stage and    on the fallback register stage)
+       top's in-flight pipe still delivers its               the top's in-flight pipes, response stage,
+       depth, label count and truncation flag in             completion queue threshold and table
+       cycle 8. With back-to-back issues one                 controller waits. Physical fixes come
+       slot's response then meets the next slot's            first, and the stage is decided at the
+       last-label flag and completes early with a            first placed runs, before closure, with
+       shorter match. The slot is also marked                its own review and a new RTL freeze.
+       ready a cycle before its walk state is
+       written, and the completion queue's
+       headroom is two entries short.
+DR-15  At divider 11 a reset of both domains       serious   None needed in the RTL. The PLL reset pin   the speed-grade runs
+       together returns ``PLL_CTRL`` to divider              is asserted at the ``reg_clk`` edge that    ``speed_divider``,
+       10. If the PLL reset pin were not held,               resets ``PLL_CTRL`` and held for 16         ``speed_core_reset``,
+       the divider would change while the PLL                ``reg_clk`` cycles after the reset, and a   ``speed_register_reset`` and
+       runs, and so would a single write that                div field is taken only while the PLL is    ``speed_both_resets`` (record
+       sets a new divider with reset 0.                      held. The design specification, section     ``speed_grade_01``)
+                                                             12.2, states that the block then runs at
+                                                             1.0 GHz until software raises it again.
+DR-16  The testbench powers up at divider 10, so   moderate  The activity comes from a workload run at   the power and drop figures of the
+       the workload's activity is taken with a               0.909 ns where that needs no change to the  release 2.0 record, which name the
+       1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     clock of the activity (record
+       0.909 ns then reads about 9% low, while               records say by how much the cells' share    ``release_2.0``)
+       the SRAM loads are scaled by hand.                    is low.
+DR-17  Release 1.1 and release 2.0 fit the same    moderate  No register change, because the function    integration notes, section 10, and
+       chip floorplan and both read ``ID`` =                 and the testbench are held for the speed    the open items of the README
+       0x444E4D02, so software cannot tell which             grade. The integration notes state that
+       layout it drives. A release 1.1 layout                the speed grade cannot be read from the
+       raised to divider 11 fails setup at SS, by            block and that the chip must know which
+       about 25 ps in the partition.                         layout release it holds. A readable grade
+                                                             field is left to the next functional
+                                                             release.
+DR-18  Spare flops with tied inputs would be       moderate  No spare cells. The ECO stage places the    none needed
+       registers outside every scan chain,                   cells that a later change needs.
+       against the scan rule and the requirement
+       that every cell serves the function, and
+       would count against the cell ceiling.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The review found the following sound: 100 MHz times 11 gives 0.909 ns, the
+name path keeps 479 ps and the result path 529 ps inside the top, the
+partition's two paths at the SRAM lack about 60 ps together, the drops of
+release 1.1 scale to 0.153% against 0.3% and 1.56% against 1.7%, the
+outline, notch and channel figures hold, the step loop with the fallback
+stage takes 10 of the 12 cycles allowed, scan shift, ``reg_clk`` and
+``ref_clk`` do not change, and a reset of one domain alone during or after
+the divider sequence leaves the PLL as it is.
