@@ -264,14 +264,18 @@ DR-14  With a register stage added on the          serious   The stage is an RTL
        ready a cycle before its walk state is
        written, and the completion queue's
        headroom is two entries short.
-DR-15  At divider 11 a reset of both domains       serious   None needed in the RTL. The PLL reset pin   the speed-grade runs
-       together returns ``PLL_CTRL`` to divider              is asserted at the ``reg_clk`` edge that    ``speed_divider``,
-       10. If the PLL reset pin were not held,               resets ``PLL_CTRL`` and held for 16         ``speed_core_reset``,
-       the divider would change while the PLL                ``reg_clk`` cycles after the reset, and a   ``speed_register_reset`` and
-       runs, and so would a single write that                div field is taken only while the PLL is    ``speed_both_resets`` (record
-       sets a new divider with reset 0.                      held. The design specification, section     ``speed_grade_01``)
-                                                             12.2, states that the block then runs at
-                                                             1.0 GHz until software raises it again.
+DR-15  At divider 11 a reset of both domains       serious   The RTL asserted the PLL reset pin at the   the speed-grade runs
+       together returns ``PLL_CTRL`` to divider              same ``reg_clk`` edge that reset            ``speed_divider``,
+       10. If the PLL reset pin were not held,               ``PLL_CTRL``, so at divider 11 the divider  ``speed_core_reset``,
+       the divider would change while the PLL                and the pin moved together. The divider     ``speed_register_reset`` and
+       runs, and so would a single write that                now takes its reset value one edge after    ``speed_both_resets`` (record
+       sets a new divider with reset 0.                      the pin is asserted (section 8). The pin    ``speed_grade_01``), whose
+                                                             is held for 16 ``reg_clk`` cycles after     divider check fails on the
+                                                             the reset, and a div field is taken only    register port of release 1.1
+                                                             while the PLL is held. The design
+                                                             specification, section 12.2, states that
+                                                             the block then runs at 1.0 GHz until
+                                                             software raises it again.
 DR-16  The testbench powers up at divider 10, so   moderate  The activity comes from a workload run at   the power and drop figures of the
        the workload's activity is taken with a               0.909 ns where that needs no change to the  release 2.0 record, which name the
        1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     clock of the activity (record

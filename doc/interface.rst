@@ -821,11 +821,12 @@ register alone  unchanged, and the access in progress is abandoned    as before 
                 without an acknowledge. A step 1 already taken                             step 4 if it reads 0x00000B00,
                 still holds the PLL once the core is in reset.                             and starts again at step 1
                                                                                            otherwise
-both together   power-on: ``PLL_CTRL`` returns to 0x00000A00 at the   1.0 ns, divider 10,  runs the power-on sequence of
-                first ``reg_clk`` edge after both pins are low, and   after lock           section 7.4, steps 1 to 4 included
-                the PLL reset pin is asserted from that same edge
-                until 16 ``reg_clk`` cycles after the register
-                domain leaves reset
+both together   power-on: the PLL reset pin is asserted at the first  1.0 ns, divider 10,  runs the power-on sequence of
+                ``reg_clk`` edge after both pins are low, and         after lock           section 7.4, steps 1 to 4 included
+                ``PLL_CTRL`` returns to 0x00000A00 at the next edge,
+                so the divider never moves while the PLL runs. The
+                pin is held until 16 ``reg_clk`` cycles after the
+                register domain leaves reset
 ==============  ====================================================  ===================  ==================================
 
 

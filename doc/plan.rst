@@ -919,10 +919,11 @@ Reset            ``PLL_CTRL`` and the PLL                                       
 core alone       unchanged, the PLL runs on at divider 11                        0.909 ns
 register alone   unchanged, the PLL runs on at divider 11 and the core clock     0.909 ns
                  does not stop
-both together    power-on: ``PLL_CTRL`` returns to 0x00000A00 and the PLL reset  1.0 ns, until
-                 pin is asserted at the same ``reg_clk`` edge, the first after   software runs the
-                 both pins are low. The pin is held through the reset and for    sequence again
-                 16 ``reg_clk`` cycles after it.
+both together    power-on: the PLL reset pin is asserted at the first            1.0 ns, until
+                 ``reg_clk`` edge after both pins are low, and ``PLL_CTRL``      software runs the
+                 returns to 0x00000A00 at the next edge, so the divider never    sequence again
+                 moves while the PLL runs. The pin is held through the reset
+                 and for 16 ``reg_clk`` cycles after it.
 ===============  ==============================================================  ===================
 
 In a power-on the core is in reset from the moment both pins are low,

@@ -98,11 +98,16 @@ module dnm_regs (
   logic                       pll_write;
   logic                       pll_stop_done;
 
+  // At a power-on the divider takes its reset value only once the PLL reset
+  // pin is already asserted, so that it never moves in the same edge as the
+  // pin while the PLL runs at another divider.
   always_ff @(posedge reg_clk) begin
     if (reg_por) begin
       pll_state   <= PLL_RUN;
       ctrl_bypass <= 1'b0;
-      ctrl_div    <= DIV_DEFAULT;
+      if (pll_rst_q) begin
+        ctrl_div <= DIV_DEFAULT;
+      end
     end else begin
       if (pll_write) begin
         ctrl_bypass <= reg_wdata[1];
