@@ -278,33 +278,147 @@ foreach pin $partition_pins {
     [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]]
 }
 
+# The registers behind each forwarded clock's ports, their mean arrival and
+# the tree nets that clock them, most registers first
+set port_targets {}
+set port_early_targets {}
+set port_leaves {}
+dict for {port_name patterns} $forwarded_ports {
+  set register_pins {}
+  set inputs [get_ports -filter "direction == input" $patterns]
+  foreach path [find_timing_paths -from $inputs -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      if {$clock_pin ne ""} {
+        lappend register_pins $clock_pin
+      }
+    }
+  }
+  set outputs [get_ports -filter "direction == output" $patterns]
+  foreach path [find_timing_paths -to $outputs -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend register_pins $pin
+    }
+  }
+  set port_arrivals {}
+  set early_arrivals {}
+  set leaf_counts [dict create]
+  foreach pin [lsort -unique $register_pins] {
+    lappend port_arrivals [get_property $pin arrival_max_rise]
+    lappend early_arrivals [get_property $pin arrival_min_rise]
+    dict incr leaf_counts [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
+  dict set port_early_targets $port_name [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals]}]
+  dict set port_leaves $port_name [lmap {net count} [lsort -integer -decreasing -stride 2 -index 1 $leaf_counts] {set net}]
+  if {[llength $port_arrivals] == 0} {
+    utl::error FLW 56 "no registers behind the ports of $port_name"
+  }
+  set port_target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  dict set port_targets $port_name $port_target
+  utl::info FLW 57 [format "%s: %d registers behind its ports, mean clock arrival %.1f ps" \
+    $port_name [llength $port_arrivals] $port_target]
+}
+
 # Each tap buffer hangs on the tree net whose arrival, plus the buffer's own
-# delay, comes closest to the mean register arrival. Each micron between the
-# net's driver and the tap counts as a quarter picosecond, which keeps the
-# tap wire short without giving up the arrival.
+# delay, comes closest to its target. Each micron between the net's driver
+# and the tap counts as a quarter picosecond, which keeps the tap wire short
+# without giving up the arrival.
+set port_choices {}
 foreach tap $taps {
   lassign $tap name net tap_x tap_y
+  set tap_target $target
+  if {[dict exists $port_targets $name]} {
+    set tap_target [dict get $port_targets $name]
+  }
 
-  set best_cost inf
+  set ranked {}
   foreach candidate $tree_drivers {
     lassign $candidate driver arrival
     lassign [$driver getLocation] x y
     set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
-    set cost [expr {abs($arrival + $tap_delay - $target) + 0.25 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best_net [[$driver findITerm Y] getNet]
-    }
+    set cost [expr {abs($arrival + $tap_delay - $tap_target) + 0.25 * $distance}]
+    lappend ranked [list $cost [[$driver findITerm Y] getNet]]
   }
+  set ranked [lsort -real -index 0 $ranked]
+  set best_net [lindex $ranked 0 1]
 
   # A tap lands on the end caps beside its SRAM, so it stays movable and
   # detailed placement takes it to the nearest free sites.
-  clock_buffer_at clock_tap_[string map {. _} $name] $best_net $net $tap_x $tap_y PLACED
-  utl::info FLW 54 "$name clocked from [$best_net getName]"
+  set tap_inst [clock_buffer_at clock_tap_[string map {. _} $name] $best_net $net $tap_x $tap_y PLACED]
+  if {[dict exists $port_targets $name]} {
+    # Only nets of the tree itself, never one behind a clock gate
+    set tree_outputs {}
+    foreach candidate $tree_drivers {
+      lappend tree_outputs [[[lindex $candidate 0] findITerm Y] getNet]
+    }
+    set nets {}
+    foreach leaf [dict get $port_leaves $name] {
+      set leaf_net [$block_db findNet $leaf]
+      if {$leaf_net in $tree_outputs && [llength $nets] < $port_tap_tries} {
+        lappend nets $leaf_net
+      }
+    }
+    foreach entry [lrange $ranked 0 [expr {$port_tap_tries - 1}]] {
+      lappend nets [lindex $entry 1]
+    }
+    lappend port_choices [list $name $tap_inst $nets]
+  } else {
+    utl::info FLW 54 "$name clocked from [$best_net getName]"
+  }
+}
+
+# A forwarded port's arrival depends on its tap's wire and the port's load,
+# which the estimate above only guesses, and wires do not speed up with the
+# cells at the fast corner. Each port tap tries the tree nets that clock most
+# of its registers, where the clock path is common to both ends of the
+# port's paths, and its best-ranked nets, and measures the port's arrival at
+# both corners. A port with a lag keeps the net that leaves the lag after its
+# registers' early mean at the fast corner and comes earliest at the slow
+# one. Other ports keep the net closest to their registers' mean at the slow
+# corner.
+foreach choice $port_choices {
+  lassign $choice name tap_inst nets
+  set lag [dict get $forwarded_lag $name]
+  set late_mean [dict get $port_targets $name]
+  set early_mean [dict get $port_early_targets $name]
+  set tap_input [$tap_inst findITerm A]
+  set best_cost inf
+  foreach net $nets {
+    $tap_input disconnect
+    $tap_input connect $net
+    estimate_parasitics -placement
+    set late [get_property [get_ports $name] arrival_max_rise]
+    set early [get_property [get_ports $name] arrival_min_rise]
+    if {$lag == 0} {
+      set cost [expr {abs($late - $late_mean)}]
+    } elseif {$early - $early_mean >= $lag} {
+      set cost $late
+    } else {
+      set cost [expr {1e6 + $lag - ($early - $early_mean)}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
+      set best_late $late
+      set best_early $early
+    }
+  }
+  $tap_input disconnect
+  $tap_input connect $best_net
+  utl::info FLW 54 [format "%s clocked from %s, %.1f ps late and %.1f ps early against its registers' %.1f and %.1f" \
+    $name [$best_net getName] $best_late $best_early $late_mean $early_mean]
 }
 
 global_connect
 detailed_placement
+
+estimate_parasitics -placement
+dict for {port_name port_target} $port_targets {
+  utl::info FLW 58 [format "%s leaves at %.1f ps, its registers' mean arrival %.1f ps" $port_name \
+    [get_property [get_ports $port_name] arrival_max_rise] $port_target]
+}
 
 # Every buffer placed here keeps its cell, place and nets through repair.
 foreach inst [$block_db getInsts] {
