@@ -76,13 +76,24 @@ set tester [at_mean_arrival scan_clk]
 set core_scan_in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
 set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
 
-set core_inputs [get_ports [concat {name_valid name_first name_last name_bytes[*] name_data[*] name_tag[*] res_ready} $core_scan_in]]
-set_input_delay {*}$tester -max 2500 $core_inputs
-set_input_delay {*}$tester -min 0    $core_inputs
+set_input_delay {*}$tester -max 2500 [get_ports $core_scan_in]
+set_input_delay {*}$tester -min 0    [get_ports $core_scan_in]
+set_output_delay {*}$tester -max 2500 [get_ports $core_scan_out]
+set_output_delay {*}$tester -min 0    [get_ports $core_scan_out]
 
-set core_outputs [get_ports [concat {name_ready res_valid res_data[*]} $core_scan_out]]
-set_output_delay {*}$tester -max 2500 $core_outputs
-set_output_delay {*}$tester -min 0    $core_outputs
+# The header parser and the flow action engine still run on the two forwarded
+# clocks, so their ports count from the output pins as in the functional mode.
+set name_inputs [get_ports {name_valid name_first name_last name_bytes[*] name_data[*] name_tag[*]}]
+set_input_delay  -clock name_clk -max 2500 $name_inputs
+set_input_delay  -clock name_clk -min 0    $name_inputs
+set_output_delay -clock name_clk -max 2500 [get_ports name_ready]
+set_output_delay -clock name_clk -min 0    [get_ports name_ready]
+
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay -clock res_clk -max 2500 $result_outputs
+set_output_delay -clock res_clk -min 0    $result_outputs
+set_input_delay  -clock res_clk -max 2500 [get_ports res_ready]
+set_input_delay  -clock res_clk -min 0    [get_ports res_ready]
 
 # ------------------------------------------------------------------------------
 # Register-domain ports, reg_clk

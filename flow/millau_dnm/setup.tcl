@@ -176,6 +176,28 @@ set macro_clock_pins {
 set forwarded_clocks  {name_clk res_clk}
 set tap_delay         40
 
+# A forwarded clock leaves at the mean arrival of the registers behind its
+# own ports, not of all registers. The name port's capture registers stand at
+# the north edge, where the tree arrives later than its mean, and a name_clk
+# that leaves earlier than they are clocked costs hold buffers on every name
+# input.
+set forwarded_ports {
+  name_clk {name_valid name_first name_last name_bytes[*] name_data[*] name_tag[*] name_ready}
+  res_clk  {res_valid res_data[*] res_ready}
+}
+
+# name_clk leaves at least this much after its capture registers are
+# clocked, early at the fast corner. The name inputs' hold check there then
+# meets the 10 ps uncertainty, the flops' hold time, the late derate on the
+# capture clock and the hold margin on the inputs' own port buffers, so that
+# no hold buffer lies on a name input's setup path. res_clk keeps the mean
+# at the slow corner, since its outputs have hold to spare.
+set forwarded_lag     {name_clk 30 res_clk 0}
+
+# Tree nets that each forwarded port's tap tries once its arrival can be
+# measured
+set port_tap_tries    6
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
@@ -216,7 +238,7 @@ proc mode_constraints {clock outputs} {
 # first must be the flow's own constraints.
 set repair_modes {
   func  {sdc/millau_dnm_func.sdc  core_clk {scan_out[*]}}
-  shift {sdc/millau_dnm_shift.sdc scan_clk {name_ready res_valid res_data[*] scan_out[*]}}
+  shift {sdc/millau_dnm_shift.sdc scan_clk {scan_out[*]}}
 }
 
 # ------------------------------------------------------------------------------
