@@ -16,7 +16,7 @@
 #   route       groute.odb       route.odb
 #   finish      route.odb        final.odb, .def, .v, .spef, .sdc, .gds, .png
 #   eco         release final,   final.odb, .def, .v, .spef, .sdc, .gds, .png
-#               synth.v          in place of finish (release 1.1)
+#               synth.v          in place of finish, with ECO_BASE_RELEASE
 #   views       final.odb        <top>.lef, <top>_ss.lib, _tt.lib, _ff.lib
 #
 # Stage scripts are flow/common/<stage>.tcl. They take these variables from
@@ -165,15 +165,23 @@ $(eval $(call stage_rules,groute,cts.odb,,$(CORNER_TCL)))
 $(eval $(call stage_rules,route,groute.odb,,$(CORNER_TCL)))
 
 # ------------------------------------------------------------------------------
-# Release base and ECO stage
+# Released layouts and ECO stage
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is release 1.0's routed layouts changed by the ECO stage, so
-# the final layout comes from the ECO stage. The released layouts are rebuilt
-# by the release commit's own flow in a folder of their own. With
-# ECO_BASE_RELEASE empty, the final layout comes from this flow's route stage.
-ECO_BASE_RELEASE ?= 1.0
-ECO_BASE_COMMIT := 9177173d4f2b3774331362649791978b2e137f23
+# A released layout is rebuilt by its own commit's flow, in a folder of its
+# own, with make release-<N>.
+RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
+	1.1:d5056e7511f0ff96fd7b1a451d45f5f8dbf4bee3
+release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
+
+# Release 2.0 comes from the whole flow. Sign-off holds the ports, pins, pin
+# order and outline of both levels to release 1.1's layouts.
+FROZEN_RELEASE := 1.1
+
+# A functional ECO takes the final layout from the ECO stage on the routed
+# layouts of the release that ECO_BASE_RELEASE names. Empty, the final layout
+# comes from this flow's route stage.
+ECO_BASE_RELEASE ?=
 RELEASE_DIR := build/release_$(ECO_BASE_RELEASE)
 ECO_BASE := $(RELEASE_DIR)/src/build/$(BLOCK)
 ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
@@ -181,29 +189,36 @@ ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
 # Compare points to leave unpatched, to see the ECO's equivalence check fail
 ECO_LEAVE_OUT ?= 0
 
-# Both levels of the release, each through finish, and the partition's views.
+# Both levels of a release, each through finish, and the partition's views.
 # The release's make sees none of this make's settings, and the thread count
-# that the release was built with.
+# that the release was built with. It gets this checkout's repository, since
+# a release that is itself an ECO rebuilds its own base from it.
 RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u BUILD -u SDC -u SYNTH_EFFORT -u SYNTH_SDC_DIR \
-	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/src THREADS=8
+	-u ECO_BASE_RELEASE GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	$(MAKE) --no-print-directory -C build/release_$(1)/src THREADS=8
 
-release-base:
-	@if [ "$$(cat $(RELEASE_DIR)/commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
-		echo "release base: commit $(ECO_BASE_COMMIT) into $(RELEASE_DIR)/src"; \
-		rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/src && \
-		git archive $(ECO_BASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src && \
-		echo $(ECO_BASE_COMMIT) > $(RELEASE_DIR)/commit; \
+release-%:
+	@commit=$(call release_commit,$*); dir=build/release_$*; \
+	if [ -z "$$commit" ]; then echo "release $*: no such release"; exit 1; fi; \
+	if [ "$$(cat $$dir/commit 2>/dev/null)" != "$$commit" ]; then \
+		echo "release $*: commit $$commit into $$dir/src"; \
+		rm -rf $$dir && mkdir -p $$dir/src && \
+		git archive $$commit | tar -x -C $$dir/src && \
+		echo $$commit > $$dir/commit; \
 	fi
-	@$(RELEASE_MAKE) finish views BLOCK=dnm_bank
-	@$(RELEASE_MAKE) finish BLOCK=millau_dnm
+	@$(call RELEASE_MAKE,$*) finish views BLOCK=dnm_bank
+	@$(call RELEASE_MAKE,$*) finish BLOCK=millau_dnm
 
-.PHONY: release-base
+release-base: release-$(ECO_BASE_RELEASE)
+frozen-base: release-$(FROZEN_RELEASE)
+
+.PHONY: release-base frozen-base
 
 ifeq ($(ECO_BASE_RELEASE),)
 $(eval $(call stage_rules,finish,route.odb,final,$(CORNER_TCL)))
 else
 $(STAMPS)/eco.sum: $(BUILD)/synth.v FORCE
-	@$(MAKE) --no-print-directory release-base
+	@$(MAKE) --no-print-directory release-$(ECO_BASE_RELEASE)
 	$(call stamp,$(addprefix $(ECO_BASE)/,final.odb final.spef final.v synth.v) $(BUILD)/synth.v \
 		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py) \
 		$(BLOCK_TCL) $(MACRO_LEFS) $(MACRO_LIBS),$(LIB_FILES) $(LEF_FILES) $(DONT_USE) $(ECO_LEAVE_OUT))
@@ -448,9 +463,11 @@ SIGNOFF_OPTIONS ?=
 
 signoff-bank:
 	$(MAKE) --no-print-directory finish views BLOCK=dnm_bank
+	$(MAKE) --no-print-directory frozen-base
 	signoff run signoff/dnm_bank.toml $(SIGNOFF_OPTIONS)
 signoff-top:
 	$(MAKE) --no-print-directory finish BLOCK=millau_dnm
+	$(MAKE) --no-print-directory frozen-base
 	signoff run signoff/millau_dnm.toml $(SIGNOFF_OPTIONS)
 signoff-flat:
 	$(MAKE) --no-print-directory flat-timing BLOCK=millau_dnm
@@ -530,9 +547,6 @@ handoff-budgets:
 # CI
 # ------------------------------------------------------------------------------
 
-# CI builds the partition's views through this flow's own route stage, so
-# that a clone needs no history of the release.
-
 SIGNOFF_OUT := build/signoff
 
 ci-lock-top:
@@ -547,11 +561,11 @@ ci-early-bank:
 ci-floorplan-check:
 	$(MAKE) --no-print-directory place floorplan-check BLOCK=dnm_bank
 ci-early-top:
-	$(MAKE) --no-print-directory views BLOCK=dnm_bank ECO_BASE_RELEASE=
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank
 	$(MAKE) --no-print-directory synth BLOCK=millau_dnm
 	signoff run signoff/millau_dnm.toml --early build/millau_dnm/synth.v
 ci-top-floorplan:
-	$(MAKE) --no-print-directory views BLOCK=dnm_bank ECO_BASE_RELEASE=
+	$(MAKE) --no-print-directory views BLOCK=dnm_bank
 	$(MAKE) --no-print-directory place top-floorplan-check BLOCK=millau_dnm
 ci-bench:
 	$(MAKE) --no-print-directory bench

@@ -82,11 +82,10 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 is release 1.0's layout through the ECO stage, which leaves the
-# partition as it was. The start is the released netlist: the released DEF
-# equals the final one byte for byte, and sign-off refuses a start that is
-# the final layout itself.
+# Release 2.0 is the whole flow at 0.909 ns on release 1.1's floorplan, so the
+# top's partition footprint stays: ports, pins, pin order and outline as in
+# release 1.1
 # ------------------------------------------------------------------------------
 [frozen]
-start  = "build/release_1.0/src/build/dnm_bank/final.v"
-keep   = ["ports", "netlist", "clock_tree", "logic"]
+start = "build/release_1.1/src/build/dnm_bank/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]

@@ -103,8 +103,9 @@ modes  = ["func"]
 reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 is release 1.0's layout through the ECO stage
+# Release 2.0 is the whole flow at 0.909 ns on release 1.1's floorplan: the
+# chip-facing ports, pins, pin order and outline stay those of release 1.1
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_1.0/src/build/millau_dnm/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/release_1.1/src/build/millau_dnm/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
