@@ -435,6 +435,33 @@ bench:
 
 .PHONY: bench
 
+# Runs of the 1.1 GHz speed grade beside the bench, each in a process of its
+# own. SPEED_GRADE_RTL points the RTL list at another folder, for a copy of
+# the RTL with a fault in it.
+SPEED_GRADE_OUT ?= build/speed_grade
+SPEED_GRADE_RTL ?= rtl
+SPEED_GRADE_RUNS := speed_divider speed_core_reset speed_register_reset speed_both_resets
+
+speed-grade:
+	@mkdir -p $(SPEED_GRADE_OUT)
+	@python3 -B checks/xprop.py files --harness tests/speed_grade_tb.sv --out $(SPEED_GRADE_OUT)/files.f
+	@sed -i 's|^rtl/|$(SPEED_GRADE_RTL)/|' $(SPEED_GRADE_OUT)/files.f
+	@echo "+incdir+tb" >> $(SPEED_GRADE_OUT)/files.f
+	@failed=0; \
+	for run in $(SPEED_GRADE_RUNS); do \
+		log=$(SPEED_GRADE_OUT)/$$run.log; \
+		start=$$(date +%s%N); \
+		if $(call sim_run,$(SPEED_GRADE_OUT)/files.f,speed_grade_tb,$$log,+test=$$run) && \
+			grep -q "^SPEED GRADE PASS $$run" $$log; then \
+			echo "  $$run: pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+		else echo "  $$run: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; \
+			failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "speed-grade: $$failed runs failed"; exit 1; fi; \
+	echo "speed-grade: every run passed"
+
+.PHONY: speed-grade
+
 PROJECT_CHECKS := "check-partition-utilization BLOCK=dnm_bank" "check-slvt-share" \
 	"check-channels BLOCK=millau_dnm" "check-spine-density BLOCK=millau_dnm" \
 	"check-port-budgets BLOCK=millau_dnm" "check-xprop" \
