@@ -304,3 +304,45 @@ outline, notch and channel figures hold, the step loop with the fallback
 stage takes 10 of the 12 cycles allowed, scan shift, ``reg_clk`` and
 ``ref_clk`` do not change, and a reset of one domain alone during or after
 the divider sequence leaves the PLL as it is.
+
+----------------------------------------------------------------------------
+8 Review of the register port change
+----------------------------------------------------------------------------
+
+The order of the PLL reset pin and the divider at a power-on (finding DR-15)
+changed the register port, and that change was reviewed on its own by
+working each reset case through it edge by edge in simulation. The cases in
+the following table were found. R8-4 and R8-5 lie in the design of release
+1.1 and were found through the cases of the change.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+R8-1   The power-on reset is asserted at any time  low       The divider and bypass follow a registered  reasoning, since the window needs
+       against ``reg_clk``. Where it reaches the             copy of the power-on reset, and only once   two flops that sample one input on
+       divider in time at the edge after a                   the PLL reset pin is asserted, so they      either side of an edge
+       release write but the PLL reset pin's flop            never move in an edge where the pin can
+       misses it, the pin falls while the divider            fall.
+       goes from 11 to 10.
+R8-2   In scan capture a power-on that spans one   low       None. The interface specification,          none
+       ``reg_clk`` edge leaves the divider that              section 7.2, asks for two cycles of each
+       was shifted in, where the pin flop was                reset, and the divider then takes 10.
+       shifted to 0.
+R8-3   At divider 11 in bypass, a power-on         low       The bypass takes its reset value with the   ``speed_both_resets``
+       cleared the bypass at the edge that raises            divider, one edge after the pin rises.
+       the PLL reset pin.
+R8-4   When ``reg_rst_n`` rises last, the          moderate  An access also waits for the power-on       reasoning, since both synchronizers
+       register-domain synchronizer can release              reset to end (interface specification,      release together in simulation
+       one edge before the power-on synchronizer.            section 7.4).
+       A ``PLL_CTRL`` write taken then is
+       ignored, and its access waits for an
+       acknowledge that never comes.
+R8-5   Scan capture left under a core reset        moderate  Scan capture is left under a power-on       none, since no test leaves scan
+       keeps the ``PLL_CTRL`` value shifted in,              (interface specification, section 7.5).     capture
+       so the PLL can start at any divider once
+       ``test_mode`` falls.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The held testbench, the four-state reset check and the four speed grade runs
+pass on the changed register port. The review did not run the synthesized
+or routed netlist, and measured no timing of the power-on reset's paths.

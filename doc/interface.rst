@@ -709,9 +709,12 @@ The power-on sequence runs as follows:
 
 #. ``rst_n`` and ``reg_rst_n`` are held low together, with ``ref_clk`` and
    ``reg_clk`` running, for at least 4 ``reg_clk`` cycles.
-#. ``PLL_CTRL`` takes its reset value, and the PLL reset pin is held until 16
-   ``reg_clk`` cycles after the register domain leaves reset, so the divider
-   is stable at 10 before the PLL runs.
+#. The PLL reset pin is asserted, ``PLL_CTRL`` takes its reset value one
+   ``reg_clk`` edge later, and the pin is held until 16 ``reg_clk`` cycles
+   after the register domain leaves reset, so the divider is stable at 10
+   before the PLL runs. The register port takes its first access only once
+   the power-on reset has ended as well, which can be one edge after the
+   register domain leaves reset.
 #. The PLL locks 32 ``ref_clk`` cycles after its reset pin is released, and
    the core leaves reset two ``core_clk`` edges later.
 #. The clear sweep of section 6.5 starts when the core first leaves reset,
@@ -742,9 +745,10 @@ at the rate of ``ref_clk``, so ``name_ready`` is 0 while ``rst_n`` is 0 and
 is 1 again from the first rising edge of ``ref_clk`` after ``rst_n`` rises.
 ``test_mode`` changes only while no name is in flight and no register access
 is outstanding. The core keeps its state when it enters scan capture with
-``rst_n`` at 1. It leaves scan capture under a core reset, with ``rst_n`` at 0
-when ``test_mode`` falls, and then leaves reset as in mission mode, once
-``rst_n`` is 1 and the PLL has locked.
+``rst_n`` at 1. Scan capture leaves the values shifted into ``PLL_CTRL`` and
+the PLL control, so the part leaves scan capture under a power-on: both reset
+pins are 0 from at least one ``reg_clk`` edge before ``test_mode`` falls, and
+the power-on sequence of section 7.4 follows.
 
 7.6 PLL control
 ===============

@@ -98,15 +98,22 @@ module dnm_regs (
   logic                       pll_write;
   logic                       pll_stop_done;
 
-  // At a power-on the divider takes its reset value only once the PLL reset
-  // pin is already asserted, so that it never moves in the same edge as the
-  // pin while the PLL runs at another divider.
+  // The power-on reset is asserted at any time against reg_clk, so the
+  // divider and bypass follow a registered copy of it, and only once the PLL
+  // reset pin is already asserted. They never move in the same edge as the
+  // pin while the PLL runs.
+  logic reg_por_q;
+
+  always_ff @(posedge reg_clk) begin
+    reg_por_q <= reg_por;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (reg_por) begin
-      pll_state   <= PLL_RUN;
-      ctrl_bypass <= 1'b0;
-      if (pll_rst_q) begin
-        ctrl_div <= DIV_DEFAULT;
+      pll_state <= PLL_RUN;
+      if (reg_por_q && pll_rst_q) begin
+        ctrl_bypass <= 1'b0;
+        ctrl_div    <= DIV_DEFAULT;
       end
     end else begin
       if (pll_write) begin
@@ -180,7 +187,9 @@ module dnm_regs (
   logic        crossing_ready;
   logic        issue;
 
-  assign start         = reg_rst_n && reg_req && !ack_q && (port_state == PORT_IDLE);
+  // The two synchronizers can release one edge apart, so an access also
+  // waits for the power-on reset to end, or a PLL_CTRL write would be lost.
+  assign start         = reg_rst_n && !reg_por && reg_req && !ack_q && (port_state == PORT_IDLE);
   assign is_id         = (reg_addr == 16'h0000);
   assign is_pll_ctrl   = (reg_addr == 16'h0004);
   assign is_pll_status = (reg_addr == 16'h0008);
