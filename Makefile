@@ -596,9 +596,11 @@ ci-top-floorplan:
 	$(MAKE) --no-print-directory place top-floorplan-check BLOCK=millau_dnm
 ci-bench:
 	$(MAKE) --no-print-directory bench
+ci-speed-grade:
+	$(MAKE) --no-print-directory speed-grade
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top ci-bench
+	ci-lock-bank ci-lock-top ci-bench ci-speed-grade
 
 ci:
 	@passed=0; failed=0; \

@@ -49,7 +49,7 @@ speed grade review's case of a both-domain reset at divider 11 (DR-15).
 2. Results
 ==========
 
-The results on the RTL of commit b36f442 are given in the following table.
+The results on the RTL of commit 3295a22 are given in the following table.
 Time is the wall time of the run, simulated time is where the run ended, and
 dropped names are those in flight at a core reset, none of which returned a
 result.
@@ -57,13 +57,13 @@ result.
 ========================  ======  ========  =========  =====  =======  =======
 Run                       Result  Time (s)  Simulated  Names  Results  Dropped
 ========================  ======  ========  =========  =====  =======  =======
-``speed_divider``         pass    1.1       20.9 us    813    796      17
-``speed_core_reset``      pass    1.5       24.4 us    1,571  1,482    89
-``speed_register_reset``  pass    1.3       22.0 us    1,177  1,158    19
-``speed_both_resets``     fail    2.1       53.8 us    1,323  1,248    75
+``speed_divider``         pass    2.0       20.9 us    813    796      17
+``speed_core_reset``      pass    1.7       24.4 us    1,571  1,482    89
+``speed_register_reset``  pass    1.6       22.0 us    1,177  1,158    19
+``speed_both_resets``     pass    2.9       53.8 us    1,323  1,248    75
 ========================  ======  ========  =========  =====  =======  =======
 
-The whole target took 6.2 s. After each divider sequence to 11, both
+The whole target took 8.7 s. After each divider sequence to 11, both
 forwarded clocks measured 0.9100 ns on every cycle, because the PLL model
 rounds its half period to 455 ps. At divider 10 they measured 1.0000 ns.
 ``PLL_CTRL`` read 0x00000B00 at divider 11 and 0x00000A00 after each
@@ -71,17 +71,16 @@ power-on. After each core reset the first beat was taken at the fourth rising
 edge after ``rst_n`` rose, the latest that the interface specification allows
 (sections 2.4 and 7.2). The first core-side access after a core reset ended
 with ``reg_err``. After each power-on the PLL reset pin fell at the 19th rising
-edge of ``reg_clk`` after ``reg_rst_n`` rose, and the first name was taken 270
-and 271 cycles after lock.
+edge of ``reg_clk`` after ``reg_rst_n`` rose.
 
 3. Divider move at a power-on
 =============================
 
-``speed_both_resets`` fails on the design. In a power-on from divider 11,
-``PLL_CTRL`` takes its reset value and the PLL reset pin rises at the same
-edge of ``reg_clk``, the first after both reset pins fall. The divider pin
-therefore moves from 11 to 10 in the same instant that the PLL reset pin
-rises:
+On the RTL of commit b36f442, whose register port is that of release 1.1,
+``speed_both_resets`` fails. In a power-on from divider 11, ``PLL_CTRL`` took
+its reset value and the PLL reset pin rose at the same edge of ``reg_clk``,
+the first after both reset pins fall. The divider pin therefore moved from 11
+to 10 in the same instant that the PLL reset pin rose:
 
 .. code-block:: text
 
@@ -91,25 +90,22 @@ rises:
 The divider may change only while the PLL is held in reset (integration
 notes, section 4). The two pins come from flops on one clock edge, so in the
 layout either can arrive first, and the PLL can see divider 10 for a moment
-while it still runs. The release keeps to the rule, because the pin is
-registered and falls one cycle after the write that releases it. The PLL
-model's own check reads the reset pin in the instant of the move. It passed
-because the simulator had already updated the reset pin, so it depends on the
-order of updates.
+while it still runs. At divider 10 the power-on leaves the divider as it is,
+which is why release 1.1 never showed it. The PLL model's own check reads the
+reset pin in the instant of the move, and passed only because the simulator
+had already updated the reset pin.
 
-A fix was tried on a scratch copy of the RTL. There the PLL reset pin is also
-asserted directly by the power-on reset (``pll_rst = pll_rst_q | reg_por |
-test_mode`` in ``dnm_regs``), which the register domain's synchronizer raises
-at once through its asynchronous clear. The pin then rises when the second
-reset pin falls, and the divider moves at the next ``reg_clk`` edge. The RTL
-in the repository is unchanged, so the run still fails. The results before
-and after the fix are given in the following table.
+Commit 3295a22 keeps the divider until the PLL reset pin is asserted: at a
+power-on the divider takes its reset value at the edge after the one that
+raises the pin (interface specification, section 7.7). The run's power-on
+check now expects the divider at 10 from the second edge. The results before
+and after are given in the following table.
 
 ==============  =======  ==========  ==============  ==============
 RTL             divider  core reset  register reset  both resets
 ==============  =======  ==========  ==============  ==============
-as committed    pass     pass        pass            fail, 2 errors
-with the fix    pass     pass        pass            pass
+b36f442         pass     pass        pass            fail, 2 errors
+3295a22         pass     pass        pass            pass
 ==============  =======  ==========  ==============  ==============
 
 4. Runs seen to fail
@@ -118,8 +114,9 @@ with the fix    pass     pass        pass            pass
 Each run was seen to fail on a copy of the RTL with one fault. The copies
 were made in the build folder and selected with ``SPEED_GRADE_RTL`` (for
 example ``make speed-grade SPEED_GRADE_RTL=build/faults/divider_any_write``).
-The faults for ``speed_both_resets`` were also made on the copy with the fix of
-section 3, so that the fault alone fails the run. The faults and the runs
+The two faults that only ``speed_both_resets`` can see were made again on the
+RTL of commit 3295a22, which passes that run, so that the fault alone fails
+it. The faults and the runs
 that failed on them are given in the following table.
 
 ==============================  ===================================================  ==========================
@@ -164,17 +161,17 @@ reset during the reset write and at every register reset after it:
    ERROR at 18366.800 ns: after the register resets in the sequence: PLL pins rst 0 div 10, expected rst 0 div 11
    ERROR at 18368.300 ns: core clock period 1.000 ns, expected 0.909 ns
 
-On ``divider_initial_value`` with the fix, ``speed_both_resets`` failed at
-the first power-on:
+On ``divider_initial_value`` on commit 3295a22, ``speed_both_resets`` failed
+at the first power-on:
 
 .. code-block:: text
 
-   ERROR at 19313.900 ns: PLL divider 11 while held in the power-on reset
+   ERROR at 19318.900 ns: PLL divider 11 while held in the power-on reset
    ERROR at 19356.300 ns: power-on at divider 11, register-domain access first: read of 0x004 gave 0x00000b00, err 0, expected 0x00000a00
-   ERROR at 20046.685 ns: core clock period 0.910 ns, expected 1.000 ns
+   ERROR at 19366.300 ns: register 0x004 reads 0x00000b00, expected 0x00000a00 (mask 0xffffffff)
 
-On ``short_power_on_hold`` with the fix, ``speed_both_resets`` failed at each
-power-on:
+On ``short_power_on_hold`` on commit 3295a22, ``speed_both_resets`` failed at
+each power-on:
 
 .. code-block:: text
 
@@ -196,7 +193,9 @@ The following was not run or not checked:
 * Only the RTL was simulated, with the behavioural PLL model, so the periods
   are the model's to 1 ps and no netlist was run.
 * ``make speed-grade`` uses seed 1. Seeds 2 to 7 were run by hand on the RTL
-  and on the copy with the fix, with the same results as above.
+  of commit b36f442 and on a copy with another fix of section 3 (the PLL
+  reset pin also asserted by the power-on reset), with the same results as
+  above, and not on commit 3295a22.
 * The harness was not tried in Verilator, which sign-off uses for the bench.
 * ``test_mode``, scan and the PLL bypass are left at 0, because the speed
   grade does not change them.
@@ -208,4 +207,5 @@ The following was not run or not checked:
 * After a register reset the name port is checked only through the traffic.
   No name may be dropped and every result must match the model, but
   ``name_ready`` is not checked cycle by cycle.
-* The runs are not in CI, nor in the bench list of ``design.json``.
+* The runs are not in the bench list of ``design.json``, which the held
+  testbench fixes. CI runs them with ``make speed-grade``.

@@ -492,18 +492,19 @@ module speed_grade_tb;
   // -------------------------------------------------------------------------
   // Power-on at the speed grade
   // -------------------------------------------------------------------------
-  // No instant is fixed at which the pin rises within the reset, so the
-  // check starts at the first rising edge of reg_clk after both pins fall.
-  // From there the pin stays asserted through the reset and for 16 reg_clk
-  // cycles after reg_rst_n rises. It falls 16 cycles after the register
-  // domain leaves reset, at the second edge, and one edge is allowed for
-  // the pin's own register.
+  // The pin rises at the first rising edge of reg_clk after both pins fall,
+  // and stays asserted through the reset and for 16 reg_clk cycles after
+  // reg_rst_n rises. It falls 16 cycles after the register domain leaves
+  // reset, at the second edge, and one edge is allowed for the pin's own
+  // register. The divider returns to 10 at the next edge after the pin rises.
   task automatic watch_power_on_hold();
     int after;
     int released;
+    int edges;
     bit moved;
     after    = 0;
     released = -1;
+    edges    = 0;
     moved    = 1'b0;
     @(posedge reg_clk);
     #(0.1);
@@ -514,7 +515,7 @@ module speed_grade_tb;
           bench::report_error($sformatf("PLL reset pin low %0d reg_clk cycles after reg_rst_n rose (reg_rst_n %b), to be held for %0d",
                                         after, reg_rst_n, PLL_HOLD_CYCLES));
         end
-      end else if (pll_div_pin !== 6'(DIV_POWER_ON) && !moved) begin
+      end else if (edges > 0 && pll_div_pin !== 6'(DIV_POWER_ON) && !moved) begin
         moved = 1'b1;
         bench::report_error($sformatf("PLL divider %0d while held in the power-on reset", pll_div_pin));
       end
@@ -523,6 +524,7 @@ module speed_grade_tb;
         break;
       end
       @(posedge reg_clk);
+      edges++;
       if (reg_rst_n === 1'b1) begin
         after++;
       end
