@@ -49,7 +49,7 @@ speed grade review's case of a both-domain reset at divider 11 (DR-15).
 2. Results
 ==========
 
-The results on the RTL of commit 3295a22 are given in the following table.
+The results on the RTL of commit e9384e3 are given in the following table.
 Time is the wall time of the run, simulated time is where the run ended, and
 dropped names are those in flight at a core reset, none of which returned a
 result.
@@ -95,9 +95,10 @@ which is why release 1.1 never showed it. The PLL model's own check reads the
 reset pin in the instant of the move, and passed only because the simulator
 had already updated the reset pin.
 
-Commit 3295a22 keeps the divider until the PLL reset pin is asserted: at a
-power-on the divider takes its reset value at the edge after the one that
-raises the pin (interface specification, section 7.7). The run's power-on
+Commits 3295a22 and e9384e3 keep the divider and the bypass until the PLL
+reset pin is asserted: at a power-on they take their reset values at the
+edge after the one that raises the pin (interface specification, section
+7.7, and design review, section 8). The run's power-on
 check now expects the divider at 10 from the second edge. The results before
 and after are given in the following table.
 
@@ -105,7 +106,7 @@ and after are given in the following table.
 RTL             divider  core reset  register reset  both resets
 ==============  =======  ==========  ==============  ==============
 b36f442         pass     pass        pass            fail, 2 errors
-3295a22         pass     pass        pass            pass
+e9384e3         pass     pass        pass            pass
 ==============  =======  ==========  ==============  ==============
 
 4. Runs seen to fail
@@ -115,7 +116,7 @@ Each run was seen to fail on a copy of the RTL with one fault. The copies
 were made in the build folder and selected with ``SPEED_GRADE_RTL`` (for
 example ``make speed-grade SPEED_GRADE_RTL=build/faults/divider_any_write``).
 The two faults that only ``speed_both_resets`` can see were made again on the
-RTL of commit 3295a22, which passes that run, so that the fault alone fails
+RTL of commit e9384e3, which passes that run, so that the fault alone fails
 it. The faults and the runs
 that failed on them are given in the following table.
 
@@ -161,16 +162,16 @@ reset during the reset write and at every register reset after it:
    ERROR at 18366.800 ns: after the register resets in the sequence: PLL pins rst 0 div 10, expected rst 0 div 11
    ERROR at 18368.300 ns: core clock period 1.000 ns, expected 0.909 ns
 
-On ``divider_initial_value`` on commit 3295a22, ``speed_both_resets`` failed
+On ``divider_initial_value`` on commit e9384e3, ``speed_both_resets`` failed
 at the first power-on:
 
 .. code-block:: text
 
-   ERROR at 19318.900 ns: PLL divider 11 while held in the power-on reset
+   ERROR at 19313.900 ns: PLL divider 11 while held in the power-on reset
    ERROR at 19356.300 ns: power-on at divider 11, register-domain access first: read of 0x004 gave 0x00000b00, err 0, expected 0x00000a00
    ERROR at 19366.300 ns: register 0x004 reads 0x00000b00, expected 0x00000a00 (mask 0xffffffff)
 
-On ``short_power_on_hold`` on commit 3295a22, ``speed_both_resets`` failed at
+On ``short_power_on_hold`` on commit e9384e3, ``speed_both_resets`` failed at
 each power-on:
 
 .. code-block:: text
@@ -195,7 +196,7 @@ The following was not run or not checked:
 * ``make speed-grade`` uses seed 1. Seeds 2 to 7 were run by hand on the RTL
   of commit b36f442 and on a copy with another fix of section 3 (the PLL
   reset pin also asserted by the power-on reset), with the same results as
-  above, and not on commit 3295a22.
+  above, and not on commit e9384e3.
 * The harness was not tried in Verilator, which sign-off uses for the bench.
 * ``test_mode``, scan and the PLL bypass are left at 0, because the speed
   grade does not change them.
