@@ -60,22 +60,22 @@ source /opt/signoff/sdc.tcl
 # Budgets against the station registers at the top. One set holds in all four
 # placements (lower and upper, R0 and MY).
 #
-#   Worst route: a lower copy's port at the foot of its span to its station
-#   above the PLL keep-out, across the action SRAM, about 70 um. The top's
-#   layout of release 1.1 measured 279 ps there (u_bank2 l0_req_id[0]:
-#   station clock to output 95 ps, two cells of 40 ps, 69 um of wire at
-#   0.62 ps/um, the 5% derate and 50 ps of skew between the station clock
-#   and the partition's mean arrival), and its worst output route 199 ps.
-#   Budget 300 ps both ways, which keeps 21 ps over the worst input route
-#   and leaves 609 ps of the 909 ps cycle inside, for the fan-out to four
-#   SRAMs (50 ps setup and their hold buffers) and for a response register
-#   at each output.
+#   Worst route: a lower copy's request input at the foot of its span to
+#   its station above the PLL keep-out, across the action SRAM. The top's
+#   layout at 0.909 ns measured 316 ps there (u_bank3 l0_req_op[0]: station
+#   clock to output 95 ps, three cells of 40 ps, 62 um of wire at 0.62 ps/um,
+#   the 5% derate and 50 ps of skew between the station clock and the
+#   partition's mean arrival), and 187 ps on its worst output route.
+#   Inputs get 340 ps, which keeps 24 ps over the worst route and leaves
+#   569 ps inside for the fan-out to four SRAMs (50 ps setup and their hold
+#   buffers). Outputs get 300 ps, which leaves 609 ps inside for a response
+#   register at each output.
 #   Hold: -min 0 both ways. Station clock to output at FF is 35 ps, which
 #   covers the 30 ps of skew allowed at port registers.
 set station [at_mean_arrival core_clk]
 
 set requests [get_ports {l*_req_* tbl_valid tbl_we tbl_addr[*] tbl_wdata[*]}]
-set_input_delay {*}$station -max 300 $requests
+set_input_delay {*}$station -max 340 $requests
 set_input_delay {*}$station -min 0   $requests
 
 set responses [get_ports {l*_rsp_* tbl_rvalid tbl_rdata[*]}]

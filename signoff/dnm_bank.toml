@@ -46,11 +46,12 @@ model = ["macros/pll_1g.sv"]
 
 # ------------------------------------------------------------------------------
 # Port budgets, one set for all four placements (plan, partition port budgets):
-# the outside of each input and output takes 300 ps of the 909 ps cycle
+# the outside of each input takes 340 ps and of each output 300 ps of the
+# 909 ps cycle
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name      = ["l*_rsp_*", "tbl_rvalid", "tbl_rdata"]
@@ -82,10 +83,10 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 2.0 is the whole flow at 0.909 ns on release 1.1's floorplan, so the
-# top's partition footprint stays: ports, pins, pin order and outline as in
-# release 1.1
+# Release 2.0 is the whole flow at 0.909 ns on release 1.1's outline. The
+# partition's pins face only the top, which is laid out again, so only its
+# ports and outline are held to release 1.1.
 # ------------------------------------------------------------------------------
 [frozen]
 start = "build/release_1.1/src/build/dnm_bank/final.def"
-keep  = ["ports", "pins", "pin_order", "outline"]
+keep  = ["ports", "outline"]
