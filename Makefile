@@ -174,8 +174,10 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	1.1:d5056e7511f0ff96fd7b1a451d45f5f8dbf4bee3
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-# Release 2.0 comes from the whole flow. Sign-off holds the ports, pins, pin
-# order and outline of both levels to release 1.1's layouts.
+# This commit's layouts are release 2.0, from the whole flow. Sign-off holds
+# them to release 1.1's layouts: the top's ports, pins, pin order and
+# outline, and the partition's ports and outline.
+LAYOUT_RELEASE := 2.0
 FROZEN_RELEASE := 1.1
 
 # A functional ECO takes the final layout from the ECO stage on the routed
@@ -523,7 +525,8 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_PARTITION := dnm_bank
 HANDOFF_TOP := millau_dnm
-HANDOFF_ARGUMENTS = --out $(HANDOFF_OUT) --partition $(HANDOFF_PARTITION) --top $(HANDOFF_TOP) --macro pll_1g
+HANDOFF_ARGUMENTS = --out $(HANDOFF_OUT) --partition $(HANDOFF_PARTITION) --top $(HANDOFF_TOP) --macro pll_1g \
+	--release $(LAYOUT_RELEASE)
 
 handoff:
 	@$(MAKE) --no-print-directory finish views BLOCK=$(HANDOFF_PARTITION)

@@ -571,11 +571,12 @@ Release  ``core_clk`` timed    Divider             ``ID`` reads
 =======  ====================  ==================  ==============
 
 The speed grade cannot be read from the block. The revision in ``ID`` counts
-functional releases, and release 2.0 changes no function, so both releases
-read 0x444E4D02. The chip that integrates the block must therefore know
-which layout release it holds. The hand-off manifest names the commit and
-the database of every view (section 9), and the release record gives the
-commit of each release.
+functional releases, and release 2.0 changes no function that software can
+see (its register port only orders the PLL pins at a power-on, design review
+section 8), so both releases read 0x444E4D02. The chip that integrates the
+block must therefore know which layout release it holds. The hand-off
+manifest names the layout release, the commit and the database of every
+view (section 9), and the release record gives the commit of each release.
 
 A release 1.1 layout must not be run at divider 11. At 0.909 ns, 91 ps
 shorter than the period it was signed off at, the partition's worst setup

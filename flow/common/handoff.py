@@ -28,6 +28,7 @@ parser.add_argument("--rules", help="extraction rules of the final SPEF")
 parser.add_argument("--measured", help="output of the partition port budget check")
 parser.add_argument("--status", type=int, help="exit status of the partition port budget check")
 parser.add_argument("--copies", type=int, default=4)
+parser.add_argument("--release", help="layout release that the views belong to")
 arguments = parser.parse_args()
 
 
@@ -393,9 +394,13 @@ def manifest():
         raise HandoffError(f"{arguments.out} was not started by the hand-off")
     started = os.path.getmtime(marker)
 
+    # The block's registers cannot tell its layout releases apart, so each
+    # row names the release.
+    if not arguments.release:
+        raise HandoffError("no layout release given (--release)")
     commit = git("rev-parse", "--short=12", "HEAD")
     changed = set(git("status", "--porcelain", "--untracked-files=no").split("\n")) - {""}
-    checkout = commit + ("+changes" if changed else "")
+    checkout = f"release {arguments.release}, " + commit + ("+changes" if changed else "")
 
     databases = {}
     for level, level_build in ((arguments.partition, partition_build), (arguments.top, top_build)):
