@@ -468,6 +468,30 @@ PLL reference pin          82.1            76.5 to 86.2    15.1             40
 partition clock pins       160.8 to 161.0  157.0 to 158.7  not reported     none
 =========================  ==============  ==============  ===============  ===============
 
+SRAM clock pins and forwarded clock ports leave the tree builder and join
+the built tree through a tap buffer each. At 0.909 ns (section 12) the taps
+are placed on measured arrivals. Each tap tries the tree nets that rank best
+by an estimate and keeps the one whose measured arrival lies closest to its
+aim at both corners, because the tap's wire and the SRAM's clock pin had
+taken 58 to 85 ps at SS against the 45 ps first assumed. The aims are given
+in the following table (run grade_place_01).
+
+=====================  =========  ==================================================
+Tap                    Level      Aim
+=====================  =========  ==================================================
+edge SRAM clock pins   partition  40 ps before the mean register arrival at SS, so
+                                  the SRAMs' 50 ps hold time takes no hold buffer
+                                  on the request inputs and the read path gains
+                                  the same time
+action SRAMs and       top        the mean register arrival at SS
+register files
+``name_clk``           top        at least 30 ps after the early mean arrival of its
+                                  capture registers at FF, taken from a tree net
+                                  that clocks them, so the name inputs meet hold
+                                  without hold buffers
+``res_clk``            top        the mean arrival of its registers at SS
+=====================  =========  ==================================================
+
 6.4 Layers
 ==========
 
@@ -588,7 +612,7 @@ The step loop of section 2 gives the partition one cycle from the outbound
 station register (cycle 2) to the SRAM's address latch (cycle 3), and one
 cycle from its response register (cycle 6) to the inbound station register
 (cycle 7). Each cycle is shared between the top and the partition. A port's
-budget is the share of the 1.0 ns period spent outside the partition: the
+budget is the share of the period spent outside the partition: the
 station's clock-to-output and the top's wire to an input port, or the top's
 wire and the station's setup from an output port. The partition gets the rest
 of the period less the 30 ps uncertainty. One set of budgets holds in all
@@ -621,19 +645,31 @@ reaches all four copies. In shift mode the scan ports and the reset come
 from the top's pins, with the tester's 2,500 ps and up to 500 ps across the
 top.
 
-The budgets are given in the following table. Every minimum is 0.
+At 0.909 ns (section 12) the period is 91 ps shorter, and the budgets are
+re-split from the top's station routes as the project's estimate measures
+them on the layout of release 2.0. Three cells now stand on the worst input
+route, u_bank3's ``l0_req_op[0]`` over 62 um, which comes to 316 ps. The
+input budget is 340 ps, so the route keeps 24 ps and the partition 569 ps
+for its request paths to the SRAM pins. The worst output route, u_bank3's
+``tbl_rvalid``, comes to 187 ps, and the output budget is 300 ps, which
+leaves 609 ps inside. The partition's SRAM clocks are aimed 40 ps before its
+mean register arrival (section 6.3), so a request path keeps its setup
+without hold buffers from the SRAMs' 50 ps hold time.
 
-==================================================  ======  =========  ========
-Ports                                               Mode    Direction  Max (ps)
-==================================================  ======  =========  ========
-``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      350
+The budgets of release 2.0 are given in the following table, with those of
+release 1.1 at 1.0 ns. Every minimum is 0.
+
+==================================================  ======  =========  ===========  ===========
+Ports                                               Mode    Direction  Max (ps)     Release 1.1
+==================================================  ======  =========  ===========  ===========
+``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      340          350
 ``tbl_addr``, ``tbl_wdata``
-``lc_rsp_*``, ``tbl_rvalid``, ``tbl_rdata``         both    output     350
-``rst_n``                                           func    input      500
-``scan_in``, ``scan_out``                           func    both       0
-``scan_in``, ``rst_n``                              shift   input      3,000
-``scan_out``                                        shift   output     3,000
-==================================================  ======  =========  ========
+``lc_rsp_*``, ``tbl_rvalid``, ``tbl_rdata``         both    output     300          350
+``rst_n``                                           func    input      500          500
+``scan_in``, ``scan_out``                           func    both       0            0
+``scan_in``, ``rst_n``                              shift   input      3,000        3,000
+``scan_out``                                        shift   output     3,000        3,000
+==================================================  ======  =========  ===========  ===========
 
 The budgets count from the partition's mean register clock arrival. Flat
 timing across both levels checks the arrival that the clock tree gives.
