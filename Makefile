@@ -95,7 +95,7 @@ export FLOW_LIBS_TYPICAL := $(subst _SS_,_TT_,$(subst _ss.lib,_tt.lib,$(LIB_FILE
 COMMON_TCL := $(addprefix flow/common/,libraries.tcl constraints.tcl checks.tcl modes.tcl \
 	detail_route.tcl final.tcl)
 CORNER_TCL := flow/common/corners.tcl $(HOOK_TCL)
-BLOCK_TCL := $(wildcard flow/$(BLOCK)/*.tcl)
+BLOCK_TCL := $(wildcard flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.csv)
 SCAN_TCL := $(wildcard flow/scan/*.tcl)
 
 # ------------------------------------------------------------------------------
@@ -211,10 +211,17 @@ release-%:
 	@$(call RELEASE_MAKE,$*) finish views BLOCK=dnm_bank
 	@$(call RELEASE_MAKE,$*) finish BLOCK=millau_dnm
 
+# The top's north-edge pins as release 1.1 places them, which the top's
+# floorplan reads. The file is committed and made again only by this target.
+pin-map: release-$(FROZEN_RELEASE)
+	@python3 -B flow/common/pin_map.py --def build/release_$(FROZEN_RELEASE)/src/build/millau_dnm/final.def \
+		--exclude ref_clk name_clk --source "release $(FROZEN_RELEASE)'s final layout" \
+		--out flow/millau_dnm/north_pins.csv
+
 release-base: release-$(ECO_BASE_RELEASE)
 frozen-base: release-$(FROZEN_RELEASE)
 
-.PHONY: release-base frozen-base
+.PHONY: release-base frozen-base pin-map
 
 ifeq ($(ECO_BASE_RELEASE),)
 $(eval $(call stage_rules,finish,route.odb,final,$(CORNER_TCL)))

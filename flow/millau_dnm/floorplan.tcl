@@ -201,9 +201,6 @@ set name_clock_x [clear_track [expr {($name_x0 + $north_x1) / 2.0}]]
 place_pin -pin_name name_clk -layer $pin_layer -location [list $name_clock_x $north_y] -pin_size [list $pin_width $pin_depth]
 set name_half [expr {1.25 * [llength $name_pins] * $pin_tracks * [ord::dbu_to_microns $track_step] / 2.0}]
 
-set_io_pin_constraint -pin_names $west_pins -region "top:$north_x0-[expr {$ref_pin_x - 1.0}]"
-set_io_pin_constraint -pin_names $name_pins \
-  -region "top:[expr {$name_clock_x - $name_half}]-[expr {$name_clock_x + $name_half}]"
 
 # Results on the notch floor, the forwarded clock in the middle. The floor is
 # no die edge, so each pin is set in place, on the nearest clear track.
@@ -233,14 +230,37 @@ foreach name $result_pins {
   set x [expr {$x + $pitch}]
 }
 
-# The placer keeps the other pins the set number of tracks apart and off
-# the strap stretches.
-set excluded {}
-foreach stretch [strap_stretches $north_x0 $north_x1] {
-  lassign $stretch start end
-  lappend excluded -exclude [format "top:%.3f-%.3f" $start $end]
+# The chip's floorplan holds the north edge's pins where release 1.1 has
+# them, so they come from the pin map. Without a map the placer sets them,
+# the set number of tracks apart and off the strap stretches.
+set pin_map flow/$block/north_pins.csv
+if {[file exists $pin_map]} {
+  set handle [open $pin_map]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_depth]
+  }
+  close $handle
+} else {
+  set_io_pin_constraint -pin_names $west_pins -region "top:$north_x0-[expr {$ref_pin_x - 1.0}]"
+  set_io_pin_constraint -pin_names $name_pins \
+    -region "top:[expr {$name_clock_x - $name_half}]-[expr {$name_clock_x + $name_half}]"
+  set excluded {}
+  foreach stretch [strap_stretches $north_x0 $north_x1] {
+    lassign $stretch start end
+    lappend excluded -exclude [format "top:%.3f-%.3f" $start $end]
+  }
+  place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_tracks -min_distance_in_tracks {*}$excluded
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_tracks -min_distance_in_tracks {*}$excluded
+
+foreach port [$block_db getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 44 "pin [$port getName] has no place"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Taps
