@@ -240,8 +240,8 @@ if {[file exists $pin_map]} {
     if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
       continue
     }
-    lassign [split $line ,] name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_depth]
+    lassign [split $line ,] name layer x y width depth
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
   }
   close $handle
 } else {
