@@ -253,11 +253,11 @@ each case.
 ID     Failing case                                Severity  Fix or reason                               Test or run
 =====  ==========================================  ========  ==========================================  ====================================
 DR-14  With a register stage added on the          serious   The stage is an RTL change at both levels,  the first placed runs at 0.909 ns,
-       partition's request side, a step issued in            not a layout option. One bank latency       record ``grade_place_01`` (decision
-       cycle 0 returns in cycle 9, while the                 parameter sets the partition's stage and    on the fallback register stage)
-       top's in-flight pipe still delivers its               the top's in-flight pipes, response stage,
-       depth, label count and truncation flag in             completion queue threshold and table
-       cycle 8. With back-to-back issues one                 controller waits. Physical fixes come
+       partition's request side, a step issued in            not a layout option. One bank latency       record ``grade_place_01``: both
+       cycle 0 returns in cycle 9, while the                 parameter sets the partition's stage and    paths at the SRAM close by the SRAM
+       top's in-flight pipe still delivers its               the top's in-flight pipes, response stage,  clock taps and the re-split budgets,
+       depth, label count and truncation flag in             completion queue threshold and table        so the stage is not taken and the
+       cycle 8. With back-to-back issues one                 controller waits. Physical fixes come       partition's RTL is unchanged
        slot's response then meets the next slot's            first, and the stage is decided at the
        last-label flag and completes early with a            first placed runs, before closure, with
        shorter match. The slot is also marked                its own review and a new RTL freeze.
