@@ -471,6 +471,28 @@ speed-grade:
 
 .PHONY: speed-grade
 
+# Every partition copy and channel with one bucket filled to all eight
+# entries and every entry looked up, beside the bench. FULL_BUCKETS_RTL points
+# the RTL list at another folder, for a copy of the RTL with a fault in it.
+FULL_BUCKETS_OUT ?= build/full_buckets
+FULL_BUCKETS_RTL ?= rtl
+FULL_BUCKETS_SEED ?= 1
+
+full-buckets:
+	@mkdir -p $(FULL_BUCKETS_OUT)
+	@python3 -B checks/xprop.py files --harness tests/full_buckets_tb.sv --out $(FULL_BUCKETS_OUT)/files.f
+	@sed -i 's|^rtl/|$(FULL_BUCKETS_RTL)/|' $(FULL_BUCKETS_OUT)/files.f
+	@echo "+incdir+tb" >> $(FULL_BUCKETS_OUT)/files.f
+	@log=$(FULL_BUCKETS_OUT)/full_buckets.log; \
+	start=$$(date +%s%N); \
+	if $(call sim_run,$(FULL_BUCKETS_OUT)/files.f,full_buckets_tb,$$log,+seed=$(FULL_BUCKETS_SEED)) && \
+		grep -q '^FULL BUCKETS PASS' $$log; then \
+		echo "full-buckets: pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	else grep -h -m 10 -E '^(ENTRY FAIL|BENCH FAIL)' $$log | sed 's/^/  /'; \
+		echo "full-buckets: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; exit 1; fi
+
+.PHONY: full-buckets
+
 PROJECT_CHECKS := "check-partition-utilization BLOCK=dnm_bank" "check-slvt-share" \
 	"check-channels BLOCK=millau_dnm" "check-spine-density BLOCK=millau_dnm" \
 	"check-port-budgets BLOCK=millau_dnm" "check-xprop" \
@@ -608,9 +630,11 @@ ci-bench:
 	$(MAKE) --no-print-directory bench
 ci-speed-grade:
 	$(MAKE) --no-print-directory speed-grade
+ci-full-buckets:
+	$(MAKE) --no-print-directory full-buckets
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top ci-bench ci-speed-grade
+	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets
 
 ci:
 	@passed=0; failed=0; \
