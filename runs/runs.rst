@@ -40,6 +40,12 @@ top_signoff_02    sign-off   +89.87    0         +17.70    n/a       0      114,
 release 1.0       release    +89.87    0         +17.70    n/a       0      114,162
 eco_01            ECO        +89.86    0         +17.70    n/a       0      114,163
 release 1.1       release    +89.86    0         +17.70    n/a       0      114,163
+grade_place_01 b  placement  +34.63    0         -8.94     n/a       none   13,095
+grade_place_01 t  placement  +18.72    0         -59.20    n/a       none   113,955
+grade_route_01 a  sign-off   +56.80    0         +16.15    n/a       0      13,196
+grade_route_01 a  sign-off   +48.06    0         +16.05    n/a       0      114,180
+grade_route_01 b  sign-off   +41.00    0         +15.23    1         0      13,196
+grade_route_01 b  sign-off   +52.17    0         +14.58    1         0      114,183
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -81,3 +87,8 @@ with the release bars, and its figures are theirs.
 Run eco_01 is release 1.0's layouts through the ECO stage, timed by the
 sign-off command, and release 1.1 repeats it in a clean clone with an empty
 build folder on commit 137c031 with the release bars.
+Runs grade_place_01 and grade_route_01 are at 0.909 ns (design
+specification, section 12): b is the partition and t the top in the first,
+and in the second each letter gives the partition's row and then the top's.
+Their routed figures are the sign-off command's, whole runs on the flow's
+final layouts.
