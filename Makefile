@@ -455,7 +455,7 @@ speed-grade:
 	@mkdir -p $(SPEED_GRADE_OUT)
 	@python3 -B checks/xprop.py files --harness tests/speed_grade_tb.sv --out $(SPEED_GRADE_OUT)/files.f
 	@sed -i 's|^rtl/|$(SPEED_GRADE_RTL)/|' $(SPEED_GRADE_OUT)/files.f
-	@echo "+incdir+tb" >> $(SPEED_GRADE_OUT)/files.f
+	@echo "+incdir+tb +incdir+tests" >> $(SPEED_GRADE_OUT)/files.f
 	@failed=0; \
 	for run in $(SPEED_GRADE_RUNS); do \
 		log=$(SPEED_GRADE_OUT)/$$run.log; \
@@ -482,7 +482,7 @@ full-buckets:
 	@mkdir -p $(FULL_BUCKETS_OUT)
 	@python3 -B checks/xprop.py files --harness tests/full_buckets_tb.sv --out $(FULL_BUCKETS_OUT)/files.f
 	@sed -i 's|^rtl/|$(FULL_BUCKETS_RTL)/|' $(FULL_BUCKETS_OUT)/files.f
-	@echo "+incdir+tb" >> $(FULL_BUCKETS_OUT)/files.f
+	@echo "+incdir+tb +incdir+tests" >> $(FULL_BUCKETS_OUT)/files.f
 	@log=$(FULL_BUCKETS_OUT)/full_buckets.log; \
 	start=$$(date +%s%N); \
 	if $(call sim_run,$(FULL_BUCKETS_OUT)/files.f,full_buckets_tb,$$log,+seed=$(FULL_BUCKETS_SEED)) && \
