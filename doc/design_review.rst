@@ -277,10 +277,10 @@ DR-15  At divider 11 a reset of both domains       serious   The RTL asserted th
                                                              the block then runs at 1.0 GHz until
                                                              software raises it again.
 DR-16  The testbench powers up at divider 10, so   moderate  The activity comes from a workload run at   the power and drop figures of the
-       the workload's activity is taken with a               0.909 ns where that needs no change to the  release 2.0 record, which name the
-       1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     clock of the activity (record
-       0.909 ns then reads about 9% low, while               records say by how much the cells' share    ``release_2.0``)
-       the SRAM loads are scaled by hand.                    is low.
+       the workload's activity is taken with a               0.909 ns where that needs no change to the  release 2.0 record: the partition's
+       1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     activity at 0.909 ns, the top's at
+       0.909 ns then reads about 9% low, while               records say by how much the cells' share    1.0 ns with its own cells 0.9 mW
+       the SRAM loads are scaled by hand.                    is low.                                     low (record ``release_2.0``)
 DR-17  Release 1.1 and release 2.0 fit the same    moderate  No register change, because the function    integration notes, section 10, and
        chip floorplan and both read ``ID`` =                 and the testbench are held for the speed    the open items of the README
        0x444E4D02, so software cannot tell which             grade. The integration notes state that

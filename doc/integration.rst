@@ -186,9 +186,9 @@ constraints.
 Clock         Pin                  Mode   Period            Source
 ============  ===================  =====  ================  ====================================================
 ``ref_clk``   ``ref_clk``, in      func   10 ns (100 MHz)   chip, loads only the PLL reference pin
-``core_clk``  ``u_pll/clk_out``    func   1.0 ns            PLL, ten times ``ref_clk``
-``name_clk``  ``name_clk``, out    func   1.0 ns            ``core_clk`` forwarded to the header parser
-``res_clk``   ``res_clk``, out     func   1.0 ns            ``core_clk`` forwarded to the flow action engine
+``core_clk``  ``u_pll/clk_out``    func   0.909 ns          PLL, eleven times ``ref_clk`` (ten, 1.0 ns, after power-on)
+``name_clk``  ``name_clk``, out    func   0.909 ns          ``core_clk`` forwarded to the header parser
+``res_clk``   ``res_clk``, out     func   0.909 ns          ``core_clk`` forwarded to the flow action engine
 ``reg_clk``   ``reg_clk``, in      func   5.0 ns (200 MHz)  host, asynchronous to ``core_clk``
 ``scan_clk``  ``ref_clk``, in      shift  10 ns (100 MHz)   tester, through the PLL bypass to the core registers
 ``reg_clk``   ``reg_clk``, in      shift  10 ns (100 MHz)   tester, shifts the register-domain chain
@@ -397,23 +397,28 @@ pins. The M8 and M9 mesh has 2 um straps at a pair pitch of 6 um.
 ===============
 
 The drops of the partition and the top add, so the 2% static limit of the
-requirements is shared between them. The shares and the drops measured by
-the sign-off runs are given in the following table.
+requirements is shared between them. The shares of release 2.0 (design
+specification, section 12.4) and the drops measured by its sign-off runs
+are given in the following table.
 
-==========  =====  ========  ==================  ==================  ===============
+==========  =====  ========  ==================  ==================  ===========
 Level       Share  Limit     VDD                 VSS                 Run
-==========  =====  ========  ==================  ==================  ===============
-partition   0.5%   3.5 mV    0.138% (0.968 mV)   0.139% (0.971 mV)   bank_signoff_02
-top         1.5%   10.5 mV   1.419% (9.93 mV)    1.367% (9.57 mV)    top_signoff_02
-``VDDPLL``  1.5%   10.5 mV   0.138% (0.963 mV)                       top_signoff_02
-==========  =====  ========  ==================  ==================  ===============
+==========  =====  ========  ==================  ==================  ===========
+partition   0.3%   2.1 mV    0.163% (1.14 mV)    0.151% (1.06 mV)    release 2.0
+top         1.7%   11.9 mV   1.557% (10.9 mV)    1.50% (10.5 mV)     release 2.0
+``VDDPLL``  1.7%   11.9 mV   0.138% (0.963 mV)                       release 2.0
+==========  =====  ========  ==================  ==================  ===========
+
+Release 1.1 had 0.5% and 1.5% shares and measured 0.139% in the partition
+and 1.42% at the top (runs bank_signoff_02 and top_signoff_02).
 
 The partition drop is measured from its M6 supply pins, and its worst point
 is the SRAM ``u_ram0``. The top drop is measured from the bumps, which are
-its supply pins, to the partition supply pins. Its worst VDD point is a
-supply pin of ``u_bank1`` at (534.48, 199.9) and its worst VSS point one of
-``u_bank2`` at (29.261, 70.848), both at the die's outer edges, where a bump
-has neighbours on fewer sides. The top's margin to its share is small.
+its supply pins, to the partition supply pins. In release 1.1 its worst VDD
+point was a supply pin of ``u_bank1`` at (534.48, 199.9) and its worst VSS
+point one of ``u_bank2`` at (29.261, 70.848), both at the die's outer edges,
+where a bump has neighbours on fewer sides. Release 2.0's points were not
+located. The top keeps 0.14 points of margin to its share.
 
 The analysis counts each SRAM, register file and the PLL with the power of
 its Liberty view on the workload plus the load that section 8 of the design

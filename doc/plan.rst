@@ -902,7 +902,8 @@ layout itself. Its GDS is merged again from that DEF.
 Release 2.0 is the block of release 1.1 laid out and timed again for 1.1 GHz,
 for the gateway's faster pipeline. The function, the outlines of section 6.5,
 the chip-facing pins and the identification register (0x444E4D02) stay as in
-release 1.1. The register's revision counts functional releases, so software
+release 1.1. The register port only orders the PLL pins at a power-on, which
+software cannot see (design review, section 8). The register's revision counts functional releases, so software
 cannot tell a release 2.0 layout from a release 1.1 one, and the chip must
 know which it holds (integration notes, section 10). No spare cells are
 placed, because every cell serves the function. The ECO stage of section 11
@@ -999,9 +1000,15 @@ Macro                Release 1.1  Release 2.0  Reason
 PLL (``VDDPLL``)     2.8 mW       2.8 mW       4 mA at 0.7 V (section 12.3)
 ===================  ===========  ===========  =============================
 
-The activity of the cells comes from the workload run of the testbench.
-Where that run's core clock is not 0.909 ns, the power and drop records of
-release 2.0 say so, and by how much the cells' power is low.
+The activity of the cells comes from the workload run of the testbench,
+whose clocks follow each level's first clock. The partition's run drives its
+clock at 0.909 ns (the reference at 9.09 ns and the divider at 10), so its
+power is that of the speed grade. The top's run keeps the 10 ns reference of
+its first clock and the power-on divider, so its own cells run at 1.0 ns.
+The four partition copies count with their own run's power at the top. The
+top's own cells drew 9.6 mW of its 226.8 mW, and at 0.909 ns their dynamic
+power is about 0.9 mW higher, 0.4% of the total (release 2.0 record). The
+testbench is held, so no run raises the divider before the workload.
 
 The drops of the two levels add, so the 2% limit is shared out between them
 again, from the drops that release 1.1 measured, as given in the following
@@ -1017,3 +1024,40 @@ partition  0.5%        0.139%        0.153%         0.3%        2.1 mV
 top        1.5%        1.42%         1.56%          1.7%        11.9 mV
 sum        2.0%                                     2.0%        14.0 mV
 =========  ==========  ============  =============  ==========  =============
+
+12.5 Results at 1.1 GHz
+=======================
+
+The targets and the results of release 2.0 are given in the following
+table. Every figure comes from ``make signoff`` and ``signoff run --release``
+on the release commit (record ``release_2.0``), except where the run column
+names another.
+
+================================  ========================  =======================================  ===============
+Target                            Limit                     Measured                                 Run
+================================  ========================  =======================================  ===============
+setup, SS 0.63 V 100 C, OCV       0 ps slack                partition +41.0 ps, top +52.2 ps         both sign-offs
+hold, SS, TT and FF               0 ps slack                partition +15.2 ps, top +14.6 ps at FF   both sign-offs
+flat timing, func, SS and FF      0 ps slack                setup +47.7 ps, hold +17.4 ps            flat timing
+flat timing, shift, SS and FF     0 ps slack                setup +692.0 ps, hold +17.4 ps           flat timing
+rate                              4,000 cycles per 1,000    3,319, which is 331 million names a      both sign-offs
+                                                            second at 1.1 GHz
+die area (goal)                   25,416 and 124,746 um2    25,415 and 124,745 um2                   both sign-offs
+partition utilization             52%, within 1 point       51.96%                                   project checks
+channels between partitions       10 um at most             4.7 um                                   project checks
+spine density                     70% at most               66.8%                                    project checks
+SLVT share                        25% of cells at most      partition 0.49%, top 9.66%               project checks
+static IR drop                    0.3% partition, 1.7% top  0.163% partition, 1.557% top from the    both sign-offs
+                                                            bumps
+PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.54 um at   PLL check
+                                                            14.1 ps, reference 15.1 ps
+partition port budgets            340 and 300 ps            all 960 ports, worst +17.6 ps            project checks
+scan chains                       12, 1,500 flops at most   12, longest 1,460                        project checks
+lines and branches covered        90%                       top 98.6% and 96.6%, partition 100%      both sign-offs
+mutants caught                    85%                       partition 30 of 30, top 29 of 30;        both sign-offs
+                                                            control 20 of 20 and 18 of 20
+================================  ========================  =======================================  ===============
+
+The one mutant of the top that the held testbench leaves alive in the draw
+of release 2.0 (an edge bit of the eighth bucket entry in one partition
+copy) fails the full bucket run beside it (record ``mutant_30``).

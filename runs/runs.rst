@@ -45,7 +45,7 @@ grade_place_01 t  placement  +18.72    0         -59.20    n/a       none   113,
 grade_route_01 a  sign-off   +56.80    0         +16.15    n/a       0      13,196
 grade_route_01 a  sign-off   +48.06    0         +16.05    n/a       0      114,180
 grade_route_01 b  sign-off   +41.00    0         +15.23    1         0      13,196
-grade_route_01 b  sign-off   +52.17    0         +14.58    1         0      114,183
+grade_route_01 b  sign-off   +52.17    0         +14.58    2         0      114,183
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
