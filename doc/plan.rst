@@ -843,13 +843,14 @@ bank_signoff_01 and top_signoff_01.
 Release 1.1 is made from the routed layouts of release 1.0, so that
 whatever the change does not need stays as it was signed off. The base is
 rebuilt from the release's commit, 9177173, by that commit's own flow:
-``make release-base`` extracts the commit into ``build/release_1.0/src``
+``make release-1.0`` extracts the commit into ``build/release_1.0/src``
 and runs its ``make finish views BLOCK=dnm_bank`` and
 ``make finish BLOCK=millau_dnm`` with 8 threads. The rebuilt DEFs equal those
-of the release runs byte for byte. From there ``make finish`` at each level,
-and so ``make signoff``, takes the final layout from the ECO stage in place
-of the route stage. With ``ECO_BASE_RELEASE=`` on the command line the
-current RTL goes through the whole flow instead, as CI builds it.
+of the release runs byte for byte. With ``ECO_BASE_RELEASE`` naming a
+release, ``make finish`` at each level, and so ``make signoff``, takes the
+final layout from the ECO stage on that release's layouts in place of the
+route stage. Release 2.0 comes from the whole flow (section 12), and it is
+the base of the next change, with ``ECO_BASE_RELEASE=2.0``.
 
 The ECO stage (``flow/common/eco.tcl`` with ``flow/<block>/eco.tcl``) takes
 the following steps.

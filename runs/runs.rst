@@ -46,6 +46,7 @@ grade_route_01 a  sign-off   +56.80    0         +16.15    n/a       0      13,1
 grade_route_01 a  sign-off   +48.06    0         +16.05    n/a       0      114,180
 grade_route_01 b  sign-off   +41.00    0         +15.23    1         0      13,196
 grade_route_01 b  sign-off   +52.17    0         +14.58    2         0      114,183
+release 2.0       release    +52.17    0         +14.58    2         0      114,183
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -92,3 +93,5 @@ specification, section 12): b is the partition and t the top in the first,
 and in the second each letter gives the partition's row and then the top's.
 Their routed figures are the sign-off command's, whole runs on the flow's
 final layouts.
+Release 2.0 repeats run grade_route_01 b in a clean clone from an empty build
+folder on commit 0b39f1f with the release bars, and its figures are theirs.
