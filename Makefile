@@ -473,6 +473,40 @@ speed-grade:
 
 .PHONY: speed-grade
 
+# Power-on cases of the register port review, each run in a process of its
+# own. The last run is information only: it prints what leaving scan capture
+# under a core reset alone does, and passes when it reaches its end.
+# RESET_HAZARDS_RTL points the RTL list at another folder, for a copy of the
+# RTL with a fault in it.
+RESET_HAZARDS_OUT ?= build/reset_hazards
+RESET_HAZARDS_RTL ?= rtl
+RESET_HAZARDS_RUNS := power_on_phases power_on_after_release register_release_last scan_exit_power_on
+RESET_HAZARDS_INFORMATION := scan_exit_core_reset
+
+reset-hazards:
+	@mkdir -p $(RESET_HAZARDS_OUT)
+	@python3 -B checks/xprop.py files --harness tests/reset_hazards_tb.sv --out $(RESET_HAZARDS_OUT)/files.f
+	@sed -i 's|^rtl/|$(RESET_HAZARDS_RTL)/|' $(RESET_HAZARDS_OUT)/files.f
+	@echo "+incdir+tb +incdir+tests" >> $(RESET_HAZARDS_OUT)/files.f
+	@failed=0; \
+	for run in $(RESET_HAZARDS_RUNS) $(RESET_HAZARDS_INFORMATION); do \
+		log=$(RESET_HAZARDS_OUT)/$$run.log; \
+		case " $(RESET_HAZARDS_INFORMATION) " in *" $$run "*) line="RESET HAZARDS INFORMATION $$run"; result=information;; \
+			*) line="RESET HAZARDS PASS $$run"; result=pass;; esac; \
+		start=$$(date +%s%N); \
+		if $(call sim_run,$(RESET_HAZARDS_OUT)/files.f,reset_hazards_tb,$$log,+test=$$run) && \
+			grep -qx "$$line" $$log; then \
+			echo "  $$run: $$result, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+			grep -h '^information: ' $$log | sed 's/^/    /'; \
+		else echo "  $$run: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; \
+			grep -h -m 6 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/    /'; \
+			failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset-hazards: $$failed runs failed"; exit 1; fi; \
+	echo "reset-hazards: every run passed"
+
+.PHONY: reset-hazards
+
 # Every partition copy and channel with one bucket filled to all eight
 # entries and every entry looked up, beside the bench. FULL_BUCKETS_RTL points
 # the RTL list at another folder, for a copy of the RTL with a fault in it.
@@ -634,9 +668,11 @@ ci-speed-grade:
 	$(MAKE) --no-print-directory speed-grade
 ci-full-buckets:
 	$(MAKE) --no-print-directory full-buckets
+ci-reset-hazards:
+	$(MAKE) --no-print-directory reset-hazards
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets
+	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,704 @@
+// ===========================================================================
+// reset_hazards_tb.sv
+// Power-on cases of the register port review
+// ===========================================================================
+
+module reset_hazards_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  `include "dnm_device.svh"
+
+  // -------------------------------------------------------------------------
+  // Figures of the runs
+  // -------------------------------------------------------------------------
+  localparam int        DIV_POWER_ON     = 10;
+  localparam int        DIV_GRADE        = 11;
+  localparam realtime   GRADE_PERIOD     = 0.909;
+  localparam realtime   POWER_ON_PERIOD  = 1.0;
+  localparam realtime   MEAN_TOLERANCE   = 0.002;
+  localparam realtime   EDGE_TOLERANCE   = 0.005;
+  localparam int        PERIOD_CYCLES    = 200;
+  localparam int        SYNC_EDGES       = 2;
+  localparam int        PLL_HOLD_CYCLES  = 16;
+  localparam int        LOCK_POLLS       = 200;
+  localparam realtime   SWEEP_LIMIT      = 20000.0;
+  localparam int        RULE_COUNT       = 30;
+  localparam bit [31:0] PLL_CTRL_RESET   = 32'h0000_0A00;
+
+  string step       = "power-on";
+  int    phases     = 10;
+  int    first_rule = 100;
+
+  function automatic bit [31:0] pll_ctrl(int div, bit reset, bit bypass = 1'b0);
+    return {18'b0, 6'(div), 6'b0, bypass, reset};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // PLL pins
+  // -------------------------------------------------------------------------
+  wire       pll_rst_pin    = dut.u_pll.rst;
+  wire [5:0] pll_div_pin    = dut.u_pll.div;
+  wire       pll_bypass_pin = dut.u_pll.bypass;
+  wire       pll_stop       = dut.u_resets.core_stop_req;
+
+  // PLL_CTRL as the register port drives it, with test_mode at 0
+  wire [31:0] pll_ctrl_driven = {18'b0, pll_div_pin, 6'b0, pll_bypass_pin, pll_stop};
+
+  bit      pll_watch    = 1'b0;
+  realtime pll_rst_rise = 0.0;
+
+  always @(pll_rst_pin) begin
+    if (pll_rst_pin === 1'b1) begin
+      pll_rst_rise = $realtime;
+    end
+  end
+
+  // A move is judged 1 ps later, after both pins of one edge have settled.
+  always @(pll_div_pin) begin
+    realtime  moved;
+    bit [5:0] value;
+    moved = $realtime;
+    value = pll_div_pin;
+    if (pll_watch) begin
+      #(0.001);
+      if (pll_rst_pin !== 1'b1) begin
+        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns while the PLL runs (%s)",
+                                      value, moved, step));
+      end else if (pll_rst_rise >= moved) begin
+        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns, the instant the PLL reset pin rose (%s)",
+                                      value, moved, step));
+      end
+    end
+  end
+
+  task automatic check_pll_pins(bit reset, int div, bit bypass, string when);
+    if (pll_rst_pin !== reset || pll_div_pin !== 6'(div) || pll_bypass_pin !== bypass) begin
+      bench::report_error($sformatf("%s: PLL pins rst %b div %0d bypass %b, expected rst %b div %0d bypass %b",
+                                    when, pll_rst_pin, pll_div_pin, pll_bypass_pin, reset, div, bypass));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Core clock
+  // -------------------------------------------------------------------------
+  task automatic measure_clock(bit result_side, realtime expected, bit judged, output realtime period);
+    realtime start;
+    realtime last;
+    realtime now;
+    realtime least;
+    realtime most;
+    string   name;
+    name  = result_side ? "res_clk" : "name_clk";
+    least = 1.0e9;
+    most  = 0.0;
+    if (result_side) @(posedge res_clk); else @(posedge name_clk);
+    start = $realtime;
+    last  = start;
+    repeat (PERIOD_CYCLES) begin
+      if (result_side) @(posedge res_clk); else @(posedge name_clk);
+      now   = $realtime;
+      least = (now - last < least) ? now - last : least;
+      most  = (now - last > most) ? now - last : most;
+      last  = now;
+    end
+    period = (last - start) / real'(PERIOD_CYCLES);
+    $display("%s: %s period %0.4f ns over %0d cycles (%0.4f to %0.4f)",
+             step, name, period, PERIOD_CYCLES, least, most);
+    if (judged && (period > expected + MEAN_TOLERANCE || period < expected - MEAN_TOLERANCE
+                   || least < expected - EDGE_TOLERANCE || most > expected + EDGE_TOLERANCE)) begin
+      bench::report_error($sformatf("%s: %s period %0.4f ns (%0.4f to %0.4f), expected %0.3f ns",
+                                    step, name, period, least, most, expected));
+    end
+  endtask
+
+  task automatic check_clocks(realtime expected);
+    realtime name_period;
+    realtime result_period;
+    fork
+      measure_clock(1'b0, expected, 1'b1, name_period);
+      measure_clock(1'b1, expected, 1'b1, result_period);
+    join
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register steps
+  // -------------------------------------------------------------------------
+  // One access raised by hand at the current falling edge of reg_clk
+  task automatic access_now(bit write, bit [15:0] address, bit [31:0] value,
+                            output bit [31:0] data, output bit error);
+    bit aborted;
+    reg_drive(write, address, value);
+    reg_wait(data, error, aborted);
+    if (aborted) begin
+      bench::report_error($sformatf("%s: access to 0x%03h abandoned", step, address));
+    end
+  endtask
+
+  task automatic expect_read_now(bit [15:0] address, bit [31:0] expected, string when);
+    bit [31:0] data;
+    bit        error;
+    access_now(1'b0, address, '0, data, error);
+    $display("%s: read of 0x%03h gave 0x%08h, err %0b", when, address, data, error);
+    if (error || data != expected) begin
+      bench::report_error($sformatf("%s: read of 0x%03h gave 0x%08h, err %0b, expected 0x%08h",
+                                    when, address, data, error, expected));
+    end
+  endtask
+
+  task automatic poll_status(bit [31:0] expected, bit [31:0] mask);
+    bit [31:0] data;
+    int        polls;
+    polls = 0;
+    reg_read(ADDR_PLL_STATUS, data);
+    while ((data & mask) != expected) begin
+      polls++;
+      if (polls > LOCK_POLLS) begin
+        bench::fail_now($sformatf("%s: PLL_STATUS reads 0x%08h after %0d polls, expected 0x%08h",
+                                  step, data, polls, expected));
+      end
+      reg_read(ADDR_PLL_STATUS, data);
+    end
+  endtask
+
+  // Once PLL_STATUS[1] reads 0 the next core-side access completes.
+  task automatic core_out_of_reset(int div);
+    poll_status(32'h1, 32'h3);
+    reg_check(ADDR_HASH_SEED, 32'h0);
+    core_period      = ref_period / real'(div);
+    core_cycles_wait(16);
+    last_core_edge   = 0.0;
+    core_clock_check = 1'b1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Divider sequence
+  // -------------------------------------------------------------------------
+  // Steps 1 and 2, with the PLL left held at divider 11
+  task automatic hold_at_grade();
+    core_clock_check = 1'b0;
+    reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+    bench::core_reset_taken();
+    expect_core_stopped = 1'b1;
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+    reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b1));
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b1));
+    check_pll_pins(1'b1, DIV_GRADE, 1'b0, "divider 11 taken");
+  endtask
+
+  // Step 3. The write is taken at the rising edge that raises reg_ack, and
+  // the PLL reset pin falls at the next edge.
+  task automatic release_at_grade(output realtime taken);
+    expect_core_stopped = 1'b0;
+    fork
+      reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
+    join_none
+    @(posedge reg_ack);
+    taken = $realtime;
+  endtask
+
+  task automatic raise_to_grade();
+    realtime taken;
+    hold_at_grade();
+    release_at_grade(taken);
+    reg_sync();
+    core_out_of_reset(DIV_GRADE);
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "divider 11 running");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Power-on, edge by edge
+  // -------------------------------------------------------------------------
+  // Started as both reset pins fall. The PLL reset pin must be asserted
+  // from the first reg_clk edge, and the divider must be 10 from the second
+  // while the pins are low. With edge_order the divider keeps its value at
+  // the first edge and PLL_CTRL reads as reset from the second. The pin is
+  // held through the 18th edge after reg_rst_n rises (two synchronizer
+  // edges and 16 cycles), falls by the 19th plus late_edges if released is
+  // set, and the PLL then starts at divider 10 without bypass.
+  bit power_on_watched = 1'b1;
+
+  task automatic watch_power_on(bit [5:0] div_before, bit edge_order, bit released, int late_edges);
+    int edges;
+    int after;
+    bit reported;
+    edges    = 0;
+    after    = 0;
+    reported = 1'b0;
+    forever begin
+      @(posedge reg_clk);
+      #(0.1);
+      edges++;
+      if (reg_rst_n === 1'b1) begin
+        after++;
+      end
+
+      if (edges == 1) begin
+        if (pll_rst_pin !== 1'b1) begin
+          bench::report_error($sformatf("%s: PLL reset pin %b after the first reg_clk edge of the power-on",
+                                        step, pll_rst_pin));
+        end
+        if (edge_order && pll_div_pin !== div_before) begin
+          bench::report_error($sformatf("%s: PLL divider %0d after the first reg_clk edge of the power-on, the edge that asserts the PLL reset pin, expected %0d",
+                                        step, pll_div_pin, div_before));
+        end
+      end
+      if (edges == 2 && edge_order && pll_ctrl_driven !== PLL_CTRL_RESET) begin
+        bench::report_error($sformatf("%s: PLL_CTRL 0x%08h after the second reg_clk edge of the power-on, expected 0x%08h",
+                                      step, pll_ctrl_driven, PLL_CTRL_RESET));
+      end
+      if (edges >= 2 && reg_rst_n === 1'b0 && pll_div_pin !== 6'(DIV_POWER_ON) && !reported) begin
+        reported = 1'b1;
+        bench::report_error($sformatf("%s: PLL divider %0d at reg_clk edge %0d of the power-on, expected %0d",
+                                      step, pll_div_pin, edges, DIV_POWER_ON));
+      end
+
+      if (edges > 1 && pll_rst_pin !== 1'b1) begin
+        $display("%s: PLL reset pin released at reg_clk edge %0d after reg_rst_n rose, divider %0d, bypass %b",
+                 step, after, pll_div_pin, pll_bypass_pin);
+        if (after <= SYNC_EDGES + PLL_HOLD_CYCLES) begin
+          bench::report_error($sformatf("%s: PLL reset pin released at reg_clk edge %0d after reg_rst_n rose, to be held through edge %0d",
+                                        step, after, SYNC_EDGES + PLL_HOLD_CYCLES));
+        end else if (pll_div_pin !== 6'(DIV_POWER_ON) || pll_bypass_pin !== 1'b0) begin
+          bench::report_error($sformatf("%s: PLL started at divider %0d with bypass %b after the power-on",
+                                        step, pll_div_pin, pll_bypass_pin));
+        end
+        break;
+      end
+      if (!released && after > SYNC_EDGES + PLL_HOLD_CYCLES) begin
+        $display("%s: PLL reset pin held through reg_clk edge %0d after reg_rst_n rose", step, after);
+        break;
+      end
+      if (after > SYNC_EDGES + PLL_HOLD_CYCLES + 1 + late_edges) begin
+        bench::report_error($sformatf("%s: PLL reset pin still held at reg_clk edge %0d after reg_rst_n rose",
+                                      step, after));
+        break;
+      end
+    end
+    power_on_watched = 1'b1;
+  endtask
+
+  // Both pins fall together. Nothing is in flight, and the table and the
+  // actions are lost.
+  task automatic power_on_start(bit [5:0] div_before, bit edge_order, bit released = 1'b1, int late_edges = 0);
+    core_clock_check    = 1'b0;
+    expect_core_stopped = 1'b0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    bench::core_reset_taken();
+    bench::power_on_reset();
+    bench::stream_pool.delete();
+    power_on_watched = 1'b0;
+    fork
+      watch_power_on(div_before, edge_order, released, late_edges);
+    join_none
+  endtask
+
+  task automatic wait_power_on_watch();
+    realtime start;
+    start = $realtime;
+    while (!power_on_watched) begin
+      @(negedge reg_clk);
+      if ($realtime - start > 1000.0) begin
+        bench::fail_now($sformatf("%s: power-on watch did not end", step));
+      end
+    end
+  endtask
+
+  task automatic wait_sweep();
+    realtime start;
+    start = $realtime;
+    while (name_ready !== 1'b1) begin
+      @(negedge reg_clk);
+      if ($realtime - start > SWEEP_LIMIT) begin
+        bench::fail_now($sformatf("%s: name_ready still low %0.0f ns after the core left reset", step, SWEEP_LIMIT));
+      end
+    end
+  endtask
+
+  // Both pins rise together at a falling edge of reg_clk, where the first
+  // access reads PLL_CTRL. The PLL then locks at divider 10, the clear sweep
+  // runs, and the core clock is 1.0 ns.
+  task automatic power_on_end();
+    reg_cycles(5);
+    @(negedge reg_clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    expect_read_now(ADDR_PLL_CTRL, PLL_CTRL_RESET, {step, ", first access"});
+    reg_check(ADDR_PLL_STATUS, 32'h2);
+    wait_power_on_watch();
+    core_out_of_reset(DIV_POWER_ON);
+    wait_sweep();
+    reg_check(ADDR_PLL_CTRL, PLL_CTRL_RESET);
+    check_pll_pins(1'b0, DIV_POWER_ON, 1'b0, {step, ", after lock"});
+    check_clocks(POWER_ON_PERIOD);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Table and traffic
+  // -------------------------------------------------------------------------
+  task automatic load_table();
+    bench::add_random_rules(RULE_COUNT, first_rule);
+    bench::write_action(0, bench::action_value(0));
+    flush_table();
+    first_rule += RULE_COUNT;
+  endtask
+
+  task automatic traffic(int cycles);
+    valid_percent = 90;
+    ready_percent = 70;
+    start_stream();
+    core_cycles_wait(cycles);
+    stop_stream();
+    ready_percent = 100;
+    wait_results();
+  endtask
+
+  task automatic end_checks();
+    bit [31:0] names_in;
+    bit [31:0] results_out;
+    reg_read(ADDR_NAMES_IN, names_in);
+    reg_read(ADDR_RESULTS_OUT, results_out);
+    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
+      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
+                                    names_in, results_out, bench::names_accepted, bench::results_received));
+    end
+    if (bench::outstanding != 0) begin
+      bench::report_error($sformatf("%0d results missing", bench::outstanding));
+    end
+    $display("%0d names sent, %0d results checked, %0d errors, at %0.1f ns",
+             bench::names_total, bench::results_total, bench::error_count, $realtime);
+  endtask
+
+  task automatic first_power_on();
+    checks_on = 1'b0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_release();
+    bench::core_reset_taken();
+    bench::power_on_reset();
+    #(100.0);
+    @(negedge reg_clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_check(ADDR_PLL_STATUS, 32'h2);
+    wait_sweep();
+    checks_on = 1'b1;
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_PLL_CTRL, PLL_CTRL_RESET);
+    core_out_of_reset(DIV_POWER_ON);
+    check_pll_pins(1'b0, DIV_POWER_ON, 1'b0, "after the first power-on");
+    pll_watch = 1'b1;
+    load_table();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power_on_phases: both resets at phases of reg_clk, PLL locked at 11
+  // -------------------------------------------------------------------------
+  task automatic test_power_on_phases();
+    realtime offset;
+    traffic(300);
+    for (int k = 0; k < phases; k++) begin
+      offset = reg_period * (real'(k) + 0.5) / real'(phases);
+      step = $sformatf("power-on %0.3f ns after a rising edge of reg_clk at divider 11", offset);
+      raise_to_grade();
+      core_cycles_wait(100);
+      @(posedge reg_clk);
+      #(offset);
+      power_on_start(DIV_GRADE, 1'b1);
+      power_on_end();
+    end
+    step = "traffic after the last power-on";
+    load_table();
+    traffic(600);
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power_on_after_release: both resets around the edge that releases the PLL
+  // -------------------------------------------------------------------------
+  // Phases run across the reg_clk period centred on the edge at which the
+  // release write lets the PLL reset pin fall, so half of the power-ons are
+  // first seen at that edge and half at the next.
+  task automatic test_power_on_after_release();
+    realtime offset;
+    realtime taken;
+    bit      pin_before;
+    traffic(300);
+    for (int k = 0; k < phases; k++) begin
+      offset = reg_period * ((real'(k) + 0.5) / real'(phases) - 0.5);
+      step = $sformatf("power-on %+0.3f ns from the edge after the release write at divider 11", offset);
+      hold_at_grade();
+      release_at_grade(taken);
+      #(reg_period + offset);
+      pin_before = pll_rst_pin;
+      power_on_start(DIV_GRADE, 1'b1);
+      $display("%s: PLL reset pin %b as both pins fell, release write taken at %0.3f ns",
+               step, pin_before, taken);
+      reg_sync();
+      power_on_end();
+    end
+    step = "traffic after the last power-on";
+    load_table();
+    traffic(600);
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // register_release_last: power-on synchronizer one edge behind
+  // -------------------------------------------------------------------------
+  realtime power_on_ended = 0.0;
+  realtime last_ack       = 0.0;
+
+  always @(negedge dut.u_resets.reg_por) begin
+    power_on_ended = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    last_ack = $realtime;
+  end
+
+  // rst_n rises, then reg_rst_n, both just before one rising edge of
+  // reg_clk. The power-on synchronizer is modelled as resolving its input one
+  // edge later than the register-domain synchronizer: its output is forced
+  // low until just after the edge that follows the register domain's
+  // release. The PLL_CTRL write of step 1 is raised in the first cycle that
+  // the register domain is out of reset, or held from before the release.
+  task automatic register_release_last(bit held, bit [5:0] div_before);
+    realtime   domain_out;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    power_on_start(div_before, 1'b1, 1'b0, 1);
+    reg_cycles(2);
+    if (held) begin
+      reg_drive(1'b1, ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+    end
+    reg_cycles(4);
+
+    force dut.u_resets.reg_por_n = 1'b0;
+    @(posedge reg_clk);
+    #(reg_period - 0.3);
+    rst_n = 1'b1;
+    #(0.1);
+    reg_rst_n = 1'b1;
+    @(posedge dut.u_resets.reg_rst_n_sync);
+    domain_out = $realtime;
+    @(negedge reg_clk);
+    if (!held) begin
+      reg_drive(1'b1, ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+    end
+    @(posedge reg_clk);
+    #(0.01);
+    release dut.u_resets.reg_por_n;
+
+    reg_wait(data, error, aborted);
+    $display("%s: register domain out of reset at %0.3f ns, power-on reset ended at %0.3f ns, write acknowledged at %0.3f ns, err %0b",
+             step, domain_out, power_on_ended, last_ack, error);
+    if (aborted || error) begin
+      bench::report_error($sformatf("%s: PLL_CTRL write ended with err %0b, abandoned %0b", step, error, aborted));
+    end
+    if (power_on_ended <= domain_out || last_ack <= power_on_ended) begin
+      bench::report_error($sformatf("%s: write acknowledged at %0.3f ns, the power-on reset ended at %0.3f ns and the register domain left reset at %0.3f ns",
+                                    step, last_ack, power_on_ended, domain_out));
+    end
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+    reg_check(ADDR_PLL_STATUS, 32'h2);
+    check_pll_pins(1'b1, DIV_POWER_ON, 1'b0, {step, ", write taken"});
+    wait_power_on_watch();
+
+    // the sequence goes on to divider 11 after the power-on's sweep
+    expect_core_stopped = 1'b1;
+    reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b1));
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b1));
+    expect_core_stopped = 1'b0;
+    reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
+    core_out_of_reset(DIV_GRADE);
+    wait_sweep();
+    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, {step, ", sequence done"});
+    check_clocks(GRADE_PERIOD);
+  endtask
+
+  task automatic test_register_release_last();
+    traffic(300);
+    step = "reg_rst_n last, PLL_CTRL write raised in the first cycle out of reset";
+    register_release_last(1'b0, DIV_POWER_ON);
+    load_table();
+    traffic(300);
+    step = "reg_rst_n last at divider 11, PLL_CTRL write held through the power-on";
+    register_release_last(1'b1, DIV_GRADE);
+    load_table();
+    traffic(600);
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Scan capture
+  // -------------------------------------------------------------------------
+  // With no name in flight and no access outstanding
+  task automatic enter_capture();
+    core_clock_check = 1'b0;
+    reg_sync();
+    @(negedge reg_clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    reg_cycles(4);
+    check_pll_pins(1'b1, DIV_POWER_ON, 1'b1, {step, ", in capture"});
+  endtask
+
+  // The RTL has no scan chains, which are stitched in layout. The value
+  // shifted into PLL_CTRL is modelled by forcing its registers for 10 ps at
+  // a falling edge of reg_clk, which they then keep as no write or reset
+  // reaches them.
+  bit [31:0] shifted_value = '0;
+
+  task automatic shift_into_pll_ctrl(bit [31:0] value);
+    shifted_value = value;
+    @(negedge reg_clk);
+    force dut.u_regs.ctrl_div    = shifted_value[13:8];
+    force dut.u_regs.ctrl_bypass = shifted_value[1];
+    force dut.u_regs.pll_state   = shifted_value[0] ? dut.u_regs.PLL_HELD : dut.u_regs.PLL_RUN;
+    #(0.01);
+    release dut.u_regs.ctrl_div;
+    release dut.u_regs.ctrl_bypass;
+    release dut.u_regs.pll_state;
+    reg_cycles(2);
+    reg_check(ADDR_PLL_CTRL, value);
+    check_pll_pins(1'b1, value[13:8], 1'b1, {step, ", value shifted in"});
+  endtask
+
+  // -------------------------------------------------------------------------
+  // scan_exit_power_on: capture left under a power-on
+  // -------------------------------------------------------------------------
+  // Both pins fall at a falling edge of reg_clk, and test_mode falls at the
+  // next falling edge, one rising edge later, which is the least allowed.
+  task automatic test_scan_exit_power_on();
+    bit [31:0] shifted [3];
+    shifted = '{pll_ctrl(DIV_GRADE, 1'b0), pll_ctrl(DIV_POWER_ON, 1'b0, 1'b1), pll_ctrl(DIV_GRADE, 1'b1, 1'b1)};
+    traffic(300);
+    foreach (shifted[i]) begin
+      step = $sformatf("capture left under a power-on with 0x%08h in PLL_CTRL", shifted[i]);
+      enter_capture();
+      shift_into_pll_ctrl(shifted[i]);
+      @(negedge reg_clk);
+      power_on_start(shifted[i][13:8], 1'b0);
+      @(negedge reg_clk);
+      test_mode = 1'b0;
+      power_on_end();
+      load_table();
+      traffic(400);
+    end
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // scan_exit_core_reset: capture left under a core reset alone
+  // -------------------------------------------------------------------------
+  // The interface specification does not allow this exit, so what it shows
+  // is printed as information and judged by no check. Each case ends with a
+  // power-on, which is checked as in the other runs.
+  task automatic test_scan_exit_core_reset();
+    bit [31:0] shifted [3];
+    bit [31:0] read_back;
+    bit [31:0] status;
+    realtime   start;
+    realtime   period;
+    longint    edges;
+    bit        started;
+    bit [5:0]  start_div;
+    bit        start_bypass;
+    shifted = '{pll_ctrl(DIV_GRADE, 1'b0), pll_ctrl(DIV_POWER_ON, 1'b0, 1'b1), pll_ctrl(DIV_GRADE, 1'b1, 1'b1)};
+    traffic(300);
+    foreach (shifted[i]) begin
+      step = $sformatf("capture left under a core reset alone with 0x%08h in PLL_CTRL", shifted[i]);
+      enter_capture();
+      shift_into_pll_ctrl(shifted[i]);
+      @(negedge reg_clk);
+      rst_n = 1'b0;
+      bench::core_reset_taken();
+      @(negedge reg_clk);
+      test_mode = 1'b0;
+      #(0.01);
+      started      = (pll_rst_pin === 1'b0);
+      start_div    = pll_div_pin;
+      start_bypass = pll_bypass_pin;
+      reg_cycles(5);
+      @(negedge reg_clk);
+      rst_n = 1'b1;
+
+      start = $realtime;
+      reg_read(ADDR_PLL_STATUS, status);
+      while (status[1:0] != 2'b01 && $realtime - start < 2000.0) begin
+        reg_read(ADDR_PLL_STATUS, status);
+      end
+      reg_read(ADDR_PLL_CTRL, read_back);
+      edges = core_cycles;
+      #(100.0);
+      if (core_cycles > edges) begin
+        measure_clock(1'b0, 0.0, 1'b0, period);
+      end else begin
+        period = 0.0;
+      end
+      $display("information: %s: PLL %s as test_mode fell, divider %0d, bypass %b; PLL_CTRL reads 0x%08h, PLL_STATUS 0x%08h, core clock %s",
+               step, started ? "started" : "held in reset", start_div, start_bypass, read_back, status,
+               period > 0.0 ? $sformatf("%0.3f ns", period) : "stopped");
+
+      step = $sformatf("power-on after the exit with 0x%08h", shifted[i]);
+      @(negedge reg_clk);
+      power_on_start(pll_div_pin, 1'b1);
+      power_on_end();
+      load_table();
+      traffic(300);
+    end
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run
+  // -------------------------------------------------------------------------
+  initial begin : run
+    string test_name;
+    int    seed;
+
+    test_name = "";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phases=%d", phases));
+    bench::seed_random(seed);
+    bench::next_tag = bench::test_random();
+    $display("test %s, seed %0d", test_name, seed);
+
+    run_clocks();
+    fork
+      begin
+        #(200000.0);
+        bench::fail_now($sformatf("watchdog: test %s still running at step: %s", test_name, step));
+      end
+    join_none
+
+    bench::check_known_answers();
+    first_power_on();
+    case (test_name)
+      "power_on_phases":        test_power_on_phases();
+      "power_on_after_release": test_power_on_after_release();
+      "register_release_last":  test_register_release_last();
+      "scan_exit_power_on":     test_scan_exit_power_on();
+      "scan_exit_core_reset":   test_scan_exit_core_reset();
+      default:                  bench::fail_now($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (bench::error_count != 0) begin
+      bench::fail_now($sformatf("%0d errors", bench::error_count));
+    end else if (test_name == "scan_exit_core_reset") begin
+      $display("RESET HAZARDS INFORMATION %s", test_name);
+    end else begin
+      $display("RESET HAZARDS PASS %s", test_name);
+    end
+    $finish;
+  end
+
+endmodule
