@@ -318,11 +318,11 @@ the following table were found. R8-4 and R8-5 lie in the design of release
 =====  ==========================================  ========  ==========================================  ====================================
 ID     Failing case                                Severity  Fix or reason                               Test or run
 =====  ==========================================  ========  ==========================================  ====================================
-R8-1   The power-on reset is asserted at any time  low       The divider and bypass follow a registered  reasoning, since the window needs
-       against ``reg_clk``. Where it reaches the             copy of the power-on reset, and only once   two flops that sample one input on
-       divider in time at the edge after a                   the PLL reset pin is asserted, so they      either side of an edge
-       release write but the PLL reset pin's flop            never move in an edge where the pin can
-       misses it, the pin falls while the divider            fall.
+R8-1   The power-on reset is asserted at any time  low       The divider and bypass follow a registered  the reset hazard runs
+       against ``reg_clk``. Where it reaches the             copy of the power-on reset, and only once   ``power_on_phases`` and
+       divider in time at the edge after a                   the PLL reset pin is asserted, so they      ``power_on_after_release`` (record
+       release write but the PLL reset pin's flop            never move in an edge where the pin can     ``reset_hazards_01``), which check
+       misses it, the pin falls while the divider            fall.                                       the edge order at ten phases each
        goes from 11 to 10.
 R8-2   In scan capture a power-on that spans one   low       None. The interface specification,          none
        ``reg_clk`` edge leaves the divider that              section 7.2, asks for two cycles of each
@@ -331,18 +331,22 @@ R8-2   In scan capture a power-on that spans one   low       None. The interface
 R8-3   At divider 11 in bypass, a power-on         low       The bypass takes its reset value with the   ``speed_both_resets``
        cleared the bypass at the edge that raises            divider, one edge after the pin rises.
        the PLL reset pin.
-R8-4   When ``reg_rst_n`` rises last, the          moderate  An access also waits for the power-on       reasoning, since both synchronizers
-       register-domain synchronizer can release              reset to end (interface specification,      release together in simulation
-       one edge before the power-on synchronizer.            section 7.4).
-       A ``PLL_CTRL`` write taken then is
-       ignored, and its access waits for an
+R8-4   When ``reg_rst_n`` rises last, the          moderate  An access also waits for the power-on       the reset hazard run
+       register-domain synchronizer can release              reset to end (interface specification,      ``register_release_last`` (record
+       one edge before the power-on synchronizer.            section 7.4).                               ``reset_hazards_01``), with the
+       A ``PLL_CTRL`` write taken then is                                                                power-on synchronizer forced one
+       ignored, and its access waits for an                                                              edge late
        acknowledge that never comes.
-R8-5   Scan capture left under a core reset        moderate  Scan capture is left under a power-on       none, since no test leaves scan
-       keeps the ``PLL_CTRL`` value shifted in,              (interface specification, section 7.5).     capture
-       so the PLL can start at any divider once
-       ``test_mode`` falls.
+R8-5   Scan capture left under a core reset        moderate  Scan capture is left under a power-on       the reset hazard run
+       keeps the ``PLL_CTRL`` value shifted in,              (interface specification, section 7.5).     ``scan_exit_power_on`` (record
+       so the PLL can start at any divider once                                                          ``reset_hazards_01``), and
+       ``test_mode`` falls.                                                                              ``scan_exit_core_reset`` for the
+                                                                                                         case itself, as information
 =====  ==========================================  ========  ==========================================  ====================================
 
 The held testbench, the four-state reset check and the four speed grade runs
 pass on the changed register port. The review did not run the synthesized
 or routed netlist, and measured no timing of the power-on reset's paths.
+The reset hazard runs were added later and pass on it too. Each fails on
+release 1.1's register port, except ``scan_exit_power_on``, because the fix
+of R8-5 lies in the interface specification alone.

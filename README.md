@@ -82,7 +82,8 @@ at divider 11 the divider moved in the same edge as the pin (design review,
 sections 7 and 8). Software sees no difference, and `ID` still reads
 0x444E4D02, so the hand-off manifest names the layout release. The
 testbench is held as in release 1.1; the runs of the speed grade (record
-`runs/speed_grade_01.rst`) and a full bucket run (record
+`runs/speed_grade_01.rst`), the reset hazard runs of the register port
+review (record `runs/reset_hazards_01.rst`) and a full bucket run (record
 `runs/mutant_30.rst`) stand beside it in `tests/`.
 
 Release 1.1 is built again with `make release-1.1`, which extracts commit
@@ -126,10 +127,10 @@ Open, and stated where they apply:
 - the top's mutant 30 survives the held testbench, which the full bucket run
   beside it catches, and control mutants 94 and 106 survive as in release
   1.1 (design review, section 6);
-- the register port's two faults found by reasoning (design review, R8-1
-  and R8-4) have no test, because the simulator releases both reset
-  synchronizers together and samples the power-on reset on one side of an
-  edge;
+- the window of design review R8-1, where two flops see the power-on reset
+  on either side of one edge, cannot occur in simulation, so the reset
+  hazard runs check the edge order that excludes it (record
+  `runs/reset_hazards_01.rst`);
 - the GDS holds filler cells but no metal fill, and the kit's SRAMs and the
   PLL are empty cells in it.
 
@@ -166,11 +167,11 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bench in the project's simulator (`make bench`),
-the speed grade runs and the full bucket run beside it, the partition's flow
-through global placement with its checks, equivalence of that netlist with
-the RTL, the early constraint checks of both levels, and the floorplan and
-scan checks of the placed partition and the placed top. CI needs no history
-of the releases.
+the speed grade, reset hazard and full bucket runs beside it, the
+partition's flow through global placement with its checks, equivalence of
+that netlist with the RTL, the early constraint checks of both levels, and
+the floorplan and scan checks of the placed partition and the placed top.
+CI needs no history of the releases.
 
 `make signoff` builds both levels through the whole flow, rebuilds release
 1.1 from its commit for the frozen check, runs the sign-off command whole on
@@ -199,6 +200,7 @@ serves.
 | `make pin-map` | the top's north-edge pin map from release 1.1's layout |
 | `make bench` | every run of the bench list in the simulator |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
+| `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
