@@ -328,16 +328,19 @@ FLAT_TOP_SPEF ?= $(BUILD)/final.spef
 FLAT_PARTITION_NETLIST ?= $(PARTITION_BUILD)/final.v
 FLAT_PARTITION_SPEF ?= $(PARTITION_BUILD)/final.spef
 
-flat-timing:
+# $(call flat_sessions,MODES,SDC FOLDER,NAME,TITLE): the sessions on the
+# constraints <top>_<mode>.sdc of the folder, with reports and logs named
+# NAME_<mode>_<corner>
+define flat_sessions
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@failed=0; \
-	for mode in $(FLAT_MODES); do \
+	for mode in $(1); do \
 		for corner in $(FLAT_CORNERS); do \
 			if [ $$corner = ff ]; then libs="$(subst _SS_,_FF_,$(subst _ss.lib,_ff.lib,$(FLAT_LIBS)))"; \
 			else libs="$(FLAT_LIBS)"; fi; \
-			log=$(BUILD)/logs/flat_$${mode}_$${corner}.log; \
+			log=$(BUILD)/logs/$(3)_$${mode}_$${corner}.log; \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP=$(TOP) \
-			FLAT_SDC=sdc/$(TOP)_$$mode.sdc FLAT_REPORT=$(BUILD)/reports/flat_$${mode}_$${corner}.rpt \
+			FLAT_SDC=$(2)/$(TOP)_$$mode.sdc FLAT_REPORT=$(BUILD)/reports/$(3)_$${mode}_$${corner}.rpt \
 			FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 			FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 			FLAT_PARTITION_INSTANCES="$(PARTITION_INSTANCES)" \
@@ -346,8 +349,30 @@ flat-timing:
 			if [ $$status -ne 0 ] || ! grep -q '^FLAT PASS' $$log; then failed=$$((failed + 1)); fi; \
 		done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "flat timing: $$failed sessions failed"; exit 1; fi; \
-	echo "flat timing: every session passed"
+	if [ $$failed -ne 0 ]; then echo "$(4): $$failed sessions failed"; exit 1; fi; \
+	echo "$(4): every session passed"
+endef
+
+flat-timing:
+	$(call flat_sessions,$(FLAT_MODES),sdc,flat,flat timing)
+
+# Release 2.0 parts start at divider 10, so the functional mode is also timed
+# flat at 1.0 ns. The sessions read copies of the top's functional
+# constraints with core_period changed, written into the build folder, since
+# a change of the committed file would redo every layout stage. The flat
+# session reads no partition constraints.
+FLAT_1GHZ_PERIOD := 1000
+FLAT_1GHZ_SOURCE ?= sdc
+FLAT_1GHZ_SDC = $(BUILD)/flat_1ghz
+
+flat-timing-1ghz:
+	@mkdir -p $(FLAT_1GHZ_SDC)
+	@original=$(FLAT_1GHZ_SOURCE)/$(TOP)_func.sdc; copy=$(FLAT_1GHZ_SDC)/$(TOP)_func.sdc; \
+	lines=$$(grep -c -E '^set core_period [0-9]+$$' $$original); \
+	if [ "$$lines" != 1 ]; then echo "flat timing at 1.0 ns: $$original sets core_period $$lines times, not once"; exit 1; fi; \
+	sed -E 's/^set core_period [0-9]+$$/set core_period $(FLAT_1GHZ_PERIOD)/' $$original > $$copy; \
+	echo "flat timing at 1.0 ns: $$copy, $$(grep -E '^set core_period' $$copy)"
+	$(call flat_sessions,func,$(FLAT_1GHZ_SDC),flat_1ghz,flat timing at 1.0 ns)
 
 # Worst setup and hold path of each class (inputs, flops, macros, outputs)
 # on one stage's database, at both corners
@@ -385,7 +410,7 @@ $(BUILD)/flow_check.ok: $(STAMPS)/flow_check.sum
 # Flow through global placement, its checks, and equivalence of its netlist
 ci-flow: gplace flow-check equiv
 
-.PHONY: floorplan-check top-floorplan-check flow-check ci-flow flat-timing pll-check path-classes
+.PHONY: floorplan-check top-floorplan-check flow-check ci-flow flat-timing flat-timing-1ghz pll-check path-classes
 
 # ------------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure

@@ -203,6 +203,7 @@ serves.
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
+| `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
 | `make project-checks` | utilization, channels, SLVT share, spine density, port budgets, four-state reset and scan shift |
 | `make top-floorplan-check BLOCK=millau_dnm` | placed top against its floorplan and scan targets |
