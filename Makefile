@@ -374,6 +374,30 @@ flat-timing-1ghz:
 	echo "flat timing at 1.0 ns: $$copy, $$(grep -E '^set core_period' $$copy)"
 	$(call flat_sessions,func,$(FLAT_1GHZ_SDC),flat_1ghz,flat timing at 1.0 ns)
 
+# Workload power of a level by group, unit and register from a sign-off
+# output folder, with each register's clock power measured in a layout
+# session. A top counts each partition copy at its own run's power.
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_PARTITION_SIGNOFF ?= $(dir $(POWER_SIGNOFF))$(PARTITION)
+POWER_OUT = $(BUILD)/power_groups
+POWER_GROUPS ?= 20
+
+power-groups:
+	@mkdir -p $(POWER_OUT)
+	@echo "power groups: $(TOP) from $(POWER_SIGNOFF), log in $(POWER_OUT)/register_clock.log"
+	@POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_REGISTER_TABLE=$(POWER_OUT)/registers.tsv \
+		POWER_LEFS="$(LEF_FILES)" POWER_LIBS="$(FLOW_LIBS_TYPICAL)" \
+		$(call pnr_run,checks/register_clock.tcl,$(POWER_OUT)/register_clock.log); status=$$?; \
+		grep -h '^REGISTER CLOCK' $(POWER_OUT)/register_clock.log | sed 's/^/  /'; \
+		if [ $$status -ne 0 ] || ! grep -q '^REGISTER CLOCK .* registers in' $(POWER_OUT)/register_clock.log; then \
+			grep -h 'ERROR' $(POWER_OUT)/register_clock.log | tail -n 5; exit 1; fi
+	@set -o pipefail; python3 -B checks/power_groups.py --signoff $(POWER_SIGNOFF) \
+		--limits signoff/$(TOP).limits.toml --clock $(CLOCK_PORTS) $(CLOCK_SOURCE_PINS) \
+		$(if $(PARTITION),--partition $(PARTITION)=$(POWER_PARTITION_SIGNOFF)) \
+		--registers $(POWER_OUT)/registers.tsv --groups $(POWER_GROUPS) | tee $(POWER_OUT)/power_groups.txt
+
+.PHONY: power-groups
+
 # Worst setup and hold path of each class (inputs, flops, macros, outputs)
 # on one stage's database, at both corners
 PATH_STAGE ?= place

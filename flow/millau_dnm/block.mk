@@ -19,6 +19,9 @@ MACRO_GDS := build/dnm_bank/final.gds
 EMPTY_CELLS += pll_1g
 
 CLOCK_PORTS := ref_clk reg_clk
+
+# The core clock starts at the PLL's output pin.
+CLOCK_SOURCE_PINS := u_pll/clk_out
 SCAN_OUT_PORTS := scan_out
 EQUIV_CONSTANTS := scan_en=0 test_mode=0
 
