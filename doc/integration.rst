@@ -600,7 +600,28 @@ before it writes ``HASH_SEED`` and sends names. A reset of either domain
 alone keeps the divider and the PLL as they are, and only a power-on returns
 the block to 1.0 GHz.
 
-10.3 PLL at divider 11
+10.3 Timing at divider 10
+=========================
+
+A release 2.0 layout meets timing at 1.0 ns as well as at 0.909 ns, so a
+part may be left at the power-on divider. Both levels' routed netlists and
+parasitics were timed flat in the functional mode with the core clock at
+1.0 ns (``make flat-timing-1ghz``, run flat_1ghz_01). The worst slacks are
+given in the following table, beside those at 0.909 ns.
+
+=======  ==========  ==========  ==========  ==========
+Corner   Setup,      Hold,       Setup,      Hold,
+         1.0 ns      1.0 ns      0.909 ns    0.909 ns
+=======  ==========  ==========  ==========  ==========
+SS       +138.69 ps  +47.29 ps   +47.69 ps   +47.29 ps
+FF       +334.47 ps  +17.44 ps   +243.47 ps  +17.44 ps
+=======  ==========  ==========  ==========  ==========
+
+Every setup slack against the core clock and every bound taken from its
+period gains 91 ps, while hold and the register port's own paths do not
+change. The sign-off command judged release 2.0 at 0.909 ns only.
+
+10.4 PLL at divider 11
 ======================
 
 The PLL's source latency of 50 ps, its jitter of 15 ps and its 4 mA from the
