@@ -1026,6 +1026,160 @@ top        1.5%        1.42%         1.56%          1.7%        11.9 mV
 sum        2.0%                                     2.0%        14.0 mV
 =========  ==========  ============  =============  ==========  =============
 
+12.4.1 Power by group
+---------------------
+
+The power of each level is divided into groups by ``make power-groups``,
+which reads the power table, the workload activity and the final netlist of
+the level's sign-off run (``POWER_SIGNOFF``, by default the level's folder
+under ``build/signoff``). The figures below come from release 2.0's
+sign-off runs (run power_groups_01) at TT, and the target makes the same
+tables again from a later run's output folder. A cell is classed by the
+first of these rules that fits it:
+
+- a macro type of the locked limits counts with its Liberty figure on the
+  workload plus its stated load (``macro_mw``) for each instance, and a
+  partition copy with the power of the partition's own sign-off run
+- the clock network is every buffer, inverter and clock gate that the final
+  netlist reaches from a clock source (the clock ports and the PLL's
+  ``clk_out``) through such cells
+- registers are the kit's flops and latches
+- fill and tap cells draw nothing
+- every other cell is combinational
+
+With these rules each level's groups give the clock, sequential,
+combinational and macro figures and the total of its sign-off report to
+within 1 nW. The partition's groups are given in the following table (mW).
+
+===============  =======  ========  =========  =======  ==================  ======
+Group            Cells    Internal  Switching  Leakage  Liberty + loads     Total
+===============  =======  ========  =========  =======  ==================  ======
+clock network    127      0.205     0.313      0.001                        0.519
+registers        2,574    0.418     0.004      0.001                        0.423
+combinational    8,430    0.017     0.030      0.002                        0.050
+fill and taps    299,709  0.000     0.000      0.000                        0.000
+fakeram_256x128  8                                      24.547 + 8 x 2.200  42.147
+total            310,848                                                    43.139
+===============  =======  ========  =========  =======  ==================  ======
+
+The top's groups are given in the following table (mW). Its four partition
+copies count at the 43.139 mW of the partition's own run each, which is the
+sign-off command's count for a hardened block.
+
+=================  ======  ========  =========  =======  ==================  =======
+Group              Cells   Internal  Switching  Leakage  Liberty + loads     Total
+=================  ======  ========  =========  =======  ==================  =======
+clock network      152     0.832     1.652      0.001                        2.485
+registers          4,499   5.424     0.191      0.002                        5.616
+combinational      19,516  0.615     0.867      0.033                        1.516
+fill and taps      40,240  0.000     0.000      0.000                        0.000
+dnm_bank           4                                     0.000 + 4 x 43.139  172.555
+fakeregfile_64x64  5                                     27.403 + 5 x 1.100  32.903
+fakeram7_2048x39   2                                     5.608 + 2 x 1.650   8.908
+pll_1g             1                                     0.001 + 1 x 2.800   2.801
+total              64,419                                                    226.785
+=================  ======  ========  =========  =======  ==================  =======
+
+Synthesis flattens the top, and only registers, macros and the cells that
+the layout adds keep a name that shows their unit. The top's power by unit
+is given in the following table (mW). Each unit's row holds its registers
+and macros, and the synthesized gates of every unit share one row.
+
+=====================================  ======  =====  =========  =====  ======  =======  =========
+Unit                                   Cells   Clock  Registers  Logic  Macros  Total    Share (%)
+=====================================  ======  =====  =========  =====  ======  =======  =========
+u_bank0                                1       0.000  0.000      0.000  43.139  43.139   19.02
+u_bank1                                1       0.000  0.000      0.000  43.139  43.139   19.02
+u_bank2                                1       0.000  0.000      0.000  43.139  43.139   19.02
+u_bank3                                1       0.000  0.000      0.000  43.139  43.139   19.02
+u_sched                                1,505   0.000  1.335      0.000  32.903  34.238   15.10
+u_complete                             601     0.000  0.720      0.000  8.908   9.628    4.25
+u_pll                                  1       0.000  0.000      0.000  2.801   2.801    1.24
+clock tree                             152     2.485  0.000      0.000  0.000   2.485    1.10
+u_front                                898     0.000  1.378      0.000  0.000   1.378    0.61
+u_station*                             960     0.000  1.169      0.000  0.000   1.169    0.52
+synthesized gates without a unit name  15,669  0.000  0.000      1.073  0.000   1.073    0.47
+u_table                                733     0.000  0.874      0.000  0.000   0.874    0.39
+hold buffers                           1,830   0.000  0.000      0.193  0.000   0.193    0.09
+repair buffers                         1,240   0.000  0.000      0.135  0.000   0.135    0.06
+u_regs                                 202     0.000  0.135      0.000  0.000   0.135    0.06
+port buffers                           353     0.000  0.000      0.114  0.000   0.114    0.05
+u_resets                               14      0.000  0.007      0.000  0.000   0.007    0.00
+repair gates                           17      0.000  0.000      0.001  0.000   0.001    0.00
+fill and taps                          40,240  0.000  0.000      0.000  0.000   0.000    0.00
+total                                  64,419                                   226.785  100.00
+=====================================  ======  =====  =========  =====  ======  =======  =========
+
+12.4.2 Clock power of the top
+-----------------------------
+
+No register of the top is behind a clock gate, so every register's clock
+pin toggles in every cycle of its clock. A register's clock power is its
+internal power with every pin but the clock held at its measured duty, in a
+layout session on the sign-off run's layout with the workload activity at
+TT. The top's clock power is that of its registers' clock pins (5.201 mW)
+and of the clock network (2.485 mW), 7.686 mW of the 9.617 mW that its own
+cells draw. In the partition, whose staging registers and the entry and
+output registers of each channel are behind clock gates, the register clock
+pins draw 0.407 mW and the network 0.519 mW. A register's hold fraction is the share of its clock's cycles in
+which its output keeps its value,
+
+   h = 1 - 2 r(output) / r(clock),
+
+with both rates in transitions per second from the activity, because the
+clock pin toggles twice a cycle and the output at most once. A group adds
+the rates of its bits. Behind a clock gate the cycles are those of the
+gated clock, which is the case only in the partition.
+
+The clock power of the top's network and of its registers by hold fraction
+is given in the following table. In run power_groups_01, 4,251 of the 4,499
+registers hold their value in at least 90% of the workload's cycles, and
+their clock pins draw 4.933 mW, 64.2% of the top's clock power.
+
+=================  =========  ==========  ========================
+Part               Registers  Clock (mW)  Share of clock power (%)
+=================  =========  ==========  ========================
+clock network      152 cells  2.485       32.3
+hold at least 99%  2,823      3.287       42.8
+hold 90% to 99%    1,428      1.646       21.4
+hold 50% to 90%    242        0.262       3.4
+hold under 50%     6          0.007       0.1
+total                         7.686       100.0
+=================  =========  ==========  ========================
+
+The register groups of the top with the highest clock power are given in
+the following table. A group is a register vector of one unit, with the
+eight stations taken together.
+
+=================================  =========  ========  ==========  ========================
+Group                              Registers  Hold (%)  Clock (mW)  Share of clock power (%)
+=================================  =========  ========  ==========  ========================
+u_complete.queue_q                 336        99.9      0.398       5.18
+u_station*.out_req_key             288        96.7      0.338       4.40
+u_complete.u_results.entry_q       240        99.1      0.288       3.75
+u_sched.depth_q                    192        99.9      0.229       2.98
+u_front.u_split.split_prefix       180        94.8      0.214       2.78
+u_front.u_queue.u_entries.entry_q  160        99.0      0.191       2.48
+u_front.u_window.window_q          160        96.1      0.188       2.44
+u_sched.lane_flight_q              154        97.6      0.181       2.36
+u_table.row_data                   128        100.0     0.154       2.00
+u_station*.out_tbl_rdata           128        99.9      0.154       2.00
+u_station*.out_tbl_wdata           128        99.1      0.144       1.87
+u_front.u_split.p_byte             128        53.6      0.141       1.83
+u_station*.out_rsp_child           112        99.2      0.134       1.75
+u_sched.req_upper_q                112        96.9      0.132       1.71
+u_station*.out_rsp_rule            96         99.6      0.115       1.50
+u_station*.out_req_id              72         97.3      0.086       1.11
+u_table.fence_slots                64         100.0     0.077       1.00
+u_sched.ready_q                    64         99.6      0.077       1.00
+u_sched.free_q                     64         99.9      0.076       0.99
+u_sched.active_q                   64         99.9      0.076       0.99
+176 other groups                   1,629                1.810       23.55
+=================================  =========  ========  ==========  ========================
+
+These figures rest on the workload run of the top's testbench, whose core
+clock is at 1.0 ns, and they change with that run.
+
 12.5 Results at 1.1 GHz
 =======================
 
