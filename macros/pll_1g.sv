@@ -63,21 +63,37 @@ module pll_1g (
 
   assign clk_out = bypass ? ref_clk : (oscillator & (rst === 1'b0));
 
-  // Divider must only move while the PLL is held in reset. The check starts
-  // at the first reset, because the pins are undefined at power-up.
-  logic reset_seen;
+  // Divider check
+  // The divider may move only while the PLL is held in reset. A move is
+  // judged 1 ps later against the reset pin, because two pins driven from one
+  // clock edge change in the same instant in any order, and a move in the
+  // instant the pin rises is not yet held. The check starts when the PLL
+  // leaves its first reset after time 0, because the pins are undefined at
+  // power-up and a netlist from a random start settles at time 0.
+  logic    reset_seen;
+  realtime rst_rise;
 
   initial begin
     reset_seen = 1'b0;
+    rst_rise   = 0.0;
   end
 
   always @(posedge rst) begin
-    reset_seen = 1'b1;
+    rst_rise = $realtime;
+  end
+
+  always @(negedge rst) begin
+    if ($realtime > 0.0) begin
+      reset_seen = 1'b1;
+    end
   end
 
   always @(div) begin
-    if (reset_seen && rst === 1'b0 && bypass === 1'b0) begin
-      $error("pll_1g: divider changed to %0d while the PLL runs", div);
+    realtime moved;
+    moved = $realtime;
+    #(0.001);
+    if (reset_seen && bypass === 1'b0 && (rst !== 1'b1 || rst_rise >= moved)) begin
+      $error("pll_1g: divider changed to %0d at %0.3f ns while the PLL was not held in reset", div, moved);
     end
   end
 
