@@ -57,6 +57,10 @@ task automatic test_workload();
   longint  cycles;
   realtime start_time;
 
+  // divider 11 before the table, since the sequence is a core reset
+  grade_step = "workload up to divider 11";
+  divider_sequence(DIV_POWER_ON, DIV_GRADE);
+
   // 32-byte names: labels of 10, 8, 8 and 3 bytes
   rule = 1;
   for (a = 0; a < 4; a++) begin
@@ -84,6 +88,7 @@ task automatic test_workload();
   ready_percent = 100;
   bench::latency_bound = 1'b1;
   bench::bound_from    = core_cycles;
+  $display("FIGURE traffic_start_ns %0.1f", $realtime);
   for (int i = 0; i < 1300; i++) begin
     a = bench::pick(4);
     b = bench::pick(4);

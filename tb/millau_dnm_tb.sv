@@ -100,6 +100,7 @@ module millau_dnm_tb;
   `include "dnm_tb_table.svh"
   `include "dnm_tb_board.svh"
   `include "dnm_tb_driver.svh"
+  `include "dnm_tb_grade.svh"
   `include "dnm_tb_tests.svh"
 
   // -------------------------------------------------------------------------
@@ -201,6 +202,7 @@ module millau_dnm_tb;
     stream_depth        = 24;
     test_mode           = 1'b0;
     scan_en             = 1'b0;
+    grade_watch         = 1'b0;
     bench::latency_bound = 1'b0;
     bench::stream_pool.delete();
     bench::core_reset_taken();
@@ -208,25 +210,27 @@ module millau_dnm_tb;
 
   task automatic run_test(string test_name);
     case (test_name)
-      "workload":        test_workload();
-      "labels":          test_labels();
-      "table_update":    test_table_update();
-      "fence":           test_fence();
-      "rewrite":         test_rewrite();
-      "reg_reset":       test_reg_reset();
-      "handshake_reset": test_handshake_reset();
-      "core_reset":      test_core_reset();
-      "backpressure":    test_backpressure();
-      "ecc":             test_ecc();
-      "names":           test_names();
-      "slots":           test_slots();
-      "sweep_ops":       test_sweep_ops();
-      "seed_walks":      test_seed_walks();
-      "sweep_names":     test_sweep_names();
-      "rowop_first":     test_rowop_first();
-      "row_select":      test_row_select();
-      "sweep_reset":     test_sweep_reset();
-      default:           bench::fail_now($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "labels":            test_labels();
+      "table_update":      test_table_update();
+      "fence":             test_fence();
+      "rewrite":           test_rewrite();
+      "reg_reset":         test_reg_reset();
+      "handshake_reset":   test_handshake_reset();
+      "core_reset":        test_core_reset();
+      "backpressure":      test_backpressure();
+      "ecc":               test_ecc();
+      "names":             test_names();
+      "slots":             test_slots();
+      "sweep_ops":         test_sweep_ops();
+      "seed_walks":        test_seed_walks();
+      "sweep_names":       test_sweep_names();
+      "rowop_first":       test_rowop_first();
+      "row_select":        test_row_select();
+      "sweep_reset":       test_sweep_reset();
+      "speed_divider":     test_speed_divider();
+      "speed_both_resets": test_speed_both_resets();
+      default:             bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
@@ -251,12 +255,13 @@ module millau_dnm_tb;
         start = i + 1;
       end
     end
-    // The partition's runs pass the core clock's period: the reference is
-    // ten times it, at the PLL's reset divider
+    // The partition's runs pass the core clock's period at divider 11. The
+    // reference is eleven times it, rounded to 10 ps, so that 0.909 ns gives
+    // the same 10 ns reference as the top.
     if ($value$plusargs("period_ns=%s", period_text)) begin
       ref_period = period_text.atoreal();
       if (ref_period < 5.0) begin
-        ref_period = ref_period * 10.0;
+        ref_period = real'($rtoi(ref_period * real'(DIV_GRADE) * 100.0 + 0.5)) / 100.0;
       end
     end
     seed = 1;
