@@ -102,6 +102,7 @@ module millau_dnm_tb;
   `include "dnm_tb_driver.svh"
   `include "dnm_tb_grade.svh"
   `include "dnm_tb_tests.svh"
+  `include "dnm_tb_buckets.svh"
 
   // -------------------------------------------------------------------------
   // Power-on
@@ -228,6 +229,7 @@ module millau_dnm_tb;
       "rowop_first":       test_rowop_first();
       "row_select":        test_row_select();
       "sweep_reset":       test_sweep_reset();
+      "full_buckets":      test_full_buckets();
       "speed_divider":     test_speed_divider();
       "speed_both_resets": test_speed_both_resets();
       default:             bench::fail_now($sformatf("unknown test %s", test_name));
