@@ -55,16 +55,16 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=labels",
+      "+test=labels,full_buckets",
       "+test=table_update",
       "+test=fence,seed_walks",
       "+test=rewrite,rowop_first,row_select",
-      "+test=reg_reset",
+      "+test=reg_reset,speed_both_resets",
       "+test=handshake_reset",
       "+test=core_reset,sweep_ops,sweep_reset",
       "+test=backpressure",
       "+test=ecc,sweep_names",
-      "+test=names",
+      "+test=names,speed_divider",
       "+test=slots"
     ]
   },
