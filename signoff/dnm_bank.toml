@@ -90,3 +90,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start = "build/release_1.1/src/build/dnm_bank/final.def"
 keep  = ["ports", "outline"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload's activity is counted from its first name, after the divider
+# sequence to 11 and the table load
+[power]
+from_ns = "traffic_start_ns"

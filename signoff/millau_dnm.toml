@@ -109,3 +109,11 @@ reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
 [frozen]
 start = "build/release_1.1/src/build/millau_dnm/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload's activity is counted from its first name, after the divider
+# sequence to 11 and the table load
+[power]
+from_ns = "traffic_start_ns"
