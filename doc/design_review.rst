@@ -271,16 +271,18 @@ DR-15  At divider 11 a reset of both domains       serious   The RTL asserted th
        runs, and so would a single write that                now takes its reset value one edge after    ``speed_both_resets`` (record
        sets a new divider with reset 0.                      the pin is asserted (section 8). The pin    ``speed_grade_01``), whose
                                                              is held for 16 ``reg_clk`` cycles after     divider check fails on the
-                                                             the reset, and a div field is taken only    register port of release 1.1
-                                                             while the PLL is held. The design
-                                                             specification, section 12.2, states that
-                                                             the block then runs at 1.0 GHz until
-                                                             software raises it again.
-DR-16  The testbench powers up at divider 10, so   moderate  The activity comes from a workload run at   the power and drop figures of the
-       the workload's activity is taken with a               0.909 ns where that needs no change to the  release 2.0 record: the partition's
-       1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     activity at 0.909 ns, the top's at
-       0.909 ns then reads about 9% low, while               records say by how much the cells' share    1.0 ns with its own cells 0.9 mW
-       the SRAM loads are scaled by hand.                    is low.                                     low (record ``release_2.0``)
+                                                             the reset, and a div field is taken only    register port of release 1.1,
+                                                             while the PLL is held. The design           and the bench's ``speed_divider``
+                                                             specification, section 12.2, states that    and ``speed_both_resets`` on the
+                                                             the block then runs at 1.0 GHz until        RTL and both levels' netlists
+                                                             software raises it again.                   (record ``bench_21``)
+DR-16  The testbench powers up at divider 10, so   moderate  The activity comes from a workload run at   the workload at divider 11 at both
+       the workload's activity is taken with a               0.909 ns where that needs no change to the  levels, counted from its first name
+       1.0 ns core clock. The cells' power at                testbench. Otherwise the power and drop     (record ``bench_21``). Release 2.0's
+       0.909 ns then reads about 9% low, while               records say by how much the cells' share    power and drop figures were taken
+       the SRAM loads are scaled by hand.                    is low.                                     before it, the top's at 1.0 ns with
+                                                                                                         its own cells 0.9 mW low (record
+                                                                                                         ``release_2.0``)
 DR-17  Release 1.1 and release 2.0 fit the same    moderate  No register change, because the function    integration notes, section 10, and
        chip floorplan and both read ``ID`` =                 and the testbench are held for the speed    the open items of the README
        0x444E4D02, so software cannot tell which             grade. The integration notes state that
