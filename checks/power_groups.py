@@ -347,9 +347,17 @@ for name, cell, powers in instances:
     largest_gap = max(largest_gap, abs(workload_w - powers[0]) / max(powers[0], 1e-15))
     clock_rate = activity.get(f"{name}.CLK")
     output_rate = activity.get(f"{name}.QN") or activity.get(f"{name}.Q")
-    if clock_rate is None or output_rate is None or clock_rate[0] <= 0:
+    if clock_rate is None or output_rate is None:
         fail(f"register {name} has no clock or output activity")
-    hold = 1.0 - 2.0 * output_rate[0] / clock_rate[0]
+
+    # A gated clock can stay off through the whole window, and the register
+    # then keeps its value without a clock cycle to count
+    if clock_rate[0] <= 0:
+        if output_rate[0] > 0:
+            fail(f"register {name} changes its output with its clock stopped")
+        hold = None
+    else:
+        hold = 1.0 - 2.0 * output_rate[0] / clock_rate[0]
     group = re.sub(r"\$.*$", "", name)
     group = re.sub(r"\[\d+\]", "", group)
     group = re.sub(r"^(u_[a-z_]+?)\d+\.", r"\1*.", group)
@@ -359,8 +367,8 @@ for name, cell, powers in instances:
     entry[2] += clock_rate[0] / 2.0
     entry[3] += clock_w
     entry[4] += powers[3]
-    band = "at least 99%" if hold >= 0.99 else "90% to 99%" if hold >= 0.9 else \
-        "50% to 90%" if hold >= 0.5 else "under 50%"
+    band = "clock stopped" if hold is None else "at least 99%" if hold >= 0.99 else \
+        "90% to 99%" if hold >= 0.9 else "50% to 90%" if hold >= 0.5 else "under 50%"
     bands[band][0] += 1
     bands[band][1] += clock_w
     register_clock_w += clock_w
@@ -374,9 +382,11 @@ print(f"Layout session against instances.tsv: largest difference of a register's
 
 rows = [["clock network", f"{classes['clock'][0]:,} cells", mw(classes["clock"][4]),
          f"{100.0 * classes['clock'][4] / clock_power_w:.1f}"]]
-for band in ("at least 99%", "90% to 99%", "50% to 90%", "under 50%"):
+for band in ("clock stopped", "at least 99%", "90% to 99%", "50% to 90%", "under 50%"):
     count, clock_w = bands[band]
-    rows.append([f"hold {band}", f"{count:,}", mw(clock_w), f"{100.0 * clock_w / clock_power_w:.1f}"])
+    if band == "clock stopped" and count == 0:
+        continue
+    rows.append([band if band == "clock stopped" else f"hold {band}", f"{count:,}", mw(clock_w), f"{100.0 * clock_w / clock_power_w:.1f}"])
 rows.append(["total", "", mw(clock_power_w), "100.0"])
 table("Clock power of the network and of the register clock pins, registers by hold fraction.",
       ["Part", "Registers", "Clock (mW)", "Share of clock power (%)"], rows)
@@ -385,7 +395,8 @@ ranked = sorted(groups, key=lambda group: -groups[group][3])
 rows = []
 for group in ranked[:arguments.groups]:
     count, output_rate, cycles, clock_w, total = groups[group]
-    rows.append([group, f"{count:,}", f"{100.0 * (1.0 - output_rate / cycles):.1f}", mw(clock_w),
+    hold_text = f"{100.0 * (1.0 - output_rate / cycles):.1f}" if cycles > 0 else "clock stopped"
+    rows.append([group, f"{count:,}", hold_text, mw(clock_w),
                  f"{100.0 * clock_w / clock_power_w:.2f}"])
 rest = ranked[arguments.groups:]
 rows.append([f"{len(rest)} other groups", f"{sum(groups[group][0] for group in rest):,}", "",
