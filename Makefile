@@ -581,11 +581,15 @@ full-buckets:
 # Mutants of the sign-off draw that the benches cannot catch, proved to
 # change no output of the top. Each case is a patch in tests/cases/ applied
 # to a copy of the RTL, and the proof compares the copy with the RTL in the
-# top with the listed units cut at their ports. MUTANT_CASE runs one case,
-# a bad one too, in the scope of the mutant whose number its name carries.
+# top with the listed units cut at their ports. A masked unit reads the
+# named port only while the valid bit of its lane is set, so that port is
+# compared in those lanes alone. MUTANT_CASE runs one case, a bad one too,
+# in the scope of the mutant whose number its name carries.
 MUTANT_OUT ?= build/mutant_proofs
-MUTANT_PROOFS := mutant_94
+MUTANT_PROOFS := mutant_94 mutant_106
 MUTANT_CUT_94 := dnm_resets dnm_front dnm_sched dnm_station dnm_bank
+MUTANT_CUT_106 := dnm_resets dnm_front dnm_regs dnm_table dnm_complete
+MUTANT_MASK_106 := dnm_complete.complete_slot:complete_valid dnm_table.complete_slot:complete_valid
 MUTANT_TIMEOUT ?= 900
 MUTANT_CASE ?= mutant_94
 MUTANT_NUMBER = $(word 2,$(subst _, ,$(MUTANT_CASE)))
@@ -609,7 +613,8 @@ mutant-proof: mutant-copy
 	@test -n "$(MUTANT_CUT_$(MUTANT_NUMBER))" || { echo "$(MUTANT_CASE): no scope for mutant $(MUTANT_NUMBER)"; exit 1; }
 	@dir=$(MUTANT_OUT)/$(MUTANT_CASE); \
 	start=$$(date +%s%N); \
-	MUTANT_FILES="$(TOP_RTL_FILES)" MUTANT_CUT="$(MUTANT_CUT_$(MUTANT_NUMBER))" MUTANT_RTL=$(MUTANT_COPY) MUTANT_OUT=$$dir \
+	MUTANT_FILES="$(TOP_RTL_FILES)" MUTANT_CUT="$(MUTANT_CUT_$(MUTANT_NUMBER))" MUTANT_MASK="$(MUTANT_MASK_$(MUTANT_NUMBER))" \
+		MUTANT_RTL=$(MUTANT_COPY) MUTANT_OUT=$$dir \
 		yosys -c tests/mutant_proof.tcl > $$dir/miter.log 2>&1 || \
 		{ echo "  $(MUTANT_CASE): FAIL, no miter, log in $$dir/miter.log"; grep -m 5 ERROR $$dir/miter.log; exit 1; }; \
 	timeout $(MUTANT_TIMEOUT) yosys-abc -c "read_aiger $$dir/miter.aig; strash; print_stats; dprove -v" > $$dir/proof.log 2>&1; \
@@ -617,9 +622,9 @@ mutant-proof: mutant-copy
 	time="$$(( ($$(date +%s%N) - start) / 1000000000 )) s"; \
 	if grep -q '^Networks are equivalent' $$dir/proof.log; then \
 		echo "  $(MUTANT_CASE): equal, $$time"; \
-	elif grep -q 'Networks are NOT EQUIVALENT' $$dir/proof.log; then \
+	elif grep -qi 'Networks are not equivalent' $$dir/proof.log; then \
 		echo "  $(MUTANT_CASE): FAIL, not equal, $$time, log in $$dir/proof.log"; \
-		grep -h -m 1 'was asserted in frame' $$dir/proof.log | sed 's/^/    /'; exit 1; \
+		grep -h -m 1 -o 'asserted in frame [0-9]*' $$dir/proof.log | sed 's/^/    miter output /'; exit 1; \
 	else echo "  $(MUTANT_CASE): FAIL, undecided (exit $$status), $$time, log in $$dir/proof.log"; exit 1; fi
 
 .PHONY: mutant-proofs mutant-proof mutant-copy
