@@ -122,3 +122,36 @@ define eco_check
 		status=$$?; grep -h 'Verdict' equiv.log | sed 's/^.*Verdict/  verdict/'; \
 		if [ $$status -ne 0 ]; then echo "ECO equivalence: exit $$status (only 0 passes)"; exit 1; fi
 endef
+
+# ------------------------------------------------------------------------------
+# A mutant of the RTL against the RTL
+# ------------------------------------------------------------------------------
+
+# The synthesis of the mutated copy is the candidate and the RTL's reference
+# the golden, with the partitions inline and the kit memories and the PLL as
+# boxes, whose pins are compared in every cycle. Registers are kept by name,
+# as in the flow, so the checker can pair them. Only exit status 0 passes.
+MUTANT_EQUIV_DIR = $(abspath $(shell readlink -f build))/mutant_equiv/$(MUTANT_CASE)
+MUTANT_EQUIV_BOXES := fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128 pll_1g
+MUTANT_EQUIV_LIBS = $(CELL_LIBS) $(foreach m,$(filter fake%,$(MUTANT_EQUIV_BOXES)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+	$(abspath macros/pll_1g_ss.lib)
+
+mutant-equiv: mutant-copy
+	@rm -rf $(MUTANT_EQUIV_DIR) && mkdir -p $(MUTANT_EQUIV_DIR)/in
+	@echo "equivalence: $(MUTANT_CASE) against the RTL, log in $(MUTANT_EQUIV_DIR)/equiv.log"
+	@$(SYNTH_TOOL) --top millau_dnm $(foreach l,$(MUTANT_EQUIV_LIBS),--lib $(l)) --threads $(THREADS) --same-polarity --registers keep \
+		-o $(MUTANT_EQUIV_DIR)/mutant.v $(addprefix $(MUTANT_COPY)/,$(TOP_RTL_FILES)) \
+		> $(MUTANT_EQUIV_DIR)/synth.log 2>&1 || { tail -n 20 $(MUTANT_EQUIV_DIR)/synth.log; exit 1; }
+	@$(SYNTH_TOOL) ref --top millau_dnm $(foreach l,$(MUTANT_EQUIV_LIBS),--lib $(l)) \
+		$(foreach m,$(MUTANT_EQUIV_BOXES),--blackbox $(m)) --findings $(MUTANT_EQUIV_DIR)/in/findings.txt \
+		-o $(MUTANT_EQUIV_DIR)/in/ref.v $(TOP_RTL_FILES) > $(MUTANT_EQUIV_DIR)/ref.log 2>&1 || \
+		{ tail -n 20 $(MUTANT_EQUIV_DIR)/ref.log; exit 1; }
+	@EQUIV_DIR=$(MUTANT_EQUIV_DIR) EQUIV_TOP=millau_dnm EQUIV_NETLIST=$(MUTANT_EQUIV_DIR)/mutant.v EQUIV_GOLDEN= \
+		EQUIV_STAGES= EQUIV_LIBS="$(MUTANT_EQUIV_LIBS)" EQUIV_CLOCKS="ref_clk reg_clk" EQUIV_SCAN_OUT= \
+		EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) \
+		EQUIV_CONTROL_RULE=off tclsh tools/equiv_job.tcl
+	@cd $(MUTANT_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h -E 'Found difference for|Verdict' equiv.log | sed 's/^.*\] //; s/^/  /'; \
+		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+
+.PHONY: mutant-equiv
