@@ -768,11 +768,13 @@ ci-speed-grade:
 	$(MAKE) --no-print-directory speed-grade
 ci-full-buckets:
 	$(MAKE) --no-print-directory full-buckets
+ci-mutant-proofs:
+	$(MAKE) --no-print-directory mutant-proofs
 ci-reset-hazards:
 	$(MAKE) --no-print-directory reset-hazards
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards
+	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards ci-mutant-proofs
 
 ci:
 	@passed=0; failed=0; \
