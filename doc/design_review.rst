@@ -227,16 +227,13 @@ had no test making the two requests meet: ``sweep_ops``, ``seed_walks``,
 design with the fault that it aims at, and each passes on the design. They
 found no fault, so release 1.1 changes no RTL for them.
 
-The top's control mutant 106 sets bit 0 of a row operation's request id and
-still survives, although ``rowop_first`` makes row operations and first
-steps meet in one partition (98 names took one cycle longer). The bit is the
-depth bit, which the response stage reads only for a lane step that
-continues. A row operation's response reaches that stage only in a cycle
-without a lane step, and a first step is kept out of a partition that takes
-a row operation in the same cycle, so the changed bit is never read. The
-original and the mutated design were run side by side over every bench run
-with their outputs compared at each clock, and no output differed. The
-mutant is listed as one that changes no value the design uses.
+The top's control mutant 106 still survives, although ``rowop_first`` makes
+row operations and first steps meet in one partition (98 names took one
+cycle longer). The original and the mutated design were run side by side
+over every bench run with their outputs compared at each clock, and no
+output differed. The mutant gives a row operation of partition 0 the id of
+the last lane step, not bit 0 of its id as first read, and section 9 gives
+the proof that no output of the top can differ.
 
 
 ----------------------------------------------------------------------------
@@ -352,3 +349,41 @@ or routed netlist, and measured no timing of the power-on reset's paths.
 The reset hazard runs were added later and pass on it too. Each fails on
 release 1.1's register port, except ``scan_exit_power_on``, because the fix
 of R8-5 lies in the interface specification alone.
+
+
+----------------------------------------------------------------------------
+9 Control mutants 94 and 106
+----------------------------------------------------------------------------
+
+The top's control mutants 94 and 106 survive every release's mutant check,
+and no bench run can catch them, because neither changes a value that the
+design uses. Each was proved to change no output of the top by a sequential
+equivalence proof of the RTL against the mutated RTL from an all-zero start,
+in a scope that holds every reader of the changed register. The rows are
+given in the following table.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+R9-1   Mutant 94 loads ``act_req_wdata`` in every  none      None needed. The write in the cycle after   ``make mutant-proofs``, case
+       cycle except the start of an action                   the start carries the word encoded one      ``mutant_94``, equal in 21 s; the
+       command.                                              cycle earlier from the same held request.   raw select inverted is not equal
+                                                             Proved equal at every output of the core    (record ``mutants_94_106``)
+                                                             side of ``u_regs``, ``u_table`` and
+                                                             ``u_complete``, with the action SRAMs'
+                                                             write data compared only in cycles that
+                                                             write them.
+R9-2   Mutant 106 gives a row operation of         none      None needed. The id returns only in         ``make mutant-proofs``, case
+       partition 0 the id of the last lane step              responses that end no walk, and reaches     ``mutant_106``, equal in 54 s; a lane
+       in place of 0.                                        ``complete_slot`` only in lanes that are    step's depth bit inverted is not
+                                                             not valid. Proved equal at every output     equal (record ``mutants_94_106``)
+                                                             of the scheduler, stations and
+                                                             partitions, with ``complete_slot``
+                                                             compared only while ``complete_valid`` is
+                                                             set, the only cycles in which the table
+                                                             controller and the completion unit read
+                                                             it.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The sign-off command still counts both as survivors, since its draw and
+bench list are fixed. The proofs run in CI.

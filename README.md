@@ -83,8 +83,9 @@ sections 7 and 8). Software sees no difference, and `ID` still reads
 0x444E4D02, so the hand-off manifest names the layout release. The
 testbench is held as in release 1.1; the runs of the speed grade (record
 `runs/speed_grade_01.rst`), the reset hazard runs of the register port
-review (record `runs/reset_hazards_01.rst`) and a full bucket run (record
-`runs/mutant_30.rst`) stand beside it in `tests/`.
+review (record `runs/reset_hazards_01.rst`), a full bucket run (record
+`runs/mutant_30.rst`) and the proofs of two control mutants (record
+`runs/mutants_94_106.rst`) stand beside it in `tests/`.
 
 Release 1.1 is built again with `make release-1.1`, which extracts commit
 d5056e7 into `build/release_1.1/src` and runs its own flow there (release
@@ -125,8 +126,9 @@ Open, and stated where they apply:
   flop of the worst name path stay on it, where the path keeps +52.2 ps
   (record `runs/grade_route_01.rst`);
 - the top's mutant 30 survives the held testbench, which the full bucket run
-  beside it catches, and control mutants 94 and 106 survive as in release
-  1.1 (design review, section 6);
+  beside it catches, and control mutants 94 and 106 survive the mutant
+  check, which still counts them, although both are proved to change no
+  output of the top (design review, section 9);
 - the window of design review R8-1, where two flops see the power-on reset
   on either side of one edge, cannot occur in simulation, so the reset
   hazard runs check the edge order that excludes it (record
@@ -167,10 +169,11 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bench in the project's simulator (`make bench`),
-the speed grade, reset hazard and full bucket runs beside it, the
-partition's flow through global placement with its checks, equivalence of
-that netlist with the RTL, the early constraint checks of both levels, and
-the floorplan and scan checks of the placed partition and the placed top.
+the speed grade, reset hazard and full bucket runs beside it, the proofs of
+the control mutants that no run can catch, the partition's flow through
+global placement with its checks, equivalence of that netlist with the RTL,
+the early constraint checks of both levels, and the floorplan and scan
+checks of the placed partition and the placed top.
 CI needs no history of the releases.
 
 `make signoff` builds both levels through the whole flow, rebuilds release
@@ -185,7 +188,8 @@ commit, instead.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and
-KLayout, Python 3 and Tcl with tcllib. The synthesis, layout, simulation and
+KLayout, Yosys with ABC for the mutant proofs, Python 3 and Tcl with
+tcllib. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps each one runs are listed in
 `tools/README.rst`.
 `build/` is a work folder and is never committed; a link to a larger disk
@@ -202,6 +206,7 @@ serves.
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
+| `make mutant-proofs` | control mutants 94 and 106 proved to change no output of the top |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
