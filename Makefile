@@ -583,16 +583,20 @@ full-buckets:
 # to a copy of the RTL, and the proof compares the copy with the RTL in the
 # top with the listed units cut at their ports. A masked unit reads the
 # named port only while the valid bit of its lane is set, so that port is
-# compared in those lanes alone. MUTANT_CASE runs one case, a bad one too,
-# in the scope of the mutant whose number its name carries.
+# compared in those lanes alone, and readers_106 proves that of the two
+# units that read complete_slot. MUTANT_CASE runs one case, a bad one too,
+# in the scope named by the first two words of its name.
 MUTANT_OUT ?= build/mutant_proofs
-MUTANT_PROOFS := mutant_94 mutant_106
-MUTANT_CUT_94 := dnm_resets dnm_front dnm_sched dnm_station dnm_bank
-MUTANT_CUT_106 := dnm_resets dnm_front dnm_regs dnm_table dnm_complete
-MUTANT_MASK_106 := dnm_complete.complete_slot:complete_valid dnm_table.complete_slot:complete_valid
+MUTANT_PROOFS := mutant_94 mutant_106 readers_106
+MUTANT_CUT_mutant_94 := dnm_resets dnm_front dnm_sched dnm_station dnm_bank
+MUTANT_CUT_mutant_106 := dnm_resets dnm_front dnm_regs dnm_table dnm_complete
+MUTANT_MASK_mutant_106 := dnm_complete.complete_slot:complete_valid dnm_table.complete_slot:complete_valid
+MUTANT_CUT_readers_106 := dnm_resets dnm_front dnm_regs dnm_sched dnm_station dnm_bank
 MUTANT_TIMEOUT ?= 900
 MUTANT_CASE ?= mutant_94
-MUTANT_NUMBER = $(word 2,$(subst _, ,$(MUTANT_CASE)))
+MUTANT_SCOPE = $(subst $(eval) ,_,$(wordlist 1,2,$(subst _, ,$(MUTANT_CASE))))
+MUTANT_CUT = $(MUTANT_CUT_$(MUTANT_SCOPE))
+MUTANT_MASK = $(MUTANT_MASK_$(MUTANT_SCOPE))
 MUTANT_COPY = $(MUTANT_OUT)/$(MUTANT_CASE)/copy
 TOP_RTL_FILES = $(shell tclsh flow/common/rtl_files.tcl design.json)
 
@@ -610,10 +614,10 @@ mutant-copy:
 	@patch -s -p1 -d $(MUTANT_COPY) < tests/cases/$(MUTANT_CASE).patch
 
 mutant-proof: mutant-copy
-	@test -n "$(MUTANT_CUT_$(MUTANT_NUMBER))" || { echo "$(MUTANT_CASE): no scope for mutant $(MUTANT_NUMBER)"; exit 1; }
+	@test -n "$(MUTANT_CUT)" || { echo "$(MUTANT_CASE): no scope $(MUTANT_SCOPE)"; exit 1; }
 	@dir=$(MUTANT_OUT)/$(MUTANT_CASE); \
 	start=$$(date +%s%N); \
-	MUTANT_FILES="$(TOP_RTL_FILES)" MUTANT_CUT="$(MUTANT_CUT_$(MUTANT_NUMBER))" MUTANT_MASK="$(MUTANT_MASK_$(MUTANT_NUMBER))" \
+	MUTANT_FILES="$(TOP_RTL_FILES)" MUTANT_CUT="$(MUTANT_CUT)" MUTANT_MASK="$(MUTANT_MASK)" \
 		MUTANT_RTL=$(MUTANT_COPY) MUTANT_OUT=$$dir \
 		yosys -c tests/mutant_proof.tcl > $$dir/miter.log 2>&1 || \
 		{ echo "  $(MUTANT_CASE): FAIL, no miter, log in $$dir/miter.log"; grep -m 5 ERROR $$dir/miter.log; exit 1; }; \
