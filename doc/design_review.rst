@@ -380,9 +380,9 @@ R9-2   Mutant 106 gives a row operation of         none      None needed. The id
                                                              of the scheduler, stations and
                                                              partitions, with ``complete_slot``
                                                              compared only while ``complete_valid`` is
-                                                             set, the only cycles in which the table
-                                                             controller and the completion unit read
-                                                             it.
+                                                             set. Case ``readers_106`` proves that the
+                                                             table controller and the completion unit
+                                                             read it only then.
 =====  ==========================================  ========  ==========================================  ====================================
 
 The sign-off command still counts both as survivors, since its draw and

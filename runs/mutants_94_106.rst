@@ -47,7 +47,7 @@ of the action SRAM's write-data pin in 85 s, because it compares a memory's
 pins in every cycle. On mutant 106 it gave no answer after 567 s, having
 paired registers that differ and found no relation between them. Neither
 result decides whether an output can move. The log lines stand in the tool
-layer (``tools/README.rst``, section 4).
+layer's description (Tool layer, section 4).
 
 3. Proof
 ========
@@ -85,12 +85,14 @@ time of the make target, building the miter included.
 =========================  ===========================================  ===========  =====================  ========
 Case                       Scope: units kept in the top                 Miter        Result                 Time (s)
 =========================  ===========================================  ===========  =====================  ========
-``mutant_94``              ``u_regs`` (core side), ``u_table``,         2,540 flops  equal                  21 to 23
+``mutant_94``              ``u_regs`` (core side), ``u_table``,         2,540 flops  equal                  21 to 25
                            ``u_complete``
-``mutant_106``             ``u_sched``, four stations, four             3,052 flops  equal                  54
+``mutant_106``             ``u_sched``, four stations, four             3,052 flops  equal                  54 to 57
                            partitions
-``mutant_94_raw_select``   as ``mutant_94``                             2,540 flops  not equal, frame 10    20
-``mutant_106_lane_depth``  as ``mutant_106``                            3,052 flops  not equal, frame 17    60
+``readers_106``            ``u_table``, ``u_complete``                  2,357 flops  equal                  14
+``mutant_94_raw_select``   as ``mutant_94``                             2,540 flops  not equal, frame 10    19 to 21
+``mutant_106_lane_depth``  as ``mutant_106``                            3,052 flops  not equal, frame 17    51 to 61
+``readers_106_lane_swap``  as ``readers_106``                           2,357 flops  not equal, frame 1     9
 =========================  ===========================================  ===========  =====================  ========
 
 The scope of mutant 94 holds the only reader of ``act_req_wdata``, the two
@@ -100,16 +102,21 @@ command starts and its start. ``dprove`` reduced the miter to 218 flops and
 proved it by interpolation (11.4 s). The scope of mutant 106 holds every
 register that the changed id passes through. The table controller and the
 completion unit are cut with ``complete_slot`` compared per lane only while
-``complete_valid`` of that lane is set, which is where both read it
-(``completed`` in ``dnm_table``, the queue writes in ``dnm_complete``).
-Latch correspondence left no flop, and the proof took 0.6 s.
+``complete_valid`` of that lane is set. Latch correspondence left no flop,
+and the proof took 0.6 s. ``dprove`` without retiming and ``dsec`` gave the
+same result on that miter, run by hand. That the two units read a lane's slot only while
+it is valid is proved by ``readers_106``, whose patch feeds them each lane
+of ``complete_slot`` while valid and bits of ``busy_slots``, another free
+input of that scope, while not. Equal outputs for every input sequence mean
+that the slot of a lane that is not valid moves nothing.
 
-The two failing cases are patches in ``tests/cases/`` too, run with
-``make mutant-proof MUTANT_CASE=<case>``. ``mutant_94_raw_select`` inverts
-the raw select of ``encoded_action``, so actions are written with the wrong
-word. ``mutant_106_lane_depth`` inverts bit 0 of a lane step's depth in its
-id, so continuing walks read the wrong label. Both are reported not equal
-and the target fails:
+The failing cases are patches in ``tests/cases/`` too, run with ``make
+mutant-proof MUTANT_CASE=<case>``. ``mutant_94_raw_select`` inverts the raw
+select of ``encoded_action``, so actions are written with the wrong word.
+``mutant_106_lane_depth`` inverts bit 0 of a lane step's depth in its id,
+so continuing walks read the wrong label. ``readers_106_lane_swap`` steers
+lane 0 of the slot by lane 1's valid bit. Each is reported not equal and the
+target fails, as in these lines:
 
 .. code-block:: text
 
@@ -128,8 +135,9 @@ flops, because a slot that differs only while the lane is not valid enters
 the completion queue's induction step and every register behind it is then
 left unpaired. A run with 11 frames and a higher conflict limit, and a
 12-frame induction with every register outside the changed id's path
-compared as an output, were stopped without an answer after about 8 and 10
-minutes. The narrower scope with the mask replaced these runs.
+compared as an output, were stopped by hand without an answer after several
+minutes each. The narrower scope with the mask replaced these runs.
+
 With ``complete_slot`` compared in every cycle in that scope (a run by hand
 with the mask left out), the miter was reported not equal at frame 61 after
 219 s, which shows the slot does differ while not valid.
@@ -148,12 +156,9 @@ The following was not run or not checked:
 * Both designs start from the same all-zero state. Starts that differ
   between the two, as two silicon parts would power up, are not covered.
   The RTL's undriven bits and ``'x`` constants are taken as 0 in both.
-* The claim that the table controller and the completion unit read
-  ``complete_slot`` only with ``complete_valid`` rests on reading those
-  units, not on a proof.
 * The cut ``reg_clk`` registers and gated registers are over-approximated by
   free values in every core cycle, which can only make a proof fail, not
   pass.
-* Neither failing case was run on the held testbench.
+* No failing case was run on the held testbench.
 * The equivalence checker's candidate was synthesized without the flow's
   constraints, and 808 of its registers found no partner in the reference.

@@ -206,7 +206,7 @@ serves.
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
-| `make mutant-proofs` | control mutants 94 and 106 proved to change no output of the top |
+| `make mutant-proofs` | control mutants 94 and 106 proved to change no output of the top, and the premise of 106's scope |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
