@@ -80,19 +80,19 @@ outputs, the top's outputs agree in every cycle. Where a cut memory or unit
 reads a pin only in some cycles, the pin needs to agree only then.
 
 The scopes and results are given in the following table. Time is the wall
-time of the make target, building the miter included.
+time of the make target, building the miter included, over the runs made.
 
 =========================  ===========================================  ===========  =====================  ========
 Case                       Scope: units kept in the top                 Miter        Result                 Time (s)
 =========================  ===========================================  ===========  =====================  ========
-``mutant_94``              ``u_regs`` (core side), ``u_table``,         2,540 flops  equal                  21 to 25
+``mutant_94``              ``u_regs`` (core side), ``u_table``,         2,540 flops  equal                  20 to 25
                            ``u_complete``
-``mutant_106``             ``u_sched``, four stations, four             3,052 flops  equal                  54 to 57
+``mutant_106``             ``u_sched``, four stations, four             3,052 flops  equal                  48 to 57
                            partitions
-``readers_106``            ``u_table``, ``u_complete``                  2,357 flops  equal                  14
-``mutant_94_raw_select``   as ``mutant_94``                             2,540 flops  not equal, frame 10    19 to 21
-``mutant_106_lane_depth``  as ``mutant_106``                            3,052 flops  not equal, frame 17    51 to 61
-``readers_106_lane_swap``  as ``readers_106``                           2,357 flops  not equal, frame 1     9
+``readers_106``            ``u_table``, ``u_complete``                  2,357 flops  equal                  12 to 14
+``mutant_94_raw_select``   as ``mutant_94``                             2,540 flops  not equal, frame 10    17 to 21
+``mutant_106_lane_depth``  as ``mutant_106``                            3,052 flops  not equal, frame 17    47 to 61
+``readers_106_lane_swap``  as ``readers_106``                           2,357 flops  not equal, frame 1     8 to 9
 =========================  ===========================================  ===========  =====================  ========
 
 The scope of mutant 94 holds the only reader of ``act_req_wdata``, the two

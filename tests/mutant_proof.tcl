@@ -99,13 +99,13 @@ foreach side {gold gate} root [list . $::env(MUTANT_RTL)] {
   expose w:*.cut_control* w:*.cut_write*
   opt_clean
 
-  select -set core_registers w:u_pll.clk_out %co1:+\[CLK\] t:$*ff* %i
-  tee -q -o $work/$side.cut_registers.txt select -list t:$*ff* @core_registers %d
-  expose -evert-dff t:$*ff* @core_registers %d
-
   memory -nomap
   memory_map
   opt_clean
+
+  select -set core_registers w:u_pll.clk_out %co1:+\[CLK\] t:$*ff* %i
+  tee -q -o $work/$side.cut_registers.txt select -list t:$*ff* @core_registers %d
+  expose -evert-dff t:$*ff* @core_registers %d
 
   setundef -undriven -zero
   setundef -zero
