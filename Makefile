@@ -580,12 +580,12 @@ full-buckets:
 
 # Mutants of the sign-off draw that the benches cannot catch, proved to
 # change no output of the top. Each case is a patch in tests/cases/ applied
-# to a copy of the RTL, and the proof compares the copy with the RTL in the
-# top with the listed units cut at their ports. A masked unit reads the
-# named port only while the valid bit of its lane is set, so that port is
-# compared in those lanes alone, and readers_106 proves that of the two
-# units that read complete_slot. MUTANT_CASE runs one case, a bad one too,
-# in the scope named by the first two words of its name.
+# to a copy of the RTL, and the copy is proved equal to the RTL in the top
+# with the listed units cut at their ports. A masked unit is cut with one
+# port compared only in the lanes whose valid bit is set, and readers_106
+# proves that both readers of complete_slot use it only then. MUTANT_CASE
+# runs one case, a bad one too, in the scope named by the first two words
+# of its name.
 MUTANT_OUT ?= build/mutant_proofs
 MUTANT_PROOFS := mutant_94 mutant_106 readers_106
 MUTANT_CUT_mutant_94 := dnm_resets dnm_front dnm_sched dnm_station dnm_bank
