@@ -188,10 +188,9 @@ commit, instead.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and
-KLayout, Yosys with ABC for the mutant proofs, Python 3 and Tcl with
-tcllib. The synthesis, layout, simulation and
-equivalence tools, their versions and the steps each one runs are listed in
-`tools/README.rst`.
+KLayout, Yosys with ABC for the mutant proofs, Python 3 and Tcl with tcllib.
+The synthesis, layout, simulation and equivalence tools, their versions and
+the steps each one runs are listed in `tools/README.rst`.
 `build/` is a work folder and is never committed; a link to a larger disk
 serves.
 
