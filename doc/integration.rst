@@ -398,16 +398,20 @@ pins. The M8 and M9 mesh has 2 um straps at a pair pitch of 6 um.
 
 The drops of the partition and the top add, so the 2% static limit of the
 requirements is shared between them. The shares of release 2.0 (design
-specification, section 12.4) and the drops measured by its sign-off runs
-are given in the following table.
+specification, section 12.4) and the drops measured by the sign-off runs of
+release 2.1, on release 2.0's layouts with the workload at 0.909 ns, are
+given in the following table.
 
 ==========  =====  ========  ==================  ==================  ===========
 Level       Share  Limit     VDD                 VSS                 Run
 ==========  =====  ========  ==================  ==================  ===========
-partition   0.3%   2.1 mV    0.163% (1.14 mV)    0.151% (1.06 mV)    release 2.0
-top         1.7%   11.9 mV   1.557% (10.9 mV)    1.50% (10.5 mV)     release 2.0
-``VDDPLL``  1.7%   11.9 mV   0.138% (0.963 mV)                       release 2.0
+partition   0.3%   2.1 mV    0.182% (1.28 mV)    0.170% (1.19 mV)    release 2.1
+top         1.7%   11.9 mV   1.600% (11.2 mV)    1.541% (10.8 mV)    release 2.1
+``VDDPLL``  1.7%   11.9 mV   0.138% (0.963 mV)                       release 2.1
 ==========  =====  ========  ==================  ==================  ===========
+
+Release 2.0's runs, whose top workload ran at 1.0 ns, measured 0.163% and
+1.557% on ``VDD``.
 
 Release 1.1 had 0.5% and 1.5% shares and measured 0.139% in the partition
 and 1.42% at the top (runs bank_signoff_02 and top_signoff_02).
@@ -417,8 +421,9 @@ is the SRAM ``u_ram0``. The top drop is measured from the bumps, which are
 its supply pins, to the partition supply pins. In release 1.1 its worst VDD
 point was a supply pin of ``u_bank1`` at (534.48, 199.9) and its worst VSS
 point one of ``u_bank2`` at (29.261, 70.848), both at the die's outer edges,
-where a bump has neighbours on fewer sides. Release 2.0's points were not
-located. The top keeps 0.14 points of margin to its share.
+where a bump has neighbours on fewer sides. Release 2.1's runs report the
+same two points at the top, and the partition's worst ``VDD`` point at the
+clock tap of ``u_ram6``. The top keeps 0.10 points of margin to its share.
 
 The analysis counts each SRAM, register file and the PLL with the power of
 its Liberty view on the workload plus the load that section 8 of the design

@@ -1002,14 +1002,15 @@ PLL (``VDDPLL``)     2.8 mW       2.8 mW       4 mA at 0.7 V (section 12.3)
 ===================  ===========  ===========  =============================
 
 The activity of the cells comes from the workload run of the testbench,
-whose clocks follow each level's first clock. The partition's run drives its
-clock at 0.909 ns (the reference at 9.09 ns and the divider at 10), so its
-power is that of the speed grade. The top's run keeps the 10 ns reference of
-its first clock and the power-on divider, so its own cells run at 1.0 ns.
-The four partition copies count with their own run's power at the top. The
-top's own cells drew 9.6 mW of its 226.8 mW, and at 0.909 ns their dynamic
-power is about 0.9 mW higher, 0.4% of the total (release 2.0 record). The
-testbench is held, so no run raises the divider before the workload.
+which raises the core clock to divider 11 by the sequence of interface
+specification section 7.7 before it loads its table. The top's reference is
+its first clock's 10 ns, and the partition's run takes the reference as
+eleven times its clock's 0.909 ns, so both levels run at 0.909 ns. The
+activity is counted from the run's first name (``traffic_start_ns``), which
+leaves out the power-on, the divider sequence and the table load, in which
+the core is idle. The four partition copies count with their own run's power
+at the top. Release 2.0 counted the whole run, with the top's core clock at
+1.0 ns, and read 43.14 mW and 226.8 mW (release 2.0 record).
 
 The drops of the two levels add, so the 2% limit is shared out between them
 again, from the drops that release 1.1 measured, as given in the following
@@ -1026,14 +1027,19 @@ top        1.5%        1.42%         1.56%          1.7%        11.9 mV
 sum        2.0%                                     2.0%        14.0 mV
 =========  ==========  ============  =============  ==========  =============
 
+With the workload at 0.909 ns, release 2.1's sign-off runs on release 2.0's
+layouts measure 0.182% in the partition and 1.600% at the top on ``VDD``,
+1.782% together, against 0.163% and 1.557% in release 2.0 (record
+``release_2.1``).
+
 12.4.1 Power by group
 ---------------------
 
 The power of each level is divided into groups by ``make power-groups``,
 which reads the power table, the workload activity and the final netlist of
 the level's sign-off run (``POWER_SIGNOFF``, by default the level's folder
-under ``build/signoff``). The figures below come from release 2.0's
-sign-off runs (run power_groups_01) at TT, and the target makes the same
+under ``build/signoff``). The figures below come from release 2.1's
+sign-off runs (record ``release_2.1``) at TT, and the target makes the same
 tables again from a later run's output folder. A cell is classed by the
 first of these rules that fits it:
 
@@ -1054,30 +1060,30 @@ within 1 nW. The partition's groups are given in the following table (mW).
 ===============  =======  ========  =========  =======  ==================  ======
 Group            Cells    Internal  Switching  Leakage  Liberty + loads     Total
 ===============  =======  ========  =========  =======  ==================  ======
-clock network    127      0.205     0.313      0.001                        0.519
-registers        2,574    0.418     0.004      0.001                        0.423
-combinational    8,430    0.017     0.030      0.002                        0.050
+clock network    127      0.290     0.455      0.001                        0.746
+registers        2,574    0.921     0.030      0.001                        0.952
+combinational    8,430    0.111     0.183      0.002                        0.296
 fill and taps    299,709  0.000     0.000      0.000                        0.000
-fakeram_256x128  8                                      24.547 + 8 x 2.200  42.147
-total            310,848                                                    43.139
+fakeram_256x128  8                                      24.732 + 8 x 2.200  42.332
+total            310,848                                                    44.327
 ===============  =======  ========  =========  =======  ==================  ======
 
 The top's groups are given in the following table (mW). Its four partition
-copies count at the 43.139 mW of the partition's own run each, which is the
+copies count at the 44.327 mW of the partition's own run each, which is the
 sign-off command's count for a hardened block.
 
 =================  ======  ========  =========  =======  ==================  =======
 Group              Cells   Internal  Switching  Leakage  Liberty + loads     Total
 =================  ======  ========  =========  =======  ==================  =======
-clock network      152     0.832     1.652      0.001                        2.485
-registers          4,499   5.424     0.191      0.002                        5.616
-combinational      19,516  0.615     0.867      0.033                        1.516
+clock network      152     0.919     1.825      0.001                        2.744
+registers          4,499   6.259     0.423      0.002                        6.683
+combinational      19,516  1.081     1.989      0.029                        3.099
 fill and taps      40,240  0.000     0.000      0.000                        0.000
-dnm_bank           4                                     0.000 + 4 x 43.139  172.555
-fakeregfile_64x64  5                                     27.403 + 5 x 1.100  32.903
-fakeram7_2048x39   2                                     5.608 + 2 x 1.650   8.908
+dnm_bank           4                                     0.000 + 4 x 44.327  177.308
+fakeregfile_64x64  5                                     30.309 + 5 x 1.100  35.809
+fakeram7_2048x39   2                                     6.179 + 2 x 1.650   9.479
 pll_1g             1                                     0.001 + 1 x 2.800   2.801
-total              64,419                                                    226.785
+total              64,419                                                    237.924
 =================  ======  ========  =========  =======  ==================  =======
 
 Synthesis flattens the top, and only registers, macros and the cells that
@@ -1088,26 +1094,26 @@ and macros, and the synthesized gates of every unit share one row.
 =====================================  ======  =====  =========  =====  ======  =======  =========
 Unit                                   Cells   Clock  Registers  Logic  Macros  Total    Share (%)
 =====================================  ======  =====  =========  =====  ======  =======  =========
-u_bank0                                1       0.000  0.000      0.000  43.139  43.139   19.02
-u_bank1                                1       0.000  0.000      0.000  43.139  43.139   19.02
-u_bank2                                1       0.000  0.000      0.000  43.139  43.139   19.02
-u_bank3                                1       0.000  0.000      0.000  43.139  43.139   19.02
-u_sched                                1,505   0.000  1.335      0.000  32.903  34.238   15.10
-u_complete                             601     0.000  0.720      0.000  8.908   9.628    4.25
-u_pll                                  1       0.000  0.000      0.000  2.801   2.801    1.24
-clock tree                             152     2.485  0.000      0.000  0.000   2.485    1.10
-u_front                                898     0.000  1.378      0.000  0.000   1.378    0.61
-u_station*                             960     0.000  1.169      0.000  0.000   1.169    0.52
-synthesized gates without a unit name  15,669  0.000  0.000      1.073  0.000   1.073    0.47
-u_table                                733     0.000  0.874      0.000  0.000   0.874    0.39
-hold buffers                           1,830   0.000  0.000      0.193  0.000   0.193    0.09
-repair buffers                         1,240   0.000  0.000      0.135  0.000   0.135    0.06
-u_regs                                 202     0.000  0.135      0.000  0.000   0.135    0.06
-port buffers                           353     0.000  0.000      0.114  0.000   0.114    0.05
-u_resets                               14      0.000  0.007      0.000  0.000   0.007    0.00
-repair gates                           17      0.000  0.000      0.001  0.000   0.001    0.00
+u_bank0                                1       0.000  0.000      0.000  44.327  44.327   18.63
+u_bank1                                1       0.000  0.000      0.000  44.327  44.327   18.63
+u_bank2                                1       0.000  0.000      0.000  44.327  44.327   18.63
+u_bank3                                1       0.000  0.000      0.000  44.327  44.327   18.63
+u_sched                                1,505   0.000  1.689      0.000  35.809  37.498   15.76
+u_complete                             601     0.000  0.809      0.000  9.479   10.288   4.32
+u_pll                                  1       0.000  0.000      0.000  2.801   2.801    1.18
+clock tree                             152     2.744  0.000      0.000  0.000   2.744    1.15
+synthesized gates without a unit name  15,669  0.000  0.000      2.085  0.000   2.085    0.88
+u_front                                898     0.000  1.580      0.000  0.000   1.580    0.66
+u_station*                             960     0.000  1.474      0.000  0.000   1.474    0.62
+u_table                                733     0.000  0.975      0.000  0.000   0.975    0.41
+repair buffers                         1,240   0.000  0.000      0.595  0.000   0.595    0.25
+hold buffers                           1,830   0.000  0.000      0.284  0.000   0.284    0.12
+u_regs                                 202     0.000  0.148      0.000  0.000   0.148    0.06
+port buffers                           353     0.000  0.000      0.133  0.000   0.133    0.06
+u_resets                               14      0.000  0.008      0.000  0.000   0.008    0.00
+repair gates                           17      0.000  0.000      0.002  0.000   0.002    0.00
 fill and taps                          40,240  0.000  0.000      0.000  0.000   0.000    0.00
-total                                  64,419                                   226.785  100.00
+total                                  64,419                                   237.924  100.00
 =====================================  ======  =====  =========  =====  ======  =======  =========
 
 12.4.2 Clock power of the top
@@ -1117,12 +1123,14 @@ No register of the top is behind a clock gate, so every register's clock
 pin toggles in every cycle of its clock. A register's clock power is its
 internal power with every pin but the clock held at its measured duty, in a
 layout session on the sign-off run's layout with the workload activity at
-TT. The top's clock power is that of its registers' clock pins (5.201 mW)
-and of the clock network (2.485 mW), 7.686 mW of the 9.617 mW that its own
+TT. The top's clock power is that of its registers' clock pins (5.670 mW)
+and of the clock network (2.744 mW), 8.415 mW of the 12.526 mW that its own
 cells draw. In the partition, whose staging registers and the entry and
 output registers of each channel are behind clock gates, the register clock
-pins draw 0.407 mW and the network 0.519 mW. A register's hold fraction is the share of its clock's cycles in
-which its output keeps its value,
+pins draw 0.847 mW and the network 0.746 mW, and the gated clock of the 128
+staging registers stays off from the first name on. A register's hold
+fraction is the share of its clock's cycles in which its output keeps its
+value,
 
    h = 1 - 2 r(output) / r(clock),
 
@@ -1132,19 +1140,19 @@ the rates of its bits. Behind a clock gate the cycles are those of the
 gated clock, which is the case only in the partition.
 
 The clock power of the top's network and of its registers by hold fraction
-is given in the following table. In run power_groups_01, 4,251 of the 4,499
+is given in the following table. In release 2.1's run, 3,093 of the 4,499
 registers hold their value in at least 90% of the workload's cycles, and
-their clock pins draw 4.933 mW, 64.2% of the top's clock power.
+their clock pins draw 3.942 mW, 46.8% of the top's clock power.
 
 =================  =========  ==========  ========================
 Part               Registers  Clock (mW)  Share of clock power (%)
 =================  =========  ==========  ========================
-clock network      152 cells  2.485       32.3
-hold at least 99%  2,823      3.287       42.8
-hold 90% to 99%    1,428      1.646       21.4
-hold 50% to 90%    242        0.262       3.4
-hold under 50%     6          0.007       0.1
-total                         7.686       100.0
+clock network      152 cells  2.744       32.6
+hold at least 99%  2,762      3.521       41.8
+hold 90% to 99%    331        0.421       5.0
+hold 50% to 90%    1,370      1.684       20.0
+hold under 50%     36         0.044       0.5
+total                         8.415       100.0
 =================  =========  ==========  ========================
 
 The register groups of the top with the highest clock power are given in
@@ -1154,39 +1162,41 @@ eight stations taken together.
 =================================  =========  ========  ==========  ========================
 Group                              Registers  Hold (%)  Clock (mW)  Share of clock power (%)
 =================================  =========  ========  ==========  ========================
-u_complete.queue_q                 336        99.9      0.398       5.18
-u_station*.out_req_key             288        96.7      0.338       4.40
-u_complete.u_results.entry_q       240        99.1      0.288       3.75
-u_sched.depth_q                    192        99.9      0.229       2.98
-u_front.u_split.split_prefix       180        94.8      0.214       2.78
-u_front.u_queue.u_entries.entry_q  160        99.0      0.191       2.48
-u_front.u_window.window_q          160        96.1      0.188       2.44
-u_sched.lane_flight_q              154        97.6      0.181       2.36
-u_table.row_data                   128        100.0     0.154       2.00
-u_station*.out_tbl_rdata           128        99.9      0.154       2.00
-u_station*.out_tbl_wdata           128        99.1      0.144       1.87
-u_front.u_split.p_byte             128        53.6      0.141       1.83
-u_station*.out_rsp_child           112        99.2      0.134       1.75
-u_sched.req_upper_q                112        96.9      0.132       1.71
-u_station*.out_rsp_rule            96         99.6      0.115       1.50
-u_station*.out_req_id              72         97.3      0.086       1.11
-u_table.fence_slots                64         100.0     0.077       1.00
-u_sched.ready_q                    64         99.6      0.077       1.00
-u_sched.free_q                     64         99.9      0.076       0.99
-u_sched.active_q                   64         99.9      0.076       0.99
-176 other groups                   1,629                1.810       23.55
+u_complete.queue_q                 336        99.5      0.423       5.02
+u_station*.out_req_key             288        78.1      0.356       4.23
+u_complete.u_results.entry_q       240        93.8      0.315       3.74
+u_sched.depth_q                    192        99.4      0.252       3.00
+u_front.u_split.split_prefix       180        90.7      0.233       2.77
+u_front.u_queue.u_entries.entry_q  160        93.3      0.204       2.42
+u_sched.lane_flight_q              154        83.4      0.197       2.35
+u_front.u_window.window_q          160        72.8      0.194       2.30
+u_station*.out_tbl_wdata           128        100.0     0.170       2.02
+u_table.row_data                   128        100.0     0.170       2.02
+u_station*.out_tbl_rdata           128        100.0     0.170       2.02
+u_front.u_split.p_byte             128        74.0      0.160       1.90
+u_station*.out_rsp_child           112        94.5      0.147       1.75
+u_sched.req_upper_q                112        78.9      0.139       1.65
+u_station*.out_rsp_rule            96         97.1      0.127       1.51
+u_station*.out_req_id              72         81.2      0.090       1.07
+u_table.fence_slots                64         100.0     0.085       1.01
+u_sched.ready_q                    64         97.4      0.084       1.00
+u_sched.free_q                     64         99.2      0.083       0.99
+u_sched.active_q                   64         99.2      0.083       0.99
+176 other groups                   1,629                1.987       23.61
 =================================  =========  ========  ==========  ========================
 
-These figures rest on the workload run of the top's testbench, whose core
-clock is at 1.0 ns, and they change with that run.
+These figures rest on the workload run at 0.909 ns, counted from its first
+name, and they change with that run. Release 2.0's whole run at 1.0 ns,
+idle phases included, gave 4,251 such registers and 64.2% (run
+power_groups_01).
 
 12.5 Results at 1.1 GHz
 =======================
 
-The targets and the results of release 2.0 are given in the following
-table. Every figure comes from ``make signoff`` and ``signoff run --release``
-on the release commit (record ``release_2.0``), except where the run column
-names another.
+The targets and the results of release 2.1, on release 2.0's layouts, are
+given in the following table. Every figure comes from ``make signoff`` and
+``signoff run --release`` on the release commit (record ``release_2.1``),
+except where the run column names another.
 
 ================================  ========================  =======================================  ===============
 Target                            Limit                     Measured                                 Run
@@ -1202,17 +1212,18 @@ partition utilization             52%, within 1 point       51.96%              
 channels between partitions       10 um at most             4.7 um                                   project checks
 spine density                     70% at most               66.8%                                    project checks
 SLVT share                        25% of cells at most      partition 0.49%, top 9.66%               project checks
-static IR drop                    0.3% partition, 1.7% top  0.163% partition, 1.557% top from the    both sign-offs
+static IR drop                    0.3% partition, 1.7% top  0.182% partition, 1.600% top from the    both sign-offs
                                                             bumps
 PLL conditions after routing      section 6.3               nearest cell 10.0 um, load 12.54 um at   PLL check
                                                             14.1 ps, reference 15.1 ps
 partition port budgets            340 and 300 ps            all 960 ports, worst +17.6 ps            project checks
 scan chains                       12, 1,500 flops at most   12, longest 1,460                        project checks
 lines and branches covered        90%                       top 98.6% and 96.6%, partition 100%      both sign-offs
-mutants caught                    85%                       partition 30 of 30, top 29 of 30;        both sign-offs
+mutants caught                    85%                       partition 30 of 30, top 30 of 30;        both sign-offs
                                                             control 20 of 20 and 18 of 20
 ================================  ========================  =======================================  ===============
 
-The one mutant of the top that the held testbench leaves alive in the draw
-of release 2.0 (an edge bit of the eighth bucket entry in one partition
-copy) fails the full bucket run beside it (record ``mutant_30``).
+The top's mutant 30 (an edge bit of the eighth bucket entry in one partition
+copy) is caught by the bench's ``full_buckets`` test since release 2.1. The
+top's control survivors 94 and 106 are proved to change no output of the top
+(design review, section 9).
