@@ -48,6 +48,7 @@ grade_route_01 b  sign-off   +41.00    0         +15.23    1         0      13,1
 grade_route_01 b  sign-off   +52.17    0         +14.58    2         0      114,183
 release 2.0       release    +52.17    0         +14.58    2         0      114,183
 flat_1ghz_01      flat       +138.69   0         +17.44    n/a       n/a    114,183
+release 2.1       release    +52.17    0         +14.58    2         0      114,183
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -96,6 +97,9 @@ Their routed figures are the sign-off command's, whole runs on the flow's
 final layouts.
 Release 2.0 repeats run grade_route_01 b in a clean clone from an empty build
 folder on commit 0b39f1f with the release bars, and its figures are theirs.
+Release 2.1 repeats release 2.0's flow in a clean clone from an empty build
+folder on commit eaf7f68 with the release bars and the grown testbench. Its
+layouts are release 2.0's, byte for byte, and so are its figures.
 Run flat_1ghz_01 times release 2.0's layouts of both levels flat in the
 functional mode with the core clock at 1.0 ns, the power-on divider, and its
 WNS is setup at SS and hold the worst of SS and FF.
