@@ -120,11 +120,13 @@ module dnm_bank
   // ---------------------------------------------------------------------------
   // Lookup channels
   // ---------------------------------------------------------------------------
+  logic [3:0]        ram0_clock_enable;
   logic [3:0]        ram0_ce;
   logic [3:0]        ram0_we;
   logic [7:0]        ram0_addr;
   logic [127:0]      ram0_wdata;
   logic [3:0][127:0] ram0_rdata;
+  logic [3:0]        ram1_clock_enable;
   logic [3:0]        ram1_ce;
   logic [3:0]        ram1_we;
   logic [7:0]        ram1_addr;
@@ -134,135 +136,153 @@ module dnm_bank
   dnm_bank_channel #(
     .BUCKET_ENTRIES (BUCKET_ENTRIES)
   ) u_channel0 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .req_valid      (l0_req_valid),
-    .req_op         (l0_req_op),
-    .req_key        (l0_req_key),
-    .req_id         (l0_req_id),
-    .staging        (staging_q),
-    .ram_ce         (ram0_ce),
-    .ram_we         (ram0_we),
-    .ram_addr       (ram0_addr),
-    .ram_wdata      (ram0_wdata),
-    .ram_rdata      (ram0_rdata),
-    .row_valid      (row_valid0),
-    .row_data       (row_data0),
-    .rsp_valid      (l0_rsp_valid),
-    .rsp_id         (l0_rsp_id),
-    .rsp_hit        (l0_rsp_hit),
-    .rsp_child      (l0_rsp_child),
-    .rsp_rule       (l0_rsp_rule),
-    .rsp_rule_valid (l0_rsp_rule_valid),
-    .rsp_wildcard   (l0_rsp_wildcard),
-    .rsp_err        (l0_rsp_err)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .req_valid        (l0_req_valid),
+    .req_op           (l0_req_op),
+    .req_key          (l0_req_key),
+    .req_id           (l0_req_id),
+    .staging          (staging_q),
+    .ram_clock_enable (ram0_clock_enable),
+    .ram_ce           (ram0_ce),
+    .ram_we           (ram0_we),
+    .ram_addr         (ram0_addr),
+    .ram_wdata        (ram0_wdata),
+    .ram_rdata        (ram0_rdata),
+    .row_valid        (row_valid0),
+    .row_data         (row_data0),
+    .rsp_valid        (l0_rsp_valid),
+    .rsp_id           (l0_rsp_id),
+    .rsp_hit          (l0_rsp_hit),
+    .rsp_child        (l0_rsp_child),
+    .rsp_rule         (l0_rsp_rule),
+    .rsp_rule_valid   (l0_rsp_rule_valid),
+    .rsp_wildcard     (l0_rsp_wildcard),
+    .rsp_err          (l0_rsp_err)
   );
 
   dnm_bank_channel #(
     .BUCKET_ENTRIES (BUCKET_ENTRIES)
   ) u_channel1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .req_valid      (l1_req_valid),
-    .req_op         (l1_req_op),
-    .req_key        (l1_req_key),
-    .req_id         (l1_req_id),
-    .staging        (staging_q),
-    .ram_ce         (ram1_ce),
-    .ram_we         (ram1_we),
-    .ram_addr       (ram1_addr),
-    .ram_wdata      (ram1_wdata),
-    .ram_rdata      (ram1_rdata),
-    .row_valid      (row_valid1),
-    .row_data       (row_data1),
-    .rsp_valid      (l1_rsp_valid),
-    .rsp_id         (l1_rsp_id),
-    .rsp_hit        (l1_rsp_hit),
-    .rsp_child      (l1_rsp_child),
-    .rsp_rule       (l1_rsp_rule),
-    .rsp_rule_valid (l1_rsp_rule_valid),
-    .rsp_wildcard   (l1_rsp_wildcard),
-    .rsp_err        (l1_rsp_err)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .req_valid        (l1_req_valid),
+    .req_op           (l1_req_op),
+    .req_key          (l1_req_key),
+    .req_id           (l1_req_id),
+    .staging          (staging_q),
+    .ram_clock_enable (ram1_clock_enable),
+    .ram_ce           (ram1_ce),
+    .ram_we           (ram1_we),
+    .ram_addr         (ram1_addr),
+    .ram_wdata        (ram1_wdata),
+    .ram_rdata        (ram1_rdata),
+    .row_valid        (row_valid1),
+    .row_data         (row_data1),
+    .rsp_valid        (l1_rsp_valid),
+    .rsp_id           (l1_rsp_id),
+    .rsp_hit          (l1_rsp_hit),
+    .rsp_child        (l1_rsp_child),
+    .rsp_rule         (l1_rsp_rule),
+    .rsp_rule_valid   (l1_rsp_rule_valid),
+    .rsp_wildcard     (l1_rsp_wildcard),
+    .rsp_err          (l1_rsp_err)
   );
 
   // ---------------------------------------------------------------------------
   // Edge SRAMs, channel 0 group
   // ---------------------------------------------------------------------------
   dnm_edge_ram u_ram0 (
-    .clk   (clk),
-    .ce    (ram0_ce[0]),
-    .we    (ram0_we[0]),
-    .addr  (ram0_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram0_clock_enable[0]),
+    .ce           (ram0_ce[0]),
+    .we           (ram0_we[0]),
+    .addr         (ram0_addr),
+    .wdata        (ram0_wdata),
+    .rdata        (ram0_rdata[0])
   );
 
   dnm_edge_ram u_ram1 (
-    .clk   (clk),
-    .ce    (ram0_ce[1]),
-    .we    (ram0_we[1]),
-    .addr  (ram0_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram0_clock_enable[1]),
+    .ce           (ram0_ce[1]),
+    .we           (ram0_we[1]),
+    .addr         (ram0_addr),
+    .wdata        (ram0_wdata),
+    .rdata        (ram0_rdata[1])
   );
 
   dnm_edge_ram u_ram2 (
-    .clk   (clk),
-    .ce    (ram0_ce[2]),
-    .we    (ram0_we[2]),
-    .addr  (ram0_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram0_clock_enable[2]),
+    .ce           (ram0_ce[2]),
+    .we           (ram0_we[2]),
+    .addr         (ram0_addr),
+    .wdata        (ram0_wdata),
+    .rdata        (ram0_rdata[2])
   );
 
   dnm_edge_ram u_ram3 (
-    .clk   (clk),
-    .ce    (ram0_ce[3]),
-    .we    (ram0_we[3]),
-    .addr  (ram0_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram0_clock_enable[3]),
+    .ce           (ram0_ce[3]),
+    .we           (ram0_we[3]),
+    .addr         (ram0_addr),
+    .wdata        (ram0_wdata),
+    .rdata        (ram0_rdata[3])
   );
 
   // ---------------------------------------------------------------------------
   // Edge SRAMs, channel 1 group
   // ---------------------------------------------------------------------------
   dnm_edge_ram u_ram4 (
-    .clk   (clk),
-    .ce    (ram1_ce[0]),
-    .we    (ram1_we[0]),
-    .addr  (ram1_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram1_clock_enable[0]),
+    .ce           (ram1_ce[0]),
+    .we           (ram1_we[0]),
+    .addr         (ram1_addr),
+    .wdata        (ram1_wdata),
+    .rdata        (ram1_rdata[0])
   );
 
   dnm_edge_ram u_ram5 (
-    .clk   (clk),
-    .ce    (ram1_ce[1]),
-    .we    (ram1_we[1]),
-    .addr  (ram1_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram1_clock_enable[1]),
+    .ce           (ram1_ce[1]),
+    .we           (ram1_we[1]),
+    .addr         (ram1_addr),
+    .wdata        (ram1_wdata),
+    .rdata        (ram1_rdata[1])
   );
 
   dnm_edge_ram u_ram6 (
-    .clk   (clk),
-    .ce    (ram1_ce[2]),
-    .we    (ram1_we[2]),
-    .addr  (ram1_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram1_clock_enable[2]),
+    .ce           (ram1_ce[2]),
+    .we           (ram1_we[2]),
+    .addr         (ram1_addr),
+    .wdata        (ram1_wdata),
+    .rdata        (ram1_rdata[2])
   );
 
   dnm_edge_ram u_ram7 (
-    .clk   (clk),
-    .ce    (ram1_ce[3]),
-    .we    (ram1_we[3]),
-    .addr  (ram1_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram1_clock_enable[3]),
+    .ce           (ram1_ce[3]),
+    .we           (ram1_we[3]),
+    .addr         (ram1_addr),
+    .wdata        (ram1_wdata),
+    .rdata        (ram1_rdata[3])
   );
 
 endmodule

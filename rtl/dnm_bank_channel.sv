@@ -17,6 +17,7 @@ module dnm_bank_channel
   input  logic [ID_BITS-1:0]    req_id,
 
   input  logic [127:0]          staging,
+  output logic [3:0]            ram_clock_enable,
   output logic [3:0]            ram_ce,
   output logic [3:0]            ram_we,
   output logic [7:0]            ram_addr,
@@ -49,10 +50,8 @@ module dnm_bank_channel
   // ---------------------------------------------------------------------------
   // The SRAMs latch address, enable and write data at the request's own
   // edge, so these are driven straight from the ports with no register.
-  logic request_live;
   logic request_lookup;
 
-  assign request_live   = req_valid && rst_n;
   assign request_lookup = (req_op == OP_LOOKUP);
 
   for (genvar i = 0; i < 4; i++) begin : g_ram_control
@@ -66,7 +65,11 @@ module dnm_bank_channel
     end
 
     assign row_enable = (req_op == OP_ROW_CLEAR) || (req_key[9:8] == 2'(i));
-    assign ram_ce[i]  = request_live && (request_lookup ? lookup_enable : row_enable);
+
+    // The clock gate's enable leaves out the reset, whose path to the
+    // enable pin is the partition's longest.
+    assign ram_clock_enable[i] = req_valid && (request_lookup ? lookup_enable : row_enable);
+    assign ram_ce[i]           = ram_clock_enable[i] && rst_n;
     assign ram_we[i]  = req_op[0];
   end
 

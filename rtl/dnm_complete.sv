@@ -7,6 +7,7 @@ module dnm_complete
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Walks ending, up to two a cycle
   input  logic [1:0]   complete_valid,
@@ -152,6 +153,8 @@ module dnm_complete
 
   dnm_action_ram u_act0 (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram_enable[0]),
     .enable       (ram_enable[0]),
     .write_enable (ram_write),
     .addr         (ram_addr),
@@ -161,6 +164,8 @@ module dnm_complete
 
   dnm_action_ram u_act1 (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (ram_enable[1]),
     .enable       (ram_enable[1]),
     .write_enable (ram_write),
     .addr         (ram_addr),

@@ -9,6 +9,7 @@ module dnm_sched
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Slot offer
   output logic         free_valid,
@@ -250,53 +251,68 @@ module dnm_sched
   end
 
   dnm_ctx_ram u_walk (
-    .clk          (clk),
-    .write_enable (walk_write),
-    .write_addr   (walk_write_slot),
-    .write_data   (walk_write_word),
-    .read_enable  (lane_step),
-    .read_addr    (grant_slot),
-    .read_data    (walk_word)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (walk_write),
+    .read_clock_enable  (lane_step),
+    .write_enable       (walk_write),
+    .write_addr         (walk_write_slot),
+    .write_data         (walk_write_word),
+    .read_enable        (lane_step),
+    .read_addr          (grant_slot),
+    .read_data          (walk_word)
   );
 
   dnm_ctx_ram u_ctx0 (
-    .clk          (clk),
-    .write_enable (ctx_we),
-    .write_addr   (ctx_addr),
-    .write_data   (ctx_write_word[0]),
-    .read_enable  (ctx_read[0]),
-    .read_addr    (ctx_read_addr[0]),
-    .read_data    (ctx_word[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (ctx_we),
+    .read_clock_enable  (ctx_read[0]),
+    .write_enable       (ctx_we),
+    .write_addr         (ctx_addr),
+    .write_data         (ctx_write_word[0]),
+    .read_enable        (ctx_read[0]),
+    .read_addr          (ctx_read_addr[0]),
+    .read_data          (ctx_word[0])
   );
 
   dnm_ctx_ram u_ctx1 (
-    .clk          (clk),
-    .write_enable (ctx_we),
-    .write_addr   (ctx_addr),
-    .write_data   (ctx_write_word[1]),
-    .read_enable  (ctx_read[1]),
-    .read_addr    (ctx_read_addr[1]),
-    .read_data    (ctx_word[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (ctx_we),
+    .read_clock_enable  (ctx_read[1]),
+    .write_enable       (ctx_we),
+    .write_addr         (ctx_addr),
+    .write_data         (ctx_write_word[1]),
+    .read_enable        (ctx_read[1]),
+    .read_addr          (ctx_read_addr[1]),
+    .read_data          (ctx_word[1])
   );
 
   dnm_ctx_ram u_ctx2 (
-    .clk          (clk),
-    .write_enable (ctx_we),
-    .write_addr   (ctx_addr),
-    .write_data   (ctx_write_word[2]),
-    .read_enable  (ctx_read[2]),
-    .read_addr    (ctx_read_addr[2]),
-    .read_data    (ctx_word[2])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (ctx_we),
+    .read_clock_enable  (ctx_read[2]),
+    .write_enable       (ctx_we),
+    .write_addr         (ctx_addr),
+    .write_data         (ctx_write_word[2]),
+    .read_enable        (ctx_read[2]),
+    .read_addr          (ctx_read_addr[2]),
+    .read_data          (ctx_word[2])
   );
 
   dnm_ctx_ram u_ctx3 (
-    .clk          (clk),
-    .write_enable (ctx_we),
-    .write_addr   (ctx_addr),
-    .write_data   (ctx_write_word[3]),
-    .read_enable  (ctx_read[3]),
-    .read_addr    (ctx_read_addr[3]),
-    .read_data    (ctx_word[3])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (ctx_we),
+    .read_clock_enable  (ctx_read[3]),
+    .write_enable       (ctx_we),
+    .write_addr         (ctx_addr),
+    .write_data         (ctx_write_word[3]),
+    .read_enable        (ctx_read[3]),
+    .read_addr          (ctx_read_addr[3]),
+    .read_data          (ctx_word[3])
   );
 
   // Flow tag and name status for the completion, valid the cycle after a grant

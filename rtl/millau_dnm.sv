@@ -301,6 +301,7 @@ module millau_dnm (
   dnm_sched u_sched (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .free_take         (free_take),
@@ -362,6 +363,7 @@ module millau_dnm (
   dnm_complete u_complete (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .complete_valid    (complete_valid),
     .complete_slot     (complete_slot),
     .complete_rule     (complete_rule),
