@@ -8,15 +8,23 @@ set block_db [ord::get_db_block]
 # Tree
 # ------------------------------------------------------------------------------
 
-# SRAM clock pins off the tree
-set macro_pins {}
+# Each SRAM clock pin is driven by its own clock gate, whose clock input
+# stays off the tree builder. The builder would otherwise give the gates a
+# tree of their own, clocked well before the registers.
+set macro_gates {}
 foreach inst [$block_db getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[dict exists $macro_clock_pins $master_name]} {
     foreach pin_name [dict get $macro_clock_pins $master_name] {
       set iterm [$inst findITerm $pin_name]
-      lappend macro_pins $iterm
-      $iterm disconnect
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_gate_master} {
+        utl::error FLW 41 "[$inst getName]/$pin_name is not driven by a clock gate"
+      }
+      set gate [$driver getInst]
+      [$gate findITerm CLK] disconnect
+      $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+      lappend macro_gates [list $iterm $gate]
     }
   }
 }
@@ -24,7 +32,7 @@ foreach inst [$block_db getInsts] {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer
 
 # ------------------------------------------------------------------------------
-# SRAM clock taps
+# SRAM clock gates on the tree
 # ------------------------------------------------------------------------------
 
 # Arrivals on the new tree
@@ -34,7 +42,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Tree nets that reach the clock port through tree buffers alone, so that no
-# clock gate lies between the port and the tap
+# other clock gate lies between the port and an SRAM's gate
 set clock_net [[$block_db findBTerm $clock_port] getNet]
 set tree_drivers {}
 foreach inst [$block_db getInsts] {
@@ -73,49 +81,43 @@ set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arri
 set late_target [expr {$late_mean - $macro_clock_lead}]
 set early_target [expr {$early_mean * $late_target / $late_mean}]
 
-# Each micron of wire to the tap is counted as one picosecond. The tap
-# buffer stands just above the SRAM's clock pin, in the first row over the
-# SRAM band, and detailed placement makes it legal. The nets that rank best
-# by this estimate are kept for the second pass.
-set tap_master [[ord::get_db] findMaster $clock_buffer]
-set tap_choices {}
-foreach iterm $macro_pins {
+# Each micron of wire to the gate is counted as one picosecond. The gate
+# stands just above the SRAM's clock pin, in the first row over the SRAM
+# band, and detailed placement makes it legal. The nets that rank best by
+# this estimate are kept for the second pass.
+set gate_choices {}
+foreach entry $macro_gates {
+  lassign $entry iterm gate
   lassign [$iterm getAvgXY] found pin_x pin_y
   set ranked {}
   foreach candidate $tree_drivers {
     lassign $candidate driver arrival
     lassign [$driver getLocation] x y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs($arrival + $macro_tap_delay - $late_target) + $distance}]
+    set cost [expr {abs($arrival + $macro_gate_delay - $late_target) + $distance}]
     lappend ranked [list $cost [[$driver findITerm Y] getNet]]
   }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_tap_tries - 1}]]
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_gate_tries - 1}]]
   set best_net [lindex $ranked 0 1]
 
-  set name [string map {. _ / _} "clktap_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-  set tap [odb::dbInst_create $block_db $tap_master $name]
-  set tap_net [odb::dbNet_create $block_db ${name}_net]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $best_net
-  [$tap findITerm Y] connect $tap_net
-  $iterm connect $tap_net
-  $tap setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
-  $tap setPlacementStatus PLACED
-  lappend tap_choices [list $iterm $tap [lmap entry $ranked {lindex $entry 1}]]
+  [$gate findITerm CLK] connect $best_net
+  $gate setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
+  $gate setPlacementStatus PLACED
+  lappend gate_choices [list $iterm $gate [lmap entry $ranked {lindex $entry 1}]]
 }
 
-# Second pass: the tap's own delay depends on its wire and the SRAM's pin,
-# which the estimate above only guesses. Each tap tries its best-ranked nets
-# in turn and keeps the one whose measured SRAM clock arrival lies closest
-# to the aim at both corners.
-foreach choice $tap_choices {
-  lassign $choice iterm tap nets
+# Second pass: the gate's own delay depends on its wire and the SRAM's pin,
+# which the estimate above only guesses. Each gate tries its best-ranked
+# nets in turn and keeps the one whose measured SRAM clock arrival lies
+# closest to the aim at both corners.
+foreach choice $gate_choices {
+  lassign $choice iterm gate nets
   set sram_pin [sta::db_to_sta_pin $iterm]
-  set tap_input [$tap findITerm A]
+  set gate_input [$gate findITerm CLK]
   set best_cost inf
   foreach net $nets {
-    $tap_input disconnect
-    $tap_input connect $net
+    $gate_input disconnect
+    $gate_input connect $net
     estimate_parasitics -placement
     set late [get_property $sram_pin arrival_max_rise]
     set early [get_property $sram_pin arrival_min_rise]
@@ -127,9 +129,9 @@ foreach choice $tap_choices {
       set best_early $early
     }
   }
-  $tap_input disconnect
-  $tap_input connect $best_net
-  utl::info FLW 40 [format "%s clocked from %s, %.1f ps late and %.1f ps early against %.1f and %.1f" \
+  $gate_input disconnect
+  $gate_input connect $best_net
+  utl::info FLW 40 [format "%s gated from %s, %.1f ps late and %.1f ps early against %.1f and %.1f" \
     [[$iterm getInst] getName] [$best_net getName] $best_late $best_early $late_target $early_target]
 }
 global_connect

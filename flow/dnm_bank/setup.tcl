@@ -70,15 +70,20 @@ set place_seed        1
 set clock_buffer      BUFx12_ASAP7_75t_L
 set clock_wire_layer  M5
 
-# The SRAM clock pins stay off the tree builder, which would give them a
-# tree of their own, clocked well before the registers. Each then gets a
-# buffer on the register tree, at the net whose arrival, plus this delay,
-# comes closest to the mean register arrival.
+# Each SRAM clock pin is driven by its own clock gate, which stays off the
+# tree builder, since the builder would give the gates a tree of their own,
+# clocked well before the registers. Each gate then joins the register tree
+# at the net whose arrival, plus the gate's delay, comes closest to the aim.
+# The wrapper's gate drives an SRAM clock pin with a 290 ps edge, so it
+# takes the drive of the tap buffer that it replaces, 48 ps at the slow
+# corner.
 set macro_clock_pins  {fakeram_256x128 clk}
-set macro_tap_delay   45
+set clock_gate_master ICGx1_ASAP7_75t_R
+set macro_gate_cell   ICGx8DC_ASAP7_75t_L
+set macro_gate_delay  48
 
-# Tree nets that each SRAM tap tries once its arrival can be measured
-set macro_tap_tries   6
+# Tree nets that each SRAM gate tries once its arrival can be measured
+set macro_gate_tries  6
 
 # The SRAMs are clocked this much before the mean register arrival, at the
 # slow corner. Their 50 ps hold time at every corner otherwise takes hold

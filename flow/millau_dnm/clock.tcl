@@ -21,12 +21,8 @@ proc clock_net {name} {
   return $net
 }
 
-# A clock buffer on the nearest row to a point, given in database units
-proc clock_buffer_at {name input output x y status} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-
+# A cell on the nearest row to a point, given in database units
+proc place_on_row {inst x y status} {
   set best "NULL"
   set best_distance inf
   foreach row [[ord::get_db_block] getRows] {
@@ -41,15 +37,23 @@ proc clock_buffer_at {name input output x y status} {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 50 "no row under $name"
+    utl::error FLW 50 "no row under [$inst getName]"
   }
   set box [$best getBBox]
   set site_width [[$best getSite] getWidth]
-  set half_width [expr {[$::buffer_master getWidth] / 2.0}]
+  set half_width [expr {[[$inst getMaster] getWidth] / 2.0}]
   set sites [expr {round(($x - $half_width - [$box xMin]) / double($site_width))}]
   $inst setOrient [$best getOrient]
   $inst setLocation [expr {[$box xMin] + $sites * $site_width}] [$box yMin]
   $inst setPlacementStatus $status
+}
+
+# A clock buffer on the nearest row to a point
+proc clock_buffer_at {name input output x y status} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_on_row $inst $x $y $status
   return $inst
 }
 
@@ -162,34 +166,37 @@ $ref_input connect $ref_pll
 # Register trees
 # ------------------------------------------------------------------------------
 
-# SRAM clock pins and forwarded clock ports leave the register net before the
-# tree is built, because the builder would give the SRAMs a tree of their own
-# and cannot balance a port. Each joins the tree afterwards through a buffer
-# of its own.
-set taps {}
+# Each SRAM clock pin is driven by its own clock gate, whose clock input
+# leaves the register net before the tree is built, because the builder
+# would give the gates a tree of their own. Forwarded clock ports leave it
+# too, since the builder cannot balance a port. Each joins the tree
+# afterwards, a port through a buffer of its own.
+set gate_taps {}
 foreach inst [concat [instances_of $action_master] [instances_of $regfile_master]] {
-  set pins {}
+  set box [$inst getBBox]
   foreach pin_name [dict get $macro_clock_pins [[$inst getMaster] getName]] {
     set iterm [$inst findITerm $pin_name]
-    $iterm disconnect
-    lappend pins $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_gate_master} {
+      utl::error FLW 51 "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+
+    # The gate stands just outside the SRAM edge that carries the pin.
+    lassign [$iterm getAvgXY] found tap_x tap_y
+    set outward [ord::microns_to_dbu 1.5]
+    if {$tap_x < ([$box xMin] + [$box xMax]) / 2} {
+      set tap_x [expr {$tap_x - $outward}]
+    } else {
+      set tap_x [expr {$tap_x + $outward}]
+    }
+    lappend gate_taps [list "[$inst getName]/$pin_name" $iterm $gate $tap_x $tap_y]
   }
-  # The buffer stands just outside the SRAM edge that carries the pins.
-  lassign [[lindex $pins 0] getAvgXY] found tap_x tap_y
-  set box [$inst getBBox]
-  set outward [ord::microns_to_dbu 1.5]
-  if {$tap_x < ([$box xMin] + [$box xMax]) / 2} {
-    set tap_x [expr {$tap_x - $outward}]
-  } else {
-    set tap_x [expr {$tap_x + $outward}]
-  }
-  set net [clock_net clock_sram_[string map {. _} [$inst getName]]]
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lappend taps [list [$inst getName] $net $tap_x $tap_y]
 }
 
+set taps {}
 # A forwarded port may hang on the register net itself or behind buffers
 # that synthesis and the port buffering put there, and such buffers are
 # removed. The port keeps its own net.
@@ -221,8 +228,16 @@ foreach port_name $forwarded_clocks {
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The register clock port's net gets a tree of its own.
+# The registers behind each clock gate of the RTL get a tree of their own,
+# built from the gate's output.
 set tree_nets [list [$core_net getName]]
+foreach gate [instances_of $clock_gate_master] {
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+
+# The register clock port's net gets a tree of its own.
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block_db findBTerm [get_full_name $source]]
@@ -367,6 +382,50 @@ foreach tap $taps {
   } else {
     utl::info FLW 54 "$name clocked from [$best_net getName]"
   }
+}
+
+# Each SRAM clock gate hangs on the tree net whose arrival, plus the gate's
+# own delay, comes closest to the mean register arrival, with each micron
+# to the net's driver counted as a quarter picosecond. The gate stands on
+# the end caps beside its SRAM and stays movable, so detailed placement
+# takes it to the nearest free sites. The gate's delay depends on its wire
+# and the SRAM's pin, so each gate then tries its best-ranked nets and
+# keeps the one whose measured SRAM pin arrival lies closest to the mean at
+# the slow corner.
+foreach tap $gate_taps {
+  lassign $tap name iterm gate tap_x tap_y
+  set ranked {}
+  foreach candidate $tree_drivers {
+    lassign $candidate driver arrival
+    lassign [$driver getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    set cost [expr {abs($arrival + $macro_gate_delay - $target) + 0.25 * $distance}]
+    lappend ranked [list $cost [[$driver findITerm Y] getNet]]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set gate_input [$gate findITerm CLK]
+  $gate_input connect [lindex $ranked 0 1]
+  place_on_row $gate $tap_x $tap_y PLACED
+
+  set sram_pin [sta::db_to_sta_pin $iterm]
+  set best_cost inf
+  foreach entry [lrange $ranked 0 [expr {$macro_gate_tries - 1}]] {
+    set net [lindex $entry 1]
+    $gate_input disconnect
+    $gate_input connect $net
+    estimate_parasitics -placement
+    set late [get_property $sram_pin arrival_max_rise]
+    set cost [expr {abs($late - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_net $net
+      set best_late $late
+    }
+  }
+  $gate_input disconnect
+  $gate_input connect $best_net
+  utl::info FLW 59 [format "%s gated from %s, %.1f ps against the mean %.1f ps" \
+    $name [$best_net getName] $best_late $target]
 }
 
 # A forwarded port's arrival depends on its tap's wire and the port's load,

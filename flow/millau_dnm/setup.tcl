@@ -165,16 +165,23 @@ set root_distance     12.0
 set trunk_inset       3.0
 set trunk_leaf_offset 8.0
 
-# SRAM clock pins and forwarded clock ports join the register tree after it
-# is built, each through a buffer whose output arrival should come closest
-# to the mean register arrival. The tap delay is that buffer's own delay at
-# the slow corner.
+# SRAM clock gates and forwarded clock ports join the register tree after
+# it is built, at the net whose arrival, plus the gate's or the port
+# buffer's own delay at the slow corner, comes closest to the mean register
+# arrival. The wrapper's gate drives an SRAM clock pin with a 290 ps edge,
+# so each SRAM gate takes the drive of the tap buffer that it replaces.
 set macro_clock_pins {
   fakeram7_2048x39  {clk}
   fakeregfile_64x64 {wclk rclk}
 }
+set clock_gate_master ICGx1_ASAP7_75t_R
+set macro_gate_cell   ICGx8DC_ASAP7_75t_L
+set macro_gate_delay  48
 set forwarded_clocks  {name_clk res_clk}
 set tap_delay         40
+
+# Tree nets that each SRAM gate tries once its arrival can be measured
+set macro_gate_tries  6
 
 # A forwarded clock leaves at the mean arrival of the registers behind its
 # own ports, not of all registers. The name port's capture registers stand at
