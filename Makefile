@@ -377,25 +377,38 @@ flat-timing-1ghz:
 
 # Workload power of a level by group, unit and register from a sign-off
 # output folder, with each register's clock power measured in a layout
-# session. A top counts each partition copy at its own run's power.
+# session. A top counts each partition copy at its own run's power. With
+# POWER_BEFORE, an earlier run's folder, both runs are measured and shown
+# side by side.
 POWER_SIGNOFF ?= build/signoff/$(TOP)
 POWER_PARTITION_SIGNOFF ?= $(dir $(POWER_SIGNOFF))$(PARTITION)
+POWER_BEFORE ?=
+POWER_PARTITION_BEFORE ?= $(dir $(POWER_BEFORE))$(PARTITION)
 POWER_OUT = $(BUILD)/power_groups
 POWER_GROUPS ?= 20
 
-power-groups:
-	@mkdir -p $(POWER_OUT)
-	@echo "power groups: $(TOP) from $(POWER_SIGNOFF), log in $(POWER_OUT)/register_clock.log"
-	@POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_REGISTER_TABLE=$(POWER_OUT)/registers.tsv \
+# $(call register_clock,SIGNOFF,FOLDER): register clock table of one run
+define register_clock
+	@mkdir -p $(2)
+	@echo "power groups: $(TOP) from $(1), log in $(2)/register_clock.log"
+	@POWER_SIGNOFF=$(1) POWER_REGISTER_TABLE=$(2)/registers.tsv \
 		POWER_LEFS="$(LEF_FILES)" POWER_LIBS="$(FLOW_LIBS_TYPICAL)" \
-		$(call pnr_run,checks/register_clock.tcl,$(POWER_OUT)/register_clock.log); status=$$?; \
-		grep -h '^REGISTER CLOCK' $(POWER_OUT)/register_clock.log | sed 's/^/  /'; \
-		if [ $$status -ne 0 ] || ! grep -q '^REGISTER CLOCK .* registers in' $(POWER_OUT)/register_clock.log; then \
-			grep -h 'ERROR' $(POWER_OUT)/register_clock.log | tail -n 5; exit 1; fi
+		$(call pnr_run,checks/register_clock.tcl,$(2)/register_clock.log); status=$$?; \
+		grep -h '^REGISTER CLOCK' $(2)/register_clock.log | sed 's/^/  /'; \
+		if [ $$status -ne 0 ] || ! grep -q '^REGISTER CLOCK .* registers in' $(2)/register_clock.log; then \
+			grep -h 'ERROR' $(2)/register_clock.log | tail -n 5; exit 1; fi
+endef
+
+power-groups:
+	$(call register_clock,$(POWER_SIGNOFF),$(POWER_OUT))
+	$(if $(POWER_BEFORE),$(call register_clock,$(POWER_BEFORE),$(POWER_OUT)/before))
 	@set -o pipefail; python3 -B checks/power_groups.py --signoff $(POWER_SIGNOFF) \
-		--limits signoff/$(TOP).limits.toml --clock $(CLOCK_PORTS) $(CLOCK_SOURCE_PINS) \
+		--limits signoff/$(TOP).limits.toml --clock $(CLOCK_PORTS) $(CLOCK_SOURCE_PINS) --memories $(MACROS) \
 		$(if $(PARTITION),--partition $(PARTITION)=$(POWER_PARTITION_SIGNOFF)) \
-		--registers $(POWER_OUT)/registers.tsv --groups $(POWER_GROUPS) | tee $(POWER_OUT)/power_groups.txt
+		--registers $(POWER_OUT)/registers.tsv --groups $(POWER_GROUPS) \
+		$(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-registers $(POWER_OUT)/before/registers.tsv \
+			$(if $(PARTITION),--before-partition $(PARTITION)=$(POWER_PARTITION_BEFORE))) \
+		| tee $(POWER_OUT)/$(if $(POWER_BEFORE),power_compare.txt,power_groups.txt)
 
 .PHONY: power-groups
 
