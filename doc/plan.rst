@@ -1055,7 +1055,12 @@ first of these rules that fits it:
 
 With these rules each level's groups give the clock, sequential,
 combinational and macro figures and the total of its sign-off report to
-within 1 nW. The partition's groups are given in the following table (mW).
+within 1 nW. With ``POWER_BEFORE`` set to an earlier run's output folder
+(and ``POWER_PARTITION_BEFORE`` to its partition's, at the top), the target
+measures both runs and prints the groups, units, memory clock pins, clock
+power and register groups of the earlier and the later run side by side,
+each run counting the partition copies at its own partition run's power.
+The partition's groups are given in the following table (mW).
 
 ===============  =======  ========  =========  =======  ==================  ======
 Group            Cells    Internal  Switching  Leakage  Liberty + loads     Total
@@ -1119,25 +1124,41 @@ total                                  64,419                                   
 12.4.2 Clock power of the top
 -----------------------------
 
-No register of the top is behind a clock gate, so every register's clock
+A register is gated when a clock gate (``ICG`` cell) stands on its clock
+path, as the clock network is traced from the clock sources. No register of
+the top is behind a clock gate in release 2.1, so every register's clock
 pin toggles in every cycle of its clock. A register's clock power is its
 internal power with every pin but the clock held at its measured duty, in a
 layout session on the sign-off run's layout with the workload activity at
 TT. The top's clock power is that of its registers' clock pins (5.670 mW)
 and of the clock network (2.744 mW), 8.415 mW of the 12.526 mW that its own
-cells draw. In the partition, whose staging registers and the entry and
-output registers of each channel are behind clock gates, the register clock
-pins draw 0.847 mW and the network 0.746 mW, and the gated clock of the 128
-staging registers stays off from the first name on. A register's hold
-fraction is the share of its clock's cycles in which its output keeps its
-value,
+cells draw. The partition's staging registers and each channel's entry,
+output, syndrome, parity, correction flag and second and third stage tag
+registers are behind its 8 clock gates, and its clock power is given in the
+following table.
+
+===========================  =====  ==========  ========================
+Part                         Cells  Clock (mW)  Share of clock power (%)
+===========================  =====  ==========  ========================
+clock buffers and inverters  119    0.741       46.5
+clock gates                  8      0.005       0.3
+ungated register clock pins  254    0.327       20.5
+gated register clock pins    2,320  0.520       32.6
+total                               1.593       100.0
+===========================  =====  ==========  ========================
+
+The gated clock of the 128 staging registers stays off from the first name
+on. A register's hold fraction is the share of its clock's cycles in which
+its output keeps its value,
 
    h = 1 - 2 r(output) / r(clock),
 
 with both rates in transitions per second from the activity, because the
 clock pin toggles twice a cycle and the output at most once. A group adds
 the rates of its bits. Behind a clock gate the cycles are those of the
-gated clock, which is the case only in the partition.
+gated clock. A gated register whose clock stays off through the window is
+counted as clock stopped, with no hold fraction, and the target fails if
+its output changes all the same.
 
 The clock power of the top's network and of its registers by hold fraction
 is given in the following table. In release 2.1's run, 3,093 of the 4,499
@@ -1189,6 +1210,52 @@ These figures rest on the workload run at 0.909 ns, counted from its first
 name, and they change with that run. Release 2.0's whole run at 1.0 ns,
 idle phases included, gave 4,251 such registers and 64.2% (run
 power_groups_01).
+
+12.4.3 Memory clock pins
+------------------------
+
+The kit's memory views charge energy on every edge of a clock pin,
+whatever the enable, so the power of a memory follows the share of core
+cycles in which its clock pin is clocked,
+
+   c = r(pin) / r(source),
+
+with both rates in transitions per second from the activity and the source
+being the clock source that the traced network reaches the pin from (the
+partition's ``clk`` and the PLL's ``clk_out`` at the top). The share of
+cycles in which the memory is accessed is the duty of the pin's enable
+(``ce_in`` for ``clk``, ``wen_in`` for ``wclk``, ``ren_in`` for ``rclk``).
+``make power-groups`` gives both for every clock pin of every memory, and
+the partition's eight SRAMs come from the partition's own run. The target
+fails when a memory clock pin, its enable or its clock source has no
+activity, or when a memory clock pin is not reached from a clock source.
+
+At the measured rate a partition takes about 0.3 lookups a cycle, and a
+lookup reads all eight of its SRAMs, so an edge SRAM is estimated to be
+accessed in about 30% of the cycles. A register file port is estimated at
+30% to 90% and an action SRAM at about 15%. Release 2.1's runs give the
+shares in the following table against these estimates. No memory clock is
+gated in release 2.1, so every pin is clocked in 100% of the cycles. Pins
+with the same figures share a row.
+
+===========================  ====  ===========  ===========  ============
+Memory                       Pin   Clocked (%)  Enabled (%)  Estimate (%)
+===========================  ====  ===========  ===========  ============
+``u_ram0`` to ``u_ram7``     clk   100.0        18.0         about 30
+``u_act0``                   clk   100.0        25.6         about 15
+``u_act1``                   clk   100.0        0.0          about 15
+``u_ctx0``                   rclk  100.0        28.0         30 to 90
+``u_ctx1``                   rclk  100.0        54.0         30 to 90
+``u_ctx2``, ``u_ctx3``       rclk  100.0        27.0         30 to 90
+``u_ctx0`` to ``u_ctx3``     wclk  100.0        27.0         30 to 90
+``u_walk``                   rclk  100.0        82.0         30 to 90
+``u_walk``                   wclk  100.0        82.0         30 to 90
+===========================  ====  ===========  ===========  ============
+
+The edge SRAMs are enabled in 18.0% of the partition run's cycles, below
+the estimate of about 30%, and ``u_act1`` is never enabled in the window.
+The power that follows from these shares rests on the kit's fake memory
+views, so it is an estimate.
 
 12.5 Results at 1.1 GHz
 =======================

@@ -246,7 +246,7 @@ serves.
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
-| `make power-groups BLOCK=millau_dnm` | workload power by group, unit and register group from a sign-off output folder (`POWER_SIGNOFF`) |
+| `make power-groups BLOCK=millau_dnm` | workload power by group, unit and register group, memory clock pins and gated registers from a sign-off output folder (`POWER_SIGNOFF`), beside an earlier one with `POWER_BEFORE` |
 | `make project-checks` | utilization, channels, SLVT share, spine density, port budgets, four-state reset and scan shift |
 | `make top-floorplan-check BLOCK=millau_dnm` | placed top against its floorplan and scan targets |
 | `make handoff` | hand-off views of both levels and the PLL in `build/handoff`, with a manifest |
