@@ -88,7 +88,17 @@ module dnm_complete
   assign queue_head       = queue_q[queue_read_q];
   assign queue_count_next = queue_count_q + 5'(queue_push) - 5'(queue_pop);
 
-  always_ff @(posedge clk) begin
+  // Entries, clocked only on an arrival
+  logic queue_clk;
+
+  dnm_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (complete_valid[0] || complete_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push != 2'd0) begin
       queue_q[queue_write_q] <= queue_first;
     end
@@ -257,9 +267,12 @@ module dnm_complete
   logic       result_sent_q;
   logic [2:0] result_count_next;
 
+  // The result entries stay on the free clock, because res_clk leaves from
+  // the tree nets that clock the registers behind the result port.
   dnm_fifo #(.WIDTH(RESULT_BITS), .DEPTH(RESULT_DEPTH)) u_results (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (assemble_q),
     .push_data  (result),
     .pop        (result_pop),

@@ -169,6 +169,7 @@ module dnm_front
   dnm_label_window u_window (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .split_valid (split_valid),
     .split_first (split_first),
     .split_last  (split_last),
@@ -214,6 +215,7 @@ module dnm_front
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (free_take),
     .room       (room),
     .push       (done_valid),

@@ -5,6 +5,7 @@
 module dnm_label_window (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Beat with its label hashes, most recent first
   input  logic                  split_valid,
@@ -64,8 +65,23 @@ module dnm_label_window (
       error_q  <= (!split_first && error_q) || hash_error;
     end
     if (split_valid && split_first) begin
-      tag_q  <= split_tag;
       slot_q <= split_slot;
+    end
+  end
+
+  // Flow tag, clocked only on a first beat
+  logic tag_clk;
+
+  dnm_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (split_valid && split_first),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    if (split_valid && split_first) begin
+      tag_q <= split_tag;
     end
   end
 

@@ -9,6 +9,7 @@ module dnm_name_queue #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // A name starts at its first beat and holds an entry until its launch
   input  logic                  start,
@@ -46,11 +47,13 @@ module dnm_name_queue #(
   // Entries
   // ---------------------------------------------------------------------------
   dnm_fifo #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
+    .WIDTH      (WIDTH),
+    .DEPTH      (DEPTH),
+    .CLOCK_GATE (1'b1)
   ) u_entries (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (push),
     .push_data  (push_data),
     .pop        (pop),

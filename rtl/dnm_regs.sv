@@ -27,7 +27,8 @@ module dnm_regs (
   input  logic        cresp_valid,
   input  logic [31:0] cresp_rdata,
   input  logic        cresp_err,
-  input  logic        test_mode
+  input  logic        test_mode,
+  input  logic        scan_en
 );
 
   // Identification (interface specification, section 6.2): device code
@@ -353,33 +354,60 @@ module dnm_regs (
       core_busy  <= 1'b0;
       creq_valid <= 1'b0;
       answer_seq <= request_seq_seen;
-      // An answer already given is left alone, because the register side
-      // may be sampling it
-      if (request_seq_seen != answer_seq) begin
-        response_err   <= 1'b1;
-        response_rdata <= '0;
-      end
     end else begin
       creq_valid <= core_issue;
 
       if (align_state != ALIGN_DONE) begin
         if (request_seq_seen != answer_seq) begin
-          answer_seq     <= request_seq_seen;
-          response_err   <= 1'b1;
-          response_rdata <= '0;
+          answer_seq <= request_seq_seen;
         end
       end else if (core_issue) begin
         core_busy <= 1'b1;
       end else if (core_busy && cresp_valid) begin
-        core_busy      <= 1'b0;
-        answer_seq     <= ~answer_seq;
-        response_err   <= cresp_err;
-        response_rdata <= cresp_rdata;
+        core_busy  <= 1'b0;
+        answer_seq <= ~answer_seq;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Response fields, clocked only when an answer is written. An answer
+  // already given is left alone, also in a core reset, because the register
+  // side may be sampling it.
+  logic response_abandon;
+  logic response_answer;
+  logic response_clk;
+
+  assign response_abandon = (request_seq_seen != answer_seq) && (!core_rst_n || (align_state != ALIGN_DONE));
+  assign response_answer  = core_rst_n && (align_state == ALIGN_DONE) && core_busy && cresp_valid;
+
+  dnm_clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (response_abandon || response_answer),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (response_abandon) begin
+      response_err   <= 1'b1;
+      response_rdata <= '0;
+    end else if (response_answer) begin
+      response_err   <= cresp_err;
+      response_rdata <= cresp_rdata;
+    end
+  end
+
+  // Request fields, clocked only when a request is issued
+  logic request_clk;
+
+  dnm_clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (core_issue),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (core_issue) begin
       creq_we    <= cross_we;
       creq_addr  <= cross_addr;

@@ -8,6 +8,7 @@ module dnm_round_robin #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [WIDTH-1:0]      request,
   input  logic                  advance,
   output logic [WIDTH-1:0]      grant,
@@ -40,8 +41,17 @@ module dnm_round_robin #(
   assign grant       = upper_found ? upper_first : lower_first;
   assign grant_index = upper_found ? upper_index : lower_index;
 
-  // Priority pointer
-  always_ff @(posedge clk) begin
+  // Priority pointer, clocked on a reset or a taken grant
+  logic pointer_clk;
+
+  dnm_clock_gate u_above_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (advance && grant_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       above_q <= '0;
     end else if (advance && grant_valid) begin

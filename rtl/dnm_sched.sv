@@ -202,6 +202,7 @@ module dnm_sched
   dnm_round_robin #(.WIDTH(64)) u_pick (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .request     (step_request),
     .advance     (lane_step),
     .grant       (grant),
@@ -347,6 +348,19 @@ module dnm_sched
       issue_slot_q  <= grant_slot;
       issue_depth_q <= grant_depth;
     end
+  end
+
+  // Row operation fields, clocked only when one takes the lane
+  logic rowop_clk;
+
+  dnm_clock_gate u_issue_rowop_gate (
+    .clk         (clk),
+    .enable      (lane_rowop),
+    .test_enable (scan_en),
+    .gated_clk   (rowop_clk)
+  );
+
+  always_ff @(posedge rowop_clk) begin
     if (lane_rowop) begin
       issue_op_q   <= rowop_op;
       issue_bank_q <= rowop_bank;
@@ -413,9 +427,10 @@ module dnm_sched
 
   // The buffer takes a launch every cycle and lets the front end run ahead of
   // a partition conflict by one name.
-  dnm_fifo #(.WIDTH(LAUNCH_BITS), .DEPTH(2)) u_launch (
+  dnm_fifo #(.WIDTH(LAUNCH_BITS), .DEPTH(2), .CLOCK_GATE(1'b1)) u_launch (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (launch_valid && launch_ready),
     .push_data  ({launch_slot, launch_label, launch_count, launch_trunc, launch_err}),
     .pop        (front_issue || front_move),
@@ -775,6 +790,19 @@ module dnm_sched
       complete_wildcard_q[lane]      <= best_wildcard[lane];
       complete_error_q[lane]         <= walk_error[lane] && done_step[lane];
     end
+  end
+
+  // Location of the last uncorrectable error, clocked only when one is seen
+  logic edge_error_clk;
+
+  dnm_clock_gate u_edge_error_gate (
+    .clk         (clk),
+    .enable      (lookup_uncorrected[0] || lookup_uncorrected[1]),
+    .test_enable (scan_en),
+    .gated_clk   (edge_error_clk)
+  );
+
+  always_ff @(posedge edge_error_clk) begin
     if (|lookup_uncorrected) begin
       edge_err_bank_q <= done_entry[reporter].bank;
       edge_err_chan_q <= !seen_uncorrected[reporter][0];
@@ -859,14 +887,32 @@ module dnm_sched
     end
   end
 
+  // Ready slots, clocked on a reset, a lane step or a walk-state write
+  logic ready_clk;
+
+  dnm_clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (!rst_n || lane_step || walk_write),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= (ready_q & ~ready_clear) | ready_set;
+    end
+  end
+
+  // The active and free sets and the offer stay on the free clock, because
+  // they take free_take from the name port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q       <= '0;
       active_q      <= '0;
       free_q        <= '1;
       offer_valid_q <= 1'b0;
     end else begin
-      ready_q  <= (ready_q & ~ready_clear) | ready_set;
       active_q <= (active_q | slot_taken) & ~slot_completed;
       free_q   <= (free_q & ~(offer_load ? free_first : '0)) | slot_freed;
       if (offer_load) begin
@@ -879,6 +925,19 @@ module dnm_sched
     if (offer_load) begin
       offer_slot_q <= free_first_slot;
     end
+  end
+
+  // Slot depths, clocked only on a walk-state write
+  logic depth_clk;
+
+  dnm_clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (walk_write),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk) begin
     for (int slot = 0; slot < 64; slot++) begin
       if (continue_set[slot]) begin
         depth_q[slot] <= continue_word[16:14];

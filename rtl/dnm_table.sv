@@ -8,6 +8,7 @@ module dnm_table
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_por,
+  input  logic         scan_en,
   output logic [15:0]  hash_seed,
   output logic         accept_enable,
   output logic         rowop_valid,
@@ -211,8 +212,6 @@ module dnm_table
       access_pending <= 1'b0;
       access_sel     <= SEL_NONE;
       cresp_valid    <= 1'b0;
-      cresp_err      <= 1'b0;
-      cresp_rdata    <= '0;
     end else begin
       cresp_valid <= 1'b0;
 
@@ -222,22 +221,51 @@ module dnm_table
       end else if (access_pending && !creq_we) begin
         access_pending <= 1'b0;
         cresp_valid    <= 1'b1;
-        cresp_err      <= (access_sel == SEL_NONE);
-        cresp_rdata    <= read_data;
       end else if (plain_write) begin
         access_pending <= 1'b0;
         cresp_valid    <= 1'b1;
-        cresp_err      <= (access_sel == SEL_NONE);
-        cresp_rdata    <= '0;
       end else if (command_start) begin
         access_pending <= 1'b0;
         if (command_now) begin
           cresp_valid <= 1'b1;
-          cresp_err   <= (access_sel == SEL_ROW_CMD);
-          cresp_rdata <= '0;
         end
       end else if (op_finish && op_respond) begin
         cresp_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Response fields, clocked on a reset or an answer. A command that starts
+  // a longer operation is never answered in its own cycle, since op_finish
+  // is low in OP_IDLE.
+  logic respond;
+  logic response_clk;
+
+  assign respond = !creq_valid
+                && ((access_pending && !creq_we) || plain_write || command_now || (op_finish && op_respond));
+
+  dnm_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n || respond),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      cresp_err   <= 1'b0;
+      cresp_rdata <= '0;
+    end else if (!creq_valid) begin
+      if (access_pending && !creq_we) begin
+        cresp_err   <= (access_sel == SEL_NONE);
+        cresp_rdata <= read_data;
+      end else if (plain_write) begin
+        cresp_err   <= (access_sel == SEL_NONE);
+        cresp_rdata <= '0;
+      end else if (command_now) begin
+        cresp_err   <= (access_sel == SEL_ROW_CMD);
+        cresp_rdata <= '0;
+      end else if (op_finish && op_respond) begin
         cresp_err   <= 1'b0;
         cresp_rdata <= '0;
       end
@@ -247,36 +275,144 @@ module dnm_table
   // ---------------------------------------------------------------------------
   // Plain registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // Each register is clocked only on a reset or its own load
+  logic write_hash_seed;
+  logic write_edge0_lo;
+  logic write_edge0_hi;
+  logic write_edge1_lo;
+  logic write_edge1_hi;
+  logic write_action_data;
+  logic write_action_code;
+  logic hash_seed_clk;
+  logic edge0_lo_clk;
+  logic edge0_hi_clk;
+  logic edge1_lo_clk;
+  logic edge1_hi_clk;
+  logic action_data_clk;
+  logic row_data_clk;
+
+  assign write_hash_seed   = plain_write && (access_sel == SEL_HASH_SEED);
+  assign write_edge0_lo    = plain_write && (access_sel == SEL_EDGE0_LO);
+  assign write_edge0_hi    = plain_write && (access_sel == SEL_EDGE0_HI);
+  assign write_edge1_lo    = plain_write && (access_sel == SEL_EDGE1_LO);
+  assign write_edge1_hi    = plain_write && (access_sel == SEL_EDGE1_HI);
+  assign write_action_data = plain_write && (access_sel == SEL_ACTION_DATA);
+  assign write_action_code = plain_write && (access_sel == SEL_ACTION_CODE);
+
+  // Hash seed
+  dnm_clock_gate u_hash_seed_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_hash_seed),
+    .test_enable (scan_en),
+    .gated_clk   (hash_seed_clk)
+  );
+
+  always_ff @(posedge hash_seed_clk) begin
     if (!rst_n) begin
-      hash_seed   <= '0;
-      edge0_lo    <= '0;
-      edge0_hi    <= '0;
-      edge1_lo    <= '0;
-      edge1_hi    <= '0;
+      hash_seed <= '0;
+    end else if (write_hash_seed) begin
+      hash_seed <= creq_wdata[15:0];
+    end
+  end
+
+  // Edge words
+  dnm_clock_gate u_edge0_lo_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_edge0_lo),
+    .test_enable (scan_en),
+    .gated_clk   (edge0_lo_clk)
+  );
+
+  dnm_clock_gate u_edge0_hi_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_edge0_hi),
+    .test_enable (scan_en),
+    .gated_clk   (edge0_hi_clk)
+  );
+
+  dnm_clock_gate u_edge1_lo_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_edge1_lo),
+    .test_enable (scan_en),
+    .gated_clk   (edge1_lo_clk)
+  );
+
+  dnm_clock_gate u_edge1_hi_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_edge1_hi),
+    .test_enable (scan_en),
+    .gated_clk   (edge1_hi_clk)
+  );
+
+  always_ff @(posedge edge0_lo_clk) begin
+    if (!rst_n) begin
+      edge0_lo <= '0;
+    end else if (write_edge0_lo) begin
+      edge0_lo <= creq_wdata;
+    end
+  end
+
+  always_ff @(posedge edge0_hi_clk) begin
+    if (!rst_n) begin
+      edge0_hi <= '0;
+    end else if (write_edge0_hi) begin
+      edge0_hi <= creq_wdata;
+    end
+  end
+
+  always_ff @(posedge edge1_lo_clk) begin
+    if (!rst_n) begin
+      edge1_lo <= '0;
+    end else if (write_edge1_lo) begin
+      edge1_lo <= creq_wdata;
+    end
+  end
+
+  always_ff @(posedge edge1_hi_clk) begin
+    if (!rst_n) begin
+      edge1_hi <= '0;
+    end else if (write_edge1_hi) begin
+      edge1_hi <= creq_wdata;
+    end
+  end
+
+  // Action data, written or read back
+  dnm_clock_gate u_action_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_action_data || action_load),
+    .test_enable (scan_en),
+    .gated_clk   (action_data_clk)
+  );
+
+  always_ff @(posedge action_data_clk) begin
+    if (!rst_n) begin
       action_data <= '0;
-      action_code <= '0;
-    end else begin
-      if (plain_write) begin
-        case (access_sel)
-          SEL_HASH_SEED:   hash_seed   <= creq_wdata[15:0];
-          SEL_EDGE0_LO:    edge0_lo    <= creq_wdata;
-          SEL_EDGE0_HI:    edge0_hi    <= creq_wdata;
-          SEL_EDGE1_LO:    edge1_lo    <= creq_wdata;
-          SEL_EDGE1_HI:    edge1_hi    <= creq_wdata;
-          SEL_ACTION_DATA: action_data <= creq_wdata;
-          SEL_ACTION_CODE: action_code <= creq_wdata[6:0];
-          default:         ;
-        endcase
-      end
-      if (action_load) begin
-        action_data <= act_rdata[31:0];
-        action_code <= act_rdata[38:32];
-      end
+    end else if (action_load) begin
+      action_data <= act_rdata[31:0];
+    end else if (write_action_data) begin
+      action_data <= creq_wdata;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_code <= '0;
+    end else if (action_load) begin
+      action_code <= act_rdata[38:32];
+    end else if (write_action_code) begin
+      action_code <= creq_wdata[6:0];
+    end
+  end
+
+  // Row read words
+  dnm_clock_gate u_row_data_gate (
+    .clk         (clk),
+    .enable      (!rst_n || row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_data_clk)
+  );
+
+  always_ff @(posedge row_data_clk) begin
     if (!rst_n) begin
       for (int word = 0; word < 4; word++) begin
         row_data[word] <= '0;
@@ -337,14 +473,11 @@ module dnm_table
       rowop_op      <= OP_LOOKUP;
       rowop_bank    <= '0;
       rowop_chan    <= 1'b0;
-      rowop_key     <= '0;
       rowop_all     <= 1'b0;
       tbl_valid     <= '0;
       tbl_we        <= 1'b0;
       tbl_addr      <= '0;
       act_req_valid <= 1'b0;
-      act_req_we    <= 1'b0;
-      act_req_index <= '0;
     end else begin
       tbl_valid <= '0;
 
@@ -355,7 +488,6 @@ module dnm_table
             rowop_valid <= 1'b1;
             rowop_op    <= OP_ROW_CLEAR;
             rowop_all   <= 1'b1;
-            rowop_key   <= '0;
           end else if (command_start && !command_now) begin
             op_respond <= 1'b1;
             case (access_sel)
@@ -366,7 +498,6 @@ module dnm_table
                 rowop_op    <= command_op;
                 rowop_bank  <= creq_wdata[12:11];
                 rowop_chan  <= creq_wdata[10];
-                rowop_key   <= {26'h0, creq_wdata[9:0]};
                 rowop_all   <= 1'b0;
                 row_raw     <= creq_wdata[15];
                 issue_count <= '0;
@@ -381,8 +512,6 @@ module dnm_table
               default: begin
                 op_state      <= OP_ACT_ISSUE;
                 act_req_valid <= 1'b1;
-                act_req_we    <= !creq_wdata[12];
-                act_req_index <= creq_wdata[11:0];
               end
             endcase
           end
@@ -390,13 +519,9 @@ module dnm_table
 
         // Power-on and CLEAR sweep: every row of every channel, one per launch
         OP_SWEEP: begin
-          if (rowop_taken) begin
-            if (rowop_key[7:0] == 8'hFF) begin
-              op_state    <= OP_SWEEP_DRAIN;
-              rowop_valid <= 1'b0;
-            end else begin
-              rowop_key[7:0] <= rowop_key[7:0] + 8'd1;
-            end
+          if (rowop_taken && (rowop_key[7:0] == 8'hFF)) begin
+            op_state    <= OP_SWEEP_DRAIN;
+            rowop_valid <= 1'b0;
           end
         end
 
@@ -490,18 +615,100 @@ module dnm_table
     end
   end
 
+  // Row key, cleared for a sweep, loaded by a row command and stepped by
+  // the sweep
+  logic rowop_key_load;
+  logic rowop_key_clk;
+
+  assign rowop_key_load = !rst_n
+                       || ((op_state == OP_IDLE) && sweep_busy)
+                       || (command_start && !command_now && (access_sel == SEL_ROW_CMD))
+                       || ((op_state == OP_SWEEP) && rowop_taken);
+
+  dnm_clock_gate u_rowop_key_gate (
+    .clk         (clk),
+    .enable      (rowop_key_load),
+    .test_enable (scan_en),
+    .gated_clk   (rowop_key_clk)
+  );
+
+  always_ff @(posedge rowop_key_clk) begin
+    if (!rst_n) begin
+      rowop_key <= '0;
+    end else if (op_state == OP_IDLE) begin
+      if (sweep_busy) begin
+        rowop_key <= '0;
+      end else if (command_start && !command_now && (access_sel == SEL_ROW_CMD)) begin
+        rowop_key <= {26'h0, creq_wdata[9:0]};
+      end
+    end else if ((op_state == OP_SWEEP) && rowop_taken && (rowop_key[7:0] != 8'hFF)) begin
+      rowop_key[7:0] <= rowop_key[7:0] + 8'd1;
+    end
+  end
+
+  // Action request, loaded when an action command starts
+  logic action_start;
+  logic action_request_clk;
+  logic action_wdata_clk;
+  logic row_wdata_clk;
+
+  assign action_start = command_start && (access_sel == SEL_ACTION_CMD);
+
+  dnm_clock_gate u_action_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || action_start),
+    .test_enable (scan_en),
+    .gated_clk   (action_request_clk)
+  );
+
+  always_ff @(posedge action_request_clk) begin
+    if (!rst_n) begin
+      act_req_we    <= 1'b0;
+      act_req_index <= '0;
+    end else if (action_start) begin
+      act_req_we    <= !creq_wdata[12];
+      act_req_index <= creq_wdata[11:0];
+    end
+  end
+
   // Data registers of the engine, loaded when a command starts
-  always_ff @(posedge clk) begin
+  dnm_clock_gate u_action_wdata_gate (
+    .clk         (clk),
+    .enable      (action_start),
+    .test_enable (scan_en),
+    .gated_clk   (action_wdata_clk)
+  );
+
+  always_ff @(posedge action_wdata_clk) begin
     if (command_start && (access_sel == SEL_ACTION_CMD)) begin
       act_req_wdata <= encoded_action;
     end
+  end
+
+  dnm_clock_gate u_row_wdata_gate (
+    .clk         (clk),
+    .enable      (op_state == OP_STAGE_WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (row_wdata_clk)
+  );
+
+  always_ff @(posedge row_wdata_clk) begin
     if (op_state == OP_STAGE_WRITE) begin
       tbl_wdata <= encoded_row[32*issue_count[1:0] +: 32];
     end
   end
 
   // Row operations launched and not yet answered
-  always_ff @(posedge clk) begin
+  logic outstanding_clk;
+
+  dnm_clock_gate u_rowop_outstanding_gate (
+    .clk         (clk),
+    .enable      (!rst_n || rowop_taken || rowop_done),
+    .test_enable (scan_en),
+    .gated_clk   (outstanding_clk)
+  );
+
+  always_ff @(posedge outstanding_clk) begin
     if (!rst_n) begin
       rowop_outstanding <= '0;
     end else begin
@@ -526,10 +733,23 @@ module dnm_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Fence mask, clocked on a reset, a fence write or a completion
+  logic fence_write;
+  logic fence_clk;
+
+  assign fence_write = plain_write && (access_sel == SEL_FENCE);
+
+  dnm_clock_gate u_fence_gate (
+    .clk         (clk),
+    .enable      (!rst_n || fence_write || complete_valid[0] || complete_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (fence_clk)
+  );
+
+  always_ff @(posedge fence_clk) begin
     if (!rst_n) begin
       fence_slots <= '0;
-    end else if (plain_write && (access_sel == SEL_FENCE)) begin
+    end else if (fence_write) begin
       fence_slots <= busy_slots & ~completed;
     end else begin
       fence_slots <= fence_slots & ~completed;
@@ -550,41 +770,97 @@ module dnm_table
   assign clear_corrected   = plain_write && (access_sel == SEL_ECC_CORRECTED);
   assign clear_uncorrected = plain_write && (access_sel == SEL_ECC_UNCORRECTED);
 
-  always_ff @(posedge clk) begin
+  logic names_clk;
+  logic results_clk;
+  logic corrected_clk;
+  logic uncorrected_clk;
+  logic last_error_clk;
+
+  // Names in
+  dnm_clock_gate u_names_in_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_names || name_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (names_clk)
+  );
+
+  always_ff @(posedge names_clk) begin
     if (!rst_n) begin
-      names_in        <= '0;
-      results_out     <= '0;
-      ecc_corrected   <= '0;
-      ecc_uncorrected <= '0;
-      ecc_last        <= '0;
+      names_in <= '0;
+    end else if (clear_names) begin
+      names_in <= '0;
     end else begin
-      if (clear_names) begin
-        names_in <= '0;
-      end else begin
-        names_in <= names_in + 32'(name_accepted);
-      end
+      names_in <= names_in + 32'(name_accepted);
+    end
+  end
 
-      if (clear_results) begin
-        results_out <= '0;
-      end else begin
-        results_out <= results_out + 32'(result_sent);
-      end
+  // Results out
+  dnm_clock_gate u_results_out_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_results || result_sent),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
 
-      if (clear_corrected) begin
-        ecc_corrected <= '0;
-      end else begin
-        ecc_corrected <= ecc_corrected + 32'(edge_corrected) + 32'(act_corrected);
-      end
+  always_ff @(posedge results_clk) begin
+    if (!rst_n) begin
+      results_out <= '0;
+    end else if (clear_results) begin
+      results_out <= '0;
+    end else begin
+      results_out <= results_out + 32'(result_sent);
+    end
+  end
 
-      if (clear_uncorrected) begin
-        ecc_uncorrected <= '0;
-      end else begin
-        ecc_uncorrected <= ecc_uncorrected + 32'(edge_uncorrected) + 32'(act_uncorrected);
-      end
+  // Corrected errors
+  dnm_clock_gate u_ecc_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_corrected || (edge_corrected != 2'd0) || act_corrected),
+    .test_enable (scan_en),
+    .gated_clk   (corrected_clk)
+  );
 
-      if (edge_err_valid) begin
-        ecc_last <= {1'b1, 20'h0, edge_err_bank, edge_err_chan, edge_err_row};
-      end
+  always_ff @(posedge corrected_clk) begin
+    if (!rst_n) begin
+      ecc_corrected <= '0;
+    end else if (clear_corrected) begin
+      ecc_corrected <= '0;
+    end else begin
+      ecc_corrected <= ecc_corrected + 32'(edge_corrected) + 32'(act_corrected);
+    end
+  end
+
+  // Uncorrectable errors
+  dnm_clock_gate u_ecc_uncorrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_uncorrected || (edge_uncorrected != 2'd0) || act_uncorrected),
+    .test_enable (scan_en),
+    .gated_clk   (uncorrected_clk)
+  );
+
+  always_ff @(posedge uncorrected_clk) begin
+    if (!rst_n) begin
+      ecc_uncorrected <= '0;
+    end else if (clear_uncorrected) begin
+      ecc_uncorrected <= '0;
+    end else begin
+      ecc_uncorrected <= ecc_uncorrected + 32'(edge_uncorrected) + 32'(act_uncorrected);
+    end
+  end
+
+  // Last uncorrectable edge error
+  dnm_clock_gate u_ecc_last_gate (
+    .clk         (clk),
+    .enable      (!rst_n || edge_err_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last_error_clk)
+  );
+
+  always_ff @(posedge last_error_clk) begin
+    if (!rst_n) begin
+      ecc_last <= '0;
+    end else if (edge_err_valid) begin
+      ecc_last <= {1'b1, 20'h0, edge_err_bank, edge_err_chan, edge_err_row};
     end
   end
 

@@ -129,7 +129,8 @@ module millau_dnm (
     .cresp_valid   (cresp_valid),
     .cresp_rdata   (cresp_rdata),
     .cresp_err     (cresp_err),
-    .test_mode     (test_mode)
+    .test_mode     (test_mode),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -176,6 +177,7 @@ module millau_dnm (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .core_por         (core_por),
+    .scan_en          (scan_en),
     .hash_seed        (hash_seed),
     .accept_enable    (accept_enable),
     .rowop_valid      (rowop_valid),
