@@ -592,6 +592,51 @@ full-buckets:
 
 .PHONY: full-buckets
 
+# Every memory clock gate checked at every core clock edge against its stated
+# enable and its memory's own enable, beside the bench. CLOCK_GATES_RTL points
+# the RTL list at another folder. CLOCK_GATES_FAULT names one of the faulty
+# copies below, which clock-gates-fault writes from rtl/ with one sed and runs,
+# and which must fail.
+CLOCK_GATES_OUT ?= build/clock_gates
+CLOCK_GATES_RTL ?= rtl
+CLOCK_GATES_SEED ?= 1
+CLOCK_GATES_FAULT ?= held_open
+
+# The walk-state read gate held open
+CLOCK_GATES_FILE_held_open := dnm_sched.sv
+CLOCK_GATES_EDIT_held_open := s/\.read_clock_enable  (lane_step),/.read_clock_enable  (1'b1),/
+# The completion's read left out of the read gate of context SRAM 2
+CLOCK_GATES_FILE_missed_access := dnm_sched.sv
+CLOCK_GATES_EDIT_missed_access := s/\.read_clock_enable  (ctx_read\[2\]),/.read_clock_enable  (lane_step \&\& grant_depth[2:1] == 2'd2),/
+
+clock-gates:
+	@mkdir -p $(CLOCK_GATES_OUT)
+	@python3 -B checks/xprop.py files --harness tests/clock_gates_tb.sv --out $(CLOCK_GATES_OUT)/files.f
+	@sed -i 's|^rtl/|$(CLOCK_GATES_RTL)/|' $(CLOCK_GATES_OUT)/files.f
+	@echo "+incdir+tb +incdir+tests" >> $(CLOCK_GATES_OUT)/files.f
+	@log=$(CLOCK_GATES_OUT)/clock_gates.log; \
+	start=$$(date +%s%N); \
+	if $(call sim_run,$(CLOCK_GATES_OUT)/files.f,clock_gates_tb,$$log,+seed=$(CLOCK_GATES_SEED)) && \
+		grep -qx 'CLOCK GATES PASS' $$log; then \
+		grep -h -E '^(GATE|COVER) ' $$log | sed 's/^/  /'; \
+		echo "clock-gates: pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	else grep -h -m 8 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/  /'; \
+		grep -h -E '^(GATE FAIL|COVER FAIL|CLOCK GATES FAIL)' $$log | sed 's/^/  /'; \
+		echo "clock-gates: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; exit 1; fi
+
+clock-gates-fault:
+	@copy=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)/rtl; file=$(CLOCK_GATES_FILE_$(CLOCK_GATES_FAULT)); \
+	if [ -z "$$file" ]; then echo "clock-gates-fault: no faulty copy named $(CLOCK_GATES_FAULT)"; exit 1; fi; \
+	rm -rf $$copy && mkdir -p $$copy && cp rtl/*.sv $$copy/; \
+	sed -i "$(CLOCK_GATES_EDIT_$(CLOCK_GATES_FAULT))" $$copy/$$file; \
+	if [ "$$(diff rtl/$$file $$copy/$$file | grep -c '^>')" != 1 ]; then \
+		echo "clock-gates-fault: the edit of $$file did not change exactly one line"; exit 1; fi; \
+	echo "clock-gates-fault: $(CLOCK_GATES_FAULT), $$file:"; diff rtl/$$file $$copy/$$file | sed -n 's/^[<>]/ &/p'
+	@$(MAKE) --no-print-directory clock-gates CLOCK_GATES_RTL=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)/rtl \
+		CLOCK_GATES_OUT=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)
+
+.PHONY: clock-gates clock-gates-fault
+
 # Mutants of the sign-off draw that the benches cannot catch, proved to
 # change no output of the top. Each case is a patch in tests/cases/ applied
 # to a copy of the RTL, and the copy is proved equal to the RTL in the top
@@ -790,9 +835,12 @@ ci-mutant-proofs:
 	$(MAKE) --no-print-directory mutant-proofs
 ci-reset-hazards:
 	$(MAKE) --no-print-directory reset-hazards
+ci-clock-gates:
+	$(MAKE) --no-print-directory clock-gates
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
-	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards ci-mutant-proofs
+	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards ci-mutant-proofs \
+	ci-clock-gates
 
 ci:
 	@passed=0; failed=0; \
