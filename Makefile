@@ -637,6 +637,50 @@ clock-gates-fault:
 
 .PHONY: clock-gates clock-gates-fault
 
+# A core reset alone while idle, with the fence pending and the table
+# controller's counters counting, after which the gated register groups must
+# hold their reset values. GATED_RESET_RTL points the RTL list at another
+# folder. GATED_RESET_FAULT names one of the faulty copies below, which
+# gated-reset-fault writes from rtl/ with one sed and runs, and which must fail.
+GATED_RESET_OUT ?= build/gated_reset
+GATED_RESET_RTL ?= rtl
+GATED_RESET_SEED ?= 1
+GATED_RESET_FAULT ?= fence
+
+# The fence mask keeps its value in reset
+GATED_RESET_FILE_fence := dnm_table.sv
+GATED_RESET_EDIT_fence := s/fence_slots <= '0;/fence_slots <= fence_slots;/
+# NAMES_IN keeps its count in reset
+GATED_RESET_FILE_counter := dnm_table.sv
+GATED_RESET_EDIT_counter := s/names_in        <= '0;/names_in        <= names_in;/
+
+gated-reset:
+	@mkdir -p $(GATED_RESET_OUT)
+	@python3 -B checks/xprop.py files --harness tests/gated_reset_tb.sv --out $(GATED_RESET_OUT)/files.f
+	@sed -i 's|^rtl/|$(GATED_RESET_RTL)/|' $(GATED_RESET_OUT)/files.f
+	@echo "+incdir+tb +incdir+tests" >> $(GATED_RESET_OUT)/files.f
+	@log=$(GATED_RESET_OUT)/gated_reset.log; \
+	start=$$(date +%s%N); \
+	if $(call sim_run,$(GATED_RESET_OUT)/files.f,gated_reset_tb,$$log,+seed=$(GATED_RESET_SEED)) && \
+		grep -qx 'GATED RESET PASS' $$log; then \
+		grep -h -E 'fence pending|first beat taken' $$log | sed 's/^/  /'; \
+		echo "gated-reset: pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	else grep -h -m 10 -E '^(ERROR|BENCH FAIL|GATED RESET FAIL)' $$log | sed 's/^/  /'; \
+		echo "gated-reset: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; exit 1; fi
+
+gated-reset-fault:
+	@copy=$(GATED_RESET_OUT)/$(GATED_RESET_FAULT)/rtl; file=$(GATED_RESET_FILE_$(GATED_RESET_FAULT)); \
+	if [ -z "$$file" ]; then echo "gated-reset-fault: no faulty copy named $(GATED_RESET_FAULT)"; exit 1; fi; \
+	rm -rf $$copy && mkdir -p $$copy && cp rtl/*.sv $$copy/; \
+	sed -i "$(GATED_RESET_EDIT_$(GATED_RESET_FAULT))" $$copy/$$file; \
+	if [ "$$(diff rtl/$$file $$copy/$$file | grep -c '^>')" != 1 ]; then \
+		echo "gated-reset-fault: the edit of $$file did not change exactly one line"; exit 1; fi; \
+	echo "gated-reset-fault: $(GATED_RESET_FAULT), $$file:"; diff rtl/$$file $$copy/$$file | sed -n 's/^[<>]/ &/p'
+	@$(MAKE) --no-print-directory gated-reset GATED_RESET_RTL=$(GATED_RESET_OUT)/$(GATED_RESET_FAULT)/rtl \
+		GATED_RESET_OUT=$(GATED_RESET_OUT)/$(GATED_RESET_FAULT)
+
+.PHONY: gated-reset gated-reset-fault
+
 # Mutants of the sign-off draw that the benches cannot catch, proved to
 # change no output of the top. Each case is a patch in tests/cases/ applied
 # to a copy of the RTL, and the copy is proved equal to the RTL in the top
@@ -837,10 +881,12 @@ ci-reset-hazards:
 	$(MAKE) --no-print-directory reset-hazards
 ci-clock-gates:
 	$(MAKE) --no-print-directory clock-gates
+ci-gated-reset:
+	$(MAKE) --no-print-directory gated-reset
 
 CI_STEPS := ci-flow-bank ci-floorplan-check ci-early-bank ci-early-top ci-top-floorplan \
 	ci-lock-bank ci-lock-top ci-bench ci-speed-grade ci-full-buckets ci-reset-hazards ci-mutant-proofs \
-	ci-clock-gates
+	ci-clock-gates ci-gated-reset
 
 ci:
 	@passed=0; failed=0; \
