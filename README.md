@@ -242,6 +242,8 @@ serves.
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
+| `make clock-gates` | every memory clock gate against its stated enable at every core clock edge, with each gate's open shares (`make clock-gates-fault` runs a faulty copy) |
+| `make gated-reset` | a core reset alone while idle with the fence pending, the gated registers at their reset values afterwards (`make gated-reset-fault` runs a faulty copy) |
 | `make mutant-proofs` | control mutants 94 and 106 proved to change no output of the top, and the premise of 106's scope |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
 | `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
