@@ -34,3 +34,10 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 25416
+
+# Power recovery: the workload's power at 0.909 ns with the stated SRAM loads
+# (44.3 mW before clock gating)
+
+[[goal]]
+figure = "power_mw"
+max = 32.0

@@ -91,3 +91,10 @@ max = 4000
 [[goal]]
 figure = "die_area_um2"
 max = 124746
+
+# Power recovery: the workload's power at 0.909 ns with the stated loads and
+# the four partitions at their own figure (237.9 mW before clock gating)
+
+[[goal]]
+figure = "power_mw"
+max = 170.0

@@ -81,46 +81,65 @@ set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arri
 set late_target [expr {$late_mean - $macro_clock_lead}]
 set early_target [expr {$early_mean * $late_target / $late_mean}]
 
-# Each micron of wire to the gate is counted as one picosecond. The gate
-# stands just above the SRAM's clock pin, in the first row over the SRAM
-# band, and detailed placement makes it legal. The nets that rank best by
-# this estimate are kept for the second pass.
-set gate_choices {}
-foreach entry $macro_gates {
-  lassign $entry iterm gate
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# The gates hang in groups of neighbours on leaf buffers of their own, so
+# that their wire and clock pins load no register leaf. Eight gates on one
+# register leaf slowed its registers and left a drop hot spot at its
+# buffer. Each gate stands just above its SRAM's clock pin and each leaf
+# buffer at the middle of its group, in the first row over the SRAM band,
+# and detailed placement makes them legal.
+set leaf_master [[ord::get_db] findMaster $clock_buffer]
+set ordered [lsort -real -command {apply {{a b} {
+  expr {[lindex [[lindex $a 0] getAvgXY] 1] < [lindex [[lindex $b 0] getAvgXY] 1] ? -1 : 1}
+}}} $macro_gates]
+set leaves {}
+for {set first 0} {$first < [llength $ordered]} {incr first $macro_gates_per_leaf} {
+  set group [lrange $ordered $first [expr {$first + $macro_gates_per_leaf - 1}]]
+  set index [llength $leaves]
+  set leaf_net [odb::dbNet_create $block_db clock_sram_gates_$index]
+  $leaf_net setSigType CLOCK
+  set x_sum 0
+  foreach entry $group {
+    lassign $entry iterm gate
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    [$gate findITerm CLK] connect $leaf_net
+    $gate setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
+    $gate setPlacementStatus PLACED
+    incr x_sum $pin_x
+  }
+  set leaf [odb::dbInst_create $block_db $leaf_master clock_sram_leaf_$index]
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {$x_sum / [llength $group]}] [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
+  $leaf setPlacementStatus PLACED
+  lappend leaves [list $leaf $group]
+}
+
+# Each leaf takes the tree net whose arrival, plus the leaf's and the gates'
+# delays, comes closest to the aim, with each micron of wire counted as one
+# picosecond. Those delays depend on the wires and the SRAM pins, which the
+# estimate only guesses, so each leaf then tries its best-ranked nets in turn
+# and keeps the one whose measured mean SRAM clock arrival lies closest to
+# the aim at both corners.
+foreach entry $leaves {
+  lassign $entry leaf group
+  lassign [$leaf getLocation] leaf_x leaf_y
   set ranked {}
   foreach candidate $tree_drivers {
     lassign $candidate driver arrival
     lassign [$driver getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs($arrival + $macro_gate_delay - $late_target) + $distance}]
+    set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+    set cost [expr {abs($arrival + $macro_leaf_delay + $macro_gate_delay - $late_target) + $distance}]
     lappend ranked [list $cost [[$driver findITerm Y] getNet]]
   }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_gate_tries - 1}]]
-  set best_net [lindex $ranked 0 1]
+  set nets [lmap choice [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_gate_tries - 1}]] {lindex $choice 1}]
 
-  [$gate findITerm CLK] connect $best_net
-  $gate setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
-  $gate setPlacementStatus PLACED
-  lappend gate_choices [list $iterm $gate [lmap entry $ranked {lindex $entry 1}]]
-}
-
-# Second pass: the gate's own delay depends on its wire and the SRAM's pin,
-# which the estimate above only guesses. Each gate tries its best-ranked
-# nets in turn and keeps the one whose measured SRAM clock arrival lies
-# closest to the aim at both corners.
-foreach choice $gate_choices {
-  lassign $choice iterm gate nets
-  set sram_pin [sta::db_to_sta_pin $iterm]
-  set gate_input [$gate findITerm CLK]
+  set sram_pins [lmap member $group {sta::db_to_sta_pin [lindex $member 0]}]
+  set leaf_input [$leaf findITerm A]
   set best_cost inf
   foreach net $nets {
-    $gate_input disconnect
-    $gate_input connect $net
+    $leaf_input connect $net
     estimate_parasitics -placement
-    set late [get_property $sram_pin arrival_max_rise]
-    set early [get_property $sram_pin arrival_min_rise]
+    set late [expr {[tcl::mathop::+ {*}[lmap pin $sram_pins {get_property $pin arrival_max_rise}]] / [llength $sram_pins]}]
+    set early [expr {[tcl::mathop::+ {*}[lmap pin $sram_pins {get_property $pin arrival_min_rise}]] / [llength $sram_pins]}]
     set cost [expr {abs($late - $late_target) + abs($early - $early_target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -128,11 +147,17 @@ foreach choice $gate_choices {
       set best_late $late
       set best_early $early
     }
+    $leaf_input disconnect
   }
-  $gate_input disconnect
-  $gate_input connect $best_net
-  utl::info FLW 40 [format "%s gated from %s, %.1f ps late and %.1f ps early against %.1f and %.1f" \
-    [[$iterm getInst] getName] [$best_net getName] $best_late $best_early $late_target $early_target]
+  $leaf_input connect $best_net
+  utl::info FLW 40 [format "%s for %d SRAM gates from %s, %.1f ps late and %.1f ps early against %.1f and %.1f" \
+    [$leaf getName] [llength $group] [$best_net getName] $best_late $best_early $late_target $early_target]
+}
+estimate_parasitics -placement
+foreach entry $macro_gates {
+  set sram_pin [sta::db_to_sta_pin [lindex $entry 0]]
+  utl::info FLW 42 [format "%s clock %.1f ps late and %.1f ps early" [[[lindex $entry 0] getInst] getName] \
+    [get_property $sram_pin arrival_max_rise] [get_property $sram_pin arrival_min_rise]]
 }
 global_connect
 detailed_placement

@@ -83,7 +83,11 @@ set macro_gate_cell   ICGx8DC_ASAP7_75t_L
 set macro_gate_delay  48
 
 # Tree nets that each SRAM gate tries once its arrival can be measured
-set macro_gate_tries  6
+set macro_gate_tries  10
+
+# Gates on each SRAM gate leaf, and the leaf buffer's own delay
+set macro_gates_per_leaf 4
+set macro_leaf_delay  40
 
 # The SRAMs are clocked this much before the mean register arrival, at the
 # slow corner. Their 50 ps hold time at every corner otherwise takes hold
