@@ -592,8 +592,9 @@ full-buckets:
 
 .PHONY: full-buckets
 
-# Every memory clock gate checked at every core clock edge against its stated
-# enable and its memory's own enable, beside the bench. CLOCK_GATES_RTL points
+# Every memory and register clock gate checked at every core clock edge against
+# its stated enable and its memory's own enable or its group's load, reset or
+# clear, beside the bench. CLOCK_GATES_RTL points
 # the RTL list at another folder. CLOCK_GATES_FAULT names one of the faulty
 # copies below, which clock-gates-fault writes from rtl/ with one sed and runs,
 # and which must fail.
@@ -608,6 +609,12 @@ CLOCK_GATES_EDIT_held_open := s/\.read_clock_enable  (lane_step),/.read_clock_en
 # The completion's read left out of the read gate of context SRAM 2
 CLOCK_GATES_FILE_missed_access := dnm_sched.sv
 CLOCK_GATES_EDIT_missed_access := s/\.read_clock_enable  (ctx_read\[2\]),/.read_clock_enable  (lane_step \&\& grant_depth[2:1] == 2'd2),/
+# The hash seed's gate held open
+CLOCK_GATES_FILE_register_held_open := dnm_table.sv
+CLOCK_GATES_EDIT_register_held_open := s/\.enable      (!rst_n || write_hash_seed),/.enable      (1'b1),/
+# The NAMES_IN counter's gate without its clear
+CLOCK_GATES_FILE_missed_clear := dnm_table.sv
+CLOCK_GATES_EDIT_missed_clear := s/(!rst_n || clear_names || name_accepted)/(!rst_n || name_accepted)/
 
 clock-gates:
 	@mkdir -p $(CLOCK_GATES_OUT)

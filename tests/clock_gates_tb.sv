@@ -1,6 +1,6 @@
 // ===========================================================================
 // clock_gates_tb.sv
-// Memory clock gates against their stated enables
+// Memory and register clock gates against their enables
 // ===========================================================================
 
 module clock_gates_tb;
@@ -13,7 +13,8 @@ module clock_gates_tb;
   // -------------------------------------------------------------------------
   // Figures of the run
   // -------------------------------------------------------------------------
-  localparam int      GATES          = 44;
+  localparam int      MEMORY_GATES   = 44;
+  localparam int      GATES          = 74;
   localparam int      EDGE_GATES     = 32;
   localparam int      ACTION_GATE    = 32;
   localparam int      WALK_GATE      = 34;
@@ -183,6 +184,119 @@ module clock_gates_tb;
   end
 
   // -------------------------------------------------------------------------
+  // Register gates and their stated enables
+  // -------------------------------------------------------------------------
+  // A register group's access is its load, reset or clear, which is its
+  // stated enable.
+  `define REGISTER_GATE(g, gate, enable) \
+    assign gated_clock[g]   = dut.gate.u_icg.GCLK; \
+    assign stated_enable[g] = enable; \
+    assign memory_enable[g] = enable; \
+    initial gate_name[g] = `"gate`";
+
+  // Register port, core side
+  logic       response_abandon;
+  logic       response_answer;
+
+  assign response_abandon = (dut.u_regs.request_seq_seen != dut.u_regs.answer_seq)
+                         && (!dut.u_regs.core_rst_n || dut.u_regs.align_state != dut.u_regs.ALIGN_DONE);
+  assign response_answer  = dut.u_regs.core_rst_n && dut.u_regs.align_state == dut.u_regs.ALIGN_DONE
+                         && dut.u_regs.core_busy && dut.u_regs.cresp_valid;
+
+  // Table controller
+  logic       table_reset;
+  logic       respond;
+  logic       sweep_key;
+  logic       command_key;
+  logic       step_key;
+
+  assign table_reset = !dut.u_table.rst_n;
+  assign respond     = !dut.u_table.creq_valid
+                    && ((dut.u_table.access_pending && !dut.u_table.creq_we)
+                     || dut.u_table.plain_write
+                     || dut.u_table.command_now
+                     || (dut.u_table.op_finish && dut.u_table.op_respond));
+  assign sweep_key   = dut.u_table.op_state == dut.u_table.OP_IDLE && dut.u_table.sweep_busy;
+  assign command_key = dut.u_table.command_start && !dut.u_table.command_now
+                    && dut.u_table.access_sel == dut.u_table.SEL_ROW_CMD;
+  assign step_key    = dut.u_table.op_state == dut.u_table.OP_SWEEP && dut.u_table.rowop_taken;
+
+  `REGISTER_GATE(44, u_complete.u_queue_gate,
+                 dut.u_complete.complete_valid[0] || dut.u_complete.complete_valid[1])
+  `REGISTER_GATE(45, u_front.u_queue.u_entries.g_entry_gate.u_entry_gate,
+                 dut.u_front.u_queue.u_entries.push || dut.u_front.u_queue.u_entries.pop)
+  `REGISTER_GATE(46, u_front.u_window.u_tag_gate,
+                 dut.u_front.u_window.split_valid && dut.u_front.u_window.split_first)
+  `REGISTER_GATE(47, u_regs.u_request_gate, dut.u_regs.core_issue)
+  `REGISTER_GATE(48, u_regs.u_response_gate, response_abandon || response_answer)
+  `REGISTER_GATE(49, u_sched.u_depth_gate, dut.u_sched.walk_write)
+  `REGISTER_GATE(50, u_sched.u_ready_gate,
+                 !dut.u_sched.rst_n || dut.u_sched.lane_step || dut.u_sched.walk_write)
+  `REGISTER_GATE(51, u_sched.u_issue_rowop_gate, dut.u_sched.lane_rowop)
+  `REGISTER_GATE(52, u_sched.u_edge_error_gate,
+                 dut.u_sched.lookup_uncorrected[0] || dut.u_sched.lookup_uncorrected[1])
+  `REGISTER_GATE(53, u_sched.u_launch.g_entry_gate.u_entry_gate,
+                 dut.u_sched.u_launch.push || dut.u_sched.u_launch.pop)
+  `REGISTER_GATE(54, u_sched.u_pick.u_above_gate,
+                 !dut.u_sched.u_pick.rst_n || (dut.u_sched.u_pick.advance && dut.u_sched.u_pick.grant_valid))
+  `REGISTER_GATE(55, u_table.u_row_data_gate, table_reset || dut.u_table.row_load)
+  `REGISTER_GATE(56, u_table.u_fence_gate,
+                 table_reset || dut.u_table.fence_write || dut.u_table.complete_valid[0] || dut.u_table.complete_valid[1])
+  `REGISTER_GATE(57, u_table.u_action_wdata_gate, dut.u_table.action_start)
+  `REGISTER_GATE(58, u_table.u_action_request_gate, table_reset || dut.u_table.action_start)
+  `REGISTER_GATE(59, u_table.u_rowop_key_gate, table_reset || sweep_key || command_key || step_key)
+  `REGISTER_GATE(60, u_table.u_row_wdata_gate, dut.u_table.op_state == dut.u_table.OP_STAGE_WRITE)
+  `REGISTER_GATE(61, u_table.u_rowop_outstanding_gate,
+                 table_reset || dut.u_table.rowop_taken || dut.u_table.rowop_done)
+  `REGISTER_GATE(62, u_table.u_hash_seed_gate, table_reset || dut.u_table.write_hash_seed)
+  `REGISTER_GATE(63, u_table.u_edge0_lo_gate, table_reset || dut.u_table.write_edge0_lo)
+  `REGISTER_GATE(64, u_table.u_edge0_hi_gate, table_reset || dut.u_table.write_edge0_hi)
+  `REGISTER_GATE(65, u_table.u_edge1_lo_gate, table_reset || dut.u_table.write_edge1_lo)
+  `REGISTER_GATE(66, u_table.u_edge1_hi_gate, table_reset || dut.u_table.write_edge1_hi)
+  `REGISTER_GATE(67, u_table.u_action_data_gate,
+                 table_reset || dut.u_table.write_action_data || dut.u_table.action_load)
+  `REGISTER_GATE(68, u_table.u_response_gate, table_reset || respond)
+  `REGISTER_GATE(69, u_table.u_names_in_gate,
+                 table_reset || dut.u_table.clear_names || dut.u_table.name_accepted)
+  `REGISTER_GATE(70, u_table.u_results_out_gate,
+                 table_reset || dut.u_table.clear_results || dut.u_table.result_sent)
+  `REGISTER_GATE(71, u_table.u_ecc_corrected_gate,
+                 table_reset || dut.u_table.clear_corrected || dut.u_table.edge_corrected != 2'd0
+                 || dut.u_table.act_corrected)
+  `REGISTER_GATE(72, u_table.u_ecc_uncorrected_gate,
+                 table_reset || dut.u_table.clear_uncorrected || dut.u_table.edge_uncorrected != 2'd0
+                 || dut.u_table.act_uncorrected)
+  `REGISTER_GATE(73, u_table.u_ecc_last_gate, table_reset || dut.u_table.edge_err_valid)
+
+  // -------------------------------------------------------------------------
+  // Terms of the register enables
+  // -------------------------------------------------------------------------
+  // Each reset, clear and rare load must have been met at least once.
+  localparam int TERMS = 12;
+
+  wire [TERMS-1:0] term;
+  string           term_name [TERMS];
+  longint          term_cycles [TERMS];
+
+  `define TERM(t, signal, name) \
+    assign term[t] = signal; \
+    initial term_name[t] = name;
+
+  `TERM(0,  table_reset,                           "core reset")
+  `TERM(1,  dut.u_table.clear_names,               "clear_names")
+  `TERM(2,  dut.u_table.clear_results,             "clear_results")
+  `TERM(3,  dut.u_table.clear_corrected,           "clear_corrected")
+  `TERM(4,  dut.u_table.clear_uncorrected,         "clear_uncorrected")
+  `TERM(5,  dut.u_table.fence_write,               "fence_write")
+  `TERM(6,  dut.u_table.write_hash_seed,           "write_hash_seed")
+  `TERM(7,  dut.u_table.act_corrected,             "act_corrected")
+  `TERM(8,  dut.u_table.act_uncorrected,           "act_uncorrected")
+  `TERM(9,  dut.u_table.edge_err_valid,            "edge_err_valid")
+  `TERM(10, response_abandon,                      "response_abandon")
+  `TERM(11, dut.u_table.op_finish && dut.u_table.op_respond, "op_finish && op_respond")
+
+
+  // -------------------------------------------------------------------------
   // Edge by edge check
   // -------------------------------------------------------------------------
   // The enables are read at the rising core clock edge, before its updates,
@@ -192,6 +306,7 @@ module clock_gates_tb;
   logic [GATES-1:0] edge_stated;
   logic [GATES-1:0] edge_memory;
   logic [GATES-1:0] edge_open;
+  logic [TERMS-1:0] edge_term;
   logic             edge_reset_n;
   logic [1:0]       edge_completion_only;
   int               rises [GATES];
@@ -217,6 +332,9 @@ module clock_gates_tb;
     foreach (reset_open[k]) begin
       reset_open[k] = 0;
     end
+    foreach (term_cycles[t]) begin
+      term_cycles[t] = 0;
+    end
     completion_only = '{0, 0};
   end
 
@@ -231,6 +349,7 @@ module clock_gates_tb;
       edge_stated  = stated_enable;
       edge_memory  = memory_enable;
       edge_reset_n = partition_reset_n;
+      edge_term    = term;
       for (int w = 2; w < 4; w++) begin
         edge_completion_only[w - 2] = completion_read && !(lane_step && grant_depth[2:1] == 2'(w));
       end
@@ -257,7 +376,9 @@ module clock_gates_tb;
     if (rose > 1) begin
       gate_error(g, $sformatf("gave %0d rising edges in one cycle", rose));
     end
-    if (edge_memory[g] && !open) begin
+    if (edge_memory[g] && !open && g >= MEMORY_GATES) begin
+      gate_error(g, "closed in a cycle where its group is loaded, reset or cleared");
+    end else if (edge_memory[g] && !open) begin
       gate_error(g, "closed in a cycle where its memory is enabled");
     end else if (edge_stated[g] && !open) begin
       gate_error(g, "closed while its stated enable is asserted");
@@ -289,6 +410,11 @@ module clock_gates_tb;
     // widenings reached
     if (edge_pending) begin
       judged_cycles++;
+      for (int t = 0; t < TERMS; t++) begin
+        if (edge_term[t] === 1'b1) begin
+          term_cycles[t]++;
+        end
+      end
       for (int k = 0; k < LOCATIONS; k++) begin
         if (edge_reset_n === 1'b0 && edge_open[4 * k +: 4] != 4'b0) begin
           reset_open[k]++;
@@ -408,6 +534,33 @@ module clock_gates_tb;
   string seconds [2][4];
   string tlds [2];
 
+  // Two actions with a single and a double error, and an uncorrectable
+  // entry beside the edge of "gated", which every walk through that bucket
+  // meets
+  string corrected_text   = "single.gated";
+  string uncorrected_text = "double.gated";
+
+  task automatic plant_errors();
+    edge_place_t where;
+    int          spare;
+
+    void'(bench::add_rule(corrected_text, 40, 1'b0));
+    void'(bench::add_rule(uncorrected_text, 41, 1'b0));
+    flush_table();
+
+    where = bench::edge_map[bench::path_key("gated")];
+    spare = 0;
+    while (bench::read_entry(where.bank, where.channel, where.bucket, spare) != 64'h0) begin
+      spare++;
+    end
+    bench::write_entry(where.bank, where.channel, where.bucket, spare, 64'h0000_0000_0000_0208);
+    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, spare);
+    flush_table();
+    bench::write_action_raw(40, bench::action_encode(bench::action_value(40)) ^ 39'h00_0000_0010);
+    bench::write_action_raw(41, bench::action_encode(bench::action_value(41)) ^ 39'h00_0000_0300);
+    reg_sync();
+  endtask
+
   task automatic load_tables();
     string chain;
     int    rule;
@@ -441,6 +594,7 @@ module clock_gates_tb;
       bench::stream_pool.push_back({bench::random_path(2, 2, 5), ".", chain});
     end
     flush_table();
+    plant_errors();
     $display("tables: %0d edges, %0d rows written, at %0.1f ns", bench::edge_map.num(), bench::rows_written, $realtime);
   endtask
 
@@ -481,8 +635,48 @@ module clock_gates_tb;
     wait_results();
   endtask
 
+  // The hash seed written and put back while idle, a fence under traffic
+  // with the names of the planted errors, and the four counters cleared once
+  // the names are out
+  task automatic fence_and_counters();
+    bit [31:0] fence;
+    realtime   start;
+
+    reg_write(ADDR_HASH_SEED, 32'h0000_5A3C);
+    reg_check(ADDR_HASH_SEED, 32'h0000_5A3C, 32'h0000_FFFF);
+    reg_write(ADDR_HASH_SEED, 32'h0);
+
+    valid_percent = 90;
+    ready_percent = 70;
+    void'(bench::send_text(corrected_text));
+    void'(bench::send_text(uncorrected_text));
+    start_stream();
+    core_cycles_wait(200);
+    reg_write(ADDR_FENCE, 32'h1);
+    start = $realtime;
+    do begin
+      reg_read(ADDR_FENCE, fence);
+      if ($realtime - start > SWEEP_LIMIT) begin
+        bench::fail_now($sformatf("FENCE still pending %0.0f ns after its write", SWEEP_LIMIT));
+      end
+    end while (fence[0]);
+    stop_stream();
+    ready_percent = 100;
+    wait_results();
+
+    reg_write(ADDR_NAMES_IN, 32'h0);
+    reg_write(ADDR_RESULTS_OUT, 32'h0);
+    reg_write(ADDR_ECC_CORRECTED, 32'h0);
+    reg_write(ADDR_ECC_UNCORRECTED, 32'h0);
+    bench::names_accepted   = 0;
+    bench::results_received = 0;
+    reg_check(ADDR_ECC_CORRECTED, 32'h0);
+    reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
+  endtask
+
   // Core resets alone under traffic, until a request has met the first
-  // edge of a reset in every copy and channel
+  // edge of a reset in every copy and channel. A core-side read is sent
+  // with each reset, so that the crossing abandons it.
   task automatic resets_in_traffic();
     int        resets;
     bit [31:0] status;
@@ -494,9 +688,11 @@ module clock_gates_tb;
       core_cycles_wait(150 + bench::pick(150));
       @(negedge name_clk);
       rst_n = 1'b0;
+      bench::reg_push(1'b0, ADDR_HASH_SEED, '0, RETRY_UNTIL_OK, '0, '0, "", 400);
       core_cycles_wait(3 + bench::pick(6));
       rst_n = 1'b1;
       bench::core_reset_taken();
+      reg_sync();
       resets++;
     end
     core_cycles_wait(300);
@@ -541,13 +737,23 @@ module clock_gates_tb;
     end
     $display("%0d core cycles judged", judged_cycles);
     for (int g = 0; g < GATES; g++) begin
-      $display("GATE %-32s open %7s access %7s idle-open %6s", gate_name[g],
+      $display("GATE %-51s open %7s access %7s idle-open %6s", gate_name[g],
                share(open_cycles[g]), share(access_cycles[g]), share(idle_cycles[g]));
       if (gate_errors[g] != 0) begin
         $display("GATE FAIL %s: %0d cycles against its enable", gate_name[g], gate_errors[g]);
       end
-      if (access_cycles[g] == 0) begin
+      if (open_cycles[g] == 0) begin
+        $display("COVER FAIL %s: never opened", gate_name[g]);
+        errors++;
+      end else if (access_cycles[g] == 0) begin
         $display("COVER FAIL %s: no access", gate_name[g]);
+        errors++;
+      end
+    end
+    for (int t = 0; t < TERMS; t++) begin
+      $display("COVER term %s: %0d cycles", term_name[t], term_cycles[t]);
+      if (term_cycles[t] == 0) begin
+        $display("COVER FAIL term %s: never asserted", term_name[t]);
         errors++;
       end
     end
@@ -606,6 +812,8 @@ module clock_gates_tb;
     every_table_port(100, 3000);
     step = "workload names";
     workload_names();
+    step = "fence, counters and errors";
+    fence_and_counters();
     step = "mixed names and table accesses";
     mixed_names_and_table(4);
     step = "core resets under traffic";
