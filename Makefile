@@ -660,6 +660,9 @@ GATED_RESET_EDIT_fence := s/fence_slots <= '0;/fence_slots <= fence_slots;/
 # NAMES_IN keeps its count in reset
 GATED_RESET_FILE_counter := dnm_table.sv
 GATED_RESET_EDIT_counter := s/names_in        <= '0;/names_in        <= names_in;/
+# The EDGE0_LO gate without the core reset
+GATED_RESET_FILE_reset_term := dnm_table.sv
+GATED_RESET_EDIT_reset_term := s/\.enable      (!rst_n || write_edge0_lo),/.enable      (write_edge0_lo),/
 
 gated-reset:
 	@mkdir -p $(GATED_RESET_OUT)

@@ -25,23 +25,65 @@ module gated_reset_tb;
   // -------------------------------------------------------------------------
   // Gated register groups and their reset values
   // -------------------------------------------------------------------------
-  // One line for each group, with its path below the matcher
+  // One line for each group, with its path below the matcher. The groups
+  // are read once before the reset, so the report says how many the reset
+  // had to change.
   int register_errors = 0;
+  int groups          = 0;
+  int groups_set      = 0;
+  bit before_reset    = 1'b0;
+  string groups_clear = "";
 
   function automatic void check_register(string path, logic [127:0] value, logic [127:0] reset_value);
-    if (value !== reset_value) begin
+    groups++;
+    if (before_reset) begin
+      if (value !== reset_value) begin
+        groups_set++;
+      end else begin
+        groups_clear = {groups_clear, " ", path};
+      end
+    end else if (value !== reset_value) begin
       register_errors++;
       bench::report_error($sformatf("%s: %s is 0x%0h, reset value 0x%0h", step, path, value, reset_value));
     end
   endfunction
 
   function automatic void check_gated_registers();
-    check_register("u_table.fence_slots",     dut.u_table.fence_slots,     64'h0);
-    check_register("u_table.names_in",        dut.u_table.names_in,        32'h0);
-    check_register("u_table.results_out",     dut.u_table.results_out,     32'h0);
-    check_register("u_table.ecc_corrected",   dut.u_table.ecc_corrected,   32'h0);
-    check_register("u_table.ecc_uncorrected", dut.u_table.ecc_uncorrected, 32'h0);
-    check_register("u_table.ecc_last",        dut.u_table.ecc_last,        32'h0);
+    check_register("u_sched.ready_q",           dut.u_sched.ready_q,           64'h0);
+    check_register("u_sched.u_pick.above_q",    dut.u_sched.u_pick.above_q,    63'h0);
+    check_register("u_table.row_data[0]",       dut.u_table.row_data[0],       32'h0);
+    check_register("u_table.row_data[1]",       dut.u_table.row_data[1],       32'h0);
+    check_register("u_table.row_data[2]",       dut.u_table.row_data[2],       32'h0);
+    check_register("u_table.row_data[3]",       dut.u_table.row_data[3],       32'h0);
+    check_register("u_table.fence_slots",       dut.u_table.fence_slots,       64'h0);
+    check_register("u_table.act_req_index",     dut.u_table.act_req_index,     12'h0);
+    check_register("u_table.act_req_we",        dut.u_table.act_req_we,        1'b0);
+    check_register("u_table.rowop_key",         dut.u_table.rowop_key,         36'h0);
+    check_register("u_table.rowop_outstanding", dut.u_table.rowop_outstanding, 9'h0);
+    check_register("u_table.hash_seed",         dut.u_table.hash_seed,         16'h0);
+    check_register("u_table.edge0_lo",          dut.u_table.edge0_lo,          32'h0);
+    check_register("u_table.edge0_hi",          dut.u_table.edge0_hi,          32'h0);
+    check_register("u_table.edge1_lo",          dut.u_table.edge1_lo,          32'h0);
+    check_register("u_table.edge1_hi",          dut.u_table.edge1_hi,          32'h0);
+    check_register("u_table.action_data",       dut.u_table.action_data,       32'h0);
+    check_register("u_table.cresp_rdata",       dut.u_table.cresp_rdata,       32'h0);
+    check_register("u_table.cresp_err",         dut.u_table.cresp_err,         1'b0);
+    check_register("u_table.names_in",          dut.u_table.names_in,          32'h0);
+    check_register("u_table.results_out",       dut.u_table.results_out,       32'h0);
+    check_register("u_table.ecc_corrected",     dut.u_table.ecc_corrected,     32'h0);
+    check_register("u_table.ecc_uncorrected",   dut.u_table.ecc_uncorrected,   32'h0);
+    check_register("u_table.ecc_last",          dut.u_table.ecc_last,          32'h0);
+  endfunction
+
+  function automatic void count_set_groups();
+    groups       = 0;
+    groups_set   = 0;
+    groups_clear = "";
+    before_reset = 1'b1;
+    check_gated_registers();
+    before_reset = 1'b0;
+    $display("%s: %0d of %0d gated groups away from their reset values before the reset, at them:%s",
+             step, groups_set, groups, groups_clear);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -208,6 +250,22 @@ module gated_reset_tb;
     end
   endtask
 
+  // A row read leaves ROW_DATA set, and the hash seed is written without
+  // telling the model. Names held before it are dropped by the reset, and
+  // none leaves in between because res_ready is low.
+  task automatic seed_and_row_data();
+    bit [31:0] data;
+    int        row;
+    row = 0;
+    while (row < 255 && bench::edge_image[0][0][row] == '0) begin
+      row++;
+    end
+    bench::check_row(0, 0, row);
+    reg_sync();
+    reg_write(ADDR_HASH_SEED, 32'h0000_5A3C);
+    reg_read(ADDR_HASH_SEED, data);
+  endtask
+
   // The reset pin is held low for the specification's least length. With
   // first_cycle set, a name is offered while the core is still in reset, so
   // that its first beat meets the first cycle out of reset.
@@ -224,6 +282,7 @@ module gated_reset_tb;
       bench::fail_now($sformatf("%s: the name port is not idle before the reset", step));
     end
 
+    count_set_groups();
     @(negedge name_clk);
     rst_n = 1'b0;
     core_cycles_wait(RESET_CYCLES);
@@ -270,6 +329,7 @@ module gated_reset_tb;
     count_events();
     fence_over_held_names();
     counters_not_zero();
+    seed_and_row_data();
     reset_alone(first_cycle, tag);
     if (first_cycle) begin
       wait_results();
