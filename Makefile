@@ -477,10 +477,33 @@ check-port-budgets:
 check-slvt-share:
 	@python3 -B checks/slvt_share.py build/dnm_bank/final.v build/millau_dnm/final.v
 
+# XPROP_RTL points the RTL list at another folder. XPROP_FAULT names a faulty
+# copy, which check-xprop-fault writes from rtl/ with one sed and runs, and
+# which must fail.
+XPROP_OUT ?= $(CHECK_OUT)/xprop
+XPROP_RTL ?= rtl
+XPROP_FAULT ?= reset_term
+
+# The EDGE0_LO gate without the core reset
+XPROP_FILE_reset_term := dnm_table.sv
+XPROP_EDIT_reset_term := s/\.enable      (!rst_n || write_edge0_lo),/.enable      (write_edge0_lo),/
+
 check-xprop:
-	@python3 -B checks/xprop.py files --out $(CHECK_OUT)/xprop/files.f
-	@$(call sim_run,$(CHECK_OUT)/xprop/files.f,xprop_tb,$(CHECK_OUT)/xprop/sim.log); \
-		python3 -B checks/xprop.py judge --log $(CHECK_OUT)/xprop/sim.log --status $$?
+	@python3 -B checks/xprop.py files --out $(XPROP_OUT)/files.f
+	@sed -i 's|^rtl/|$(XPROP_RTL)/|' $(XPROP_OUT)/files.f
+	@$(call sim_run,$(XPROP_OUT)/files.f,xprop_tb,$(XPROP_OUT)/sim.log); \
+		python3 -B checks/xprop.py judge --log $(XPROP_OUT)/sim.log --status $$?
+
+check-xprop-fault:
+	@copy=$(XPROP_OUT)/$(XPROP_FAULT)/rtl; file=$(XPROP_FILE_$(XPROP_FAULT)); \
+	if [ -z "$$file" ]; then echo "check-xprop-fault: no faulty copy named $(XPROP_FAULT)"; exit 1; fi; \
+	rm -rf $$copy && mkdir -p $$copy && cp rtl/*.sv $$copy/; \
+	sed -i "$(XPROP_EDIT_$(XPROP_FAULT))" $$copy/$$file; \
+	if [ "$$(diff rtl/$$file $$copy/$$file | grep -c '^>')" != 1 ]; then \
+		echo "check-xprop-fault: the edit of $$file did not change exactly one line"; exit 1; fi; \
+	echo "check-xprop-fault: $(XPROP_FAULT), $$file:"; diff rtl/$$file $$copy/$$file | sed -n 's/^[<>]/ &/p'
+	@$(MAKE) --no-print-directory check-xprop XPROP_RTL=$(XPROP_OUT)/$(XPROP_FAULT)/rtl \
+		XPROP_OUT=$(XPROP_OUT)/$(XPROP_FAULT)
 
 check-scan-shift:
 	@python3 -B checks/scan_shift.py prepare --netlist $(CHECK_NETLIST) \
@@ -761,7 +784,7 @@ project-checks:
 	test $$failed -eq 0
 
 .PHONY: project-checks check-partition-utilization check-channels check-spine-density \
-	check-port-budgets check-slvt-share check-xprop check-scan-shift
+	check-port-budgets check-slvt-share check-xprop check-xprop-fault check-scan-shift
 
 # ------------------------------------------------------------------------------
 # Whole sign-off: both levels from a clean checkout to GDS, then every check

@@ -70,6 +70,8 @@ if not summary:
 print("Rule: name_ready, res_valid, reg_ack, reg_err, name_clk, res_clk and scan_out are never X or Z")
 print("once their domain's reset has taken effect (3 reg_clk edges after power-on for the register")
 print("side, the forwarded clocks and scan_out, 2 core_clk edges after the PLL starts for the core side).")
+print("No gated register group with a reset value is X or Z when name_ready rises and at the end, and")
+print("each of their gates gives a rising edge from a known 0 to a known 1 while the core is in reset.")
 
 passed = summary[-1].startswith("XPROP PASS") and arguments.status == 0 and not errors
 figure = summary[-1].split(":", 1)[1].strip()

@@ -143,6 +143,105 @@ module xprop_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Gated register groups with a reset value
+  // ---------------------------------------------------------------------------
+  int gated_checked = 0;
+
+  task automatic check_gated(string path, logic [127:0] value);
+    gated_checked++;
+    if ($isunknown(value)) begin
+      unknowns++;
+      if (unknowns <= 10) begin
+        $error("xprop: gated register %s is %h at %0.2f ns", path, value, $realtime);
+      end
+    end
+  endtask
+
+  // A gated clock edge from an unknown enable also takes the reset in four
+  // states, so each gate must also give a clean rising edge, from a known 0
+  // to a known 1, while the core is in reset. A register reset only through
+  // an unknown edge is unknown on silicon.
+  localparam int RESET_GATES = 19;
+
+  wire   [RESET_GATES-1:0] reset_gate_clock;
+  string                   reset_gate_name [RESET_GATES];
+  bit    [RESET_GATES-1:0] reset_edge_seen = '0;
+
+  `define RESET_GATE(g, gate) \
+    assign reset_gate_clock[g] = dut.gate.u_icg.GCLK; \
+    initial reset_gate_name[g] = `"gate`";
+
+  `RESET_GATE(0,  u_sched.u_ready_gate)
+  `RESET_GATE(1,  u_sched.u_pick.u_above_gate)
+  `RESET_GATE(2,  u_table.u_row_data_gate)
+  `RESET_GATE(3,  u_table.u_fence_gate)
+  `RESET_GATE(4,  u_table.u_action_request_gate)
+  `RESET_GATE(5,  u_table.u_rowop_key_gate)
+  `RESET_GATE(6,  u_table.u_rowop_outstanding_gate)
+  `RESET_GATE(7,  u_table.u_hash_seed_gate)
+  `RESET_GATE(8,  u_table.u_edge0_lo_gate)
+  `RESET_GATE(9,  u_table.u_edge0_hi_gate)
+  `RESET_GATE(10, u_table.u_edge1_lo_gate)
+  `RESET_GATE(11, u_table.u_edge1_hi_gate)
+  `RESET_GATE(12, u_table.u_action_data_gate)
+  `RESET_GATE(13, u_table.u_response_gate)
+  `RESET_GATE(14, u_table.u_names_in_gate)
+  `RESET_GATE(15, u_table.u_results_out_gate)
+  `RESET_GATE(16, u_table.u_ecc_corrected_gate)
+  `RESET_GATE(17, u_table.u_ecc_uncorrected_gate)
+  `RESET_GATE(18, u_table.u_ecc_last_gate)
+
+  for (genvar g = 0; g < RESET_GATES; g++) begin : g_reset_edge
+    logic level = 1'bx;
+
+    always @(reset_gate_clock[g]) begin
+      if (level === 1'b0 && reset_gate_clock[g] === 1'b1 && dut.core_rst_n === 1'b0) begin
+        reset_edge_seen[g] = 1'b1;
+      end
+      level = reset_gate_clock[g];
+    end
+  end
+
+  task automatic check_reset_edges();
+    for (int g = 0; g < RESET_GATES; g++) begin
+      gated_checked++;
+      if (!reset_edge_seen[g]) begin
+        unknowns++;
+        if (unknowns <= 10) begin
+          $error("xprop: gate %s gave no known rising edge in the core reset", reset_gate_name[g]);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_gated_registers();
+    check_gated("u_sched.ready_q",           dut.u_sched.ready_q);
+    check_gated("u_sched.u_pick.above_q",    dut.u_sched.u_pick.above_q);
+    check_gated("u_table.row_data[0]",       dut.u_table.row_data[0]);
+    check_gated("u_table.row_data[1]",       dut.u_table.row_data[1]);
+    check_gated("u_table.row_data[2]",       dut.u_table.row_data[2]);
+    check_gated("u_table.row_data[3]",       dut.u_table.row_data[3]);
+    check_gated("u_table.fence_slots",       dut.u_table.fence_slots);
+    check_gated("u_table.act_req_index",     dut.u_table.act_req_index);
+    check_gated("u_table.act_req_we",        dut.u_table.act_req_we);
+    check_gated("u_table.rowop_key",         dut.u_table.rowop_key);
+    check_gated("u_table.rowop_outstanding", dut.u_table.rowop_outstanding);
+    check_gated("u_table.hash_seed",         dut.u_table.hash_seed);
+    check_gated("u_table.edge0_lo",          dut.u_table.edge0_lo);
+    check_gated("u_table.edge0_hi",          dut.u_table.edge0_hi);
+    check_gated("u_table.edge1_lo",          dut.u_table.edge1_lo);
+    check_gated("u_table.edge1_hi",          dut.u_table.edge1_hi);
+    check_gated("u_table.action_data",       dut.u_table.action_data);
+    check_gated("u_table.cresp_rdata",       dut.u_table.cresp_rdata);
+    check_gated("u_table.cresp_err",         dut.u_table.cresp_err);
+    check_gated("u_table.names_in",          dut.u_table.names_in);
+    check_gated("u_table.results_out",       dut.u_table.results_out);
+    check_gated("u_table.ecc_corrected",     dut.u_table.ecc_corrected);
+    check_gated("u_table.ecc_uncorrected",   dut.u_table.ecc_uncorrected);
+    check_gated("u_table.ecc_last",          dut.u_table.ecc_last);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register read
   // ---------------------------------------------------------------------------
   task automatic register_read(input logic [15:0] address, output logic [31:0] data, output logic error);
@@ -173,6 +272,8 @@ module xprop_tb;
 
     wait (name_ready === 1'b1);
     ready_time = $realtime;
+    check_gated_registers();
+    check_reset_edges();
 
     register_read(16'h0000, data, error);
     if (data !== 32'h444E_4D02 || error !== 1'b0) begin
@@ -184,11 +285,12 @@ module xprop_tb;
     end
 
     repeat (100) @(posedge reg_clk);
+    check_gated_registers();
     if (unknowns > 0) begin
       $display("XPROP FAIL: %0d unknown values in %0d samples", unknowns, samples);
     end else begin
-      $display("XPROP PASS: %0d samples, none unknown, register side checked from %0.2f ns, core side from %0.2f ns, name_ready at %0.2f ns",
-               samples, reg_known, core_known, ready_time);
+      $display("XPROP PASS: %0d samples and %0d gated register and gate checks, none unknown, register side checked from %0.2f ns, core side from %0.2f ns, name_ready at %0.2f ns",
+               samples, gated_checked, reg_known, core_known, ready_time);
     end
     $finish;
   end
