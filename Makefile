@@ -176,12 +176,11 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	2.1:eaf7f68cfb9d78e920c917fed14698e7deb38e6e
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-# This commit's layouts are release 2.0 (or a later commit's with the same
-# flow, as release 2.1), from the whole flow. Sign-off holds
-# them to release 1.1's layouts: the top's ports, pins, pin order and
+# This commit's layouts are release 3.0, from the whole flow. Sign-off holds
+# them to release 2.0's layouts: the top's ports, pins, pin order and
 # outline, and the partition's ports and outline.
-LAYOUT_RELEASE := 2.0
-FROZEN_RELEASE := 1.1
+LAYOUT_RELEASE := 3.0
+FROZEN_RELEASE := 2.0
 
 # A functional ECO takes the final layout from the ECO stage on the routed
 # layouts of the release that ECO_BASE_RELEASE names. Empty, the final layout

@@ -83,12 +83,12 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 2.0 is the whole flow at 0.909 ns on release 1.1's outline. The
-# partition's pins face only the top, which is laid out again, so only its
-# ports and outline are held to release 1.1.
+# Release 3.0 is the whole flow with clock gating on release 2.0's outline.
+# The partition's pins face only the top, which is laid out again, so only its
+# ports and outline are held to release 2.0.
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_1.1/src/build/dnm_bank/final.def"
+start = "build/release_2.0/src/build/dnm_bank/final.def"
 keep  = ["ports", "outline"]
 
 # ------------------------------------------------------------------------------

@@ -103,11 +103,11 @@ modes  = ["func"]
 reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
 
 # ------------------------------------------------------------------------------
-# Release 2.0 is the whole flow at 0.909 ns on release 1.1's floorplan: the
-# chip-facing ports, pins, pin order and outline stay those of release 1.1
+# Release 3.0 is the whole flow with clock gating on release 2.0's floorplan:
+# the chip-facing ports, pins, pin order and outline stay those of release 2.0
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_1.1/src/build/millau_dnm/final.def"
+start = "build/release_2.0/src/build/millau_dnm/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
