@@ -229,13 +229,19 @@ foreach port_name $forwarded_clocks {
 }
 
 # The registers behind each clock gate of the RTL get a tree of their own,
-# built from the gate's output.
-set tree_nets [list [$core_net getName]]
+# built from the gate's output first. The register tree is built after
+# them, so that it counts the depth behind each gate and clocks the gate
+# that much earlier.
+set gated_nets {}
 foreach gate [instances_of $clock_gate_master] {
   if {[[$gate findITerm CLK] getNet] ne "NULL"} {
-    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffer -root_buf $clock_buffer \
+  -max_skew $clock_max_skew
+
+set tree_nets [list [$core_net getName]]
 
 # The register clock port's net gets a tree of its own.
 foreach clock [all_clocks] {
