@@ -637,6 +637,10 @@ CLOCK_GATES_EDIT_register_held_open := s/\.enable      (!rst_n || write_hash_see
 # The NAMES_IN counter's gate without its clear
 CLOCK_GATES_FILE_missed_clear := dnm_table.sv
 CLOCK_GATES_EDIT_missed_clear := s/(!rst_n || clear_names || name_accepted)/(!rst_n || name_accepted)/
+# Mutant 6 of the top's sign-off draw, which the held testbench lets pass:
+# the response gate's abandon term with request_seq_seen stuck at 0
+CLOCK_GATES_FILE_survivor_6 := dnm_regs.sv
+CLOCK_GATES_EDIT_survivor_6 := s/assign response_abandon = (request_seq_seen != answer_seq)/assign response_abandon = (1'b0 != answer_seq)/
 
 clock-gates:
 	@mkdir -p $(CLOCK_GATES_OUT)
@@ -713,8 +717,11 @@ gated-reset-fault:
 
 .PHONY: gated-reset gated-reset-fault
 
-# Mutants of the sign-off draw that the benches cannot catch, proved to
-# change no output of the top. Each case is a patch in tests/cases/ applied
+# Mutants of release 2.1's sign-off draw that the benches could not catch,
+# proved to change no output of the top. Since release 3.0 mutant 94's
+# register stands behind its own clock gate, the mutant then never loads it
+# and the bench catches it, so its case is left out of the list and
+# MUTANT_CASE=mutant_94 shows it not equal. Each case is a patch in tests/cases/ applied
 # to a copy of the RTL, and the copy is proved equal to the RTL in the top
 # with the listed units cut at their ports. A masked unit is cut with one
 # port compared only in the lanes whose valid bit is set, and readers_106
@@ -722,7 +729,7 @@ gated-reset-fault:
 # runs one case, a bad one too, in the scope named by the first two words
 # of its name.
 MUTANT_OUT ?= build/mutant_proofs
-MUTANT_PROOFS := mutant_94 mutant_106 readers_106
+MUTANT_PROOFS := mutant_106 readers_106
 MUTANT_CUT_mutant_94 := dnm_resets dnm_front dnm_sched dnm_station dnm_bank
 MUTANT_CUT_mutant_106 := dnm_resets dnm_front dnm_regs dnm_table dnm_complete
 MUTANT_MASK_mutant_106 := dnm_complete.complete_slot:complete_valid dnm_table.complete_slot:complete_valid

@@ -385,5 +385,67 @@ R9-2   Mutant 106 gives a row operation of         none      None needed. The id
                                                              read it only then.
 =====  ==========================================  ========  ==========================================  ====================================
 
-The sign-off command still counts both as survivors, since its draw and
-bench list are fixed. The proofs run in CI.
+The sign-off command counted both as survivors up to release 2.1, since its
+draw and bench list are fixed. Release 3.0's RTL gives another draw, in
+which the top's control mutants are all caught. Its clock gates also change
+mutant 94: ``act_req_wdata`` now stands behind its own gate, the mutant never
+loads it, and the bench's workload and ``table_update`` runs fail on it, so
+its proof reports it not equal and is left out of ``make mutant-proofs``.
+The proofs of mutant 106 and of its readers still run in CI.
+
+----------------------------------------------------------------------------
+10 Review of the power recovery
+----------------------------------------------------------------------------
+
+The plan of release 3.0's clock gating was reviewed before any design work
+for it, and the cases in the following table were found. The fixes are part
+of the design specification, section 13. The last column names the test or
+run that covers each case.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+DR-19  A top register group with a synchronous     serious   A gate's enable is the exact complement of  ``make gated-reset``: a core reset
+       reset, gated on its load enable alone,                its group's hold condition, the load        alone while idle with the fence
+       takes no clock edge during a core reset.              enable OR the synchronous reset OR any      pending on 24 slots and the counters
+       The table controller's 64-bit fence mask              other clear. Each register keeps its own    non-zero, all 24 gated groups with a
+       keeps the busy slots of the names that the            hold logic.                                 reset value probed at it and read
+       reset dropped, so the fence status reads                                                          through the port; fails on a copy
+       busy for good, and the counters keep their                                                        without a reset term.
+       counts. At power-on a gated group whose                                                           ``make check-xprop``: no such group
+       load enable stays low keeps an unknown                                                            unknown after power-on and a clean
+       value.                                                                                            edge at each of their 19 gates in
+                                                                                                         reset; fails on the same copy.
+                                                                                                         ``make speed-grade``: the divider
+                                                                                                         sequence and each reset (record
+                                                                                                         ``clock_gates_02``)
+DR-20  The plan took an edge SRAM's access rate    moderate  Estimates restated at 30%. ``power_mw``     sign-off ``power_mw`` goals at both
+       as 15%, but a lookup reads both channels,             adds each memory's stated load to its       levels, and ``make power-groups``
+       so all eight SRAMs are accessed in about              Liberty power. Goals of 32 mW (holds up to  with each memory clock pin's measured
+       30% of cycles. The partition then comes to            48% access) and 170 mW (holds with every    share of cycles clocked against the
+       about 27.7 mW and the top to about 148 mW,            partition at its goal).                     estimate (record ``release_3.0``)
+       and a 30 mW goal would hold only up to 40%
+       access. The top's memories were listed
+       without their stated loads.
+DR-21  A widened register file gate enable taken   moderate  A widened enable is the OR of an early      ``make clock-gates``: each of the 44
+       from the lane's valid bit misses the                  signal from every requester of its port,    memory and 30 register gates against
+       completion's reads of context SRAMs 2 and             and each gate's enable is stated as a       its stated enable in both directions,
+       3, so the result leaves with the previous             formula. The gate run checks each gate in   with each gate's share open without
+       name's flow tag. The same widening opens              both directions and reports the share of    an access; fails on a gate held open
+       the gates of context SRAMs 1 to 3 on a                cycles open without an access. The top's    and on context SRAM 2's read gate
+       depth-1 step, and the partition's gates,              gates take the memories' own enables, so    without the completion's read
+       whose enable leaves out ``rst_n``, are                only the partition's are widened.           (records ``clock_gates_01`` and
+       open at the first edge of a core reset, so                                                        ``clock_gates_02``). The wrapper
+       a run that requires every gate closed in                                                          assertion that a memory's enable
+       idle cycles fails a design that follows                                                           implies its gate's.
+       the rule.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The review also proposed that ``power_mw`` count each memory once, by its
+Liberty view. That figure is the sign-off command's, which adds the stated
+loads, so it stays, and the specification says how it is made. The review
+found the following sound: the gate count, 2.96 mW a clock pin and the
+Liberty totals, the top's memory saving, leaving ``rst_n`` out of the
+partition's gate enables, the ungated forwarded-clock registers, shift on
+the unchanged chains, the ports, outlines, utilization, static drop and the
+PLL's one load.
