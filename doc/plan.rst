@@ -1294,3 +1294,187 @@ The top's mutant 30 (an edge bit of the eighth bucket entry in one partition
 copy) is caught by the bench's ``full_buckets`` test since release 2.1. The
 top's control survivors 94 and 106 are proved to change no output of the top
 (design review, section 9).
+
+----------------------------------------------------------------------------
+13 Power recovery by clock gating
+----------------------------------------------------------------------------
+
+Release 3.0 is release 2.1's block at 1.1 GHz with its dynamic power cut by
+clock gating. The function, the rate, the outlines and the pins seen by the
+chip do not change, and ``ID`` keeps 0x444E4D02. Release 2.1 drew 44.33 mW
+in the partition and 237.92 mW at the top (section 12.4.1). The kit's memory
+views charge 1.345 pJ on every rising edge of every memory clock pin,
+whatever the chip enable, which is 1.48 mW a pin at 1.1 GHz and 2.96 mW for
+a pin's two edges a cycle as the views count them. No memory clock and no
+register of the top was gated, so the memories' clock pins were the largest
+share of both levels. Every memory clock pin and the top's holding register
+groups are therefore put behind clock gates in the RTL. The sign-off
+configuration of each level carries a goal on ``power_mw`` (32.0 mW for the
+partition and 170.0 mW for the top), on the workload counted from its first
+name at 0.909 ns.
+
+13.1 Memory clock gates
+=======================
+
+Every memory wrapper gates each of its clock pins with the clock gate
+wrapper ``dnm_clock_gate`` (the kit's integrated clock gate, test enable on
+``scan_en``, so every gate is open in shift). The 32 edge SRAM wrappers and
+the 2 action SRAM wrappers have one gate each (``u_clock_gate``), and the 5
+register file wrappers have one for each port (``u_write_gate`` and
+``u_read_gate``), 44 gates in all. The memory's own enable pins do not
+change. Each wrapper asserts that the memory's own enable implies its
+gate's enable in every cycle.
+
+A gate's enable is the memory's own enable wherever timing allows. The top's
+memory enables had 77 ps to 476 ps of setup slack at their macro pins in
+release 2.1, so all 12 gates of the top take the memory's own enable. The
+partition's chip enable includes ``rst_n``, whose path to ``ce_in`` was the
+partition's worst setup path (+41.0 ps), so its gates leave the reset out
+and open at the first edge of a core reset where a request arrives. The
+enables are given in the following table. ``lookup`` is a request with
+``req_op`` equal to ``OP_LOOKUP`` and ``row clear`` one with ``OP_ROW_CLEAR``.
+
+================================  ===============================================  ========================
+Gate                              Enable                                           Memory's own enable
+================================  ===============================================  ========================
+partition, ``u_ram(4c+i)``, for   ``lC_req_valid && (lookup ? 1 : (row clear ||    the enable AND ``rst_n``
+channel c and SRAM i of 0 to 3    lC_req_key[9:8] == i))``, with 4 entries a
+                                  bucket ``lookup`` gives ``req_key[0] == i/2``
+``u_complete.u_act0``, ``u_act1``  ``(act_req_valid && act_req_index[11] == b) ||  equal (``ce_in``)
+                                  (own_read && queue_head.rule[11] == b)``
+``u_sched.u_walk``, write, read   ``walk_write``, ``lane_step``                    equal
+``u_sched.u_ctx0`` to ``u_ctx3``,  ``ctx_we``                                       equal
+write
+``u_sched.u_ctx0``, ``u_ctx1``,    ``lane_step && grant_depth[2:1] == W``           equal
+read (W = 0, 1)
+``u_sched.u_ctx2``, ``u_ctx3``,    ``(lane_step && grant_depth[2:1] == W) ||        equal
+read (W = 2, 3)                   ctx_read_grant``
+================================  ===============================================  ========================
+
+The read gates of context SRAMs 2 and 3 take both of their requesters, the
+lane's grant at those depths and the completion's read request
+(``ctx_read_grant``), so the completion's read of the flow tag finds its
+gate open at the end of a burst (DR-21). The only widening is the
+partition's reset term. In the clock gate run (record ``clock_gates_01``) a
+partition gate was open with no access in 1 to 3 cycles a copy, each at the
+first edge of a core reset, at most 0.004% of cycles.
+
+13.2 Register clock gates at the top
+====================================
+
+A register group of the top that held its value in at least 90% of release
+2.1's workload cycles (section 12.4.2), with at least 8 bits, is put behind
+an RTL instance of ``dnm_clock_gate`` with one gate for each enable. A gate's
+enable is the exact complement of its group's hold condition: the load
+enable OR the group's synchronous reset OR any other clear. A core reset
+alone and the power-on therefore reach every gated register (DR-19). Each
+register keeps its own hold logic, so a gate that opens in a cycle without
+a load changes no value. Gates inferred by synthesis are not used, because
+their clock nets do not exist in the RTL. The 30 gates are given in the
+following table, with the groups that each clocks and the hold fraction that
+release 2.1 measured.
+
+=================================================  ========================================  =================================================================  ========
+Gate                                               Groups (bits)                             Enable                                                             Hold (%)
+=================================================  ========================================  =================================================================  ========
+``u_complete.u_queue_gate``                        ``queue_q`` (336)                         ``complete_valid[0] || complete_valid[1]``                         99.5
+``u_front.u_queue.u_entries...u_entry_gate``       ``entry_q`` (160)                         ``push || pop``                                                    93.3
+``u_front.u_window.u_tag_gate``                    ``tag_q`` (32)                            ``split_valid && split_first``                                     92.3
+``u_regs.u_request_gate``                          ``creq_wdata`` (32), ``creq_addr`` (16),  ``core_issue``                                                     100
+                                                   ``creq_we`` (1)
+``u_regs.u_response_gate``                         ``response_rdata`` (32),                  ``response_abandon || response_answer``                            100
+                                                   ``response_err`` (1)
+``u_sched.u_depth_gate``                           ``depth_q`` (192)                         ``walk_write``                                                     99.4
+``u_sched.u_ready_gate``                           ``ready_q`` (64)                          ``!rst_n || lane_step || walk_write``                              97.4
+``u_sched.u_issue_rowop_gate``                     ``issue_key_q`` (36), ``issue_op_q``,     ``lane_rowop``                                                     100
+                                                   ``issue_bank_q``, ``issue_chan_q``,
+                                                   ``issue_all_q`` (6)
+``u_sched.u_edge_error_gate``                      ``edge_err_row_q`` (8),                   ``lookup_uncorrected[0] || lookup_uncorrected[1]``                 100
+                                                   ``edge_err_bank_q``, ``edge_err_chan_q``
+                                                   (3)
+``u_sched.u_launch...u_entry_gate``                ``entry_q`` (64)                          ``push || pop``                                                    92.0
+``u_sched.u_pick.u_above_gate``                    ``above_q`` (63)                          ``!rst_n || (advance && grant_valid)``                             92.2
+``u_table.u_row_data_gate``                        ``row_data`` (128)                        ``!rst_n || row_load``                                             100
+``u_table.u_fence_gate``                           ``fence_slots`` (64)                      ``!rst_n || fence_write || complete_valid[0] ||                    100
+                                                                                             complete_valid[1]``
+``u_table.u_action_wdata_gate``                    ``act_req_wdata`` (39)                    ``action_start``                                                   100
+``u_table.u_action_request_gate``                  ``act_req_index`` (12), ``act_req_we``    ``!rst_n || action_start``                                         100
+``u_table.u_rowop_key_gate``                       ``rowop_key`` (36)                        ``!rst_n || (op_state == OP_IDLE && sweep_busy) ||                 100
+                                                                                             (command_start && !command_now && access_sel == SEL_ROW_CMD) ||
+                                                                                             (op_state == OP_SWEEP && rowop_taken)``
+``u_table.u_row_wdata_gate``                       ``tbl_wdata`` (32)                        ``op_state == OP_STAGE_WRITE``                                     100
+``u_table.u_rowop_outstanding_gate``               ``rowop_outstanding`` (9)                 ``!rst_n || rowop_taken || rowop_done``                            100
+``u_table.u_hash_seed_gate``                       ``hash_seed`` (16)                        ``!rst_n || write_hash_seed``                                      100
+``u_table.u_edge0_lo_gate`` and the three other    ``edge0_lo``, ``edge0_hi``, ``edge1_lo``,  ``!rst_n || write_edge0_lo``, and so on for each word             100
+edge word gates                                    ``edge1_hi`` (32 each)
+``u_table.u_action_data_gate``                     ``action_data`` (32)                      ``!rst_n || write_action_data || action_load``                     100
+``u_table.u_response_gate``                        ``cresp_rdata`` (32), ``cresp_err`` (1)   ``!rst_n || respond``                                              100
+``u_table.u_names_in_gate``                        ``names_in`` (32)                         ``!rst_n || clear_names || name_accepted``                         98.3
+``u_table.u_results_out_gate``                     ``results_out`` (32)                      ``!rst_n || clear_results || result_sent``                         98.3
+``u_table.u_ecc_corrected_gate``                   ``ecc_corrected`` (32)                    ``!rst_n || clear_corrected || (edge_corrected != 2'd0) ||         100
+                                                                                             act_corrected``
+``u_table.u_ecc_uncorrected_gate``                 ``ecc_uncorrected`` (32)                  ``!rst_n || clear_uncorrected || (edge_uncorrected != 2'd0) ||     100
+                                                                                             act_uncorrected``
+``u_table.u_ecc_last_gate``                        ``ecc_last`` (32)                         ``!rst_n || edge_err_valid``                                       100
+=================================================  ========================================  =================================================================  ========
+
+In the register port's core side, ``response_abandon`` is
+``(request_seq_seen != answer_seq) && (!core_rst_n || align_state !=
+ALIGN_DONE)`` and ``response_answer`` is ``core_rst_n && align_state ==
+ALIGN_DONE && core_busy && cresp_valid``. In the table controller,
+``respond`` is ``!creq_valid && ((access_pending && !creq_we) || plain_write
+|| command_now || (op_finish && op_respond))``. A few small groups with
+exactly the same enable share a gate. The gates clock 1,736 registers of the
+top's 4,499. Groups without a reset value are loaded before they are read.
+
+The groups that held in at least 90% of cycles with at least 8 bits and
+stay ungated are given in the following table.
+
+====================================================  ===========  ========  ==========================================================
+Group                                                 Bits         Hold (%)  Reason
+====================================================  ===========  ========  ==========================================================
+``u_complete.u_results.entry_q``                      240          93.8      result registers, from whose tree net ``res_clk`` leaves
+``u_sched.free_q``, ``u_sched.active_q``              64 each      99.2      loaded from the name port's ``free_take``, among the
+                                                                             registers behind ``name_clk``'s ports
+``u_front.u_split.split_prefix``, ``split_position``  180, 36      90.7      no load enable: loaded in every cycle
+``u_station*.out_tbl_wdata``, ``out_tbl_rdata``,      32, 32, 28,  94.5 to   no load enable: the station payload registers are loaded
+``out_rsp_child``, ``out_rsp_rule``                   24 a         100       in every cycle
+                                                      station
+``u_sched.first_flight_q``                            49           96.1      no load enable: the in-flight pipe shifts in every cycle
+``u_sched.req_op_q``                                  8            100       no load enable
+``u_regs.cross_wdata``, ``reg_rdata``, ``cross_addr``  32, 32, 16   100       register domain (``reg_clk``)
+====================================================  ===========  ========  ==========================================================
+
+The reset synchronizers, the register domain, the PLL control and the
+north-edge capture registers stay ungated by rule.
+
+13.3 Gates in the clock tree
+============================
+
+Each memory gate takes the place of the tap buffer of section 6.3, with the
+same aims: the edge SRAMs 40 ps before the partition's mean register
+arrival at SS, and the top's memories at the mean arrival. The gate's clock
+input leaves the register net before the tree is built and joins the built
+tree afterwards. The wrapper's gate cell drove an SRAM clock pin with a
+290 ps edge and took 217 ps, so the layout gives every memory gate the drive
+of the tap buffer (``ICGx8DC_ASAP7_75t_L``, about 48 ps at SS into an SRAM
+clock pin). In the partition all eight SRAMs' aim lay on one register leaf,
+and the eight gates on it slowed that leaf's registers by enough to fail the
+port skew limit on the staging registers, with a drop hot spot of 0.366% at
+its buffer. The eight gates therefore hang in two groups of four on leaf
+buffers of their own in the row over the SRAM band, and each leaf takes the
+tree net whose measured mean SRAM arrival lies closest to the aim at both
+corners. At the top each gate stands just outside its SRAM's pin edge and
+takes the tree net of measured arrival closest to the aim.
+
+The top's register gates are sinks of the register tree, and the tree
+builder gives each gate's output a tree of its own. Those trees are not
+balanced against the free clock, so the gated registers are clocked later
+than the others. Hanging each register gate on an earlier tree net brought
+its registers to the mean but loaded the root's nets so far that the free
+registers came 60 ps later too, so it was not kept.
+
+Each gate's enable is checked by the timer at the gate's clock pin, which is
+earlier than the macro pin or the registers by the gate's delay. The checks
+are timed at SS and FF in both modes by the sign-off runs of both levels and
+by the flat timing.
