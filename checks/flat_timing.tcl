@@ -147,6 +147,49 @@ report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -fields {slew capacitance fanout} >> $report
 
 puts [format "FLAT %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
+
+# Clock gate enables, each checked at its gate's clock pin. A gate whose
+# test enable is held at 1 by the mode's constants is open, and its enable
+# is then not timed.
+set gate_count 0
+set gate_open 0
+set gate_setup inf
+set gate_hold inf
+set gate_setup_pin none
+set gate_hold_pin none
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $cell]
+  set pin [get_pins -quiet $name/ENA]
+  set test_pin [get_pins -quiet $name/SE]
+  if {[llength $pin] != 1 || [llength $test_pin] != 1} {
+    fail "clock gate $name has no enable or test enable pin"
+  }
+  incr gate_count
+  if {[sta::pin_sim_logic_value $test_pin] eq "1"} {
+    incr gate_open
+    continue
+  }
+  foreach {side check} {max setup min hold} {
+    set path [find_timing_paths -to $pin -path_delay $side]
+    if {[llength $path] != 1} {
+      fail "the enable of $name is not timed for $check"
+    }
+    set slack [get_property $path slack]
+    if {$slack < [set gate_$check]} {
+      set gate_$check $slack
+      set gate_${check}_pin [get_full_name $pin]
+    }
+  }
+}
+if {$gate_count == 0} {
+  fail "no clock gate found"
+}
+if {$gate_open == $gate_count} {
+  puts [format "FLAT GATES %s %s: %d gates, every one held open by its test enable" $mode $corner $gate_count]
+} else {
+  puts [format "FLAT GATES %s %s: %d gates, %d held open, enables setup %.2f ps at %s, hold %.2f ps at %s" \
+    $mode $corner $gate_count $gate_open $gate_setup $gate_setup_pin $gate_hold $gate_hold_pin]
+}
 if {$setup < 0.0 || $hold < 0.0} {
   fail [format "negative slack: setup %.2f ps, hold %.2f ps" $setup $hold]
 }
