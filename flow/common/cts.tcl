@@ -47,7 +47,7 @@ source flow/common/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
