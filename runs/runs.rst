@@ -49,6 +49,13 @@ grade_route_01 b  sign-off   +52.17    0         +14.58    2         0      114,
 release 2.0       release    +52.17    0         +14.58    2         0      114,183
 flat_1ghz_01      flat       +138.69   0         +17.44    n/a       n/a    114,183
 release 2.1       release    +52.17    0         +14.58    2         0      114,183
+gating_route_01b  sign-off   +31.31    0         +6.36     n/a       n/a    n/a
+gating_route_01b  sign-off   +25.45    0         +15.28    n/a       n/a    n/a
+gating_route_01c  sign-off   +47.30    0         +15.71    n/a       0      n/a
+gating_route_01c  sign-off   +57.61    0         +16.92    n/a       n/a    n/a
+gating_route_01d  sign-off   +49.87    0         +15.29    n/a       n/a    13,204
+gating_route_01d  sign-off   +39.78    0         +16.31    n/a       n/a    114,290
+release 3.0       release    +39.78    0         +16.31    n/a       0      114,290
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -103,3 +110,8 @@ layouts are release 2.0's, byte for byte, and so are its figures.
 Run flat_1ghz_01 times release 2.0's layouts of both levels flat in the
 functional mode with the core clock at 1.0 ns, the power-on divider, and its
 WNS is setup at SS and hold the worst of SS and FF.
+The gating_route_01 runs take release 3.0's clock gates through the whole
+flow at both levels and are judged by the sign-off command's slack, clocks,
+electrical, power and ir checks. Release 3.0 repeats run d in a clean clone
+from an empty build folder on commit 82165e3 with the release bars on
+commit da0695f, and its figures are theirs.
