@@ -8,17 +8,17 @@ Millau-DNM integration notes
 ============================
 
 Millau-DNM (``millau_dnm``) is the domain-name rule matcher of the gateway, a
-hard block in ASAP7 that runs from its own PLL at 1.0 GHz, or at 1.1 GHz in
-release 2.0 (section 10). The gateway has two of them, one for each packet
-pipeline. The block is a rectangle of 552 x 225.988 um with a notch at
-mid-south, in which the flow action engine stands. Four copies of the bank
-partition ``dnm_bank`` fill the corners, and a vertical spine between them
-holds the shared logic, seven SRAMs and the clocking team's PLL ``pll_1g``.
-Names, the register port, the resets, the reference clock and the test ports
-connect on the north edge of the spine, and results leave through the notch
-floor into the engine. The function is specified in the Millau-DNM design
-specification and the ports and registers in the Millau-DNM interface
-specification.
+hard block in ASAP7 that runs from its own PLL at 1.0 GHz, or at 1.1 GHz from
+release 2.0 on (section 10), with clock gating from release 3.0 on. The
+gateway has two of them, one for each packet pipeline. The block is a
+rectangle of 552 x 225.988 um with a notch at mid-south, in which the flow
+action engine stands. Four copies of the bank partition ``dnm_bank`` fill the
+corners, and a vertical spine between them holds the shared logic, seven
+SRAMs and the clocking team's PLL ``pll_1g``. Names, the register port, the
+resets, the reference clock and the test ports connect on the north edge of
+the spine, and results leave through the notch floor into the engine. The
+function is specified in the Millau-DNM design specification and the ports
+and registers in the Millau-DNM interface specification.
 
 Places are in micrometres from the south-west corner of the die. They are
 read from the routed layout of run top_signoff_02, and figures of the
@@ -399,16 +399,20 @@ pins. The M8 and M9 mesh has 2 um straps at a pair pitch of 6 um.
 The drops of the partition and the top add, so the 2% static limit of the
 requirements is shared between them. The shares of release 2.0 (design
 specification, section 12.4) and the drops measured by the sign-off runs of
-release 2.1, on release 2.0's layouts with the workload at 0.909 ns, are
-given in the following table.
+release 3.0 with the workload at 0.909 ns are given in the following table.
 
 ==========  =====  ========  ==================  ==================  ===========
 Level       Share  Limit     VDD                 VSS                 Run
 ==========  =====  ========  ==================  ==================  ===========
-partition   0.3%   2.1 mV    0.182% (1.28 mV)    0.170% (1.19 mV)    release 2.1
-top         1.7%   11.9 mV   1.600% (11.2 mV)    1.541% (10.8 mV)    release 2.1
-``VDDPLL``  1.7%   11.9 mV   0.138% (0.963 mV)                       release 2.1
+partition   0.3%   2.1 mV    0.204% (1.43 mV)    0.207% (1.45 mV)    release 3.0
+top         1.7%   11.9 mV   1.093% (7.65 mV)    1.046% (7.32 mV)    release 3.0
+``VDDPLL``  1.7%   11.9 mV   0.138% (0.963 mV)                       release 3.0
 ==========  =====  ========  ==================  ==================  ===========
+
+Release 2.1, with no clock gate at the memories, measured 0.182% and 1.600%
+on ``VDD``. In release 3.0 the partition's worst point is the leaf buffer
+of its SRAM clock gates, and the top's the walk-state register file
+``u_sched.u_walk``.
 
 Release 2.0's runs, whose top workload ran at 1.0 ns, measured 0.163% and
 1.557% on ``VDD``.
@@ -578,7 +582,17 @@ Release  ``core_clk`` timed    Divider             ``ID`` reads
 1.1      1.0 ns (1.0 GHz)      10                  0x444E4D02
 2.0      0.909 ns (1.1 GHz)    10 from power-on,   0x444E4D02
                                11 once raised
+3.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D02
 =======  ====================  ==================  ==============
+
+Release 3.0 is release 2.0's block with clock gates on every memory clock
+pin and on the top's holding register groups (design specification,
+section 13). It keeps the function, the pins, the pin shapes and the
+outline, and it draws 135.4 mW on the workload at 1.1 GHz against release
+2.1's 237.9 mW (estimates, on the kit's memory views). Its ``ID`` reads
+0x444E4D02 like the releases before it, so the layout release cannot be
+read from the block. It is known from the hand-off manifest, which names
+layout release 3.0 and its commit for every view.
 
 The speed grade cannot be read from the block. The revision in ``ID`` counts
 functional releases, and release 2.0 changes no function that software can

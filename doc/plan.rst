@@ -1334,22 +1334,23 @@ and open at the first edge of a core reset where a request arrives. The
 enables are given in the following table. ``lookup`` is a request with
 ``req_op`` equal to ``OP_LOOKUP`` and ``row clear`` one with ``OP_ROW_CLEAR``.
 
-================================  ===============================================  ========================
-Gate                              Enable                                           Memory's own enable
-================================  ===============================================  ========================
-partition, ``u_ram(4c+i)``, for   ``lC_req_valid && (lookup ? 1 : (row clear ||    the enable AND ``rst_n``
-channel c and SRAM i of 0 to 3    lC_req_key[9:8] == i))``, with 4 entries a
-                                  bucket ``lookup`` gives ``req_key[0] == i/2``
-``u_complete.u_act0``, ``u_act1``  ``(act_req_valid && act_req_index[11] == b) ||  equal (``ce_in``)
-                                  (own_read && queue_head.rule[11] == b)``
-``u_sched.u_walk``, write, read   ``walk_write``, ``lane_step``                    equal
-``u_sched.u_ctx0`` to ``u_ctx3``,  ``ctx_we``                                       equal
+=================================  ================================================  ========================
+Gate                               Enable                                            Memory's own enable
+=================================  ================================================  ========================
+partition, ``u_ram(4c+i)``, for    ``lC_req_valid && (lookup ? 1 :``                 the enable AND ``rst_n``
+channel c and SRAM i of 0 to 3     ``(row clear || lC_req_key[9:8] == i))``,
+                                   with 4 entries a bucket ``lookup`` gives
+                                   ``req_key[0] == i/2``
+``u_complete.u_act0``, ``u_act1``  ``(act_req_valid && act_req_index[11] == b) ||``  equal (``ce_in``)
+                                   ``(own_read && queue_head.rule[11] == b)``
+``u_sched.u_walk``, write, read    ``walk_write``, ``lane_step``                     equal
+``u_sched.u_ctx0`` to ``u_ctx3``,  ``ctx_we``                                        equal
 write
-``u_sched.u_ctx0``, ``u_ctx1``,    ``lane_step && grant_depth[2:1] == W``           equal
+``u_sched.u_ctx0``, ``u_ctx1``,    ``lane_step && grant_depth[2:1] == W``            equal
 read (W = 0, 1)
-``u_sched.u_ctx2``, ``u_ctx3``,    ``(lane_step && grant_depth[2:1] == W) ||        equal
-read (W = 2, 3)                   ctx_read_grant``
-================================  ===============================================  ========================
+``u_sched.u_ctx2``, ``u_ctx3``,    ``(lane_step && grant_depth[2:1] == W) ||``       equal
+read (W = 2, 3)                    ``ctx_read_grant``
+=================================  ================================================  ========================
 
 The read gates of context SRAMs 2 and 3 take both of their requesters, the
 lane's grant at those depths and the completion's read request
@@ -1405,8 +1406,8 @@ Gate                                               Groups (bits)                
 ``u_table.u_row_wdata_gate``                       ``tbl_wdata`` (32)                        ``op_state == OP_STAGE_WRITE``                                     100
 ``u_table.u_rowop_outstanding_gate``               ``rowop_outstanding`` (9)                 ``!rst_n || rowop_taken || rowop_done``                            100
 ``u_table.u_hash_seed_gate``                       ``hash_seed`` (16)                        ``!rst_n || write_hash_seed``                                      100
-``u_table.u_edge0_lo_gate`` and the three other    ``edge0_lo``, ``edge0_hi``, ``edge1_lo``,  ``!rst_n || write_edge0_lo``, and so on for each word             100
-edge word gates                                    ``edge1_hi`` (32 each)
+``u_table.u_edge0_lo_gate`` and the three other    ``edge0_lo`` to ``edge1_hi``              ``!rst_n || write_edge0_lo``, and so on for each word              100
+edge word gates                                    (32 each)
 ``u_table.u_action_data_gate``                     ``action_data`` (32)                      ``!rst_n || write_action_data || action_load``                     100
 ``u_table.u_response_gate``                        ``cresp_rdata`` (32), ``cresp_err`` (1)   ``!rst_n || respond``                                              100
 ``u_table.u_names_in_gate``                        ``names_in`` (32)                         ``!rst_n || clear_names || name_accepted``                         98.3
@@ -1430,20 +1431,22 @@ top's 4,499. Groups without a reset value are loaded before they are read.
 The groups that held in at least 90% of cycles with at least 8 bits and
 stay ungated are given in the following table.
 
-====================================================  ===========  ========  ==========================================================
-Group                                                 Bits         Hold (%)  Reason
-====================================================  ===========  ========  ==========================================================
-``u_complete.u_results.entry_q``                      240          93.8      result registers, from whose tree net ``res_clk`` leaves
-``u_sched.free_q``, ``u_sched.active_q``              64 each      99.2      loaded from the name port's ``free_take``, among the
-                                                                             registers behind ``name_clk``'s ports
-``u_front.u_split.split_prefix``, ``split_position``  180, 36      90.7      no load enable: loaded in every cycle
-``u_station*.out_tbl_wdata``, ``out_tbl_rdata``,      32, 32, 28,  94.5 to   no load enable: the station payload registers are loaded
-``out_rsp_child``, ``out_rsp_rule``                   24 a         100       in every cycle
-                                                      station
-``u_sched.first_flight_q``                            49           96.1      no load enable: the in-flight pipe shifts in every cycle
-``u_sched.req_op_q``                                  8            100       no load enable
-``u_regs.cross_wdata``, ``reg_rdata``, ``cross_addr``  32, 32, 16   100       register domain (``reg_clk``)
-====================================================  ===========  ========  ==========================================================
+========================================  ===========  ==========  ========================================================
+Group                                     Bits         Hold (%)    Reason
+========================================  ===========  ==========  ========================================================
+``u_complete.u_results.entry_q``          240          93.8        result registers, from whose tree net ``res_clk`` leaves
+``u_sched.free_q``, ``u_sched.active_q``  64 each      99.2        loaded from the name port's ``free_take``, among the
+                                                                   registers behind ``name_clk``'s ports
+``u_front.u_split.split_prefix``,         180, 36      90.7, 90.5  no load enable: loaded in every cycle
+``u_front.u_split.split_position``
+``u_station*.out_tbl_wdata``,             32, 32, 28,  94.5 to     no load enable: the station payload registers are loaded
+``out_tbl_rdata``, ``out_rsp_child``,     24 a         100         in every cycle
+``out_rsp_rule``                          station
+``u_sched.first_flight_q``                49           96.1        no load enable: the in-flight pipe shifts in every cycle
+``u_sched.req_op_q``                      8            100         no load enable
+``u_regs.cross_wdata``, ``reg_rdata``,    32, 32, 16   100         register domain (``reg_clk``)
+``cross_addr``
+========================================  ===========  ==========  ========================================================
 
 The reset synchronizers, the register domain, the PLL control and the
 north-edge capture registers stay ungated by rule.
@@ -1478,3 +1481,74 @@ Each gate's enable is checked by the timer at the gate's clock pin, which is
 earlier than the macro pin or the registers by the gate's delay. The checks
 are timed at SS and FF in both modes by the sign-off runs of both levels and
 by the flat timing.
+
+13.4 Power
+==========
+
+The sign-off power figure adds each memory's stated load (section 12.4) to
+its Liberty power on the workload and counts each partition copy at the top
+at the partition's own figure. By the plan's estimate, with an edge SRAM
+accessed in about 30% of cycles, a register file port in 30% to 90% and an
+action SRAM in about 15%, the partition comes to about 27.7 mW and the top
+to about 148 mW. The partition's goal of 32.0 mW holds with its SRAMs
+accessed in up to 48% of cycles, and the top's 170.0 mW with every
+partition at its goal.
+
+The power of release 2.1 and release 3.0 by group, from ``make power-groups``
+on each release's sign-off runs at TT, is given in the following table (mW,
+record ``release_3.0``).
+
+==========================  ===========  ===========  ===========  ===========
+Group                       Partition,   Partition,   Top, 2.1     Top, 3.0
+                            2.1          3.0
+==========================  ===========  ===========  ===========  ===========
+clock network               0.746        0.624        2.744        2.546
+registers                   0.952        0.949        6.683        5.077
+combinational               0.296        0.310        3.099        3.113
+edge SRAMs                  42.332       22.937
+partitions (4)                                        177.308      99.283
+register files                                        35.809       18.300
+action SRAMs                                          9.479        4.323
+PLL                                                   2.801        2.801
+total                       44.327       24.821       237.924      135.443
+==========================  ===========  ===========  ===========  ===========
+
+Each memory's gated clock runs in exactly the cycles of its enable: the edge
+SRAMs in 18.0% of cycles (estimate about 30%), the register file ports in
+27.0% to 82.0% (30% to 90%), and the action SRAMs in 25.6% and 0.0% (about
+15%). At the top, 1,736 of 4,499 registers (38.6%) are gated, and the clock
+power of the network and the register clock pins fell from 8.415 mW to
+6.619 mW.
+
+The memory saving rests on the kit's memory views, which charge every
+rising edge of a clock pin at 1.345 pJ whatever the chip enable, so it is an
+estimate. A compiled SRAM draws much less on a deselected edge, and gating
+it saves the power of its clock pin and of the last clock net instead.
+
+13.5 Results of release 3.0
+===========================
+
+Both levels give SIGNOFF PASS with the release bars, ``power_mw`` within its
+goal, the frozen check against release 2.0's layouts and the testbench equal
+to the locked copy (record ``release_3.0``). The figures that moved are given
+in the following table. Every other target of section 12.5 holds with the
+same limits.
+
+==============================  =========================  =========================
+Target                          Release 2.1                Release 3.0
+==============================  =========================  =========================
+power, partition and top        44.33 and 237.92 mW        24.82 and 135.44 mW
+setup, func SS                  +41.0 and +52.2 ps         +49.9 and +39.8 ps
+hold, FF                        +15.2 and +14.6 ps         +15.3 and +16.3 ps
+flat timing, func               +47.7 and +17.4 ps         +32.5 and +18.0 ps
+flat timing at 1.0 ns, func     +138.7 and +17.4 ps        +123.5 and +18.0 ps
+clock gate enables, flat        none                       +37.6 ps SS, +73.3 ps FF
+static drop, VDD                0.182% and 1.600%          0.204% and 1.093%
+top branch coverage             96.6%                      92.2%
+mutants, top                    30 of 30, control 18 of    29 of 30, control 20 of
+                                20                         20
+==============================  =========================  =========================
+
+The top's surviving mutant is a term of the register port's response gate
+enable, which changes no register and is listed in ``tb/pending``, and the
+clock gate run catches it.

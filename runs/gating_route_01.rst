@@ -96,7 +96,7 @@ b, leaves    partition  +25.4, +15.3        24.81          pass, 0.206% VDD, 0.2
 d            partition  +49.9, +15.3        24.82          pass; port buffers pass
 release 2.1  top        +52.2, +14.6        237.92         pass
 c            top        +47.3, +15.7        not judged     port skew fails, 299 of 589
-c, two calls top        +57.6, +16.9        not judged     pass
+c, split     top        +57.6, +16.9        not judged     pass
 d            top        +39.8, +16.3        not judged     pass
 ===========  =========  ==================  =============  =================================
 

@@ -12,96 +12,92 @@ PLL in a vertical spine between the partitions.
 
 ![Routed top level, 552 x 225.988 um](runs/top_small.png)
 
-This is release 2.1, made from commit eaf7f68 (record
-`runs/release_2.1.rst`). It changes the testbench, its models and the
-records only, so its layouts, netlists and views are those of release 2.0,
-the 1.1 GHz speed grade: the flow of commit eaf7f68 rebuilds both levels'
-final layouts byte for byte as release 2.0's, `ID` still reads 0x444E4D02,
-and the hand-off manifest names layout release 2.0. Both levels are signed
-off by the sign-off command with the release bars and the grown testbench,
-flat timing closes at 1.1 GHz and at 1.0 GHz, and the PLL conditions hold. A
-part starts at 1.0 GHz, and software raises it to 1.1 GHz by the divider
-sequence (interface specification, section 7.7).
+This is release 3.0, made from commit da0695f (record
+`runs/release_3.0.rst`). It is release 2.1's block at 1.1 GHz with its
+dynamic power cut by clock gating: a clock gate on each of the 44 memory
+clock pins and 30 RTL clock gates on the top's register groups that hold
+their value in at least 90% of the workload's cycles (design specification,
+section 13). The function, the rate, the outlines and the pins seen by the
+chip do not change, `ID` still reads 0x444E4D02, and the hand-off manifest
+names layout release 3.0. Both levels are signed off by the sign-off command
+with the release bars and the held testbench, within the new power goals,
+flat timing closes at 1.1 GHz and at 1.0 GHz, and the PLL conditions hold.
 
 The specification is in `doc/`: the design specification with its
 floorplan, clocking and power (`doc/plan.rst`, the speed grade in section
-12), the ports and registers (`doc/interface.rst`), the design review
-(`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+12, the clock gating in section 13), the ports and registers
+(`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
+integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-The targets of the requirements at the 1.1 GHz speed grade and the results
-of release 2.1 are given in the following table. Every figure comes from
-`make signoff` run from an empty build folder on commit eaf7f68, followed
-by `signoff run --release` at both levels (record `runs/release_2.1.rst`),
-except where the run column names another.
+The targets of the requirements at the 1.1 GHz speed grade, with the power
+goals of release 3.0, and the results of releases 2.1 and 3.0 are given in
+the following table. Every release 3.0 figure comes from `make signoff` run
+from an empty build folder on commit 82165e3, followed by `signoff run
+--release` at both levels on commit da0695f (record
+`runs/release_3.0.rst`), except where the run column names another.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock | 1.1 GHz (0.909 ns) | met at both levels and flat | release 2.1 |
-| Setup, func SS | WNS >= 0 | partition +41.0 ps, top +52.2 ps | release 2.1 |
-| Hold, FF | >= 0 | partition +15.2 ps, top +14.6 ps | release 2.1 |
-| Flat timing, func SS and FF | >= 0 | setup +47.7 ps, hold +17.4 ps | `make flat-timing` |
-| Flat timing, shift SS and FF | >= 0 | setup +692.0 ps, hold +17.4 ps | `make flat-timing` |
-| Flat timing at 1.0 GHz, func SS and FF | >= 0 | setup +138.7 ps, hold +17.4 ps | `make flat-timing-1ghz` (flat_1ghz_01) |
-| Rate | <= 4,000 cycles per 1,000 names | 3,319, 331 million names a second at 1.1 GHz | bench `test=workload` |
-| Static IR drop | 0.3% partition, 1.7% top | 0.182%; 1.600% from the bumps | release 2.1 |
-| Power, workload at 0.909 ns | none | partition 44.33 mW, top 237.92 mW | release 2.1 |
-| Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | release 2.1 |
-| Partition utilization | 52%, within 1 point | 51.96% | utilization check |
-| Channels between partitions | <= 10 um | 4.7 um | channel check |
-| Spine density | <= 70% | 66.8% | spine density check |
-| SLVT share | <= 25% | partition 0.49%, top 9.66% | SLVT check |
-| Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | scan shift simulation |
-| PLL load | 10 to 15 um, < 25 ps | 12.54 um, 14.1 ps | `make pll-check` |
-| PLL reference slew | < 40 ps | 15.1 ps | `make pll-check` |
-| PLL keep-out | no cell within 10 um, no routing over it | nearest cell 10.0 um, no net over it | `make pll-check` |
-| Partition port budgets | 340 ps in, 300 ps out | all 960 ports, worst +17.6 ps | port budget check |
-| Coverage, lines and branches | >= 90% | top 98.6% / 96.6%, partition 100% / 100% | release 2.1 |
-| Mutants | >= 85% caught | top 30 of 30, partition 30 of 30 | release 2.1 |
-| Control mutants | >= 70% caught | top 18 of 20, partition 20 of 20; the top's two survivors proved to change no output | release 2.1, `make mutant-proofs` |
-| Floorplan of release 1.1 | sign-off's frozen check | top: ports, pins, pin order, outline; partition: ports, outline | release 2.1 |
-| Partition sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | release 2.1 |
-| Top sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | release 2.1 |
+| Target | Limit | Release 2.1 | Release 3.0 | Run |
+|---|---|---|---|---|
+| Power, workload at 0.909 ns | 32.0 mW partition, 170.0 mW top | 44.33 mW, 237.92 mW | 24.82 mW, 135.44 mW | release 3.0 |
+| Clock | 1.1 GHz (0.909 ns) | met | met at both levels and flat | release 3.0 |
+| Setup, func SS | WNS >= 0 | partition +41.0 ps, top +52.2 ps | partition +49.9 ps, top +39.8 ps | release 3.0 |
+| Hold, FF | >= 0 | partition +15.2 ps, top +14.6 ps | partition +15.3 ps, top +16.3 ps | release 3.0 |
+| Flat timing, func SS and FF | >= 0 | setup +47.7 ps, hold +17.4 ps | setup +32.5 ps, hold +18.0 ps | `make flat-timing` |
+| Clock gate enables, flat | >= 0 | no gates | 106 gates, setup +37.6 ps, hold +73.3 ps | `make flat-timing` |
+| Flat timing, shift SS and FF | >= 0 | setup +692.0 ps, hold +17.4 ps | setup +651.2 ps, hold +18.0 ps | `make flat-timing` |
+| Flat timing at 1.0 GHz, func | >= 0 | setup +138.7 ps, hold +17.4 ps | setup +123.5 ps, hold +18.0 ps | `make flat-timing-1ghz` |
+| Rate | <= 4,000 cycles per 1,000 names | 3,319 | 3,319, 331 million names a second | bench `test=workload` |
+| Static IR drop | 0.3% partition, 1.7% top | 0.182%; 1.600% | 0.204%; 1.093% from the bumps | release 3.0 |
+| Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415; 124,745 um2 | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | release 3.0 |
+| Partition utilization | 52%, within 1 point | 51.96% | 51.99% | utilization check |
+| Channels between partitions | <= 10 um | 4.7 um | 4.7 um | channel check |
+| Spine density | <= 70% | 66.8% | 68.7% | spine density check |
+| SLVT share | <= 25% | 0.49%, 9.66% | partition 4.25%, top 5.95% | SLVT check |
+| Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | 12, longest 1,460 | scan shift simulation |
+| PLL load | 10 to 15 um, < 25 ps | 12.54 um, 14.1 ps | 12.54 um, 14.1 ps | `make pll-check` |
+| PLL reference slew | < 40 ps | 15.1 ps | 15.2 ps | `make pll-check` |
+| PLL keep-out | no cell within 10 um, no routing over it | met | nearest cell 10.0 um, no net over it | `make pll-check` |
+| Partition port budgets | 340 ps in, 300 ps out | worst +17.6 ps | all 960 ports, worst +61.1 ps | port budget check |
+| Coverage, lines and branches | >= 90% | top 98.6% / 96.6%, partition 100% | top 98.6% / 92.2%, partition 100% / 100% | release 3.0 |
+| Mutants | >= 85% caught | 30 of 30, 30 of 30 | top 29 of 30, partition 30 of 30 | release 3.0 |
+| Control mutants | >= 70% caught | top 18 of 20, partition 20 of 20 | top 20 of 20, partition 20 of 20 | release 3.0 |
+| Floorplan of release 2.0 | sign-off's frozen check | (release 1.1's) | top: ports, pins, pin order, outline; partition: ports, outline | release 3.0 |
+| Partition sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | release 3.0 |
+| Top sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | release 3.0 |
 
-## Release 2.1 against 2.0
+## Release 3.0 against 2.1
 
-Release 2.1 closes the verification items that release 2.0 left to the
-testbench, which had been held as in release 1.1 through the speed grade.
-No new test found a fault in the RTL, so no ECO was made. Nothing in the
-bench was removed, and its list of twelve entries grew by three tests
-(record `runs/bench_21.rst`):
+Every memory wrapper gates each of its clock pins with the clock gate
+wrapper, on the memory's own enable at the top and on the chip enable
+without the reset in the partition, and asserts that the memory's enable
+implies its gate's. The top's register groups are gated on their load
+enable, synchronous reset and clears, so a core reset alone reaches every
+gated register (design review DR-19). In the layout each memory gate takes
+the place of the SRAM clock tap buffer with the tap's drive, the partition's
+SRAM gates hang on two leaf buffers of their own, and the top's gated trees
+are built before the register tree, so that it counts their depth (record
+`runs/gating_route_01.rst`).
 
-- `test=workload` raises the core clock to divider 11 by the sequence of
-  section 7.7 before its traffic, so both levels' activity is taken at
-  0.909 ns, and the sign-off configurations count the workload's power from
-  its first name. The rate is unchanged at 3,319 cycles per 1,000 names.
-- `full_buckets` joins `labels`, so the sign-off command's mutant check now
-  catches the top's mutant 30 (top 30 of 30).
-- `speed_divider` (the divider sequence to 11 in mid-traffic) joins `names`,
-  and `speed_both_resets` (both resets together at divider 11) joins
-  `reg_reset`, each result checked against the reference model. The sign-off
-  command's gate-level check runs them on release 2.0's routed netlists of
-  both levels from four starts each.
-- the PLL model judges a divider move against its reset pin after the move,
-  so it fails on release 1.1's register port, which its old check passed.
+The memories' gated clocks run in exactly the cycles of their enables: the
+edge SRAMs in 18.0% of cycles against the plan's 30%, the register file ports
+in 27.0% to 82.0%, the action SRAMs in 25.6% and 0.0%. The partition falls
+from 44.33 to 24.82 mW, and the top from 237.92 to 135.44 mW, of which the
+top's own register clock power falls from 8.42 to 6.62 mW with 1,736 of its
+4,499 registers gated. The saving rests on the kit's memory views, which
+charge every clock edge whatever the enable, so it is an estimate; a
+compiled SRAM would save less (design specification, section 13.4).
 
-Beside the bench, the reset hazard runs drive design review R8-1, R8-4 and
-R8-5 as the review states them (record `runs/reset_hazards_01.rst`), and
-the top's control mutants 94 and 106 are proved to change no output of the
-top (record `runs/mutants_94_106.rst`, design review section 9). Each new
-run or proof was seen to fail on a faulty copy: release 1.1's register port
-and routed top netlist, a copy without the R8-1 and R8-4 fix, mutant 30, and
-a changed mutant for each proof.
-
-With the workload at 0.909 ns and counted from its first name, the
-partition draws 44.33 mW (43.14 in release 2.0) and the top 237.92 mW
-(226.78), and the static drops rise to 0.182% and 1.600% (0.163% and
-1.557%), within their shares. The design specification, section 12.4, now
-gives the power of both levels by group, the top's by unit and the top's
-clock power by register group (`make power-groups`). Flat timing of release
-2.0's layouts with the core clock at 1.0 ns passes at SS and FF (integration
-notes, section 10.3).
+The testbench is held as at release 2.1. Beside it, in CI, `make
+clock-gates` checks every one of the 74 memory and register gates against
+its stated enable at every core clock edge in both directions and reports
+each gate's open shares, `make gated-reset` makes a core reset alone while
+idle with the fence pending and the counters non-zero and checks every
+gated register group at its reset value, and the four-state run requires
+each reset gate to give a clean edge in reset. Each was seen to fail on
+faulty copies (records `runs/clock_gates_01.rst` and
+`runs/clock_gates_02.rst`). Flat timing reports every gate enable.
 
 ## Releases
 
@@ -111,74 +107,61 @@ there. The releases are given in the following table.
 
 | Release | Commit | Layouts | Record | Change |
 |---|---|---|---|---|
+| 3.0 | da0695f | own, 0.909 ns, release 2.0's floorplan | `runs/release_3.0.rst` | clock gating of every memory clock and the top's holding registers |
 | 2.1 | eaf7f68 | release 2.0's | `runs/release_2.1.rst` | testbench and records: divider 11 in the bench, mutant 30 caught, control mutants proved, power by group |
 | 2.0 | 0b39f1f | own, 0.909 ns | `runs/release_2.0.rst` | 1.1 GHz speed grade, the register port's power-on order |
 | 1.1 | d5056e7 | ECO on release 1.0's | `runs/release_1.1.rst` | identification register, tests where requests meet |
 | 1.0 | 9177173 | own, 1.0 ns | `runs/release_1.0.rst` | first release at 1.0 GHz |
 
-Release 2.0 moved `core_clk` and the forwarded clocks to 0.909 ns in the
-functional mode and laid the block out again by the whole flow on release
-1.1's outlines, with the top's ports, pins and pin order of release 1.1
-(records `runs/grade_place_01.rst` and `runs/grade_route_01.rst`). Its
-register port takes the divider's and the bypass's reset values one
-`reg_clk` edge after the PLL reset pin is asserted at a power-on (design
-review, sections 7 and 8).
-
 ## Status
 
-Closed in release 2.1:
+Closed in release 3.0:
 
 - both levels signed off at 0.909 ns by the sign-off command with the
-  release bars and the grown testbench (SIGNOFF PASS at both levels), with
-  the floorplan of release 1.1 held by the frozen check and nothing listed
-  in `signoff/pending`;
-- the top's mutant 30, caught by the bench's `full_buckets`;
-- the top's control mutants 94 and 106, proved to change no output of the
-  top (design review, section 9);
-- design review R8-1, R8-4 and R8-5, each driven by a reset hazard run;
-- the divider sequence to 11 in mid-traffic and both resets at divider 11 on
-  the routed netlists of both levels;
-- power and static drop with the workload at 0.909 ns at both levels, and
-  power by group, by unit and by register group;
-- flat timing at 1.0 GHz.
+  release bars and the held testbench (SIGNOFF PASS at both levels), with
+  `power_mw` within 32.0 and 170.0 mW, the floorplan of release 2.0 held by
+  the frozen check and `tb/` equal to the locked copy;
+- design review DR-19 to DR-21, each covered by a run beside the bench;
+- the memory access rates and the top's register clock power measured
+  before and after (`make power-groups POWER_BEFORE=...`).
 
 Open, and stated where they apply:
 
-- figures that rest on the kit's typical-only SRAM views or on the PLL's
-  written views are estimates: power, static drop and every path through
-  the SRAMs; the PLL figures at divider 11 are the clocking team's for the
-  1.0 GHz part and are for that team to confirm (integration notes, section
-  10);
-- the sign-off command's mutant check still counts control mutants 94 and
-  106 as survivors, since its draw is fixed, and their proofs start both
-  designs from all zeros and cut units outside a stated scope (record
-  `runs/mutants_94_106.rst`);
-- the gate-level runs have no delays, so the setup that release 1.1 misses
-  at divider 11 cannot fail them; release 1.1's routed netlist fails the
-  divider-11 runs by its power-on order alone;
-- the bench's twelve entries take 31 to 37 s of RTL simulation, close to the
-  sign-off command's 40 s mark, which a loaded machine passes (41 s in one
-  partition run of CI, which the command notes and passes), so the speed
-  grade's two single-reset runs stay in `tests/` beside it (record
-  `runs/bench_21.rst`);
-- the window of design review R8-1, where two flops see the power-on reset
-  on either side of one edge, cannot occur in simulation, so the reset
-  hazard runs check the edge order that excludes it (record
-  `runs/reset_hazards_01.rst`);
-- the speed grade cannot be read from the block, and a readable grade field
-  is left to the next functional release (design review, DR-17);
-- three hold buffers that global routing's repair puts back at the capture
-  flop of the worst name path stay on it, where the path keeps +52.2 ps
-  (record `runs/grade_route_01.rst`);
+- the top's mutant 6 of the sign-off draw, a term of the register port's
+  response gate enable, survives the held testbench, because a gate opened
+  wider changes no register; it stands in `tb/pending`, and the clock gate
+  run catches it;
+- the top's branch coverage fell from 96.6% to 92.2%, since the gated
+  register blocks split load conditions whose rare arms the held bench does
+  not reach;
+- the gate runs ran on the RTL only, at divider 10 and with `scan_en` at 0;
+  no netlist ran them;
+- the top's gated trees are built before the register tree, which raised
+  the top's mean register arrival from 282 to 297 ps; every timing and port
+  skew check passes;
+- figures that rest on the kit's typical-only memory views or on the PLL's
+  written views are estimates: power, the memory saving, static drop and
+  every path through the SRAMs; the PLL figures at divider 11 are for the
+  clocking team to confirm (integration notes, section 10);
+- release 2.1's control mutants 94 and 106 are no longer in the draw;
+  mutant 94 now changes the outputs and the bench catches it, and the proof
+  of 106 still runs in CI (design review, section 9);
+- the gate-level runs have no delays, and the window of design review R8-1
+  cannot occur in simulation (record `runs/reset_hazards_01.rst`);
+- the bench's twelve entries take about 31 to 37 s of RTL simulation, close
+  to the sign-off command's 40 s mark, so the speed grade's two single-reset
+  runs stay in `tests/` (record `runs/bench_21.rst`);
+- the speed grade and the layout release cannot be read from the block
+  (design review, DR-17);
 - the GDS holds filler cells but no metal fill, and the kit's SRAMs and the
-  PLL are empty cells in it.
+  PLL are empty cells in it;
+- the harnesses beside the bench repeat some steps of one another (the
+  power-on and sweep wait of the clock gate, gated reset and reset hazard
+  runs), which the duplicates listing shows; they are not yet shared.
 
 The sign-off command's verdict is the only sign-off, and the project's own
 checks (`make project-checks`, `make flat-timing`, `make pll-check`) cover
-targets that it does not measure. The RTL was frozen at the netlists of runs
-bank_signoff_01 and top_signoff_01; release 1.1 changed the identification
-register, and release 2.0 the register port's power-on order, with the
-reasons in the design review.
+targets that it does not measure.
 
 ## Hand-off views
 
@@ -206,18 +189,18 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the bench in the project's simulator (`make bench`),
-the speed grade, reset hazard and full bucket runs beside it, the proofs of
-the control mutants that no run can catch, the partition's flow through
+the speed grade, reset hazard, full bucket, clock gate and gated reset runs
+beside it, the proofs of release 2.1's control mutant 106, the partition's flow through
 global placement with its checks, equivalence of that netlist with the RTL,
 the early constraint checks of both levels, and the floorplan and scan
 checks of the placed partition and the placed top.
 CI needs no history of the releases.
 
 `make signoff` builds both levels through the whole flow, rebuilds release
-1.1 from its commit for the frozen check, runs the sign-off command whole on
+2.0 from its commit for the frozen check, runs the sign-off command whole on
 the partition and then on the top, and runs flat timing, the PLL check and
 the project's own checks. On a machine with 15 cores and 47 GB it took
-20 minutes for release 2.1 from an empty build folder. `make
+24 minutes for release 3.0 from an empty build folder. `make
 signoff SIGNOFF_OPTIONS=--record` also records the sign-off figures in
 `runs/signoff.csv`. With `ECO_BASE_RELEASE=2.0`, make takes the final
 layouts from the ECO stage on release 2.0's layouts, rebuilt from its
@@ -236,16 +219,16 @@ serves.
 | `make place BLOCK=dnm_bank` | partition through detailed placement |
 | `make finish views BLOCK=dnm_bank` | routed partition, GDS, LEF and Liberty at SS, TT and FF |
 | `make finish BLOCK=millau_dnm` | routed top, GDS, netlist, SPEF, SDC |
-| `make release-1.1` | release 1.1 rebuilt from commit d5056e7 in `build/release_1.1` (likewise 1.0, 2.0 and 2.1) |
-| `make pin-map` | the top's north-edge pin map from release 1.1's layout |
+| `make release-2.0` | release 2.0 rebuilt from commit 0b39f1f in `build/release_2.0` (likewise 1.0, 1.1, 2.1 and 3.0) |
+| `make pin-map` | the top's north-edge pin map from release 2.0's layout |
 | `make bench` | every run of the bench list in the simulator |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
-| `make clock-gates` | every memory clock gate against its stated enable at every core clock edge, with each gate's open shares (`make clock-gates-fault` runs a faulty copy) |
+| `make clock-gates` | every memory and register clock gate against its stated enable at every core clock edge, with each gate's open shares (`make clock-gates-fault` runs a faulty copy) |
 | `make gated-reset` | a core reset alone while idle with the fence pending, the gated registers at their reset values afterwards (`make gated-reset-fault` runs a faulty copy) |
-| `make mutant-proofs` | control mutants 94 and 106 proved to change no output of the top, and the premise of 106's scope |
-| `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF |
+| `make mutant-proofs` | release 2.1's control mutant 106 proved to change no output of the top, and the premise of its scope |
+| `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF, with every clock gate enable |
 | `make flat-timing-1ghz BLOCK=millau_dnm` | the same, functional mode, with the core clock at 1.0 ns |
 | `make pll-check BLOCK=millau_dnm` | PLL keep-out and pin conditions after routing |
 | `make power-groups BLOCK=millau_dnm` | workload power by group, unit and register group, memory clock pins and gated registers from a sign-off output folder (`POWER_SIGNOFF`), beside an earlier one with `POWER_BEFORE` |
