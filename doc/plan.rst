@@ -9,15 +9,15 @@ Millau-DNM design specification
 
 Millau-DNM matches domain names against a rule trie for the mobile
 traffic-steering gateway, in ASAP7 at 1.1 GHz, the speed grade of release 2.0
-(section 12). A name arrives as up to eight
-16-byte beats with a 32-bit flow tag. The front end folds case, splits the
-name into labels and hashes each label to 20 bits. The walk starts at the root
-and takes one trie step per label, top-level domain first. Each step hashes
-the parent node and the label hash into a bank, two candidate buckets and a
-tag, and reads both buckets in one of four bank partitions. The deepest
-matching rule indexes an action table, and an 80-bit result leaves with the
-flow tag. The ports, registers and data formats are specified in the
-Millau-DNM interface specification.
+(section 12), with the clock gating of release 3.0 (section 13). A name
+arrives as up to eight 16-byte beats with a 32-bit flow tag. The front end
+folds case, splits the name into labels and hashes each label to 20 bits. The
+walk starts at the root and takes one trie step per label, top-level domain
+first. Each step hashes the parent node and the label hash into a bank, two
+candidate buckets and a tag, and reads both buckets in one of four bank
+partitions. The deepest matching rule indexes an action table, and an 80-bit
+result leaves with the flow tag. The ports, registers and data formats are
+specified in the Millau-DNM interface specification.
 
 The block has two levels. The top, ``millau_dnm``, holds the front end, the
 scheduler, the action table, the register port and the PLL in a vertical

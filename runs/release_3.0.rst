@@ -236,5 +236,9 @@ The runs of the gates were made at divider 10 with ``scan_en`` at 0 and on
 the RTL only. No netlist ran them, and the sign-off command's gate-level
 check runs the held bench. The partition's gate enables are not exercised
 with 4 entries a bucket. Power and drop rest on typical-only memory views and
-are estimates. No metal fill was added. CI ran on commit e48a2f6, which
-differs from the release commit in records only.
+are estimates. No metal fill was added. The bench's twelve entries took 40
+and 41 s of RTL simulation in the release runs, at the sign-off command's
+40 s mark, which it notes and passes. Local CI (``.ci/run`` with an empty
+home folder, in a clean clone of commit cc99b5e, which adds the records to
+the release commit) passed 14 of 14 steps in 11.8 minutes, with the bench at
+42 s at both levels.

@@ -148,9 +148,11 @@ Open, and stated where they apply:
   of 106 still runs in CI (design review, section 9);
 - the gate-level runs have no delays, and the window of design review R8-1
   cannot occur in simulation (record `runs/reset_hazards_01.rst`);
-- the bench's twelve entries take about 31 to 37 s of RTL simulation, close
-  to the sign-off command's 40 s mark, so the speed grade's two single-reset
-  runs stay in `tests/` (record `runs/bench_21.rst`);
+- the bench's twelve entries took 40 to 42 s of RTL simulation in release
+  3.0's release runs and in CI, against 31 to 37 s before the gated clocks,
+  at or over the sign-off command's 40 s mark, which it notes and passes;
+  the speed grade's two single-reset runs stay in `tests/` (record
+  `runs/bench_21.rst`);
 - the speed grade and the layout release cannot be read from the block
   (design review, DR-17);
 - the GDS holds filler cells but no metal fill, and the kit's SRAMs and the
