@@ -423,6 +423,14 @@ path-classes: $(BUILD)/$(PATH_STAGE).odb
 		{ grep -E 'ERROR' $(BUILD)/logs/classes_$(PATH_STAGE).log | tail -n 5; exit 1; }
 	@cat $(BUILD)/reports/classes_$(PATH_STAGE).rpt
 
+# Worst setup path through every SLVT cell of the routed layout, at SS
+slvt-paths: $(BUILD)/final.odb
+	@echo "SLVT paths: report in $(BUILD)/reports/slvt_paths.rpt"
+	@SLVT_REPORT=$(BUILD)/reports/slvt_paths.rpt \
+		$(call pnr_run,checks/slvt_paths.tcl,$(BUILD)/logs/slvt_paths.log) || \
+		{ grep -E 'ERROR' $(BUILD)/logs/slvt_paths.log | tail -n 5; exit 1; }
+	@python3 -B checks/slvt_paths.py --report $(BUILD)/reports/slvt_paths.rpt --libs "$(FLOW_LIBS_TYPICAL)"
+
 # PLL keep-out, wiring and pin slews of the routed top
 pll-check: $(BUILD)/final.odb
 	@echo "PLL check: log in $(BUILD)/logs/pll_check.log"
