@@ -73,7 +73,7 @@
       "+test=reg_reset,speed_both_resets",
       "+test=handshake_reset",
       "+test=core_reset,sweep_ops,sweep_reset",
-      "+test=backpressure",
+      "+test=backpressure,core_reset_access",
       "+test=ecc,sweep_names",
       "+test=names,speed_divider",
       "+test=slots"

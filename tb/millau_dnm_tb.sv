@@ -103,6 +103,7 @@ module millau_dnm_tb;
   `include "dnm_tb_grade.svh"
   `include "dnm_tb_tests.svh"
   `include "dnm_tb_buckets.svh"
+  `include "dnm_tb_regport.svh"
 
   // -------------------------------------------------------------------------
   // Power-on
@@ -232,6 +233,7 @@ module millau_dnm_tb;
       "full_buckets":      test_full_buckets();
       "speed_divider":     test_speed_divider();
       "speed_both_resets": test_speed_both_resets();
+      "core_reset_access": test_core_reset_access();
       default:             bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
