@@ -76,11 +76,9 @@ task automatic access_across_reset(bit write, bit [15:0] address, bit [31:0] val
   bench::core_reset_taken();
 endtask
 
-// PLL_STATUS is polled until bit 1 reads 0, and the access is raised in the
-// cycle after that acknowledge. A reset longer than two reg_clk cycles
-// must read 1 first.
-task automatic first_access(bit write, bit [15:0] address, bit [31:0] value, bit [31:0] expected,
-                            bit must_see, string what);
+// PLL_STATUS is polled until bit 1 reads 0, and where the reset was long
+// enough to be seen, after it has read 1.
+task automatic status_clear(bit must_see, string what);
   bit [31:0] data;
   bit        error;
   bit        seen;
@@ -95,6 +93,14 @@ task automatic first_access(bit write, bit [15:0] address, bit [31:0] value, bit
       bench::fail_now($sformatf("%s: PLL_STATUS reads 0x%08h after %0d polls", what, data, polls));
     end
   end while (data[1] || (must_see && !seen));
+endtask
+
+// The access is raised in the cycle after PLL_STATUS[1] reads 0.
+task automatic first_access(bit write, bit [15:0] address, bit [31:0] value, bit [31:0] expected,
+                            bit must_see, string what);
+  bit [31:0] data;
+  bit        error;
+  status_clear(must_see, what);
   raise_now(write, address, value, data, error);
   if (error || (!write && data != expected)) begin
     bench::report_error($sformatf("%s: first %s of 0x%03h after PLL_STATUS[1] read 0 gave 0x%08h, err %0b",
@@ -221,6 +227,46 @@ task automatic answered_write(int step, bit parity, int cycles, int hold, inout 
 endtask
 
 // ---------------------------------------------------------------------------
+// Second reset in the realign handshake
+// ---------------------------------------------------------------------------
+// The core leaves realignment while the register side still acknowledges,
+// so a second reset soon after PLL_STATUS[1] reads 0 meets that acknowledge,
+// and the core waits for it to fall before it asks again.
+task automatic reset_in_handshake(int step, int hold, bit must_see);
+  realtime delay;
+  string   what;
+  delay = 0.37 * core_period + real'(step) * core_period;
+  what  = $sformatf("second reset %0.2f ns after PLL_STATUS[1] read 0, for %0d cycles", delay, hold);
+  @(negedge reg_clk);
+  rst_n = 1'b0;
+  #(20.0 * core_period);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  status_clear(1'b1, what);
+  #(delay);
+  rst_n = 1'b0;
+  #(real'(hold) * core_period);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  @(negedge reg_clk);
+  first_access(1'b0, ADDR_EDGE1_LO, '0, 32'h0, must_see, what);
+endtask
+
+// ---------------------------------------------------------------------------
+// reset_in_realign: the same with resets too short to be polled
+// ---------------------------------------------------------------------------
+// A listed miss, in no bench run. The register side takes the next access
+// between the fall of its acknowledge and the core's new request, and the
+// core refuses it with reg_err.
+task automatic test_reset_in_realign();
+  for (int hold = 2; hold <= 8; hold += 2) begin
+    for (int step = 0; step < 12; step++) begin
+      reset_in_handshake(step, hold, 1'b0);
+    end
+  end
+endtask
+
+// ---------------------------------------------------------------------------
 // core_reset_access: core resets alone around core-side accesses
 // ---------------------------------------------------------------------------
 task automatic test_core_reset_access();
@@ -260,6 +306,11 @@ task automatic test_core_reset_access();
   end
   $display("action write answered: round trip %0d reg_clk cycles, %0d of %0d cut writes ended with reg_err",
            cycles, errors, 2 * window_steps());
+
+  // second reset across the realign handshake
+  for (int step = 0; step < 16; step++) begin
+    reset_in_handshake(step, 10, 1'b1);
+  end
 
   bench::action_image[REGPORT_ACTION] = bench::action_encode(regport_action_value);
   bench::check_action(REGPORT_ACTION);

@@ -234,6 +234,7 @@ module millau_dnm_tb;
       "speed_divider":     test_speed_divider();
       "speed_both_resets": test_speed_both_resets();
       "core_reset_access": test_core_reset_access();
+      "reset_in_realign":  test_reset_in_realign();
       default:             bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
