@@ -267,11 +267,47 @@ task automatic test_reset_in_realign();
 endtask
 
 // ---------------------------------------------------------------------------
+// Stop request withdrawn after a register reset
+// ---------------------------------------------------------------------------
+// In bypass the core runs on ref_clk, so the core reset that a PLL_CTRL
+// write with reset 1 requests is seen several reg_clk cycles later. A
+// register reset abandons that write, and a write with reset 0 raised as the
+// reset ends may come before the PLL is held. Lock then never falls.
+function automatic bit [31:0] bypass_ctrl(bit reset);
+  return pll_ctrl(DIV_POWER_ON, reset) | 32'h2;
+endfunction
+
+task automatic withdrawn_stop(int phase, inout int withdrawn);
+  bit [31:0] data;
+  bit        error;
+  reg_cycles(1 + phase);
+  reg_drive(1'b1, ADDR_PLL_CTRL, bypass_ctrl(1'b1));
+  @(negedge reg_clk);
+  reg_rst_n = 1'b0;
+  reg_release();
+  reg_cycles(2);
+  reg_rst_n = 1'b1;
+  raise_now(1'b1, ADDR_PLL_CTRL, bypass_ctrl(1'b0), data, error);
+  bench::core_reset_taken();
+  if (error) begin
+    bench::report_error($sformatf("PLL_CTRL write with reset 0 after a register reset ended with reg_err (phase %0d)", phase));
+  end
+  @(negedge reg_clk);
+  read_now(ADDR_PLL_STATUS, data, error);
+  withdrawn += data[0];
+  $display("stop withdrawn after a register reset, phase %0d: PLL_STATUS 0x%08h right after the write", phase, data);
+  reg_check(ADDR_PLL_CTRL, bypass_ctrl(1'b0));
+  poll_status(32'h1, 32'h3);
+  reg_check(ADDR_HASH_SEED, 32'h0);
+endtask
+
+// ---------------------------------------------------------------------------
 // core_reset_access: core resets alone around core-side accesses
 // ---------------------------------------------------------------------------
 task automatic test_core_reset_access();
   int cycles;
   int errors;
+  int withdrawn;
 
   bench::write_action(REGPORT_ACTION, 32'h0);
   reg_sync();
@@ -315,4 +351,27 @@ task automatic test_core_reset_access();
   bench::action_image[REGPORT_ACTION] = bench::action_encode(regport_action_value);
   bench::check_action(REGPORT_ACTION);
   reg_sync();
+
+  // into bypass, where name_clk follows ref_clk
+  core_clock_check = 1'b0;
+  reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+  bench::core_reset_taken();
+  reg_write(ADDR_PLL_CTRL, bypass_ctrl(1'b1));
+  reg_write(ADDR_PLL_CTRL, bypass_ctrl(1'b0));
+  poll_status(32'h1, 32'h3);
+
+  // stop request withdrawn at both phases of ref_clk
+  withdrawn = 0;
+  for (int phase = 0; phase < 4; phase++) begin
+    withdrawn_stop(phase, withdrawn);
+  end
+  $display("stop withdrawn after a register reset: lock held in %0d of 4 runs", withdrawn);
+
+  // back to the PLL
+  reg_write(ADDR_PLL_CTRL, bypass_ctrl(1'b1));
+  bench::core_reset_taken();
+  reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+  reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b0));
+  poll_status(32'h1, 32'h3);
+  core_running(DIV_POWER_ON);
 endtask
