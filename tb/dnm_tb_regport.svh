@@ -313,6 +313,8 @@ task automatic test_core_reset_access();
   reg_sync();
 
   // read outstanding, reset swept over one reg_clk period
+  // The falls keep off the core_clk edges, which lie on the falling edges
+  // of reg_clk here, so that no fall races a synchronizer edge.
   for (int phase = 0; phase < 8; phase++) begin
     for (int parity = 0; parity < 2; parity++) begin
       outstanding_read(phase, 1'(parity), 0.23 + 0.7 * real'(phase), (phase % 2 == 0) ? 20 : 2);
