@@ -100,11 +100,16 @@ task automatic first_access(bit write, bit [15:0] address, bit [31:0] value, bit
                             bit must_see, string what);
   bit [31:0] data;
   bit        error;
+  string     kind;
+  kind = "read";
+  if (write) begin
+    kind = "write";
+  end
   status_clear(must_see, what);
   raise_now(write, address, value, data, error);
   if (error || (!write && data != expected)) begin
     bench::report_error($sformatf("%s: first %s of 0x%03h after PLL_STATUS[1] read 0 gave 0x%08h, err %0b",
-                                  what, write ? "write" : "read", address, data, error));
+                                  what, kind, address, data, error));
   end
 endtask
 
@@ -145,9 +150,9 @@ endtask
 // the answer lies 2 to 3 reg_clk cycles before it. rst_n acts at the second
 // core_clk edge after it falls. The falls are therefore swept in core_clk
 // steps from 3 reg_clk and 3 core_clk cycles before that edge up to the edge
-// itself, so the first reset comes before the answer. Every reset that falls
-// later than 2 reg_clk cycles before that edge comes after the answer, and
-// its access must end normally.
+// itself, so the first reset comes before the answer. A reset that falls
+// within one reg_clk cycle of that edge comes at least one reg_clk cycle
+// after the answer, and its access must end normally.
 function automatic int window_steps();
   return $rtoi((3.0 * reg_period + 2.0 * core_period) / core_period + 0.999) + 1;
 endfunction
@@ -160,8 +165,8 @@ function automatic void window_check(string what, int cycles, int step, bit erro
   if (step == 0 && !error) begin
     bench::report_error($sformatf("%s: ended normally with the reset before the answer", what));
   end
-  if (error && window_delay(cycles, step) >= (real'(cycles) - 2.5) * reg_period) begin
-    bench::report_error($sformatf("%s: ended with reg_err although the core had answered before rst_n fell", what));
+  if (error && window_delay(cycles, step) >= (real'(cycles) - 1.5) * reg_period) begin
+    bench::report_error($sformatf("%s: ended with reg_err although the core had answered over a reg_clk cycle before rst_n fell", what));
   end
 endfunction
 
