@@ -469,7 +469,7 @@ also while the core is in reset or its clock is stopped.
 =========  ===============  ======  ============  ==========================================  ==========================================
 Address    Name             Access  Reset         Fields                                      Side effects
 =========  ===============  ======  ============  ==========================================  ==========================================
-0x000      ``ID``           RO      0x444E4D02    [31:8] device code 0x444E4D, [7:0]          none
+0x000      ``ID``           RO      0x444E4D03    [31:8] device code 0x444E4D, [7:0]          none
                                                   revision (see below)
 0x004      ``PLL_CTRL``     RW      0x00000A00    [0] reset, [1] bypass, [13:8] div           write: PLL reset sequence and divider
                                                   (section 7.6)                               (section 7.6)
@@ -478,9 +478,9 @@ Address    Name             Access  Reset         Fields                        
 =========  ===============  ======  ============  ==========================================  ==========================================
 
 ``ID`` carries the device code 0x444E4D (the characters "DNM") in bits
-[31:8] and the revision in bits [7:0]. The revision is 0x01 in release 1.0
-and 0x02 in release 1.1; a release that changes the design's function
-raises it.
+[31:8] and the revision in bits [7:0]. The revision is 0x01 in release 1.0,
+0x02 from release 1.1 to release 3.0 and 0x03 from release 3.1. A release
+that changes the design's function raises it.
 
 ``PLL_CTRL`` is reset by a power-on reset only (section 7.3). Its div field
 is 10 for 1.0 GHz and 11 for the 1.1 GHz of a release 2.0 layout (section
@@ -683,12 +683,15 @@ While the register side sees the core in reset (``PLL_STATUS[1]`` = 1), a
 core-side access is answered with ``reg_err`` = 1. This includes an access
 that was outstanding when the core reset came. If the core had already
 answered that access, it ends normally instead, and its operation was done
-exactly once. An access that the core answered in the few cycles before the
-reset may end either way, so an access that ends with ``reg_err`` may have
-been done. Every register, row and action write is idempotent, and software
-repeats such an access. After every core reset the core and the register side realign
-the crossing by a handshake before a core-side access is accepted. Once
-``PLL_STATUS[1]`` reads 0, the next core-side access completes normally.
+exactly once. An access that the core answered less than one ``reg_clk``
+cycle before ``rst_n`` fell may end either way, so an access that ends with
+``reg_err`` may have been done. One answered earlier ends normally. Every register, row and action write is idempotent, and software
+repeats such an access. After every core reset the core and the register
+side realign the crossing by a handshake before a core-side access is
+accepted. A core reset that comes while the handshake of the last one is
+still ending is realigned by that handshake. Once ``PLL_STATUS[1]`` reads 0,
+the next core-side access completes normally, also after a reset too short
+for ``PLL_STATUS[1]`` to show.
 
 A register-domain reset abandons the access in progress, which gets no
 acknowledge. An operation already handed to the core completes there, and
@@ -863,8 +866,11 @@ Two walks ending in one cycle    Both results are produced, in either order.    
                                  The error counters count both steps, and                          ``rewrite``
                                  ``ECC_LAST`` holds either.
 Register access and core reset   ``reg_err`` for a core-side access. The          7.3              ``core_reset``,
-                                 register-domain registers are answered.                           ``handshake_reset``,
-                                                                                                   ``sweep_reset``
+                                 register-domain registers are answered. An                        ``handshake_reset``,
+                                 access answered over a ``reg_clk`` cycle                          ``sweep_reset``,
+                                 before the reset ends normally. The first                         ``core_reset_access``,
+                                 access after ``PLL_STATUS[1]`` reads 0                            ``reset_in_realign``
+                                 completes normally.
 Register access and register     The access in progress gets no acknowledge.      7.3              ``reg_reset``,
 reset                            A request held until the reset ends is                            ``handshake_reset``
                                  answered as a new access.
