@@ -71,7 +71,7 @@
       "+test=fence,seed_walks",
       "+test=rewrite,rowop_first,row_select",
       "+test=reg_reset,speed_both_resets",
-      "+test=handshake_reset",
+      "+test=handshake_reset,reset_in_realign",
       "+test=core_reset,sweep_ops,sweep_reset",
       "+test=backpressure,core_reset_access",
       "+test=ecc,sweep_names",

@@ -32,9 +32,9 @@ module dnm_regs (
 );
 
   // Identification (interface specification, section 6.2): device code
-  // 0x444E4D ("DNM") in [31:8], revision in [7:0], 0x02 from release 1.1
+  // 0x444E4D ("DNM") in [31:8], revision in [7:0], 0x03 from release 3.1
   localparam logic [23:0] ID_DEVICE     = 24'h444E4D;
-  localparam logic [7:0]  ID_REVISION   = 8'h02;
+  localparam logic [7:0]  ID_REVISION   = 8'h03;
   localparam logic [31:0] ID_VALUE      = {ID_DEVICE, ID_REVISION};
   localparam logic [5:0]  DIV_DEFAULT   = 6'd10;
   localparam int          POR_HOLD_BITS = 5;
@@ -320,9 +320,13 @@ module dnm_regs (
   // After every core reset the core rejects requests until the register
   // side has acknowledged the reset, so no request crosses a core reset.
   // This also covers a reset too short to be seen in the register domain.
+  // The request is raised in reset even while the acknowledge of the last
+  // realignment still stands, and that acknowledge then serves this reset
+  // too. Waiting for it to fall first left the register side idle in
+  // between, so it took an access that the core then rejected.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      align_state <= realign_ack_seen ? ALIGN_WAIT_LOW : ALIGN_WAIT_HIGH;
+      align_state <= ALIGN_WAIT_HIGH;
     end else begin
       case (align_state)
         ALIGN_WAIT_LOW: begin
