@@ -177,22 +177,30 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	3.0:da0695f44222438205fb717541177f6f65399949
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-# This commit's layouts are release 3.0, from the whole flow. Sign-off holds
-# them to release 2.0's layouts: the top's ports, pins, pin order and
-# outline, and the partition's ports and outline.
-LAYOUT_RELEASE := 3.0
-FROZEN_RELEASE := 2.0
+# This commit's layouts are release 3.1, release 3.0's through the ECO stage.
+# Sign-off holds them to release 3.0's layouts: the top's ports, pins, pin
+# order, outline, placement and clock tree, and the partition's ports,
+# netlist, clock tree and logic.
+LAYOUT_RELEASE := 3.1
+FROZEN_RELEASE := 3.0
 
 # A functional ECO takes the final layout from the ECO stage on the routed
 # layouts of the release that ECO_BASE_RELEASE names. Empty, the final layout
 # comes from this flow's route stage.
-ECO_BASE_RELEASE ?=
+ECO_BASE_RELEASE ?= 3.0
 RELEASE_DIR := build/release_$(ECO_BASE_RELEASE)
 ECO_BASE := $(RELEASE_DIR)/src/build/$(BLOCK)
 ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
 
 # Compare points to leave unpatched, to see the ECO's equivalence check fail
 ECO_LEAVE_OUT ?= 0
+
+# The equivalence search names the fewest points that explain the first
+# difference it finds, so a second change whose effect that point can also
+# explain goes unnamed. Such points are listed here, one line each as in
+# points.txt; the ECO's own equivalence check proves the patched netlist
+# whole, so a missing or needless line shows there.
+ECO_MORE_POINTS := flow/$(BLOCK)/eco_points.txt
 
 # Both levels of a release, each through finish, and the partition's views.
 # The release's make sees none of this make's settings, and the thread count
@@ -232,13 +240,15 @@ else
 $(STAMPS)/eco.sum: $(BUILD)/synth.v FORCE
 	@$(MAKE) --no-print-directory release-$(ECO_BASE_RELEASE)
 	$(call stamp,$(addprefix $(ECO_BASE)/,final.odb final.spef final.v synth.v) $(BUILD)/synth.v \
-		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py) \
+		$(SDC) $(COMMON_TCL) $(CORNER_TCL) $(addprefix flow/common/,eco.tcl eco_patch.py) $(wildcard $(ECO_MORE_POINTS)) \
 		$(BLOCK_TCL) $(MACRO_LEFS) $(MACRO_LIBS),$(LIB_FILES) $(LEF_FILES) $(DONT_USE) $(ECO_LEAVE_OUT))
 
 $(BUILD)/final.odb: $(STAMPS)/eco.sum
 	@echo "eco: $(TOP) from release $(ECO_BASE_RELEASE), log in $(BUILD)/logs/eco.log"
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	$(call eco_points,$(ECO_BASE)/synth.v,$(BUILD)/synth.v,$(ECO_DIR)/points)
+	@if [ -f $(ECO_MORE_POINTS) ]; then grep -v '^#' $(ECO_MORE_POINTS) | grep . >> $(ECO_DIR)/points/points.txt; \
+		echo "  $$(grep -v '^#' $(ECO_MORE_POINTS) | grep -c .) compare points more from $(ECO_MORE_POINTS)"; fi
 	@python3 -B flow/common/eco_patch.py --points $(ECO_DIR)/points/points.txt --leave-out $(ECO_LEAVE_OUT) \
 		--released $(ECO_BASE)/synth.v --new $(BUILD)/synth.v --routed $(ECO_BASE)/final.v \
 		--lef $(LEF_FILES) --out $(BUILD)/eco_patch.tcl

@@ -83,13 +83,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 3.0 is the whole flow with clock gating on release 2.0's outline.
-# The partition's pins face only the top, which is laid out again, so only its
-# ports and outline are held to release 2.0.
+# Release 3.1 is release 3.0's layout through the ECO stage, which leaves the
+# partition as it was. The start is the released netlist: the released DEF
+# equals the final one byte for byte, and sign-off refuses a start that is
+# the final layout itself.
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_2.0/src/build/dnm_bank/final.def"
-keep  = ["ports", "outline"]
+start = "build/release_3.0/src/build/dnm_bank/final.v"
+keep  = ["ports", "netlist", "clock_tree", "logic"]
 
 # ------------------------------------------------------------------------------
 # Power

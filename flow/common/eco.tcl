@@ -381,7 +381,11 @@ set repair [expr {[llength $added_cells] + [llength $reused_cells] + [llength $r
 if {$repair} {
   clear_fillers
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  # The released layout met sign-off's slew and capacitance limits, so only
+  # a real violation is mended. With the stages' margin the repair also
+  # buffered the partitions' scan outputs, which met the limits, and the new
+  # buffers' places left those nets slower than before.
+  repair_design -slew_margin 0 -cap_margin 0
   source flow/common/constraints.tcl
 
   # Every mode and corner at once. Each repair runs only below its margin,
