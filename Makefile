@@ -509,6 +509,7 @@ XPROP_EDIT_reset_term := s/\.enable      (!rst_n || write_edge0_lo),/.enable    
 check-xprop:
 	@python3 -B checks/xprop.py files --out $(XPROP_OUT)/files.f
 	@sed -i 's|^rtl/|$(XPROP_RTL)/|' $(XPROP_OUT)/files.f
+	@echo "+incdir+tests" >> $(XPROP_OUT)/files.f
 	@$(call sim_run,$(XPROP_OUT)/files.f,xprop_tb,$(XPROP_OUT)/sim.log); \
 		python3 -B checks/xprop.py judge --log $(XPROP_OUT)/sim.log --status $$?
 
@@ -635,13 +636,15 @@ full-buckets:
 
 # Every memory and register clock gate checked at every core clock edge against
 # its stated enable and its memory's own enable or its group's load, reset or
-# clear, beside the bench. CLOCK_GATES_RTL points
-# the RTL list at another folder. CLOCK_GATES_FAULT names one of the faulty
-# copies below, which clock-gates-fault writes from rtl/ with one sed and runs,
-# and which must fail.
+# clear, beside the bench, once at each divider of CLOCK_GATES_DIVIDERS. The
+# run at divider 11 raises the core clock by the speed grade sequence first.
+# CLOCK_GATES_RTL points the RTL list at another folder. CLOCK_GATES_FAULT
+# names one of the faulty copies below, which clock-gates-fault writes from
+# rtl/ with one sed and runs, and which must fail.
 CLOCK_GATES_OUT ?= build/clock_gates
 CLOCK_GATES_RTL ?= rtl
 CLOCK_GATES_SEED ?= 1
+CLOCK_GATES_DIVIDERS ?= 10 11
 CLOCK_GATES_FAULT ?= held_open
 
 # The walk-state read gate held open
@@ -666,15 +669,21 @@ clock-gates:
 	@python3 -B checks/xprop.py files --harness tests/clock_gates_tb.sv --out $(CLOCK_GATES_OUT)/files.f
 	@sed -i 's|^rtl/|$(CLOCK_GATES_RTL)/|' $(CLOCK_GATES_OUT)/files.f
 	@echo "+incdir+tb +incdir+tests" >> $(CLOCK_GATES_OUT)/files.f
-	@log=$(CLOCK_GATES_OUT)/clock_gates.log; \
-	start=$$(date +%s%N); \
-	if $(call sim_run,$(CLOCK_GATES_OUT)/files.f,clock_gates_tb,$$log,+seed=$(CLOCK_GATES_SEED)) && \
-		grep -qx 'CLOCK GATES PASS' $$log; then \
-		grep -h -E '^(GATE|COVER) ' $$log | sed 's/^/  /'; \
-		echo "clock-gates: pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
-	else grep -h -m 8 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/  /'; \
-		grep -h -E '^(GATE FAIL|COVER FAIL|CLOCK GATES FAIL)' $$log | sed 's/^/  /'; \
-		echo "clock-gates: FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; exit 1; fi
+	@failed=0; \
+	for divider in $(CLOCK_GATES_DIVIDERS); do \
+		log=$(CLOCK_GATES_OUT)/clock_gates_$$divider.log; \
+		start=$$(date +%s%N); \
+		if $(call sim_run,$(CLOCK_GATES_OUT)/files.f,clock_gates_tb,$$log,+seed=$(CLOCK_GATES_SEED) +divider=$$divider) && \
+			grep -qx 'CLOCK GATES PASS' $$log; then \
+			grep -h -E '^(GATE|COVER) ' $$log | sed 's/^/  /'; \
+			echo "clock-gates: divider $$divider pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+		else grep -h -m 8 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/  /'; \
+			grep -h -E '^(GATE FAIL|COVER FAIL|CLOCK GATES FAIL)' $$log | sed 's/^/  /'; \
+			echo "clock-gates: divider $$divider FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; \
+			failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock-gates: $$failed runs failed"; exit 1; fi; \
+	echo "clock-gates: every run passed"
 
 clock-gates-fault:
 	@copy=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)/rtl; file=$(CLOCK_GATES_FILE_$(CLOCK_GATES_FAULT)); \
@@ -685,7 +694,7 @@ clock-gates-fault:
 		echo "clock-gates-fault: the edit of $$file did not change exactly one line"; exit 1; fi; \
 	echo "clock-gates-fault: $(CLOCK_GATES_FAULT), $$file:"; diff rtl/$$file $$copy/$$file | sed -n 's/^[<>]/ &/p'
 	@$(MAKE) --no-print-directory clock-gates CLOCK_GATES_RTL=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)/rtl \
-		CLOCK_GATES_OUT=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT)
+		CLOCK_GATES_OUT=$(CLOCK_GATES_OUT)/$(CLOCK_GATES_FAULT) CLOCK_GATES_DIVIDERS="$(CLOCK_GATES_DIVIDERS)"
 
 .PHONY: clock-gates clock-gates-fault
 
@@ -704,7 +713,7 @@ GATED_RESET_FILE_fence := dnm_table.sv
 GATED_RESET_EDIT_fence := s/fence_slots <= '0;/fence_slots <= fence_slots;/
 # NAMES_IN keeps its count in reset
 GATED_RESET_FILE_counter := dnm_table.sv
-GATED_RESET_EDIT_counter := s/names_in        <= '0;/names_in        <= names_in;/
+GATED_RESET_EDIT_counter := /if (!rst_n) begin/{n;s/names_in <= '0;/names_in <= names_in;/}
 # The EDGE0_LO gate without the core reset
 GATED_RESET_FILE_reset_term := dnm_table.sv
 GATED_RESET_EDIT_reset_term := s/\.enable      (!rst_n || write_edge0_lo),/.enable      (write_edge0_lo),/

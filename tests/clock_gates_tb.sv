@@ -9,57 +9,34 @@ module clock_gates_tb;
   timeprecision 1ps;
 
   `include "dnm_device.svh"
+  `include "dnm_harness.svh"
 
   // -------------------------------------------------------------------------
-  // Figures of the run
+  // Gates of the run
   // -------------------------------------------------------------------------
-  localparam int      MEMORY_GATES   = 44;
-  localparam int      GATES          = 74;
-  localparam int      EDGE_GATES     = 32;
-  localparam int      ACTION_GATE    = 32;
-  localparam int      WALK_GATE      = 34;
-  localparam int      CONTEXT_GATE   = 36;
-  localparam int      LOCATIONS      = 8;
-  localparam int      RULE_COUNT     = 24;
-  localparam int      DEEP_RULES     = 6;
-  localparam int      WORKLOAD_NAMES = 600;
-  localparam int      RESET_TRIES    = 30;
-  localparam int      REPORTED_LIMIT = 40;
-  localparam realtime SWEEP_LIMIT    = 20000.0;
+  localparam int MEMORY_GATES = 44;
+  localparam int GATES        = 74;
+  localparam int ACTION_GATE  = 32;
+  localparam int WALK_GATE    = 34;
+  localparam int CONTEXT_GATE = 36;
 
-  string step = "power-on";
+  wire [GATES-1:0] gated_clock;
+  string           gate_name [GATES];
+
+  `include "clock_gates_steps.svh"
 
   // -------------------------------------------------------------------------
-  // Probes of the partition request ports
+  // Core reset at the partitions
   // -------------------------------------------------------------------------
-  // Index [p][c] is partition copy p, channel c. Only key bits 9:8 and 0
-  // enter the enables.
-  logic [1:0] request_valid [4];
-  logic [1:0] request_op    [4][2];
-  logic [9:0] request_key   [4][2];
-  logic       partition_reset_n;
+  logic partition_reset_n;
 
   assign partition_reset_n = dut.core_rst_n;
-
-  `define PARTITION_REQUESTS(p, bank) \
-    assign request_valid[p]  = {dut.bank.l1_req_valid, dut.bank.l0_req_valid}; \
-    assign request_op[p][0]  = dut.bank.l0_req_op; \
-    assign request_op[p][1]  = dut.bank.l1_req_op; \
-    assign request_key[p][0] = dut.bank.l0_req_key[9:0]; \
-    assign request_key[p][1] = dut.bank.l1_req_key[9:0];
-
-  `PARTITION_REQUESTS(0, u_bank0)
-  `PARTITION_REQUESTS(1, u_bank1)
-  `PARTITION_REQUESTS(2, u_bank2)
-  `PARTITION_REQUESTS(3, u_bank3)
 
   // -------------------------------------------------------------------------
   // Gated clock pins and memory enables
   // -------------------------------------------------------------------------
   wire [GATES-1:0] stated_enable;
   wire [GATES-1:0] memory_enable;
-  wire [GATES-1:0] gated_clock;
-  string           gate_name [GATES];
 
   `define EDGE_RAM(g, bank, ram) \
     assign gated_clock[g]   = dut.bank.ram.u_macro.clk; \
@@ -124,21 +101,8 @@ module clock_gates_tb;
   // -------------------------------------------------------------------------
   // Stated enables
   // -------------------------------------------------------------------------
-  // Partition copy p, SRAM 4c + i
   for (genvar g = 0; g < EDGE_GATES; g++) begin : g_edge_enable
-    localparam int P = g / 8;
-    localparam int C = (g % 8) / 4;
-    localparam int I = g % 4;
-
-    logic lookup;
-    logic lookup_term;
-    logic row_term;
-
-    assign lookup      = request_op[P][C] == dnm_pkg::OP_LOOKUP;
-    assign lookup_term = (BUCKET_ENTRIES == 8) || (request_key[P][C][0] == 1'(I / 2));
-    assign row_term    = request_op[P][C] == dnm_pkg::OP_ROW_CLEAR || request_key[P][C][9:8] == 2'(I);
-
-    assign stated_enable[g] = request_valid[P][C] && (lookup ? lookup_term : row_term);
+    assign stated_enable[g] = edge_stated_enable[g];
   end
 
   logic       action_request;
@@ -301,7 +265,6 @@ module clock_gates_tb;
   // -------------------------------------------------------------------------
   // The enables are read at the rising core clock edge, before its updates,
   // and the gated clock's rising edges are counted until the falling edge.
-  bit               watching      = 1'b0;
   bit               edge_pending  = 1'b0;
   logic [GATES-1:0] edge_stated;
   logic [GATES-1:0] edge_memory;
@@ -309,39 +272,18 @@ module clock_gates_tb;
   logic [TERMS-1:0] edge_term;
   logic             edge_reset_n;
   logic [1:0]       edge_completion_only;
-  int               rises [GATES];
-  int               seen_rises [GATES];
   longint           judged_cycles = 0;
-  longint           open_cycles [GATES];
-  longint           access_cycles [GATES];
   longint           idle_cycles [GATES];
-  longint           gate_errors [GATES];
-  longint           reset_open [LOCATIONS];
   longint           completion_only [2];
-  int               reported      = 0;
 
   initial begin
-    foreach (rises[g]) begin
-      rises[g]         = 0;
-      seen_rises[g]    = 0;
-      open_cycles[g]   = 0;
-      access_cycles[g] = 0;
-      idle_cycles[g]   = 0;
-      gate_errors[g]   = 0;
-    end
-    foreach (reset_open[k]) begin
-      reset_open[k] = 0;
+    foreach (idle_cycles[g]) begin
+      idle_cycles[g] = 0;
     end
     foreach (term_cycles[t]) begin
       term_cycles[t] = 0;
     end
     completion_only = '{0, 0};
-  end
-
-  for (genvar g = 0; g < GATES; g++) begin : g_rises
-    always @(posedge gated_clock[g]) begin
-      rises[g]++;
-    end
   end
 
   always @(posedge dut.core_clk) begin
@@ -356,14 +298,6 @@ module clock_gates_tb;
       edge_pending = 1'b1;
     end
   end
-
-  function automatic void gate_error(int g, string what);
-    gate_errors[g]++;
-    if (reported < REPORTED_LIMIT) begin
-      reported++;
-      $error("gate %s %s at %0.3f ns (%s)", gate_name[g], what, $realtime, step);
-    end
-  endfunction
 
   function automatic void judge_gate(int g, int rose);
     bit open;
@@ -429,43 +363,9 @@ module clock_gates_tb;
     edge_pending = 1'b0;
   end
 
-  function automatic bit every_location_reset_open();
-    foreach (reset_open[k]) begin
-      if (reset_open[k] == 0) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  // -------------------------------------------------------------------------
-  // Register and power-on steps
-  // -------------------------------------------------------------------------
-  task automatic wait_sweep();
-    realtime start;
-    start = $realtime;
-    while (name_ready !== 1'b1) begin
-      @(negedge reg_clk);
-      if ($realtime - start > SWEEP_LIMIT) begin
-        bench::fail_now($sformatf("name_ready still low %0.0f ns after the core left reset", SWEEP_LIMIT));
-      end
-    end
-  endtask
-
-  // The check starts at the first edge out of reset, so the clear sweep is
+  // The judge starts at the first edge out of reset, so the clear sweep is
   // judged too.
-  task automatic first_power_on();
-    bit [31:0] status;
-    checks_on = 1'b0;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_release();
-    bench::core_reset_taken();
-    bench::power_on_reset();
-    #(100.0);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
+  task automatic watch_from_reset();
     fork
       begin
         wait (dut.core_rst_n === 1'b1);
@@ -473,250 +373,6 @@ module clock_gates_tb;
         watching = 1'b1;
       end
     join_none
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    wait_sweep();
-    checks_on = 1'b1;
-    reg_check(ADDR_ID, ID_VALUE);
-    reg_read_when_ready(ADDR_STATUS, status);
-    core_period      = ref_period / 10.0;
-    last_core_edge   = 0.0;
-    core_clock_check = 1'b1;
-    bench::write_action(0, bench::action_value(0));
-    reg_sync();
-  endtask
-
-  task automatic row_clear(int bank, int channel, int row);
-    bench::reg_push(1'b1, ADDR_ROW_CMD, bench::row_command(3, 1'b0, bank, 4 * channel, row));
-  endtask
-
-  function automatic int empty_bucket(int bank, int channel);
-    for (int row = 0; row < 256; row++) begin
-      if (bench::bucket_fill[bank][channel][row] == 0) begin
-        return row;
-      end
-    end
-    bench::fail_now($sformatf("testbench error: no empty bucket in bank %0d channel %0d", bank, channel));
-    return 0;
-  endfunction
-
-  // One row write and one row read of every SRAM, one row clear of every
-  // channel, and an action write and read in both action SRAMs. Rows and
-  // actions are written with the contents they hold, so names in flight
-  // see no change.
-  task automatic every_table_port(int rule_low, int rule_high);
-    int row;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int sram = 0; sram < 8; sram++) begin
-        row = bench::pick(256);
-        bench::mark_dirty(bank, sram, row);
-        bench::flush_table();
-        bench::check_row(bank, sram, row);
-      end
-      for (int channel = 0; channel < 2; channel++) begin
-        row_clear(bank, channel, empty_bucket(bank, channel));
-      end
-    end
-    bench::write_action(rule_low, bench::action_value(rule_low));
-    bench::write_action(rule_high, bench::action_value(rule_high));
-    bench::check_action(rule_low);
-    bench::check_action(rule_high);
-    reg_sync();
-  endtask
-
-  // -------------------------------------------------------------------------
-  // Tables
-  // -------------------------------------------------------------------------
-  // Rules in both halves of the action index, so that both action SRAMs are
-  // written and read, and chains of eight labels, whose lane steps reach
-  // context SRAM 3.
-  string leaves [2][4][2][4];
-  string thirds [2][4][2];
-  string seconds [2][4];
-  string tlds [2];
-
-  // Two actions with a single and a double error, and an uncorrectable
-  // entry beside the edge of "gated", which every walk through that bucket
-  // meets
-  string corrected_text   = "single.gated";
-  string uncorrected_text = "double.gated";
-
-  task automatic plant_errors();
-    edge_place_t where;
-    int          spare;
-
-    void'(bench::add_rule(corrected_text, 40, 1'b0));
-    void'(bench::add_rule(uncorrected_text, 41, 1'b0));
-    flush_table();
-
-    where = bench::edge_map[bench::path_key("gated")];
-    spare = 0;
-    while (bench::read_entry(where.bank, where.channel, where.bucket, spare) != 64'h0) begin
-      spare++;
-    end
-    bench::write_entry(where.bank, where.channel, where.bucket, spare, 64'h0000_0000_0000_0208);
-    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, spare);
-    flush_table();
-    bench::write_action_raw(40, bench::action_encode(bench::action_value(40)) ^ 39'h00_0000_0010);
-    bench::write_action_raw(41, bench::action_encode(bench::action_value(41)) ^ 39'h00_0000_0300);
-    reg_sync();
-  endtask
-
-  task automatic load_tables();
-    string chain;
-    int    rule;
-
-    rule = 1;
-    for (int a = 0; a < 2; a++) begin
-      tlds[a] = bench::random_label(3);
-      for (int b = 0; b < 4; b++) begin
-        seconds[a][b] = bench::random_label(8);
-        if (b % 2 == 0) begin
-          void'(bench::add_rule({seconds[a][b], ".", tlds[a]}, 2400 + 4 * a + b, 1'b1));
-        end
-        for (int c = 0; c < 2; c++) begin
-          thirds[a][b][c] = bench::random_label(8);
-          for (int d = 0; d < 4; d++) begin
-            leaves[a][b][c][d] = bench::random_label(10);
-            void'(bench::add_rule({leaves[a][b][c][d], ".", thirds[a][b][c], ".", seconds[a][b], ".", tlds[a]},
-                                  (rule % 2 == 0) ? rule : 2048 + rule, 1'b0));
-            rule++;
-          end
-        end
-      end
-    end
-
-    bench::add_random_rules(RULE_COUNT, 100);
-    bench::add_random_rules(RULE_COUNT, 3000);
-    for (int i = 0; i < DEEP_RULES; i++) begin
-      chain = bench::random_path(8, 1, 4);
-      void'(bench::add_rule(chain, (i % 2 == 0) ? 200 + i : 3200 + i, i % 3 == 0));
-      bench::stream_pool.push_back(chain);
-      bench::stream_pool.push_back({bench::random_path(2, 2, 5), ".", chain});
-    end
-    flush_table();
-    plant_errors();
-    $display("tables: %0d edges, %0d rows written, at %0.1f ns", bench::edge_map.num(), bench::rows_written, $realtime);
-  endtask
-
-  // -------------------------------------------------------------------------
-  // Traffic
-  // -------------------------------------------------------------------------
-  // 32-byte names of four labels at full rate, one in ten missing at its
-  // last label, as in the workload
-  task automatic workload_names();
-    string leaf;
-    int    a;
-    int    b;
-    int    c;
-    int    d;
-    valid_percent = 100;
-    ready_percent = 100;
-    for (int i = 0; i < WORKLOAD_NAMES; i++) begin
-      a = bench::pick(2);
-      b = bench::pick(4);
-      c = bench::pick(2);
-      d = bench::pick(4);
-      leaf = (bench::pick(10) == 0) ? bench::random_label(10) : leaves[a][b][c][d];
-      void'(bench::send_text({leaf, ".", thirds[a][b][c], ".", seconds[a][b], ".", tlds[a]}));
-    end
-    wait_results();
-  endtask
-
-  task automatic mixed_names_and_table(int rounds);
-    valid_percent = 90;
-    ready_percent = 70;
-    start_stream();
-    for (int i = 0; i < rounds; i++) begin
-      every_table_port(100 + bench::pick(RULE_COUNT), 3000 + bench::pick(RULE_COUNT));
-      core_cycles_wait(100);
-    end
-    stop_stream();
-    ready_percent = 100;
-    wait_results();
-  endtask
-
-  // The hash seed written and put back while idle, a fence under traffic
-  // with the names of the planted errors, and the four counters cleared once
-  // the names are out
-  task automatic fence_and_counters();
-    bit [31:0] fence;
-    realtime   start;
-
-    reg_write(ADDR_HASH_SEED, 32'h0000_5A3C);
-    reg_check(ADDR_HASH_SEED, 32'h0000_5A3C, 32'h0000_FFFF);
-    reg_write(ADDR_HASH_SEED, 32'h0);
-
-    valid_percent = 90;
-    ready_percent = 70;
-    void'(bench::send_text(corrected_text));
-    void'(bench::send_text(uncorrected_text));
-    start_stream();
-    core_cycles_wait(200);
-    reg_write(ADDR_FENCE, 32'h1);
-    start = $realtime;
-    do begin
-      reg_read(ADDR_FENCE, fence);
-      if ($realtime - start > SWEEP_LIMIT) begin
-        bench::fail_now($sformatf("FENCE still pending %0.0f ns after its write", SWEEP_LIMIT));
-      end
-    end while (fence[0]);
-    stop_stream();
-    ready_percent = 100;
-    wait_results();
-
-    reg_write(ADDR_NAMES_IN, 32'h0);
-    reg_write(ADDR_RESULTS_OUT, 32'h0);
-    reg_write(ADDR_ECC_CORRECTED, 32'h0);
-    reg_write(ADDR_ECC_UNCORRECTED, 32'h0);
-    bench::names_accepted   = 0;
-    bench::results_received = 0;
-    reg_check(ADDR_ECC_CORRECTED, 32'h0);
-    reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
-  endtask
-
-  // Core resets alone under traffic, until a request has met the first
-  // edge of a reset in every copy and channel. A core-side read is sent
-  // with each reset, so that the crossing abandons it.
-  task automatic resets_in_traffic();
-    int        resets;
-    bit [31:0] status;
-    valid_percent = 90;
-    ready_percent = 70;
-    start_stream();
-    resets = 0;
-    while (!every_location_reset_open() && resets < RESET_TRIES) begin
-      core_cycles_wait(150 + bench::pick(150));
-      @(negedge name_clk);
-      rst_n = 1'b0;
-      bench::reg_push(1'b0, ADDR_HASH_SEED, '0, RETRY_UNTIL_OK, '0, '0, "", 400);
-      core_cycles_wait(3 + bench::pick(6));
-      rst_n = 1'b1;
-      bench::core_reset_taken();
-      reg_sync();
-      resets++;
-    end
-    core_cycles_wait(300);
-    stop_stream();
-    ready_percent = 100;
-    wait_results();
-    $display("%0d core resets under traffic", resets);
-    reg_read_when_ready(ADDR_STATUS, status);
-  endtask
-
-  task automatic end_checks();
-    bit [31:0] names_in;
-    bit [31:0] results_out;
-    reg_read(ADDR_NAMES_IN, names_in);
-    reg_read(ADDR_RESULTS_OUT, results_out);
-    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
-      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
-                                    names_in, results_out, bench::names_accepted, bench::results_received));
-    end
-    if (bench::outstanding != 0) begin
-      bench::report_error($sformatf("%0d results missing", bench::outstanding));
-    end
-    $display("%0d names sent, %0d results checked, %0d dropped by core resets, %0d errors, at %0.1f ns",
-             bench::names_total, bench::results_total, bench::names_dropped, bench::error_count, $realtime);
   endtask
 
   // -------------------------------------------------------------------------
@@ -774,65 +430,5 @@ module clock_gates_tb;
     end
     return errors;
   endfunction
-
-  // A run stopped by the bench still reports its gates.
-  bit gates_reported = 1'b0;
-
-  final begin
-    if (!gates_reported) begin
-      void'(report_gates());
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Run
-  // -------------------------------------------------------------------------
-  initial begin : run
-    int seed;
-    int errors;
-
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("clock gates, seed %0d", seed);
-
-    run_clocks();
-    fork
-      begin
-        #(200000.0);
-        bench::fail_now($sformatf("watchdog: still running at step: %s", step));
-      end
-    join_none
-
-    first_power_on();
-    step = "table load";
-    load_tables();
-    step = "table ports";
-    every_table_port(100, 3000);
-    step = "workload names";
-    workload_names();
-    step = "fence, counters and errors";
-    fence_and_counters();
-    step = "mixed names and table accesses";
-    mixed_names_and_table(4);
-    step = "core resets under traffic";
-    resets_in_traffic();
-    step = "names after the resets";
-    workload_names();
-    end_checks();
-
-    watching = 1'b0;
-    @(negedge dut.core_clk);
-    errors = report_gates();
-    gates_reported = 1'b1;
-    if (bench::error_count != 0 || errors != 0) begin
-      $display("CLOCK GATES FAIL: %0d gate and cover errors, %0d bench errors", errors, bench::error_count);
-      $error("clock gate run failed");
-    end else begin
-      $display("CLOCK GATES PASS");
-    end
-    $finish;
-  end
 
 endmodule

@@ -9,6 +9,7 @@ module full_buckets_tb;
   timeprecision 1ps;
 
   `include "dnm_device.svh"
+  `include "dnm_harness.svh"
 
   // -------------------------------------------------------------------------
   // Sizes of the run
@@ -315,45 +316,17 @@ module full_buckets_tb;
   // Power-on and end of run
   // -------------------------------------------------------------------------
   task automatic power_on();
-    checks_on = 1'b0;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_release();
-    bench::core_reset_taken();
-    bench::power_on_reset();
-    #(100.0);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    wait (name_ready === 1'b1);
-    checks_on        = 1'b1;
-    core_period      = ref_period / 10.0;
-    last_core_edge   = 0.0;
-    core_clock_check = 1'b1;
-    reg_check(ADDR_ID, ID_VALUE);
+    power_on_to_names();
     reg_check(ADDR_PLL_STATUS, 32'h1);
-    bench::write_action(0, bench::action_value(0));
-    reg_sync();
   endtask
 
   // Every word is a clean codeword, so no step may count an ECC error.
   task automatic end_checks();
-    bit [31:0] names_in;
-    bit [31:0] results_out;
     wait_results();
     core_cycles_wait(300);
-    reg_read(ADDR_NAMES_IN, names_in);
-    reg_read(ADDR_RESULTS_OUT, results_out);
-    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
-      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
-                                    names_in, results_out, bench::names_accepted, bench::results_received));
-    end
+    check_counts();
     reg_check(ADDR_ECC_CORRECTED, 32'h0);
     reg_check(ADDR_ECC_UNCORRECTED, 32'h0);
-    if (bench::outstanding != 0) begin
-      bench::report_error($sformatf("%0d results missing", bench::outstanding));
-    end
     for (int e = 0; e < BUCKET_ENTRIES; e++) begin
       if ((seen_one[e] & seen_zero[e]) != '1) begin
         bench::report_error($sformatf("testbench: data bits %015h of entry %0d never took both values",
@@ -373,21 +346,7 @@ module full_buckets_tb;
   // Run
   // -------------------------------------------------------------------------
   initial begin : run
-    int seed;
-
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("full buckets, seed %0d", seed);
-
-    run_clocks();
-    fork
-      begin
-        #(200000.0);
-        bench::fail_now("watchdog: full buckets still running");
-      end
-    join_none
+    start_run("full buckets", 200000.0);
 
     bench::check_known_answers();
     power_on();

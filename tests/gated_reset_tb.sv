@@ -9,6 +9,7 @@ module gated_reset_tb;
   timeprecision 1ps;
 
   `include "dnm_device.svh"
+  `include "dnm_harness.svh"
 
   // -------------------------------------------------------------------------
   // Figures of the run
@@ -18,9 +19,6 @@ module gated_reset_tb;
   localparam int      FEWEST_SLOTS   = 8;
   localparam int      RULE_COUNT     = 30;
   localparam int      READY_EDGES    = 2;
-  localparam realtime SWEEP_LIMIT    = 20000.0;
-
-  string step = "power-on";
 
   // -------------------------------------------------------------------------
   // Gated register groups and their reset values
@@ -124,39 +122,8 @@ module gated_reset_tb;
   // -------------------------------------------------------------------------
   // Power-on and table
   // -------------------------------------------------------------------------
-  task automatic wait_sweep();
-    realtime start;
-    start = $realtime;
-    while (name_ready !== 1'b1) begin
-      @(negedge reg_clk);
-      if ($realtime - start > SWEEP_LIMIT) begin
-        bench::fail_now($sformatf("name_ready still low %0.0f ns after the core left reset", SWEEP_LIMIT));
-      end
-    end
-  endtask
-
   task automatic first_power_on();
-    bit [31:0] status;
-    checks_on = 1'b0;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_release();
-    bench::core_reset_taken();
-    bench::power_on_reset();
-    #(100.0);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    wait_sweep();
-    checks_on = 1'b1;
-    reg_check(ADDR_ID, ID_VALUE);
-    reg_read_when_ready(ADDR_STATUS, status);
-    core_period      = ref_period / 10.0;
-    last_core_edge   = 0.0;
-    core_clock_check = 1'b1;
-    bench::write_action(0, bench::action_value(0));
-    reg_sync();
+    power_on_to_names();
 
     // The counters start from a write, so that a count lost at power-on is
     // left to the four-state run and this run judges the core reset alone.
@@ -168,32 +135,9 @@ module gated_reset_tb;
     bench::results_received = 0;
   endtask
 
-  // Random rules, and two names whose actions hold a single and a double
-  // error. An uncorrectable entry beside the edge of "gated" is met by every
-  // walk through that bucket and sets ECC_LAST.
-  string corrected_text   = "single.gated";
-  string uncorrected_text = "double.gated";
-
   task automatic load_table();
-    edge_place_t where;
-    int          spare;
-
     bench::add_random_rules(RULE_COUNT, 100);
-    void'(bench::add_rule(corrected_text, 40, 1'b0));
-    void'(bench::add_rule(uncorrected_text, 41, 1'b0));
-    flush_table();
-
-    where = bench::edge_map[bench::path_key("gated")];
-    spare = 0;
-    while (bench::read_entry(where.bank, where.channel, where.bucket, spare) != 64'h0) begin
-      spare++;
-    end
-    bench::write_entry(where.bank, where.channel, where.bucket, spare, 64'h0000_0000_0000_0208);
-    bench::mark_entry_dirty(where.bank, where.channel, where.bucket, spare);
-    flush_table();
-    bench::write_action_raw(40, bench::action_encode(bench::action_value(40)) ^ 39'h00_0000_0010);
-    bench::write_action_raw(41, bench::action_encode(bench::action_value(41)) ^ 39'h00_0000_0300);
-    reg_sync();
+    plant_errors();
   endtask
 
   // -------------------------------------------------------------------------
@@ -352,21 +296,7 @@ module gated_reset_tb;
   // Run
   // -------------------------------------------------------------------------
   initial begin : run
-    int seed;
-
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("gated reset, seed %0d", seed);
-
-    run_clocks();
-    fork
-      begin
-        #(200000.0);
-        bench::fail_now($sformatf("watchdog: still running at step: %s", step));
-      end
-    join_none
+    start_run("gated reset", 200000.0);
 
     first_power_on();
     load_table();

@@ -9,118 +9,26 @@ module reset_hazards_tb;
   timeprecision 1ps;
 
   `include "dnm_device.svh"
+  `include "dnm_harness.svh"
 
   // -------------------------------------------------------------------------
   // Figures of the runs
   // -------------------------------------------------------------------------
-  localparam int        DIV_POWER_ON     = 10;
-  localparam int        DIV_GRADE        = 11;
-  localparam realtime   GRADE_PERIOD     = 0.909;
-  localparam realtime   POWER_ON_PERIOD  = 1.0;
-  localparam realtime   MEAN_TOLERANCE   = 0.002;
-  localparam realtime   EDGE_TOLERANCE   = 0.005;
   localparam int        PERIOD_CYCLES    = 200;
   localparam int        SYNC_EDGES       = 2;
-  localparam int        PLL_HOLD_CYCLES  = 16;
-  localparam int        LOCK_POLLS       = 200;
-  localparam realtime   SWEEP_LIMIT      = 20000.0;
   localparam int        RULE_COUNT       = 30;
   localparam bit [31:0] PLL_CTRL_RESET   = 32'h0000_0A00;
 
-  string step       = "power-on";
-  int    phases     = 10;
-  int    first_rule = 100;
-
-  function automatic bit [31:0] pll_ctrl(int div, bit reset, bit bypass = 1'b0);
-    return {18'b0, 6'(div), 6'b0, bypass, reset};
-  endfunction
+  int phases     = 10;
+  int first_rule = 100;
 
   // -------------------------------------------------------------------------
   // PLL pins
   // -------------------------------------------------------------------------
-  wire       pll_rst_pin    = dut.u_pll.rst;
-  wire [5:0] pll_div_pin    = dut.u_pll.div;
-  wire       pll_bypass_pin = dut.u_pll.bypass;
   wire       pll_stop       = dut.u_resets.core_stop_req;
 
   // PLL_CTRL as the register port drives it, with test_mode at 0
   wire [31:0] pll_ctrl_driven = {18'b0, pll_div_pin, 6'b0, pll_bypass_pin, pll_stop};
-
-  bit      pll_watch    = 1'b0;
-  realtime pll_rst_rise = 0.0;
-
-  always @(pll_rst_pin) begin
-    if (pll_rst_pin === 1'b1) begin
-      pll_rst_rise = $realtime;
-    end
-  end
-
-  // A move is judged 1 ps later, after both pins of one edge have settled.
-  always @(pll_div_pin) begin
-    realtime  moved;
-    bit [5:0] value;
-    moved = $realtime;
-    value = pll_div_pin;
-    if (pll_watch) begin
-      #(0.001);
-      if (pll_rst_pin !== 1'b1) begin
-        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns while the PLL runs (%s)",
-                                      value, moved, step));
-      end else if (pll_rst_rise >= moved) begin
-        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns, the instant the PLL reset pin rose (%s)",
-                                      value, moved, step));
-      end
-    end
-  end
-
-  task automatic check_pll_pins(bit reset, int div, bit bypass, string when);
-    if (pll_rst_pin !== reset || pll_div_pin !== 6'(div) || pll_bypass_pin !== bypass) begin
-      bench::report_error($sformatf("%s: PLL pins rst %b div %0d bypass %b, expected rst %b div %0d bypass %b",
-                                    when, pll_rst_pin, pll_div_pin, pll_bypass_pin, reset, div, bypass));
-    end
-  endtask
-
-  // -------------------------------------------------------------------------
-  // Core clock
-  // -------------------------------------------------------------------------
-  task automatic measure_clock(bit result_side, realtime expected, bit judged, output realtime period);
-    realtime start;
-    realtime last;
-    realtime now;
-    realtime least;
-    realtime most;
-    string   name;
-    name  = result_side ? "res_clk" : "name_clk";
-    least = 1.0e9;
-    most  = 0.0;
-    if (result_side) @(posedge res_clk); else @(posedge name_clk);
-    start = $realtime;
-    last  = start;
-    repeat (PERIOD_CYCLES) begin
-      if (result_side) @(posedge res_clk); else @(posedge name_clk);
-      now   = $realtime;
-      least = (now - last < least) ? now - last : least;
-      most  = (now - last > most) ? now - last : most;
-      last  = now;
-    end
-    period = (last - start) / real'(PERIOD_CYCLES);
-    $display("%s: %s period %0.4f ns over %0d cycles (%0.4f to %0.4f)",
-             step, name, period, PERIOD_CYCLES, least, most);
-    if (judged && (period > expected + MEAN_TOLERANCE || period < expected - MEAN_TOLERANCE
-                   || least < expected - EDGE_TOLERANCE || most > expected + EDGE_TOLERANCE)) begin
-      bench::report_error($sformatf("%s: %s period %0.4f ns (%0.4f to %0.4f), expected %0.3f ns",
-                                    step, name, period, least, most, expected));
-    end
-  endtask
-
-  task automatic check_clocks(realtime expected);
-    realtime name_period;
-    realtime result_period;
-    fork
-      measure_clock(1'b0, expected, 1'b1, name_period);
-      measure_clock(1'b1, expected, 1'b1, result_period);
-    join
-  endtask
 
   // -------------------------------------------------------------------------
   // Register steps
@@ -147,29 +55,9 @@ module reset_hazards_tb;
     end
   endtask
 
-  task automatic poll_status(bit [31:0] expected, bit [31:0] mask);
-    bit [31:0] data;
-    int        polls;
-    polls = 0;
-    reg_read(ADDR_PLL_STATUS, data);
-    while ((data & mask) != expected) begin
-      polls++;
-      if (polls > LOCK_POLLS) begin
-        bench::fail_now($sformatf("%s: PLL_STATUS reads 0x%08h after %0d polls, expected 0x%08h",
-                                  step, data, polls, expected));
-      end
-      reg_read(ADDR_PLL_STATUS, data);
-    end
-  endtask
-
-  // Once PLL_STATUS[1] reads 0 the next core-side access completes.
   task automatic core_out_of_reset(int div);
     poll_status(32'h1, 32'h3);
-    reg_check(ADDR_HASH_SEED, 32'h0);
-    core_period      = ref_period / real'(div);
-    core_cycles_wait(16);
-    last_core_edge   = 0.0;
-    core_clock_check = 1'b1;
+    core_running(div);
   endtask
 
   // -------------------------------------------------------------------------
@@ -307,17 +195,6 @@ module reset_hazards_tb;
     end
   endtask
 
-  task automatic wait_sweep();
-    realtime start;
-    start = $realtime;
-    while (name_ready !== 1'b1) begin
-      @(negedge reg_clk);
-      if ($realtime - start > SWEEP_LIMIT) begin
-        bench::fail_now($sformatf("%s: name_ready still low %0.0f ns after the core left reset", step, SWEEP_LIMIT));
-      end
-    end
-  endtask
-
   // Both pins rise together at a falling edge of reg_clk, where the first
   // access reads PLL_CTRL. The PLL then locks at divider 10, the clear sweep
   // runs, and the core clock is 1.0 ns.
@@ -333,7 +210,7 @@ module reset_hazards_tb;
     wait_sweep();
     reg_check(ADDR_PLL_CTRL, PLL_CTRL_RESET);
     check_pll_pins(1'b0, DIV_POWER_ON, 1'b0, {step, ", after lock"});
-    check_clocks(POWER_ON_PERIOD);
+    measure_clocks(PERIOD_CYCLES, POWER_ON_PERIOD);
   endtask
 
   // -------------------------------------------------------------------------
@@ -357,39 +234,13 @@ module reset_hazards_tb;
   endtask
 
   task automatic end_checks();
-    bit [31:0] names_in;
-    bit [31:0] results_out;
-    reg_read(ADDR_NAMES_IN, names_in);
-    reg_read(ADDR_RESULTS_OUT, results_out);
-    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
-      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
-                                    names_in, results_out, bench::names_accepted, bench::results_received));
-    end
-    if (bench::outstanding != 0) begin
-      bench::report_error($sformatf("%0d results missing", bench::outstanding));
-    end
+    check_counts();
     $display("%0d names sent, %0d results checked, %0d errors, at %0.1f ns",
              bench::names_total, bench::results_total, bench::error_count, $realtime);
   endtask
 
   task automatic first_power_on();
-    checks_on = 1'b0;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_release();
-    bench::core_reset_taken();
-    bench::power_on_reset();
-    #(100.0);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    wait_sweep();
-    checks_on = 1'b1;
-    reg_check(ADDR_ID, ID_VALUE);
-    reg_check(ADDR_PLL_CTRL, PLL_CTRL_RESET);
-    core_out_of_reset(DIV_POWER_ON);
-    check_pll_pins(1'b0, DIV_POWER_ON, 1'b0, "after the first power-on");
+    power_on_with_pll();
     pll_watch = 1'b1;
     load_table();
   endtask
@@ -519,7 +370,7 @@ module reset_hazards_tb;
     wait_sweep();
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
     check_pll_pins(1'b0, DIV_GRADE, 1'b0, {step, ", sequence done"});
-    check_clocks(GRADE_PERIOD);
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
   endtask
 
   task automatic test_register_release_last();
@@ -638,7 +489,7 @@ module reset_hazards_tb;
       edges = core_cycles;
       #(100.0);
       if (core_cycles > edges) begin
-        measure_clock(1'b0, 0.0, 1'b0, period);
+        measure_clock(1'b0, PERIOD_CYCLES, 0.0, 1'b0, period);
       end else begin
         period = 0.0;
       end
@@ -661,26 +512,9 @@ module reset_hazards_tb;
   // -------------------------------------------------------------------------
   initial begin : run
     string test_name;
-    int    seed;
 
-    test_name = "";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phases=%d", phases));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("test %s, seed %0d", test_name, seed);
-
-    run_clocks();
-    fork
-      begin
-        #(200000.0);
-        bench::fail_now($sformatf("watchdog: test %s still running at step: %s", test_name, step));
-      end
-    join_none
-
-    bench::check_known_answers();
+    start_test(200000.0, test_name);
     first_power_on();
     case (test_name)
       "power_on_phases":        test_power_on_phases();

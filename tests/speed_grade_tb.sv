@@ -9,127 +9,28 @@ module speed_grade_tb;
   timeprecision 1ps;
 
   `include "dnm_device.svh"
+  `include "dnm_harness.svh"
 
   // -------------------------------------------------------------------------
   // Speed grade figures
   // -------------------------------------------------------------------------
-  localparam int      DIV_POWER_ON     = 10;
-  localparam int      DIV_GRADE        = 11;
-  localparam realtime GRADE_PERIOD     = 0.909;
-  localparam realtime POWER_ON_PERIOD  = 1.0;
-  localparam realtime MEAN_TOLERANCE   = 0.002;
-  localparam realtime EDGE_TOLERANCE   = 0.005;
   localparam int      PERIOD_CYCLES    = 500;
-  localparam int      PLL_HOLD_CYCLES  = 16;
   localparam int      SWEEP_CYCLES     = 256;
-  localparam int      LOCK_POLLS       = 200;
   localparam int      RULE_COUNT       = 40;
   localparam int      FIRST_RULE       = 100;
 
-  string step = "power-on";
-
-  function automatic bit [31:0] pll_ctrl(int div, bit reset);
-    return {18'b0, 6'(div), 6'b0, 1'b0, reset};
-  endfunction
-
   // -------------------------------------------------------------------------
-  // PLL pins, seen on the PLL instance
+  // PLL bypass pin
   // -------------------------------------------------------------------------
-  wire       pll_rst_pin    = dut.u_pll.rst;
-  wire [5:0] pll_div_pin    = dut.u_pll.div;
-  wire       pll_bypass_pin = dut.u_pll.bypass;
-
-  bit      pll_watch    = 1'b0;
-  bit      pll_kept   = 1'b0;
-  realtime pll_rst_rise = 0.0;
-
-  always @(pll_rst_pin) begin
-    if (pll_rst_pin === 1'b1) begin
-      pll_rst_rise = $realtime;
-    end
-    if (pll_kept) begin
-      bench::report_error($sformatf("PLL reset pin moved to %b where the PLL keeps its state (%s)", pll_rst_pin, step));
-    end
-  end
-
-  // A divider move is judged 1 ps later, so the order in which the simulator
-  // updates two pins in one instant cannot hide a move at the edge that
-  // raises the reset pin. Such a move is not made while the PLL is held.
-  always @(pll_div_pin) begin
-    realtime   moved;
-    bit [5:0]  value;
-    moved = $realtime;
-    value = pll_div_pin;
-    if (pll_watch) begin
-      #(0.001);
-      if (pll_kept) begin
-        bench::report_error($sformatf("PLL divider moved to %0d where the PLL keeps its state (%s)", value, step));
-      end
-      if (pll_rst_pin !== 1'b1) begin
-        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns while the PLL runs", value, moved));
-      end else if (pll_rst_rise >= moved) begin
-        bench::report_error($sformatf("PLL divider moved to %0d at %0.3f ns, the instant the PLL reset pin rose, so the PLL was not yet held",
-                                      value, moved));
-      end
-    end
-  end
-
   always @(pll_bypass_pin) begin
     if (pll_watch && pll_bypass_pin !== 1'b0) begin
       bench::report_error("PLL bypass pin raised in mission mode");
     end
   end
 
-  task automatic check_pll_pins(bit reset, int div, string when);
-    if (pll_rst_pin !== reset || pll_div_pin !== 6'(div)) begin
-      bench::report_error($sformatf("%s: PLL pins rst %b div %0d, expected rst %b div %0d",
-                                    when, pll_rst_pin, pll_div_pin, reset, div));
-    end
-  endtask
-
   // -------------------------------------------------------------------------
-  // Clock period
+  // Stopped core clock
   // -------------------------------------------------------------------------
-  task automatic measure_clock(bit result_side, realtime expected);
-    realtime last;
-    realtime now;
-    realtime period;
-    realtime least;
-    realtime most;
-    realtime start;
-    string   name;
-    name = result_side ? "res_clk" : "name_clk";
-    least = 1.0e9;
-    most  = 0.0;
-    if (result_side) begin
-      @(posedge res_clk);
-    end else begin
-      @(posedge name_clk);
-    end
-    start = $realtime;
-    last  = start;
-    for (int i = 0; i < PERIOD_CYCLES; i++) begin
-      if (result_side) begin
-        @(posedge res_clk);
-      end else begin
-        @(posedge name_clk);
-      end
-      now    = $realtime;
-      period = now - last;
-      least  = (period < least) ? period : least;
-      most   = (period > most) ? period : most;
-      last   = now;
-    end
-    period = (last - start) / real'(PERIOD_CYCLES);
-    $display("clock: %s period %0.4f ns over %0d cycles (shortest %0.4f, longest %0.4f), expected %0.3f ns",
-             name, period, PERIOD_CYCLES, least, most, expected);
-    if (period > expected + MEAN_TOLERANCE || period < expected - MEAN_TOLERANCE
-        || least < expected - EDGE_TOLERANCE || most > expected + EDGE_TOLERANCE) begin
-      bench::report_error($sformatf("%s period %0.4f ns (%0.4f to %0.4f), expected %0.3f ns",
-                                    name, period, least, most, expected));
-    end
-  endtask
-
   // A stopped core clock would leave a wait on name_clk hanging, so it ends
   // the run where the clock must run.
   realtime name_clk_edge = 0.0;
@@ -144,44 +45,9 @@ module speed_grade_tb;
     end
   end
 
-  task automatic measure_clocks(realtime expected);
-    fork
-      measure_clock(1'b0, expected);
-      measure_clock(1'b1, expected);
-    join
-  endtask
-
   // -------------------------------------------------------------------------
-  // Names dropped by a core reset
+  // Power-on queue
   // -------------------------------------------------------------------------
-  // A core reset drops every name in flight and every result not yet taken,
-  // so none of these names may return a result later.
-  bit dropped [bit [31:0]];
-
-  function automatic void core_reset_seen();
-    foreach (bench::board[tag]) begin
-      if (bench::board[tag].accepted && !bench::board[tag].seen) begin
-        dropped[tag] = 1'b1;
-      end
-    end
-    bench::core_reset_taken();
-  endfunction
-
-  function automatic void check_dropped();
-    int returned;
-    returned = 0;
-    foreach (dropped[tag]) begin
-      if (bench::board.exists(tag) && bench::board[tag].seen) begin
-        returned++;
-        if (returned <= 5) begin
-          bench::report_error($sformatf("a name in flight across a core reset returned a result: %s",
-                                        bench::describe(bench::board[tag].received)));
-        end
-      end
-    end
-    $display("%0d names dropped by core resets, %0d of them returned a result", dropped.num(), returned);
-  endfunction
-
   // Beats still queued at a power-on belong to names the parser sends again
   // later, except the beat on the port, which the parser holds. Its name is
   // kept whole, and taken after the clear sweep.
@@ -256,71 +122,6 @@ module speed_grade_tb;
       bench::report_error($sformatf("%s: read of 0x%03h gave 0x%08h, expected reg_err or 0",
                                     when, address, data));
     end
-  endtask
-
-  // Polls PLL_STATUS until the bits under the mask read as expected.
-  task automatic poll_status(bit [31:0] expected, bit [31:0] mask);
-    bit [31:0] data;
-    int        polls;
-    polls = 0;
-    reg_read(ADDR_PLL_STATUS, data);
-    while ((data & mask) != expected) begin
-      polls++;
-      if (polls > LOCK_POLLS) begin
-        bench::fail_now($sformatf("PLL_STATUS reads 0x%08h after %0d polls, expected 0x%08h under 0x%08h",
-                                  data, polls, expected, mask));
-      end
-      reg_read(ADDR_PLL_STATUS, data);
-    end
-  endtask
-
-  // Once PLL_STATUS[1] reads 0 the next core-side access completes.
-  task automatic core_running(int div);
-    reg_check(ADDR_HASH_SEED, 32'h0);
-    core_period      = ref_period / real'(div);
-    core_cycles_wait(16);
-    last_core_edge   = 0.0;
-    core_clock_check = 1'b1;
-  endtask
-
-  // -------------------------------------------------------------------------
-  // Divider sequence
-  // -------------------------------------------------------------------------
-  // The reset write is acknowledged only with the core in reset and the PLL
-  // held, so the names in flight are dropped by then.
-  task automatic pll_hold(int div_field, int div_now);
-    core_clock_check = 1'b0;
-    reg_write(ADDR_PLL_CTRL, pll_ctrl(div_field, 1'b1));
-    core_reset_seen();
-    check_pll_pins(1'b1, div_now, "reset write acknowledged");
-    expect_core_stopped = 1'b1;
-    reg_check(ADDR_PLL_CTRL, pll_ctrl(div_now, 1'b1));
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    reg_check_error(1'b0, ADDR_HASH_SEED);
-  endtask
-
-  task automatic pll_divider(int div);
-    reg_write(ADDR_PLL_CTRL, pll_ctrl(div, 1'b1));
-    reg_check(ADDR_PLL_CTRL, pll_ctrl(div, 1'b1));
-    check_pll_pins(1'b1, div, "divider write");
-  endtask
-
-  // The release does not wait for lock, which comes 32 ref_clk cycles later.
-  task automatic pll_release(int div);
-    expect_core_stopped = 1'b0;
-    reg_write(ADDR_PLL_CTRL, pll_ctrl(div, 1'b0));
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    check_pll_pins(1'b0, div, "release write");
-  endtask
-
-  task automatic divider_sequence(int div_before, int div);
-    pll_hold(div_before, div_before);
-    pll_divider(div);
-    pll_release(div);
-    poll_status(32'h1, 32'h3);
-    core_running(div);
-    reg_check(ADDR_PLL_CTRL, pll_ctrl(div, 1'b0));
-    $display("divider %0d set at %0.1f ns", div, $realtime);
   endtask
 
   // -------------------------------------------------------------------------
@@ -537,8 +338,8 @@ module speed_grade_tb;
     wait_results();
     core_running(DIV_POWER_ON);
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b0));
-    check_pll_pins(1'b0, DIV_POWER_ON, "after the power-on");
-    measure_clocks(POWER_ON_PERIOD);
+    check_pll_pins(1'b0, DIV_POWER_ON, 1'b0, "after the power-on");
+    measure_clocks(PERIOD_CYCLES, POWER_ON_PERIOD);
     load_table(FIRST_RULE + 200);
   endtask
 
@@ -552,26 +353,9 @@ module speed_grade_tb;
   endtask
 
   task automatic power_on();
-    checks_on = 1'b0;
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    reg_release();
-    bench::core_reset_taken();
-    bench::power_on_reset();
-    #(100.0);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    reg_check(ADDR_PLL_STATUS, 32'h2);
-    wait (name_ready === 1'b1);
-    checks_on = 1'b1;
-    reg_check(ADDR_ID, ID_VALUE);
-    reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b0));
-    reg_check(ADDR_PLL_STATUS, 32'h1);
-    core_running(DIV_POWER_ON);
-    check_pll_pins(1'b0, DIV_POWER_ON, "after the first power-on");
+    power_on_with_pll();
     pll_watch = 1'b1;
-    measure_clocks(POWER_ON_PERIOD);
+    measure_clocks(PERIOD_CYCLES, POWER_ON_PERIOD);
     load_table(FIRST_RULE);
   endtask
 
@@ -583,21 +367,11 @@ module speed_grade_tb;
   endtask
 
   task automatic end_checks();
-    bit [31:0] names_in;
-    bit [31:0] results_out;
     stop_stream();
     ready_percent = 100;
     wait_results();
     core_cycles_wait(300);
-    reg_read(ADDR_NAMES_IN, names_in);
-    reg_read(ADDR_RESULTS_OUT, results_out);
-    if (names_in != 32'(bench::names_accepted) || results_out != 32'(bench::results_received)) begin
-      bench::report_error($sformatf("NAMES_IN %0d and RESULTS_OUT %0d, the testbench counted %0d and %0d",
-                                    names_in, results_out, bench::names_accepted, bench::results_received));
-    end
-    if (bench::outstanding != 0) begin
-      bench::report_error($sformatf("%0d results missing", bench::outstanding));
-    end
+    check_counts();
     check_dropped();
     $display("%0d names sent, %0d results checked, %0d errors, at %0.1f ns",
              bench::names_total, bench::results_total, bench::error_count, $realtime);
@@ -628,8 +402,8 @@ module speed_grade_tb;
     poll_status(32'h1, 32'h3);
     core_running(DIV_GRADE);
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
-    check_pll_pins(1'b0, DIV_GRADE, "divider 11 running");
-    measure_clocks(GRADE_PERIOD);
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "divider 11 running");
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
 
     step = "traffic at divider 11";
     core_cycles_wait(1500);
@@ -659,7 +433,7 @@ module speed_grade_tb;
     core_period      = ref_period / real'(DIV_GRADE);
     last_core_edge   = 0.0;
     core_clock_check = 1'b1;
-    measure_clocks(GRADE_PERIOD);
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
 
     step = "rst_n released after lock at divider 11";
     valid_percent = 100;
@@ -686,8 +460,8 @@ module speed_grade_tb;
     core_reset_running(7, ADDR_PLL_CTRL, step);
     poll_status(32'h1, 32'h3);
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
-    check_pll_pins(1'b0, DIV_GRADE, "after the core resets");
-    measure_clocks(GRADE_PERIOD);
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "after the core resets");
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
     pll_kept = 1'b0;
     core_cycles_wait(600);
 
@@ -695,7 +469,7 @@ module speed_grade_tb;
     // core is in reset anyway, so only the PLL side is checked.
     step = "down to divider 10";
     divider_sequence(DIV_GRADE, DIV_POWER_ON);
-    measure_clocks(POWER_ON_PERIOD);
+    measure_clocks(PERIOD_CYCLES, POWER_ON_PERIOD);
     step = "rst_n pulse with the PLL held";
     pll_hold(DIV_POWER_ON, DIV_POWER_ON);
     pll_kept = 1'b1;
@@ -718,8 +492,8 @@ module speed_grade_tb;
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0));
     poll_status(32'h1, 32'h3);
     core_running(DIV_GRADE);
-    check_pll_pins(1'b0, DIV_GRADE, "after the pulses in the sequence");
-    measure_clocks(GRADE_PERIOD);
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "after the pulses in the sequence");
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
 
     step = "traffic at divider 11";
     core_cycles_wait(800);
@@ -756,7 +530,7 @@ module speed_grade_tb;
     reg_rst_n = 1'b1;
     expect_read_now(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1), step);
     reg_cycles(4);
-    check_pll_pins(1'b1, DIV_POWER_ON, step);
+    check_pll_pins(1'b1, DIV_POWER_ON, 1'b0, step);
     core_reset_seen();
     expect_core_stopped = 1'b1;
     reg_check(ADDR_PLL_STATUS, 32'h2);
@@ -767,7 +541,7 @@ module speed_grade_tb;
     reg_reset_pulse(6);
     expect_error_now(ADDR_EDGE0_LO, step);
     reg_check(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b1));
-    check_pll_pins(1'b1, DIV_GRADE, step);
+    check_pll_pins(1'b1, DIV_GRADE, 1'b0, step);
     pll_kept = 1'b0;
 
     step = "register reset while the PLL locks";
@@ -778,8 +552,8 @@ module speed_grade_tb;
     expect_read_now(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0), step);
     poll_status(32'h1, 32'h3);
     core_running(DIV_GRADE);
-    check_pll_pins(1'b0, DIV_GRADE, "after the register resets in the sequence");
-    measure_clocks(GRADE_PERIOD);
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "after the register resets in the sequence");
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
     core_cycles_wait(600);
 
     // Names carry on, and the next core-side access completes with its data.
@@ -813,9 +587,9 @@ module speed_grade_tb;
     reg_rst_n = 1'b1;
     expect_read_now(ADDR_PLL_CTRL, pll_ctrl(DIV_GRADE, 1'b0), step);
     reg_check(ADDR_PLL_STATUS, 32'h1);
-    check_pll_pins(1'b0, DIV_GRADE, "after the register resets at divider 11");
+    check_pll_pins(1'b0, DIV_GRADE, 1'b0, "after the register resets at divider 11");
     pll_kept = 1'b0;
-    measure_clocks(GRADE_PERIOD);
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
 
     step = "traffic at divider 11";
     core_cycles_wait(600);
@@ -834,7 +608,7 @@ module speed_grade_tb;
     traffic();
     step = "up to divider 11";
     divider_sequence(DIV_POWER_ON, DIV_GRADE);
-    measure_clocks(GRADE_PERIOD);
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
     core_cycles_wait(600);
     step = "power-on at divider 11, register-domain access first";
     power_on_at_grade(1'b0);
@@ -842,7 +616,7 @@ module speed_grade_tb;
     traffic();
     step = "up to divider 11 again";
     divider_sequence(DIV_POWER_ON, DIV_GRADE);
-    measure_clocks(GRADE_PERIOD);
+    measure_clocks(PERIOD_CYCLES, GRADE_PERIOD);
     core_cycles_wait(600);
     step = "power-on at divider 11, core-side access first";
     power_on_at_grade(1'b1);
@@ -858,25 +632,8 @@ module speed_grade_tb;
   // -------------------------------------------------------------------------
   initial begin : run
     string test_name;
-    int    seed;
 
-    test_name = "";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::seed_random(seed);
-    bench::next_tag = bench::test_random();
-    $display("test %s, seed %0d", test_name, seed);
-
-    run_clocks();
-    fork
-      begin
-        #(150000.0);
-        bench::fail_now($sformatf("watchdog: test %s still running at step: %s", test_name, step));
-      end
-    join_none
-
-    bench::check_known_answers();
+    start_test(150000.0, test_name);
     power_on();
     case (test_name)
       "speed_divider":        test_speed_divider();
