@@ -698,6 +698,59 @@ clock-gates-fault:
 
 .PHONY: clock-gates clock-gates-fault
 
+# The same run on release 3.0's routed netlists of both levels, with the
+# kit's cell models, at CLOCK_GATES_NETLIST_DIVIDER. The probes sit on each
+# gate cell's pins, since the top's hierarchy is flattened, and every gate is
+# judged against its own ENA and SE pins. The edge SRAM gates are also judged
+# against their stated enables, rebuilt from the partition ports, the other
+# memory gates and the walk-state depth and ready gates against the SRAM
+# enable pins that stand for theirs, and the other gates with a reset term
+# against the partition's reset port. CLOCK_GATES_NETLIST_FAULT names one of
+# the faulty copies below, which clock-gates-netlist-fault writes with one
+# sed and runs, and which must fail.
+CLOCK_GATES_NETLIST_OUT ?= build/clock_gates_netlist
+CLOCK_GATES_NETLIST ?= build/millau_dnm/final.v
+CLOCK_GATES_PARTITION_NETLIST ?= build/dnm_bank/final.v
+CLOCK_GATES_NETLIST_DIVIDER ?= 11
+CLOCK_GATES_NETLIST_FAULT ?= ram0_open
+
+# The partition's edge SRAM 0 gate with its enable tied to 1
+CLOCK_GATES_NETLIST_LEVEL_ram0_open := partition
+CLOCK_GATES_NETLIST_EDIT_ram0_open := /u_ram0\.u_clock_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b1)/
+# The hash seed's gate with its enable tied to 0
+CLOCK_GATES_NETLIST_LEVEL_seed_closed := top
+CLOCK_GATES_NETLIST_EDIT_seed_closed := /u_table\.u_hash_seed_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b0)/
+
+clock-gates-netlist:
+	@python3 -B checks/clock_gates_netlist.py --netlist $(CLOCK_GATES_NETLIST) \
+		--partition-netlist $(CLOCK_GATES_PARTITION_NETLIST) --out $(CLOCK_GATES_NETLIST_OUT)
+	@log=$(CLOCK_GATES_NETLIST_OUT)/clock_gates.log; \
+	start=$$(date +%s%N); \
+	if $(call sim_run,$(CLOCK_GATES_NETLIST_OUT)/clock_gates_netlist.f,clock_gates_netlist_tb,$$log,$(SIM_GATE_OPTIONS) \
+		+seed=$(CLOCK_GATES_SEED) +divider=$(CLOCK_GATES_NETLIST_DIVIDER)) && grep -qx 'CLOCK GATES PASS' $$log; then \
+		grep -h -E '^(GATE|COVER) |gate edges judged' $$log | sed 's/^/  /'; \
+		echo "clock-gates-netlist: divider $(CLOCK_GATES_NETLIST_DIVIDER) pass, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	else grep -h -m 8 -E '^(ERROR|BENCH FAIL)' $$log | sed 's/^/  /'; \
+		grep -h -E '^(GATE FAIL|COVER FAIL|CLOCK GATES FAIL)' $$log | sed 's/^/  /'; \
+		echo "clock-gates-netlist: divider $(CLOCK_GATES_NETLIST_DIVIDER) FAIL, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log in $$log"; \
+		exit 1; fi
+
+clock-gates-netlist-fault:
+	@level=$(CLOCK_GATES_NETLIST_LEVEL_$(CLOCK_GATES_NETLIST_FAULT)); \
+	if [ -z "$$level" ]; then echo "clock-gates-netlist-fault: no faulty copy named $(CLOCK_GATES_NETLIST_FAULT)"; exit 1; fi; \
+	if [ $$level = partition ]; then original=$(CLOCK_GATES_PARTITION_NETLIST); else original=$(CLOCK_GATES_NETLIST); fi; \
+	copy=$(CLOCK_GATES_NETLIST_OUT)/$(CLOCK_GATES_NETLIST_FAULT)/$$level.v; \
+	mkdir -p $$(dirname $$copy) && sed "$(CLOCK_GATES_NETLIST_EDIT_$(CLOCK_GATES_NETLIST_FAULT))" $$original > $$copy; \
+	if [ "$$(diff $$original $$copy | grep -c '^>')" != 1 ]; then \
+		echo "clock-gates-netlist-fault: the edit of $$original did not change exactly one line"; exit 1; fi; \
+	echo "clock-gates-netlist-fault: $(CLOCK_GATES_NETLIST_FAULT), $$original:"; diff $$original $$copy | sed -n 's/^[<>]/ &/p'
+	@copy=$(CLOCK_GATES_NETLIST_OUT)/$(CLOCK_GATES_NETLIST_FAULT); \
+	if [ $(CLOCK_GATES_NETLIST_LEVEL_$(CLOCK_GATES_NETLIST_FAULT)) = partition ]; then \
+		netlists="CLOCK_GATES_PARTITION_NETLIST=$$copy/partition.v"; else netlists="CLOCK_GATES_NETLIST=$$copy/top.v"; fi; \
+	$(MAKE) --no-print-directory clock-gates-netlist $$netlists CLOCK_GATES_NETLIST_OUT=$$copy/run
+
+.PHONY: clock-gates-netlist clock-gates-netlist-fault
+
 # A core reset alone while idle, with the fence pending and the table
 # controller's counters counting, after which the gated register groups must
 # hold their reset values. GATED_RESET_RTL points the RTL list at another

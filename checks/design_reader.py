@@ -452,6 +452,15 @@ def read_netlist(path, module=None):
     return netlist
 
 
+# The kit's models come in the RVT flavour only. The other flavours have the
+# same function, so a copy of the netlist names RVT cells throughout.
+def rvt_copy(source, target):
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
+
+
 # ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------

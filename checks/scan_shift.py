@@ -140,15 +140,6 @@ def scan_flops(netlist):
     return sum(1 for instance in netlist.instances if scan_cell.match(instance.cell))
 
 
-# The kit's models come in the RVT flavour only. The other flavours have the
-# same function, so a copy of the netlist names RVT cells throughout.
-def rvt_copy(source, target):
-    with open(source) as handle:
-        text = handle.read()
-    with open(target, "w") as handle:
-        handle.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
-
-
 try:
     os.makedirs(arguments.out, exist_ok=True)
     netlist = design_reader.read_netlist(arguments.netlist)
@@ -176,7 +167,7 @@ except design_reader.CheckError as error:
 copies = []
 for number, source in enumerate(sources):
     target = os.path.join(arguments.out, f"netlist{number}.v")
-    rvt_copy(source, target)
+    design_reader.rvt_copy(source, target)
     copies.append(target)
 
 with open(os.path.join(arguments.out, "scan_chains.svh"), "w") as handle:
