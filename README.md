@@ -91,13 +91,16 @@ compiled SRAM would save less (design specification, section 13.4).
 
 The testbench is held as at release 2.1. Beside it, in CI, `make
 clock-gates` checks every one of the 74 memory and register gates against
-its stated enable at every core clock edge in both directions and reports
-each gate's open shares, `make gated-reset` makes a core reset alone while
-idle with the fence pending and the counters non-zero and checks every
-gated register group at its reset value, and the four-state run requires
-each reset gate to give a clean edge in reset. Each was seen to fail on
-faulty copies (records `runs/clock_gates_01.rst` and
-`runs/clock_gates_02.rst`). Flat timing reports every gate enable.
+its stated enable at every core clock edge in both directions, at divider 10
+and after the speed grade sequence at divider 11, and reports each gate's
+open shares, `make gated-reset` makes a core reset alone while idle with the
+fence pending and the counters non-zero and checks every gated register
+group at its reset value, and the four-state run requires each reset gate
+to give a clean edge in reset. Outside CI, `make clock-gates-netlist` runs
+the clock gate traffic on the routed netlists of both levels and judges all
+106 gate cells at their pins. Each was seen to fail on faulty copies
+(records `runs/clock_gates_01.rst` to `runs/clock_gates_03.rst`). Flat
+timing reports every gate enable.
 
 ## Releases
 
@@ -134,8 +137,10 @@ Open, and stated where they apply:
 - the top's branch coverage fell from 96.6% to 92.2%, since the gated
   register blocks split load conditions whose rare arms the held bench does
   not reach;
-- the gate runs ran on the RTL only, at divider 10 and with `scan_en` at 0;
-  no netlist ran them;
+- the gate runs ran with `scan_en` at 0 only; on the netlists, 42 register
+  gates are judged at their own cell pins alone, and 18 more on their reset
+  term alone, because their stated enables can't be rebuilt there
+  (`runs/clock_gates_03.rst`);
 - the top's gated trees are built before the register tree, which raised
   the top's mean register arrival from 282 to 297 ps; every timing and port
   skew check passes;
@@ -227,7 +232,8 @@ serves.
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on cases of the register port review |
 | `make full-buckets` | full buckets in every partition copy and channel |
-| `make clock-gates` | every memory and register clock gate against its stated enable at every core clock edge, with each gate's open shares (`make clock-gates-fault` runs a faulty copy) |
+| `make clock-gates` | every memory and register clock gate against its stated enable at every core clock edge, at divider 10 and 11, with each gate's open shares (`make clock-gates-fault` runs a faulty copy) |
+| `make clock-gates-netlist` | the clock gate traffic on the routed netlists of both levels, every gate cell judged at its pins and, where the netlist still shows them, against its stated enable (`make clock-gates-netlist-fault` runs a faulty netlist copy) |
 | `make gated-reset` | a core reset alone while idle with the fence pending, the gated registers at their reset values afterwards (`make gated-reset-fault` runs a faulty copy) |
 | `make mutant-proofs` | release 2.1's control mutant 106 proved to change no output of the top, and the premise of its scope |
 | `make flat-timing BLOCK=millau_dnm` | timing across both levels, both modes, SS and FF, with every clock gate enable |
