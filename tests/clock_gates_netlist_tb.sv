@@ -163,8 +163,8 @@ module clock_gates_netlist_tb;
     return $sformatf("%0.3f%%", 100.0 * real'(count) / real'(total > 0 ? total : 1));
   endfunction
 
-  // Each gate must have opened, each memory gate passed an access and each
-  // gate with a reset term met a core reset.
+  // Each memory gate must have passed an access, and each gate with a reset
+  // term met a core reset.
   function automatic int report_gates();
     int     errors;
     longint judged;
@@ -180,16 +180,7 @@ module clock_gates_netlist_tb;
       check = (g < PORT_GATES) ? "ports" : stated_known[g] ? "pins" : RESET_TERM[g] ? "reset" : "cell";
       $display("GATE %-58s %-5s edges %6d open %7s access %7s in reset %4d", gate_name[g], check, judged_edges[g],
                share(open_cycles[g], judged_edges[g]), share(access_cycles[g], judged_edges[g]), reset_cycles[g]);
-      if (gate_errors[g] != 0) begin
-        $display("GATE FAIL %s: %0d cycles against its enable", gate_name[g], gate_errors[g]);
-      end
-      if (open_cycles[g] == 0) begin
-        $display("COVER FAIL %s: never opened", gate_name[g]);
-        errors++;
-      end else if (g < MEMORY_GATES && access_cycles[g] == 0) begin
-        $display("COVER FAIL %s: no access", gate_name[g]);
-        errors++;
-      end
+      errors += gate_verdict(g, g < MEMORY_GATES);
       if (RESET_TERM[g] && reset_cycles[g] == 0) begin
         $display("COVER FAIL %s: no core reset met", gate_name[g]);
         errors++;

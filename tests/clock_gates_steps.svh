@@ -109,6 +109,22 @@
     end
   endfunction
 
+  // Each gate must have opened, and where needs_access is set passed an
+  // access, or the run proves less than it claims.
+  function automatic int gate_verdict(int g, bit needs_access);
+    if (gate_errors[g] != 0) begin
+      $display("GATE FAIL %s: %0d cycles against its enable", gate_name[g], gate_errors[g]);
+    end
+    if (open_cycles[g] == 0) begin
+      $display("COVER FAIL %s: never opened", gate_name[g]);
+      return 1;
+    end else if (needs_access && access_cycles[g] == 0) begin
+      $display("COVER FAIL %s: no access", gate_name[g]);
+      return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit every_location_reset_open();
     foreach (reset_open[k]) begin
       if (reset_open[k] == 0) begin

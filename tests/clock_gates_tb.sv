@@ -382,8 +382,7 @@ module clock_gates_tb;
     return $sformatf("%0.3f%%", 100.0 * real'(count) / real'(judged_cycles));
   endfunction
 
-  // Each gate must have passed an access, and the widenings must have been
-  // reached, or the run proves less than it claims.
+  // The widenings must have been reached too.
   function automatic int report_gates();
     int    errors;
     string location;
@@ -395,16 +394,7 @@ module clock_gates_tb;
     for (int g = 0; g < GATES; g++) begin
       $display("GATE %-51s open %7s access %7s idle-open %6s", gate_name[g],
                share(open_cycles[g]), share(access_cycles[g]), share(idle_cycles[g]));
-      if (gate_errors[g] != 0) begin
-        $display("GATE FAIL %s: %0d cycles against its enable", gate_name[g], gate_errors[g]);
-      end
-      if (open_cycles[g] == 0) begin
-        $display("COVER FAIL %s: never opened", gate_name[g]);
-        errors++;
-      end else if (access_cycles[g] == 0) begin
-        $display("COVER FAIL %s: no access", gate_name[g]);
-        errors++;
-      end
+      errors += gate_verdict(g, 1'b1);
     end
     for (int t = 0; t < TERMS; t++) begin
       $display("COVER term %s: %0d cycles", term_name[t], term_cycles[t]);
