@@ -113,7 +113,7 @@ divider 11 and on the netlists:
    ERROR: tests/clock_gates_steps.svh:108: gate u_table.u_names_in_gate closed in a cycle where its group is loaded, reset or cleared at 47268.690 ns (fence, counters and errors)
    ERROR: tests/clock_gates_steps.svh:108: gate u_bank0.u_ram0.u_clock_gate open while its stated enable is not asserted at 508.800 ns (power-on)
    GATE FAIL u_bank0.u_ram0.u_clock_gate: 77888 cycles against its enable
-   ERROR: tests/clock_gates_netlist_tb.sv:96: gate u_table.u_hash_seed_gate closed in a core reset at 886.800 ns (up to divider 11)
+   ERROR: tests/clock_gates_steps.svh:108: gate u_table.u_hash_seed_gate closed in a core reset at 886.800 ns (up to divider 11)
 
 The ``seed_closed`` copy never resets the hash seed, whose flops start
 unknown in the netlist, so every key and edge SRAM enable turns unknown and
@@ -127,7 +127,10 @@ sweep wait, the speed grade divider sequence, the PLL pin checks, the
 forwarded clock measurement, the planted errors and the end counts from
 ``tests/dnm_harness.svh``, and the port block from ``tests/dnm_ports.svh``.
 Every run and faulty copy was run before the change on commit 3463827 and
-after it on commit c651755, as given in the following table.
+after it on commit c651755, as given in the following table. Commit 749b223
+then shares the clock gate harnesses' verdict lines, and ``clock-gates``,
+its ``missed_clear`` copy, ``clock-gates-netlist`` and both faulty netlist
+copies were run again on it with the same outcomes.
 
 ==========================================  ==============  ==============
 Target                                      Before          After
