@@ -703,9 +703,10 @@ clock-gates-fault:
 # gate cell's pins, since the top's hierarchy is flattened, and every gate is
 # judged against its own ENA and SE pins. The edge SRAM gates are also judged
 # against their stated enables, rebuilt from the partition ports, the other
-# memory gates and the walk-state depth and ready gates against the SRAM
-# enable pins that stand for theirs, and the other gates with a reset term
-# against the partition's reset port. CLOCK_GATES_NETLIST_FAULT names one of
+# memory gates against the SRAM enable pins that stand for theirs, 16
+# register gates against stated enables rebuilt from SRAM pins and registers
+# kept by name, and the other gates with a reset term against the partition's
+# reset port. CLOCK_GATES_NETLIST_FAULT names one of
 # the faulty copies below, which clock-gates-netlist-fault writes with one
 # sed and runs, and which must fail.
 CLOCK_GATES_NETLIST_OUT ?= build/clock_gates_netlist
@@ -720,6 +721,9 @@ CLOCK_GATES_NETLIST_EDIT_ram0_open := /u_ram0\.u_clock_gate\.u_icg /,/;/s/\.ENA(
 # The hash seed's gate with its enable tied to 0
 CLOCK_GATES_NETLIST_LEVEL_seed_closed := top
 CLOCK_GATES_NETLIST_EDIT_seed_closed := /u_table\.u_hash_seed_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b0)/
+# The NAMES_IN gate on the RESULTS_OUT gate's enable net of release 3.0
+CLOCK_GATES_NETLIST_LEVEL_names_wrong_net := top
+CLOCK_GATES_NETLIST_EDIT_names_wrong_net := /u_table\.u_names_in_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(_08396_)/
 
 clock-gates-netlist:
 	@python3 -B checks/clock_gates_netlist.py --netlist $(CLOCK_GATES_NETLIST) \

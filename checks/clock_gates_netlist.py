@@ -60,7 +60,26 @@ reset_term_gates = [
 
 # Gates named by the harness's own stated enables
 named_gates = {"WALK_WRITE_GATE": "u_sched.u_walk.u_write_gate", "WALK_READ_GATE": "u_sched.u_walk.u_read_gate",
-               "DEPTH_GATE": "u_sched.u_depth_gate", "READY_GATE": "u_sched.u_ready_gate"}
+               "DEPTH_GATE": "u_sched.u_depth_gate", "READY_GATE": "u_sched.u_ready_gate",
+               "QUEUE_GATE": "u_complete.u_queue_gate", "FENCE_GATE": "u_table.u_fence_gate",
+               "ROW_WDATA_GATE": "u_table.u_row_wdata_gate", "HASH_SEED_GATE": "u_table.u_hash_seed_gate",
+               "EDGE0_LO_GATE": "u_table.u_edge0_lo_gate", "EDGE0_HI_GATE": "u_table.u_edge0_hi_gate",
+               "EDGE1_LO_GATE": "u_table.u_edge1_lo_gate", "EDGE1_HI_GATE": "u_table.u_edge1_hi_gate",
+               "ACTION_DATA_GATE": "u_table.u_action_data_gate", "NAMES_IN_GATE": "u_table.u_names_in_gate",
+               "RESULTS_OUT_GATE": "u_table.u_results_out_gate", "CORRECTED_GATE": "u_table.u_ecc_corrected_gate",
+               "UNCORRECTED_GATE": "u_table.u_ecc_uncorrected_gate", "ECC_LAST_GATE": "u_table.u_ecc_last_gate"}
+
+# Registers kept by name that those enables read: (wire, register, width)
+kept_registers = [
+    ("table_access_pending", "u_table.access_pending", 1), ("table_access_sel", "u_table.access_sel", 5),
+    ("table_op_state", "u_table.op_state", 4), ("regs_creq_we", "u_regs.creq_we", 1),
+    ("sched_complete_valid", "u_sched.complete_valid_q", 2), ("sched_edge_corrected", "u_sched.edge_corrected_q", 2),
+    ("sched_edge_uncorrected", "u_sched.edge_uncorrected_q", 2),
+    ("sched_edge_err_valid", "u_sched.edge_err_valid_q", 1), ("front_name_accepted", "u_front.name_accepted", 1),
+    ("complete_result_sent", "u_complete.result_sent_q", 1),
+    ("complete_act_corrected", "u_complete.act_corrected_q", 1),
+    ("complete_act_uncorrected", "u_complete.act_uncorrected_q", 1),
+    ("complete_act_rvalid", "u_complete.act_rvalid_q", 1)]
 
 gate_cell = re.compile(r"^ICG")
 
@@ -79,6 +98,19 @@ def gate_of(netlist, gate):
                     raise design_reader.CheckError(f"{gate}.u_icg has no {pin} pin")
             return instance
     raise design_reader.CheckError(f"{netlist.module} has no gate {gate}.u_icg")
+
+
+# The output of a register bit, named register$CELL_TYPE by synthesis, with
+# QN taken back to the register's own polarity
+def register_output(netlist, register):
+    for instance in netlist.instances:
+        if instance.name.startswith(register + "$"):
+            if "Q" in instance.pins:
+                return f"dut.{escaped(instance.name)}.Q"
+            if "QN" in instance.pins:
+                return f"!dut.{escaped(instance.name)}.QN"
+            raise design_reader.CheckError(f"register {instance.name} has no Q or QN pin")
+    raise design_reader.CheckError(f"{netlist.module} has no register {register}")
 
 
 def memory_of(netlist, memory, pin):
@@ -127,6 +159,11 @@ try:
     if unnamed:
         raise design_reader.CheckError(f"clock gate cells outside a gate wrapper: {', '.join(unnamed[:5])}")
 
+    outputs = []
+    for wire, register, width in kept_registers:
+        for bit in range(width):
+            outputs.append((wire, width, bit, register_output(top, register if width == 1 else f"{register}[{bit}]")))
+
     models = sorted(glob.glob(os.path.join(arguments.models, "asap7sc7p5t_*_RVT_*.v")))
     if not models:
         raise design_reader.CheckError(f"no cell models in {arguments.models}")
@@ -161,6 +198,11 @@ with open(os.path.join(arguments.out, "gate_probes.svh"), "w") as handle:
     for signal in ("gate_clock", "gate_enable", "gate_test", "gated_clock", "memory_enable"):
         handle.write(f"wire [GATES-1:0] {signal};\n")
     handle.write("string gate_name [GATES];\n\n")
+    for wire, width, bit, output in outputs:
+        if bit == 0:
+            handle.write(f"wire [{width - 1}:0] {wire};\n" if width > 1 else f"wire {wire};\n")
+        handle.write(f"assign {wire}{f'[{bit}]' if width > 1 else ''} = {output};\n")
+    handle.write("\n")
     for index, (label, scope, gate, memory, pin, stated) in enumerate(gates):
         cell = scope + escaped(gate + ".u_icg")
         handle.write(f"initial gate_name[{index}] = \"{label}\";\n")

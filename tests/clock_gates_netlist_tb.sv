@@ -20,6 +20,10 @@ module clock_gates_netlist_tb;
   `include "gate_probes.svh"
   `include "clock_gates_steps.svh"
 
+  localparam int KEPT_GATES [16] = '{DEPTH_GATE, READY_GATE, QUEUE_GATE, FENCE_GATE, ROW_WDATA_GATE, HASH_SEED_GATE,
+                                     EDGE0_LO_GATE, EDGE0_HI_GATE, EDGE1_LO_GATE, EDGE1_HI_GATE, ACTION_DATA_GATE,
+                                     NAMES_IN_GATE, RESULTS_OUT_GATE, CORRECTED_GATE, UNCORRECTED_GATE, ECC_LAST_GATE};
+
   wire [3:0] partition_reset_n = {dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n};
 
   // -------------------------------------------------------------------------
@@ -28,8 +32,10 @@ module clock_gates_netlist_tb;
   // The edge SRAM gates' come from the partition ports. The RTL drives each
   // of the other memory gates and its memory's enable pin from one signal,
   // so that pin stands for the stated enable, and the walk-state SRAM's two
-  // pins give those of the depth and ready gates. Of the other register
-  // gates only the core reset term is left, from the partition's reset port.
+  // pins give those of the depth and ready gates. Fourteen register gates'
+  // are rebuilt from registers kept by name, and the core reset is the
+  // partition's reset port. Of the other gates with a reset term only that
+  // term is left.
   wire [GATES-1:0] stated_enable;
   bit  [GATES-1:0] stated_known = '0;
 
@@ -46,9 +52,50 @@ module clock_gates_netlist_tb;
   assign stated_enable[READY_GATE] = !partition_reset_n[0] || memory_enable[WALK_READ_GATE]
                                      || memory_enable[WALK_WRITE_GATE];
 
+  // Register port selections and operation state of the table controller
+  // in the RTL's encoding, which the kept registers hold
+  localparam logic [4:0] SEL_HASH_SEED       = 5'd1;
+  localparam logic [4:0] SEL_EDGE0_LO        = 5'd4;
+  localparam logic [4:0] SEL_EDGE0_HI        = 5'd5;
+  localparam logic [4:0] SEL_EDGE1_LO        = 5'd6;
+  localparam logic [4:0] SEL_EDGE1_HI        = 5'd7;
+  localparam logic [4:0] SEL_ACTION_DATA     = 5'd13;
+  localparam logic [4:0] SEL_FENCE           = 5'd16;
+  localparam logic [4:0] SEL_NAMES_IN        = 5'd17;
+  localparam logic [4:0] SEL_RESULTS_OUT     = 5'd18;
+  localparam logic [4:0] SEL_ECC_CORRECTED   = 5'd19;
+  localparam logic [4:0] SEL_ECC_UNCORRECTED = 5'd20;
+  localparam logic [3:0] OP_STAGE_WRITE      = 4'd3;
+  localparam logic [3:0] OP_ACT_WAIT         = 4'd9;
+
+  // A register write that is no command, to the selected register
+  wire table_reset = !partition_reset_n[0];
+  wire plain_write = table_access_pending && regs_creq_we;
+
+  `define WRITE_OF(select) (plain_write && table_access_sel == select)
+
+  assign stated_enable[QUEUE_GATE]       = |sched_complete_valid;
+  assign stated_enable[FENCE_GATE]       = table_reset || `WRITE_OF(SEL_FENCE) || |sched_complete_valid;
+  assign stated_enable[ROW_WDATA_GATE]   = table_op_state == OP_STAGE_WRITE;
+  assign stated_enable[HASH_SEED_GATE]   = table_reset || `WRITE_OF(SEL_HASH_SEED);
+  assign stated_enable[EDGE0_LO_GATE]    = table_reset || `WRITE_OF(SEL_EDGE0_LO);
+  assign stated_enable[EDGE0_HI_GATE]    = table_reset || `WRITE_OF(SEL_EDGE0_HI);
+  assign stated_enable[EDGE1_LO_GATE]    = table_reset || `WRITE_OF(SEL_EDGE1_LO);
+  assign stated_enable[EDGE1_HI_GATE]    = table_reset || `WRITE_OF(SEL_EDGE1_HI);
+  assign stated_enable[ACTION_DATA_GATE] = table_reset || `WRITE_OF(SEL_ACTION_DATA)
+                                           || (table_op_state == OP_ACT_WAIT && complete_act_rvalid);
+  assign stated_enable[NAMES_IN_GATE]    = table_reset || `WRITE_OF(SEL_NAMES_IN) || front_name_accepted;
+  assign stated_enable[RESULTS_OUT_GATE] = table_reset || `WRITE_OF(SEL_RESULTS_OUT) || complete_result_sent;
+  assign stated_enable[CORRECTED_GATE]   = table_reset || `WRITE_OF(SEL_ECC_CORRECTED)
+                                           || sched_edge_corrected != 2'd0 || complete_act_corrected;
+  assign stated_enable[UNCORRECTED_GATE] = table_reset || `WRITE_OF(SEL_ECC_UNCORRECTED)
+                                           || sched_edge_uncorrected != 2'd0 || complete_act_uncorrected;
+  assign stated_enable[ECC_LAST_GATE]    = table_reset || sched_edge_err_valid;
+
   initial begin
-    stated_known[DEPTH_GATE] = 1'b1;
-    stated_known[READY_GATE] = 1'b1;
+    foreach (KEPT_GATES[k]) begin
+      stated_known[KEPT_GATES[k]] = 1'b1;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -177,7 +224,7 @@ module clock_gates_netlist_tb;
     end
     $display("%0d gate edges judged", judged);
     for (int g = 0; g < GATES; g++) begin
-      check = (g < PORT_GATES) ? "ports" : stated_known[g] ? "pins" : RESET_TERM[g] ? "reset" : "cell";
+      check = (g < PORT_GATES) ? "ports" : (g < MEMORY_GATES) ? "sram" : stated_known[g] ? "kept" : RESET_TERM[g] ? "reset" : "cell";
       $display("GATE %-58s %-5s edges %6d open %7s access %7s in reset %4d", gate_name[g], check, judged_edges[g],
                share(open_cycles[g], judged_edges[g]), share(access_cycles[g], judged_edges[g]), reset_cycles[g]);
       errors += gate_verdict(g, g < MEMORY_GATES);
