@@ -137,9 +137,10 @@ Open, and stated where they apply:
 - the top's branch coverage fell from 96.6% to 92.2%, since the gated
   register blocks split load conditions whose rare arms the held bench does
   not reach;
-- the gate runs ran with `scan_en` at 0 only; on the netlists, 42 register
-  gates are judged at their own cell pins alone, and 18 more on their reset
-  term alone, because their stated enables can't be rebuilt there
+- the gate runs ran with `scan_en` at 0 only; on the netlists, 40 register
+  gates (8 of the top's and the partition's 32) are judged at their own cell
+  pins alone, and 6 more on their reset term alone, because their stated
+  enables rest on signals the netlists no longer show
   (`runs/clock_gates_03.rst`);
 - the top's gated trees are built before the register tree, which raised
   the top's mean register arrival from 282 to 297 ps; every timing and port
