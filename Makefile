@@ -706,9 +706,9 @@ clock-gates-fault:
 # memory gates against the SRAM enable pins that stand for theirs, 16
 # register gates against stated enables rebuilt from SRAM pins and registers
 # kept by name, and the other gates with a reset term against the partition's
-# reset port. CLOCK_GATES_NETLIST_FAULT names one of
-# the faulty copies below, which clock-gates-netlist-fault writes with one
-# sed and runs, and which must fail.
+# reset port. CLOCK_GATES_NETLIST_FAULT names one of the faulty copies below,
+# which clock-gates-netlist-fault writes with one sed and runs, and which
+# must fail.
 CLOCK_GATES_NETLIST_OUT ?= build/clock_gates_netlist
 CLOCK_GATES_NETLIST ?= build/millau_dnm/final.v
 CLOCK_GATES_PARTITION_NETLIST ?= build/dnm_bank/final.v
