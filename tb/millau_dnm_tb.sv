@@ -104,6 +104,7 @@ module millau_dnm_tb;
   `include "dnm_tb_tests.svh"
   `include "dnm_tb_buckets.svh"
   `include "dnm_tb_regport.svh"
+  `include "dnm_tb_cover.svh"
 
   // -------------------------------------------------------------------------
   // Power-on
@@ -235,6 +236,8 @@ module millau_dnm_tb;
       "speed_both_resets": test_speed_both_resets();
       "core_reset_access": test_core_reset_access();
       "reset_in_realign":  test_reset_in_realign();
+      "command_corners":   test_command_corners();
+      "capture_power_on":  test_capture_power_on();
       default:             bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
