@@ -42,6 +42,9 @@ endtask
 // ---------------------------------------------------------------------------
 // workload: rate and activity
 // ---------------------------------------------------------------------------
+localparam int WORKLOAD_EXACT_STRIDE    = 32;
+localparam int WORKLOAD_WILDCARD_STRIDE = 512;
+
 task automatic test_workload();
   string   tld [4];
   string   second [4][4];
@@ -56,26 +59,30 @@ task automatic test_workload();
   longint  start_cycles;
   longint  cycles;
   realtime start_time;
+  int      matched [2];
 
   // divider 11 before the table, since the sequence is a core reset
   grade_step = "workload up to divider 11";
   divider_sequence(DIV_POWER_ON, DIV_GRADE);
 
-  // 32-byte names: labels of 10, 8, 8 and 3 bytes
-  rule = 1;
+  // 32-byte names: labels of 10, 8, 8 and 3 bytes. The rules take actions
+  // by a fixed stride across all 4,096, as in a full table, so that both
+  // action SRAMs are read in equal shares.
+  rule = 0;
   for (a = 0; a < 4; a++) begin
     tld[a] = bench::random_label(3);
     for (b = 0; b < 4; b++) begin
       second[a][b] = bench::random_label(8);
       if (b % 2 == 0) begin
-        void'(bench::add_rule({second[a][b], ".", tld[a]}, 400 + 4 * a + b, 1'b1));
+        void'(bench::add_rule({second[a][b], ".", tld[a]}, WORKLOAD_WILDCARD_STRIDE * (2 * a + b / 2) + 8, 1'b1));
       end
       for (c = 0; c < 2; c++) begin
         third[a][b][c] = bench::random_label(8);
         for (d = 0; d < 4; d++) begin
           fourth[a][b][c][d] = bench::random_label(10);
-          void'(bench::add_rule({fourth[a][b][c][d], ".", third[a][b][c], ".", second[a][b], ".", tld[a]}, rule, 1'b0));
-          rule = rule % 250 + 1;
+          void'(bench::add_rule({fourth[a][b][c][d], ".", third[a][b][c], ".", second[a][b], ".", tld[a]},
+                                WORKLOAD_EXACT_STRIDE * rule + 16, 1'b0));
+          rule++;
         end
       end
     end
@@ -114,6 +121,18 @@ task automatic test_workload();
   wait_results();
   bench::latency_bound = 1'b0;
   $display("longest wait after a last beat: %0d cycles", bench::latency_most);
+
+  // matched results by action SRAM
+  matched = '{0, 0};
+  foreach (bench::board[tag]) begin
+    if (bench::board[tag].seen && bench::board[tag].received[76]) begin
+      matched[bench::board[tag].received[75]]++;
+    end
+  end
+  $display("workload actions: %0d matched results read action SRAM 0, %0d action SRAM 1", matched[0], matched[1]);
+  if (matched[0] == 0 || matched[1] == 0) begin
+    bench::report_error("the workload left an action SRAM unread");
+  end
 endtask
 
 // ---------------------------------------------------------------------------
