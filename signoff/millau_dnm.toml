@@ -118,3 +118,77 @@ reason = "the two cells of the released cones of u_regs.align_state[0] and u_reg
 # sequence to 11 and the table load
 [power]
 from_ns = "traffic_start_ns"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# Arms that the clock gates rule out in mission mode. Each register group
+# below is clocked only through its own gate, whose enable is the group's
+# reset or load condition, so the gated clock never rises in a cycle that
+# takes the arm. Every bench run holds scan_en at 0. An exclusion leaves out
+# every point of the source line it matches, so an arm whose line text is
+# repeated elsewhere in its module stays in the count.
+[[coverage.exclude]]
+module = "dnm_complete"
+text   = ["if (queue_push != 2'd0) begin"]
+reason = "u_queue_gate opens on complete_valid[0] || complete_valid[1] (line 96), which is queue_push != 0, so the queue entries are never clocked without a push"
+
+[[coverage.exclude]]
+module = "dnm_round_robin"
+text   = ["end else if (advance && grant_valid) begin"]
+reason = "u_above_gate opens on !rst_n || (advance && grant_valid) (line 49), the two arms of the pointer register"
+
+[[coverage.exclude]]
+module = "dnm_sched"
+text   = ["if (lane_rowop) begin"]
+reason = "u_issue_rowop_gate opens on lane_rowop (line 358), the condition of the row operation fields' only arm at line 364"
+
+[[coverage.exclude]]
+module = "dnm_sched"
+text   = ["if (|lookup_uncorrected) begin"]
+reason = "u_edge_error_gate opens on lookup_uncorrected[0] || lookup_uncorrected[1] (line 800), the condition of the error location's only arm at line 806"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (!creq_valid) begin"]
+reason = "u_response_gate opens on !rst_n || respond (line 249), and respond requires !creq_valid, so the response fields are never clocked out of reset with creq_valid high"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (write_hash_seed) begin", "end else if (write_edge0_lo) begin", "end else if (write_edge0_hi) begin", "end else if (write_edge1_lo) begin", "end else if (write_edge1_hi) begin"]
+reason = "u_hash_seed_gate and u_edge*_gate open on !rst_n or the register's own write (lines 305 to 344), the two arms of each register"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (write_action_data) begin"]
+reason = "u_action_data_gate opens on !rst_n || write_action_data || action_load (line 382), the three arms of ACTION_DATA"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (row_load) begin"]
+reason = "u_row_data_gate opens on !rst_n || row_load (line 410), the two arms of the ROW_DATA words"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (command_start && !command_now && (access_sel == SEL_ROW_CMD)) begin"]
+reason = "u_rowop_key_gate opens on rowop_key_load (line 623), whose only terms in OP_IDLE out of reset are sweep_busy and a row command start, the two arms at lines 639 and 641"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (action_start) begin"]
+reason = "u_action_request_gate opens on !rst_n || action_start (line 659), the two arms of the action request"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["if (command_start && (access_sel == SEL_ACTION_CMD)) begin"]
+reason = "u_action_wdata_gate opens on action_start (line 677), which is command_start && (access_sel == SEL_ACTION_CMD), the only arm at line 683"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["if (op_state == OP_STAGE_WRITE) begin"]
+reason = "u_row_wdata_gate opens on op_state == OP_STAGE_WRITE (line 690), the only arm at line 696"
+
+[[coverage.exclude]]
+module = "dnm_table"
+text   = ["end else if (edge_err_valid) begin"]
+reason = "u_ecc_last_gate opens on !rst_n || edge_err_valid (line 854), the two arms of ECC_LAST"
