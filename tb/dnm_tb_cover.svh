@@ -150,7 +150,7 @@ task automatic capture_pulse(int reg_edges);
     void'(bench::send_text(bench::stream_pool[i]));
   end
   wait_results();
-  $display("power-on of %0d reg_clk edges and %0d ref_clk edges in scan capture: no sweep, table kept",
+  $display("power-on over %0d reg_clk and %0d ref_clk edges in scan capture: no sweep, table kept",
            reg_edges, ref_edges);
 endtask
 
