@@ -107,10 +107,15 @@ Entry and test                              Checks                              
 \                                           names of 144, 155 and 160 bytes end with a name        model limit raised from 128 to 160 bytes: three
                                             error, and the name after each is matched              mismatches
 ``+test=handshake_reset,capture_power_on``  in scan capture, both reset pins low for eight         ``assign core_por = core_por_sync`` at
-                                            ``reg_clk`` edges and for one: the ports are 0         dnm_resets.sv:119: a sweep starts, STATUS reads
-                                            meanwhile, ``name_ready`` is 1 two ``ref_clk``         0x00000001 and ``name_ready`` stays low
-                                            cycles later, no sweep starts, HASH_SEED is 0, the
-                                            table is kept, then a power-on back to mission mode
+                                            ``reg_clk`` edges and for one: the ready, valid and    dnm_resets.sv:119: a sweep starts, STATUS reads
+                                            acknowledge outputs are 0 meanwhile, ``name_ready``    0x00000001 and ``name_ready`` stays low
+                                            is 1 two ``ref_clk`` cycles later, no sweep starts,
+                                            HASH_SEED and NAMES_IN read 0 and the table is kept,
+                                            then a power-on back to mission mode
+\                                           (the same checks)                                      ``test_mode ? 1'b1`` in ``core_condition_n`` at
+                                                                                                   dnm_resets.sv:29: HASH_SEED reads 0x00005A5A and
+                                                                                                   NAMES_IN 12 after the pulse. The ``core_reset``
+                                                                                                   run fails on this copy too
 ==========================================  =====================================================  ==================================================
 
 Two arms are reached without a check that depends on them. The beat count's
