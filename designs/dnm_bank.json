@@ -60,9 +60,9 @@
       "+test=fence,seed_walks",
       "+test=rewrite,rowop_first,row_select",
       "+test=reg_reset,speed_both_resets",
-      "+test=handshake_reset",
+      "+test=handshake_reset,reset_in_realign,capture_power_on",
       "+test=core_reset,sweep_ops,sweep_reset",
-      "+test=backpressure",
+      "+test=backpressure,core_reset_access,command_corners",
       "+test=ecc,sweep_names",
       "+test=names,speed_divider",
       "+test=slots"
