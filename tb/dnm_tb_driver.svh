@@ -88,10 +88,16 @@ end
 // ---------------------------------------------------------------------------
 // Blocking register steps
 // ---------------------------------------------------------------------------
+// The wait is on reg_done alone, so that every caller shares one event.
+// The task is inlined at each call in Verilator, and a wait on an expression
+// of the caller's own target adds a trigger per call site, each evaluated in
+// every delta cycle.
 task automatic reg_sync();
   int target;
   target = bench::reg_issued;
-  wait (reg_done >= target);
+  while (reg_done < target) begin
+    @(reg_done);
+  end
 endtask
 
 task automatic reg_write(bit [15:0] address, bit [31:0] data);
