@@ -133,9 +133,11 @@ An earlier pair of runs gave 27.97 and 14.40 s at the top and 32.22 and
 15.88 s for the partition. The workload's figures (``traffic_start_ns``
 27476.3, ``steady_start_ns`` 28110.3, ``steady_end_ns`` 31130.6) are
 unchanged. ``make bench`` passed all twelve entries in the project's
-simulator in 23 s, and ``make speed-grade``, ``make reset-hazards``,
-``make full-buckets``, ``make clock-gates`` and ``make gated-reset``, whose
-harnesses include the same driver, passed. The changed bench failed, as it
+simulator, in 24.2 s with the held bench and 20.7 s with the changed one,
+run one after the other, and the logs of the two are the same line for
+line. ``make speed-grade``, ``make reset-hazards``, ``make full-buckets``,
+``make clock-gates`` and ``make gated-reset``, whose harnesses include the
+same driver, passed. The changed bench failed, as it
 should, on a copy of the RTL whose ``ID`` register reads with bit 0
 inverted (three errors in ``+test=handshake_reset``).
 
@@ -152,8 +154,9 @@ write round trip 26 cycles against 25), ``ecc,sweep_names`` and
 ``rewrite,rowop_first,row_select`` (one cycle or one name), and
 ``table_update`` and ``fence,seed_walks``, whose random traffic is drawn in
 another order. ``seed_walks`` sent 633 names against 646, and the whole
-bench 43,851 against 43,860. Every check passed in both, with no error.
+bench 43,851 against 43,860. Every check passed in both, with no error. In
+the project's simulator the held and the changed bench print the same
+logs.
 
 Coverage, mutants and the gate-level bench of the sign-off command were not
-run, nor CI. The run times in the simulator were not compared, and the
-times of the release runs were not repeated.
+run, nor CI, and the times of the release runs were not repeated.
