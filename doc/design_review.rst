@@ -449,3 +449,40 @@ Liberty totals, the top's memory saving, leaving ``rst_n`` out of the
 partition's gate enables, the ungated forwarded-clock registers, shift on
 the unchanged chains, the ports, outlines, utilization, static drop and the
 PLL's one load.
+
+----------------------------------------------------------------------------
+11 Findings of release 3.1
+----------------------------------------------------------------------------
+
+Release 3.1's tests of a core reset around a core-side access found a fault
+in the register port and showed that release 3.0's account of the top's
+surviving mutant 6 was wrong. Both are given in the following table, with
+the fix and the run that covers each.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+DR-22  Release 3.0 listed the top's mutant 6       moderate  The mutant changes registers. It sets       ``test=core_reset_access`` in the
+       (``request_seq_seen`` stuck at 0 in                   ``response_abandon``, which also picks the  ``backpressure`` run fails on the
+       ``response_abandon``) in ``tb/pending``               response fields' data. With a read          mutant with 6 errors, all where the
+       with the reason that it only opens the                outstanding it abandons one core cycle      access sets the sequence bits to 1,
+       response gate wider, and that a gate                  late, still before the register side        and passes on the RTL. The sign-off
+       opened wider changes no register.                     samples, so the ports agree. With the       command's mutant check catches it
+                                                             answer given and not yet taken, and both    (record ``release_3.1``)
+                                                             sequence bits at 1, it turns the answer
+                                                             into ``reg_err``. Section 7.3 of the
+                                                             interface specification allowed that for
+                                                             an answer given "in the few cycles before
+                                                             the reset". It now bounds that window to
+                                                             one ``reg_clk`` cycle, which the design
+                                                             meets and the mutant does not.
+DR-23  A core reset of 2 to 8 core cycles, too     moderate  The core raises its realign request in      ``test=reset_in_realign`` in the
+       short for ``PLL_STATUS[1]`` to show, that             every core reset, also while the old        ``handshake_reset`` run: 48 cases,
+       comes while the core still sees the last              acknowledge stands, and that acknowledge    18 failed on release 3.0's RTL and
+       realignment's acknowledge. The core waited            then serves the new reset. ``ID`` reads     none on release 3.1's
+       in ``ALIGN_WAIT_LOW`` for it to fall, the             0x444E4D03. Made by the ECO stage on
+       register side found the crossing ready in             release 3.0's layouts (record ``eco_02``).
+       between and issued the next access, and
+       the core refused it with ``reg_err``
+       although ``PLL_STATUS[1]`` had read 0.
+=====  ==========================================  ========  ==========================================  ====================================

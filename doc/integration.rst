@@ -583,6 +583,7 @@ Release  ``core_clk`` timed    Divider             ``ID`` reads
 2.0      0.909 ns (1.1 GHz)    10 from power-on,   0x444E4D02
                                11 once raised
 3.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D02
+3.1      0.909 ns (1.1 GHz)    as 2.0              0x444E4D03
 =======  ====================  ==================  ==============
 
 Release 3.0 is release 2.0's block with clock gates on every memory clock
@@ -593,6 +594,12 @@ outline, and it draws 135.4 mW on the workload at 1.1 GHz against release
 0x444E4D02 like the releases before it, so the layout release cannot be
 read from the block. It is known from the hand-off manifest, which names
 layout release 3.0 and its commit for every view.
+
+Release 3.1 is release 3.0's layout through the ECO stage, with the
+register port's realignment after a core reset mended (design review
+DR-23). Its pins, pin shapes, outline, placement and clock tree are release
+3.0's, and its ``ID`` reads 0x444E4D03, so software can tell it from the
+releases before it.
 
 The speed grade cannot be read from the block. The revision in ``ID`` counts
 functional releases, and release 2.0 changes no function that software can

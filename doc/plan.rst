@@ -1549,6 +1549,8 @@ mutants, top                    30 of 30, control 18 of    29 of 30, control 20 
                                 20                         20
 ==============================  =========================  =========================
 
-The top's surviving mutant is a term of the register port's response gate
-enable, which changes no register and is listed in ``tb/pending``, and the
-clock gate run catches it.
+The top's surviving mutant was listed in ``tb/pending`` as a term of the
+register port's response gate enable that changes no register. That reason
+was wrong: the term also picks the response fields' data, and the mutant
+turns an answer not yet taken at a core reset into ``reg_err``. Design
+review DR-22 gives the account, and release 3.1's bench catches it.
