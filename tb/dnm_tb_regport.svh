@@ -382,3 +382,107 @@ task automatic test_core_reset_access();
   poll_status(32'h1, 32'h3);
   core_running(DIV_POWER_ON);
 endtask
+
+// ---------------------------------------------------------------------------
+// realign_held: a write held in the realign tail across a second reset
+// ---------------------------------------------------------------------------
+// The write is raised in the cycle after PLL_STATUS[1] reads 0, while the
+// register side still waits for the handshake to end, and rst_n falls
+// `delay` ns after the raise for `low` ns. The table of section 7.3 counts
+// the write as in progress at the reset, so the strict check wants reg_err
+// and EDGE1_LO at 0 afterwards. The written value there shows that the
+// write was done after the reset. The loose check fails only a write that
+// ended with reg_err and was done after the reset, or one that ended
+// normally without its value although rst_n fell well before the answer.
+int realign_held_normal = 0;
+
+task automatic held_across_reset(realtime delay, realtime low, bit strict);
+  bit [31:0] value;
+  bit [31:0] data;
+  bit        error;
+  realtime   raised;
+  realtime   acknowledged;
+  string     what;
+  value = 32'hC0DE_0000 + 32'($rtoi(delay * 4.0)) * 32'h100 + 32'($rtoi(low));
+  what  = $sformatf("write held in the realign tail, reset %0.2f ns after the raise for %0.1f ns", delay, low);
+  @(negedge reg_clk);
+  rst_n = 1'b0;
+  #(20.0 * core_period);
+  rst_n = 1'b1;
+  bench::core_reset_taken();
+  status_clear(1'b1, what);
+
+  raised = $realtime;
+  fork
+    begin
+      raise_now(1'b1, ADDR_EDGE1_LO, value, data, error);
+      acknowledged = $realtime;
+    end
+    begin
+      #(delay);
+      rst_n = 1'b0;
+      #(low);
+      rst_n = 1'b1;
+    end
+  join
+  bench::core_reset_taken();
+
+  // On ref_clk the reset shows on PLL_STATUS only some cycles after rst_n
+  // rises, so the poll waits for it.
+  reg_cycles(8);
+  status_clear(1'b0, what);
+  reg_read(ADDR_EDGE1_LO, data);
+  realign_held_normal += !error;
+  $display("%s: err %0b, acknowledged %0.2f ns after the raise, EDGE1_LO 0x%08h", what, error,
+           acknowledged - raised, data);
+  if (strict ? (!error || data != 32'h0)
+             : ((error && data != 32'h0)
+                || (!error && data == 32'h0 && raised + delay < acknowledged - 2.0 * ref_period - 4.0 * reg_period))) begin
+    bench::report_error($sformatf("%s: ended with err %0b and EDGE1_LO reads 0x%08h, written 0x%08h",
+                                  what, error, data, value));
+  end
+endtask
+
+task automatic test_realign_held();
+  realign_held_normal = 0;
+  for (int hold = 2; hold <= 8; hold += 2) begin
+    for (int step = 0; step < 16; step++) begin
+      held_across_reset(0.37 * core_period + real'(step) * core_period, real'(hold) * core_period, 1'b1);
+    end
+  end
+  $display("realign_held: %0d of 64 held writes ended normally", realign_held_normal);
+endtask
+
+// ---------------------------------------------------------------------------
+// realign_slow: the realign tail with the core on ref_clk
+// ---------------------------------------------------------------------------
+// In bypass and in scan capture the second reset lasts 2 or 3 ref_clk
+// cycles, so PLL_STATUS[1] shows it. Held writes take the loose check.
+task automatic realign_slow_sweep(string mode);
+  realign_held_normal = 0;
+  for (int cycles = 2; cycles <= 3; cycles++) begin
+    for (int step = 0; step < 40; step++) begin
+      held_across_reset(0.93 + 0.25 * real'(step) * ref_period, real'(cycles) * ref_period, 1'b0);
+    end
+    for (int step = 0; step < 10; step++) begin
+      reset_in_handshake(step, cycles, 1'b1);
+    end
+  end
+  $display("realign_slow, %s: %0d of 80 held writes ended normally", mode, realign_held_normal);
+endtask
+
+task automatic test_realign_slow();
+  core_clock_check = 1'b0;
+  reg_write(ADDR_PLL_CTRL, pll_ctrl(DIV_POWER_ON, 1'b1));
+  bench::core_reset_taken();
+  reg_write(ADDR_PLL_CTRL, bypass_ctrl(1'b1));
+  reg_write(ADDR_PLL_CTRL, bypass_ctrl(1'b0));
+  poll_status(32'h1, 32'h3);
+  core_period = ref_period;
+  realign_slow_sweep("bypass");
+
+  @(negedge ref_clk);
+  test_mode = 1'b1;
+  repeat (4) @(negedge ref_clk);
+  realign_slow_sweep("scan capture");
+endtask

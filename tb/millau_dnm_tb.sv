@@ -238,6 +238,8 @@ module millau_dnm_tb;
       "reset_in_realign":  test_reset_in_realign();
       "command_corners":   test_command_corners();
       "capture_power_on":  test_capture_power_on();
+      "realign_held":      test_realign_held();
+      "realign_slow":      test_realign_slow();
       default:             bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
