@@ -236,7 +236,7 @@ endtask
 // ---------------------------------------------------------------------------
 // The core leaves realignment while the register side still acknowledges,
 // so a second reset soon after PLL_STATUS[1] reads 0 meets that acknowledge,
-// and the core waits for it to fall before it asks again.
+// which then also serves the second reset.
 task automatic reset_in_handshake(int step, int hold, bit must_see);
   realtime delay;
   string   what;
