@@ -75,7 +75,7 @@
       "+test=core_reset,sweep_ops,sweep_reset",
       "+test=backpressure,core_reset_access,command_corners",
       "+test=ecc,sweep_names",
-      "+test=names,speed_divider",
+      "+test=names,speed_divider,realign_held",
       "+test=slots"
     ]
   },

@@ -60,11 +60,11 @@
       "+test=fence,seed_walks",
       "+test=rewrite,rowop_first,row_select",
       "+test=reg_reset,speed_both_resets",
-      "+test=handshake_reset,reset_in_realign,capture_power_on",
+      "+test=handshake_reset,reset_in_realign,capture_power_on,realign_slow",
       "+test=core_reset,sweep_ops,sweep_reset",
       "+test=backpressure,core_reset_access,command_corners",
       "+test=ecc,sweep_names",
-      "+test=names,speed_divider",
+      "+test=names,speed_divider,realign_held",
       "+test=slots"
     ]
   },

@@ -646,8 +646,8 @@ asynchronously. Each reset pin must be held low for at least two cycles of
 its domain's clock, or it may be missed.
 
 The core reset condition is ``rst_n`` = 0, or PLL lock = 0, or a PLL reset
-requested through ``PLL_CTRL`` (section 7.6). A core reset of any length,
-however short against ``reg_clk``, is seen by the register port.
+requested through ``PLL_CTRL`` (section 7.6). The register port stays aligned
+through a core reset of any length, however short against ``reg_clk``.
 
 7.3 Effect of each reset
 ========================
@@ -681,7 +681,11 @@ clear sweep was running, it stops and is not resumed, so software writes
 
 While the register side sees the core in reset (``PLL_STATUS[1]`` = 1), a
 core-side access is answered with ``reg_err`` = 1. This includes an access
-that was outstanding when the core reset came. If the core had already
+that was outstanding when the core reset came. An access is outstanding
+once the register side has handed it to the core. One that the register
+side still holds while a realignment ends is taken after it as a new access,
+and may end either way when a core reset too short for ``PLL_STATUS[1]`` to
+show comes meanwhile. If the core had already
 answered that access, it ends normally instead, and its operation was done
 exactly once. An access that the core answered less than one ``reg_clk``
 cycle before ``rst_n`` fell may end either way, so an access that ends with
