@@ -382,10 +382,18 @@ if {$repair} {
   clear_fillers
   unset_case_analysis [get_ports $scan_enable_port]
   # The released layout met sign-off's slew and capacitance limits, so only
-  # a real violation is mended. With the stages' margin the repair also
+  # the nets of the functional edits are repaired. Left free, the repair
   # buffered the partitions' scan outputs, which met the limits, and the new
   # buffers' places left those nets slower than before.
-  repair_design -slew_margin 0 -cap_margin 0
+  set kept_nets {}
+  foreach net [get_nets *] {
+    if {![dict exists $::touched_nets [get_full_name $net]]} {
+      lappend kept_nets $net
+    }
+  }
+  set_dont_touch $kept_nets
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  unset_dont_touch $kept_nets
   source flow/common/constraints.tcl
 
   # Every mode and corner at once. Each repair runs only below its margin,
