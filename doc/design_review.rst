@@ -486,3 +486,57 @@ DR-23  A core reset of 2 to 8 core cycles, too     moderate  The core raises its
        the core refused it with ``reg_err``
        although ``PLL_STATUS[1]`` had read 0.
 =====  ==========================================  ========  ==========================================  ====================================
+
+The change of DR-23 was reviewed by a reviewer who had no part in it,
+against sections 7.2 and 7.3 of the interface specification, with the
+register port's handshake worked through short and long core resets,
+resets in and after the handshake, the core on ``ref_clk`` in bypass and in
+scan capture, power-on and the answered access, and with the ECO's cells,
+log and equivalence checks read. The findings are given in the following
+table.
+
+=====  ==========================================  ========  ==========================================  ====================================
+ID     Failing case                                Severity  Fix or reason                               Test or run
+=====  ==========================================  ========  ==========================================  ====================================
+R31-1  A core-side write raised in the cycle       moderate  No RTL change, since the register side      ``test=realign_held`` in the
+       after PLL_STATUS[1] reads 0, while the                cannot tell a raise before a reset it       ``names`` run: every write ends
+       register side still holds it for the                  never saw from one after it. Section 7.3    normally and done, or with
+       realign handshake, meets a second core                now defines an outstanding access as one    ``reg_err`` and not done; fails on a
+       reset of 2 or 4 core cycles 1.37 to 9.37              handed to the core, and takes one held for  copy whose core takes requests while
+       ns after the raise. In 10 of 64 cases it              the handshake as a new access, which may    it realigns
+       ends normally and is done after the reset,            then end either way.
+       where release 3.0's RTL gave reg_err.
+       Section 7.3 counted such a write as in
+       progress at the reset and also promised
+       the next access after PLL_STATUS[1] reads
+       0.
+R31-2  Section 7.2 said that a core reset of any   minor     Section 7.2 says that the register port     ``test=reset_in_realign``,
+       length is seen by the register port. A                stays aligned through a core reset of any   ``test=realign_held``
+       reset in the tail of a realignment now                length.
+       leaves no trace on the register side.
+R31-3  ``ALIGN_WAIT_LOW`` can no longer be         minor     Left in release 3.1, whose layout is        sign-off coverage (record
+       reached, and its logic stays in the                   release 3.0's. Its arms are excluded from   ``coverage_31``)
+       layout.                                               coverage with the proof, and a later RTL
+                                                             release can remove the state.
+R31-4  The ECO's repair buffered                   moderate  The ECO's slew and capacitance repair now   sign-off electrical and frozen
+       ``u_bank3/scan_out[0]``, a net that the               changes only the nets of the functional     checks (record ``eco_02``)
+       change does not touch, and the buffer's               edits. It then adds no buffer.
+       place left the net 3.6 ps slower at SS
+       than released.
+R31-5  The patch rebuilds the core reset           minor     Proved equal by the stage and by sign-off.  ECO equivalence, also with
+       condition from the new synthesis: a copy              Taking the released reset net needs the     ``test_mode`` free; sign-off equiv
+       of the reset wrapper's bypass gate and two            patch to match nets across a restructured   and crossings
+       inverters in series that drive one pin,               cone, which it does not do, so the cells
+       five of its cells SLVT.                               stay.
+R31-6  The stage's change list counts the reused   minor     The record gives 14 cells added and 1       record ``eco_02``
+       cell among the added ones.                            reused, from the stage's log.
+=====  ==========================================  ========  ==========================================  ====================================
+
+The review found the following sound: the change at 1.0 and 1.1 GHz, since
+the register side issues an access at least one ``reg_clk`` cycle after it
+drops the acknowledge and the core sees that drop within three core cycles,
+the power-on, the core on ``ref_clk`` in bypass (test ``realign_slow``, in
+the ``handshake_reset`` run, fails 4 of its 40 second-reset cases on release
+3.0's register port), and the ECO's timing. It did not check the gate-level
+bench on the ECO netlist, resets from lock loss or a PLL stop request in the
+tail, a register reset in the tail, or other seeds.

@@ -82,6 +82,29 @@ An exclusion leaves out every point of its line, the reached ``if`` arm as
 well as the unreached ``else``, so the seventeen exclusions remove 34 branch
 points from the count.
 
+The register port's arms are given in the following table. Tests
+``core_reset_access`` and ``reset_in_realign`` (design review, section 11)
+reached lines 134 and, on release 3.0's RTL, 325 to 329. Release 3.1's
+change to the realignment removes the choice at line 325, and the
+``ALIGN_WAIT_LOW`` arm can no longer be reached, so it is excluded.
+
+=========================  ======  =====================  ===============================================================
+Line                       Arm     Outcome                Reason
+=========================  ======  =====================  ===============================================================
+dnm_regs.sv:134            elsif   ``core_reset_access``  a PLL stop request withdrawn after a register reset abandoned
+                                                          its write, in bypass
+dnm_regs.sv:145            case    listed, proof          ``pll_state`` takes only its three named codes, from reset on
+dnm_regs.sv:272            case    listed, proof          ``port_state`` takes only its three named codes, from reset on.
+                                                          ``default: begin`` repeats in the module
+dnm_regs.sv:332 and 333    all     excluded               ``align_state`` never holds ``ALIGN_WAIT_LOW``: every core
+                                                          reset writes ``ALIGN_WAIT_HIGH`` (line 329), the power-on is
+                                                          a core reset, and no arm writes ``ALIGN_WAIT_LOW``
+dnm_regs.sv:398            else    listed, proof          ``u_response_gate`` opens on ``response_abandon ||
+                                                          response_answer``, the two arms
+dnm_regs.sv:415            else    listed, proof          ``u_request_gate`` opens on ``core_issue``, the only arm. The
+                                                          text repeats on line 360
+=========================  ======  =====================  ===============================================================
+
 3. Tests
 ========
 

@@ -62,44 +62,54 @@ released.
 3. Timing edits
 ===============
 
-The first run's repair, with the stages' slew margin of 10%, buffered the
-scan outputs of three partition copies, which met the limit, and the new
-buffers' places left two of those nets slower than before. Sign-off's
-electrical check failed on them:
+The first run's repair, with the stages' slew margin of 10% over the whole
+block, buffered the scan outputs of three partition copies, which met the
+limit, and the new buffers' places left two of those nets slower than
+before. Sign-off's electrical check failed on them:
 
 .. code-block:: text
 
    fail slew/func/SS: 2 pins over; worst wire7070/A 0.3457 ns (at most 0.32), u_bank1/scan_out[0] 0.3456 ns (at most 0.32)
 
-The released layout met every slew and capacitance limit at sign-off, so
-the ECO stage now mends only a real violation. Its estimate still found one
-on ``u_bank3/scan_out[0]`` and added one buffer there, after which
-sign-off's electrical check passes. No end was under the setup or hold
-margin, so timing repair did not run.
+A second run without the margin still added one buffer, on
+``u_bank3/scan_out[0]``, which the router's estimate took as over the limit,
+and the review of the change found that net 3.6 ps slower at SS than released
+(R31-4). The released layout met every slew and capacitance limit at
+sign-off, so the stage now holds every net that the functional edits did
+not touch, and repairs only those it did. It then added no buffer. No end
+was under the setup or hold margin, so timing repair did not run.
 
 4. Result
 =========
 
 The changes to the top are given in the following table, from the stage's
-list (``reports/eco_changes.rpt``).
+list (``reports/eco_changes.rpt``), which lists the reused cell among the
+added ones as well.
 
 ================  =====  ========================================================
 Figure            Value  Content
 ================  =====  ========================================================
-cells added       15     14 for the change, 1 slew buffer
+cells added       14     for the change
 cells reused      1      a released cell in place of a new cell of its master
 cells removed     2      ``_25248_`` and ``_24747_``, listed under the frozen
                          check's ``except``
 cells resized     0
 cells moved       0
-nets rerouted     47
+nets rerouted     45
 ================  =====  ========================================================
 
-The stage's check proved the patched netlist equal to the new synthesis.
-Sign-off's frozen check holds the top to release 3.0's ports, pin shapes,
-pin order, outline, placement and clock tree, and the partition to its
-ports, netlist, clock tree and logic. The timing and the other sign-off
-figures are in record ``release_3.1``.
+Six of the added cells rebuild the core reset condition, with a copy of the
+reset wrapper's bypass gate and two inverters in series that drive one pin
+(R31-5). They are proved equal, and five of them are SLVT. Taking the
+released reset net instead needs the patch to match nets across a
+restructured cone, which it does not do, so they stay.
+
+The stage's check proved the patched netlist equal to the new synthesis,
+and a run of the same check with ``test_mode`` free passed too (review
+R31-1 to R31-6, design review section 11). Sign-off's frozen check holds the
+top to release 3.0's ports, pin shapes, pin order, outline, placement and
+clock tree, and the partition to its ports, netlist, clock tree and logic.
+The timing and the other sign-off figures are in record ``release_3.1``.
 
 5. Checks seen to fail
 ======================
@@ -109,10 +119,10 @@ The following checks were each seen to fail once on a bad input.
 ==================================  ==============================================  ==========================================
 Check                               Bad input                                       Failure
 ==================================  ==============================================  ==========================================
-ECO equivalence                     patch without ``flow/millau_dnm/eco_points.txt``  ``NOT-EQUIVALENT (exit 1)``, the designs
-                                                                                    differ at ``reg_rdata[0]``; make deleted
+ECO equivalence                     patch without the points of                     ``NOT-EQUIVALENT (exit 1)``, the designs
+                                    ``flow/millau_dnm/eco_points.txt``              differ at ``reg_rdata[0]``; make deleted
                                                                                     ``final.odb``
-sign-off electrical                 ECO repair with the stages' slew margin         two scan output pins at 0.346 ns against
-                                                                                    0.32 ns
+sign-off electrical                 ECO repair of the whole block with the          two scan output pins at 0.346 ns against
+                                    stages' slew margin                             0.32 ns
 ``test=reset_in_realign``           release 3.0's RTL                               18 of 48 cases end with ``reg_err``
 ==================================  ==============================================  ==========================================
