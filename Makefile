@@ -659,7 +659,7 @@ CLOCK_GATES_EDIT_register_held_open := s/\.enable      (!rst_n || write_hash_see
 # The NAMES_IN counter's gate without its clear
 CLOCK_GATES_FILE_missed_clear := dnm_table.sv
 CLOCK_GATES_EDIT_missed_clear := s/(!rst_n || clear_names || name_accepted)/(!rst_n || name_accepted)/
-# Mutant 6 of the top's sign-off draw, which the held testbench lets pass:
+# Mutant 6 of the top's sign-off draw, which release 3.0's testbench let pass:
 # the response gate's abandon term with request_seq_seen stuck at 0
 CLOCK_GATES_FILE_survivor_6 := dnm_regs.sv
 CLOCK_GATES_EDIT_survivor_6 := s/assign response_abandon = (request_seq_seen != answer_seq)/assign response_abandon = (1'b0 != answer_seq)/
