@@ -12,7 +12,7 @@ dnm_bank,exceptions,4
 dnm_bank,hold_slack_ns,0.015292
 dnm_bank,max_delays_ns,0.909
 dnm_bank,period_ns,0.909
-dnm_bank,power_mw,24.8207
+dnm_bank,power_mw,24.8209
 dnm_bank,setup_slack_ns,0.049869
 dnm_bank,synth_cells,8742
 dnm_bank,timed_endpoints,12770
@@ -22,16 +22,16 @@ millau_dnm,bench_cycles_per_1000_names,3319
 millau_dnm,bench_steady_end_ns,31130.6
 millau_dnm,bench_steady_start_ns,28110.3
 millau_dnm,bench_traffic_start_ns,27476.3
-millau_dnm,cell_area_um2,3734.56
+millau_dnm,cell_area_um2,3735.67
 millau_dnm,core_area_um2,6169.73
 millau_dnm,die_area_um2,124745
-millau_dnm,excepted_endpoints,3452
+millau_dnm,excepted_endpoints,3454
 millau_dnm,exceptions,23
 millau_dnm,hold_slack_ns,0.016311
 millau_dnm,max_delays_ns,16.909
 millau_dnm,period_ns,10
-millau_dnm,power_mw,135.443
+millau_dnm,power_mw,135.425
 millau_dnm,setup_slack_ns,0.039784
-millau_dnm,synth_cells,20268
-millau_dnm,timed_endpoints,20251
-millau_dnm,wire_length_um,240272
+millau_dnm,synth_cells,20061
+millau_dnm,timed_endpoints,20252
+millau_dnm,wire_length_um,240471
