@@ -73,7 +73,7 @@ clock_outputs = ("Y", "GCLK")
 # added have their own prefixes, and synthesized gates have none left.
 added = [("hold", "hold buffers"), ("rebuffer", "repair buffers"), ("wire", "repair buffers"),
          ("load_slew", "repair buffers"), ("max_cap", "repair buffers"), ("remap", "repair gates"),
-         ("input", "port buffers"), ("output", "port buffers")]
+         ("input", "port buffers"), ("output", "port buffers"), ("eco_cell", "ECO gates")]
 
 bands = ("clock stopped", "at least 99%", "90% to 99%", "50% to 90%", "under 50%")
 
