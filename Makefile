@@ -441,6 +441,14 @@ slvt-paths: $(BUILD)/final.odb
 		{ grep -E 'ERROR' $(BUILD)/logs/slvt_paths.log | tail -n 5; exit 1; }
 	@python3 -B checks/slvt_paths.py --report $(BUILD)/reports/slvt_paths.rpt --libs "$(FLOW_LIBS_TYPICAL)"
 
+# The committed layout pictures, scaled down from each level's final picture
+pictures:
+	convert build/millau_dnm/final.png -resize 2599x runs/top_final.png
+	convert build/millau_dnm/final.png -resize 1195x runs/top_small.png
+	convert build/dnm_bank/final.png -resize 1759x runs/bank_final.png
+
+.PHONY: pictures slvt-paths
+
 # PLL keep-out, wiring and pin slews of the routed top
 pll-check: $(BUILD)/final.odb
 	@echo "PLL check: log in $(BUILD)/logs/pll_check.log"
