@@ -9,7 +9,8 @@ Millau-DNM design specification
 
 Millau-DNM matches domain names against a rule trie for the mobile
 traffic-steering gateway, in ASAP7 at 1.1 GHz, the speed grade of release 2.0
-(section 12), with the clock gating of release 3.0 (section 13). A name
+(section 12), with the clock gating of release 3.0 (section 13) and the
+register port change of release 3.1 (section 14). A name
 arrives as up to eight 16-byte beats with a 32-bit flow tag. The front end
 folds case, splits the name into labels and hashes each label to 20 bits. The
 walk starts at the root and takes one trie step per label, top-level domain
@@ -859,7 +860,10 @@ the following steps.
 Step  Work
 ====  ======================================================================
 1     The equivalence checker compares the released synthesis with the new
-      one and lists the register inputs and outputs that differ.
+      one and lists the register inputs and outputs that differ. It names
+      the fewest points that explain the first difference it finds, so
+      points that it leaves unnamed are added from
+      ``flow/<block>/eco_points.txt``.
 2     For each such point the new synthesis' fan-in cone is copied, down to
       registers, ports and macros, and down to any net whose structure
       equals a released net that the routed netlist still carries
@@ -871,9 +875,10 @@ Step  Work
       start at the middle of the cells they connect and are legalised with
       every released cell locked.
 4     Where the edits changed the block, or a mode shows a violation,
-      repair_design keeps the slew and load margin, and setup and hold are
-      repaired at every mode and corner below the margins. Only ends that
-      miss get hold buffers.
+      repair_design keeps the slew and load margin on the nets that the
+      edits touched, with every other net held as released, and setup and
+      hold are repaired at every mode and corner below the margins. Only
+      ends that miss get hold buffers.
 5     The wires of every net whose pins changed are removed and the nets
       routed again, globally and in detail. Fillers are taken out only where
       a cell must be placed, and put back at the end. Extraction and the
@@ -1554,3 +1559,40 @@ register port's response gate enable that changes no register. That reason
 was wrong: the term also picks the response fields' data, and the mutant
 turns an answer not yet taken at a core reset into ``reg_err``. Design
 review DR-22 gives the account, and release 3.1's bench catches it.
+
+----------------------------------------------------------------------------
+14 Release 3.1
+----------------------------------------------------------------------------
+
+Release 3.1 changes the register port's realignment after a core reset.
+In reset the core side now always raises its realign request, also while
+it still sees the acknowledge of the last realignment, and that
+acknowledge then ends the handshake for the new reset too. The register
+side issues an access at least one ``reg_clk`` cycle after it drops an
+acknowledge, and the core sees that drop within three core cycles, so an
+access that reaches the core after it has ended the handshake on the old
+acknowledge was issued after the reset. Release 3.0 instead waited in
+``ALIGN_WAIT_LOW`` with the request low, and the register side issued the
+next access in between (design review DR-23). ``ALIGN_WAIT_LOW`` is no
+longer entered. ``ID`` reads 0x444E4D03 (interface specification, section
+6.2).
+
+The change is made by the ECO stage of section 11 on release 3.0's routed
+layouts. The top gains 14 cells and loses 2, and the partition is released
+3.0's byte for byte. Sign-off holds the top to release 3.0's ports, pin
+shapes, pin order, outline, placement and clock tree, and the partition to
+its ports, netlist, clock tree and logic. The figures that moved are given
+in the following table (record ``release_3.1``). Every other target of
+section 12.5 holds with the same limits.
+
+==============================  =========================  =========================
+Target                          Release 3.0                Release 3.1
+==============================  =========================  =========================
+power, partition and top        24.82 and 135.44 mW        24.82 and 135.43 mW
+static drop, VDD                0.204% and 1.093%          0.207% and 1.094%
+top lines and branches          98.6% and 92.2%            99.4% and 98.3%
+mutants, top                    29 of 30, control 20 of    30 of 30, control 20 of
+                                20                         20
+bench, all runs                 40 to 42 s                 16.4 and 18.6 s
+action SRAMs clocked            25.6% and 0.0%             12.6% and 13.0%
+==============================  =========================  =========================

@@ -195,7 +195,15 @@ Run                             Branches              Lines
 before (release 3.0's bench)    411 of 446, 92.15%    1091 of 1107, 98.56%
 new tests, no exclusion         416 of 446, 93.27%    1096 of 1107, 99.01%
 new tests and exclusions        399 of 412, 96.84%    1057 of 1068, 98.97%
+release 3.1, sign-off release   400 of 407, 98.28%    1059 of 1065, 99.44%
 ==============================  ====================  ====================
+
+The last row is the top's coverage in release 3.1's release run, with the
+register port's tests and exclusion of section 2 and the tests of the
+review of the realignment change (design review, section 11), which also
+reach ``dnm_table.sv:268``. Seven arms stay unreached, each with a proof:
+``dnm_label_window.sv:83``, ``dnm_regs.sv:145``, ``272``, ``398`` and
+``415``, and ``dnm_table.sv:605`` and ``611``.
 
 The run times of the changed entries are given in the following table. Each
 is the shortest of three runs of the bench binary that the sign-off bench
@@ -212,6 +220,6 @@ Entry after the change                      Before  After
 
 The sign-off bench check passed all 16 items in 83 s, and ``make bench``
 passed every run in the simulator in 19 s with four threads, with the same
-workload figures. Not run: mutants, gate-level simulation
-and power, and the partition's bench list in ``designs/dnm_bank.json``,
-which still lists the entries without the new tests.
+workload figures. Mutants, gate-level simulation and power ran in release
+3.1's release runs (record ``release_3.1``), where the partition's bench list
+in ``designs/dnm_bank.json`` holds the same entries.

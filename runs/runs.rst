@@ -56,6 +56,8 @@ gating_route_01c  sign-off   +57.61    0         +16.92    n/a       n/a    n/a
 gating_route_01d  sign-off   +49.87    0         +15.29    n/a       n/a    13,204
 gating_route_01d  sign-off   +39.78    0         +16.31    n/a       n/a    114,290
 release 3.0       release    +39.78    0         +16.31    n/a       0      114,290
+eco_02            ECO        +39.78    0         +16.31    n/a       0      114,291
+release 3.1       release    +39.78    0         +16.31    n/a       0      114,291
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -115,3 +117,7 @@ flow at both levels and are judged by the sign-off command's slack, clocks,
 electrical, power and ir checks. Release 3.0 repeats run d in a clean clone
 from an empty build folder on commit 82165e3 with the release bars on
 commit da0695f, and its figures are theirs.
+Run eco_02 is release 3.0's layouts through the ECO stage for release 3.1's
+register port change, and release 3.1 repeats it in a clean clone from an
+empty build folder on commit 8bc2df8 with the release bars on commit
+2bdd8d8, and its figures are theirs.
