@@ -289,7 +289,9 @@ class Patch:
         self.routed_registers = {register_key(n): n for n, (m, _) in routed.insts.items() if routed.is_register(m)}
 
     def released_signatures(self):
-        for net in set(self.released.driver) | self.released.inputs:
+        # Sorted, so that of several equal released nets the same one is
+        # taken in every run, whatever the string hashing of the session.
+        for net in sorted(set(self.released.driver) | self.released.inputs):
             value = self.signatures.of(self.released, self.released_memo, net)
             self.released_by_signature.setdefault(value, []).append(net)
 
