@@ -104,6 +104,14 @@ reset wrapper's bypass gate and two inverters in series that drive one pin
 released reset net instead needs the patch to match nets across a
 restructured cone, which it does not do, so they stay.
 
+A first release build by ``make release-3.1`` gave a top DEF that differed
+from the one of ``make signoff``: one copied cell, ``eco_cell_29``, took
+another of two equal released nets as its input, and its place moved by
+54 nm. The patch took the first released net of a structure in the order of
+a Python set of names, which follows the session's string hashing. It now
+takes them in sorted order, and the patch is the same with any hash seed
+(seeds 1 and 2 compared), so the release rebuilds byte for byte.
+
 The stage's check proved the patched netlist equal to the new synthesis,
 and a run of the same check with ``test_mode`` free passed too (review
 R31-1 to R31-6, design review section 11). Sign-off's frozen check holds the
@@ -125,4 +133,6 @@ ECO equivalence                     patch without the points of                 
 sign-off electrical                 ECO repair of the whole block with the          two scan output pins at 0.346 ns against
                                     stages' slew margin                             0.32 ns
 ``test=reset_in_realign``           release 3.0's RTL                               18 of 48 cases end with ``reg_err``
+``make release-3.1`` against        the patch in set order                          top DEF md5 86fc06ae... against
+``make signoff``                                                                    cdf12f85..., 377 lines of difference
 ==================================  ==============================================  ==========================================
