@@ -175,7 +175,7 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	2.0:0b39f1fe1f3f40180feac762e16c398a564fbabd \
 	2.1:eaf7f68cfb9d78e920c917fed14698e7deb38e6e \
 	3.0:da0695f44222438205fb717541177f6f65399949 \
-	3.1:2bdd8d86927bef1925b6d6d2f60cdc814cfd6f41
+	3.1:63a1d236b6dbdab0b14164dca50fe70b9211b839
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
 # This commit's layouts are release 3.1, release 3.0's through the ECO stage.

@@ -9,16 +9,20 @@ Release 3.1 is release 3.0's layout through the ECO stage, with the
 register port's realignment after a core reset mended and ``ID`` at
 0x444E4D03 (design review DR-23, record ``eco_02``), and a grown testbench.
 ``make signoff SIGNOFF_OPTIONS=--record`` ran in a clean clone of commit
-8bc2df8 with an empty build folder beside the locked limits. It rebuilt
+2eb5e63 with an empty build folder beside the locked limits. It rebuilt
 release 3.0 from commit da0695f (its final DEFs equal release 3.0's byte for
 byte), took both levels through the ECO stage, signed each level off whole,
 ran flat timing, the PLL check and the project's checks, and recorded the
-figures (commit 2bdd8d8). Then ``signoff run --release`` ran at each level
-on the same layouts in that clone, moved to commit 2bdd8d8, ``make
+figures, which equal those already in ``runs/signoff.csv``. Then ``signoff run --release`` ran at each level
+on the same layouts in that clone, moved to commit 63a1d23, ``make
 handoff`` gathered the views and ``make power-groups`` read each level's
 ``make signoff`` output. The final DEFs have md5
 01eacf2c435272b9c4715cb2164369f3 (partition, release 3.0's) and
-cdf12f8507a85f4dc3b2e7a6c3a391b8 (top), the same in the working build.
+86fc06aecea2e7028cb9358201d4c7b2 (top), the same in the working build and
+in make release-3.1. An earlier release build on commit 2bdd8d8 showed
+that the ECO patch chose between equal nets by hash order; its runs passed
+as these did, and it was made again once the patch chose in sorted order
+(record eco_02).
 
 2. Verdicts
 ===========
@@ -27,7 +31,7 @@ The verdict lines of the steps were:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_OPTIONS=--record (22 minutes)
+   make signoff SIGNOFF_OPTIONS=--record (21 minutes)
      SIGNOFF PASS dnm_bank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
      SIGNOFF PASS millau_dnm: 30 passed; not applicable: antenna, rebuilt, faults, record
      flat timing: every session passed
@@ -47,7 +51,7 @@ check held the top to release 3.0's ports, pin shapes, pin order, outline,
 placement and clock tree (with the two removed cells listed) and the
 partition to its ports, netlist, clock tree and logic, and the goals check
 passed ``power_mw`` at both levels. The hand-off manifest names layout
-release 3.1 and commit 2bdd8d8. ``make release-3.1`` rebuilds it.
+release 3.1 and commit 63a1d23. ``make release-3.1`` rebuilds it.
 
 3. Targets before and after
 ===========================

@@ -119,5 +119,5 @@ from an empty build folder on commit 82165e3 with the release bars on
 commit da0695f, and its figures are theirs.
 Run eco_02 is release 3.0's layouts through the ECO stage for release 3.1's
 register port change, and release 3.1 repeats it in a clean clone from an
-empty build folder on commit 8bc2df8 with the release bars on commit
-2bdd8d8, and its figures are theirs.
+empty build folder on commit 2eb5e63 with the release bars on commit
+63a1d23, and its figures are theirs.

@@ -12,7 +12,7 @@ PLL in a vertical spine between the partitions.
 
 ![Routed top level, 552 x 225.988 um](runs/top_small.png)
 
-This is release 3.1, made from commit 2bdd8d8 (record
+This is release 3.1, made from commit 63a1d23 (record
 `runs/release_3.1.rst`). It is release 3.0's layout through the ECO stage,
 with one fault of the register port mended: a core reset too short for
 `PLL_STATUS[1]` to show, coming while the last realignment's acknowledge
@@ -38,8 +38,8 @@ and the integration notes (`doc/integration.rst`).
 The targets of the requirements at the 1.1 GHz speed grade, with the power
 goals of release 3.0, and the results of releases 3.0 and 3.1 are given in
 the following table. Every release 3.1 figure comes from `make signoff` run
-from an empty build folder on commit 8bc2df8, followed by `signoff run
---release` at both levels on commit 2bdd8d8 (record
+from an empty build folder on commit 2eb5e63, followed by `signoff run
+--release` at both levels on commit 63a1d23 (record
 `runs/release_3.1.rst`), except where the run column names another.
 
 | Target | Limit | Release 3.0 | Release 3.1 | Run |
@@ -130,7 +130,7 @@ there. The releases are given in the following table.
 
 | Release | Commit | Layouts | Record | Change |
 |---|---|---|---|---|
-| 3.1 | 2bdd8d8 | ECO on release 3.0's | `runs/release_3.1.rst` | register port realignment, ID 0x03, testbench, bench time, gate runs on netlists |
+| 3.1 | 63a1d23 | ECO on release 3.0's | `runs/release_3.1.rst` | register port realignment, ID 0x03, testbench, bench time, gate runs on netlists |
 | 3.0 | da0695f | own, 0.909 ns, release 2.0's floorplan | `runs/release_3.0.rst` | clock gating of every memory clock and the top's holding registers |
 | 2.1 | eaf7f68 | release 2.0's | `runs/release_2.1.rst` | testbench and records: divider 11 in the bench, mutant 30 caught, control mutants proved, power by group |
 | 2.0 | 0b39f1f | own, 0.909 ns | `runs/release_2.0.rst` | 1.1 GHz speed grade, the register port's power-on order |
@@ -230,7 +230,7 @@ CI needs no history of the releases.
 `make signoff` rebuilds release 3.0 from its commit, takes its layouts
 through the ECO stage at both levels, runs the sign-off command whole on the
 partition and then on the top, and runs flat timing, the PLL check and the
-project's own checks. On a machine with 15 cores and 47 GB it took 22
+project's own checks. On a machine with 15 cores and 47 GB it took 21
 minutes for release 3.1 from an empty build folder. `make signoff
 SIGNOFF_OPTIONS=--record` also records the sign-off figures in
 `runs/signoff.csv`. With `ECO_BASE_RELEASE=` empty, make takes the final
