@@ -1593,6 +1593,6 @@ static drop, VDD                0.204% and 1.093%          0.207% and 1.094%
 top lines and branches          98.6% and 92.2%            99.4% and 98.3%
 mutants, top                    29 of 30, control 20 of    30 of 30, control 20 of
                                 20                         20
-bench, all runs                 40 to 42 s                 16.4 and 18.6 s
+bench, all runs                 40 to 42 s                 17.4 and 18.9 s
 action SRAMs clocked            25.6% and 0.0%             12.6% and 13.0%
 ==============================  =========================  =========================

@@ -38,7 +38,7 @@ The verdict lines of the steps were:
      [INFO FLW-0067] PLL conditions met
      project checks: 8 passed, 0 failed
      5 passed, 0 failed
-   signoff run signoff/dnm_bank.toml --release and signoff/millau_dnm.toml --release (19 minutes)
+   signoff run signoff/dnm_bank.toml --release and signoff/millau_dnm.toml --release (17 minutes)
      SIGNOFF PASS dnm_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
      SIGNOFF PASS millau_dnm: 31 passed; not applicable: antenna, rebuilt, faults
    make handoff
@@ -85,7 +85,7 @@ coverage, lines and branches          top 98.6% and 92.2%, partition 100%       
 mutants                               partition 30 of 30, top 29 of 30          partition 30 of 30, top 30 of 30          85%
 control mutants                       20 of 20 and 20 of 20                     20 of 20 and 20 of 20 (one more           70%
                                                                                 replaced as proved equal)
-bench, RTL simulation of all runs     40 and 41 s                               partition 16.4 s, top 18.6 s              40 s (36 s project)
+bench, RTL simulation of all runs     40 and 41 s                               partition 17.4 s, top 18.9 s              40 s (36 s project)
 ====================================  ========================================  ========================================  ======================
 
 The top's mutant 6, ``request_seq_seen`` stuck at 0 in ``response_abandon``,

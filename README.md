@@ -67,7 +67,7 @@ from an empty build folder on commit 2eb5e63, followed by `signoff run
 | Coverage, lines and branches | >= 90% | top 98.6% / 92.2%, partition 100% / 100% | top 99.4% / 98.3%, partition 100% / 100% | release 3.1 |
 | Mutants | >= 85% caught | top 29 of 30, partition 30 of 30 | top 30 of 30, partition 30 of 30 | release 3.1 |
 | Control mutants | >= 70% caught | top 20 of 20, partition 20 of 20 | top 20 of 20, partition 20 of 20 | release 3.1 |
-| Bench, all runs | under 40 s (command), 36 s (project) | 40 to 42 s | 16.4 s partition, 18.6 s top | release 3.1 |
+| Bench, all runs | under 40 s (command), 36 s (project) | 40 to 42 s | 17.4 s partition, 18.9 s top | release 3.1 |
 | Layouts of release 3.0 | sign-off's frozen check | (release 2.0's floorplan) | top: ports, pins, pin order, outline, placement, clock tree; partition: ports, netlist, clock tree, logic | release 3.1 |
 | Partition sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | release 3.1 |
 | Top sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | release 3.1 |
