@@ -97,7 +97,7 @@ response fields' data, and with an answer given and not yet taken at a
 core reset the mutant turns it into `reg_err`. Test `core_reset_access`
 catches it since section 7.3 bounds that window (design review DR-22).
 
-The bench gained seven tests in existing entries, so the list is still
+The bench gained six tests in existing entries, so the list is still
 twelve: `core_reset_access`, `reset_in_realign`, `realign_slow` and
 `realign_held` around the register port's resets, `command_corners` and
 `capture_power_on` for the branches that clock gating left unreached, whose
