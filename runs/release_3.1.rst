@@ -185,3 +185,9 @@ added. The review of the realignment change did not cover resets from lock
 loss or a PLL stop request in the realign tail, a register reset there, or
 the gate-level bench on the ECO netlist, which the sign-off command's
 gate-level check ran with the release bench.
+
+``make release-3.1`` on commit 3f2d5ec rebuilt both levels from commit
+63a1d23 with the same final DEFs, byte for byte. Local CI (``.ci/run``
+with an empty home folder, in a clean clone of commit 3179173, which adds
+these records to the release commit) passed 14 of 14 steps in 11.4
+minutes.
