@@ -306,11 +306,11 @@ module dnm_regs (
   // ---------------------------------------------------------------------------
   // Core side of the crossing
   // ---------------------------------------------------------------------------
-  // The realign request crosses to the register side, so it is state bit 0.
-  typedef enum logic [1:0] {
-    ALIGN_WAIT_LOW  = 2'b00,
-    ALIGN_WAIT_HIGH = 2'b01,
-    ALIGN_DONE      = 2'b10
+  // The state is the realign request itself, which crosses to the register
+  // side, so it stays a single register bit.
+  typedef enum logic {
+    ALIGN_DONE      = 1'b0,
+    ALIGN_WAIT_HIGH = 1'b1
   } align_state_t;
 
   align_state_t align_state;
@@ -327,26 +327,12 @@ module dnm_regs (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       align_state <= ALIGN_WAIT_HIGH;
-    end else begin
-      case (align_state)
-        ALIGN_WAIT_LOW: begin
-          if (!realign_ack_seen) begin
-            align_state <= ALIGN_WAIT_HIGH;
-          end
-        end
-        ALIGN_WAIT_HIGH: begin
-          if (realign_ack_seen) begin
-            align_state <= ALIGN_DONE;
-          end
-        end
-        default: begin
-          align_state <= ALIGN_DONE;
-        end
-      endcase
+    end else if (realign_ack_seen) begin
+      align_state <= ALIGN_DONE;
     end
   end
 
-  assign realign_req = align_state[0];
+  assign realign_req = align_state;
 
   assign core_issue = core_rst_n
                    && (align_state == ALIGN_DONE)

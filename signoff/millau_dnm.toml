@@ -192,8 +192,3 @@ reason = "u_row_wdata_gate opens on op_state == OP_STAGE_WRITE (line 690), the o
 module = "dnm_table"
 text   = ["end else if (edge_err_valid) begin"]
 reason = "u_ecc_last_gate opens on !rst_n || edge_err_valid (line 854), the two arms of ECC_LAST"
-
-[[coverage.exclude]]
-module = "dnm_regs"
-text   = ["ALIGN_WAIT_LOW: begin", "if (!realign_ack_seen) begin"]
-reason = "align_state never holds ALIGN_WAIT_LOW: every core reset writes ALIGN_WAIT_HIGH (line 329), the power-on is a core reset, and no arm writes ALIGN_WAIT_LOW"
