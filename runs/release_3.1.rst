@@ -175,7 +175,87 @@ gates of the RTL run judged against their stated enables and the rest at
 their pins or reset term; its three faulty netlist copies fail (record
 ``clock_gates_03``).
 
-7. Not run
+7. Release notes
+================
+
+The register port's realignment after a core reset was mended. In release
+3.0 a core reset too short for ``PLL_STATUS[1]`` to show, coming while the
+acknowledge of the last realignment still stood, let the register side
+issue an access that the core then refused with ``reg_err``. The core side
+waited for that acknowledge to fall with its request low, and the register
+side found the crossing ready in between. The core side now raises its
+realign request in every core reset, also while the last acknowledge
+stands, and that acknowledge then serves the new reset. Test
+``reset_in_realign`` shows the fault on release 3.0's RTL (section 5).
+
+The change went through an independent review (design review, section 11),
+whose findings R31-1 to R31-6 each have a fix or a reason and a run, and
+which left out the cases listed in section 8. The interface specification,
+section 7.3, now says what an outstanding access is, bounds the answered
+access that may end either way to one answered less than one ``reg_clk``
+cycle before ``rst_n`` falls, and states the first access after a reset too
+short to show. The design specification, section 14, describes the
+release. The ECO stage patched release 3.0's routed top with 14 cells added,
+2 removed and 45 nets rerouted, and no repair buffer, and the patched
+netlist was proved equal to the new synthesis. The partition left the stage
+as released, so its layout is release 3.0's byte for byte.
+
+Release 3.0's README, records and ``tb/pending`` held that the top's mutant
+6 only opens the response gate wider, which changes no register. The term
+also selects the response fields' data, and with an answer given and not
+yet taken at a core reset the mutant turns that answer into ``reg_err``.
+``core_reset_access`` catches it since section 7.3 bounds that window
+(design review DR-22), and ``tb/pending`` is empty and removed.
+
+The six new tests stand in existing entries, so the bench list still holds
+twelve. ``command_corners`` and ``capture_power_on`` reach branches that
+clock gating had left unreached. The other unreached arms are excluded with
+their proofs or listed (record ``coverage_31``), and the top's branch
+coverage is above release 2.1's 96.6%. The workload takes its actions by a
+stride across all 4,096 at an unchanged rate. The bench's time had gone to
+one register wait per inlined call of ``reg_sync``, each a trigger of its
+own polled in every delta cycle, and not to the clock gates. One shared wait
+halves it, and each level's runs take under 36 s together (record
+``bench_time_01``). The gate runs' harnesses share one copy of the power-on
+and sweep wait (record ``clock_gates_03``). ``make slvt-paths`` gives the
+worst path and the leakage of every SLVT cell, and shows that the
+partition's rise to 4.25% came from the repair after the clock tree and
+costs 8.13 uW (record ``slvt_31``).
+
+The following stayed open in release 3.1:
+
+* ``ALIGN_WAIT_LOW`` is unreachable and stays in the layout, its arms
+  excluded from coverage with the proof. The ECO copies the core reset
+  condition in six cells, five of them SLVT, since its patch does not match
+  nets across a restructured cone (design review R31-3 and R31-5).
+* A core-side access that the register side holds for the realign
+  handshake may end either way when a reset too short to show comes
+  meanwhile, as section 7.3 states (R31-1).
+* Seven of the top's branch arms stay unreached and in the count, each with
+  a proof that it cannot be reached, and two reached arms have no effect
+  that the ports show (record ``coverage_31``).
+* The partition's 478 SLVT cells stay, on paths with +49.6 ps or more. A
+  repair limited to failing paths and an RVT swap are left for a later
+  layout release.
+* On the netlists, 40 register gates (8 of the top's and the partition's
+  32) are judged at their own cell pins alone, and 6 more on their reset
+  term alone, because their stated enables rest on signals that the
+  netlists no longer show.
+* The top's gated trees are built before the register tree, which raised
+  the top's mean register arrival from 282 to 297 ps. Every timing and port
+  skew check passes.
+* The memory saving is an estimate like power and drop, and the PLL figures
+  at divider 11 are for the clocking team to confirm (integration notes,
+  section 10).
+* The gate-level runs have no delays, and the window of design review R8-1
+  cannot occur in simulation (record ``reset_hazards_01``).
+* The speed grade and the layout release cannot be read from the block
+  (design review, DR-17). Release 3.1's ``ID`` tells it from the releases
+  before it.
+* The kit's SRAMs and the PLL are empty cells in the GDS, and the harnesses
+  in ``tests/`` still repeat some steps of the bench in ``tb/``.
+
+8. Not run
 ==========
 
 The gate runs ran with ``scan_en`` at 0. The bench ran at seed 1 only. The
