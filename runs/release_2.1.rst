@@ -79,7 +79,7 @@ reference slew at the PLL             15.1 ps                                   
 rate                                  3,319 cycles per 1,000 names                  4,000
 four-state reset                      12,450 samples, none unknown                  none unknown
 scan shift                            2 partition and 12 top chains, each exact     1,500 flops
-coverage, lines and branches          top 98.6% and 96.6%, partition 100%          90%
+coverage, lines and branches          top 98.6% and 96.6%, partition 100%           90%
 mutants                               partition 30 of 30, top 30 of 30; control     85%; control 70%
                                       20 of 20 and 18 of 20
 ====================================  ============================================  ======================
