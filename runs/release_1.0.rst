@@ -343,7 +343,38 @@ The flat hold path, from the flat timing of release 1.0 at FF:
    ...
                                     17.53   slack (MET)
 
-6. Open
+6. Release notes
+================
+
+Release 1.0 is signed off at both levels at the outline derived at RTL
+freeze, with both die-area goals met, and the RTL is frozen at the
+netlists of runs bank_signoff_01 and top_signoff_01. Flat timing closes in
+both modes at SS and FF, the PLL conditions hold after routing, and the
+project's checks hold the port budgets in all four placements. The targets
+that section 3 does not give, with the limits in force at release 1.0, are
+given in the following table.
+
+====================================  ============================================  ========================
+Target                                Result                                        Limit
+====================================  ============================================  ========================
+clock                                 1.0 GHz, met at both levels and flat          1.0 GHz
+static drop from the bumps, top       VDD 1.42%, VSS 1.37%, VDDPLL 0.14%            1.5%
+static drop, partition                0.139%                                        0.5%
+die outline                           230 x 110.5 um and 552 x 225.988 um           area goals
+partition port budgets                960 ports, worst +74.2 ps                     350 ps in, 350 ps out
+rate (bench ``test=workload``)        3,319 cycles per 1,000 names                  4,000
+scan chains                           12, longest 1,460                             1,500 flops
+coverage, lines and branches          top 98.6% and 96.6%, partition 100% and 100%  90%
+====================================  ============================================  ========================
+
+Two control mutants of the top survive. They change no value that the
+design uses (record top_signoff_02). Three concurrent cases of the
+interface specification, section 8, have no test that makes the requests
+meet. Of the 16 minutes of ``make signoff``, the partition's layout and
+views took under a minute, its sign-off about 5 minutes, the top's layout a
+minute, its sign-off 9 minutes and the rest under a minute.
+
+7. Open
 =======
 
 Nothing is listed in ``signoff/pending``. Power, static drop and paths
