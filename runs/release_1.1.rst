@@ -293,7 +293,45 @@ The flat hold path:
    ...
                                     17.53   slack (MET)
 
-5. Open
+5. Release notes
+================
+
+Release 1.1 changes the identification register to 0x444E4D02, whose low
+byte is now the revision (interface specification, section 6.2). It is the
+release's one RTL change, so the register carries the release. The change
+was made on release 1.0's routed databases by the ECO stage (design
+specification, section 11, record ``eco_01``). Of the 12 cells that it
+added at the top, 10 serve the change, one is a slew buffer and one a hold
+buffer, and 6 cells of the old cones were reused where they stood. The
+stage's netlist is proved equal to the new synthesis, and the stage was
+seen to fail on an incomplete patch and to repair a spoiled constraint to
+zero violations (record ``eco_01``). It takes a net from the layout only
+where its structure equals a released net's, so its 10 new cells may not be
+the fewest. With ``ECO_BASE_RELEASE=`` on the command line, make builds the
+current RTL through the whole flow instead of the ECO stage, and CI builds
+the partition's views through the flow's own route stage, so that a clone
+needs none of the release's history.
+
+Four tests now make the requests of the interface specification, section
+8, meet that had no such test, and they found no fault. Every request pair
+of that section has such a test. Control mutant 106 survives although a
+test now makes row operations and first steps meet in one partition (design
+review, section 6). The sign-off command's frozen check judges the
+partition against the released netlist only, because it refuses a start
+layout that equals the final one. The top's static drop is pessimistic,
+because the analysis counts every SRAM with its Liberty power on top of its
+stated load (design specification, section 8).
+
+The power figures of the documents now say what the analysis counts, the
+routed utilization check holds the one-point band, the partition's input
+budget in its configuration is the 350 ps of the constraints, and the
+release records give the worst paths (design review, section 5). Release
+1.0 is built again with ``make release-base``, which extracts commit
+9177173 into ``build/release_1.0/src`` and runs its own flow there, or with
+``git checkout 9177173`` and ``make signoff``. The rebuilt DEFs equal the
+release's byte for byte.
+
+6. Open
 =======
 
 The partition's frozen check compares the netlist only, and its layout's
