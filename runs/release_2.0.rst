@@ -167,7 +167,63 @@ The top's hold path:
                               0.0957    0.2195   library hold time
                                         0.0146   slack (MET)
 
-5. Not run or not checked
+5. Release notes
+================
+
+Release 2.0 is the 1.1 GHz speed grade. It is release 1.1's block laid out
+again by the whole flow at 0.909 ns on the same outlines, with the top's
+ports, pins, pin order and outline of release 1.1, so a chip takes it in
+place of release 1.1 without a floorplan change. A part starts at 1.0 GHz,
+and software raises it to 1.1 GHz by the divider sequence (interface
+specification, section 7.7). The constraints move ``core_clk`` and the
+forwarded clocks to 0.909 ns in the functional mode and change nothing
+else.
+
+The first placed runs were read by class before any closure work (record
+``grade_place_01``). The partition's two paths at the SRAM closed by
+physical means, so the fallback register stage was not taken and the
+partition's RTL is that of release 1.1. Each SRAM clock tap is placed on its
+measured arrival, 40 ps before the mean register arrival, and the
+partition's port budgets are re-split to 340 ps in and 300 ps out (design
+specification, section 7). At the top, ``name_clk`` leaves from the tree net
+of its capture registers, so the name inputs need no hold buffers at the
+port, and in shift mode the name and result ports count from the forwarded
+clocks. The north-edge pins come from a pin map of release 1.1's layout
+(record ``grade_route_01``). Three hold buffers that global routing's repair
+puts back at the capture flop of the worst name path stay on it, where the
+path keeps +52.2 ps.
+
+The register port changed in one respect. At a power-on the divider and the
+bypass take their reset values one ``reg_clk`` edge after the PLL reset pin
+is asserted, and an access waits for the power-on reset to end, because at
+divider 11 the divider moved in the same edge as the pin (design review,
+sections 7 and 8). Software sees no difference, and ``ID`` still reads
+0x444E4D02, so the hand-off manifest names the layout release. The RTL was
+frozen at the netlists of runs bank_signoff_01 and top_signoff_01. Since
+then release 1.1 changed the identification register and release 2.0 the
+register port's power-on order, with the reasons in the design review.
+
+The testbench is held as in release 1.1. The speed grade's runs beside it
+take the divider sequence to 11 in mid-traffic, each reset alone during and
+after it, both resets together at divider 11, and an access in the first
+cycle after each, and each was seen to fail on a changed copy of the
+design. The full bucket run catches the top's mutant 30, and control
+mutants 94 and 106 survive as in release 1.1 (design review, section 6).
+Both die-area goals are met, and nothing is listed in ``signoff/pending``.
+
+The speed grade cannot be read from the block, and a readable grade field
+is left to the next functional release (design review, DR-17). The register
+port's two faults found by reasoning (design review, R8-1 and R8-4) have no
+test, because the simulator releases both reset synchronizers together and
+samples the power-on reset on one side of an edge. The PLL's figures at
+divider 11 are for the clocking team to confirm (integration notes, section
+10). Release 1.1 is built again with ``make release-1.1``, which extracts
+commit d5056e7 into ``build/release_1.1/src`` and runs its own flow there,
+and likewise releases 1.0 and 2.0. With ``ECO_BASE_RELEASE=2.0``, make
+takes the final layouts from the ECO stage on release 2.0's layouts,
+rebuilt from its commit.
+
+6. Not run or not checked
 =========================
 
 The PLL's figures at divider 11 are the clocking team's for the 1.0 GHz
