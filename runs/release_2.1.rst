@@ -227,7 +227,32 @@ The top by unit and by register group is given in the design
 specification, section 12.4, from the same runs. The SRAM and register file
 figures rest on typical-only views and the stated loads, and are estimates.
 
-7. Not run or not checked
+7. Release notes
+================
+
+Release 2.1 closes the verification items that release 2.0 left to the
+testbench, which had been held as in release 1.1 through the speed grade.
+Nothing in the bench was removed. The workload raises the core clock to
+divider 11 by the sequence of the interface specification, section 7.7,
+before its traffic, and ``speed_divider`` and ``speed_both_resets`` check
+each result against the reference model. The PLL model now judges a
+divider move against its reset pin after the move, so it fails on release
+1.1's register port, which its old check passed. The reset hazard runs
+drive design review R8-1, R8-4 and R8-5 as the review states them. Flat
+timing of release 2.0's layouts with the core clock at 1.0 ns passes at SS
+and FF (integration notes, section 10.3).
+
+Release 1.1's routed netlist fails the divider-11 runs by its power-on
+order alone. The bench's twelve entries take 31 to 37 s of RTL simulation,
+close to the sign-off command's 40 s mark, which a loaded machine passes
+(41 s in one partition run of CI, which the command notes and passes), so
+the speed grade's two single-reset runs stay in ``tests/`` (record
+``bench_21``). The speed grade cannot be read from the block, and a
+readable grade field is left to the next functional release (design
+review, DR-17). The three hold buffers at the capture flop of the worst name
+path stay, where the path keeps +52.2 ps (record ``grade_route_01``).
+
+8. Not run or not checked
 =========================
 
 The following was not run, not checked or is still open:
