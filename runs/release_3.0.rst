@@ -229,7 +229,44 @@ register tree is built after the gated trees so that it counts their depth,
 and its mean register arrival rose from 282.2 ps to 297.1 ps, which moves
 the name and result budgets' reference with it (record ``gating_route_01``).
 
-8. Not run
+8. Release notes
+================
+
+The 30 register gates of the top serve the register groups that hold their
+value in at least 90% of the workload's cycles. The function, the rate, the
+outlines and the pins seen by the chip do not change. Every memory wrapper
+gates each of its clock pins with the clock gate wrapper, on the memory's
+own enable at the top and on the chip enable without the reset in the
+partition, and asserts that the memory's enable implies its gate's. The
+top's register groups are gated on their load enable, synchronous reset and
+clears, so a core reset alone reaches every gated register (design review
+DR-19). In the layout each memory gate takes the place of the SRAM clock tap
+buffer with the tap's drive, and the partition's SRAM gates hang on two
+leaf buffers of their own. The top's gated trees are built before the
+register tree, and every timing and port skew check passes. A compiled SRAM
+would save less than the kit's memory views show (design specification,
+section 13.4).
+
+``make clock-gates`` checks every gate against its stated enable at every
+core clock edge in both directions and reports each gate's open shares.
+``make gated-reset`` makes a core reset alone while idle, with the fence
+pending and the counters non-zero, and the four-state run requires each
+reset gate to give a clean edge in reset. Design review DR-19 to DR-21
+each have a run beside the bench. Release 2.1's control mutants 94 and 106
+are no longer in the mutant draw. Mutant 94 now changes the outputs and the
+bench catches it, and the proof of 106 still runs in CI (design review,
+section 9).
+
+The bench took 31 to 37 s before the gated clocks, and the speed grade's
+two single-reset runs stay in ``tests/`` (record ``bench_21``). The speed
+grade and the layout release cannot be read from the block (design review,
+DR-17). The clock gate, gated reset and reset hazard harnesses each repeat
+the power-on and the sweep wait, which are not yet shared. Release 2.0 is built again with ``make
+release-2.0`` (likewise 1.0, 1.1, 2.1 and 3.0), and with
+``ECO_BASE_RELEASE=2.0`` make takes the final layouts from the ECO stage on
+release 2.0's layouts instead.
+
+9. Not run
 ==========
 
 The runs of the gates were made at divider 10 with ``scan_en`` at 0 and on
