@@ -9,3 +9,8 @@
 # the rules in force each time the constraints source that script again.
 set ::env(PLATFORM_DIR) $platform
 set_extraction_rules_file -flow $platform/rcx_patterns.rules
+
+# Setup repair before routing sizes every cell of the block together unless
+# told otherwise, also on paths that meet. A block whose setup_repair_scope
+# is failing has it change the cells of failing paths alone.
+set setup_repair_options [dict create all {} failing {-few_cells}]
