@@ -43,3 +43,19 @@ set_dont_use $::env(FLOW_DONT_USE)
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/session.tcl]} {
   source $::env(FLOW_HOOKS)/session.tcl
 }
+
+# Options of setup repair for the block's setup_repair_scope, all cells or
+# those of failing paths, as the tool hook gives them
+proc setup_repair_options {} {
+  set scope all
+  if {[info exists ::setup_repair_scope]} {
+    set scope $::setup_repair_scope
+  }
+  if {![info exists ::setup_repair_options]} {
+    if {$scope eq "all"} {
+      return {}
+    }
+    utl::error FLW 60 "no setup repair options for scope $scope"
+  }
+  return [dict get $::setup_repair_options $scope]
+}

@@ -47,7 +47,13 @@ source flow/common/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}[setup_repair_options]
+
+# Spare setup slack beyond the margin goes back to leakage and area, in
+# blocks that ask for it
+if {[info exists power_recovery] && $power_recovery} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

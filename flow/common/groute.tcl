@@ -25,7 +25,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 source flow/common/constraints.tcl
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}[setup_repair_options]
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Further modes and margins of a block's own

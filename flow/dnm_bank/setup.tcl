@@ -104,6 +104,14 @@ set macro_clock_lead  40
 set setup_margin      20
 set hold_margin       15
 
+# Setup repair after the tree changes only the cells of failing paths.
+# Sizing the whole block swapped 1,603 cells in release 3.0, most on paths
+# that met. The slack that paths keep beyond the margin then goes to
+# leakage: placement's own repair leaves some 550 SLVT cells, most of them
+# on paths that meet by far.
+set setup_repair_scope failing
+set power_recovery    1
+
 # Percent of each slew and load limit kept in hand for routing
 set slew_margin       10
 
