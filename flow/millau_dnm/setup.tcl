@@ -183,6 +183,11 @@ set tap_delay         40
 # Tree nets that each SRAM gate tries once its arrival can be measured
 set macro_gate_tries  6
 
+# Cell of the RTL's register clock gates. The depth behind the deepest gate
+# sets the latency of the whole register tree, and the wrapper's ICGx1
+# drives its registers through one more level of buffers.
+set register_gate_cell ICGx4_ASAP7_75t_L
+
 # A forwarded clock leaves at the mean arrival of the registers behind its
 # own ports, not of all registers. The name port's capture registers stand at
 # the north edge, where the tree arrives later than its mean, and a name_clk
@@ -216,6 +221,13 @@ set buffer_outputs    1
 set setup_margin      20
 set hold_margin       15
 set slew_margin       10
+
+# Setup repair before routing changes only the cells of failing paths, and
+# the slack beyond the margin then goes to leakage. Sizing the whole block
+# after the tree swapped 5,543 cells to another threshold on one run and
+# left 13.1% of the cells SLVT.
+set setup_repair_scope failing
+set power_recovery    1
 
 # Global routes read hold at the fast corner a few ps better than the
 # extracted layout, so repair on them aims further.
