@@ -178,17 +178,16 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	3.1:63a1d236b6dbdab0b14164dca50fe70b9211b839
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-# This commit's layouts are release 3.1, release 3.0's through the ECO stage.
-# Sign-off holds them to release 3.0's layouts: the top's ports, pins, pin
-# order, outline, placement and clock tree, and the partition's ports,
-# netlist, clock tree and logic.
-LAYOUT_RELEASE := 3.1
-FROZEN_RELEASE := 3.0
+# This commit's layouts are release 4.0, laid out again from RTL by this
+# flow. Sign-off holds them to release 3.1's layouts: the top's ports, pins,
+# pin order and outline, and the partition's ports, pins and outline.
+LAYOUT_RELEASE := 4.0
+FROZEN_RELEASE := 3.1
 
 # A functional ECO takes the final layout from the ECO stage on the routed
 # layouts of the release that ECO_BASE_RELEASE names. Empty, the final layout
 # comes from this flow's route stage.
-ECO_BASE_RELEASE ?= 3.0
+ECO_BASE_RELEASE ?=
 RELEASE_DIR := build/release_$(ECO_BASE_RELEASE)
 ECO_BASE := $(RELEASE_DIR)/src/build/$(BLOCK)
 ECO_DIR = $(abspath $(shell readlink -f $(BUILD)))/eco
@@ -435,12 +434,22 @@ path-classes: $(BUILD)/$(PATH_STAGE).odb
 	@cat $(BUILD)/reports/classes_$(PATH_STAGE).rpt
 
 # Worst setup path through every SLVT cell of the routed layout, at SS
-slvt-paths: $(BUILD)/final.odb
+slvt-paths:
 	@echo "SLVT paths: report in $(BUILD)/reports/slvt_paths.rpt"
 	@SLVT_REPORT=$(BUILD)/reports/slvt_paths.rpt \
 		$(call pnr_run,checks/slvt_paths.tcl,$(BUILD)/logs/slvt_paths.log) || \
 		{ grep -E 'ERROR' $(BUILD)/logs/slvt_paths.log | tail -n 5; exit 1; }
 	@python3 -B checks/slvt_paths.py --report $(BUILD)/reports/slvt_paths.rpt --libs "$(FLOW_LIBS_TYPICAL)"
+
+# Late clock arrival at SS at every register of the core clock, gated and
+# ungated, and at those on the block's port paths
+clock-arrivals:
+	@echo "clock arrivals: $(TOP), log in $(BUILD)/logs/clock_arrivals.log"
+	@CLOCK_SOURCE_PIN=$(or $(CLOCK_SOURCE_PINS),$(CLOCK_PORTS)) FLOW_CORNERS=ss \
+		$(call pnr_run,checks/clock_arrivals.tcl,$(BUILD)/logs/clock_arrivals.log); status=$$?; \
+		grep -h '^CLOCK ARRIVALS' $(BUILD)/logs/clock_arrivals.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^CLOCK ARRIVALS port registers' $(BUILD)/logs/clock_arrivals.log; then \
+			grep -h 'ERROR' $(BUILD)/logs/clock_arrivals.log | tail -n 5; exit 1; fi
 
 # The committed layout pictures, scaled down from each level's final picture
 pictures:
@@ -448,7 +457,7 @@ pictures:
 	convert build/millau_dnm/final.png -resize 1195x runs/top_small.png
 	convert build/dnm_bank/final.png -resize 1759x runs/bank_final.png
 
-.PHONY: pictures slvt-paths
+.PHONY: pictures slvt-paths clock-arrivals
 
 # PLL keep-out, wiring and pin slews of the routed top
 pll-check: $(BUILD)/final.odb

@@ -83,14 +83,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 3.1 is release 3.0's layout through the ECO stage, which leaves the
-# partition as it was. The start is the released netlist: the released DEF
-# equals the final one byte for byte, and sign-off refuses a start that is
-# the final layout itself.
+# Release 4.0 is laid out again from RTL on release 3.1's outline and pins
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_3.0/src/build/dnm_bank/final.v"
-keep  = ["ports", "netlist", "clock_tree", "logic"]
+start = "build/release_3.1/src/build/dnm_bank/final.def"
+keep  = ["ports", "pins", "outline"]
 
 # ------------------------------------------------------------------------------
 # Power

@@ -103,13 +103,11 @@ modes  = ["func"]
 reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
 
 # ------------------------------------------------------------------------------
-# Release 3.1 is release 3.0's layout through the ECO stage
+# Release 4.0 is laid out again from RTL on release 3.1's outline and pins
 # ------------------------------------------------------------------------------
 [frozen]
-start  = "build/release_3.0/src/build/millau_dnm/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_25248_", "_24747_"]
-reason = "the two cells of the released cones of u_regs.align_state[0] and u_regs.reg_rdata[0] that the ECO's new cones leave without a load, which the stage removes"
+start = "build/release_3.1/src/build/millau_dnm/final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Power
