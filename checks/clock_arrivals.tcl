@@ -100,6 +100,47 @@ foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
     lappend free_arrivals $arrival
   }
 }
+# Depth behind each clock gate of the RTL: the mean arrival of its
+# registers after its clock pin, deepest first
+set gate_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match BUF* [[$sink getMaster] getName]]} {
+        lappend pending [[$sink findITerm Y] getNet]
+      } else {
+        set sink_name [get_full_name [sta::db_inst_to_sta $sink]]
+        if {[dict exists $arrival_of $sink_name]} {
+          lappend pins [dict get $arrival_of $sink_name]
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set clock_pin [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+  set gate_mean [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
+  lappend gate_rows [list [expr {$gate_mean - $clock_pin}] [$inst getName] [[$inst getMaster] getName] \
+    [llength $pins] $clock_pin $gate_mean]
+}
+foreach row [lsort -real -decreasing -index 0 $gate_rows] {
+  lassign $row depth name master count clock_pin gate_mean
+  puts [format "CLOCK ARRIVALS gate %s (%s): %d registers, clock pin %.1f ps, registers %.1f ps, depth %.1f ps" \
+    $name $master $count $clock_pin $gate_mean $depth]
+}
+
 set mean [summary all $all_arrivals]
 summary gated $gated_arrivals
 summary ungated $free_arrivals
