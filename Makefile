@@ -716,7 +716,7 @@ clock-gates-fault:
 
 .PHONY: clock-gates clock-gates-fault
 
-# The same run on release 3.0's routed netlists of both levels, with the
+# The same run on the routed netlists of both levels, with the
 # kit's cell models, at CLOCK_GATES_NETLIST_DIVIDER. The probes sit on each
 # gate cell's pins, since the top's hierarchy is flattened, and every gate is
 # judged against its own ENA and SE pins. The edge SRAM gates are also judged
@@ -739,9 +739,10 @@ CLOCK_GATES_NETLIST_EDIT_ram0_open := /u_ram0\.u_clock_gate\.u_icg /,/;/s/\.ENA(
 # The hash seed's gate with its enable tied to 0
 CLOCK_GATES_NETLIST_LEVEL_seed_closed := top
 CLOCK_GATES_NETLIST_EDIT_seed_closed := /u_table\.u_hash_seed_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(1'b0)/
-# The NAMES_IN gate on the RESULTS_OUT gate's enable net of release 3.0
+# The NAMES_IN gate on the RESULTS_OUT gate's enable net, whose name is
+# that of release 4.0's top netlist (release 3.0's was _08396_)
 CLOCK_GATES_NETLIST_LEVEL_names_wrong_net := top
-CLOCK_GATES_NETLIST_EDIT_names_wrong_net := /u_table\.u_names_in_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(_08396_)/
+CLOCK_GATES_NETLIST_EDIT_names_wrong_net := /u_table\.u_names_in_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(_08173_)/
 
 clock-gates-netlist:
 	@python3 -B checks/clock_gates_netlist.py --netlist $(CLOCK_GATES_NETLIST) \
