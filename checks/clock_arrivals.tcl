@@ -145,16 +145,28 @@ set mean [summary all $all_arrivals]
 summary gated $gated_arrivals
 summary ungated $free_arrivals
 
-# Registers that capture from a data input or launch to a data output
+# Registers that capture from a data input or launch to a data output. Scan
+# ports, and paths that end at a clear or scan pin, carry no port data, so
+# their registers are left out.
+proc data_ports {ports} {
+  lmap port $ports {
+    set name [get_full_name $port]
+    if {[string match $::scan_in_port* $name] || [string match $::scan_out_port* $name] || $name eq $::scan_enable_port} {
+      continue
+    }
+    set port
+  }
+}
+set control_pins {RESETN SETN SE SI}
 set port_registers {}
-set inputs [all_inputs -no_clocks]
+set inputs [data_ports [all_inputs -no_clocks]]
 foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -corner ss] {
   set pin [get_property $path endpoint]
-  if {![get_property $pin is_port]} {
+  if {![get_property $pin is_port] && [lsearch -exact $control_pins [get_property $pin lib_pin_name]] < 0} {
     lappend port_registers [get_full_name [$pin instance]]
   }
 }
-set outputs [all_outputs]
+set outputs [data_ports [all_outputs]]
 foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 -corner ss] {
   set pin [get_property $path startpoint]
   if {![get_property $pin is_port]} {
