@@ -190,3 +190,8 @@ reason = "u_row_wdata_gate opens on op_state == OP_STAGE_WRITE (line 690), the o
 module = "dnm_table"
 text   = ["end else if (edge_err_valid) begin"]
 reason = "u_ecc_last_gate opens on !rst_n || edge_err_valid (line 854), the two arms of ECC_LAST"
+
+[[coverage.exclude]]
+module = "dnm_regs"
+text   = ["end else if (response_answer) begin"]
+reason = "u_response_gate opens on response_abandon || response_answer (line 375), the two arms of the response fields, so they are never clocked with both false"
