@@ -14,3 +14,8 @@ set_extraction_rules_file -flow $platform/rcx_patterns.rules
 # told otherwise, also on paths that meet. A block whose setup_repair_scope
 # is failing has it change the cells of failing paths alone.
 set setup_repair_options [dict create all {} failing {-few_cells}]
+
+# The power recovery after the tree only sizes cells and swaps their
+# threshold. Left free it also took out 330 buffers, put in 354 and rebuilt
+# 23 cones of logic in the partition, and a port buffer is then unguarded.
+set power_recovery_options {-skip_buffer_removal -skip_remap}
