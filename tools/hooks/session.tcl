@@ -15,7 +15,9 @@ set_extraction_rules_file -flow $platform/rcx_patterns.rules
 # is failing has it change the cells of failing paths alone.
 set setup_repair_options [dict create all {} failing {-few_cells}]
 
-# The power recovery after the tree only sizes cells and swaps their
-# threshold. Left free it also took out 330 buffers, put in 354 and rebuilt
-# 23 cones of logic in the partition, and a port buffer is then unguarded.
-set power_recovery_options {-skip_buffer_removal -skip_remap}
+# The power recovery after the tree rebuilds no logic. It may still take
+# out and put in buffers, which is how it replaces the SLVT buffer trees
+# that timing-driven placement builds: with buffers held it left 311 SLVT
+# cells in the partition, with them free 111. The stage checks that every
+# port buffer stays.
+set power_recovery_options {-skip_remap}
