@@ -49,10 +49,29 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}[setup_repair_options]
 
+# Buffers that buffer_ports put on the ports, which repair must keep
+proc port_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Spare setup slack beyond the margin goes back to leakage and area, in
-# blocks that ask for it
+# blocks that ask for it, by sizes and thresholds alone
 if {[info exists power_recovery] && $power_recovery} {
-  repair_timing -recover_power 100 -setup_margin $setup_margin
+  set recovery_options {}
+  if {[info exists power_recovery_options]} {
+    set recovery_options $power_recovery_options
+  }
+  set port_buffers [port_buffer_count]
+  repair_timing -recover_power 100 -setup_margin $setup_margin {*}$recovery_options
+  if {[port_buffer_count] != $port_buffers} {
+    utl::error FLW 63 "power recovery left [port_buffer_count] of the $port_buffers port buffers"
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -31,9 +31,10 @@ foreach inst [$block_db getInsts] {
 
 # The tree builder moves a clock gate to the middle of the registers that
 # it clocks, which left each staging gate up to 80 um from its enable logic
-# and failed the enables' setup once the tree stood. The gates keep the
-# places that placement gave them, beside their enable logic, and the tree
-# is built from there.
+# and failed the enables' setup once the tree stood. Every RTL gate of the
+# partition, the staging and the channels' gates, keeps the place that
+# placement gave it, beside its enable logic, and the tree is built from
+# there.
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master && [[$inst findITerm CLK] getNet] ne "NULL"} {
     $inst setPlacementStatus FIRM
