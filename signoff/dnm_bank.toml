@@ -47,7 +47,7 @@ model = ["macros/pll_1g.sv"]
 # ------------------------------------------------------------------------------
 # Port budgets, one set for all four placements (plan, partition port budgets):
 # the outside of each input takes 340 ps and of each output 300 ps of the
-# 909 ps cycle
+# 909 ps cycle, and of the reset 400 ps
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name     = ["l*_req_*", "tbl_valid", "tbl_we", "tbl_addr", "tbl_wdata"]
@@ -60,7 +60,7 @@ output_ns = [0.0, 0.30]
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name      = ["rst_n", "scan_*"]
