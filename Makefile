@@ -222,12 +222,16 @@ release-%:
 	@$(call RELEASE_MAKE,$*) finish views BLOCK=dnm_bank
 	@$(call RELEASE_MAKE,$*) finish BLOCK=millau_dnm
 
-# The top's north-edge pins as release 1.1 places them, which the top's
-# floorplan reads. The file is committed and made again only by this target.
+# The top's north-edge pins as release 1.1 places them, and the partition's
+# east-edge pins as the frozen release has them, which the floorplans read.
+# The files are committed and made again only by this target.
 pin-map: release-$(FROZEN_RELEASE)
 	@python3 -B flow/common/pin_map.py --def build/release_$(FROZEN_RELEASE)/src/build/millau_dnm/final.def \
 		--exclude ref_clk name_clk --source "release $(FROZEN_RELEASE)'s final layout" \
 		--out flow/millau_dnm/north_pins.csv
+	@python3 -B flow/common/pin_map.py --def build/release_$(FROZEN_RELEASE)/src/build/dnm_bank/final.def \
+		--edge right --exclude clk --source "release $(FROZEN_RELEASE)'s final layout" \
+		--out flow/dnm_bank/east_pins.csv
 
 release-base: release-$(ECO_BASE_RELEASE)
 frozen-base: release-$(FROZEN_RELEASE)
