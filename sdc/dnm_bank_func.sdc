@@ -89,8 +89,8 @@ set_output_delay {*}$station -min 0   $responses
 # The top's core reset synchronizer reaches all four partitions through its
 # own buffer tree, so the reset gets a larger share of the cycle. Its worst
 # route came to 380 ps after the partition's mean register arrival at SS in
-# release 3.1's top (u_bank2) and to 374 ps in release 4.0's (u_bank1), so
-# 400 ps keeps 20 ps over it. The reset enters the SRAM chip enables and the staging
+# release 3.1's top and to 329 ps in release 4.0's, both to u_bank2, so
+# 400 ps keeps 20 ps over the worst of them. The reset enters the SRAM chip enables and the staging
 # gates' enables at the edge that samples it (interface specification,
 # section 9.5), so every picosecond of the budget comes off those paths.
 set_input_delay {*}$station -max 400 [get_ports rst_n]
