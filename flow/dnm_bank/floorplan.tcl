@@ -85,28 +85,12 @@ place_pin -pin_name $clock_port -layer $port_layer \
 # The top's floorplan is built around the partition's pins, so they stay
 # where the pin map, from the frozen release's layout, has them. Without a
 # map the placer sets them within the span, where a new netlist moves them.
-set pin_map flow/$block/east_pins.csv
-if {[file exists $pin_map]} {
-  set handle [open $pin_map]
-  foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
-      continue
-    }
-    lassign [split $line ,] name layer x y width depth
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
-  }
-  close $handle
-} else {
+if {![place_mapped_pins flow/$block/east_pins.csv]} {
   set_io_pin_constraint -direction input  -region "$port_edge:$port_low-$core_top"
   set_io_pin_constraint -direction output -region "$port_edge:$port_low-$core_top"
   place_pins -hor_layers $port_layer -ver_layers M5
 }
-
-foreach port [$block_db getBTerms] {
-  if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
-    utl::error FLW 44 "pin [$port getName] has no place"
-  }
-}
+check_pins_placed
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -233,18 +233,7 @@ foreach name $result_pins {
 # The chip's floorplan holds the north edge's pins where release 1.1 has
 # them, so they come from the pin map. Without a map the placer sets them,
 # the set number of tracks apart and off the strap stretches.
-set pin_map flow/$block/north_pins.csv
-if {[file exists $pin_map]} {
-  set handle [open $pin_map]
-  foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
-      continue
-    }
-    lassign [split $line ,] name layer x y width depth
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
-  }
-  close $handle
-} else {
+if {![place_mapped_pins flow/$block/north_pins.csv]} {
   set_io_pin_constraint -pin_names $west_pins -region "top:$north_x0-[expr {$ref_pin_x - 1.0}]"
   set_io_pin_constraint -pin_names $name_pins \
     -region "top:[expr {$name_clock_x - $name_half}]-[expr {$name_clock_x + $name_half}]"
@@ -255,12 +244,7 @@ if {[file exists $pin_map]} {
   }
   place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_tracks -min_distance_in_tracks {*}$excluded
 }
-
-foreach port [$block_db getBTerms] {
-  if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
-    utl::error FLW 44 "pin [$port getName] has no place"
-  }
-}
+check_pins_placed
 
 # ------------------------------------------------------------------------------
 # Taps
