@@ -746,7 +746,7 @@ CLOCK_GATES_NETLIST_EDIT_seed_closed := /u_table\.u_hash_seed_gate\.u_icg /,/;/s
 # The NAMES_IN gate on the RESULTS_OUT gate's enable net, whose name is
 # that of release 4.0's top netlist (release 3.0's was _08396_)
 CLOCK_GATES_NETLIST_LEVEL_names_wrong_net := top
-CLOCK_GATES_NETLIST_EDIT_names_wrong_net := /u_table\.u_names_in_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(_08173_)/
+CLOCK_GATES_NETLIST_EDIT_names_wrong_net := /u_table\.u_names_in_gate\.u_icg /,/;/s/\.ENA([^)]*)/.ENA(_08202_)/
 
 clock-gates-netlist:
 	@python3 -B checks/clock_gates_netlist.py --netlist $(CLOCK_GATES_NETLIST) \
