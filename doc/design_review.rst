@@ -540,3 +540,109 @@ the ``handshake_reset`` run, fails 4 of its 40 second-reset cases on release
 3.0's register port), and the ECO's timing. It did not check the gate-level
 bench on the ECO netlist, resets from lock loss or a PLL stop request in the
 tail, a register reset in the tail, or other seeds.
+
+
+----------------------------------------------------------------------------
+12 Review of release 4.0
+----------------------------------------------------------------------------
+
+Release 4.0 lays release 3.1's function out again from RTL (design
+specification, section 15). Two findings of release 3.1 close with it. They
+are given in the following table.
+
+=====  ==========================================  ==========================================  ====================================
+ID     Finding of release 3.1                      Closed by                                   Test or run
+=====  ==========================================  ==========================================  ====================================
+R31-3  ``ALIGN_WAIT_LOW`` can no longer be         The state and its arms are removed, with    the bench's register port tests
+       reached, and its logic stays in the         its coverage exclusion. The realign state   (``core_reset_access``,
+       layout.                                     is the request bit alone.                   ``reset_in_realign``,
+                                                                                               ``realign_held``,
+                                                                                               ``realign_slow``), unchanged, and
+                                                                                               sign-off equiv and coverage
+R31-5  The ECO copied the core reset condition     Release 4.0 has no ECO: both levels come    sign-off equiv and crossings
+       in six cells, five of them SLVT.            from synthesis of the RTL.
+=====  ==========================================  ==========================================  ====================================
+
+The RTL change and the flow changes of release 4.0 were reviewed by a
+reviewer who had no part in them, against the built layouts of both levels
+and release 3.1's. The review ran the register port of release 3.1 and of
+release 4.0 side by side in simulation from the same inputs, with power-ons,
+core resets of 1 to 8 cycles and longer, register resets, scan capture with
+shift pulses and the core on a 1 ns and a 10 ns clock, on four seeds, each
+of 204,000 to 479,000 compared cycles, with no difference; a faulty copy
+gave 22,095. It also reran the partition's clock tree stage in four variants
+(gates kept or moved, with and without the power recovery) and read both
+levels' clock gates, slews, power and reset arrivals. The findings are given
+in the following table, with the fix or the reason and the run that covers
+each.
+
+======  ==========================================  ========  ==========================================  ====================================
+ID      Finding                                     Severity  Fix or reason                               Test or run
+======  ==========================================  ========  ==========================================  ====================================
+R40-1   The partition's power recovery after the    moderate  The recovery rebuilds no logic. It may      the partition's clock tree stage
+        tree resized 3,362 cells, took out 330                still replace buffers, since with           (record ``slvt_40``), sign-off
+        buffers, put in 354 and rebuilt 23 cones,             buffers held it left 311 SLVT cells         electrical (a buffer at each
+        with no guard on the port buffers. The                against 111, and the stage fails if it      port) and structure
+        repair of failing paths before it changed             leaves fewer port buffers than it found
+        no cell, so the commit's count of 31                  (seen to fail on a copy that takes one
+        resized cells was not this run's.                     out). Record ``slvt_40`` gives release
+                                                              4.0's own counts.
+R40-2   At the top the recovery was taken back      minor     Release 4.0's top has 940 SLVT cells        record ``release_4.0``
+        whole, and the reviewed top had 7.7% SLVT             (3.87%), and its standard cells leak
+        (1,907) against release 3.1's 6.0%, and               20.79 uW at TT against 29.89 uW. Its SLVT
+        12% more standard cell leakage.                       cells come from placement, as the
+                                                              partition's did.
+R40-3   The partition's reset budget of 500 ps      moderate  The budget is 400 ps, set from the top's    flat timing, sign-off of both
+        had no derivation. The top's reset                    worst reset route, which came to 380 ps     levels (record ``release_4.0``)
+        reached the partition pins at most 380 ps             after the partition's mean register
+        after the partition's mean register                   arrival in release 3.1 and 329 ps in
+        arrival in release 3.1, and every                     release 4.0, in the constraints, the
+        picosecond of the rest came off the                   sign-off configuration and the design
+        reset's paths to the SRAM enables and                 specification, section 7. The minimum
+        the staging gate enables.                             stays 0, since the top does not bound
+                                                              the reset's earliest arrival.
+R40-4   The account of the reset's path to          minor     Record ``release_4.0``, section 6, gives    record ``release_4.0``
+        ``ce_in`` counted the SRAM clock's lead               the paths of releases 3.1 and 4.0 as
+        as 40 ps; after routing it was 52 to 74               measured, with the staging gate enables.
+        ps, and the worst reset path now ended at             No own branch was given to the enables'
+        a staging gate enable, which the account              AND gates, since the paths meet with
+        left out.                                             +62.8 ps or more with the budget changed.   
+R40-5   The loop that keeps the partition's gates   minor     The comment names every RTL gate; all       sign-off clocks and electrical
+        in place fixes all eight RTL gates, where             stay in place, since their clock slews
+        its comment named the staging gates.                  are 27 ps or less and no slew or load
+                                                              limit fails.
+R40-6   ``make clock-arrivals`` counted scan and    minor     Only registers on data port paths count;    ``make clock-arrivals`` on both
+        reset synchronizer registers among the                the top's range is -6.3 to +13.6 ps         releases (record ``top_clock_40``)
+        port registers, and the top's -16.9 ps                about its mean.
+        came from one of them.
+R40-7   The tool layer's table of steps had no      minor     Added.                                      reading
+        row for ``make clock-arrivals``.
+R40-8   Release 4.0's decisions had no record, and  minor     Records ``slvt_40``, ``top_clock_40`` and   reading
+        the README and R31-3 still said                       ``release_4.0``, this section and the
+        ``ALIGN_WAIT_LOW`` stays.                             README.
+R40-9   Nothing showed the top's final layout       moderate  Sign-off's equiv, rtl, crossings,           sign-off of both levels (record
+        equal to the RTL after the gate cell                  coverage and mutant checks pass on          ``release_4.0``)
+        swap and the RTL change; the reviewer's               release 4.0's layouts. The project's own
+        own equivalence run of the top's final                equivalence run on the top's final
+        netlist ended without an answer.                      netlist was not repeated.
+R40-10  The claim that the depth behind the         moderate  Record ``top_clock_40`` states it as        record ``top_clock_40``
+        deepest gates holds the mean rested on                measured on two placements, with the
+        changes to all 30 gates at once; splitting            options that were not tried.
+        or hanging the deepest groups alone was
+        not tried.
+R40-11  In four-state simulation before any core    none      Power-on is a core reset, and the           ``make check-xprop``
+        reset, release 3.1's state machine went               four-state check passes. Leaving scan
+        to ``ALIGN_DONE`` on an unknown state and             goes through a core reset.
+        release 4.0's holds it unknown until the
+        reset.
+======  ==========================================  ========  ==========================================  ====================================
+
+The review found the following sound: the register port's behaviour at
+every port in every state release 3.1 can reach, the crossing as one
+register bit, the top's gate enables with the new cell (setup +97.6 ps and
+hold +74.3 ps or more at SS and FF), the partition's gates kept in place
+(moved to their registers, ``g_staging[0]``'s enable failed by 44.0 ps), the
+partition's standard cell leakage, flat timing, and the clock arrival check,
+which fails on a missing layout. It did not check any sign-off run, the
+top's flow stages, the scan enable's timing at each gate in shift, or the
+gate-level runs.

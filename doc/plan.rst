@@ -9,8 +9,9 @@ Millau-DNM design specification
 
 Millau-DNM matches domain names against a rule trie for the mobile
 traffic-steering gateway, in ASAP7 at 1.1 GHz, the speed grade of release 2.0
-(section 12), with the clock gating of release 3.0 (section 13) and the
-register port change of release 3.1 (section 14). A name
+(section 12), with the clock gating of release 3.0 (section 13), the
+register port change of release 3.1 (section 14) and the layout of release
+4.0 (section 15). A name
 arrives as up to eight 16-byte beats with a 32-bit flow tag. The front end
 folds case, splits the name into labels and hashes each label to 20 bits. The
 walk starts at the root and takes one trie step per label, top-level domain
@@ -658,7 +659,11 @@ mean register arrival (section 6.3), so a request path keeps its setup
 without hold buffers from the SRAMs' 50 ps hold time.
 
 The budgets of release 2.0 are given in the following table, with those of
-release 1.1 at 1.0 ns. Every minimum is 0.
+release 1.1 at 1.0 ns, and with the reset's budget of release 4.0. Every
+minimum is 0. The reset kept its 500 ps of release 1.1 up to release 3.1.
+Release 4.0 sets it from the top's worst reset route, which came to 380 ps
+after the partition's mean register arrival at SS in release 3.1's top and
+to 329 ps in release 4.0's: 400 ps keeps 20 ps over the worse (section 15.3).
 
 ==================================================  ======  =========  ===========  ===========
 Ports                                               Mode    Direction  Max (ps)     Release 1.1
@@ -666,7 +671,7 @@ Ports                                               Mode    Direction  Max (ps) 
 ``lc_req_*``, ``tbl_valid``, ``tbl_we``,            both    input      340          350
 ``tbl_addr``, ``tbl_wdata``
 ``lc_rsp_*``, ``tbl_rvalid``, ``tbl_rdata``         both    output     300          350
-``rst_n``                                           func    input      500          500
+``rst_n``                                           func    input      400          500
 ``scan_in``, ``scan_out``                           func    both       0            0
 ``scan_in``, ``rst_n``                              shift   input      3,000        3,000
 ``scan_out``                                        shift   output     3,000        3,000
@@ -1574,7 +1579,7 @@ access that reaches the core after it has ended the handshake on the old
 acknowledge was issued after the reset. Release 3.0 instead waited in
 ``ALIGN_WAIT_LOW`` with the request low, and the register side issued the
 next access in between (design review DR-23). ``ALIGN_WAIT_LOW`` is no
-longer entered. ``ID`` reads 0x444E4D03 (interface specification, section
+longer entered, and release 4.0 removes it (section 15). ``ID`` reads 0x444E4D03 (interface specification, section
 6.2).
 
 The change is made by the ECO stage of section 11 on release 3.0's routed
@@ -1596,3 +1601,90 @@ mutants, top                    29 of 30, control 20 of    30 of 30, control 20 
 bench, all runs                 40 to 42 s                 17.4 and 18.9 s
 action SRAMs clocked            25.6% and 0.0%             12.6% and 13.0%
 ==============================  =========================  =========================
+
+
+----------------------------------------------------------------------------
+15 Release 4.0
+----------------------------------------------------------------------------
+
+Release 4.0 is release 3.1's function laid out again from RTL by the
+project's own flow at 0.909 ns, on release 2.0's floorplan and release 3.1's
+outline and pins. ``ID`` still reads 0x444E4D03, since the function at the
+ports does not change. Sign-off holds the top to release 3.1's ports, pin
+shapes, pin order and outline, and the partition to its ports, pin shapes
+and outline. The ECO stage of section 11 stays in the flow for the next
+ECO, and ``make release-3.1`` still rebuilds release 3.1.
+
+15.1 Register port
+==================
+
+The core side's realign state is the realign request itself, one register
+bit: ``ALIGN_WAIT_HIGH`` from every core reset until the acknowledge is
+seen, then ``ALIGN_DONE``. Release 3.1 could reach only these two of its
+three states (design review R31-3), so the behaviour at the ports is
+unchanged, and the state's coverage exclusion goes with it. The response
+fields' third arm, which their clock gate rules out as it rules out the
+other gated arms of section 13.2, is excluded from coverage in its place.
+
+15.2 Clock trees and repair
+===========================
+
+The partition's RTL clock gates keep the sites that placement gave them
+through the clock tree stage. The tree builder used to move each gate to
+the middle of its registers, which left the staging gates up to 80 um from
+their enable logic, and their enables, which start at ``rst_n`` and the
+table bus ports, then failed setup by up to 57.2 ps once the tree stood.
+
+At both levels, setup repair after the tree and at global route changes
+only the cells of failing paths, and a power recovery step after the tree
+gives the setup slack beyond the 20 ps margin back to leakage. The tool's
+default sized every cell of the block together before routing, which left
+478 SLVT cells in the partition. Release 4.0's partition has 35 (0.31%), and
+its standard cells leak 3.51 uW at TT against 11.06 uW (record
+``slvt_40``). The partition's pins are placed from a pin map of release
+3.1's layout, as the top's north pins are, so that a new netlist does not
+move them.
+
+The top's 30 register clock gates of the RTL take ``ICGx4_ASAP7_75t_L`` in
+place of the wrapper's ``ICGx1_ASAP7_75t_R``. The gated trees are still
+built first and the register tree after them, with the gates among its
+sinks, so that one tree balances the gated and ungated registers. The
+deepest gated branch sets the latency of the whole tree, and the stronger
+gate drives its registers through fewer buffers: the mean register arrival
+at SS on the extracted layout is 296.6 ps against release 3.1's 304.0 ps,
+and the deepest branch behind a gate 86.6 ps against 106.9 ps (record
+``top_clock_40``).
+
+15.3 The partition's reset path to the SRAM enables
+===================================================
+
+Section 9.5 of the interface specification makes a request sampled while
+``rst_n`` is 0 write no SRAM, at the same edge, so ``rst_n`` enters each SRAM
+chip enable and the staging gates' enables with no register between. Up to
+release 3.1 its input budget was 500 ps, the largest of the partition's,
+and its path to ``u_ram7``'s chip enable was the partition's worst. Release
+4.0 sets the budget from the top's measured reset route (section 7), 400
+ps, and the reset's paths have +62.8 ps or more. Record ``release_4.0``,
+section 6, gives the paths of releases 3.1 and 4.0.
+
+15.4 Results
+============
+
+The figures that moved are given in the following table (record
+``release_4.0``). Every other target of section 12.5 holds with the same
+limits.
+
+=================================  =========================  =========================
+Target                             Release 3.1                Release 4.0
+=================================  =========================  =========================
+power, partition and top           24.82 and 135.43 mW        24.78 and 134.83 mW
+setup, partition and top           +49.9 and +39.8 ps         +58.5 and +32.0 ps
+hold, partition and top            +15.3 and +16.3 ps         +15.8 and +16.8 ps
+flat timing, setup and hold        +32.5 and +18.2 ps         +27.9 and +17.1 ps
+flat timing at 1.0 GHz, setup      +123.5 ps                  +118.9 ps
+static drop, VDD                   0.207% and 1.094%          0.240% and 1.089%
+SLVT share, partition and top      4.25% and 5.96%            0.31% and 3.87%
+top register arrival at SS, mean   304.0 ps                   296.6 ps
+top lines and branches             99.4% and 98.28%           99.43% and 98.51%
+=================================  =========================  =========================
+
