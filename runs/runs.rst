@@ -58,6 +58,8 @@ gating_route_01d  sign-off   +39.78    0         +16.31    n/a       n/a    114,
 release 3.0       release    +39.78    0         +16.31    n/a       0      114,290
 eco_02            ECO        +39.78    0         +16.31    n/a       0      114,291
 release 3.1       release    +39.78    0         +16.31    n/a       0      114,291
+release 4.0 b     release    +58.54    0         +15.80    n/a       0      13,206
+release 4.0       release    +32.05    0         +16.83    n/a       0      114,191
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -121,3 +123,9 @@ Run eco_02 is release 3.0's layouts through the ECO stage for release 3.1's
 register port change, and release 3.1 repeats it in a clean clone from an
 empty build folder on commit 2eb5e63 with the release bars on commit
 63a1d23, and its figures are theirs.
+Release 4.0 lays both levels out again from RTL by this flow (records
+``slvt_40`` and ``top_clock_40``), in a clean clone from an empty build
+folder on commit 13b797d with the release bars on the release commit; b is
+the partition, whose area counts its cells, taps and SRAMs, and the top's
+area counts its cells, taps and macros as before.
+
