@@ -584,6 +584,7 @@ Release  ``core_clk`` timed    Divider             ``ID`` reads
                                11 once raised
 3.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D02
 3.1      0.909 ns (1.1 GHz)    as 2.0              0x444E4D03
+4.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D03
 =======  ====================  ==================  ==============
 
 Release 3.0 is release 2.0's block with clock gates on every memory clock
@@ -600,6 +601,15 @@ register port's realignment after a core reset mended (design review
 DR-23). Its pins, pin shapes, outline, placement and clock tree are release
 3.0's, and its ``ID`` reads 0x444E4D03, so software can tell it from the
 releases before it.
+
+Release 4.0 is release 3.1's function laid out again from RTL (design
+specification, section 15). Its ports, pins, pin shapes, pin order and
+outline are release 3.1's, held by sign-off's frozen check, so it fits the
+chip's floorplan where release 3.1 does. Its ``ID`` reads 0x444E4D03, as
+release 3.1's does, since no function changes; the hand-off manifest names
+layout release 4.0. The partition's reset budget inside the block is 400 ps
+after the partition's mean register arrival, which the block's own top
+meets; nothing changes at the block's ports.
 
 The speed grade cannot be read from the block. The revision in ``ID`` counts
 functional releases, and release 2.0 changes no function that software can
