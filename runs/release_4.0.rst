@@ -23,8 +23,9 @@ the same clone, ``make flat-timing-1ghz`` and ``make power-groups`` against
 release 3.1's release runs followed. The final DEFs have md5
 ef9ff5002d74093e34d51d0e598c5d0c (partition) and
 da0b8ca04a5b23eea3b349745d6c57bd (top), equal to the working build's.
-``signoff run --release`` at each level, ``make handoff`` and ``make
-release-4.0`` are given in section 2.
+Then ``signoff run --release`` ran at each level on the same layouts in
+that clone, moved to commit 16df1be, which adds the records, followed by
+``make handoff``; ``make release-4.0`` ran in the working checkout.
 
 Three runs of ``make signoff`` on earlier commits were stopped and thrown
 away: one on a layout whose partition pins the placer had moved (the frozen
@@ -45,7 +46,25 @@ The verdict lines of the steps were:
      [INFO FLW-0067] PLL conditions met
      project checks: 8 passed, 0 failed
      5 passed, 0 failed
-{{RELEASE_VERDICTS}}
+   signoff run signoff/dnm_bank.toml --release and signoff/millau_dnm.toml --release (21 minutes)
+     SIGNOFF PASS dnm_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     SIGNOFF PASS millau_dnm: 31 passed; not applicable: antenna, rebuilt, faults
+   make handoff
+     partition view ports: PASS (0 disagreements)
+     hand-off: PASS (21 files in build/handoff, manifest.csv)
+   make release-4.0
+     final DEFs ef9ff5002d74093e34d51d0e598c5d0c and da0b8ca04a5b23eea3b349745d6c57bd
+
+In the release runs, on the same layouts in that clone moved to commit
+16df1be, the lock check passed at both levels on the locked limits and the
+held testbench, the record check passed 20 of 20 figures at each level, the
+frozen check held the top to release 3.1's ports, pin shapes, pin order and
+outline and the partition to its ports, pin shapes and outline with no
+change, the levels check passed, and the goals check passed ``power_mw`` at
+both levels. The bench's RTL simulation of all runs took 19.9 s in the
+partition's release run and 21.6 s in the top's. The hand-off manifest
+names layout release 4.0 and commit 16df1be, and ``make release-4.0``
+rebuilt both levels from that commit byte for byte.
 
 3. Targets before and after
 ===========================
@@ -78,7 +97,7 @@ coverage, lines and branches          top 99.4% and 98.28% (400 of 407),        
                                       partition 100%                            partition 100%
 mutants                               partition 30 of 30, top 30 of 30          partition 30 of 30, top 30 of 30          85%
 control mutants                       20 of 20 and 20 of 20                     20 of 20 and 20 of 20                     70%
-bench, RTL simulation of all runs     partition 17.4 s, top 18.9 s              partition 22.2 s, top 21.2 s            40 s (36 s project)
+bench, RTL simulation of all runs     partition 17.4 s, top 18.9 s              partition 19.9 s, top 21.6 s              40 s (36 s project)
 top register clock arrival at SS      mean 304.0 ps, spread 50.1 ps             mean 296.6 ps, spread 47.6 ps             none
 ====================================  ========================================  ========================================  ======================
 

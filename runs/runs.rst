@@ -125,7 +125,7 @@ empty build folder on commit 2eb5e63 with the release bars on commit
 63a1d23, and its figures are theirs.
 Release 4.0 lays both levels out again from RTL by this flow (records
 ``slvt_40`` and ``top_clock_40``), in a clean clone from an empty build
-folder on commit 13b797d with the release bars on the release commit; b is
+folder on commit 13b797d with the release bars on commit 16df1be; b is
 the partition, whose area counts its cells, taps and SRAMs, and the top's
 area counts its cells, taps and macros as before.
 

@@ -36,20 +36,20 @@ are given in the following table against release 3.1 (record
 | Spine density | <= 70% | 68.7% | 66.9% | spine density check |
 | SLVT share | <= 25% | partition 4.25%, top 5.96% | partition 0.31%, top 3.87% | SLVT check |
 | Partition SLVT cells after the repair | <= 25% of cells | 478 cells (4.25%), 8.13 uW of leakage over RVT | 35 cells (0.31%), 0.72 uW of leakage over RVT | `make slvt-paths`, `runs/slvt_40.rst` |
-| Top register clock arrival at SS, mean and spread | port registers within 45.45 ps of the mean | mean 304.0 ps, spread 50.1 ps, port registers -11.1 to +14.1 ps | mean 296.6 ps, spread 47.6 ps, port registers -16.0 to +16.0 ps | release 4.0, `runs/top_clock_40.rst` |
+| Top register clock arrival at SS, mean and spread | port registers within 45.45 ps of the mean | mean 304.0 ps, spread 50.1 ps, port registers -11.1 to +14.1 ps | mean 296.6 ps, spread 47.6 ps, port registers -16.0 to +16.0 ps | `make clock-arrivals`, `runs/top_clock_40.rst` |
 | Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | 12, longest 1,459 | scan shift simulation |
 | PLL conditions after routing | load 10 to 15 um under 25 ps, reference under 40 ps, no cell within 10 um, no routing over it | load 12.54 um, 14.1 ps; reference 15.2 ps; nearest cell 10.0 um, no net over it | load 12.54 um, 14.1 ps; reference 15.2 ps; nearest cell 10.0 um, no net over it | `make pll-check` |
 | Partition port budgets | 340 ps in, 300 ps out | all 960 ports, worst +61.1 ps | all 960 ports, worst +22.5 ps | port budget check |
 | Coverage, lines and branches | >= 90% | top 99.4% / 98.3%, partition 100% / 100% | top 99.4% / 98.5%, partition 100% / 100% | release 4.0 |
 | Mutants | >= 85% caught | top 30 of 30, partition 30 of 30 | top 30 of 30, partition 30 of 30 | release 4.0 |
 | Control mutants | >= 70% caught | top 20 of 20, partition 20 of 20 | top 20 of 20, partition 20 of 20 | release 4.0 |
-| Bench, all runs | under 40 s (command), 36 s (project) | 17.4 s partition, 18.9 s top | 22.2 s partition, 21.2 s top | release 4.0 |
+| Bench, all runs | under 40 s (command), 36 s (project) | 17.4 s partition, 18.9 s top | 19.9 s partition, 21.6 s top | release 4.0 |
 | Held to release 3.1's layouts | sign-off's frozen check: top ports, pins, pin order, outline; partition ports, pins, outline | held to release 3.0's: top ports, pins, pin order, outline, placement, clock tree; partition ports, netlist, clock tree, logic | held: 0 changes at either level | release 4.0 |
 | Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | release 4.0 |
 
 Release 4.0's figures come from `make signoff` run from an empty build
 folder on commit 13b797d and `signoff run --release` at both levels on the
-release commit of the table below (record `runs/release_4.0.rst`).
+release commit 16df1be (record `runs/release_4.0.rst`).
 
 ## 2. Releases
 
@@ -59,7 +59,7 @@ there. The releases are given in the following table.
 
 | Release | Commit | Layouts | Record | Change |
 |---|---|---|---|---|
-| 4.0 | {{R40:commit}} | own, 0.909 ns, release 2.0's floorplan, release 3.1's outline and pins | `runs/release_4.0.rst` | release 3.1's function laid out again from RTL, dead register-port state removed, partition repair limited to failing paths, top trees balanced |
+| 4.0 | 16df1be | own, 0.909 ns, release 2.0's floorplan, release 3.1's outline and pins | `runs/release_4.0.rst` | release 3.1's function laid out again from RTL, dead register-port state removed, partition repair limited to failing paths, top trees balanced |
 | 3.1 | 63a1d23 | ECO on release 3.0's | `runs/release_3.1.rst` | register port realignment, ID 0x03, testbench, bench time, gate runs on netlists |
 | 3.0 | da0695f | own, 0.909 ns, release 2.0's floorplan | `runs/release_3.0.rst` | clock gating of every memory clock and the top's holding registers |
 | 2.1 | eaf7f68 | release 2.0's | `runs/release_2.1.rst` | testbench and records: divider 11 in the bench, mutant 30 caught, control mutants proved, power by group |
@@ -160,7 +160,7 @@ The make targets are given in the following table.
 | `make place BLOCK=dnm_bank` | partition through detailed placement |
 | `make finish views BLOCK=dnm_bank` | routed partition, GDS, LEF and Liberty at SS, TT and FF |
 | `make finish BLOCK=millau_dnm` | routed top, GDS, netlist, SPEF, SDC |
-| `make release-<N>` | release N (1.0 to 3.1) rebuilt from its commit in `build/release_<N>`; release 3.1's is the frozen start |
+| `make release-<N>` | release N (1.0 to 4.0) rebuilt from its commit in `build/release_<N>`; release 3.1's is the frozen start |
 | `make pin-map` | the pin maps of the top's north edge and the partition's east edge from release 3.1's layouts |
 | `make bench` | every run of the bench list in the simulator |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
