@@ -64,7 +64,9 @@ change, the levels check passed, and the goals check passed ``power_mw`` at
 both levels. The bench's RTL simulation of all runs took 19.9 s in the
 partition's release run and 21.6 s in the top's. The hand-off manifest
 names layout release 4.0 and commit 16df1be, and ``make release-4.0``
-rebuilt both levels from that commit byte for byte.
+rebuilt both levels from that commit byte for byte. Local CI (``.ci/run``
+with an empty home folder, in a clean clone of commit 79edacc, which adds
+the release's build entry) passed 14 of 14 steps in 10.8 minutes.
 
 3. Targets before and after
 ===========================
