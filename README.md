@@ -49,7 +49,10 @@ are given in the following table against release 3.1 (record
 
 Release 4.0's figures come from `make signoff` run from an empty build
 folder on commit 13b797d and `signoff run --release` at both levels on the
-release commit 16df1be (record `runs/release_4.0.rst`).
+release commit 16df1be (record `runs/release_4.0.rst`). Release 4.0 changes
+no function at the ports, so `ID` still reads 0x444E4D03, as in release 3.1;
+the hand-off manifest names layout release 4.0 and its commit for every
+view.
 
 ## 2. Releases
 
