@@ -32,9 +32,9 @@ module dnm_regs (
 );
 
   // Identification (interface specification, section 6.2): device code
-  // 0x444E4D ("DNM") in [31:8], revision in [7:0], 0x03 from release 3.1
+  // 0x444E4D ("DNM") in [31:8], revision in [7:0], 0x04 from release 4.1
   localparam logic [23:0] ID_DEVICE     = 24'h444E4D;
-  localparam logic [7:0]  ID_REVISION   = 8'h03;
+  localparam logic [7:0]  ID_REVISION   = 8'h04;
   localparam logic [31:0] ID_VALUE      = {ID_DEVICE, ID_REVISION};
   localparam logic [5:0]  DIV_DEFAULT   = 6'd10;
   localparam int          POR_HOLD_BITS = 5;
@@ -130,10 +130,12 @@ module dnm_regs (
             pll_state <= PLL_STOPPING;
           end
         end
+        // In test mode the core reset ignores the stop request and the PLL
+        // is already held in reset, so the stop is done at once.
         PLL_STOPPING: begin
           if (pll_write && !reg_wdata[0]) begin
             pll_state <= PLL_RUN;
-          end else if (core_in_reset) begin
+          end else if (core_in_reset || test_mode) begin
             pll_state <= PLL_HELD;
           end
         end
