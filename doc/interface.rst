@@ -469,7 +469,7 @@ also while the core is in reset or its clock is stopped.
 =========  ===============  ======  ============  ==========================================  ==========================================
 Address    Name             Access  Reset         Fields                                      Side effects
 =========  ===============  ======  ============  ==========================================  ==========================================
-0x000      ``ID``           RO      0x444E4D03    [31:8] device code 0x444E4D, [7:0]          none
+0x000      ``ID``           RO      0x444E4D04    [31:8] device code 0x444E4D, [7:0]          none
                                                   revision (see below)
 0x004      ``PLL_CTRL``     RW      0x00000A00    [0] reset, [1] bypass, [13:8] div           write: PLL reset sequence and divider
                                                   (section 7.6)                               (section 7.6)
@@ -479,8 +479,8 @@ Address    Name             Access  Reset         Fields                        
 
 ``ID`` carries the device code 0x444E4D (the characters "DNM") in bits
 [31:8] and the revision in bits [7:0]. The revision is 0x01 in release 1.0,
-0x02 from release 1.1 to release 3.0 and 0x03 from release 3.1. A release
-that changes the design's function raises it.
+0x02 from release 1.1 to release 3.0, 0x03 in releases 3.1 and 4.0, and 0x04
+from release 4.1. A release that changes the design's function raises it.
 
 ``PLL_CTRL`` is reset by a power-on reset only (section 7.3). Its div field
 is 10 for 1.0 GHz and 11 for the 1.1 GHz of a release 2.0 layout (section
