@@ -179,11 +179,13 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	4.0:16df1be9f87d36654563f15a2a0bfb5eea1f5439
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
-# This commit's layouts are release 4.0, laid out again from RTL by this
-# flow. Sign-off holds them to release 3.1's layouts: the top's ports, pins,
-# pin order and outline, and the partition's ports, pins and outline.
-LAYOUT_RELEASE := 4.0
-FROZEN_RELEASE := 3.1
+# This commit's layouts are release 4.1, laid out from RTL by this flow.
+# Sign-off holds them to release 4.0's layouts: the top's ports, pins, pin
+# order and outline, and the whole partition, whose inputs did not change.
+# The pin maps were made from release 3.1's layouts, whose pins 4.0 keeps.
+LAYOUT_RELEASE := 4.1
+FROZEN_RELEASE := 4.0
+PIN_MAP_RELEASE := 3.1
 
 # A functional ECO takes the final layout from the ECO stage on the routed
 # layouts of the release that ECO_BASE_RELEASE names. Empty, the final layout
@@ -224,14 +226,14 @@ release-%:
 	@$(call RELEASE_MAKE,$*) finish BLOCK=millau_dnm
 
 # The top's north-edge pins as release 1.1 places them, and the partition's
-# east-edge pins as the frozen release has them, which the floorplans read.
+# east-edge pins as release 3.1 has them, which the floorplans read.
 # The files are committed and made again only by this target.
-pin-map: release-$(FROZEN_RELEASE)
-	@python3 -B flow/common/pin_map.py --def build/release_$(FROZEN_RELEASE)/src/build/millau_dnm/final.def \
-		--exclude ref_clk name_clk --source "release $(FROZEN_RELEASE)'s final layout" \
+pin-map: release-$(PIN_MAP_RELEASE)
+	@python3 -B flow/common/pin_map.py --def build/release_$(PIN_MAP_RELEASE)/src/build/millau_dnm/final.def \
+		--exclude ref_clk name_clk --source "release $(PIN_MAP_RELEASE)'s final layout" \
 		--out flow/millau_dnm/north_pins.csv
-	@python3 -B flow/common/pin_map.py --def build/release_$(FROZEN_RELEASE)/src/build/dnm_bank/final.def \
-		--edge right --exclude clk --source "release $(FROZEN_RELEASE)'s final layout" \
+	@python3 -B flow/common/pin_map.py --def build/release_$(PIN_MAP_RELEASE)/src/build/dnm_bank/final.def \
+		--edge right --exclude clk --source "release $(PIN_MAP_RELEASE)'s final layout" \
 		--out flow/dnm_bank/east_pins.csv
 
 release-base: release-$(ECO_BASE_RELEASE)

@@ -83,11 +83,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 4.0 is laid out again from RTL on release 3.1's outline and pins
+# Release 4.1 keeps release 4.0's partition, rebuilt from the same inputs
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_3.1/src/build/dnm_bank/final.def"
-keep  = ["ports", "pins", "outline"]
+start = "build/release_4.0/src/build/dnm_bank/final.def"
+keep  = ["ports", "netlist", "clock_tree", "placement", "pins", "outline"]
 
 # ------------------------------------------------------------------------------
 # Power

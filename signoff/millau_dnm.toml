@@ -103,10 +103,10 @@ modes  = ["func"]
 reason = "scan inputs, read only in shift mode; scan_en is 0 in func"
 
 # ------------------------------------------------------------------------------
-# Release 4.0 is laid out again from RTL on release 3.1's outline and pins
+# Release 4.1 is laid out from RTL on release 4.0's outline and pins
 # ------------------------------------------------------------------------------
 [frozen]
-start = "build/release_3.1/src/build/millau_dnm/final.def"
+start = "build/release_4.0/src/build/millau_dnm/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
