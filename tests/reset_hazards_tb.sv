@@ -1,6 +1,6 @@
 // ===========================================================================
 // reset_hazards_tb.sv
-// Power-on cases of the register port review
+// Power-on and scan capture hazards of the register port
 // ===========================================================================
 
 module reset_hazards_tb;
@@ -508,6 +508,149 @@ module reset_hazards_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Accesses in scan capture
+  // -------------------------------------------------------------------------
+  // The core runs on ref_clk in capture, ten times slower than at divider
+  // 10, so the port's bound of 200 reg_clk cycles becomes 2,000.
+  localparam int CAPTURE_ACK_CYCLES = 2000;
+
+  int core_reset_falls = 0;
+
+  always @(negedge dut.u_resets.core_rst_n) begin
+    core_reset_falls++;
+  end
+
+  // A register reset frees a port that never answers. It leaves PLL_CTRL
+  // and the PLL control as they are, so the run goes on to its next write.
+  task automatic free_port();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_cycles(4);
+    reg_rst_n = 1'b1;
+    reg_cycles(2);
+  endtask
+
+  // One access raised by hand at a falling edge of reg_clk and held until
+  // reg_ack, or until CAPTURE_ACK_CYCLES have passed
+  task automatic capture_access(bit write, bit [15:0] address, bit [31:0] value, output int cycles);
+    bit answered;
+    bit error;
+    string what;
+    what = $sformatf("%s of 0x%08h to 0x%03h", write ? "write" : "read", value, address);
+    reg_sync();
+    @(negedge reg_clk);
+    reg_drive(write, address, value);
+    cycles = 0;
+    forever begin
+      @(negedge reg_clk);
+      cycles++;
+      if (reg_ack === 1'b1 || cycles >= CAPTURE_ACK_CYCLES) begin
+        break;
+      end
+    end
+    answered = (reg_ack === 1'b1);
+    error    = (reg_err === 1'b1);
+    reg_release();
+
+    if (!answered) begin
+      bench::report_error($sformatf("%s: %s not acknowledged within %0d reg_clk cycles",
+                                    step, what, CAPTURE_ACK_CYCLES));
+      free_port();
+      $display("%s: port freed by a register reset", step);
+    end else if (error) begin
+      bench::report_error($sformatf("%s: %s ended with reg_err after %0d reg_clk cycles", step, what, cycles));
+    end else begin
+      $display("%s: %s acknowledged after %0d reg_clk cycles", step, what, cycles);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Power-on in scan capture
+  // -------------------------------------------------------------------------
+  // test_mode is set before the first clock edge and stays set. The PLL is
+  // held and bypassed throughout, the core runs on ref_clk from the release
+  // of rst_n, and no clear sweep starts, so CLEAR is written before the
+  // table is loaded.
+  task automatic capture_power_on();
+    int cycles;
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    step = "power-on in scan capture";
+    power_on_start(DIV_POWER_ON, 1'b0, 1'b0);
+    reg_cycles(5);
+    @(negedge reg_clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    expect_read_now(ADDR_PLL_CTRL, PLL_CTRL_RESET, {step, ", first access"});
+    reg_check(ADDR_PLL_STATUS, 32'h0);
+    wait_power_on_watch();
+    check_pll_pins(1'b1, DIV_POWER_ON, 1'b1, step);
+
+    checks_on = 1'b1;
+    reg_check(ADDR_ID, ID_VALUE);
+    reg_check(ADDR_STATUS, 32'h0);
+    core_period      = ref_period;
+    last_core_edge   = 0.0;
+    core_clock_check = 1'b1;
+
+    // clear and load
+    capture_access(1'b1, ADDR_CLEAR, 32'h1, cycles);
+    bench::forget_table();
+    reg_check(ADDR_STATUS, 32'h0);
+    load_table();
+
+    // The PLL pins must not move again before the end of the run.
+    pll_watch = 1'b1;
+    pll_kept  = 1'b1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // capture_pll_stop: PLL_CTRL writes in scan capture
+  // -------------------------------------------------------------------------
+  // Names stay in flight across each write. The PLL is already held by
+  // test_mode and the core reset ignores the stop request, so the write must
+  // be acknowledged without a core reset. A write with reset = 1 comes while
+  // the PLL control runs, so its div field is not taken.
+  task automatic capture_write(bit [31:0] value);
+    int        cycles;
+    int        resets_before;
+    bit [31:0] expected;
+    step = $sformatf("PLL_CTRL write of 0x%08h in scan capture", value);
+    expected = pll_ctrl(DIV_POWER_ON, value[0], value[1]);
+
+    resets_before = core_reset_falls;
+    valid_percent = 90;
+    ready_percent = 70;
+    start_stream();
+    core_cycles_wait(40);
+    capture_access(1'b1, ADDR_PLL_CTRL, value, cycles);
+    core_cycles_wait(200);
+    if (core_reset_falls != resets_before) begin
+      bench::report_error($sformatf("%s: core reset asserted during the write (%0d falling edges)", step,
+                                    core_reset_falls - resets_before));
+    end
+    reg_check(ADDR_PLL_STATUS, 32'h0);
+    reg_check(ADDR_PLL_CTRL, expected);
+    check_pll_pins(1'b1, DIV_POWER_ON, 1'b1, step);
+    stop_stream();
+    ready_percent = 100;
+    wait_results();
+    traffic(200);
+  endtask
+
+  task automatic test_capture_pll_stop();
+    bit [31:0] stops [2];
+    stops = '{32'h0000_0A01, 32'h0000_0B01};
+    step = "traffic in scan capture";
+    traffic(200);
+    foreach (stops[i]) begin
+      capture_write(stops[i]);
+      capture_write(PLL_CTRL_RESET);
+    end
+    end_checks();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run
   // -------------------------------------------------------------------------
   initial begin : run
@@ -515,13 +658,19 @@ module reset_hazards_tb;
 
     void'($value$plusargs("phases=%d", phases));
     start_test(200000.0, test_name);
-    first_power_on();
+    if (test_name == "capture_pll_stop") begin
+      capture_power_on();
+    end else begin
+      first_power_on();
+    end
+
     case (test_name)
       "power_on_phases":        test_power_on_phases();
       "power_on_after_release": test_power_on_after_release();
       "register_release_last":  test_register_release_last();
       "scan_exit_power_on":     test_scan_exit_power_on();
       "scan_exit_core_reset":   test_scan_exit_core_reset();
+      "capture_pll_stop":       test_capture_pll_stop();
       default:                  bench::fail_now($sformatf("unknown test %s", test_name));
     endcase
 
