@@ -603,15 +603,26 @@ speed-grade:
 
 .PHONY: speed-grade
 
-# Power-on cases of the register port review, each run in a process of its
-# own. The last run is information only: it prints what leaving scan capture
-# under a core reset alone does, and passes when it reaches its end.
-# RESET_HAZARDS_RTL points the RTL list at another folder, for a copy of the
-# RTL with a fault in it.
+# Power-on and scan capture hazards of the register port, each run in a
+# process of its own. Every run starts with a power-on in mission mode and the
+# PLL locked at divider 10, except capture_pll_stop, which powers on in scan
+# capture from time 0 and writes PLL_CTRL with reset = 1 there. The last run is
+# information only: it prints what leaving scan capture under a core reset
+# alone does, and passes when it reaches its end. RESET_HAZARDS_RTL points the
+# RTL list at another folder. RESET_HAZARDS_FAULT names one of the faulty
+# copies below, which reset-hazards-fault writes from rtl/ with one sed and
+# runs with the runs named for it, and which must fail.
 RESET_HAZARDS_OUT ?= build/reset_hazards
 RESET_HAZARDS_RTL ?= rtl
-RESET_HAZARDS_RUNS := power_on_phases power_on_after_release register_release_last scan_exit_power_on
+RESET_HAZARDS_RUNS := power_on_phases power_on_after_release register_release_last scan_exit_power_on \
+	capture_pll_stop
 RESET_HAZARDS_INFORMATION := scan_exit_core_reset
+RESET_HAZARDS_FAULT ?= capture_stop
+
+# The stop request waits for a core reset in scan capture too
+RESET_HAZARDS_FILE_capture_stop := dnm_regs.sv
+RESET_HAZARDS_EDIT_capture_stop := s/end else if (core_in_reset || test_mode) begin/end else if (core_in_reset) begin/
+RESET_HAZARDS_RUNS_capture_stop := capture_pll_stop
 
 reset-hazards:
 	@mkdir -p $(RESET_HAZARDS_OUT)
@@ -635,7 +646,19 @@ reset-hazards:
 	if [ $$failed -ne 0 ]; then echo "reset-hazards: $$failed runs failed"; exit 1; fi; \
 	echo "reset-hazards: every run passed"
 
-.PHONY: reset-hazards
+reset-hazards-fault:
+	@copy=$(RESET_HAZARDS_OUT)/$(RESET_HAZARDS_FAULT)/rtl; file=$(RESET_HAZARDS_FILE_$(RESET_HAZARDS_FAULT)); \
+	if [ -z "$$file" ]; then echo "reset-hazards-fault: no faulty copy named $(RESET_HAZARDS_FAULT)"; exit 1; fi; \
+	rm -rf $$copy && mkdir -p $$copy && cp rtl/*.sv $$copy/; \
+	sed -i "$(RESET_HAZARDS_EDIT_$(RESET_HAZARDS_FAULT))" $$copy/$$file; \
+	if [ "$$(diff rtl/$$file $$copy/$$file | grep -c '^>')" != 1 ]; then \
+		echo "reset-hazards-fault: the edit of $$file did not change exactly one line"; exit 1; fi; \
+	echo "reset-hazards-fault: $(RESET_HAZARDS_FAULT), $$file:"; diff rtl/$$file $$copy/$$file | sed -n 's/^[<>]/ &/p'
+	@$(MAKE) --no-print-directory reset-hazards RESET_HAZARDS_RTL=$(RESET_HAZARDS_OUT)/$(RESET_HAZARDS_FAULT)/rtl \
+		RESET_HAZARDS_OUT=$(RESET_HAZARDS_OUT)/$(RESET_HAZARDS_FAULT) \
+		RESET_HAZARDS_RUNS="$(RESET_HAZARDS_RUNS_$(RESET_HAZARDS_FAULT))" RESET_HAZARDS_INFORMATION=
+
+.PHONY: reset-hazards reset-hazards-fault
 
 # Every partition copy and channel with one bucket filled to all eight
 # entries and every entry looked up, beside the bench. FULL_BUCKETS_RTL points
