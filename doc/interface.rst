@@ -675,9 +675,16 @@ Core-side access afterwards      ``reg_err`` until          ``reg_err`` until   
 
 A core reset drops every name in flight and every result not yet taken,
 and the row or action operation in flight may or may not be done. The edge
-and action memories keep their contents, but ``HASH_SEED`` returns to 0. If a
-clear sweep was running, it stops and is not resumed, so software writes
-``CLEAR`` again.
+and action memories keep their contents, but ``HASH_SEED`` and the ``EDGE``,
+``ACTION_DATA`` and ``ACTION_CODE`` words return to 0. If a clear sweep was
+running, it stops and is not resumed.
+
+The block keeps no record of a core reset. ``PLL_STATUS`` follows the reset
+and the lock live and can miss a short reset. The chip that drives ``rst_n``
+therefore tells software of each pulse. Software then writes ``HASH_SEED``,
+and writes the ``EDGE``, ``ACTION_DATA`` and ``ACTION_CODE`` words again
+before any row or action command. It also writes ``CLEAR`` again, unless
+``STATUS[0]`` read 0 before the reset.
 
 While the register side sees the core in reset (``PLL_STATUS[1]`` = 1), a
 core-side access is answered with ``reg_err`` = 1. This includes an access
@@ -689,13 +696,14 @@ show comes meanwhile. If the core had already
 answered that access, it ends normally instead, and its operation was done
 exactly once. An access that the core answered less than one ``reg_clk``
 cycle before ``rst_n`` fell may end either way, so an access that ends with
-``reg_err`` may have been done. One answered earlier ends normally. Every register, row and action write is idempotent, and software
-repeats such an access. After every core reset the core and the register
-side realign the crossing by a handshake before a core-side access is
-accepted. A core reset that comes while the handshake of the last one is
-still ending is realigned by that handshake. Once ``PLL_STATUS[1]`` reads 0,
-the next core-side access completes normally, also after a reset too short
-for ``PLL_STATUS[1]`` to show.
+``reg_err`` may have been done. One answered earlier ends normally. Software
+repeats such an access, after the writes given above for a core reset. After
+every core reset the core and the register side realign the crossing by a
+handshake before a core-side access is accepted. A core reset that comes
+while the handshake of the last one is still ending is realigned by that
+handshake. Once a read of ``PLL_STATUS`` sampled at least two ``core_clk``
+cycles and two ``reg_clk`` cycles after ``rst_n`` rises returns bit 1 at 0,
+the next core-side access completes normally.
 
 A register-domain reset abandons the access in progress, which gets no
 acknowledge. An operation already handed to the core completes there, and
@@ -873,8 +881,9 @@ Register access and core reset   ``reg_err`` for a core-side access. The        
                                  register-domain registers are answered. An                        ``handshake_reset``,
                                  access answered over a ``reg_clk`` cycle                          ``sweep_reset``,
                                  before the reset ends normally. The first                         ``core_reset_access``,
-                                 access after ``PLL_STATUS[1]`` reads 0                            ``reset_in_realign``
-                                 completes normally.
+                                 access after a read of ``PLL_STATUS[1]`` at 0,                    ``reset_in_realign``
+                                 sampled as section 7.3 gives, completes
+                                 normally.
 Register access and register     The access in progress gets no acknowledge.      7.3              ``reg_reset``,
 reset                            A request held until the reset ends is                            ``handshake_reset``
                                  answered as a new access.
