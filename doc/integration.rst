@@ -340,8 +340,8 @@ section 7.4):
 
 #. ``rst_n`` and ``reg_rst_n`` are held low together for at least 4
    ``reg_clk`` cycles, with ``ref_clk`` and ``reg_clk`` running.
-#. The PLL stays in reset until 16 ``reg_clk`` cycles after the register
-   domain leaves reset, with the divider at 10.
+#. The PLL stays in reset with the divider at 10, for the time given in
+   section 7.4, step 2, of the interface specification.
 #. The PLL locks 32 ``ref_clk`` cycles later, and the core leaves reset two
    ``core_clk`` edges after lock.
 #. A clear sweep of the edge memory runs for 256 cycles, and ``name_ready``

@@ -659,8 +659,8 @@ following table.
 ===============================  =========================  =========================  =========================
 Item                             Power-on                   Core reset alone           Register reset alone
 ===============================  =========================  =========================  =========================
-``PLL_CTRL``, PLL pins           reset, PLL held 16         unchanged                  unchanged
-                                 ``reg_clk`` cycles after
+``PLL_CTRL``, PLL pins           reset, PLL held as in      unchanged                  unchanged
+                                 section 7.4, step 2
 Divider afterwards               10                         as before                  as before
 Names and results in flight      none in flight             dropped, no result         continue
 Name port after the reset        ready after the clear      discards beats until       unaffected
@@ -726,10 +726,11 @@ The power-on sequence runs as follows:
    ``reg_clk`` running, for at least 4 ``reg_clk`` cycles.
 #. The PLL reset pin is asserted, ``PLL_CTRL`` takes its reset value one
    ``reg_clk`` edge later, and the pin is held until 16 ``reg_clk`` cycles
-   after the register domain leaves reset, so the divider is stable at 10
-   before the PLL runs. The register port takes its first access only once
-   the power-on reset has ended as well, which can be one edge after the
-   register domain leaves reset.
+   after the power-on reset ends, which is at the second ``reg_clk`` edge
+   after the first of the two pins rises. The divider is therefore stable at
+   10 before the PLL runs. The register port takes its first access only
+   once the power-on reset has ended as well, which can be one edge after
+   the register domain leaves reset.
 #. The PLL locks 32 ``ref_clk`` cycles after its reset pin is released, and
    the core leaves reset two ``core_clk`` edges later.
 #. The clear sweep of section 6.5 starts when the core first leaves reset,
@@ -844,8 +845,7 @@ both together   power-on: the PLL reset pin is asserted at the first  1.0 ns, di
                 ``reg_clk`` edge after both pins are low, and         after lock           section 7.4, steps 1 to 4 included
                 ``PLL_CTRL`` returns to 0x00000A00 at the next edge,
                 so the divider never moves while the PLL runs. The
-                pin is held until 16 ``reg_clk`` cycles after the
-                register domain leaves reset
+                pin is held as given in section 7.4, step 2
 ==============  ====================================================  ===================  ==================================
 
 

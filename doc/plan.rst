@@ -309,8 +309,8 @@ register reset    register  ``reg_rst_n`` low
                             the core has entered and left reset
 ================  ========  ==================================================
 
-``reg_por`` resets ``PLL_CTRL`` and holds the PLL reset pin, which stays
-asserted for 16 ``reg_clk`` cycles after ``reg_por`` releases (R2-2).
+``reg_por`` resets ``PLL_CTRL`` and holds the PLL reset pin for the time
+given in section 7.4, step 2, of the interface specification (R2-2).
 ``core_clk`` is stopped while the PLL is held, so ``core_por`` cannot be taken
 from the reset pins in the core domain. The register domain holds it instead,
 and it starts the clear sweep (R2-6). In
@@ -970,8 +970,8 @@ register alone   unchanged, the PLL runs on at divider 11 and the core clock    
 both together    power-on: the PLL reset pin is asserted at the first            1.0 ns, until
                  ``reg_clk`` edge after both pins are low, and ``PLL_CTRL``      software runs the
                  returns to 0x00000A00 at the next edge, so the divider never    sequence again
-                 moves while the PLL runs. The pin is held through the reset
-                 and for 16 ``reg_clk`` cycles after it.
+                 moves while the PLL runs. The pin is held as given in
+                 section 7.4, step 2, of the interface specification.
 ===============  ==============================================================  ===================
 
 In a power-on the core is in reset from the moment both pins are low,
