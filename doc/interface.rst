@@ -779,12 +779,15 @@ PLL pin     Driven by
 ``div``     ``PLL_CTRL.div``
 ==========  ====================================================================
 
-A write of ``PLL_CTRL`` with reset = 1 first asserts the core reset request,
-waits until the core is in reset, then asserts the PLL reset pin, and then
-acknowledges, so the core is in reset before its clock stops. A register
-reset during this sequence does not stop it. A write with reset = 0
-releases the request and the pin at once and does not wait for lock, and the
-core leaves reset once the PLL locks. Software polls ``PLL_STATUS``.
+In mission mode a write of ``PLL_CTRL`` with reset = 1 first asserts the
+core reset request, waits until the core is in reset, then asserts the PLL
+reset pin, and then acknowledges, so the core is in reset before its clock
+stops. A register reset during this sequence does not stop it. A write with
+reset = 0 releases the request and the pin at once and does not wait for
+lock, and the core leaves reset once the PLL locks. Software polls
+``PLL_STATUS``. In scan capture, where the core reset ignores the stop
+request (section 7.5), a write with reset = 1 is acknowledged without
+waiting for it.
 
 A write takes the div field only while the PLL is held, and otherwise ignores
 it. The PLL is held from the acknowledge of a write with reset = 1 until the
