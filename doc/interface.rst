@@ -451,7 +451,8 @@ access itself, except in the core page (0x100 to 0x1FF), where the core
 answers it like any other core-side access. A core-side access also ends with
 ``reg_err`` = 1 while the core is in reset (section 7.3). A write to a
 read-only register is acknowledged without error and ignored, and a read of a
-command register returns 0. Fields not listed read 0.
+command register returns 0. Fields not listed read 0 and are ignored on
+writes.
 
 Every access is acknowledged within 200 ``reg_clk`` cycles, also while the
 core is in reset and in the first cycle after either reset ends. The bound
@@ -484,11 +485,13 @@ from release 4.1. A release that changes the design's function raises it.
 
 ``PLL_CTRL`` is reset by a power-on reset only (section 7.3). Its div field
 is 10 for 1.0 GHz and 11 for the 1.1 GHz of a release 2.0 layout (section
-7.7). A read returns the divider that drives the PLL, so a div field that a
-write did not take reads back as before, and bit 0 reads the reset value last
-written. ``PLL_STATUS`` has no register of its own to reset. It follows the
-lock and the core reset two ``reg_clk`` edges late, so after a power-on reset
-it reads 0x00000002 until the PLL locks. No read has a side effect.
+7.7). Software writes div 1 to 11 (``core_clk`` is ``ref_clk`` times div).
+Div 0 and larger values are not used. A read returns the divider that drives
+the PLL, so a div field that a write did not take reads back as before, and
+bit 0 reads the reset value last written. ``PLL_STATUS`` has no register of
+its own to reset. It follows the lock and the core reset two ``reg_clk``
+edges late, so after a power-on reset it reads 0x00000002 until the PLL
+locks. No read has a side effect.
 
 6.3 Core-domain registers
 =========================
@@ -534,6 +537,8 @@ Address        Name                  Access        Reset    Fields              
 
 The ``EDGE`` registers hold all 32 bits as written and read them back. The
 four counters are 32 bits wide and wrap, and a write of any value clears one.
+An event that comes between the request and the acknowledge of a clearing
+write may be counted or not.
 ``ECC_CORRECTED`` and ``ECC_UNCORRECTED`` count one for each edge walk step in
 which either channel or both report the error, and one for each action read by
 a completion that reports it. Row operations are not counted. ``ECC_LAST``
