@@ -429,7 +429,9 @@ A ready step therefore waits for at most one grant to each other ready slot,
 63 grants at most, besides those cycles. When lookups resume after
 back-pressure, walks of the same label count whose steps are all waiting in
 the lane complete, and leave the result port, in round-robin order of their
-slots, starting above the slot granted last.
+slots, starting above the slot granted last. Names whose first steps still
+wait in the launch buffer when lookups resume, at most the last two taken,
+launch outside that order.
 
 
 ----------------------------------------------------------------------------
@@ -636,10 +638,12 @@ are asynchronous at the pins and active low. Each domain has a two-flop
 synchronizer that synchronizes both the assertion and the release, so a domain
 enters reset at the second rising edge of its clock after its reset condition
 is asserted, and leaves it at the second rising edge after the condition is
-released. A transfer completed at a port before that edge is valid. From that
-edge on, ``name_ready`` and ``res_valid`` (core domain) or ``reg_ack``
-(register domain) are 0 until the domain leaves reset, and no port changes
-between clock edges. In ``test_mode`` the synchronizers are bypassed.
+released. A transfer at the edge at which the domain enters reset, or before
+it, is complete. A result taken then is valid, and a beat taken then belongs
+to a name that the reset drops. From that edge on, ``name_ready`` and
+``res_valid`` (core domain) or ``reg_ack`` (register domain) are 0 until the
+domain leaves reset, and no port changes between clock edges. In
+``test_mode`` the synchronizers are bypassed.
 
 A power-on reset, with both pins low together, clears every synchronizer at
 once through its asynchronous clear, because the core clock is stopped then
