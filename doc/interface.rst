@@ -211,19 +211,19 @@ H is a bijection of x for a fixed seed.
 The fields of H depend on the partition parameter ``BUCKET_ENTRIES`` through
 the bucket width B, as given in the following table.
 
-======================  ============================  ==================================
-Field                   BUCKET_ENTRIES = 8            BUCKET_ENTRIES = 4
-======================  ============================  ==================================
-bucket width B          8                             9
-bank                    ``H[1:0]``                    ``H[1:0]``
-bucket0                 ``H[9:2]``                    ``H[10:2]``
-tag                     ``H[33:10]`` (24 bits)        ``H[33:11]`` (23 bits)
-G(tag)                  ``tag[7:0] ^ tag[15:8]        ``tag[8:0] ^ tag[17:9]
-                        ^ tag[23:16]``                ^ {4'b0, tag[22:18]}``
-bucket1                 ``bucket0 ^ G(tag)``          ``bucket0 ^ G(tag)``
-stored tag (28 bits)    tag, zero-extended            tag, zero-extended
-key for channel c       ``{tag[23:0], bucket_c}``     ``{4'b0, tag[22:0], bucket_c}``
-======================  ============================  ==================================
+======================  ================================  ==================================
+Field                   BUCKET_ENTRIES = 8                BUCKET_ENTRIES = 4
+======================  ================================  ==================================
+bucket width B          8                                 9
+bank                    ``H[1:0]``                        ``H[1:0]``
+bucket0                 ``H[9:2]``                        ``H[10:2]``
+tag                     ``H[33:10]`` (24 bits)            ``H[33:11]`` (23 bits)
+G(tag)                  ``tag[7:0] ^ tag[15:8]            ``tag[8:0] ^ tag[17:9]
+                        ^ tag[23:16]``                    ^ {4'b0, tag[22:18]}``
+bucket1                 ``bucket0 ^ G(tag)``              ``bucket0 ^ G(tag)``
+stored tag (28 bits)    tag, zero-extended                tag, zero-extended
+key for channel c       ``{4'b0, tag[23:0], bucket_c}``   ``{4'b0, tag[22:0], bucket_c}``
+======================  ================================  ==================================
 
 Either bucket together with the tag gives back the other bucket, so a tag
 match identifies the pair and gives no false hit.
@@ -984,6 +984,8 @@ corrected error was seen in any entry read, and ``rsp_err[1]`` when an
 uncorrectable one was. When no entry hits, and for every row operation,
 ``rsp_hit``, ``rsp_child``, ``rsp_rule``, ``rsp_rule_valid`` and
 ``rsp_wildcard`` are 0. A row operation also answers with ``rsp_err`` = 0.
+The response fields are defined only in the cycle in which ``rsp_valid``
+is 1.
 The partition has one staging register, shared by the two channels.
 
 9.3 Timing and order
@@ -1009,10 +1011,12 @@ Addresses 4 to 15 read 0 and ignore writes.
 
 A row read sampled at edge T loads the staging register at edge T+2, so a
 table bus read sampled at T+2 or later returns the new row. The load wins
-over a table bus write sampled at the same edge, and that write is lost. Row
-reads on both channels in one cycle load channel 0's row. Whether a row
-write sampled before an earlier row read's load writes the old or the new
-staging contents is not specified, and the top never issues one.
+over a table bus write sampled at the same edge, and that write is lost. A
+row write sampled at the same edge as a table bus write stores the staging
+contents from before that edge. Row reads on both channels in one cycle
+load channel 0's row. Whether a row write sampled before an earlier row
+read's load writes the old or the new staging contents is not specified, and
+the top never issues one.
 
 9.5 Reset
 =========
