@@ -162,7 +162,9 @@ The engine clocks its side of the interface from ``res_clk`` at the pin. A
 result is transferred at a rising edge where ``res_valid`` and
 ``res_ready`` are both 1 (interface specification, section 5.3), and its word
 is given in section 5.2 of that specification. The floor carries no pin
-between x = 259.044 and 293.604, where the PLL stands just above it.
+between x = 259.044 and 293.604, where the PLL stands just above it. The
+PLL's keep-out reaches into the notch. The engine places no cell in
+x = 251.024 to 301.024, y = 47.024 to 56.497.
 
 The lower copies face the engine along their inner edges from y = 0 to
 56.497, ``u_bank2`` at x = 230 and ``u_bank3`` at x = 321.988. Nothing of the
