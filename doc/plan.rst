@@ -314,7 +314,8 @@ given in section 7.4, step 2, of the interface specification (R2-2).
 ``core_clk`` is stopped while the PLL is held, so ``core_por`` cannot be taken
 from the reset pins in the core domain. The register domain holds it instead,
 and it starts the clear sweep (R2-6). In
-``test_mode`` the synchronizers and the lock condition are bypassed. The
+``test_mode`` the synchronizers, the lock condition and the stop request are
+bypassed, so the register domain takes a stop request as done at once. The
 behaviour that software and the neighbours see for each reset is specified in
 section 7 of the interface specification.
 
