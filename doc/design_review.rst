@@ -646,3 +646,74 @@ partition's standard cell leakage, flat timing, and the clock arrival check,
 which fails on a missing layout. It did not check any sign-off run, the
 top's flow stages, the scan enable's timing at each gate in shift, or the
 gate-level runs.
+
+
+----------------------------------------------------------------------------
+13 Findings of release 4.1
+----------------------------------------------------------------------------
+
+A ``PLL_CTRL`` write with reset = 1 in scan capture hung the register port
+in every release up to 4.0. The fault is given in the following table, with
+its fix and the run that covers it.
+
+======  ==========================================  ========  ==========================================  ====================================
+ID      Failing case                                Severity  Fix or reason                               Test or run
+======  ==========================================  ========  ==========================================  ====================================
+DR-24   In scan capture (``test_mode`` 1,           moderate  In test mode the PLL control takes the      the reset hazard run
+        ``scan_en`` 0) a ``PLL_CTRL`` write with              stop as done at once, since ``test_mode``   ``capture_pll_stop``, which fails on
+        reset = 1 was never acknowledged. The port            already holds the PLL in reset. The write   release 4.0's RTL and on the faulty
+        waited for the PLL control to reach                   is acknowledged three ``reg_clk`` cycles    copy of ``make reset-hazards-fault``
+        ``PLL_HELD``, which it did only once the              after it starts, the core keeps running     with both writes unanswered after
+        core was seen in reset, and in test mode              and ``PLL_STATUS[1]`` reads 0. No other     2,000 ``reg_clk`` cycles (record
+        the core reset ignores the stop request. A            wait of the port on a core reset can be     ``release_4.1``)
+        register reset freed the port until the               prevented by ``test_mode``. ``ID`` reads
+        next such write.                                      0x444E4D04.
+======  ==========================================  ========  ==========================================  ====================================
+
+The change of DR-24 was reviewed by a reviewer who had no part in it,
+against sections 6.1, 6.2 and 7.2 to 7.7 of the interface specification and
+section 5 of the design specification. The review worked through the RTL
+cycle by cycle and ran its own cases in simulation with and without the
+mend: the capture power-on with the writes of DR-24, capture left under a
+power-on and without one, ``test_mode`` rising or falling while a stop is
+pending, every other wait of the register port, the new path from
+``test_mode`` under the case analysis of both modes, the stop request's
+crossing, and scan shift. The findings are given in the following table.
+
+======  ==========================================  ========  ==========================================  ====================================
+ID      Finding                                     Severity  Fix or reason                               Test or run
+======  ==========================================  ========  ==========================================  ====================================
+R41-1   With the mend taken out, every bench run    moderate  The reset hazard run ``capture_pll_stop``   ``make reset-hazards`` and ``make
+        and every reset hazard run still passed,              was added. It fails without the mend.       reset-hazards-fault``
+        so no test held it.
+R41-2   Section 7.6 of the interface specification  minor     Section 7.6 gives that sequence for         reading
+        said without qualification that a write               mission mode and says that in scan capture
+        with reset = 1 waits until the core is in             the write is acknowledged without waiting.
+        reset.
+R41-3   Capture left without a power-on after a     none      None. Section 7.5 of the interface          the reset hazard run
+        write with reset = 1 leaves ``PLL_HELD``              specification requires capture to be left   ``scan_exit_power_on`` for the
+        standing with ``test_mode`` at 0. With                under a power-on, which starts the PLL at   allowed exit
+        bypass at 0 the core clock stops before               divider 10. ``PLL_HELD`` shifted in gives
+        the core enters reset, and the next                   the same state (R8-5).
+        core-side access waits in
+        ``PORT_CORE_WAIT``.
+R41-4   A write with reset = 1 taken at the         minor     Open. Release 4.1 changes only DR-24 in     none in the project; seen in the
+        ``reg_clk`` edge at which the power-on                the RTL. The divider does not move in that  review's own simulation
+        hold of the PLL reset pin ends releases               cycle and the PLL does not lock. A mend
+        the pin for one ``reg_clk`` cycle before              keeps the pin asserted through
+        ``PLL_HELD`` asserts it again, while                  ``PLL_STOPPING`` once it is asserted.
+        ``PLL_CTRL`` reads reset = 1. The pin
+        register follows the hold count and
+        ``PLL_HELD`` only. Release 4.0 does the
+        same.
+R41-5   In capture the term ``core_in_reset ||      none      None. The project has no stuck-at coverage  none
+        test_mode`` masks ``core_in_reset`` at the            target, and every core reset in mission
+        PLL control, so scan capture cannot test a            mode uses the input.
+        stuck-at fault on it.
+======  ==========================================  ========  ==========================================  ====================================
+
+The review found the following sound: every access of the capture sequence
+acknowledged without ``reg_err``, the divider field as section 7.6 gives
+it, the exit under a power-on, the realign handshake and the core-side
+accesses in capture, the constraints and crossings of both modes, and scan
+shift. It ran no sign-off check.

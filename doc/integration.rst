@@ -587,6 +587,7 @@ Release  ``core_clk`` timed    Divider             ``ID`` reads
 3.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D02
 3.1      0.909 ns (1.1 GHz)    as 2.0              0x444E4D03
 4.0      0.909 ns (1.1 GHz)    as 2.0              0x444E4D03
+4.1      0.909 ns (1.1 GHz)    as 2.0              0x444E4D04
 =======  ====================  ==================  ==============
 
 Release 3.0 is release 2.0's block with clock gates on every memory clock
@@ -612,6 +613,14 @@ release 3.1's does, since no function changes; the hand-off manifest names
 layout release 4.0. The partition's reset budget inside the block is 400 ps
 after the partition's mean register arrival, which the block's own top
 meets; nothing changes at the block's ports.
+
+Release 4.1 acknowledges a ``PLL_CTRL`` write with reset = 1 in scan
+capture without waiting for a core reset (interface specification, section
+7.6), where release 4.0 never acknowledged it (design review DR-24). Its
+``ID`` reads 0x444E4D04. The top is laid out again from RTL by release
+4.0's flow, and its ports, pins, pin shapes, pin order and outline are
+release 4.0's, held by sign-off's frozen check. The partition is release
+4.0's, rebuilt from the same inputs.
 
 The speed grade cannot be read from the block. The revision in ``ID`` counts
 functional releases, and release 2.0 changes no function that software can
