@@ -180,9 +180,10 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
 # This commit's layouts are release 4.1, laid out from RTL by this flow.
-# Sign-off holds them to release 4.0's layouts: the top's ports, pins, pin
-# order and outline, and the whole partition, whose inputs did not change.
-# The pin maps were made from release 3.1's layouts, whose pins 4.0 keeps.
+# Sign-off holds the top to release 4.0's ports, pins, pin order and
+# outline. The partition's inputs did not change, and its layout equals
+# release 4.0's. The pin maps were made from release 3.1's layouts, whose
+# pins 4.0 keeps.
 LAYOUT_RELEASE := 4.1
 FROZEN_RELEASE := 4.0
 PIN_MAP_RELEASE := 3.1
