@@ -198,12 +198,16 @@ module reset_hazards_tb;
   // Both pins rise together at a falling edge of reg_clk, where the first
   // access reads PLL_CTRL. The PLL then locks at divider 10, the clear sweep
   // runs, and the core clock is 1.0 ns.
-  task automatic power_on_end();
+  task automatic release_both_pins();
     reg_cycles(5);
     @(negedge reg_clk);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     expect_read_now(ADDR_PLL_CTRL, PLL_CTRL_RESET, {step, ", first access"});
+  endtask
+
+  task automatic power_on_end();
+    release_both_pins();
     reg_check(ADDR_PLL_STATUS, 32'h2);
     wait_power_on_watch();
     core_out_of_reset(DIV_POWER_ON);
@@ -577,11 +581,7 @@ module reset_hazards_tb;
     scan_en   = 1'b0;
     step = "power-on in scan capture";
     power_on_start(DIV_POWER_ON, 1'b0, 1'b0);
-    reg_cycles(5);
-    @(negedge reg_clk);
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
-    expect_read_now(ADDR_PLL_CTRL, PLL_CTRL_RESET, {step, ", first access"});
+    release_both_pins();
     reg_check(ADDR_PLL_STATUS, 32'h0);
     wait_power_on_watch();
     check_pll_pins(1'b1, DIV_POWER_ON, 1'b1, step);
