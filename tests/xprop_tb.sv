@@ -218,7 +218,7 @@ module xprop_tb;
     check_reset_edges();
 
     register_read(16'h0000, data, error);
-    if (data !== 32'h444E_4D03 || error !== 1'b0) begin
+    if (data !== 32'h444E_4D04 || error !== 1'b0) begin
       $error("xprop: ID read gave %h, error %b", data, error);
     end
     register_read(16'h0104, data, error);
