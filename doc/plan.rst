@@ -1689,3 +1689,19 @@ top register arrival at SS, mean   304.0 ps                   296.6 ps
 top lines and branches             99.4% and 98.28%           99.43% and 98.51%
 =================================  =========================  =========================
 
+
+----------------------------------------------------------------------------
+16 Release 4.1
+----------------------------------------------------------------------------
+
+Release 4.1 mends the register port's wait for a PLL stop in scan capture
+(section 5, design review DR-24) and reads ``ID`` 0x444E4D04. The top is laid
+out again from RTL by release 4.0's flow, unchanged, and sign-off holds it
+to release 4.0's ports, pin shapes, pin order and outline. The partition's
+inputs do not change, so its layout, LEF and Liberty equal release 4.0's.
+
+The testbench is held as at release 3.1 and expects ``ID`` 0x444E4D03 at
+every power-on. Its runs therefore end with errors on the ``ID`` reads alone,
+and the sign-off checks that need a passing run (bench, gate simulation,
+coverage, mutants, power, static drop and the goals taken from them) stay
+open at both levels (record ``release_4.1``).
