@@ -60,6 +60,8 @@ eco_02            ECO        +39.78    0         +16.31    n/a       0      114,
 release 3.1       release    +39.78    0         +16.31    n/a       0      114,291
 release 4.0 b     release    +58.54    0         +15.80    n/a       0      13,206
 release 4.0       release    +32.05    0         +16.83    n/a       0      114,191
+release 4.1 b     release    +58.54    0         +15.80    n/a       0      13,206
+release 4.1       release    +23.90    0         +12.43    n/a       0      114,210
 ================  =========  ========  ========  ========  ========  =====  ==========
 
 The run bank_place_02 repeats the fixed flow on a later RTL (2,574 flops) and
@@ -128,4 +130,7 @@ Release 4.0 lays both levels out again from RTL by this flow (records
 folder on commit 13b797d with the release bars on commit 16df1be; b is
 the partition, whose area counts its cells, taps and SRAMs, and the top's
 area counts its cells, taps and macros as before.
+Release 4.1 lays the top out again from RTL by the same flow and rebuilds
+the partition equal to release 4.0's, in a clean clone from an empty build
+folder on commit 3dee6bc (record ``release_4.1``).
 
