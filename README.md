@@ -15,44 +15,52 @@ specifications, the integration notes and the design review are in `doc/`.
 
 ## 1. Targets and results
 
+Release 4.1 is not signed off. The testbench is held as at release 3.1 and
+expects `ID` 0x444E4D03 at every power-on, where release 4.1 reads
+0x444E4D04 (interface specification, section 6.2). Every bench run
+therefore ends with errors on those reads alone, and the sign-off checks
+that need a passing run stay open at both levels in `tb/pending`: bench,
+gate simulation, coverage, mutants, power, static drop and the goals taken
+from them. Every other check passes. The figures that those checks would
+give were measured in a copy whose held table expects revision 0x04, and are
+marked (copy); they are not sign-off (record `runs/release_4.1.rst`,
+section 3).
+
 The targets of the specification at 1.1 GHz, with release 3.0's power goals,
-are given in the following table against release 3.1 (record
-`runs/release_3.1.rst`) and release 4.0.
+are given in the following table against release 4.0 (record
+`runs/release_4.0.rst`) and release 4.1.
 
-| Target | Limit | Release 3.1 | Release 4.0 | Run |
+| Target | Limit | Release 4.0 | Release 4.1 | Run |
 |---|---|---|---|---|
-| Power, workload at 0.909 ns | 32.0 mW partition, 170.0 mW top | 24.82 mW, 135.43 mW | 24.78 mW, 134.83 mW | release 4.0 |
-| Clock | 1.1 GHz (0.909 ns) | met at both levels and flat | met at both levels and flat | release 4.0 |
-| Setup, func SS | WNS >= 0 | partition +49.9 ps, top +39.8 ps | partition +58.5 ps, top +32.0 ps | release 4.0 |
-| Hold, FF | >= 0 | partition +15.3 ps, top +16.3 ps | partition +15.8 ps, top +16.8 ps | release 4.0 |
-| Flat timing, func and shift, SS and FF | >= 0 | setup +32.5 ps func, +651.2 ps shift; hold +18.2 ps | setup +27.9 ps func, +719.7 ps shift; hold +17.1 ps | `make flat-timing` |
-| Clock gate enables, flat | >= 0 | 106 gates, setup +37.6 ps, hold +73.3 ps | 106 gates, setup +40.0 ps, hold +77.6 ps | `make flat-timing` |
-| Flat timing at 1.0 GHz, func | >= 0 | setup +123.5 ps, hold +18.2 ps | setup +118.9 ps, hold +17.1 ps | `make flat-timing-1ghz` |
-| Rate | <= 4,000 cycles per 1,000 names | 3,319, 331 million names a second | 3,319, 331 million names a second | bench `test=workload` |
-| Static IR drop | 0.3% partition, 1.7% top | 0.207%; 1.094% from the bumps | 0.240%; 1.089% from the bumps | release 4.0 |
-| Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | 25,415 um2; 124,745 um2, the same outlines | release 4.0 |
-| Partition utilization | 52%, within 1 point | 51.99% | 52.00% | utilization check |
+| Power, workload at 0.909 ns | 32.0 mW partition, 170.0 mW top | 24.78 mW, 134.83 mW | open; 24.78 mW, 135.0 mW (copy) | release 4.1 |
+| Clock | 1.1 GHz (0.909 ns) | met at both levels and flat | met at both levels and flat | release 4.1 |
+| Setup, func SS | WNS >= 0 | partition +58.5 ps, top +32.0 ps | partition +58.5 ps, top +23.9 ps | release 4.1 |
+| Hold, FF | >= 0 | partition +15.8 ps, top +16.8 ps | partition +15.8 ps, top +17.3 ps func and +12.4 ps shift | release 4.1 |
+| Flat timing, func and shift, SS and FF | >= 0 | setup +27.9 ps func, +719.7 ps shift; hold +17.1 ps | setup +20.3 ps func, +657.9 ps shift; hold +17.1 ps | `make flat-timing` |
+| Clock gate enables, flat | >= 0 | 106 gates, setup +40.0 ps, hold +77.6 ps | 106 gates, setup +32.2 ps, hold +72.2 ps | `make flat-timing` |
+| Flat timing at 1.0 GHz, func | >= 0 | setup +118.9 ps, hold +17.1 ps | setup +111.3 ps, hold +17.1 ps | `make flat-timing-1ghz` |
+| Rate | <= 4,000 cycles per 1,000 names | 3,319, 331 million names a second | open; 3,319 (copy) | bench `test=workload` |
+| Static IR drop | 0.3% partition, 1.7% top | 0.240%; 1.089% from the bumps | open; 0.240%; 1.091% (copy) | release 4.1 |
+| Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | the same outlines | release 4.1 |
+| Partition utilization | 52%, within 1 point | 52.00% | 52.00% | utilization check |
 | Channels between partitions | <= 10 um | 4.7 um | 4.7 um | channel check |
-| Spine density | <= 70% | 68.7% | 66.9% | spine density check |
-| SLVT share | <= 25% | partition 4.25%, top 5.96% | partition 0.31%, top 3.87% | SLVT check |
-| Partition SLVT cells after the repair | <= 25% of cells | 478 cells (4.25%), 8.13 uW of leakage over RVT | 35 cells (0.31%), 0.72 uW of leakage over RVT | `make slvt-paths`, `runs/slvt_40.rst` |
-| Top register clock arrival at SS, mean and spread | port registers within 45.45 ps of the mean | mean 304.0 ps, spread 50.1 ps, port registers -11.1 to +14.1 ps | mean 296.6 ps, spread 47.6 ps, port registers -16.0 to +16.0 ps | `make clock-arrivals`, `runs/top_clock_40.rst` |
-| Scan chains | 12, <= 1,500 flops | 12, longest 1,460 | 12, longest 1,459 | scan shift simulation |
-| PLL conditions after routing | load 10 to 15 um under 25 ps, reference under 40 ps, no cell within 10 um, no routing over it | load 12.54 um, 14.1 ps; reference 15.2 ps; nearest cell 10.0 um, no net over it | load 12.54 um, 14.1 ps; reference 15.2 ps; nearest cell 10.0 um, no net over it | `make pll-check` |
-| Partition port budgets | 340 ps in, 300 ps out | all 960 ports, worst +61.1 ps | all 960 ports, worst +22.5 ps | port budget check |
-| Coverage, lines and branches | >= 90% | top 99.4% / 98.3%, partition 100% / 100% | top 99.4% / 98.5%, partition 100% / 100% | release 4.0 |
-| Mutants | >= 85% caught | top 30 of 30, partition 30 of 30 | top 30 of 30, partition 30 of 30 | release 4.0 |
-| Control mutants | >= 70% caught | top 20 of 20, partition 20 of 20 | top 20 of 20, partition 20 of 20 | release 4.0 |
-| Bench, all runs | under 40 s (command), 36 s (project) | 17.4 s partition, 18.9 s top | 19.9 s partition, 21.6 s top | release 4.0 |
-| Held to release 3.1's layouts | sign-off's frozen check: top ports, pins, pin order, outline; partition ports, pins, outline | held to release 3.0's: top ports, pins, pin order, outline, placement, clock tree; partition ports, netlist, clock tree, logic | held: 0 changes at either level | release 4.0 |
-| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | release 4.0 |
+| Spine density | <= 70% | 66.9% | 67.3% | spine density check |
+| SLVT share | <= 25% | partition 0.31%, top 3.87% | partition 0.31%, top 5.23% | SLVT check |
+| Top register clock arrival at SS, mean and spread | port registers within 45.45 ps of the mean | mean 296.6 ps, spread 47.6 ps, port registers -16.0 to +16.0 ps | mean 288.8 ps, spread 41.5 ps, port registers -7.0 to +12.7 ps | `make clock-arrivals` |
+| Scan chains | 12, <= 1,500 flops | 12, longest 1,459 | 12, longest 1,459 | scan shift simulation |
+| PLL conditions after routing | load 10 to 15 um under 25 ps, reference under 40 ps, no cell within 10 um, no routing over it | met | met | `make pll-check` |
+| Partition port budgets | 340 ps in, 300 ps out | all 960 ports, worst +22.5 ps | all 960 ports, worst +20.1 ps | port budget check |
+| Coverage, lines and branches | >= 90% | top 99.4% / 98.5%, partition 100% / 100% | open; the same (copy) | release 4.1 |
+| Mutants | >= 85% caught | 30 of 30 at each level | open; 30 of 30 at each level (copy) | release 4.1 |
+| Control mutants | >= 70% caught | 20 of 20 at each level | open; 20 of 20 at each level (copy) | release 4.1 |
+| Held to release 4.0's layouts | sign-off's frozen check: top ports, pins, pin order, outline | held to release 3.1's: 0 changes | top: 0 changes; partition equal to release 4.0's byte for byte | release 4.1 |
+| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | not signed off: the items above open at both levels | release 4.1 |
 
-Release 4.0's figures come from `make signoff` run from an empty build
-folder on commit 13b797d and `signoff run --release` at both levels on the
-release commit 16df1be (record `runs/release_4.0.rst`). Release 4.0 changes
-no function at the ports, so `ID` still reads 0x444E4D03, as in release 3.1;
-the hand-off manifest names layout release 4.0 and its commit for every
-view.
+Release 4.1's figures come from `make signoff` run from an empty build
+folder on commit 3dee6bc, the project's checks and timing runs repeated on
+the same layouts, and `signoff run --release` at both levels on the release
+commit (record `runs/release_4.1.rst`). The hand-off manifest names layout
+release 4.1 and its commit for every view.
 
 ## 2. Releases
 
@@ -62,6 +70,7 @@ there. The releases are given in the following table.
 
 | Release | Commit | Layouts | Record | Change |
 |---|---|---|---|---|
+| 4.1 | RELEASE_41 | top own from RTL, partition release 4.0's | `runs/release_4.1.rst` | register port: a `PLL_CTRL` write with reset = 1 in scan capture is acknowledged (design review DR-24), ID 0x04 |
 | 4.0 | 16df1be | own, 0.909 ns, release 2.0's floorplan, release 3.1's outline and pins | `runs/release_4.0.rst` | release 3.1's function laid out again from RTL, dead register-port state removed, partition repair limited to failing paths, top trees balanced |
 | 3.1 | 63a1d23 | ECO on release 3.0's | `runs/release_3.1.rst` | register port realignment, ID 0x03, testbench, bench time, gate runs on netlists |
 | 3.0 | da0695f | own, 0.909 ns, release 2.0's floorplan | `runs/release_3.0.rst` | clock gating of every memory clock and the top's holding registers |
@@ -70,57 +79,48 @@ there. The releases are given in the following table.
 | 1.1 | d5056e7 | ECO on release 1.0's | `runs/release_1.1.rst` | identification register, tests where requests meet |
 | 1.0 | 9177173 | own, 1.0 ns | `runs/release_1.0.rst` | first release at 1.0 GHz |
 
+The functional ECO stage (`flow/common/eco.tcl`, `flow/common/eco_patch.py`,
+`flow/*/eco.tcl` and `flow/millau_dnm/eco_points.txt`) is not used by this
+release's build or by CI. It runs only with `ECO_BASE_RELEASE` set, and made
+release 3.1 at commit 63a1d23, which `make release-3.1` rebuilds.
+
 ## 3. Status
 
-Closed in release 4.0:
+Closed in release 4.1:
 
-- `ALIGN_WAIT_LOW` and its coverage exclusion are removed; the realign state
-  is the request bit alone (design review R31-3);
-- the six cells in which release 3.1's ECO copied the core reset condition
-  are gone with the ECO (R31-5);
-- the partition's staging gate enables failed after the tree because the
-  tree builder moved the gates from their enable logic; the gates keep
-  their sites, the repair after the tree changes failing paths only, and a
-  power recovery takes the slack beyond the margin: 35 SLVT cells against
-  478 (record `runs/slvt_40.rst`);
-- the top's gated and ungated registers hang on one tree built after the
-  gated trees, with stronger register gates: mean arrival 296.6 ps against
-  304.0 ps (record `runs/top_clock_40.rst`);
-- the partition's reset budget is derived from the top's reset route, 400 ps
-  in place of 500, and its worst path is no longer the reset (record
-  `runs/release_4.0.rst`, section 6);
-- the partition's pins come from a pin map of release 3.1's layout, so a new
-  netlist no longer moves them;
-- the review of release 4.0's changes, R40-1 to R40-11 (design review,
-  section 12).
+- a `PLL_CTRL` write with reset = 1 in scan capture is acknowledged, where
+  it hung the register port (design review DR-24), with the reset hazard
+  run `capture_pll_stop`, which fails without the mend;
+- the review of the mend, R41-1 to R41-5 (design review, section 13).
 
 Open:
 
-- the top's mean register arrival did not return to about 282 ps; the
-  deepest gated branches hold it, and splitting them was not tried (record
+- release 4.1 is not signed off, because the held testbench expects
+  `ID` 0x444E4D03 (section 1);
+- a `PLL_CTRL` write with reset = 1 at the `reg_clk` edge at which the
+  power-on hold ends releases the PLL reset pin for one `reg_clk` cycle
+  (design review R41-4), and no test covers it;
+- the top's setup margin fell from +32.0 to +23.9 ps and its SLVT cells
+  rose from 940 to 1,285 with the new netlist, and neither was traced;
+- the top's mean register arrival did not return to about 282 ps (record
   `runs/top_clock_40.rst`);
 - the reset budget keeps 20 ps over the worst reset route of release 3.1's
   top, and the SRAM clock lead is aimed on estimated wires, not on the
   routed result;
-- the partition's static drop rose to 0.240% (limit 0.3%), at an SRAM gate
-  clock leaf, and was not traced;
+- the partition's static drop of 0.240% (limit 0.3%), at an SRAM gate
+  clock leaf, was not traced;
 - a core-side access held for the realign handshake may end either way on
-  a core reset too short to show (interface specification, section 7.3,
-  and design review, R31-1);
-- six of the top's branch arms cannot be reached and stay in the count,
-  and two reached arms have no effect at the ports (record
-  `runs/coverage_31.rst`);
-- the gate runs hold `scan_en` at 0, and on the netlists 40 register gates
-  are judged at their pins alone and 6 on their reset term alone (record
-  `runs/clock_gates_03.rst`);
+  a core reset too short to show (design review, R31-1);
+- six of the top's branch arms cannot be reached and stay in the count
+  (record `runs/coverage_31.rst`);
+- the gate runs hold `scan_en` at 0, and `make clock-gates-netlist` was
+  not run on release 4.1's netlists (record `runs/clock_gates_03.rst`);
 - power, the memory saving, static drop and paths through the SRAMs rest on
-  typical-only memory views or the PLL's written views and are estimates,
-  and the PLL figures at divider 11 are for the clocking team to confirm
+  typical-only memory views or the PLL's written views and are estimates
   (integration notes, section 10);
 - the gate-level runs have no delays, and the window of design review R8-1
   cannot occur in simulation (record `runs/reset_hazards_01.rst`);
-- the speed grade and the layout release cannot be read from the block
-  (design review, DR-17), and release 4.0 keeps release 3.1's `ID`;
+- the speed grade cannot be read from the block (design review, DR-17);
 - the GDS has no metal fill, and the kit's SRAMs and the PLL are empty
   cells in it;
 - the bench runs at seed 1 and the layouts at one placement seed;
@@ -139,11 +139,10 @@ equivalence to the RTL, and the early constraint, floorplan and scan checks
 of both levels. CI needs no history of the releases.
 
 `make signoff` builds both levels from RTL by this flow (`ECO_BASE_RELEASE`
-empty), rebuilds release 3.1 for the frozen check, runs the sign-off command
+empty), rebuilds release 4.0 for the frozen check, runs the sign-off command
 whole on the partition and then on the top, and runs flat timing, the PLL
 check and the project's own checks. On a machine with 15 cores and 47 GB
-it took 27 minutes for release 4.0 from an empty build
-folder. `make signoff SIGNOFF_OPTIONS=--record` also records the figures in
+it took 44 minutes for release 4.1 from an empty build folder. `make signoff SIGNOFF_OPTIONS=--record` also records the figures in
 `runs/signoff.csv`. With a release named in `ECO_BASE_RELEASE`, make takes
 the final layouts from the ECO stage on that release's layouts instead.
 
@@ -163,11 +162,11 @@ The make targets are given in the following table.
 | `make place BLOCK=dnm_bank` | partition through detailed placement |
 | `make finish views BLOCK=dnm_bank` | routed partition, GDS, LEF and Liberty at SS, TT and FF |
 | `make finish BLOCK=millau_dnm` | routed top, GDS, netlist, SPEF, SDC |
-| `make release-<N>` | release N (1.0 to 4.0) rebuilt from its commit in `build/release_<N>`; release 3.1's is the frozen start |
+| `make release-<N>` | release N (1.0 to 4.1) rebuilt from its commit in `build/release_<N>`; release 4.0's is the top's frozen start |
 | `make pin-map` | the pin maps of the top's north edge and the partition's east edge from release 3.1's layouts |
-| `make bench` | every run of the bench list in the simulator |
+| `make bench` | every run of the bench list in the simulator, with the held testbench's `ID` reads as listed misses |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
-| `make reset-hazards` | the power-on cases of the register port review |
+| `make reset-hazards` | the power-on and scan capture cases of the register port (`-fault`: a faulty copy) |
 | `make full-buckets` | full buckets in every partition copy and channel |
 | `make clock-gates` | every clock gate against its stated enable at every core clock edge, at divider 10 and 11, with its open shares (`-fault`: a faulty copy) |
 | `make clock-gates-netlist` | the same traffic on the routed netlists of both levels, each gate cell judged at its pins and, where shown, against its enable (`-fault`: a faulty netlist) |
