@@ -176,7 +176,8 @@ RELEASE_COMMITS := 1.0:9177173d4f2b3774331362649791978b2e137f23 \
 	2.1:eaf7f68cfb9d78e920c917fed14698e7deb38e6e \
 	3.0:da0695f44222438205fb717541177f6f65399949 \
 	3.1:63a1d236b6dbdab0b14164dca50fe70b9211b839 \
-	4.0:16df1be9f87d36654563f15a2a0bfb5eea1f5439
+	4.0:16df1be9f87d36654563f15a2a0bfb5eea1f5439 \
+	4.1:c6bc549372824b7bd716cb0128bf3553ecf09771
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 
 # This commit's layouts are release 4.1, laid out from RTL by this flow.
