@@ -170,12 +170,42 @@ its SLVT cells rose from 940 to 1,285 after the new netlist's repair. Neither
 was traced further. ``make clock-arrivals`` puts the top's port registers
 at -7.0 to +12.7 ps about the mean, and sign-off's port skew is 10.9 ps.
 
-6. Not run
+6. Release runs
+===============
+
+``signoff run --release`` ran at each level on the same layouts in that
+clone, moved to the release commit c6bc549, and ``make handoff`` followed.
+``make release-4.1`` then rebuilt both levels from that commit in the
+working checkout in 3.5 minutes.
+
+.. code-block:: text
+
+   signoff run signoff/dnm_bank.toml --release (11 minutes)
+     SIGNOFF FAIL dnm_bank: 22 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals;
+       not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/millau_dnm.toml --release (25 minutes)
+     SIGNOFF FAIL millau_dnm: 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, levels, goals;
+       not applicable: antenna, rebuilt, faults
+   make handoff
+     partition view ports: PASS (0 disagreements)
+     hand-off: PASS (21 files in build/handoff, manifest.csv)
+   make release-4.1
+     final DEFs ef9ff5002d74093e34d51d0e598c5d0c and e6c0feadc73c75e54950253087eb87d3
+
+The release bars allow nothing open, so the items of ``tb/pending`` fail
+there, and the top's levels check fails because the partition's report
+does. Every other check passed at both levels, among them lock on the
+locked limits and the held testbench, record (14 of 14 figures at each
+level), equiv, rtl, crossings, slack, electrical, clocks, routing, LVS and
+DRC, and at the top frozen (release 4.0's ports, pin shapes, pin order and
+outline, 0 changes). The hand-off manifest names layout release 4.1 and
+commit c6bc549.
+
+7. Not run
 ==========
 
 No sign-off run judged the bench, gate simulation, coverage, mutants, power
-or drop of release 4.1 (section 3). The release runs with ``--release`` are
-given in section 7. ``make clock-gates-netlist`` and ``make power-groups``
+or drop of release 4.1 (section 3). ``make clock-gates-netlist`` and ``make power-groups``
 were not run on release 4.1's layouts. Finding R41-4 (a PLL reset pin
 released for one ``reg_clk`` cycle at the end of the power-on hold) is open
 and has no test in the project. The bench ran at seed 1 and the layouts at

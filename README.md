@@ -54,13 +54,14 @@ are given in the following table against release 4.0 (record
 | Mutants | >= 85% caught | 30 of 30 at each level | open; 30 of 30 at each level (copy) | release 4.1 |
 | Control mutants | >= 70% caught | 20 of 20 at each level | open; 20 of 20 at each level (copy) | release 4.1 |
 | Held to release 4.0's layouts | sign-off's frozen check: top ports, pins, pin order, outline | held to release 3.1's: 0 changes | top: 0 changes; partition equal to release 4.0's byte for byte | release 4.1 |
-| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | not signed off: the items above open at both levels | release 4.1 |
+| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels with the release bars, on the open items alone (and the top's levels check, which reads the partition's verdict) | release 4.1 |
 
 Release 4.1's figures come from `make signoff` run from an empty build
 folder on commit 3dee6bc, the project's checks and timing runs repeated on
 the same layouts, and `signoff run --release` at both levels on the release
-commit (record `runs/release_4.1.rst`). The hand-off manifest names layout
-release 4.1 and its commit for every view.
+commit c6bc549 (record `runs/release_4.1.rst`). The hand-off manifest names
+layout release 4.1 and its commit for every view, and `make release-4.1`
+rebuilds both levels byte for byte.
 
 ## 2. Releases
 
@@ -70,7 +71,7 @@ there. The releases are given in the following table.
 
 | Release | Commit | Layouts | Record | Change |
 |---|---|---|---|---|
-| 4.1 | RELEASE_41 | top own from RTL, partition release 4.0's | `runs/release_4.1.rst` | register port: a `PLL_CTRL` write with reset = 1 in scan capture is acknowledged (design review DR-24), ID 0x04 |
+| 4.1 | c6bc549 | top own from RTL, partition release 4.0's | `runs/release_4.1.rst` | register port: a `PLL_CTRL` write with reset = 1 in scan capture is acknowledged (design review DR-24), ID 0x04 |
 | 4.0 | 16df1be | own, 0.909 ns, release 2.0's floorplan, release 3.1's outline and pins | `runs/release_4.0.rst` | release 3.1's function laid out again from RTL, dead register-port state removed, partition repair limited to failing paths, top trees balanced |
 | 3.1 | 63a1d23 | ECO on release 3.0's | `runs/release_3.1.rst` | register port realignment, ID 0x03, testbench, bench time, gate runs on netlists |
 | 3.0 | da0695f | own, 0.909 ns, release 2.0's floorplan | `runs/release_3.0.rst` | clock gating of every memory clock and the top's holding registers |
