@@ -176,7 +176,10 @@ at -7.0 to +12.7 ps about the mean, and sign-off's port skew is 10.9 ps.
 ``signoff run --release`` ran at each level on the same layouts in that
 clone, moved to the release commit c6bc549, and ``make handoff`` followed.
 ``make release-4.1`` then rebuilt both levels from that commit in the
-working checkout in 3.5 minutes.
+working checkout in 3.5 minutes. Local CI (``.ci/run`` with an empty home folder, in a
+clean clone of commit bab8272) passed 14 of 14 steps in 20.2 minutes,
+beside the top's sign-off run; its bench step names all twelve runs listed
+misses.
 
 .. code-block:: text
 
@@ -191,6 +194,16 @@ working checkout in 3.5 minutes.
      hand-off: PASS (21 files in build/handoff, manifest.csv)
    make release-4.1
      final DEFs ef9ff5002d74093e34d51d0e598c5d0c and e6c0feadc73c75e54950253087eb87d3
+
+Run again without ``--release`` on the same layouts and commit, both
+levels read SIGNOFF OPEN:
+
+.. code-block:: text
+
+   signoff run signoff/dnm_bank.toml
+     SIGNOFF OPEN dnm_bank: 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   signoff run signoff/millau_dnm.toml
+     SIGNOFF OPEN millau_dnm: 23 passed; open: bench, coverage, mutants, gatesim, power, ir, levels, goals
 
 The release bars allow nothing open, so the items of ``tb/pending`` fail
 there, and the top's levels check fails because the partition's report

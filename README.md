@@ -54,7 +54,7 @@ are given in the following table against release 4.0 (record
 | Mutants | >= 85% caught | 30 of 30 at each level | open; 30 of 30 at each level (copy) | release 4.1 |
 | Control mutants | >= 70% caught | 20 of 20 at each level | open; 20 of 20 at each level (copy) | release 4.1 |
 | Held to release 4.0's layouts | sign-off's frozen check: top ports, pins, pin order, outline | held to release 3.1's: 0 changes | top: 0 changes; partition equal to release 4.0's byte for byte | release 4.1 |
-| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels with the release bars, on the open items alone (and the top's levels check, which reads the partition's verdict) | release 4.1 |
+| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels; SIGNOFF FAIL with the release bars, on the open items alone (and the top's levels check, which reads the partition's verdict) | release 4.1 |
 
 Release 4.1's figures come from `make signoff` run from an empty build
 folder on commit 3dee6bc, the project's checks and timing runs repeated on
