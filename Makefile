@@ -558,37 +558,23 @@ check-scan-shift:
 		python3 -B checks/scan_shift.py judge --log $(CHECK_OUT)/scan_$(BLOCK)/sim.log --status $$?
 
 # The bench list of design.json in the project's simulator, each run in a
-# process of its own. The testbench is held at release 3.1 and expects ID
-# revision 0x03, where this release reads 0x04. A run whose every error is
-# one of those ID reads, as BENCH_LISTED_MISSES lists them, is a listed miss
-# (tb/pending); any other error, or a run that does not end, fails.
+# process of its own; every run must pass
 BENCH_OUT := build/bench
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_LISTED_MISSES := tests/cases/bench_listed_misses.txt
 
 bench:
 	@mkdir -p $(BENCH_OUT)
 	@python3 -B checks/xprop.py files --harness tb/millau_dnm_tb.sv --out $(BENCH_OUT)/files.f
 	@echo "+incdir+tb" >> $(BENCH_OUT)/files.f
-	@failed=0; missed=0; \
+	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_OUT)/$$(echo $$run | tr -c 'a-z_\n' '_').log; \
 		if $(call sim_run,$(BENCH_OUT)/files.f,millau_dnm_tb,$$log,$$run) && grep -q '^BENCH PASS' $$log; then \
 			echo "  $$run: pass"; \
-		else \
-			errors=$$(sed -n 's/^BENCH FAIL \([0-9]*\) errors.*/\1/p' $$log | tail -n 1); \
-			listed=$$(grep -cxEf $(BENCH_LISTED_MISSES) $$log); \
-			other=$$(grep '^ERROR at' $$log | grep -cvxEf $(BENCH_LISTED_MISSES)); \
-			if [ -n "$$errors" ] && [ "$$errors" = "$$listed" ] && [ "$$other" = 0 ]; then \
-				echo "  $$run: listed miss (ID reads: $$listed)"; missed=$$((missed + 1)); \
-			else echo "  $$run: FAIL, log in $$log"; \
-				grep '^ERROR at' $$log | grep -vxEf $(BENCH_LISTED_MISSES) | head -n 3 | sed 's/^/    /'; \
-				failed=$$((failed + 1)); fi; \
-		fi; \
+		else echo "  $$run: FAIL, log in $$log"; failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi; \
-	if [ $$missed -ne 0 ]; then echo "bench: no error but the listed misses, which $$missed runs have"; \
-	else echo "bench: every run passed"; fi
+	echo "bench: every run passed"
 
 .PHONY: bench
 

@@ -29,7 +29,7 @@ localparam bit [15:0] ADDR_ECC_UNCORRECTED = 16'h16C;
 localparam bit [15:0] ADDR_ECC_LAST        = 16'h170;
 
 localparam bit [23:0] ID_DEVICE   = 24'h444E4D;
-localparam bit [7:0]  ID_REVISION = 8'h03;
+localparam bit [7:0]  ID_REVISION = 8'h04;
 localparam bit [31:0] ID_VALUE    = {ID_DEVICE, ID_REVISION};
 
 // ---------------------------------------------------------------------------

@@ -165,7 +165,7 @@ The make targets are given in the following table.
 | `make finish BLOCK=millau_dnm` | routed top, GDS, netlist, SPEF, SDC |
 | `make release-<N>` | release N (1.0 to 4.1) rebuilt from its commit in `build/release_<N>`; release 4.0's is the top's frozen start |
 | `make pin-map` | the pin maps of the top's north edge and the partition's east edge from release 3.1's layouts |
-| `make bench` | every run of the bench list in the simulator, with the held testbench's `ID` reads as listed misses |
+| `make bench` | every run of the bench list in the simulator |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
 | `make reset-hazards` | the power-on and scan capture cases of the register port (`-fault`: a faulty copy) |
 | `make full-buckets` | full buckets in every partition copy and channel |
