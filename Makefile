@@ -183,10 +183,12 @@ release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 # This commit's layouts are release 4.1, laid out from RTL by this flow.
 # Sign-off holds the top to release 4.0's ports, pins, pin order and
 # outline. The partition's inputs did not change, and its layout equals
-# release 4.0's. The pin maps were made from release 3.1's layouts, whose
-# pins 4.0 keeps.
+# release 4.0's; sign-off holds it, as it held release 4.0's, to release
+# 3.1's ports, pins and outline. The pin maps were made from release 3.1's
+# layouts, whose pins 4.0 keeps.
 LAYOUT_RELEASE := 4.1
-FROZEN_RELEASE := 4.0
+FROZEN_RELEASE_millau_dnm := 4.0
+FROZEN_RELEASE_dnm_bank := 3.1
 PIN_MAP_RELEASE := 3.1
 
 # A functional ECO takes the final layout from the ECO stage on the routed
@@ -239,7 +241,7 @@ pin-map: release-$(PIN_MAP_RELEASE)
 		--out flow/dnm_bank/east_pins.csv
 
 release-base: release-$(ECO_BASE_RELEASE)
-frozen-base: release-$(FROZEN_RELEASE)
+frozen-base: release-$(FROZEN_RELEASE_$(BLOCK))
 
 .PHONY: release-base frozen-base pin-map
 
@@ -939,11 +941,11 @@ SIGNOFF_OPTIONS ?=
 
 signoff-bank:
 	$(MAKE) --no-print-directory finish views BLOCK=dnm_bank
-	$(MAKE) --no-print-directory frozen-base
+	$(MAKE) --no-print-directory frozen-base BLOCK=dnm_bank
 	signoff run signoff/dnm_bank.toml $(SIGNOFF_OPTIONS)
 signoff-top:
 	$(MAKE) --no-print-directory finish BLOCK=millau_dnm
-	$(MAKE) --no-print-directory frozen-base
+	$(MAKE) --no-print-directory frozen-base BLOCK=millau_dnm
 	signoff run signoff/millau_dnm.toml $(SIGNOFF_OPTIONS)
 signoff-flat:
 	$(MAKE) --no-print-directory flat-timing BLOCK=millau_dnm

@@ -83,10 +83,12 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Release 4.1 keeps release 4.0's partition, rebuilt from the same inputs
+# Release 4.1 keeps release 4.0's partition, rebuilt from the same inputs,
+# and holds it, as release 4.0 did, to release 3.1's ports, pins and outline
 # ------------------------------------------------------------------------------
-# No [frozen] table: the rebuilt layout equals release 4.0's byte for byte,
-# and the frozen check refuses a start that is the final layout itself.
+[frozen]
+start = "build/release_3.1/src/build/dnm_bank/final.def"
+keep  = ["ports", "pins", "outline"]
 
 # ------------------------------------------------------------------------------
 # Power
