@@ -30,6 +30,7 @@ millau_dnm,exceptions,23
 millau_dnm,hold_slack_ns,0.012429
 millau_dnm,max_delays_ns,16.909
 millau_dnm,period_ns,10
+millau_dnm,power_mw,135.007
 millau_dnm,setup_slack_ns,0.023903
 millau_dnm,synth_cells,20201
 millau_dnm,timed_endpoints,20248
