@@ -90,6 +90,9 @@ the listed reads as a listed miss and fails on any other error; with ``ID``
 at 0x444E4D05 it failed. The harnesses in ``tests/`` check ``ID`` at
 0x444E4D04 themselves.
 
+The held testbench was later raised to revision 0x04. Section 7 gives the
+sign-off runs that followed, in which none of these items is open.
+
 The first ``make signoff`` run failed at the partition with the frozen
 check, whose start was release 4.0's partition: ``frozen.start is the final
 layout itself``. The partition's configuration has no frozen table since.
@@ -214,13 +217,78 @@ DRC, and at the top frozen (release 4.0's ports, pin shapes, pin order and
 outline, 0 changes). The hand-off manifest names layout release 4.1 and
 commit c6bc549.
 
-7. Not run
+7. Sign-off with the held testbench at revision 0x04
+====================================================
+
+The held testbench's register table now expects ``ID_REVISION`` 0x04, and
+nothing else in the held files changed. Copied in as the lock gives it
+(``signoff lock``: 0 of 12 locked files changed), every run of ``make
+bench`` passes (12 of 12). The rows of ``tb/pending`` went, since nothing
+failed under them any more, and with them the list of ``ID`` reads that
+``make bench`` counted as listed misses: ``make bench`` fails on any error
+again, as in release 4.0 (commit 66b2063).
+
+The partition's frozen table takes release 3.1's partition as its start
+again, with ports, pins and outline, as for release 4.0. ``make
+release-3.1`` rebuilt release 3.1 from its commit in about 12 minutes,
+through release 3.0 and the ECO stage, with final DEFs of md5 01eacf2c
+(partition) and 86fc06ae (top), as its record gives.
+
+The runs below used the layouts of section 1, unchanged (final DEFs
+ef9ff500 and e6c0fead, the md5s that ``make release-4.1`` rebuilds), in the
+clone of section 1 moved to each commit named. The bench and power figures
+were recorded first with ``--only bench,power --record`` at each level. The
+top's first power figure, 35.89 mW, was taken while the partition's own
+sign-off folder still held the failed run of section 6, so no partition
+counted. It was recorded again with ``--only power --record`` after the
+partition's release run: each partition then counted with the 24.78 mW of
+its run, and the top came to 135.01 mW.
+
+.. code-block:: text
+
+   signoff run signoff/dnm_bank.toml --release, commit ea61ca1 (16 minutes, beside local CI)
+     PASS lock, bench 15 of 15, coverage lines 100% (84 of 84) and branches 100% (20 of 20)
+     PASS mutants 30 of 30 (1 set aside by rule), control 20 of 20; gatesim 24 of 24
+     PASS power 24.78 mW; ir 0.240% VDD, 0.203% VSS; goals die 25,415 um2, power 24.78 mW
+     PASS frozen against release 3.1: ports, pins, outline, 0 changes
+     PASS slack: setup +58.5 ps func SS, hold +15.8 ps FF; record 20 of 20
+     SIGNOFF PASS dnm_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/millau_dnm.toml --release, commit 571f6ad (26 minutes)
+     PASS lock, bench 16 of 16, coverage lines 99.432% (1,051 of 1,057), branches 98.507% (396 of 402)
+     PASS mutants 30 of 30, control 20 of 20 (1 other proved equivalent); gatesim 24 of 24
+     PASS power 135.01 mW; ir 1.091% VDD, 0.138% VDDPLL, 1.047% VSS
+     PASS goals: rate 3,319 cycles per 1,000 names, die 124,745 um2, power 135.01 mW
+     PASS frozen against release 4.0: ports, pins, pin order, outline, 0 changes
+     PASS levels: the partition's report says PASS
+     PASS slack: setup +23.9 ps func SS, hold +17.3 ps func FF, +12.4 ps shift FF; record 20 of 20
+     SIGNOFF PASS millau_dnm: 31 passed; not applicable: antenna, rebuilt, faults
+   make handoff, commit 571f6ad
+     partition view ports: PASS (0 disagreements)
+     hand-off: PASS (21 files in build/handoff, manifest.csv)
+
+Every check of both levels passed, with the release bars. The figures equal
+those that the copy of section 3 measured, and the timing, area and record
+figures those of sections 5 and 6. The hand-off manifest names layout
+release 4.1 and commit 571f6ad for all 21 files. ``make handoff`` streamed
+both GDS files again, because the clone's ``flow/common/gds.py`` was newer
+than them (the stream rule follows file dates); record for record, apart from
+the dates in the stream headers, they equal the streams of ``make
+release-4.1``. Sign-off's DRC and LVS read the streams made before, from the
+same DEFs.
+
+Local CI (``.ci/run`` with an empty home folder, in a clean clone of commit
+ea61ca1) passed 14 of 14 steps in 24.6 minutes, beside the partition's
+release run. Its sign-off steps passed bench, coverage and mutants at both
+levels.
+
+8. Not run
 ==========
 
-No sign-off run judged the bench, gate simulation, coverage, mutants, power
-or drop of release 4.1 (section 3). ``make clock-gates-netlist`` and ``make power-groups``
-were not run on release 4.1's layouts. Finding R41-4 (a PLL reset pin
-released for one ``reg_clk`` cycle at the end of the power-on hold) is open
-and has no test in the project. The bench ran at seed 1 and the layouts at
-one placement seed. Power and drop rest on typical-only memory views and are
-estimates. No metal fill was added.
+``make clock-gates-netlist`` and ``make power-groups`` were not run on
+release 4.1's layouts. Finding R41-4 (a PLL reset pin released for one
+``reg_clk`` cycle at the end of the power-on hold) is open and has no test
+in the project. The bench ran at seed 1 and the layouts at one placement
+seed. Power and drop rest on typical-only memory views and are estimates. No
+metal fill was added. ``make signoff`` was not run whole after the partition's
+frozen start changed to release 3.1, so its time with both rebuilds was not
+measured.

@@ -132,5 +132,6 @@ the partition, whose area counts its cells, taps and SRAMs, and the top's
 area counts its cells, taps and macros as before.
 Release 4.1 lays the top out again from RTL by the same flow and rebuilds
 the partition equal to release 4.0's, in a clean clone from an empty build
-folder on commit 3dee6bc (record ``release_4.1``).
+folder on commit 3dee6bc, with the release bars on commits ea61ca1
+(partition) and 571f6ad (top) on the same layouts (record ``release_4.1``).
 

@@ -15,16 +15,9 @@ specifications, the integration notes and the design review are in `doc/`.
 
 ## 1. Targets and results
 
-Release 4.1 is not signed off. The testbench is held as at release 3.1 and
-expects `ID` 0x444E4D03 at every power-on, where release 4.1 reads
-0x444E4D04 (interface specification, section 6.2). Every bench run
-therefore ends with errors on those reads alone, and the sign-off checks
-that need a passing run stay open at both levels in `tb/pending`: bench,
-gate simulation, coverage, mutants, power, static drop and the goals taken
-from them. Every other check passes. The figures that those checks would
-give were measured in a copy whose held table expects revision 0x04, and are
-marked (copy); they are not sign-off (record `runs/release_4.1.rst`,
-section 3).
+Release 4.1 is signed off: the sign-off command gives SIGNOFF PASS at both
+levels with the release bars, on the layouts that `make release-4.1`
+rebuilds (record `runs/release_4.1.rst`, section 7).
 
 The targets of the specification at 1.1 GHz, with release 3.0's power goals,
 are given in the following table against release 4.0 (record
@@ -32,15 +25,15 @@ are given in the following table against release 4.0 (record
 
 | Target | Limit | Release 4.0 | Release 4.1 | Run |
 |---|---|---|---|---|
-| Power, workload at 0.909 ns | 32.0 mW partition, 170.0 mW top | 24.78 mW, 134.83 mW | open; 24.78 mW, 135.0 mW (copy) | release 4.1 |
+| Power, workload at 0.909 ns | 32.0 mW partition, 170.0 mW top | 24.78 mW, 134.83 mW | 24.78 mW, 135.01 mW | release 4.1 |
 | Clock | 1.1 GHz (0.909 ns) | met at both levels and flat | met at both levels and flat | release 4.1 |
 | Setup, func SS | WNS >= 0 | partition +58.5 ps, top +32.0 ps | partition +58.5 ps, top +23.9 ps | release 4.1 |
 | Hold, FF | >= 0 | partition +15.8 ps, top +16.8 ps | partition +15.8 ps, top +17.3 ps func and +12.4 ps shift | release 4.1 |
 | Flat timing, func and shift, SS and FF | >= 0 | setup +27.9 ps func, +719.7 ps shift; hold +17.1 ps | setup +20.3 ps func, +657.9 ps shift; hold +17.1 ps | `make flat-timing` |
 | Clock gate enables, flat | >= 0 | 106 gates, setup +40.0 ps, hold +77.6 ps | 106 gates, setup +32.2 ps, hold +72.2 ps | `make flat-timing` |
 | Flat timing at 1.0 GHz, func | >= 0 | setup +118.9 ps, hold +17.1 ps | setup +111.3 ps, hold +17.1 ps | `make flat-timing-1ghz` |
-| Rate | <= 4,000 cycles per 1,000 names | 3,319, 331 million names a second | open; 3,319 (copy) | bench `test=workload` |
-| Static IR drop | 0.3% partition, 1.7% top | 0.240%; 1.089% from the bumps | open; 0.240%; 1.091% (copy) | release 4.1 |
+| Rate | <= 4,000 cycles per 1,000 names | 3,319, 331 million names a second | 3,319 | bench `test=workload` |
+| Static IR drop | 0.3% partition, 1.7% top | 0.240%; 1.089% from the bumps | 0.240%; 1.091% from the bumps | release 4.1 |
 | Die area (goal) | 25,416 um2 partition, 124,746 um2 top | 25,415 um2 (230 x 110.5 um); 124,745 um2 (552 x 225.988 um) | the same outlines | release 4.1 |
 | Partition utilization | 52%, within 1 point | 52.00% | 52.00% | utilization check |
 | Channels between partitions | <= 10 um | 4.7 um | 4.7 um | channel check |
@@ -50,18 +43,21 @@ are given in the following table against release 4.0 (record
 | Scan chains | 12, <= 1,500 flops | 12, longest 1,459 | 12, longest 1,459 | scan shift simulation |
 | PLL conditions after routing | load 10 to 15 um under 25 ps, reference under 40 ps, no cell within 10 um, no routing over it | met | met | `make pll-check` |
 | Partition port budgets | 340 ps in, 300 ps out | all 960 ports, worst +22.5 ps | all 960 ports, worst +20.1 ps | port budget check |
-| Coverage, lines and branches | >= 90% | top 99.4% / 98.5%, partition 100% / 100% | open; the same (copy) | release 4.1 |
-| Mutants | >= 85% caught | 30 of 30 at each level | open; 30 of 30 at each level (copy) | release 4.1 |
-| Control mutants | >= 70% caught | 20 of 20 at each level | open; 20 of 20 at each level (copy) | release 4.1 |
-| Held to release 4.0's layouts | sign-off's frozen check: top ports, pins, pin order, outline | held to release 3.1's: 0 changes | top: 0 changes; partition equal to release 4.0's byte for byte | release 4.1 |
-| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels; SIGNOFF FAIL with the release bars, on the open items alone (and the top's levels check, which reads the partition's verdict) | release 4.1 |
+| Coverage, lines and branches | >= 90% | top 99.4% / 98.5%, partition 100% / 100% | top 99.4% / 98.5%, partition 100% / 100% | release 4.1 |
+| Mutants | >= 85% caught | 30 of 30 at each level | 30 of 30 at each level | release 4.1 |
+| Control mutants | >= 70% caught | 20 of 20 at each level | 20 of 20 at each level | release 4.1 |
+| Held to earlier layouts | sign-off's frozen check: ports, pins and outline, and the top's pin order | held to release 3.1's: 0 changes | top held to release 4.0's, partition to release 3.1's: 0 changes | release 4.1 |
+| Sign-off, partition and top | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | release 4.1 |
 
-Release 4.1's figures come from `make signoff` run from an empty build
-folder on commit 3dee6bc, the project's checks and timing runs repeated on
-the same layouts, and `signoff run --release` at both levels on the release
-commit c6bc549 (record `runs/release_4.1.rst`). The hand-off manifest names
-layout release 4.1 and its commit for every view, and `make release-4.1`
-rebuilds both levels byte for byte.
+Release 4.1's layouts, timing and area figures come from `make signoff`
+run from an empty build folder on commit 3dee6bc and the project's checks
+and timing runs repeated on the same layouts (record `runs/release_4.1.rst`,
+section 1). The bench, coverage, mutant, gate simulation, power and drop
+figures and both verdicts come from `signoff run --release` on the same
+layouts, on commit ea61ca1 for the partition and 571f6ad for the top
+(section 7). The hand-off manifest names layout release 4.1 and the commit
+it was made from for every view, and `make release-4.1` rebuilds both
+levels byte for byte.
 
 ## 2. Releases
 
@@ -92,12 +88,11 @@ Closed in release 4.1:
 - a `PLL_CTRL` write with reset = 1 in scan capture is acknowledged, where
   it hung the register port (design review DR-24), with the reset hazard
   run `capture_pll_stop`, which fails without the mend;
-- the review of the mend, R41-1 to R41-5 (design review, section 13).
+- the review of the mend, R41-1 to R41-5 (design review, section 13);
+- sign-off at both levels with the release bars (section 1).
 
 Open:
 
-- release 4.1 is not signed off, because the held testbench expects
-  `ID` 0x444E4D03 (section 1);
 - a `PLL_CTRL` write with reset = 1 at the `reg_clk` edge at which the
   power-on hold ends releases the PLL reset pin for one `reg_clk` cycle
   (design review R41-4), and no test covers it;
@@ -140,12 +135,15 @@ equivalence to the RTL, and the early constraint, floorplan and scan checks
 of both levels. CI needs no history of the releases.
 
 `make signoff` builds both levels from RTL by this flow (`ECO_BASE_RELEASE`
-empty), rebuilds release 4.0 for the frozen check, runs the sign-off command
-whole on the partition and then on the top, and runs flat timing, the PLL
-check and the project's own checks. On a machine with 15 cores and 47 GB
-it took 44 minutes for release 4.1 from an empty build folder. `make signoff SIGNOFF_OPTIONS=--record` also records the figures in
-`runs/signoff.csv`. With a release named in `ECO_BASE_RELEASE`, make takes
-the final layouts from the ECO stage on that release's layouts instead.
+empty), rebuilds release 3.1 and release 4.0 for the frozen checks of the
+partition and the top, runs the sign-off command whole on the partition and
+then on the top, and runs flat timing, the PLL check and the project's own
+checks. On a machine with 15 cores and 47 GB it took 44 minutes for release
+4.1 from an empty build folder, when it rebuilt release 4.0 alone; `make
+release-3.1` took about 12 minutes more. `make signoff
+SIGNOFF_OPTIONS=--record` also records the figures in `runs/signoff.csv`.
+With a release named in `ECO_BASE_RELEASE`, make takes the final layouts
+from the ECO stage on that release's layouts instead.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD and
@@ -163,7 +161,7 @@ The make targets are given in the following table.
 | `make place BLOCK=dnm_bank` | partition through detailed placement |
 | `make finish views BLOCK=dnm_bank` | routed partition, GDS, LEF and Liberty at SS, TT and FF |
 | `make finish BLOCK=millau_dnm` | routed top, GDS, netlist, SPEF, SDC |
-| `make release-<N>` | release N (1.0 to 4.1) rebuilt from its commit in `build/release_<N>`; release 4.0's is the top's frozen start |
+| `make release-<N>` | release N (1.0 to 4.1) rebuilt from its commit in `build/release_<N>`; release 4.0's top and release 3.1's partition are the frozen starts |
 | `make pin-map` | the pin maps of the top's north edge and the partition's east edge from release 3.1's layouts |
 | `make bench` | every run of the bench list in the simulator |
 | `make speed-grade` | the divider sequence and reset runs of the speed grade |
