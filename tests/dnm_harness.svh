@@ -14,10 +14,6 @@
   localparam int      LOCK_POLLS      = 200;
   localparam realtime SWEEP_LIMIT     = 20000.0;
 
-  // The testbench's register table is held at release 3.1, whose ID revision
-  // is 0x03. This release reads 0x04.
-  localparam bit [31:0] DEVICE_ID     = {ID_DEVICE, 8'h04};
-
   string step = "power-on";
 
   function automatic bit [31:0] pll_ctrl(int div, bit reset, bit bypass = 1'b0);
@@ -85,7 +81,7 @@
     reg_check(ADDR_PLL_STATUS, 32'h2);
     wait_sweep();
     checks_on = 1'b1;
-    reg_check(ADDR_ID, DEVICE_ID);
+    reg_check(ADDR_ID, ID_VALUE);
   endtask
 
   task automatic core_clock_at(int div);

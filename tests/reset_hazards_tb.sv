@@ -587,7 +587,7 @@ module reset_hazards_tb;
     check_pll_pins(1'b1, DIV_POWER_ON, 1'b1, step);
 
     checks_on = 1'b1;
-    reg_check(ADDR_ID, DEVICE_ID);
+    reg_check(ADDR_ID, ID_VALUE);
     reg_check(ADDR_STATUS, 32'h0);
     core_period      = ref_period;
     last_core_edge   = 0.0;
