@@ -226,7 +226,10 @@ nothing else in the held files changed. Copied in as the lock gives it
 bench`` passes (12 of 12). The rows of ``tb/pending`` went, since nothing
 failed under them any more, and with them the list of ``ID`` reads that
 ``make bench`` counted as listed misses: ``make bench`` fails on any error
-again, as in release 4.0 (commit 66b2063).
+again, as in release 4.0 (commit 66b2063). The harnesses in ``tests/``
+check ``ID`` against the held table's value again (commit 4424bba), and
+``make reset-hazards``, ``speed-grade``, ``full-buckets``, ``clock-gates``
+and ``gated-reset`` pass.
 
 The partition's frozen table takes release 3.1's partition as its start
 again, with ports, pins and outline, as for release 4.0. ``make
