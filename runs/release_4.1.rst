@@ -279,10 +279,12 @@ the dates in the stream headers, they equal the streams of ``make
 release-4.1``. Sign-off's DRC and LVS read the streams made before, from the
 same DEFs.
 
-Local CI (``.ci/run`` with an empty home folder, in a clean clone of commit
-ea61ca1) passed 14 of 14 steps in 24.6 minutes, beside the partition's
-release run. Its sign-off steps passed bench, coverage and mutants at both
-levels.
+Local CI (``.ci/run`` with an empty home folder, in a clean clone) passed
+14 of 14 steps on commit ea61ca1 in 24.6 minutes, beside the partition's
+release run, and on commit d0374af in 22.7 minutes with nothing else
+running. Its sign-off steps passed bench, coverage and mutants at both
+levels, in 343 and 341 seconds, where they took 294 and 273 seconds with
+every bench run failing on ``ID``.
 
 8. Not run
 ==========
