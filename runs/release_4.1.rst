@@ -238,8 +238,9 @@ through release 3.0 and the ECO stage, with final DEFs of md5 01eacf2c
 (partition) and 86fc06ae (top), as its record gives.
 
 The runs below used the layouts of section 1, unchanged (final DEFs
-ef9ff500 and e6c0fead, the md5s that ``make release-4.1`` rebuilds), in the
-clone of section 1 moved to each commit named. The bench and power figures
+ef9ff500 and e6c0fead, the md5s that ``make release-4.1`` rebuilds), in a
+new clone that uses the build folder of section 1, moved to each commit
+named. The bench and power figures
 were recorded first with ``--only bench,power --record`` at each level. The
 top's first power figure, 35.89 mW, was taken while the partition's own
 sign-off folder still held the failed run of section 6, so no partition
